@@ -26,10 +26,11 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # and are left as they are.
 swap_scan_flops scan_en {*meta*}
 
-# Spine height from the top's cell area
-# The clock tree, hold buffers and repair add 10 to 15 points of utilization after this
-# placement, so the spine is sized for 45% now. Below 20 um the buses to the merger no longer fit
-# on the spine's own M4 and M6 tracks.
+# The outline is frozen at RTL freeze (doc/top_floorplan.rst, "Outline"): partitions of
+# 92.232 x 94.500 um, channels of 9.9 um, end margins of 5 um and a spine of 20.25 um (75 rows,
+# the floor under which the buses to the merger no longer fit on the spine's M4 and M6 tracks),
+# so 408.628 x 209.250 um. The top's cell area is reported against the spine, not used to size it;
+# a netlist that no longer fits is a finding.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell [$inst getMaster]
@@ -40,14 +41,21 @@ foreach inst [$block getInsts] {
 set channel 9.9
 set end_margin 5.0
 set halo 1.08
-set spine_utilization 0.45
-set spine_least 20.0
+set spine 20.25
+if {abs($slice_width - 92.232) > 1e-6 || abs($slice_height - 94.5) > 1e-6} {
+  error [format "floorplan: the partition is %.3f x %.3f um, the frozen outline 92.232 x 94.500 um" \
+    $slice_width $slice_height]
+}
 set die_width [expr {2 * $end_margin + 4 * $slice_width + 3 * $channel}]
-set spine_for_cells [expr {$cell_area / ($spine_utilization * $die_width) + 2 * $halo}]
-set spine [snap [expr {max($spine_for_cells, $spine_least)}] $row_height]
 set spine_bottom [snap $slice_height $row_height]
 set spine_top [expr {$spine_bottom + $spine}]
 set die_height [expr {$spine_top + $slice_height}]
+set spine_utilization [expr {$cell_area / ($die_width * ($spine - 2 * $halo))}]
+puts [format "floorplan: top cells %.1f um2, frozen die %.3f x %.3f um, spine %.2f um, spine utilization %.1f%%" \
+  $cell_area $die_width $die_height $spine [expr {100.0 * $spine_utilization}]]
+if {$spine_utilization > 0.45} {
+  puts "floorplan: FINDING the top's cells no longer fit the frozen spine at the planned 45%"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,4 +1,4 @@
-# lag_slice floorplan: die from the cell area, macros in two tiers, taps, grid, pins, scan flops
+# lag_slice floorplan: the frozen outline, macros in two tiers, taps, grid, pins, scan flops
 
 source [file join [file dirname [info script]] setup.tcl]
 load_design
@@ -41,11 +41,20 @@ set stage_west [snap [expr {$surface_east + 16.72 + $column}] $site_width]
 set stage_east [snap [expr {$stage_west + 8.36 + $column}] $site_width]
 set width [snap [expr {$stage_east + 8.36}] $site_width]
 
-# Depth: the area at the utilization, and at least the two tiers over a lane band of 14 um.
-set least [expr {28.0 + 33.6 + $column}]
-set height [snap [expr {max(($cell_area + $macro_area) / $utilization / $width, $least)}] $row_height]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+# The outline is frozen at RTL freeze (doc/floorplan.rst, "Outline"): 92.232 x 94.500 um, the
+# width from the macro columns above and the depth from the first synthesis's cells and macros at
+# 56%. It is not sized from the netlist again; a netlist that no longer fits is a finding.
+set frozen_width 92.232
+set height 94.500
+if {abs($width - $frozen_width) > 1e-6} {
+    error [format "floorplan: the macro columns give %.3f um, the frozen width is %.3f um" $width $frozen_width]
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, frozen die %.3f x %.3f um, utilization %.1f%% (planned %.0f%%)" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
+    [expr {100.0 * $utilization}]]
+if {($cell_area + $macro_area) / ($width * $height) > $utilization + 0.02} {
+    puts "floorplan: FINDING the netlist no longer fits the frozen outline at the planned utilization"
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source [file join $platform openRoad make_tracks.tcl]
