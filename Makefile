@@ -73,7 +73,7 @@ stage_scripts = $(filter-out flow/$(1)/images.tcl $(foreach other,$(filter-out $
 
 # The views of the hard blocks inside a level are inputs of each of its stages.
 block_views = $(foreach box,$(BOXES_$(1)),$(BUILD)/$(box)/$(box).lef $(BUILD)/$(box)/$(box)_slow.lib \
-  $(BUILD)/$(box)/$(box)_fast.lib $(BUILD)/$(box)/$(box).gds)
+  $(BUILD)/$(box)/$(box)_fast.lib $(BUILD)/$(box)/$(box).gds $(BUILD)/$(box)/final.rpt)
 
 # A level with its own picture script (one that reads its blocks' abstracts) uses it.
 image_script = $(firstword $(wildcard flow/$(1)/images.tcl) flow/common/image.tcl)

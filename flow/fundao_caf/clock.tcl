@@ -160,38 +160,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
-# Landing at the partitions' flops
-# The top's registers should see the clock when the partitions' flops do, at the tap latency plus
-# the partition's own insertion delay. A chain of buffers ahead of the head makes up the
-# difference, one buffer at a time, at the slow corner.
-proc mean_tap_latency {corner} {
-  set times {}
-  foreach inst [instances_of lag_slice] {
-    lassign [htree::arrival [get_pins [$inst getName]/core_clk] $corner] early late
-    lappend times [expr {($early + $late) / 2.0}]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Slew of the clock at a pin, from the path report, which can name the corner
-proc clock_slew {pin corner} {
-  with_output_to_variable text {
-    report_checks -to $pin -unconstrained -fields slew -scene $corner -path_delay max
-  }
-  set slew 0.0
-  regexp -line "^\\s*(\[0-9.\]+)\\s+\\S+\\s+\\S+ \[v^\] $pin " $text -> slew
-  return $slew
-}
-
+# Landing at the partitions' registers
+# The top's registers should see the clock when the partitions' registers do, at the tap latency
+# plus the partition's own mean register insertion, so that the top's mean and the flat engine's
+# agree. A chain of buffers ahead of the head makes up the difference at the slow corner, and the
+# last buffer of the chain takes the size and threshold that land nearest.
 set tap_pin [get_full_name [get_pins [[lindex [instances_of lag_slice] 0] getName]/core_clk]]
-set partition_latency [partition_insertion_delay slow [clock_slew $tap_pin slow]]
+lassign [partition_register_insertion slow [clock_slew $tap_pin slow]] count partition_latency
 set target [expr {[mean_tap_latency slow] + $partition_latency}]
 set before [mean_clock_arrival core_clk slow]
 set landing $before
 set chain_cells {}
 set chain_start $head
-set step 0.0
-while {$target - $landing > $step / 2.0} {
+while {$landing < $target} {
   set index [llength $chain_cells]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clk_top_delay$index]
   $buffer setLocation {*}[$chain_start getLocation]
@@ -204,16 +185,54 @@ while {$target - $landing > $step / 2.0} {
   lappend chain_cells $buffer
   set chain_start $buffer
   estimate_parasitics -placement
-  set now [mean_clock_arrival core_clk slow]
-  set step [expr {$now - $landing}]
-  set landing $now
+  set landing [mean_clock_arrival core_clk slow]
+}
+
+# Trim
+# The chain's last buffer is swapped through faster cells, or taken out, whichever lands nearest.
+if {[llength $chain_cells]} {
+  set last [lindex $chain_cells end]
+  set best [list [expr {abs($landing - $target)}] $delay_cell $landing]
+  foreach cell {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [mean_clock_arrival core_clk slow]
+    if {abs($trial - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($trial - $target)}] $cell $trial]
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  set landing [lindex $best 2]
+
+  # Without the last buffer, its output net joins the level-1 net again.
+  set shorter [expr {[llength $chain_cells] > 1 ? [lindex $chain_cells end-1] : $head}]
+  set feed [[$shorter findITerm A] getNet]
+  [$last findITerm A] disconnect
+  [$last findITerm Y] disconnect
+  [$shorter findITerm A] disconnect
+  [$shorter findITerm A] connect $level1_net
+  estimate_parasitics -placement
+  set trial [mean_clock_arrival core_clk slow]
+  if {abs($trial - $target) < [lindex $best 0]} {
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $feed
+    set chain_cells [lrange $chain_cells 0 end-1]
+    set landing $trial
+  } else {
+    [$shorter findITerm A] disconnect
+    [$shorter findITerm A] connect $feed
+    [$last findITerm A] connect $level1_net
+    [$last findITerm Y] connect $feed
+    estimate_parasitics -placement
+  }
 }
 set_dont_touch [get_cells [lmap inst [concat $trunk_cells $chain_cells] {$inst getName}]]
 set_dont_touch [get_nets $trunk_nets]
 puts [format "clock: target %.1f ps (taps %.1f + partition %.1f)" \
   $target [expr {$target - $partition_latency}] $partition_latency]
-puts [format "clock: top registers %.1f ps before the chain, %.1f after %d buffers" \
-  $before $landing [llength $chain_cells]]
+puts [format "clock: top registers %.1f ps before the chain, %.1f after %d buffers (last %s)" \
+  $before $landing [llength $chain_cells] \
+  [expr {[llength $chain_cells] ? [[[lindex $chain_cells end] getMaster] getName] : "none"}]]
 
 detailed_placement
 check_placement -verbose
@@ -228,7 +247,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_with_scan_enable
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [flat_hold_margin 5]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ global_route -verbose -congestion_report_file [file join $out route_congestion.r
 estimate_parasitics -global_routing
 repair_with_scan_enable
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [flat_hold_margin 5]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

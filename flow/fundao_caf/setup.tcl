@@ -170,49 +170,88 @@ proc read_corner_liberty {corners} {
   }
 }
 
-# Insertion delay of the partition's own tree at a corner, for a clock of the given slew at its
-# pin: midway between the view's min_clock_tree_path and max_clock_tree_path of core_clk, else the
-# mean register latency in the report of its latest layout stage, else the planning figure of
-# 300 ps.
-proc partition_insertion_delay {corner {slew 0.0}} {
-  global partition_lib
+# Register insertion of a partition at a corner, for a clock of the given slew at its pin
+# The view's min_clock_tree_path of core_clk is its earliest register, at the early derate. Its
+# other registers lie above that by the spread in the partition's own final report. The view's
+# max_clock_tree_path is a macro, which is clocked late on purpose, so it is not used. Returns the
+# register count and the mean insertion.
+set early_derate 0.95
+proc partition_register_insertion {corner slew} {
+  global partition_lib early_derate
   set view [string map [list _slow. _$corner.] $partition_lib]
-  if {[file exists $view]} {
-    set channel [open $view]
-    set text [read $channel]
-    close $channel
-    set start [string first {pin("core_clk")} $text]
-    set pin [string range $text $start [string first {pin(} $text [expr {$start + 4}]]]
-    set delays {}
-    set arc_pattern {SIDE_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"}
-    set table_pattern {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]*)"}
-    foreach side {min max} {
-      if {[regexp [string map [list SIDE $side] $arc_pattern] $pin -> template values]} {
-        if {[regexp [string map [list NAME $template] $table_pattern] $text -> slews]} {
-          lappend delays [interpolate [split $slews ,] [split $values ,] $slew]
-        }
-      }
-    }
-    if {[llength $delays] == 2} {
-      puts "setup: partition insertion at $corner from $view"
-      return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
-    }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set pin [string range $text $start [string first {pin(} $text [expr {$start + 4}]]]
+  set arc {min_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"}
+  if {![regexp $arc $pin -> template values]} {
+    error "setup: no min_clock_tree_path of core_clk in $view"
   }
-  foreach stage {final eco route clock} {
-    set stage_report [file join [file dirname $partition_lib] $stage.rpt]
-    if {![file exists $stage_report]} {
-      continue
-    }
-    set channel [open $stage_report]
-    set text [read $channel]
-    close $channel
-    if {[regexp "insertion $corner: registers \\d+, min \\S+, mean (\[0-9.\]+)" $text -> mean]} {
-      puts "setup: partition insertion at $corner from $stage_report"
-      return $mean
-    }
+  if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> slews]} {
+    error "setup: no table $template in $view"
   }
-  puts "setup: no partition view or tree report for $corner, taking 300 ps of insertion"
-  return 300.0
+  set earliest [expr {[interpolate [split $slews ,] [split $values ,] $slew] / $early_derate}]
+
+  set report [file join [file dirname $partition_lib] final.rpt]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp "insertion $corner: registers (\\d+), min (\[0-9.\]+), mean (\[0-9.\]+)" $text -> count least mean]} {
+    error "setup: no $corner insertion line in $report"
+  }
+  return [list $count [expr {$earliest + $mean - $least}]]
+}
+
+# Mean of the early and late arrival at the partitions' clock pins
+proc mean_tap_latency {corner} {
+  set times {}
+  foreach inst [instances_of lag_slice] {
+    lassign [htree::arrival [get_pins [$inst getName]/core_clk] $corner] early late
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Slew of the clock at a pin, from the path report, which can name the corner
+proc clock_slew {pin corner} {
+  with_output_to_variable text {
+    report_checks -to $pin -unconstrained -fields slew -scene $corner -path_delay max
+  }
+  set slew 0.0
+  regexp -line "^\\s*(\[0-9.\]+)\\s+\\S+\\s+\\S+ \[v^\] $pin " $text -> slew
+  return $slew
+}
+
+# Mean register arrival of the top, of the partitions and of the flat engine at a corner
+# The top's port budgets count from the top's registers in its own sessions, and from every
+# register of both levels in the flat design. Returns {top partitions flat} in ps.
+proc register_means {corner} {
+  set top_sinks [dict get [::clock_arrival::sinks core_clk] $corner]
+  set top [::clock_arrival::mean $top_sinks]
+  set tap_pin [get_full_name [get_pins [[lindex [instances_of lag_slice] 0] getName]/core_clk]]
+  lassign [partition_register_insertion $corner [clock_slew $tap_pin $corner]] count insertion
+  set partitions [expr {[mean_tap_latency $corner] + $insertion}]
+  set copies [llength [instances_of lag_slice]]
+  set flat [expr {([dict size $top_sinks] * $top + $copies * $count * $partitions) / \
+    ([dict size $top_sinks] + $copies * $count)}]
+  return [list $top $partitions $flat]
+}
+
+# Hold margin for the top's repair
+# A flat session counts the input budgets from the flat mean. Where that lies before the top's
+# own mean, every input path has that much less hold there, so the repair adds the difference to
+# its margin.
+proc flat_hold_margin {margin} {
+  set extra 0.0
+  foreach corner {slow fast} {
+    lassign [register_means $corner] top partitions flat
+    puts [format "clock means %s: top registers %.1f ps, partition registers %.1f ps, flat %.1f ps" \
+      $corner $top $partitions $flat]
+    set extra [expr {max($extra, $top - $flat)}]
+  }
+  puts [format "hold margin %.1f ps (%.1f for the flat offset)" [expr {$margin + $extra}] $extra]
+  return [expr {$margin + $extra}]
 }
 
 # Linear interpolation in a table, held at its ends
