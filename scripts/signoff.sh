@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of every level from the checkout: both levels to GDS, the sign-off command at the
-# partition and then the top, and the project's own checks. Ends with each verdict.
+# partition and then the top, and the project's own checks. Ends with each verdict and its time.
+# SIGNOFF_ARGS goes on to both sign-off runs (--record, --release).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -8,14 +9,16 @@ mkdir -p build/signoff
 results=()
 failed=0
 
+started=$SECONDS
 record() {
-    results+=("$(printf '%-22s %s' "$1" "$2")")
+    results+=("$(printf '%-22s %-60s %5d s' "$1" "$2" $((SECONDS - step_start)))")
 }
 
 run() {
     local name=$1
     shift
     local log=build/signoff/$name.log
+    step_start=$SECONDS
     if "$@" > "$log" 2>&1; then
         record "$name" "PASS"
     else
@@ -29,7 +32,9 @@ run layouts make final-lag_slice views-lag_slice final-fundao_caf
 
 # the sign-off command, one whole run a level
 for level in lag_slice fundao_caf; do
-    signoff run signoff/$level.toml --out build/signoff/$level -j 8 > build/signoff/$level.log 2>&1
+    step_start=$SECONDS
+    # shellcheck disable=SC2086
+    signoff run signoff/$level.toml --out build/signoff/$level -j 8 ${SIGNOFF_ARGS:-} > build/signoff/$level.log 2>&1
     record "signoff $level" "$(grep -E '^SIGNOFF ' build/signoff/$level.log | tail -1)"
     grep -q '^SIGNOFF PASS' build/signoff/$level.log || failed=1
 done
@@ -47,4 +52,5 @@ run xcheck tools/xcheck.sh
 run bench-four-state tools/bench_four_state.sh 1
 
 printf '%s\n' "${results[@]}"
+printf 'total %d s, %s\n' $((SECONDS - started)) "$(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')"
 exit $failed
