@@ -25,5 +25,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 08a,fundao_caf,route,75.9,0,10.0,0,0,2810.8,"port buffers, scan-enable repair; Rect Only at u_slice7 core_clk cleared by routing the 14 nets at the marker again; sign-off electrical passes"
 07a,fundao_caf,final,49.7,0,9.4,,0,2807.6,"power mesh: M8 pairs on the partitions' middle lines, M7 bridges (16-row stack), M9 3.0 um; sign-off drop 1.39/1.22% (was 3.46/2.75%), routing passes, deck fails M6.W.2 at the 16-row stacks"
 09a,fundao_caf,signoff,56.5,0,8.9,0,0,2787.6,"one eight-row stack a bridge; M6.W.2 cleared; SIGNOFF PASS, 29 checks; drop 1.52/1.38%"
-10a,fundao_caf,final,56.5,0,8.9,0,0,2787.6,"run 09 rebuilt from an empty build folder at 747c8e7 (frozen outline): flat figures equal; means by level: top 425.9 ps, partitions 390.0 ps, flat 395.2 ps at SS"
+10a,fundao_caf,final,,,,,,,"run 09 rebuilt from an empty build folder at 747c8e7 (frozen outline): flat figures equal; means by level: top 425.9 ps, partitions 390.0 ps, flat 395.2 ps at SS"
 10b,fundao_caf,final,57.8,0,9.0,0,0,2794.8,"top tree aimed at the partitions' mean register insertion, last chain buffer trimmed, hold repair with the flat offset; top 392.7 ps, partitions 391.4 ps at SS; flat hold +26.1/+9.0 ps"

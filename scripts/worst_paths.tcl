@@ -2,6 +2,9 @@
 
 set level [expr {[info exists ::env(WORST_LEVEL)] ? $::env(WORST_LEVEL) : "lag_slice"}]
 set count [expr {[info exists ::env(WORST_COUNT)] ? $::env(WORST_COUNT) : 20}]
+if {![info exists ::env(FLOW_OUT)]} {
+  set ::env(FLOW_OUT) [file join [file dirname [info script]] .. build $level]
+}
 source [file join [file dirname [info script]] .. flow $level setup.tcl]
 set report [file join [expr {[info exists ::env(WORST_OUT)] ? $::env(WORST_OUT) : $out}] worst_paths.rpt]
 set ::clock_tree_built 1
