@@ -27,3 +27,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 09a,fundao_caf,signoff,56.5,0,8.9,0,0,2787.6,"one eight-row stack a bridge; M6.W.2 cleared; SIGNOFF PASS, 29 checks; drop 1.52/1.38%"
 10a,fundao_caf,final,,,,,,,"run 09 rebuilt from an empty build folder at 747c8e7 (frozen outline): flat figures equal; means by level: top 425.9 ps, partitions 390.0 ps, flat 395.2 ps at SS"
 10b,fundao_caf,final,57.8,0,9.0,0,0,2794.8,"top tree aimed at the partitions' mean register insertion, last chain buffer trimmed, hold repair with the flat offset; top 392.7 ps, partitions 391.4 ps at SS; flat hold +26.1/+9.0 ps"
+11a,both,final,14.3,0,9.0,0,0,,"worst 20 setup and hold paths of each level and the flat engine grouped: ripple carry chains (butterfly, divider), hold at the repair margin; no fix this round"
