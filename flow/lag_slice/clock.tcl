@@ -25,7 +25,9 @@ report_stage $out clock_tree
 
 # repair at both corners; the hold margin covers flat timing at the top, which read hold
 # inside a partition some 5 ps worse than alone
-repair_timing -setup
+# Without a setup margin the repair stopped at 0 ps, and the butterfly's carry chains ended
+# 14 ps over the clock after routing. A margin of 30 ps costs 0.3% of cell area.
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

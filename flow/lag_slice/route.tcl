@@ -16,7 +16,7 @@ report_stage $out global_route
 # column, and the rerouted nets then lost 25 to 100 ps.
 global_route -start_incremental
 repair_with_scan_enable -slew_margin 10 -cap_margin 10
-repair_timing -setup -sequence vt_swap
+repair_timing -setup -sequence vt_swap -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
