@@ -215,6 +215,85 @@ at the slow corner, and the report fails::
 A copy with ``u_slice3/core_clk`` taken off its net fails with
 ``FAULT u_slice3/core_clk is not connected``.
 
+Replica hops
+------------
+
+The replica chain hops from partition to partition, ``u_slice0`` to ``u_slice1`` and on to
+``u_slice7``. Each hop runs from lane 3's replica register in one partition to lane 0's in the
+next, across the channel between them (down the east end margin for ``u_slice3`` to
+``u_slice4``). The two registers sit on two different partition trees, each behind its own
+replica clock gate, and the two clocks part in the H-tree. They part at the root for ``u_slice1``
+to ``u_slice2`` and ``u_slice5`` to ``u_slice6``, at ``clk_htree_l1_west`` or ``_east`` for the
+other hops within a half, and only at ``clk_htree_l2_3`` for ``u_slice3`` to ``u_slice4``, whose
+partitions form one column.
+
+We treat the hops as the first risk of the tree. The data path of a hop is the shortest path
+between two partitions, a port buffer on each side and a few microns of wire, so any difference
+between the two clocks goes straight into the hold slack. No single-level run sees that
+difference. The partition is closed against its own mean register arrival with -40 ps of
+minimum input delay on ``rep_in_*``, and the top is timed with the partition's timing view. Only
+the flat run puts both partition trees and the unshared branches of the H-tree, each with its
+5% derate, on one path. The hold delay that covers the hop lies inside the capturing partition,
+between ``rep_in_*`` and lane 0, where the partition's hold repair put it. A hop that lost hold
+would corrupt the replica for every lane behind it.
+
+The flat timing script ("fundao-caf target scripts", section "Flat timing") prints one row for
+each hop, with the worst setup and hold slack in the functional mode at SS and FF. For the worst
+hold path it gives the clock arrival at the launching and the capturing register as the check
+takes them, early at the launch and late at the capture, before the common part of the tree is
+given back. The last column counts the top's cells on that path, with their masters. The flat
+run on the layouts of commit 3b88ea6 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+     - clock at launch : capture, hold path, SS / FF (ps)
+     - top cells on the hold path
+   * - ``u_slice0`` to ``u_slice1``
+     - +456.5 / +701.0
+     - +273.1 / +129.1
+     - 364.4 : 419.9 / 193.1 : 221.2
+     - 0
+   * - ``u_slice1`` to ``u_slice2``
+     - +444.7 / +692.8
+     - +269.0 / +128.7
+     - 365.7 : 417.2 / 193.8 : 217.8
+     - 0
+   * - ``u_slice2`` to ``u_slice3``
+     - +455.3 / +700.5
+     - +274.1 / +129.4
+     - 363.4 : 417.5 / 190.8 : 218.1
+     - 0
+   * - ``u_slice3`` to ``u_slice4``
+     - +439.8 / +690.9
+     - +288.5 / +137.7
+     - 363.6 : 417.4 / 191.1 : 218.0
+     - 0
+   * - ``u_slice4`` to ``u_slice5``
+     - +455.0 / +700.0
+     - +274.5 / +129.9
+     - 363.5 : 417.3 / 191.0 : 217.8
+     - 0
+   * - ``u_slice5`` to ``u_slice6``
+     - +449.1 / +698.9
+     - +264.3 / +122.4
+     - 363.4 : 420.0 / 190.8 : 221.3
+     - 0
+   * - ``u_slice6`` to ``u_slice7``
+     - +453.8 / +699.5
+     - +275.9 / +130.6
+     - 365.8 : 418.5 / 193.9 : 220.5
+     - 0
+
+The capture comes 52 to 57 ps after the launch at SS and 24 to 31 ps at FF. Most of that is
+the derate on the two arrivals, and the check gives the part on the shared tree back. The hop
+``u_slice5`` to ``u_slice6``, whose clocks part at the root, has the least hold slack (+122.4 ps
+at FF), and ``u_slice3`` to ``u_slice4`` the most (+137.7 ps). The top has no cell on any hop,
+so all of the hold delay is the partition's own.
+
 Not yet done
 ------------
 

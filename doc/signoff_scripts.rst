@@ -102,6 +102,33 @@ clock that starts at the root buffer.
 The budgets of the top's ports count from the mean register arrival, as in every other session
 after the clock tree. Here the mean is taken over the flat design, partition flops included.
 
+Each session also prints the rows of three tables, and the summary gathers them for each mode
+into reStructuredText list-tables that can be pasted into a document. The partitions are taken
+in the order in which the replica passes them (``--chain``).
+
+* Replica hops. For each pair of neighbours, the worst setup and hold path from the registers
+  that drive one partition's ``rep_out_*`` through the next one's ``rep_in_*``, the clock
+  arrival at both ends of the worst hold path, and the top's cells on that path.
+* Broadcast. The worst setup and hold slack through each partition's ``bc_*`` pins, and a check
+  of the latency in cycles. From each partition's pins the script walks back through the top,
+  register by register and up to four stages, leaving scan inputs out. The registers found for
+  all eight partitions are the common source, and each of them must be the same number of
+  stages from every partition. Inside the first partition of the chain it walks forward from
+  ``bc_i`` and from ``bc_q`` to the first register of each lane (``u_laneN.`` in the name), and
+  all four lanes must be reached at the same stage. The partitions are copies of one netlist,
+  so one copy stands for all.
+* Partitions to the merger. The worst setup and hold slack through each partition's
+  ``srf_req`` and ``srf_addr`` (srf in), ``srf_rdata`` and ``srf_rexp`` (srf out), ``pk_*``
+  (pk out) and ``ctl_done`` (ctl out).
+
+Every row must be in every session's log. A row that is missing, repeated, unexpected or
+unreadable stops the run with exit 2, as a missing figure does. A row of ``none``, where the
+timer found no path, is a fail (exit 1), and so are a partition without a launching register,
+uneven stages from the common source and lanes reached at different stages. The slack in the
+tables is not judged again, because the session's worst setup and hold cover every path. With
+``--logs DIR`` the script judges the logs of an earlier run again without the timer, and writes
+nothing.
+
 .. list-table::
    :header-rows: 1
 
@@ -115,6 +142,10 @@ after the clock tree. Here the mean is taken over the flat design, partition flo
      - ``constraints/fundao_caf_MODE.sdc``
    * - ``--modes``, ``--corners``
      - ``func shift``, ``SS FF``
+   * - ``--chain``
+     - ``u_slice0`` to ``u_slice7``, in order
+   * - ``--logs DIR``
+     - none, the timer runs
    * - ``--timer``, ``--jobs``
      - OpenSTA with one thread, 4 sessions at once
    * - ``--out``
@@ -200,11 +231,20 @@ cells.
      - 7,447
      - 643.3 of 24,016.1 um2 (2.68%)
 
+The flat run on the layouts of commit 3b88ea6 puts every partition two register stages from
+the common source in its tables. The nearest common registers are the ingress's scaled sample
+(``mid_valid``, ``mid_clear``, ``mid_i``, ``mid_q``) and the core reset synchronizer, and none of
+the 79 common registers is at uneven stages. ``bc_i`` and ``bc_q`` reach all four lanes two
+stages after the partition's pins. The worst hold through ``bc_*`` is +52.1 ps (``u_slice0`` at
+FF), and between a partition and the merger +47.1 ps (ctl out of ``u_slice2`` at FF). The worst
+setup on these paths is +217.4 ps (pk out of ``u_slice3`` at SS). The replica hops are discussed
+in the clock tree document ("fundao-caf clock tree", section "Replica hops").
+
 Seen to fail
 ------------
 
-``tests/cases/targets_bad`` holds one bad input for each script, with the words that its
-``FAIL`` line must contain in a ``.failures`` file beside it:
+``tests/cases/targets_bad`` holds at least one bad input for each script, with the words that
+its ``FAIL`` line must contain in a ``.failures`` file beside it:
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +262,17 @@ Seen to fail
        setup uncertainty on ``core_clk``
      - ``tools/flat_timing.sh --modes func --corners SS --sdc func=tests/cases/targets_bad/late_clock.sdc``
      - ``setup func SS`` (-15.7 ps) and ``insertion func SS`` (621.4 ps)
+   * - ``wrong_chain/func_SS.log``, the log of a functional SS session run with the chain's
+       bottom row taken west to east (``--chain u_slice0 u_slice1 u_slice2 u_slice3 u_slice7
+       u_slice6 u_slice5 u_slice4``)
+     - ``flat_timing.py --logs tests/cases/targets_bad/wrong_chain --modes func --corners SS``
+       with the same ``--chain``
+     - ``hop u_slice3 u_slice7``, ``hop u_slice7 u_slice6``, ``hop u_slice6 u_slice5`` and
+       ``hop u_slice5 u_slice4``, setup and hold (no path)
 
 The SDC sources the committed one by a path from the repository's root, where the timer runs.
+The log holds only the figure and row lines of the session, so the case needs no layout. The
+same log cut short inside the hop rows stops with exit 2 and names the first row it lacks.
 
 Not yet done
 ------------

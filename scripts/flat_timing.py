@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
 import pathlib
 import re
@@ -17,6 +18,9 @@ INSERTION_LIMIT = 595.0
 SKEW_LIMIT = 100.0
 LIBRARY_LISTS = {"SS": "SLOW_LIBS", "FF": "FAST_LIBS"}
 FIGURES = ("partitions", "unannotated", "setup", "hold", "registers", "macros", "insertion", "skew")
+LANES = 4
+CHECKS = ("setup", "hold")
+GROUPS = {"srf_in": "srf in", "srf_out": "srf out", "pk_out": "pk out", "ctl_out": "ctl out"}
 
 
 report = {"path": None, "lines": []}
@@ -96,24 +100,223 @@ def number(figures, name, index, log):
         cannot_run(f"no figure {name} in {log}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    build = ROOT / "build"
-    parser.add_argument("--top-netlist", type=pathlib.Path, default=build / "fundao_caf" / "final.v")
-    parser.add_argument("--partition-netlist", type=pathlib.Path, default=build / "lag_slice" / "lag_slice.v")
-    parser.add_argument("--top-spef", default=str(build / "fundao_caf" / "final.spef"),
-                        help="parasitics of the top; CORNER in the name becomes SS or FF")
-    parser.add_argument("--partition-spef", default=str(build / "lag_slice" / "lag_slice.spef"),
-                        help="parasitics of one partition; CORNER in the name becomes SS or FF")
-    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
-                        help="constraints of a mode; default constraints/fundao_caf_MODE.sdc")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(LIBRARY_LISTS))
-    parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
-    parser.add_argument("--jobs", type=int, default=4, help="sessions at once")
-    parser.add_argument("--out", type=pathlib.Path, default=build / "targets" / "flat")
-    args = parser.parse_args()
+def read_rows(log):
+    rows = {}
+    for line in log.read_text(errors="replace").splitlines():
+        if not line.startswith("row "):
+            continue
+        key, colon, values = line.partition(" : ")
+        if not colon:
+            cannot_run(f"unreadable line in {log}: {line}")
+        key = tuple(key.split()[1:])
+        if key in rows:
+            cannot_run(f"row {' '.join(key)} twice in {log}")
+        rows[key] = values.split()
+    return rows
 
+
+class Rows:
+    """The table rows of one session, each taken once, so that a missing, extra or garbled row
+    stops the run instead of leaving a gap in a table."""
+
+    def __init__(self, log):
+        self.log = log
+        self.rows = read_rows(log)
+
+    def take(self, *key):
+        if key not in self.rows:
+            cannot_run(f"no row {' '.join(key)} in {self.log}")
+        return self.rows.pop(key)
+
+    def bad(self, key):
+        cannot_run(f"unreadable row {' '.join(key)} in {self.log}")
+
+    def values(self, key, kinds):
+        """None for a row of "none", else its values converted by kinds."""
+        values = self.take(*key)
+        if values == ["none"]:
+            return None
+        if len(values) != len(kinds):
+            self.bad(key)
+        try:
+            converted = [kind(value) for kind, value in zip(kinds, values)]
+        except ValueError:
+            self.bad(key)
+        if any(isinstance(value, float) and not math.isfinite(value) for value in converted):
+            self.bad(key)
+        return converted
+
+    def finish(self):
+        if self.rows:
+            cannot_run(f"row {' '.join(next(iter(self.rows)))} is not expected in {self.log}")
+
+
+def clock_time(text):
+    return None if text == "-" else float(text)
+
+
+def masters(text):
+    """{master: count} from "HB1xp67_ASAP7_75t_R*2,BUFx2_ASAP7_75t_R*1", or {} from "-"."""
+    found = {}
+    if text == "-":
+        return found
+    for entry in text.split(","):
+        master, star, count = entry.rpartition("*")
+        if not star or not master or master in found:
+            raise ValueError(text)
+        found[master] = int(count)
+    return found
+
+
+def stages(text):
+    return None if text == "none" else int(text)
+
+
+def read_tables(log, chain, faults, session):
+    """The hop, broadcast and merger rows of one session, with the faults they show."""
+    rows = Rows(log)
+    tables = {"hops": {}, "broadcast": {}, "merger": {}}
+
+    for first, second in zip(chain, chain[1:]):
+        for check in CHECKS:
+            key = ("hop", first, second, check)
+            hop = rows.values(key, (float, clock_time, clock_time, int, masters))
+            if hop is None:
+                faults.append(f"hop {first} {second} {check} {session} no path")
+            elif hop[3] != sum(hop[4].values()):
+                rows.bad(key)
+            tables["hops"][first, second, check] = hop
+
+    for partition in chain:
+        entry = {}
+        for check in CHECKS:
+            slack = rows.values(("broadcast", partition, check), (float,))
+            if slack is None:
+                faults.append(f"broadcast {partition} {check} {session} no path")
+            entry[check] = None if slack is None else slack[0]
+        entry["launching"], entry["stages"] = rows.values(("broadcast", partition, "stages"), (int, stages))
+        if entry["launching"] == 0:
+            faults.append(f"broadcast {partition} {session} no launching register")
+        tables["broadcast"][partition] = entry
+    source = rows.values(("source",), (int, int, int, str))
+    tables["source"] = source
+    depths = {entry["stages"] for entry in tables["broadcast"].values()}
+    if source is None or source[0] == 0 or None in depths:
+        faults.append(f"broadcast {session} no common source")
+    elif len(depths) > 1 or source[1]:
+        faults.append(f"broadcast {session} uneven stages from the common source")
+
+    tables["lanes"] = {}
+    for bus in ("bc_i", "bc_q"):
+        key = ("lanes", chain[0], bus)
+        values = rows.take(*key)
+        lanes = {}
+        if values != ["none"]:
+            for value in values:
+                lane, equals, depth = value.partition("=")
+                if not equals or lane in lanes or not depth.isdigit():
+                    rows.bad(key)
+                lanes[lane] = int(depth)
+        if len(lanes) != LANES or len(set(lanes.values())) != 1:
+            faults.append(f"lanes {bus} {session} {len(lanes)} lanes at stages "
+                          f"{','.join(map(str, lanes.values())) or 'none'}")
+        tables["lanes"][bus] = lanes
+
+    for partition in chain:
+        for group in GROUPS:
+            for check in CHECKS:
+                slack = rows.values(("merger", partition, group, check), (float,))
+                if slack is None:
+                    faults.append(f"merger {partition} {group} {check} {session} no path")
+                tables["merger"][partition, group, check] = None if slack is None else slack[0]
+
+    rows.finish()
+    return tables
+
+
+def slack_text(value):
+    return "none" if value is None else f"{value:+.1f}"
+
+
+def list_table(header, rows):
+    say(".. list-table::")
+    say("   :header-rows: 1")
+    say()
+    for row in [header, *rows]:
+        for index, cell in enumerate(row):
+            say(f"   {'*' if index == 0 else ' '} - {cell}")
+    say()
+
+
+def print_tables(mode, corners, chain, tables):
+    """The session tables of one mode as reStructuredText, corners side by side in a cell."""
+    names = " / ".join(corners)
+
+    def across(values):
+        return " / ".join(values)
+
+    def cells(hop):
+        if hop is None:
+            return "none"
+        listed = ", ".join(f"{count} ``{master}``" for master, count in sorted(hop[4].items()))
+        return f"{hop[3]} ({listed})" if listed else str(hop[3])
+
+    def clocks(hop):
+        if hop is None:
+            return "none"
+        return " : ".join("-" if time is None else f"{time:.1f}" for time in hop[1:3])
+
+    def slack(hop):
+        return slack_text(None if hop is None else hop[0])
+
+    say(f"Replica hops, {mode} mode")
+    say()
+    rows = []
+    for first, second in zip(chain, chain[1:]):
+        setups = [tables[corner]["hops"][first, second, "setup"] for corner in corners]
+        holds = [tables[corner]["hops"][first, second, "hold"] for corner in corners]
+        hold_cells = [cells(hop) for hop in holds]
+        if len(set(hold_cells)) > 1:
+            hold_cells = [f"{corner} {text}" for corner, text in zip(corners, hold_cells)]
+        rows.append([f"``{first}`` to ``{second}``", across(map(slack, setups)), across(map(slack, holds)),
+                     across(map(clocks, holds)), ", ".join(dict.fromkeys(hold_cells))])
+    list_table(["hop", f"setup {names} (ps)", f"hold {names} (ps)",
+                f"clock at launch : capture, hold path, {names} (ps)", "top cells on the hold path"], rows)
+
+    # The structure is the same at every corner, so the first one gives it.
+    first_corner = tables[corners[0]]
+    say(f"Broadcast, {mode} mode")
+    say()
+    rows = []
+    for partition in chain:
+        entries = [tables[corner]["broadcast"][partition] for corner in corners]
+        stages = first_corner["broadcast"][partition]["stages"]
+        rows.append([f"``{partition}``", str(entries[0]["launching"]), "none" if stages is None else str(stages),
+                     across(slack_text(entry["setup"]) for entry in entries),
+                     across(slack_text(entry["hold"]) for entry in entries)])
+    list_table(["partition", "launching registers", "stages from the common source",
+                f"setup {names} (ps)", f"hold {names} (ps)"], rows)
+    source = first_corner["source"]
+    if source:
+        units = " and ".join(f"``{unit}``" for unit in source[3].split(","))
+        say(f"Common source: {source[0]} registers of the top feed every partition, {source[1]} of them at "
+            f"uneven stages. The nearest are {source[2]} registers of {units}.")
+    for bus, lanes in first_corner["lanes"].items():
+        listed = ", ".join(f"{lane} {depth}" for lane, depth in lanes.items()) or "none"
+        say(f"Stages from ``{chain[0]}/{bus}`` to the first register of each lane: {listed}.")
+    say()
+
+    for corner in corners:
+        merger = tables[corner]["merger"]
+        say(f"Partitions to the merger, {mode} mode, {corner}, setup / hold (ps)")
+        say()
+        rows = [[f"``{partition}``"] + [across(slack_text(merger[partition, group, check]) for check in CHECKS)
+                                        for group in GROUPS]
+                for partition in chain]
+        list_table(["partition", *GROUPS.values()], rows)
+
+
+def run_sessions(args):
     sdcs = {mode: ROOT / "constraints" / f"fundao_caf_{mode}.sdc" for mode in args.modes}
     for entry in args.sdc:
         mode, _, path = entry.partition("=")
@@ -146,14 +349,56 @@ def main():
                          "FLAT_TOP_NETLIST": str(top_netlist), "FLAT_PARTITION_NETLIST": str(partition_netlist),
                          "FLAT_TOP_SPEF": str(pathlib.Path(args.top_spef.replace("CORNER", corner)).resolve()),
                          "FLAT_PARTITION_SPEF":
-                             str(pathlib.Path(args.partition_spef.replace("CORNER", corner)).resolve())}
+                             str(pathlib.Path(args.partition_spef.replace("CORNER", corner)).resolve()),
+                         "FLAT_CHAIN": " ".join(args.chain)}
                 sessions.append(pool.submit(run_session, args.timer, mode, corner, sdcs[mode], files, out))
-    results = [session.result() for session in sessions]
+    return [session.result() for session in sessions]
+
+
+def saved_sessions(args):
+    """The logs of an earlier run, judged again without the timer."""
+    results = []
+    for mode in args.modes:
+        for corner in args.corners:
+            log = args.logs / f"{mode}_{corner}.log"
+            if not log.is_file():
+                cannot_run(f"no file {log}")
+            results.append((mode, corner, 0, log))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    build = ROOT / "build"
+    parser.add_argument("--top-netlist", type=pathlib.Path, default=build / "fundao_caf" / "final.v")
+    parser.add_argument("--partition-netlist", type=pathlib.Path, default=build / "lag_slice" / "lag_slice.v")
+    parser.add_argument("--top-spef", default=str(build / "fundao_caf" / "final.spef"),
+                        help="parasitics of the top; CORNER in the name becomes SS or FF")
+    parser.add_argument("--partition-spef", default=str(build / "lag_slice" / "lag_slice.spef"),
+                        help="parasitics of one partition; CORNER in the name becomes SS or FF")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="constraints of a mode; default constraints/fundao_caf_MODE.sdc")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(LIBRARY_LISTS))
+    parser.add_argument("--chain", nargs="+", default=[f"u_slice{index}" for index in range(COPIES)],
+                        help="the partitions in the order the replica passes them")
+    parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at once")
+    parser.add_argument("--out", type=pathlib.Path, default=build / "targets" / "flat")
+    parser.add_argument("--logs", type=pathlib.Path, metavar="DIR",
+                        help="judge the session logs MODE_CORNER.log in DIR again, without the timer, "
+                             "and write nothing")
+    args = parser.parse_args()
+
+    if len(args.chain) != COPIES or len(set(args.chain)) != COPIES:
+        cannot_run(f"--chain names {len(set(args.chain))} partitions, not {COPIES}")
+    results = saved_sessions(args) if args.logs else run_sessions(args)
 
     say(f"{'mode':6} {'corner':6} {'setup wns':>10} {'tns':>10} {'hold wns':>10} {'tns':>10} "
           f"{'insertion':>10} {'skew':>8}")
     faults = []
     rows = []
+    tables = {mode: {} for mode in args.modes}
     for mode, corner, status, log in results:
         figures = read_figures(log)
         if status is None:
@@ -184,6 +429,7 @@ def main():
             faults.append(f"insertion {mode} {corner} {insertion:.1f} ps over {INSERTION_LIMIT:.0f}")
         if corner == "SS" and skew > SKEW_LIMIT:
             faults.append(f"skew {mode} {corner} {skew:.1f} ps over {SKEW_LIMIT:.0f}")
+        tables[mode][corner] = read_tables(log, args.chain, faults, f"{mode} {corner}")
 
     say()
     for mode, corner, figures in rows:
@@ -191,6 +437,10 @@ def main():
         say(f"{mode} {corner}: {registers[0]} registers at {registers[1]} to {registers[2]} ps, "
               f"{macros[0]} macro clock pins at {macros[1]} to {macros[2]} ps")
         say(f"{mode} {corner}: latest {figures['insertion'][1]}, earliest {figures['skew'][1]}")
+
+    for mode in args.modes:
+        say()
+        print_tables(mode, args.corners, args.chain, tables[mode])
 
     if faults:
         finish(1, "FAIL: " + ", ".join(faults))

@@ -86,6 +86,9 @@ step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \
     python3 scripts/targets/slvt_share.py tests/cases/targets_bad/slvt_heavy.v
 step hold-bad must_fail tests/cases/targets_bad/hold_heavy.failures \
     python3 scripts/targets/hold_share.py tests/cases/targets_bad/hold_heavy.v
+step flat-tables-bad must_fail tests/cases/targets_bad/wrong_chain.failures \
+    python3 scripts/flat_timing.py --logs tests/cases/targets_bad/wrong_chain --modes func --corners SS \
+    --chain u_slice0 u_slice1 u_slice2 u_slice3 u_slice7 u_slice6 u_slice5 u_slice4
 
 echo
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
