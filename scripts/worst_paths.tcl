@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 # Endpoints first, then each path in full, so that the paths can be grouped by cause.
 set channel [open $report w]
 close $channel
-foreach {corner delay} {slow max fast min} {
+foreach {corner delay} {slow max fast min slow min} {
   report_checks -path_delay $delay -scene $corner -group_path_count $count -endpoint_path_count 1 \
     -format end >> $report
   report_checks -path_delay $delay -scene $corner -group_path_count $count -endpoint_path_count 1 \

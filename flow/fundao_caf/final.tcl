@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $root scripts htree_report.tcl]
 set ::clock_tree_built 1
-load_top_design [file join $out route.odb] {slow fast}
+load_top_design [file join $out eco.odb] {slow fast}
 set_propagated_clock [all_clocks]
 
 # Layout checks

@@ -1,0 +1,87 @@
+# Top ECO: hold repair on the extracted route, with the flat offset, and the touched nets routed again
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $root scripts htree_report.tcl]
+set ::clock_tree_built 1
+load_top_design [file join $out route.odb] {slow fast}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted timing
+# The route stage repairs hold on global-route estimates, which put the top's registers 28 ps
+# later than extraction does and a scan input's one buffer 17 ps slower, so the repair is done
+# once more here on the extracted route.
+extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+foreach corner {slow fast} {
+  puts [format "eco: before, %s hold wns %.1f ps" $corner [worst_slack -min -scene $corner]]
+}
+
+# Hold repair
+# Cells that exist keep their place: only the new buffers are legalized.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin [flat_hold_margin 5]
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "eco: [llength $added] cells added"
+
+# Routing of the touched nets
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+      lappend touched [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "eco: routing [llength $touched] nets again"
+global_route -end_incremental
+detailed_route -output_drc [file join $out eco_drc.rpt]
+set markers [finish_route]
+puts "eco: $markers router markers left"
+set antennas [check_antennas -report_file [file join $out eco_antenna.rpt]]
+puts "eco: $antennas antenna violations"
+
+# Fillers
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Extracted timing after the ECO
+extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+foreach corner {slow fast} {
+  puts [format "eco: after, %s hold wns %.1f ps, setup wns %.1f ps" $corner \
+    [worst_slack -min -scene $corner] [worst_slack -max -scene $corner]]
+}
+report_stage $out eco
+report_corners $out eco
+save_stage $out eco
+if {$markers} {
+  error "eco: $markers router markers left"
+}
