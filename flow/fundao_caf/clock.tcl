@@ -189,11 +189,18 @@ while {$landing < $target} {
 }
 
 # Trim
-# The chain's last buffer is swapped through faster cells, or taken out, whichever lands nearest.
+# The chain's last buffer is tried in each buffer size and threshold, and taken out, and the
+# nearest landing is kept.
 if {[llength $chain_cells]} {
   set last [lindex $chain_cells end]
   set best [list [expr {abs($landing - $target)}] $delay_cell $landing]
-  foreach cell {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+  set trials {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+    foreach vt {R L SL} {
+      lappend trials ${size}_ASAP7_75t_$vt
+    }
+  }
+  foreach cell $trials {
     $last swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
     set trial [mean_clock_arrival core_clk slow]
