@@ -42,7 +42,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: FORCE all test targets signoff htree-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
+.PHONY: FORCE all test targets signoff handoff htree-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=place-%)
 
@@ -184,3 +184,109 @@ signoff:
 test:
 	scripts/test.sh
 
+# Hand-off views of both levels in build/handoff, taken from the final databases and views as
+# they stand (make final-LEVEL, views-lag_slice and htree-fundao_caf build those). The inputs
+# are named through "build/./", which make takes for other files than the targets of the layout
+# rules, so that it never starts a layout stage for them. A missing input stops make with "No
+# rule to make target".
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FROM := $(BUILD)/.
+CORNERS := slow typical fast
+copy = mkdir -p $(@D) && cp $< $@
+
+HANDOFF_PARTITION := $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v \
+  $(CORNERS:%=lag_slice_%.lib) lag_slice_nominal.spef lag_slice_func.sdc lag_slice_shift.sdc \
+  lag_slice_pins.csv lag_slice_port_budgets.csv)
+HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v lag_slice.v fundao_caf.lef \
+  $(CORNERS:%=fundao_caf_%.lib) fundao_caf_nominal.spef fundao_caf_func.sdc fundao_caf_shift.sdc htree.rpt)
+HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
+
+handoff:
+	$(MAKE) final-lag_slice views-lag_slice final-fundao_caf htree-fundao_caf
+	$(MAKE) $(HANDOFF)/MANIFEST
+
+# partition: the views of views-lag_slice, and the committed tables
+$(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v $(CORNERS:%=lag_slice_%.lib)): \
+  $(HANDOFF)/lag_slice/%: $(HANDOFF_FROM)/lag_slice/%
+	$(copy)
+
+$(HANDOFF)/lag_slice/%.csv: doc/generated/%.csv
+	$(copy)
+
+doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/lag_slice/final.odb scripts/handoff/pin_order.tcl
+	mkdir -p $(@D) $(HANDOFF)/work
+	PIN_DATABASE=$< PIN_TABLE=$@ $(call layout_stage,scripts/handoff/pin_order.tcl,$(HANDOFF)/work/pin_order.log) \
+	  || { tail -3 $(HANDOFF)/work/pin_order.log; exit 1; }
+
+doc/generated/lag_slice_port_budgets.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
+  constraints/lag_slice_func.sdc constraints/lag_slice_shift.sdc
+	python3 scripts/handoff/port_budgets.py --level lag_slice -o $@
+
+# top: abstract and timing models by its view script, one corner a session, with each partition
+# by its own view of that corner
+$(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/bumps.csv \
+  flow/fundao_caf/views.tcl
+	mkdir -p $(@D)
+	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
+	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_abstract.log) \
+	  || { tail -3 $(@D)/views_abstract.log; exit 1; }
+
+$(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/final.spef \
+  $(HANDOFF_FROM)/lag_slice/lag_slice_%.lib constraints/fundao_caf_func.sdc flow/fundao_caf/views.tcl
+	mkdir -p $(@D)
+	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
+	  PARTITION_LIB=$(HANDOFF_FROM)/lag_slice/lag_slice_slow.lib \
+	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_$*.log) || { tail -3 $(@D)/views_$*.log; exit 1; }
+
+$(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.lef $(CORNERS:%=fundao_caf_%.lib)): $(HANDOFF)/fundao_caf/%: $(HANDOFF)/work/%
+	$(copy)
+
+$(HANDOFF)/fundao_caf/fundao_caf.gds: $(HANDOFF_FROM)/fundao_caf/fundao_caf.gds
+	$(copy)
+
+$(HANDOFF)/fundao_caf/fundao_caf.v: $(HANDOFF_FROM)/fundao_caf/final.v
+	$(copy)
+
+$(HANDOFF)/fundao_caf/lag_slice.v: $(HANDOFF_FROM)/lag_slice/lag_slice.v
+	$(copy)
+
+$(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_FROM)/fundao_caf/htree.rpt
+	$(copy)
+
+# Each level has one extraction, with the kit's only RC rules, which serves SS and FF alike.
+$(HANDOFF)/lag_slice/lag_slice_nominal.spef: $(HANDOFF_FROM)/lag_slice/lag_slice.spef
+	$(copy)
+
+$(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_FROM)/fundao_caf/final.spef
+	$(copy)
+
+$(HANDOFF)/lag_slice/%.sdc: constraints/%.sdc
+	$(copy)
+
+$(HANDOFF)/fundao_caf/%.sdc: constraints/%.sdc
+	$(copy)
+
+# every Liberty view read back in a fresh timer session, then the manifest
+$(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
+	mkdir -p $(@D)
+	LIBERTY_FILE=$< LIBERTY_CELL=$(firstword $(subst /, ,$*)) \
+	  $(call layout_stage,scripts/handoff/read_liberty.tcl,$@.log) || { tail -3 $@.log; exit 1; }
+	tail -1 $@.log | tee $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LIBS:$(HANDOFF)/%.lib=$(HANDOFF)/work/%.read) \
+  scripts/handoff/manifest.py
+	python3 scripts/handoff/manifest.py $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
+
+# pictures of the final layouts for the documents; the session needs the GUI for its highlights
+doc/images/lag_slice.png: $(HANDOFF_FROM)/lag_slice/final.def flow/pictures/lag_slice.tcl
+	mkdir -p $(@D) $(HANDOFF)/work
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/lag_slice.tcl > $(HANDOFF)/work/lag_slice_picture.log 2>&1 \
+	  || { tail -3 $(HANDOFF)/work/lag_slice_picture.log; exit 1; }
+
+doc/images/clock_tree.png: $(HANDOFF_FROM)/fundao_caf/final.def $(HANDOFF_FROM)/lag_slice/lag_slice.lef \
+  flow/pictures/clock_tree.tcl
+	mkdir -p $(@D) $(HANDOFF)/work
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PARTITION_LEF=$(word 2,$^) \
+	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/clock_tree.tcl > $(HANDOFF)/work/clock_tree_picture.log 2>&1 \
+	  || { tail -3 $(HANDOFF)/work/clock_tree_picture.log; exit 1; }

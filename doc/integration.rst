@@ -9,45 +9,99 @@ ports, registers and protocols are in doc/interface.rst, the floorplans in doc/f
 What is handed over
 -------------------
 
+``make handoff`` first brings both levels up to date (final layouts, the partition's views and
+the H-tree tap report), then gathers the views of both levels in ``build/handoff/``, one folder a
+level, and writes ``build/handoff/MANIFEST`` last, with the size and SHA-256 of every file. The
+top's abstract and timing models are written by ``make handoff`` itself, and each Liberty view of
+both levels is read back once in a fresh timer session before the manifest is written. A missing
+input stops it.
+
+The timing corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+ASAP7 has one set of extraction rules, so each level has a single extraction, and its SPEF
+serves the SS and the FF timing alike. The file names say ``nominal`` for that reason. The
+sign-off command's own SS and FF extractions of the top are identical files too.
+
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file in ``build/handoff/``
      - made by
-     - file
+     - corner and extraction
    * - assembled GDS of the top, partitions merged
+     - ``fundao_caf/fundao_caf.gds``
      - ``make final-fundao_caf``
-     - ``build/fundao_caf/fundao_caf.gds``
-   * - top netlist, partitions as instances
+     - final layout
+   * - top netlist, partitions as instances, without fill cells
+     - ``fundao_caf/fundao_caf.v``, with ``fundao_caf/lag_slice.v`` beside it
+     - ``make final-fundao_caf``, ``make final-lag_slice``
+     - final layout
+   * - top abstract: size, signal pins on their layers and edges, M1 to M7 closed, VDD and VSS
+       as one port a bump (the M8 and M9 straps under each 16 um pad), the rest of the mesh as
+       M8 and M9 obstructions
+     - ``fundao_caf/fundao_caf.lef``
+     - ``make handoff``
+     - final layout, bump sites of the floorplan
+   * - top timing models, one corner a file, partitions by their own model of the same corner
+     - ``fundao_caf/fundao_caf_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``make handoff``
+     - SS, TT and FF, with the top's extraction and the functional constraints less
+       ``set_driving_cell``
+   * - top parasitics, partitions as instances
+     - ``fundao_caf/fundao_caf_nominal.spef``
      - ``make final-fundao_caf``
-     - ``build/fundao_caf/final.v``
-   * - partition GDS and netlist
-     - ``make final-lag_slice``
-     - ``build/lag_slice/lag_slice.gds``, ``build/lag_slice/lag_slice.v`` (views)
-   * - partition abstract, supply pins on M5 only
-     - ``make views-lag_slice``
-     - ``build/lag_slice/lag_slice.lef``
-   * - partition timing views, one corner a file
-     - ``make views-lag_slice``
-     - ``build/lag_slice/lag_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - partition pin order, as placement commands
-     - ``make views-lag_slice``
-     - ``build/lag_slice/lag_slice.pins.tcl``
-   * - parasitics of each level
-     - ``make final-fundao_caf views-lag_slice``
-     - ``build/fundao_caf/final.spef``, ``build/lag_slice/lag_slice.spef`` (sign-off extracts its own)
-   * - constraints by mode
-     - committed
-     - ``constraints/fundao_caf_func.sdc``, ``constraints/fundao_caf_shift.sdc``
-   * - partition budgets
-     - committed
-     - doc/floorplan.rst, section on port budgets
-   * - H-tree script and tap report
+     - one extraction, for SS and FF
+   * - top constraints, functional and shift mode
+     - ``fundao_caf/fundao_caf_func.sdc``, ``fundao_caf/fundao_caf_shift.sdc``
+     - committed (``constraints/``)
+     - all corners
+   * - H-tree tap report
+     - ``fundao_caf/htree.rpt``
      - ``make htree-fundao_caf``
-     - ``flow/fundao_caf/clock.tcl``, ``build/fundao_caf/htree.rpt``
+     - SS and FF, with the top's extraction
+   * - partition GDS and netlist
+     - ``lag_slice/lag_slice.gds``, ``lag_slice/lag_slice.v``
+     - ``make final-lag_slice``
+     - final layout
+   * - partition abstract, supply pins on the M5 straps only, M1 to M5 closed
+     - ``lag_slice/lag_slice.lef``
+     - ``make views-lag_slice``
+     - final layout
+   * - partition timing models, one corner a file
+     - ``lag_slice/lag_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``make views-lag_slice``
+     - SS, TT and FF, with the partition's extraction and its functional constraints less
+       ``set_driving_cell``
+   * - partition parasitics
+     - ``lag_slice/lag_slice_nominal.spef``
+     - ``make final-lag_slice``
+     - one extraction, for SS and FF
+   * - partition constraints, functional and shift mode
+     - ``lag_slice/lag_slice_func.sdc``, ``lag_slice/lag_slice_shift.sdc``
+     - committed (``constraints/``)
+     - all corners
+   * - partition pin order: pin, edge, layer and offset along the edge
+     - ``lag_slice/lag_slice_pins.csv``
+     - committed (``doc/generated/``), rewritten by ``make handoff`` from the final layout
+     - final layout
+   * - partition port budgets: port, mode, input or output delay, min and max, clock
+     - ``lag_slice/lag_slice_port_budgets.csv``
+     - committed (``doc/generated/``), rewritten by ``make handoff`` from both SDC files
+     - all corners
+
+A few things to know when using them:
+
+* The constraints take their port budgets from the mean clock arrival at the level's registers
+  through ``at_mean_arrival``, which they source from the sign-off command's helper
+  (``/opt/signoff/sdc.tcl``). A flow without that file needs its own ``at_mean_arrival``.
+* The top's timing models leave out path exceptions with ``-to``, which are the one-period
+  bounds and the hold exceptions between ``core_clk`` and ``host_clk``. The models therefore
+  time the register port's crossings as ordinary paths between the two clocks.
+* Timing the engine flat takes the top's SPEF with the partition's SPEF under each
+  ``u_slice0`` to ``u_slice7``.
 
 Nothing under ``build/`` is committed. Every view is rebuilt from the checkout by the make
-target named, and ``make signoff`` rebuilds all of them.
+targets named, and ``make signoff`` rebuilds the layouts that they come from.
 
 Clocks and resets
 -----------------
