@@ -102,6 +102,34 @@ clock that starts at the root buffer.
 The budgets of the top's ports count from the mean register arrival, as in every other session
 after the clock tree. Here the mean is taken over the flat design, partition flops included.
 
+Port budgets and the two means
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same port is timed against two references. In the top's own sessions, the flow and the
+sign-off command, the partitions are macros with a timing view, so the mean covers the top's
+3,742 registers alone. In the flat session it covers all 26,038 registers, 22,296 of them in the
+partitions, so the flat mean is nearly the partitions' mean. When the top's registers are clocked
+later than the partitions' registers, every input of the top has that much less hold in the flat
+session than in its own, and every output that much less setup. The flat reference is the right
+one for the engine as a whole, so we leave it as it is and make the top agree with it.
+
+The top's clock stage therefore aims its register tree at the partitions' mean register arrival:
+the tap latency plus the partition's mean register insertion, which is the earliest register of
+the partition's timing view (its ``min_clock_tree_path`` at the tap's slew, over the early
+derate) plus the spread of its registers from the partition's own final report. The view's
+``max_clock_tree_path`` is a macro clock pin, which the partition clocks late on purpose, and
+must not be used for this. The hold repairs of the top (clock, route and ECO stages) estimate
+the flat mean from the same figures and the register counts, and add any amount by which the
+top's mean is later to their hold margin. The ECO stage does so on the extracted route, because
+the global-route estimates put the top's registers up to 28 ps later than extraction does.
+
+On the final layouts of commit 024f234 the means at SS were 392.4 ps for the top's registers,
+389.2 ps for the partitions' and 389.7 ps for the flat engine, and at FF 199.0, 203.8 and 203.1 ps
+(midway between early and late arrival, as the constraints take them). Before the fix, on the
+layouts of commit caca21e rebuilt from an empty folder, the top's registers were at 425.9 ps
+against 390.0 ps for the partitions and 395.2 ps flat, and the head of top chain 18 missed hold
+flat by 0.6 ps (run 10 of the run records).
+
 Each session also prints the rows of three tables, and the summary gathers them for each mode
 into reStructuredText list-tables that can be pasted into a document. The partitions are taken
 in the order in which the replica passes them (``--chain``).

@@ -28,3 +28,6 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 10a,fundao_caf,final,,,,,,,"run 09 rebuilt from an empty build folder at 747c8e7 (frozen outline): flat figures equal; means by level: top 425.9 ps, partitions 390.0 ps, flat 395.2 ps at SS"
 10b,fundao_caf,final,57.8,0,9.0,0,0,2794.8,"top tree aimed at the partitions' mean register insertion, last chain buffer trimmed, hold repair with the flat offset; top 392.7 ps, partitions 391.4 ps at SS; flat hold +26.1/+9.0 ps"
 11a,both,final,14.3,0,9.0,0,0,,"worst 20 setup and hold paths of each level and the flat engine grouped: ripple carry chains (butterfly, divider), hold at the repair margin; no fix this round"
+12a,lag_slice,final,32.2,0,10.0,0,0,2711.6,"repair with setup margin 30 ps after the tree and 20 ps at global route: butterfly +14.3 to +32.2 ps, 0.3% more cell area, SLVT 10.05%"
+12b,fundao_caf,final,65.4,0,7.2,0,0,,"on the new partition views: trim left the top 7.4 ps after the partitions; scan_in[18] +2.6 ps own, -4.5 ps flat; ECO stage added (24 buffers): flat hold +27.0/+10.0 ps"
+12c,fundao_caf,final,79.2,0,13.6,0,0,2816.9,"trim over six buffer sizes in three thresholds (BUFx5_R on the aim); means 392.4/389.2 ps SS; ECO 10 buffers; flat setup +32.2, hold +27.0/+10.0 ps"

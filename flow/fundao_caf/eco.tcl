@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 
 # Extracted timing
 # The route stage repairs hold on global-route estimates, which put the top's registers 28 ps
-# later than extraction does and a scan input's one buffer 17 ps slower, so the repair is done
-# once more here on the extracted route.
+# later than extraction does, and left one scan input at +2.6 ps once extracted. So the repair is
+# done once more here, on the extracted route.
 extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
 foreach corner {slow fast} {
   puts [format "eco: before, %s hold wns %.1f ps" $corner [worst_slack -min -scene $corner]]
