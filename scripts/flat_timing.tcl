@@ -23,12 +23,23 @@ foreach instance $partitions {
   read_spef -path $instance [flow_env FLAT_PARTITION_SPEF]
 }
 puts "figure partitions [llength $partitions]"
+# A driver whose net has no load needs no parasitics: sign-off's extraction leaves out the nets of
+# the unread register address bits, which the flow's keeps.
 with_output_to_variable text {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated] &&
-    [regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  puts "figure unannotated $unannotated $partial"
+if {[regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $text -> \
+      count names partial]} {
+  set unloaded {}
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input" &&
+        ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+      lappend unloaded $name
+    }
+  }
+  puts "figure unannotated [expr {$count - [llength $unloaded]}] $partial"
+  puts "figure unloaded [llength $unloaded] [join $unloaded ,]"
 }
 
 # The port budgets count from the mean register arrival, which exists once the tree is built.
