@@ -107,12 +107,48 @@ Clocks and resets
 -----------------
 
 ``core_clk`` enters at the middle of the south edge and ``host_clk`` beside it. The core clock
-drives the H-tree root at the centre of the spine, and from there one tap a partition. The two
+goes straight up the centre channel to the H-tree root at the centre of the spine, and from there
+to one tap a partition (doc/clock_tree.rst). The top's own registers hang on a tree of their own
+behind a short delay chain, which lands them at the partitions' mean register arrival. The two
 clocks are asynchronous, and every path between them goes through the two-flop synchronizers
-of the register port. Both resets are asynchronous inputs with their own synchronizers, so the
-chip can drive them from any source. ``core_rst_n`` must be held low for at least two
-``core_clk`` cycles, and ``host_rst_n`` for two ``host_clk`` cycles. The partitions take their
-reset two cycles after the top, through a pipelined copy for each column.
+of the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``core_clk``
+     - SS
+     - FF
+   * - mean arrival at the partitions' clock pins (late)
+     - 234.5 ps
+     - 113.6 ps
+   * - tap-to-tap skew
+     - 2.5 ps
+     - 2.9 ps
+   * - insertion from the port to the latest register or macro clock pin
+     - 464.1 ps
+     - 245.4 ps
+   * - skew over every register and macro clock pin of the engine
+     - 56.1 ps
+     - 37.3 ps
+
+These are the flow's extraction of the layouts of commit 024f234, from the tap report and the
+flat timing script, and they count from the port through a ``BUFx4_ASAP7_75t_R`` driver. The
+chip's clock tree must deliver ``core_clk`` to the port with a slew like that driver's. A
+slower edge moves the insertion, and the port budgets below move with it.
+
+Both resets are asynchronous inputs with their own synchronizers, so the chip can drive them
+from any source. ``core_rst_n`` must be held low for at least two ``core_clk`` cycles, and
+``host_rst_n`` for two ``host_clk`` cycles. The partitions take their reset two cycles after the
+top, through a pipelined copy for each column. Each domain resets alone:
+
+* ``core_rst_n`` stops the sample and result streams at once, loses a search in progress without
+  a record, clears the partitions and every core register (the preamble store and rate registers
+  too), and holds a register access until the core is out of reset.
+* ``host_rst_n`` drops ``reg_ack`` at once and abandons the access under way, while the core goes
+  on and completes a search in progress.
+
+doc/interface.rst (Resets) gives the cycle-level detail.
 
 Ports at the edges
 ------------------
@@ -121,46 +157,90 @@ The sample stream is on the west edge at the end of the spine, next to the captu
 result stream is on the east edge at the other end of the spine, next to the navigation DSP.
 The register port, the clocks, the resets and the scan ports are on the south edge, at the
 channel under the middle of the die. Every top output comes straight from a register and every
-input goes straight into one (doc/interface.rst), so the budgets below hold for any placement
-of the neighbours that meets them.
+input goes straight into one, through a port buffer (doc/interface.rst), so the budgets below
+hold for any placement of the neighbours that meets them.
+
+The budgets are those that the sign-off runs judged. The minimum delay is 0 ps on every port.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - clock
-     - input delay
-     - output delay
+     - ``func``: input, output delay (max)
+     - ``shift``: input, output delay (max)
    * - ``smp_*``
      - ``core_clk``
-     - 440 ps
-     - 440 ps
+     - 440 ps, 440 ps
+     - 440 ps, 440 ps
    * - ``res_*``
      - ``core_clk``
-     - 490 ps
-     - 490 ps
+     - 490 ps, 490 ps
+     - 490 ps, 490 ps
    * - ``reg_*``
      - ``host_clk``
-     - 4.0 ns
-     - 4.0 ns
+     - 4.0 ns, 4.0 ns
+     - 4.0 ns, 4.0 ns
    * - ``scan_*``
-     - both, 10 ns in shift
-     - 5.0 ns
-     - 5.0 ns
+     - ``core_clk``
+     - 440 ps, 440 ps
+     - 5.0 ns, 5.0 ns
 
-The budgets count from the mean clock arrival at the block's port registers. The constraints
+In ``func`` both clocks run at their own periods (976.5625 ps and 10 ns) and ``scan_en`` is 0.
+In ``shift`` both run at 10 ns and ``scan_en`` is 1. The budgets count from the mean clock arrival
+at the top's registers, which the top's tree lands at the partitions' mean, so they hold for the
+engine flat as well (doc/signoff_scripts.rst, Port budgets and the two means). The constraints
 assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
 
 Power
 -----
 
-The top's mesh runs on M8 and M9 and is fed from the bump array that doc/top_floorplan.rst
-states. The partitions bring VDD and VSS out as M5 straps, which the top joins from above. The
-static drop limit of 2.5% a rail is shared as 0.7% inside a partition and 1.8% in the top.
+The top's mesh runs on M8 and M9 and is fed from 50 VDD and 50 VSS bumps of 16 um on a 40 um
+grid each, the VSS grid offset by 20 um in both directions (doc/top_floorplan.rst, Bump array).
+The partitions bring VDD and VSS out as M5 straps, which the top joins from above. The static
+drop limit of 2.5% a rail is shared as 0.7% inside a partition and 1.8% in the top.
+
+The sign-off run of the whole engine on commit 25d1bbd drew 351 mW at 0.70 V, so 0.50 A a rail,
+about 10 mA a bump on average. The largest current in one segment of the grid was 5.3 mA on VDD
+and 5.8 mA on VSS, and the worst static drop 1.52% on VDD and 1.38% on VSS. These rest on the fake
+SRAMs' own Liberty power and the planning figures of the memories, so they are estimates.
 
 Scan
 ----
 
-There are 20 chains: two in each partition and four in the top (doc/dft.rst). They shift at
-10 ns on both clocks with ``scan_en`` high. The three flops that are cleared asynchronously by
-a reset (``smp_ready``, ``res_valid`` and ``reg_ack``) are on no chain.
+There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
+1,390 and 1,391 flops) and four in the top (chains 16 to 19, 943 or 944 flops), on ``scan_in`` and
+``scan_out`` bits of the same number (doc/dft.rst). A full load takes 1,391 shift cycles. They
+shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
+asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
+two reset synchronizers and the first stages of the register port's synchronizers are on no
+chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains.
+
+Known limits
+------------
+
+* SRAM timing and power rest on the kit's fake SRAM models, which have a typical view only. The
+  constraints give them twice the derate of the cells (10%), and their power in the drop
+  analysis is an estimate.
+* The sign-off command runs the rule deck on a sample of windows rather than on the whole die:
+  36 of the partition's 100 and 173 of the top's 861 in the run on commit 25d1bbd. The windows it
+  did not draw were not checked. Markers of the rules that the kit's own stock blocks break too
+  (16 rules at the top) are counted there but not judged.
+* The fake SRAMs have no layout. Their cells in both GDS files are empty, and the deck takes them
+  as their LEF pins.
+* Scan is checked by shifting every chain through in simulation. Capture, fault coverage and
+  ATPG were not run.
+* ``LANES`` = 3 is not built. Every view is for ``LANES`` = 4.
+* The top's timing models leave out the exceptions between the two clocks (see above).
+
+What integration must check again
+---------------------------------
+
+* The port budgets against the neighbours as placed, with the chip's clock tree in front of
+  ``core_clk`` and ``host_clk``, and the slew at the clock ports.
+* Static and dynamic drop with the chip's package and bump currents, and electromigration at the
+  bumps, since the figures above take ideal bumps.
+* The rule deck over the whole die, in the chip's context, including the bumps and the seal.
+* Real SRAM views in place of the fake ones, once the memory compiler's models exist: timing at
+  every corner, power and the drop.
+* Scan capture and test patterns, with the chip's scan controller.
