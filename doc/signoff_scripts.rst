@@ -123,7 +123,7 @@ the flat mean from the same figures and the register counts, and add any amount 
 top's mean is later to their hold margin. The ECO stage does so on the extracted route, because
 the global-route estimates put the top's registers up to 28 ps later than extraction does.
 
-On the final layouts of commit 024f234 the means at SS were 392.4 ps for the top's registers,
+On the final layouts of commit 1a1c31c the means at SS were 392.4 ps for the top's registers,
 389.2 ps for the partitions' and 389.7 ps for the flat engine, and at FF 199.0, 203.8 and 203.1 ps
 (midway between early and late arrival, as the constraints take them). Before the fix, on the
 layouts of commit caca21e rebuilt from an empty folder, the top's registers were at 425.9 ps
@@ -192,48 +192,54 @@ beside them.
 Results
 -------
 
-On the final stage of both levels of commit caca21e (top run 09), with the flow's own
-extraction:
+On the layouts of commit 1a1c31c, with the flow's own extraction (``make targets``) and with
+sign-off's (the layout and parasitics that ``signoff run --only parasitics`` writes for each
+level, given by the options above):
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup WNS / TNS (ps)
-     - hold WNS / TNS (ps)
-     - insertion (ps)
-     - skew (ps)
+     - setup WNS (ps), flow / sign-off extraction
+     - hold WNS (ps), flow / sign-off
+     - insertion (ps), flow / sign-off
+     - skew (ps), flow / sign-off
    * - func, SS
-     - +14.3 / 0
-     - -0.6 / -0.6
-     - 466.6
-     - 59.9
+     - +32.2 / +36.6
+     - +27.0 / +27.2
+     - 464.1 / 434.7
+     - 56.1 / 56.6
    * - func, FF
-     - +260.7 / 0
-     - +2.7 / 0
-     - 246.3
-     - 37.0
+     - +258.1 / +249.9
+     - +10.0 / +9.8
+     - 245.4 / 244.8
+     - 37.3 / 46.3
    * - shift, SS
-     - +4,557.7 / 0
-     - -0.6 / -0.6
-     - 466.6
-     - 59.9
+     - +4,591.2 / +4,582.8
+     - +27.0 / +27.2
+     - 464.1 / 434.7
+     - 56.1 / 56.6
    * - shift, FF
-     - +4,746.1 / 0
-     - +2.7 / 0
-     - 246.3
-     - 37.0
+     - +4,767.1 / +4,763.6
+     - +10.0 / +9.8
+     - 245.4 / 244.8
+     - 37.3 / 46.3
 
-The one hold miss is ``scan_in[18]`` into ``u_merger.u_fetch.column_address[21]``, the first
-flop of the top's chain 18, through the SI pin, which stays timed in the functional mode. The
-input delay counts from the mean clock arrival over every flop of both levels (368.6 ps at SS in
-this session), and the flop's clock comes at 455.4 ps, so the port's 0 ps of minimum delay leaves
-too little. The top's own sign-off counts the same budget from the top's registers and passes
-it. The top's registers now span 406.7 to 463.8 ps at SS (57 ps), against 33 ps before the port
-buffers of run 08, and the macros' clock pins 434.8 to 466.6 ps. The macros are clocked late on
-purpose, as the partition's floorplan document explains. The worst setup path is the
-partition's own butterfly path. The replica hops between partitions hold behind their delay
-cells.
+No total negative slack anywhere. The worst setup path at SS runs from a partition's surface
+memory into ``u_peak.surface_data`` (the macros are clocked late on purpose, doc/floorplan.rst),
+and the worst hold paths are the partitions' own scan hops at the repair's margin
+(``u_peak.read_key[10]`` through SI at SS, ``u_peak.read_data[57]`` at FF).
+
+The two extractions differ on the clock trunk. Sign-off's gives the wide trunk wires less
+capacitance (the port net ``core_clk`` has 15.5 fF against 24.8 fF, and the root's input slew is
+80 ps against 103 ps at SS), so at SS every sink is clocked about 30 ps earlier, the partitions
+and the top alike. Launch and capture share the trunk, so setup and hold move by less than 5 ps,
+but the insertion reads 29.4 ps lower. At FF the root is 6 ps faster, but sign-off's extraction
+makes the long level-1 wire about 3 ps slower, so the taps move by 1 to 2 ps while the top's
+tree head, which hangs on the level-1 net beside the root, moves by 10 ps. The top's registers
+then start at 198.5 ps against 208.1 ps, which widens the FF skew by 9 ps, and the worst FF setup
+path, which ends at a top register (``u_merger.u_output.res_data[36]``), loses 8.2 ps. The
+targets are judged on the flow's extraction, which is the more pessimistic on insertion.
 
 .. list-table::
    :header-rows: 1
@@ -244,29 +250,25 @@ cells.
      - hold buffers
      - hold buffer area
    * - ``lag_slice`` (each of 8)
-     - 18,150
-     - 1,554 (8.56%)
-     - 898
-     - 77.6 of 2,653.6 um2 (2.92%)
+     - 18,219
+     - 1,819 (9.98%)
+     - 886
+     - 76.8 of 2,661.1 um2 (2.88%)
    * - ``fundao_caf``
-     - 17,889
-     - 630 (3.52%)
-     - 263
-     - 22.6 of 2,787.6 um2 (0.81%)
+     - 17,753
+     - 697 (3.93%)
+     - 207
+     - 16.9 of 2,796.9 um2 (0.60%)
    * - flat
-     - 163,089
-     - 13,062 (8.01%)
-     - 7,447
-     - 643.3 of 24,016.1 um2 (2.68%)
+     - 163,505
+     - 15,249 (9.33%)
+     - 7,295
+     - 630.9 of 24,085.4 um2 (2.62%)
 
-The flat run on the layouts of commit 3b88ea6 puts every partition two register stages from
-the common source in its tables. The nearest common registers are the ingress's scaled sample
-(``mid_valid``, ``mid_clear``, ``mid_i``, ``mid_q``) and the core reset synchronizer, and none of
-the 79 common registers is at uneven stages. ``bc_i`` and ``bc_q`` reach all four lanes two
-stages after the partition's pins. The worst hold through ``bc_*`` is +52.1 ps (``u_slice0`` at
-FF), and between a partition and the merger +47.1 ps (ctl out of ``u_slice2`` at FF). The worst
-setup on these paths is +217.4 ps (pk out of ``u_slice3`` at SS). The replica hops are discussed
-in the clock tree document ("fundao-caf clock tree", section "Replica hops").
+The broadcast, merger and hop tables of the same run are in the clock tree document
+("fundao-caf clock tree", sections "Replica hops" and "Broadcast and merger paths"). On the layouts
+of commit caca21e, before the fix of the top's landing, flat hold missed by 0.6 ps at SS on
+``scan_in[18]`` (run 10 of the run records).
 
 Seen to fail
 ------------
