@@ -162,12 +162,13 @@ htree-fundao_caf: $(BUILD)/fundao_caf/final.odb
 	  $(htree_report) > $(BUILD)/fundao_caf/htree.rpt 2>&1; status=$$?; tail -4 $(BUILD)/fundao_caf/htree.rpt; exit $$status
 
 # targets that sign-off does not measure, on the final layouts of both levels
-targets: final-lag_slice final-fundao_caf htree-fundao_caf
+targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	python3 scripts/check_floorplan.py $(BUILD)/lag_slice/place.def
 	python3 scripts/check_floorplan.py $(BUILD)/fundao_caf/place.def
 	python3 scripts/targets/slvt_share.py
 	python3 scripts/targets/hold_share.py
 	tools/flat_timing.sh --out $(BUILD)/targets/flat
+	tools/model_check.sh --out $(BUILD)/targets/model_check
 
 # the README's picture of the final top, at 0.4 um a pixel
 doc/images/fundao_caf.png: $(BUILD)/fundao_caf/final.odb flow/fundao_caf/images.tcl

@@ -32,15 +32,15 @@ run, so they need not be kept in step by hand.
    * - 1, 3, ..., 15
      - chain 1 of ``u_slice0`` to ``u_slice7``
      - 1,391
-   * - 16
+   * - 16, 18
      - top
-     - 943
-   * - 17 to 19
+     - 954
+   * - 17, 19
      - top
-     - 944
+     - 955
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
-top flop on it. That makes 2,781 scan flops in each partition and 3,775 in the top, 26,023 in
+top flop on it. That makes 2,781 scan flops in each partition and 3,818 in the top, 26,066 in
 all, and a full load takes 1,391 shift cycles.
 
 These flops are on no chain:

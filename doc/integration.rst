@@ -209,7 +209,7 @@ Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,390 and 1,391 flops) and four in the top (chains 16 to 19, 943 or 944 flops), on ``scan_in`` and
+1,390 and 1,391 flops) and four in the top (chains 16 to 19, 954 or 955 flops), on ``scan_in`` and
 ``scan_out`` bits of the same number (doc/dft.rst). A full load takes 1,391 shift cycles. They
 shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
 asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the

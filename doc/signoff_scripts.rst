@@ -270,6 +270,36 @@ The broadcast, merger and hop tables of the same run are in the clock tree docum
 of commit caca21e, before the fix of the top's landing, flat hold missed by 0.6 ps at SS on
 ``scan_in[18]`` (run 10 of the run records).
 
+Top model against the flat design
+---------------------------------
+
+``scripts/model_check.py`` checks that the top's hand-off timing models give the port timing of
+the flat design. It runs four sessions, the model and the flat design at SS and at FF. The model
+session links a wrapper that holds one ``fundao_caf`` cell from ``build/handoff``'s model of
+that corner. The flat session loads both levels as the flat timing script does. Both read the
+same plain constraints and not the project's SDC, whose budgets count from registers that a
+model does not have: clocks on the ports (976.5625 ps and 10 ns, propagated), 30 ps of setup
+and 10 ps of hold uncertainty, ``scan_en`` held at 0, the 5% derates (and 10% on the flat
+design's fake SRAMs; the model session applies the derates itself, since the model's arcs are
+written without them), a ``BUFx4_ASAP7_75t_R`` on every input, 5 fF on every output, and port
+delays from the clock at the port (0 ps minimum, 440, 490 and 4,000 ps maximum for ``smp_*``,
+``res_*`` and ``reg_*``). Each group is timed against its own clock. The slacks serve only the
+comparison. The negative input hold and output setup of ``smp_*`` and ``res_*`` come from the
+clock's 400 ps of insertion, which these constraints do not take back.
+
+For each group and check (input setup and hold, output setup and hold) the script reports the
+worst slack of both sessions, and every port must agree within the tolerance (5 ps). A row or
+port beyond it fails (exit 1), and a missing, repeated or unreadable row or a port that only one
+session times stops the run (exit 2). ``reg_addr[1:0]`` are read by nothing, so neither session
+times them.
+
+On the hand-off views of the layouts of commit 1a1c31c every row agrees within 3.1 ps at both
+corners. The ``smp_*`` and ``res_*`` rows agree within 2 ps. The register port differs by 2.2
+to 3.1 ps (4.4 ps on ``reg_wdata[30]``), because its ports and ``host_clk`` have 13 to 19 fF of
+wire ahead of their first buffer, which the model gives the port's driver as a lumped load
+(23.8 against 20.6 ps of driver delay on ``host_clk``). On hold the model is 2.5 to 3 ps
+optimistic at the register port.
+
 Seen to fail
 ------------
 
@@ -299,6 +329,10 @@ its ``FAIL`` line must contain in a ``.failures`` file beside it:
        with the same ``--chain``
      - ``hop u_slice3 u_slice7``, ``hop u_slice7 u_slice6``, ``hop u_slice6 u_slice5`` and
        ``hop u_slice5 u_slice4``, setup and hold (no path)
+   * - ``slow_model_at_ff/``, the logs of the slow model timed against the flat design at FF
+     - ``model_check.py --logs tests/cases/targets_bad/slow_model_at_ff --corners FF``
+     - every row (from +5.03 ps on ``smp_*`` input setup to -329.89 ps on ``smp_*`` output
+       setup)
 
 The SDC sources the committed one by a path from the repository's root, where the timer runs.
 The log holds only the figure and row lines of the session, so the case needs no layout. The

@@ -29,6 +29,7 @@ run() {
 
 # layouts and views
 run layouts make final-lag_slice views-lag_slice final-fundao_caf
+run handoff make handoff
 
 # the sign-off command, one whole run a level
 for level in lag_slice fundao_caf; do
@@ -46,6 +47,7 @@ run htree make htree-fundao_caf
 run slvt python3 scripts/targets/slvt_share.py
 run hold-buffers python3 scripts/targets/hold_share.py
 run flat-timing tools/flat_timing.sh --out build/targets/flat
+run model-check tools/model_check.sh --out build/targets/model_check
 run scan-lag_slice tools/scan_shift.sh lag_slice
 run scan-fundao_caf tools/scan_shift.sh fundao_caf
 run xcheck tools/xcheck.sh

@@ -89,6 +89,8 @@ step hold-bad must_fail tests/cases/targets_bad/hold_heavy.failures \
 step flat-tables-bad must_fail tests/cases/targets_bad/wrong_chain.failures \
     python3 scripts/flat_timing.py --logs tests/cases/targets_bad/wrong_chain --modes func --corners SS \
     --chain u_slice0 u_slice1 u_slice2 u_slice3 u_slice7 u_slice6 u_slice5 u_slice4
+step model-check-bad must_fail tests/cases/targets_bad/slow_model_at_ff.failures \
+    python3 scripts/model_check.py --logs tests/cases/targets_bad/slow_model_at_ff --corners FF
 
 echo
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
