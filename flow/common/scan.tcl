@@ -65,7 +65,12 @@ proc swap_scan_flops {enable_port keep_out} {
 # cut into vertical strips of equal count, one a chain; each chain runs north through the
 # west half of its strip and back south through the east half, in bands, so that it starts
 # and ends at the south edge where its ports are.
-proc stitch_scan_chains {inputs outputs band keep_out} {
+#
+# Flops clocked from the net named by last_clock go to the end of their chain. Shift runs both
+# clocks from one source, and the host clock's tree is some 250 ps shorter than the core's, so a
+# hop from a host flop to a core flop would fail hold, while a hop the other way holds by that
+# much. No chain then changes clock more than once.
+proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set flops {}
@@ -90,6 +95,22 @@ proc stitch_scan_chains {inputs outputs band keep_out} {
         set half [expr {[llength $strip] / 2}]
         set order [concat [serpentine [lrange $strip 0 $half-1] $band increasing] \
                           [serpentine [lrange $strip $half end] $band decreasing]]
+        if {$last_clock ne ""} {
+            set early {}
+            set late {}
+            foreach flop $order {
+                set clock [[$flop findITerm CLK] getNet]
+                if {$clock ne "NULL" && [$clock getName] eq $last_clock} {
+                    lappend late $flop
+                } else {
+                    lappend early $flop
+                }
+            }
+            set order [concat $early $late]
+            if {[llength $late]} {
+                puts "scan: chain $chain ends with [llength $late] flops on $last_clock"
+            }
+        }
 
         set previous [port_net $block [lindex $inputs $chain]]
         foreach flop $order {

@@ -7,14 +7,14 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 # Top scan chains
 # The four chains are stitched by place along the spine, each from and back to the south ports
-# in the centre channel.
+# in the centre channel, with the register port's host-clock flops at the end of their chain.
 set chain_inputs {}
 set chain_outputs {}
 for {set chain 16} {$chain < 20} {incr chain} {
   lappend chain_inputs "scan_in\[$chain\]"
   lappend chain_outputs "scan_out\[$chain\]"
 }
-stitch_scan_chains $chain_inputs $chain_outputs 5.0 {*meta*}
+stitch_scan_chains $chain_inputs $chain_outputs 5.0 {*meta*} host_clk
 
 # Every port gets a buffer of its own, and the nets of the scan enable a tree.
 buffer_ports -inputs -outputs
