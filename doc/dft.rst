@@ -43,6 +43,22 @@ A partition's chain goes straight from the top's port to the partition's pin and
 top flop on it. That makes 2,781 scan flops in each partition and 3,818 in the top, 26,066 in
 all, and a full load takes 1,391 shift cycles.
 
+Two clocks on one chain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's 81 scan flops run on ``host_clk``, the rest of the top on ``core_clk``, and
+shift drives both clocks from one 10 ns source. The host clock's tree is about 250 ps shorter
+than the core's, so a hop from a host flop to a core flop would fail hold by some 200 ps, while a
+hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
+end of its chain. Chains 17 and 18 end with 24 and 57 of them, and each changes clock once, from
+core to host. The constraints keep the two clocks asynchronous in both modes, so sign-off does
+not time these two hops. A flat session with the shift constraints less the hold exceptions
+between the clocks gives them +329.4 and +342.4 ps of hold at SS and +153.3 and +161.0 ps at FF
+(``u_merger.u_fetch.column_word[127]`` to ``u_regs.hold_wdata[5]`` and
+``u_merger.u_output.res_data[2]`` to ``u_regs.hold_wdata[9]``), on the layouts of commit
+5e9439f. The chip must shift both clocks from one source, or with ``host_clk`` no later than
+``core_clk``.
+
 These flops are on no chain:
 
 .. list-table::
