@@ -83,7 +83,7 @@ Insertion delay
 The plan gives 595 ps from the clock port to any flop, about 200 ps in the H-tree and 300 ps in
 the partition's tree, with 95 ps to spare. The partition's tree came out much shorter than
 planned, so the total is well inside the target. Times below are the middle of the early and the
-late arrival (5% OCV each way), on the extracted routed layouts of commit 1a1c31c, from the tap
+late arrival (5% OCV each way), on the extracted routed layouts of commit 5e9439f, from the tap
 report and the flat timing script. The last row is the late arrival that the insertion target is
 judged on.
 
@@ -96,24 +96,24 @@ judged on.
      - fast (FF)
    * - port to tap (port driver, 105 um of M7, three levels of buffers)
      - about 200 ps
-     - 221.2 ps
-     - 107.3 ps
+     - 220.6 ps
+     - 106.3 ps
    * - tap to the partition's registers (mean)
      - about 300 ps
      - 168.0 ps
-     - 96.5 ps
+     - 96.6 ps
    * - port to a partition register (mean)
      -
-     - 389.2 ps
-     - 203.8 ps
+     - 388.6 ps
+     - 202.9 ps
    * - port to a top register (mean)
      - the same as a partition register
-     - 392.4 ps
-     - 199.0 ps
+     - 392.2 ps
+     - 198.6 ps
    * - port to the latest register or macro clock pin (late)
      - 595 ps
-     - 464.1 ps
-     - 245.4 ps
+     - 462.8 ps
+     - 243.5 ps
 
 The top's own tree
 ------------------
@@ -134,13 +134,13 @@ slow timing view (``min_clock_tree_path`` of its ``core_clk`` pin, at the slew t
 tap, over the early derate of 0.95) plus the spread of the partition's registers above its
 earliest, from the partition's final report. The view's ``max_clock_tree_path`` is a macro clock
 pin, which the partition clocks late on purpose, so it is not used. On the layouts of commit
-1a1c31c the taps were at 203.8 ps and the partition's registers 170.1 ps behind them, so the
-target was 373.9 ps. The tree alone gave 309.8 ps, and two buffers, the second a
-``BUFx5_ASAP7_75t_R``, landed the registers on 373.9 ps.
+5e9439f the taps were at 203.8 ps and the partition's registers 170.1 ps behind them, so the
+target was 373.9 ps. The tree alone gave 309.3 ps, and two buffers, the second a
+``BUFx5_ASAP7_75t_R``, landed the registers on 373.4 ps.
 
 The chain is sized on placement estimates. After routing the taps and the top's registers both
 came out later by about the same amount, and the flat timing script measures the top's registers
-at 392.4 ps against the partitions' 389.2 ps at SS (199.0 and 203.8 ps at FF). Why the two must
+at 392.2 ps against the partitions' 388.6 ps at SS (198.6 and 202.9 ps at FF). Why the two must
 agree is explained in doc/signoff_scripts.rst (Port budgets and the two means).
 
 Tap report
@@ -158,7 +158,7 @@ layout tool's timer on a placed or routed design, named by ``HTREE_DB`` (databas
 ``HTREE_SPEF_FAST``) give parasitics. ``SLOW_LIBS`` comes from the Makefile, and the fast corner
 takes the kit's FF files of the same names.
 
-The routed top of the layouts of commit 1a1c31c (final stage, ``make htree-fundao_caf``) gives:
+The routed top of the layouts of commit 5e9439f (final stage, ``make htree-fundao_caf``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -169,42 +169,42 @@ The routed top of the layouts of commit 1a1c31c (final stage, ``make htree-funda
      - fast early : late (ps)
    * - ``u_slice0``
      - ``clk_htree_l2_0``
-     - 208.2 : 234.7
-     - 101.5 : 114.4
+     - 206.8 : 233.1
+     - 99.8 : 112.4
    * - ``u_slice1``
      - ``clk_htree_l2_1``
-     - 209.0 : 235.6
-     - 102.0 : 114.9
+     - 207.8 : 234.2
+     - 100.4 : 113.0
    * - ``u_slice2``
      - ``clk_htree_l2_2``
      - 207.6 : 234.0
-     - 100.1 : 112.8
+     - 100.1 : 112.7
    * - ``u_slice3``
      - ``clk_htree_l2_3``
-     - 206.9 : 233.2
-     - 99.6 : 112.1
+     - 207.1 : 233.4
+     - 99.5 : 112.0
    * - ``u_slice4``
      - ``clk_htree_l2_3``
-     - 207.2 : 233.6
-     - 100.0 : 112.5
+     - 207.2 : 233.5
+     - 99.6 : 112.1
    * - ``u_slice5``
      - ``clk_htree_l2_2``
-     - 207.6 : 234.1
-     - 100.2 : 112.8
+     - 207.7 : 234.1
+     - 100.1 : 112.8
    * - ``u_slice6``
      - ``clk_htree_l2_1``
-     - 209.1 : 235.7
-     - 102.1 : 115.0
+     - 207.9 : 234.3
+     - 100.4 : 113.1
    * - ``u_slice7``
      - ``clk_htree_l2_0``
-     - 208.2 : 234.8
-     - 101.6 : 114.4
+     - 206.8 : 233.1
+     - 99.8 : 112.4
    * - skew
      -
-     - 2.5 ps
-     - 2.9 ps
+     - 1.2 ps
+     - 1.1 ps
 
-The west half's taps (columns 0 and 1) come 1 to 2 ps after the east half's at both corners.
+Column 1 (``u_slice1`` and ``u_slice6``) comes about 1 ps after column 0 at both corners.
 
 To see the report fail, a copy of the final DEF was given a 300 um detour on ``clk_htree_tap0``
 (north on M7 over ``u_slice0``, then east on M6). The taps of column 0 then come 26.8 ps late
@@ -245,7 +245,7 @@ each hop, with the worst setup and hold slack in the functional mode at SS and F
 hold path it gives the clock arrival at the launching and the capturing register as the check
 takes them, early at the launch and late at the capture, before the common part of the tree is
 given back. The last column counts the top's cells on that path, with their masters. The flat
-run on the layouts of commit 1a1c31c gives:
+run on the layouts of commit 5e9439f gives:
 
 .. list-table::
    :header-rows: 1
@@ -256,45 +256,45 @@ run on the layouts of commit 1a1c31c gives:
      - clock at launch : capture, hold path, SS / FF (ps)
      - top cells on the hold path
    * - ``u_slice0`` to ``u_slice1``
-     - +456.4 / +701.0
-     - +273.2 / +129.1
-     - 365.6 : 421.1 / 193.2 : 221.3
+     - +456.6 / +701.1
+     - +272.9 / +128.9
+     - 364.3 : 419.8 / 191.5 : 219.4
      - 0
    * - ``u_slice1`` to ``u_slice2``
-     - +445.5 / +693.8
-     - +268.2 / +127.7
-     - 366.8 : 419.3 / 193.9 : 219.0
+     - +447.0 / +695.8
+     - +267.3 / +126.3
+     - 365.7 : 419.3 / 192.3 : 219.0
      - 0
    * - ``u_slice2`` to ``u_slice3``
-     - +454.2 / +699.6
-     - +275.2 / +130.3
-     - 365.2 : 418.3 / 191.9 : 218.4
+     - +454.5 / +699.6
+     - +274.8 / +130.2
+     - 365.2 : 418.8 / 191.8 : 218.3
      - 0
    * - ``u_slice3`` to ``u_slice4``
-     - +449.7 / +696.7
-     - +293.2 / +140.0
-     - 364.5 : 418.8 / 191.3 : 218.9
+     - +446.9 / +696.3
+     - +288.3 / +137.5
+     - 364.8 : 418.9 / 191.3 : 218.5
      - 0
    * - ``u_slice4`` to ``u_slice5``
-     - +455.5 / +700.3
-     - +273.9 / +129.6
-     - 364.9 : 419.3 / 191.8 : 219.1
+     - +455.4 / +700.7
+     - +273.9 / +129.2
+     - 364.9 : 419.4 / 191.4 : 219.0
      - 0
    * - ``u_slice5`` to ``u_slice6``
-     - +448.4 / +697.9
-     - +265.2 / +123.5
-     - 365.2 : 421.2 / 191.9 : 221.4
+     - +447.4 / +696.5
+     - +266.7 / +125.5
+     - 365.3 : 419.9 / 191.9 : 219.5
      - 0
    * - ``u_slice6`` to ``u_slice7``
-     - +453.9 / +699.5
-     - +275.7 / +130.5
-     - 366.9 : 419.8 / 194.0 : 220.6
+     - +453.5 / +699.3
+     - +276.0 / +130.7
+     - 365.7 : 418.1 / 192.4 : 218.5
      - 0
 
-The capture comes 52 to 57 ps after the launch at SS and 24 to 31 ps at FF. Most of that is
+The capture comes 52 to 56 ps after the launch at SS and 26 to 28 ps at FF. Most of that is
 the derate on the two arrivals, and the check gives the part on the shared tree back. The hop
-``u_slice5`` to ``u_slice6``, whose clocks part at the root, has the least hold slack (+122.4 ps
-at FF), and ``u_slice3`` to ``u_slice4`` the most (+137.7 ps). The top has no cell on any hop,
+``u_slice5`` to ``u_slice6``, whose clocks part at the root, has the least hold slack (+125.5 ps
+at FF), and ``u_slice3`` to ``u_slice4`` the most (+137.5 ps). The top has no cell on any hop,
 so all of the hold delay is the partition's own.
 
 Broadcast and merger paths
@@ -303,7 +303,7 @@ Broadcast and merger paths
 The samples reach the lanes from the top's two half registers through each partition's
 ``bc_*`` pins. The flat script walks back from every partition's pins to the registers that
 feed all eight, and forward inside a partition from ``bc_i`` and ``bc_q`` to the first register
-of each lane. On the layouts of commit 1a1c31c every partition is two register stages from a
+of each lane. On the layouts of commit 5e9439f every partition is two register stages from a
 common source of 79 registers (the nearest are the ingress's ``mid_*`` registers and the core
 reset synchronizer), and all four lanes of a partition are two stages from its pins, so the
 32 lanes see each sample on the same cycle. The worst slack through the pins of each partition:
@@ -319,43 +319,43 @@ reset synchronizer), and all four lanes of a partition are two stages from its p
    * - ``u_slice0``
      - 18
      - 2
-     - +520.9 / +737.3
-     - +135.1 / +50.3
+     - +518.6 / +735.5
+     - +134.9 / +51.0
    * - ``u_slice1``
      - 18
      - 2
-     - +534.0 / +745.4
-     - +140.4 / +54.3
+     - +538.0 / +748.4
+     - +138.1 / +53.4
    * - ``u_slice2``
      - 18
      - 2
-     - +533.6 / +745.3
-     - +140.4 / +52.0
+     - +531.9 / +743.0
+     - +142.0 / +55.2
    * - ``u_slice3``
      - 18
      - 2
-     - +530.7 / +739.5
-     - +143.9 / +58.1
+     - +532.7 / +740.4
+     - +142.3 / +57.3
    * - ``u_slice4``
      - 18
      - 2
-     - +530.3 / +739.6
-     - +143.9 / +58.3
+     - +529.8 / +738.8
+     - +144.5 / +59.0
    * - ``u_slice5``
      - 18
      - 2
-     - +530.3 / +745.2
-     - +143.1 / +54.3
+     - +533.3 / +745.5
+     - +140.5 / +55.5
    * - ``u_slice6``
      - 18
      - 2
-     - +535.8 / +746.5
-     - +138.9 / +51.8
+     - +532.8 / +746.1
+     - +141.2 / +51.6
    * - ``u_slice7``
      - 18
      - 2
-     - +531.5 / +743.8
-     - +143.2 / +54.8
+     - +530.0 / +742.3
+     - +145.3 / +56.7
 
 The partitions talk to the merger through ``srf_req`` and ``srf_addr`` (srf in) and through
 ``srf_rdata``, ``srf_rexp`` (srf out), ``pk_*`` and ``ctl_done``. Setup and hold at SS:
@@ -369,45 +369,45 @@ The partitions talk to the merger through ``srf_req`` and ``srf_addr`` (srf in) 
      - pk out
      - ctl out
    * - ``u_slice0``
-     - +470.4 / +178.2
-     - +623.2 / +104.3
-     - +386.7 / +231.3
-     - +664.0 / +111.6
+     - +471.6 / +177.4
+     - +624.0 / +103.1
+     - +402.1 / +227.3
+     - +647.4 / +108.4
    * - ``u_slice1``
-     - +451.7 / +186.9
-     - +590.9 / +105.8
-     - +444.1 / +191.4
-     - +584.4 / +149.7
+     - +451.7 / +186.1
+     - +593.3 / +105.0
+     - +451.6 / +187.8
+     - +570.9 / +154.6
    * - ``u_slice2``
-     - +260.2 / +239.6
-     - +585.7 / +109.3
-     - +367.3 / +286.0
-     - +664.8 / +86.7
+     - +275.2 / +234.6
+     - +577.0 / +115.3
+     - +372.2 / +221.0
+     - +662.7 / +88.0
    * - ``u_slice3``
-     - +285.1 / +332.9
-     - +577.1 / +116.7
-     - +243.6 / +356.9
-     - +625.5 / +123.9
+     - +305.1 / +319.6
+     - +574.6 / +120.5
+     - +256.1 / +295.9
+     - +622.0 / +115.4
    * - ``u_slice4``
-     - +214.9 / +331.1
-     - +630.9 / +99.1
-     - +250.9 / +384.8
-     - +661.0 / +99.6
+     - +234.3 / +331.5
+     - +629.4 / +102.3
+     - +249.0 / +378.6
+     - +659.4 / +100.5
    * - ``u_slice5``
-     - +388.7 / +238.3
-     - +629.6 / +90.7
-     - +422.4 / +206.0
-     - +589.2 / +146.2
+     - +380.1 / +233.6
+     - +630.5 / +94.7
+     - +430.4 / +201.6
+     - +600.9 / +150.8
    * - ``u_slice6``
-     - +478.1 / +168.2
-     - +581.4 / +94.5
-     - +412.9 / +229.1
-     - +643.9 / +105.6
+     - +457.7 / +184.5
+     - +573.7 / +92.5
+     - +411.5 / +227.1
+     - +658.2 / +100.9
    * - ``u_slice7``
-     - +460.9 / +185.8
-     - +577.9 / +115.2
-     - +215.7 / +343.4
-     - +589.5 / +142.7
+     - +463.6 / +183.9
+     - +581.7 / +115.1
+     - +260.6 / +313.7
+     - +595.6 / +147.0
 
 and at FF:
 
@@ -420,49 +420,48 @@ and at FF:
      - pk out
      - ctl out
    * - ``u_slice0``
-     - +711.4 / +69.9
-     - +775.0 / +52.9
-     - +653.2 / +113.5
-     - +791.9 / +56.2
+     - +709.9 / +71.7
+     - +776.9 / +52.2
+     - +667.9 / +113.4
+     - +792.5 / +56.6
    * - ``u_slice1``
-     - +710.2 / +70.4
-     - +763.6 / +54.2
-     - +692.0 / +90.6
-     - +751.8 / +77.1
+     - +706.5 / +71.8
+     - +764.1 / +54.7
+     - +699.6 / +92.4
+     - +748.0 / +85.2
    * - ``u_slice2``
-     - +623.0 / +96.2
-     - +756.6 / +60.2
-     - +652.1 / +139.7
-     - +789.7 / +51.0
+     - +628.5 / +90.5
+     - +752.9 / +57.2
+     - +660.8 / +124.3
+     - +787.5 / +49.7
    * - ``u_slice3``
-     - +613.3 / +147.1
-     - +760.4 / +58.0
-     - +588.8 / +186.0
-     - +779.0 / +67.9
+     - +628.5 / +141.7
+     - +759.2 / +58.9
+     - +602.1 / +163.3
+     - +774.0 / +63.1
    * - ``u_slice4``
-     - +594.7 / +145.2
-     - +780.7 / +48.2
-     - +584.1 / +182.6
-     - +796.3 / +53.2
+     - +601.4 / +141.4
+     - +779.7 / +50.0
+     - +603.1 / +181.1
+     - +796.1 / +53.3
    * - ``u_slice5``
-     - +668.7 / +94.8
-     - +775.2 / +48.8
-     - +679.4 / +97.5
-     - +748.2 / +88.4
+     - +661.9 / +89.5
+     - +775.7 / +48.9
+     - +687.3 / +97.8
+     - +760.3 / +85.9
    * - ``u_slice6``
-     - +720.9 / +60.8
-     - +758.6 / +49.5
-     - +673.8 / +113.8
-     - +779.8 / +60.9
+     - +708.5 / +70.1
+     - +754.4 / +49.5
+     - +673.7 / +118.4
+     - +787.6 / +54.7
    * - ``u_slice7``
-     - +710.5 / +70.6
-     - +753.8 / +58.4
-     - +584.8 / +177.1
-     - +752.4 / +81.6
+     - +710.8 / +71.2
+     - +756.0 / +56.6
+     - +605.2 / +167.4
+     - +756.2 / +82.7
 
-The merger sits at the east end of the spine, so ``u_slice3``, ``u_slice4`` and ``u_slice7`` at
-the far ends of their wires have the least setup on ``srf`` in and ``pk`` out, and still more than
-200 ps. All of these paths run from a register to a register through port buffers, and none is
+The merger sits at the east end of the spine, and ``u_slice4`` has the least setup on ``srf`` in
+and ``pk`` out (+234.3 and +249.0 ps at SS), still far from the limit. All of these paths run from a register to a register through port buffers, and none is
 near the limits of either corner.
 
 Not yet done
@@ -470,7 +469,7 @@ Not yet done
 
 The tap figures are from the top's own extraction with the partition as its timing view. The
 flat run with every partition's parasitics (doc/signoff_scripts.rst) gives an insertion delay of
-464.1 ps and a core-domain skew of 56.1 ps at SS on the layouts of commit 1a1c31c. The chain that
+462.8 ps and a core-domain skew of 55.0 ps at SS on the layouts of commit 5e9439f. The chain that
 lands the top's registers is trimmed at the slow corner only. At the fast corner the top's
-registers come 4.8 ps ahead of the partitions' registers (199.0 against 203.8 ps), which the top's
+registers come 4.3 ps ahead of the partitions' registers (198.6 against 202.9 ps), which the top's
 hold repairs take into their margin.

@@ -120,19 +120,19 @@ of the register port.
      - SS
      - FF
    * - mean arrival at the partitions' clock pins (late)
-     - 234.5 ps
-     - 113.6 ps
+     - 233.7 ps
+     - 112.5 ps
    * - tap-to-tap skew
-     - 2.5 ps
-     - 2.9 ps
+     - 1.2 ps
+     - 1.1 ps
    * - insertion from the port to the latest register or macro clock pin
-     - 464.1 ps
-     - 245.4 ps
+     - 462.8 ps
+     - 243.5 ps
    * - skew over every register and macro clock pin of the engine
-     - 56.1 ps
-     - 37.3 ps
+     - 55.0 ps
+     - 38.8 ps
 
-These are the flow's extraction of the layouts of commit 024f234, from the tap report and the
+These are the flow's extraction of the layouts of commit 5e9439f, from the tap report and the
 flat timing script, and they count from the port through a ``BUFx4_ASAP7_75t_R`` driver. The
 chip's clock tree must deliver ``core_clk`` to the port with a slew like that driver's. A
 slower edge moves the insertion, and the port budgets below move with it.
@@ -214,7 +214,10 @@ There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_
 shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
 asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
 two reset synchronizers and the first stages of the register port's synchronizers are on no
-chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains.
+chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains. Chains 17
+and 18 end with the register port's host-clock flops, so each changes clock once, from
+``core_clk`` to ``host_clk``. The chip must shift both clocks from one source, or with
+``host_clk`` no later than ``core_clk`` (doc/dft.rst, Two clocks on one chain).
 
 Known limits
 ------------

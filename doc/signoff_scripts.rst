@@ -123,8 +123,8 @@ the flat mean from the same figures and the register counts, and add any amount 
 top's mean is later to their hold margin. The ECO stage does so on the extracted route, because
 the global-route estimates put the top's registers up to 28 ps later than extraction does.
 
-On the final layouts of commit 1a1c31c the means at SS were 392.4 ps for the top's registers,
-389.2 ps for the partitions' and 389.7 ps for the flat engine, and at FF 199.0, 203.8 and 203.1 ps
+On the final layouts of commit 5e9439f the means at SS were 392.2 ps for the top's registers,
+388.6 ps for the partitions' and 389.1 ps for the flat engine, and at FF 198.6, 202.9 and 202.2 ps
 (midway between early and late arrival, as the constraints take them). Before the fix, on the
 layouts of commit caca21e rebuilt from an empty folder, the top's registers were at 425.9 ps
 against 390.0 ps for the partitions and 395.2 ps flat, and the head of top chain 18 missed hold
@@ -192,7 +192,7 @@ beside them.
 Results
 -------
 
-On the layouts of commit 1a1c31c, with the flow's own extraction (``make targets``) and with
+On the layouts of commit 5e9439f, with the flow's own extraction (``make targets``) and with
 sign-off's (the layout and parasitics that ``signoff run --only parasitics`` writes for each
 level, given by the options above):
 
@@ -206,40 +206,45 @@ level, given by the options above):
      - skew (ps), flow / sign-off
    * - func, SS
      - +32.2 / +36.6
-     - +27.0 / +27.2
-     - 464.1 / 434.7
-     - 56.1 / 56.6
+     - +19.2 / +27.2
+     - 462.8 / 433.1
+     - 55.0 / 58.8
    * - func, FF
-     - +258.1 / +249.9
+     - +257.2 / +248.1
      - +10.0 / +9.8
-     - 245.4 / 244.8
-     - 37.3 / 46.3
+     - 243.5 / 243.2
+     - 38.8 / 50.9
    * - shift, SS
-     - +4,591.2 / +4,582.8
-     - +27.0 / +27.2
-     - 464.1 / 434.7
-     - 56.1 / 56.6
+     - +4,588.7 / +4,584.1
+     - +19.2 / +27.2
+     - 462.8 / 433.1
+     - 55.0 / 58.8
    * - shift, FF
-     - +4,767.1 / +4,763.6
+     - +4,767.1 / +4,768.2
      - +10.0 / +9.8
-     - 245.4 / 244.8
-     - 37.3 / 46.3
+     - 243.5 / 243.2
+     - 38.8 / 50.9
 
 No total negative slack anywhere. The worst setup path at SS runs from a partition's surface
-memory into ``u_peak.surface_data`` (the macros are clocked late on purpose, doc/floorplan.rst),
-and the worst hold paths are the partitions' own scan hops at the repair's margin
-(``u_peak.read_key[10]`` through SI at SS, ``u_peak.read_data[57]`` at FF).
+memory into ``u_peak.surface_data`` (the macros are clocked late on purpose, doc/floorplan.rst).
+The worst hold at FF is a partition's own scan hop at the repair's margin
+(``u_peak.read_data[57]`` through SI), and at SS the head of top chain 18 (``scan_in[18]`` into
+``u_merger.u_fetch.column_address[30]`` through SI) with the flow's extraction, a partition's scan
+hop (``u_peak.read_key[10]``) with sign-off's.
 
 The two extractions differ on the clock trunk. Sign-off's gives the wide trunk wires less
-capacitance (the port net ``core_clk`` has 15.5 fF against 24.8 fF, and the root's input slew is
-80 ps against 103 ps at SS), so at SS every sink is clocked about 30 ps earlier, the partitions
-and the top alike. Launch and capture share the trunk, so setup and hold move by less than 5 ps,
-but the insertion reads 29.4 ps lower. At FF the root is 6 ps faster, but sign-off's extraction
-makes the long level-1 wire about 3 ps slower, so the taps move by 1 to 2 ps while the top's
-tree head, which hangs on the level-1 net beside the root, moves by 10 ps. The top's registers
-then start at 198.5 ps against 208.1 ps, which widens the FF skew by 9 ps, and the worst FF setup
-path, which ends at a top register (``u_merger.u_output.res_data[36]``), loses 8.2 ps. The
-targets are judged on the flow's extraction, which is the more pessimistic on insertion.
+capacitance (the port net ``core_clk`` had 15.5 fF against 24.8 fF on the layouts of commit
+1a1c31c, and the root's input slew 80 ps against 103 ps at SS), so at SS every sink is clocked
+about 30 ps earlier, the partitions and the top alike (registers from 374.4 ps against 407.8 ps).
+Launch and capture share the trunk, so setup moves by less than 5 ps, but the insertion reads
+29.7 ps lower. The top's tree hangs on the level-1 net beside the root, while the taps are at the
+ends of the long level-1 and level-2 wires, which sign-off's extraction makes slightly slower.
+So the top's registers gain a few ps more than the partitions'. At SS that takes the head of top
+chain 18 from +19.2 ps to +32.5 ps, because its flop gains 37.4 ps against 29.2 ps for the
+reference register. At FF the taps move by 1 to 2 ps while the top's registers start at 192.3 ps
+against 204.8 ps, which widens the FF skew by 12 ps, and the worst FF setup path, which ends at a
+top register (``u_merger.u_output.res_data[27]``), loses 9.1 ps. The targets are judged on the
+flow's extraction, which is the more pessimistic on insertion and SS hold.
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +260,15 @@ targets are judged on the flow's extraction, which is the more pessimistic on in
      - 886
      - 76.8 of 2,661.1 um2 (2.88%)
    * - ``fundao_caf``
-     - 17,753
-     - 697 (3.93%)
-     - 207
-     - 16.9 of 2,796.9 um2 (0.60%)
+     - 17,756
+     - 836 (4.71%)
+     - 211
+     - 17.7 of 2,820.0 um2 (0.63%)
    * - flat
-     - 163,505
-     - 15,249 (9.33%)
-     - 7,295
-     - 630.9 of 24,085.4 um2 (2.62%)
+     - 163,508
+     - 15,388 (9.41%)
+     - 7,299
+     - 631.7 of 24,108.5 um2 (2.62%)
 
 The broadcast, merger and hop tables of the same run are in the clock tree document
 ("fundao-caf clock tree", sections "Replica hops" and "Broadcast and merger paths"). On the layouts
@@ -293,11 +298,11 @@ port beyond it fails (exit 1), and a missing, repeated or unreadable row or a po
 session times stops the run (exit 2). ``reg_addr[1:0]`` are read by nothing, so neither session
 times them.
 
-On the hand-off views of the layouts of commit 1a1c31c every row agrees within 3.1 ps at both
-corners. The ``smp_*`` and ``res_*`` rows agree within 2 ps. The register port differs by 2.2
-to 3.1 ps (4.4 ps on ``reg_wdata[30]``), because its ports and ``host_clk`` have 13 to 19 fF of
+On the hand-off views of the layouts of commit 5e9439f every row agrees within 3.3 ps at both
+corners. The ``smp_*`` and ``res_*`` rows agree within 2 ps. The register port differs by 1.6
+to 3.3 ps (3.7 ps on its worst port), because its ports and ``host_clk`` have 13 to 19 fF of
 wire ahead of their first buffer, which the model gives the port's driver as a lumped load
-(23.8 against 20.6 ps of driver delay on ``host_clk``). On hold the model is 2.5 to 3 ps
+(on the layouts of commit 1a1c31c, 23.8 against 20.6 ps of driver delay on ``host_clk``). On hold the model is 2.5 to 3 ps
 optimistic at the register port.
 
 Seen to fail

@@ -31,3 +31,7 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 12a,lag_slice,final,32.2,0,10.0,0,0,2711.6,"repair with setup margin 30 ps after the tree and 20 ps at global route: butterfly +14.3 to +32.2 ps, 0.3% more cell area, SLVT 10.05%"
 12b,fundao_caf,final,65.4,0,7.2,0,0,,"on the new partition views: trim left the top 7.4 ps after the partitions; scan_in[18] +2.6 ps own, -4.5 ps flat; ECO stage added (24 buffers): flat hold +27.0/+10.0 ps"
 12c,fundao_caf,final,79.2,0,13.6,0,0,2816.9,"trim over six buffer sizes in three thresholds (BUFx5_R on the aim); means 392.4/389.2 ps SS; ECO 10 buffers; flat setup +32.2, hold +27.0/+10.0 ps"
+13a,both,signoff,,,,,,,"make signoff from a clean clone at 25d1bbd: every step passes in 2,265 s; both levels SIGNOFF PASS (28 and 29 checks)"
+13b,lag_slice,signoff,38.5,0,9.8,0,0,2661.1,"make signoff from a clean clone at 1d5886e: partition SIGNOFF PASS, 28 checks; top run stopped (superseded by 024f234)"
+13c,both,signoff,85.9,0,13.0,0,0,2796.9,"--release trial on the layouts of 1a1c31c: partition PASS 29; top 26 pass, power/ir/levels read the partition report from the standard folder, record moved"
+14a,fundao_caf,final,59.8,0,13.3,0,0,2820.0,"host-clock flops last in their chains: 37 host-to-core scan hops to 0; core-to-host hops +329/+342 ps hold SS; flat hold +19.2/+10.0 ps"

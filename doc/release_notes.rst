@@ -1,0 +1,115 @@
+fundao-caf 1.0 release notes
+============================
+
+Release 1.0 hands fundao-caf to chip integration as one hard block, ``fundao_caf``, with its
+eight ``lag_slice`` partitions merged. Every view is rebuilt from the checkout by ``make
+handoff`` (doc/integration.rst, What is handed over), and ``make signoff`` rebuilds both levels
+from the RTL to GDS and runs the sign-off command and the project's own scripts on them. The
+release commit and the verdicts of its sign-off runs are in the README and in run record 13.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files in ``build/handoff/``
+     - size (bytes, layouts of commit 5e9439f)
+   * - top GDS, partitions merged
+     - ``fundao_caf/fundao_caf.gds``
+     - 72,837,706
+   * - top netlist, and the partition's beside it
+     - ``fundao_caf/fundao_caf.v``, ``fundao_caf/lag_slice.v``
+     - 2,354,197 and 6,630,984
+   * - top abstract
+     - ``fundao_caf/fundao_caf.lef``
+     - 83,908
+   * - top timing models, SS, TT and FF
+     - ``fundao_caf/fundao_caf_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 591,982, 586,541 and 584,253
+   * - top parasitics (one extraction for SS and FF)
+     - ``fundao_caf/fundao_caf_nominal.spef``
+     - 17,070,048
+   * - top constraints, two modes
+     - ``fundao_caf/fundao_caf_func.sdc``, ``_shift.sdc``
+     - 3,696 and 3,717
+   * - H-tree tap report
+     - ``fundao_caf/htree.rpt``
+     - 8,252
+   * - partition GDS, netlist, abstract
+     - ``lag_slice/lag_slice.gds``, ``.v``, ``.lef``
+     - 31,191,706, 6,630,984 and 29,635
+   * - partition timing models, SS, TT and FF
+     - ``lag_slice/lag_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 455,300, 483,915 and 476,381
+   * - partition parasitics
+     - ``lag_slice/lag_slice_nominal.spef``
+     - 21,583,952
+   * - partition constraints, two modes
+     - ``lag_slice/lag_slice_func.sdc``, ``_shift.sdc``
+     - 2,079 and 2,106
+   * - partition pin order and port budgets (generated, also committed in ``doc/generated/``)
+     - ``lag_slice/lag_slice_pins.csv``, ``lag_slice/lag_slice_port_budgets.csv``
+     - 5,016 and 2,457
+
+``build/handoff/MANIFEST`` lists every file with its size and SHA-256.
+
+Figures of record
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - partition setup and hold (sign-off)
+     - +38.5 ps, +9.8 ps
+     - ``make signoff`` on commit 1d5886e (run record 13)
+   * - flat setup, hold SS, hold FF (flow's extraction)
+     - +32.2 ps, +19.2 ps, +10.0 ps
+     - flat timing script, layouts of commit 5e9439f (run record 14)
+   * - flat setup, hold SS, hold FF (sign-off's extraction)
+     - +36.6 ps, +27.2 ps, +9.8 ps
+     - the same, on sign-off's layout and parasitics
+   * - insertion, skew at SS
+     - 462.8 ps, 55.0 ps
+     - flat timing script, layouts of commit 5e9439f
+   * - tap-to-tap skew SS, FF
+     - 1.2 ps, 1.1 ps
+     - ``make htree-fundao_caf``, layouts of commit 5e9439f
+   * - top model against the flat design, largest difference at a port group
+     - 3.3 ps
+     - model check, hand-off views of the layouts of commit 5e9439f
+   * - search time
+     - 9,361 cycles
+     - the bench's workload run, in every sign-off run
+   * - SLVT share flat, hold-buffer share partition and top
+     - 9.41%, 2.88%, 0.63%
+     - own scripts, layouts of commit 5e9439f
+
+The top's sign-off figures (timing through the partitions' views and the drop at the bumps)
+are in the README's table, from the run named there.
+
+Skipped, sampled or estimated
+-----------------------------
+
+* SRAM timing and power rest on the kit's fake SRAM models, with a typical view only and no
+  layout. Their timing takes a 10% derate, and their power in the drop analysis is the Liberty
+  power plus the locked planning figures, so the drop figures are estimates.
+* The sign-off command's rule deck runs on a sample of windows (36 of the partition's 100, 173
+  of the top's 861 in the run on commit 25d1bbd). The other windows were not checked, and the
+  markers of the rules that the kit's stock blocks break too are not judged.
+* Scan is checked by shifting every chain in simulation. Capture, fault coverage and ATPG
+  were not run.
+* ``LANES`` = 3 is not built.
+* Power comes from an activity run without cell delays, so glitch power is left out.
+* The top's timing models leave out the constraints' exceptions between ``core_clk`` and
+  ``host_clk``, so they time the register port's crossings as ordinary paths.
+* The top's timing models agree with the flat design within 3.3 ps on the sample, result and
+  register ports at SS and FF (model check, doc/signoff_scripts.rst). At the register port the
+  model is 2.5 to 3 ps optimistic on hold, because it lumps the port wires ahead of the first
+  buffer.
+* The thinnest setup margins are ripple carry chains of majority cells in the partition's
+  butterfly and the top's divider (run record 11). They were left as synthesis built them.

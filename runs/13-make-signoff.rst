@@ -1,0 +1,53 @@
+Run 13, make signoff from clean checkouts
+=========================================
+
+``make signoff`` builds both levels from the checkout to GDS, the hand-off views, runs the
+sign-off command on the partition and then on the top, and runs the project's own scripts. Each
+run below was started in a fresh clone with no ``build/`` folder, with
+``SIGNOFF_ARGS=--record`` (and ``--release`` for the release), while other work went on.
+
+Commit 25d1bbd (top landing fixed, partition as in run 05)
+----------------------------------------------------------
+
+Every step passed, in 2,265 s::
+
+  layouts                PASS                                                           222 s
+  signoff lag_slice      SIGNOFF PASS lag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   625 s
+  signoff fundao_caf     SIGNOFF PASS fundao_caf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record  1380 s
+  floorplan-lag_slice    PASS                                                             2 s
+  floorplan-fundao_caf   PASS                                                             1 s
+  htree                  PASS                                                             4 s
+  slvt                   PASS                                                             1 s
+  hold-buffers           PASS                                                             1 s
+  flat-timing            PASS                                                            18 s
+  scan-lag_slice         PASS                                                             1 s
+  scan-fundao_caf        PASS                                                             2 s
+  xcheck                 PASS                                                             0 s
+  bench-four-state       PASS                                                             8 s
+
+The top drew 351 mW at 0.70 V, with a drop of 1.52% on VDD and 1.38% on VSS, and the deck ran
+on 173 of its 861 windows. The partition passed with setup +20.4 ps and hold +10.2 ps, as in
+run 05. The layouts came out equal to those built in the work tree, so the build repeats.
+
+Commit 1d5886e (partition setup margin, top ECO)
+------------------------------------------------
+
+The partition passed, 28 checks, with setup +38.5 ps and hold +9.8 ps (IR drop 0.50%). The
+top's sign-off run was stopped while it ran, because commit 024f234 had changed the top's clock
+stage by then and the run would no longer serve; it also left the machine's cores oversubscribed
+with two other whole runs.
+
+Release trial on the layouts of commit 1a1c31c
+----------------------------------------------
+
+Both levels were run with ``--release`` in the work tree, each into a folder of its own. The
+partition passed all 29 checks, record included. The top passed 26 checks, with setup +85.9 ps
+and hold +13.0 ps, and failed ``power``, ``ir`` and ``levels``, which read the partition's
+report from ``build/signoff/lag_slice/report.json``, where this trial had not put it, and
+``record``, since the top's setup slack (+85.9 ps against +56.5 ps recorded) and the number of
+endpoints under an exception had moved (636 against 564). The audit of the exceptions shows
+where: the bounds and hold exceptions between ``host_clk`` and ``core_clk`` now cover 85 and 70
+endpoints against 76 and 61, and the nine more each way are all scan-in pins (37 against 28), of
+registers that follow a register of the other clock in a top chain. The chains are stitched by
+place, so their order moved with the new placement. No functional path joined an exception. Both go right in a ``make signoff`` run, which writes the partition's report where the
+top reads it and records the new figures. The top's deck ran on 173 of 861 windows again.
