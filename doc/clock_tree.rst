@@ -12,6 +12,12 @@ the clock when the partitions' flops do. ``host_clk`` gets a small tree of its o
 The tree is built by ``flow/fundao_caf/clock.tcl`` on the placed top, and
 ``scripts/htree_report.tcl`` reports the taps at both corners.
 
+.. figure:: images/clock_tree.png
+   :width: 100%
+
+   The H-tree of the routed top on M6 and M7 alone, with the root and the eight taps marked
+   (layouts of commit 5e9439f, drawn by ``make doc/images/clock_tree.png``).
+
 H-tree
 ------
 

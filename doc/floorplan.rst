@@ -8,6 +8,13 @@ SRAM macros in two tiers. Every macro has all its signal pins on its west edge, 
 stands upright, and a pair faces a shared logic column: the west macro of a pair is mirrored
 (MY) so that its pins face east, and the east macro stays in R0.
 
+.. figure:: images/lag_slice.png
+   :width: 60%
+
+   The routed partition (layouts of commit 5e9439f, drawn by ``make doc/images/lag_slice.png``):
+   the surface banks at the far edge, the FFT stage buffers and the corner-turn banks on the east
+   with the FFT column between them, and the four lanes along the spine edge.
+
 .. list-table::
    :header-rows: 1
 
