@@ -35,3 +35,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 13b,lag_slice,signoff,38.5,0,9.8,0,0,2661.1,"make signoff from a clean clone at 1d5886e: partition SIGNOFF PASS, 28 checks; top run stopped (superseded by 024f234)"
 13c,both,signoff,85.9,0,13.0,0,0,2796.9,"--release trial on the layouts of 1a1c31c: partition PASS 29; top 26 pass, power/ir/levels read the partition report from the standard folder, record moved"
 14a,fundao_caf,final,59.8,0,13.3,0,0,2820.0,"host-clock flops last in their chains: 37 host-to-core scan hops to 0; core-to-host hops +329/+342 ps hold SS; flat hold +19.2/+10.0 ps"
+15a,both,handoff,,,,,,,"make handoff: 22 views, every Liberty read back; top model against flat within 3.3 ps at every port group, SS and FF"
