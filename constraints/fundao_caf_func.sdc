@@ -52,8 +52,15 @@ set_output_delay {*}$host -min 0 [get_ports {reg_ack reg_rdata*}]
 # scan, south edge
 set_input_delay {*}$core -max 440 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 440 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 19 ends with the register port's flops, so its output counts from host_clk.
+set scan_core_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend scan_core_outputs "scan_out\[$chain\]"
+}
+set_output_delay {*}$core -max 440 [get_ports $scan_core_outputs]
+set_output_delay {*}$core -min 0 [get_ports $scan_core_outputs]
+set_output_delay {*}$host -max 440 [get_ports {scan_out[19]}]
+set_output_delay {*}$host -min 0 [get_ports {scan_out[19]}]
 
 # The register port crosses between the clocks only through the two-flop synchronizers and
 # the data they qualify. Bound host to core to one core period, so that a request and its

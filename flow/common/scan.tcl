@@ -66,14 +66,16 @@ proc swap_scan_flops {enable_port keep_out} {
 # west half of its strip and back south through the east half, in bands, so that it starts
 # and ends at the south edge where its ports are.
 #
-# Flops clocked from the net named by last_clock go to the end of their chain. Shift runs both
-# clocks from one source, and the host clock's tree is some 250 ps shorter than the core's, so a
-# hop from a host flop to a core flop would fail hold, while a hop the other way holds by that
-# much. No chain then changes clock more than once.
+# Flops clocked from the net named by last_clock all go to the end of the last chain. Shift runs
+# both clocks from one source, and the host clock's tree is some 250 ps shorter than the core's,
+# so a hop from a host flop to a core flop would fail hold, while a hop the other way holds by
+# that much. Only the last chain then changes clock, once, and its output port is timed against
+# that clock.
 proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set flops {}
+    set late {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
@@ -82,7 +84,13 @@ proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
             continue
         }
         lassign [$inst getLocation] x y
-        lappend flops [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+        set flop [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+        set clock [[$inst findITerm CLK] getNet]
+        if {$last_clock ne "" && $clock ne "NULL" && [$clock getName] eq $last_clock} {
+            lappend late $flop
+        } else {
+            lappend flops $flop
+        }
     }
     set count [llength $inputs]
     set flops [lsort -real -index 0 $flops]
@@ -95,21 +103,9 @@ proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
         set half [expr {[llength $strip] / 2}]
         set order [concat [serpentine [lrange $strip 0 $half-1] $band increasing] \
                           [serpentine [lrange $strip $half end] $band decreasing]]
-        if {$last_clock ne ""} {
-            set early {}
-            set late {}
-            foreach flop $order {
-                set clock [[$flop findITerm CLK] getNet]
-                if {$clock ne "NULL" && [$clock getName] eq $last_clock} {
-                    lappend late $flop
-                } else {
-                    lappend early $flop
-                }
-            }
-            set order [concat $early $late]
-            if {[llength $late]} {
-                puts "scan: chain $chain ends with [llength $late] flops on $last_clock"
-            }
+        if {$chain == $count - 1 && [llength $late]} {
+            set order [concat $order [serpentine $late $band increasing]]
+            puts "scan: chain $chain ends with [llength $late] flops on $last_clock"
         }
 
         set previous [port_net $block [lindex $inputs $chain]]

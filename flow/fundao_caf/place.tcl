@@ -7,7 +7,7 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 # Top scan chains
 # The four chains are stitched by place along the spine, each from and back to the south ports
-# in the centre channel, with the register port's host-clock flops at the end of their chain.
+# in the centre channel; the register port's host-clock flops close chain 19.
 set chain_inputs {}
 set chain_outputs {}
 for {set chain 16} {$chain < 20} {incr chain} {
