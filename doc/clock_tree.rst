@@ -16,7 +16,7 @@ The tree is built by ``flow/fundao_caf/clock.tcl`` on the placed top, and
    :width: 100%
 
    The H-tree of the routed top on M6 and M7 alone, with the root and the eight taps marked
-   (layouts of commit 5e9439f, drawn by ``make doc/images/clock_tree.png``).
+   (layouts of commit 60b5e64, drawn by ``make doc/images/clock_tree.png``).
 
 H-tree
 ------
@@ -89,7 +89,7 @@ Insertion delay
 The plan gives 595 ps from the clock port to any flop, about 200 ps in the H-tree and 300 ps in
 the partition's tree, with 95 ps to spare. The partition's tree came out much shorter than
 planned, so the total is well inside the target. Times below are the middle of the early and the
-late arrival (5% OCV each way), on the extracted routed layouts of commit 5e9439f, from the tap
+late arrival (5% OCV each way), on the extracted routed layouts of commit 60b5e64, from the tap
 report and the flat timing script. The last row is the late arrival that the insertion target is
 judged on.
 
@@ -102,7 +102,7 @@ judged on.
      - fast (FF)
    * - port to tap (port driver, 105 um of M7, three levels of buffers)
      - about 200 ps
-     - 220.6 ps
+     - 219.5 ps
      - 106.3 ps
    * - tap to the partition's registers (mean)
      - about 300 ps
@@ -110,16 +110,16 @@ judged on.
      - 96.6 ps
    * - port to a partition register (mean)
      -
-     - 388.6 ps
+     - 387.5 ps
      - 202.9 ps
    * - port to a top register (mean)
      - the same as a partition register
-     - 392.2 ps
-     - 198.6 ps
+     - 388.2 ps
+     - 199.8 ps
    * - port to the latest register or macro clock pin (late)
      - 595 ps
-     - 462.8 ps
-     - 243.5 ps
+     - 464.6 ps
+     - 245.4 ps
 
 The top's own tree
 ------------------
@@ -140,13 +140,13 @@ slow timing view (``min_clock_tree_path`` of its ``core_clk`` pin, at the slew t
 tap, over the early derate of 0.95) plus the spread of the partition's registers above its
 earliest, from the partition's final report. The view's ``max_clock_tree_path`` is a macro clock
 pin, which the partition clocks late on purpose, so it is not used. On the layouts of commit
-5e9439f the taps were at 203.8 ps and the partition's registers 170.1 ps behind them, so the
-target was 373.9 ps. The tree alone gave 309.3 ps, and two buffers, the second a
-``BUFx5_ASAP7_75t_R``, landed the registers on 373.4 ps.
+60b5e64 the taps were at 203.8 ps and the partition's registers 170.1 ps behind them, so the
+target was 373.9 ps. The tree alone gave 341.4 ps, and one buffer, a
+``BUFx5_ASAP7_75t_R``, landed the registers on 373.0 ps.
 
 The chain is sized on placement estimates. After routing the taps and the top's registers both
 came out later by about the same amount, and the flat timing script measures the top's registers
-at 392.2 ps against the partitions' 388.6 ps at SS (198.6 and 202.9 ps at FF). Why the two must
+at 388.2 ps against the partitions' 387.5 ps at SS (199.8 and 202.9 ps at FF). Why the two must
 agree is explained in doc/signoff_scripts.rst (Port budgets and the two means).
 
 Tap report
@@ -164,7 +164,7 @@ layout tool's timer on a placed or routed design, named by ``HTREE_DB`` (databas
 ``HTREE_SPEF_FAST``) give parasitics. ``SLOW_LIBS`` comes from the Makefile, and the fast corner
 takes the kit's FF files of the same names.
 
-The routed top of the layouts of commit 5e9439f (final stage, ``make htree-fundao_caf``) gives:
+The routed top of the layouts of commit 60b5e64 (final stage, ``make htree-fundao_caf``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -175,42 +175,43 @@ The routed top of the layouts of commit 5e9439f (final stage, ``make htree-funda
      - fast early : late (ps)
    * - ``u_slice0``
      - ``clk_htree_l2_0``
-     - 206.8 : 233.1
-     - 99.8 : 112.4
+     - 202.9 : 228.8
+     - 97.8 : 110.2
    * - ``u_slice1``
      - ``clk_htree_l2_1``
-     - 207.8 : 234.2
-     - 100.4 : 113.0
+     - 204.0 : 230.1
+     - 98.6 : 111.1
    * - ``u_slice2``
      - ``clk_htree_l2_2``
-     - 207.6 : 234.0
-     - 100.1 : 112.7
+     - 209.6 : 236.4
+     - 102.2 : 115.1
    * - ``u_slice3``
      - ``clk_htree_l2_3``
-     - 207.1 : 233.4
-     - 99.5 : 112.0
+     - 208.7 : 235.2
+     - 101.2 : 113.9
    * - ``u_slice4``
      - ``clk_htree_l2_3``
-     - 207.2 : 233.5
-     - 99.6 : 112.1
+     - 208.8 : 235.3
+     - 101.3 : 114.0
    * - ``u_slice5``
      - ``clk_htree_l2_2``
-     - 207.7 : 234.1
-     - 100.1 : 112.8
+     - 209.7 : 236.4
+     - 102.2 : 115.1
    * - ``u_slice6``
      - ``clk_htree_l2_1``
-     - 207.9 : 234.3
-     - 100.4 : 113.1
+     - 204.1 : 230.1
+     - 98.7 : 111.2
    * - ``u_slice7``
      - ``clk_htree_l2_0``
-     - 206.8 : 233.1
-     - 99.8 : 112.4
+     - 202.9 : 228.9
+     - 97.9 : 110.2
    * - skew
      -
-     - 1.2 ps
-     - 1.1 ps
+     - 7.6 ps
+     - 5.0 ps
 
-Column 1 (``u_slice1`` and ``u_slice6``) comes about 1 ps after column 0 at both corners.
+The west half's taps (columns 0 and 1) come about 5 ps before the east half's at the slow corner
+(202.9 to 204.1 ps early against 208.7 to 209.7 ps), and about 3 ps before them at the fast one.
 
 To see the report fail, a copy of the final DEF was given a 300 um detour on ``clk_htree_tap0``
 (north on M7 over ``u_slice0``, then east on M6). The taps of column 0 then come 26.8 ps late
@@ -251,7 +252,7 @@ each hop, with the worst setup and hold slack in the functional mode at SS and F
 hold path it gives the clock arrival at the launching and the capturing register as the check
 takes them, early at the launch and late at the capture, before the common part of the tree is
 given back. The last column counts the top's cells on that path, with their masters. The flat
-run on the layouts of commit 5e9439f gives:
+run on the layouts of commit 60b5e64 gives:
 
 .. list-table::
    :header-rows: 1
@@ -262,45 +263,45 @@ run on the layouts of commit 5e9439f gives:
      - clock at launch : capture, hold path, SS / FF (ps)
      - top cells on the hold path
    * - ``u_slice0`` to ``u_slice1``
-     - +456.6 / +701.1
-     - +272.9 / +128.9
-     - 364.3 : 419.8 / 191.5 : 219.4
+     - +456.7 / +701.4
+     - +273.0 / +128.7
+     - 360.3 : 415.4 / 189.5 : 217.5
      - 0
    * - ``u_slice1`` to ``u_slice2``
-     - +447.0 / +695.8
-     - +267.3 / +126.3
-     - 365.7 : 419.3 / 192.3 : 219.0
+     - +453.1 / +699.7
+     - +260.7 / +121.9
+     - 361.7 : 421.6 / 190.5 : 221.4
      - 0
    * - ``u_slice2`` to ``u_slice3``
-     - +454.5 / +699.6
-     - +274.8 / +130.2
-     - 365.2 : 418.8 / 191.8 : 218.3
+     - +453.9 / +699.0
+     - +275.0 / +130.5
+     - 367.3 : 420.7 / 193.9 : 220.3
      - 0
    * - ``u_slice3`` to ``u_slice4``
-     - +446.9 / +696.3
-     - +288.3 / +137.5
-     - 364.8 : 418.9 / 191.3 : 218.5
+     - +446.4 / +696.9
+     - +287.8 / +137.2
+     - 366.4 : 420.8 / 193.1 : 220.4
      - 0
    * - ``u_slice4`` to ``u_slice5``
-     - +455.4 / +700.7
-     - +273.9 / +129.2
-     - 364.9 : 419.4 / 191.4 : 219.0
+     - +455.6 / +700.9
+     - +273.2 / +128.6
+     - 366.5 : 421.7 / 193.1 : 221.4
      - 0
    * - ``u_slice5`` to ``u_slice6``
-     - +447.4 / +696.5
-     - +266.7 / +125.5
-     - 365.3 : 419.9 / 191.9 : 219.5
+     - +440.8 / +692.1
+     - +272.8 / +129.4
+     - 367.3 : 415.5 / 194.0 : 217.6
      - 0
    * - ``u_slice6`` to ``u_slice7``
-     - +453.5 / +699.3
-     - +276.0 / +130.7
-     - 365.7 : 418.1 / 192.4 : 218.5
+     - +453.6 / +699.2
+     - +276.0 / +130.9
+     - 361.8 : 413.9 / 190.6 : 216.4
      - 0
 
-The capture comes 52 to 56 ps after the launch at SS and 26 to 28 ps at FF. Most of that is
+The capture comes 48 to 60 ps after the launch at SS and 24 to 31 ps at FF. Most of that is
 the derate on the two arrivals, and the check gives the part on the shared tree back. The hop
-``u_slice5`` to ``u_slice6``, whose clocks part at the root, has the least hold slack (+125.5 ps
-at FF), and ``u_slice3`` to ``u_slice4`` the most (+137.5 ps). The top has no cell on any hop,
+``u_slice1`` to ``u_slice2``, whose clocks part at the root, has the least hold slack (+121.9 ps
+at FF), and ``u_slice3`` to ``u_slice4`` the most (+137.2 ps). The top has no cell on any hop,
 so all of the hold delay is the partition's own.
 
 Broadcast and merger paths
@@ -309,7 +310,7 @@ Broadcast and merger paths
 The samples reach the lanes from the top's two half registers through each partition's
 ``bc_*`` pins. The flat script walks back from every partition's pins to the registers that
 feed all eight, and forward inside a partition from ``bc_i`` and ``bc_q`` to the first register
-of each lane. On the layouts of commit 5e9439f every partition is two register stages from a
+of each lane. On the layouts of commit 60b5e64 every partition is two register stages from a
 common source of 79 registers (the nearest are the ingress's ``mid_*`` registers and the core
 reset synchronizer), and all four lanes of a partition are two stages from its pins, so the
 32 lanes see each sample on the same cycle. The worst slack through the pins of each partition:
@@ -325,43 +326,43 @@ reset synchronizer), and all four lanes of a partition are two stages from its p
    * - ``u_slice0``
      - 18
      - 2
-     - +518.6 / +735.5
-     - +134.9 / +51.0
+     - +511.9 / +729.5
+     - +142.8 / +59.2
    * - ``u_slice1``
      - 18
      - 2
-     - +538.0 / +748.4
-     - +138.1 / +53.4
+     - +539.0 / +745.1
+     - +137.2 / +56.7
    * - ``u_slice2``
      - 18
      - 2
-     - +531.9 / +743.0
-     - +142.0 / +55.2
+     - +518.1 / +737.4
+     - +147.7 / +57.1
    * - ``u_slice3``
      - 18
      - 2
-     - +532.7 / +740.4
-     - +142.3 / +57.3
+     - +517.7 / +732.0
+     - +150.4 / +59.4
    * - ``u_slice4``
      - 18
      - 2
-     - +529.8 / +738.8
-     - +144.5 / +59.0
+     - +539.3 / +742.2
+     - +136.2 / +57.4
    * - ``u_slice5``
      - 18
      - 2
-     - +533.3 / +745.5
-     - +140.5 / +55.5
+     - +536.0 / +742.3
+     - +139.7 / +58.2
    * - ``u_slice6``
      - 18
      - 2
-     - +532.8 / +746.1
-     - +141.2 / +51.6
+     - +536.9 / +743.2
+     - +139.6 / +57.5
    * - ``u_slice7``
      - 18
      - 2
-     - +530.0 / +742.3
-     - +145.3 / +56.7
+     - +530.3 / +740.3
+     - +141.6 / +58.0
 
 The partitions talk to the merger through ``srf_req`` and ``srf_addr`` (srf in) and through
 ``srf_rdata``, ``srf_rexp`` (srf out), ``pk_*`` and ``ctl_done``. Setup and hold at SS:
@@ -375,45 +376,45 @@ The partitions talk to the merger through ``srf_req`` and ``srf_addr`` (srf in) 
      - pk out
      - ctl out
    * - ``u_slice0``
-     - +471.6 / +177.4
-     - +624.0 / +103.1
-     - +402.1 / +227.3
-     - +647.4 / +108.4
+     - +468.0 / +181.4
+     - +628.1 / +95.3
+     - +331.6 / +240.7
+     - +670.7 / +82.8
    * - ``u_slice1``
-     - +451.7 / +186.1
-     - +593.3 / +105.0
-     - +451.6 / +187.8
-     - +570.9 / +154.6
+     - +478.9 / +168.4
+     - +597.3 / +106.0
+     - +452.7 / +192.6
+     - +591.0 / +162.7
    * - ``u_slice2``
-     - +275.2 / +234.6
-     - +577.0 / +115.3
-     - +372.2 / +221.0
-     - +662.7 / +88.0
+     - +307.2 / +216.7
+     - +574.9 / +114.8
+     - +394.0 / +268.6
+     - +659.4 / +91.3
    * - ``u_slice3``
-     - +305.1 / +319.6
-     - +574.6 / +120.5
-     - +256.1 / +295.9
-     - +622.0 / +115.4
+     - +297.8 / +298.1
+     - +578.1 / +114.4
+     - +256.4 / +316.0
+     - +619.3 / +127.4
    * - ``u_slice4``
-     - +234.3 / +331.5
-     - +629.4 / +102.3
-     - +249.0 / +378.6
-     - +659.4 / +100.5
+     - +185.3 / +313.9
+     - +623.8 / +99.5
+     - +266.6 / +364.1
+     - +673.0 / +82.0
    * - ``u_slice5``
-     - +380.1 / +233.6
-     - +630.5 / +94.7
-     - +430.4 / +201.6
-     - +600.9 / +150.8
+     - +333.3 / +215.3
+     - +624.7 / +101.2
+     - +421.9 / +222.2
+     - +489.6 / +163.2
    * - ``u_slice6``
-     - +457.7 / +184.5
-     - +573.7 / +92.5
-     - +411.5 / +227.1
-     - +658.2 / +100.9
+     - +458.4 / +181.5
+     - +580.2 / +93.5
+     - +402.6 / +229.0
+     - +662.0 / +80.8
    * - ``u_slice7``
-     - +463.6 / +183.9
-     - +581.7 / +115.1
-     - +260.6 / +313.7
-     - +595.6 / +147.0
+     - +453.6 / +186.5
+     - +581.3 / +108.8
+     - +259.0 / +342.8
+     - +596.8 / +135.7
 
 and at FF:
 
@@ -426,48 +427,48 @@ and at FF:
      - pk out
      - ctl out
    * - ``u_slice0``
-     - +709.9 / +71.7
-     - +776.9 / +52.2
-     - +667.9 / +113.4
-     - +792.5 / +56.6
+     - +709.3 / +73.1
+     - +779.1 / +46.3
+     - +651.1 / +118.4
+     - +796.2 / +45.1
    * - ``u_slice1``
-     - +706.5 / +71.8
-     - +764.1 / +54.7
-     - +699.6 / +92.4
-     - +748.0 / +85.2
+     - +719.1 / +63.4
+     - +765.5 / +50.6
+     - +700.2 / +90.0
+     - +756.2 / +81.8
    * - ``u_slice2``
-     - +628.5 / +90.5
-     - +752.9 / +57.2
-     - +660.8 / +124.3
-     - +787.5 / +49.7
+     - +641.7 / +89.8
+     - +752.8 / +60.4
+     - +663.5 / +131.2
+     - +790.3 / +48.2
    * - ``u_slice3``
-     - +628.5 / +141.7
-     - +759.2 / +58.9
-     - +602.1 / +163.3
-     - +774.0 / +63.1
+     - +631.9 / +137.3
+     - +754.4 / +55.5
+     - +596.8 / +158.3
+     - +776.4 / +67.9
    * - ``u_slice4``
-     - +601.4 / +141.4
-     - +779.7 / +50.0
-     - +603.1 / +181.1
-     - +796.1 / +53.3
+     - +571.3 / +147.1
+     - +778.5 / +46.7
+     - +582.1 / +182.7
+     - +796.9 / +43.9
    * - ``u_slice5``
-     - +661.9 / +89.5
-     - +775.7 / +48.9
-     - +687.3 / +97.8
-     - +760.3 / +85.9
+     - +630.7 / +88.4
+     - +775.5 / +51.6
+     - +683.0 / +106.5
+     - +714.5 / +86.1
    * - ``u_slice6``
-     - +708.5 / +70.1
-     - +754.4 / +49.5
-     - +673.7 / +118.4
-     - +787.6 / +54.7
+     - +710.9 / +71.0
+     - +752.9 / +44.6
+     - +668.5 / +111.0
+     - +791.0 / +46.6
    * - ``u_slice7``
-     - +710.8 / +71.2
-     - +756.0 / +56.6
-     - +605.2 / +167.4
-     - +756.2 / +82.7
+     - +704.7 / +75.5
+     - +759.0 / +53.7
+     - +608.5 / +173.5
+     - +758.9 / +74.2
 
-The merger sits at the east end of the spine, and ``u_slice4`` has the least setup on ``srf`` in
-and ``pk`` out (+234.3 and +249.0 ps at SS), still far from the limit. All of these paths run from a register to a register through port buffers, and none is
+The merger sits at the east end of the spine. ``u_slice4`` has the least setup on ``srf`` in
+(+185.3 ps at SS) and ``u_slice3`` on ``pk`` out (+256.4 ps), still far from the limit. All of these paths run from a register to a register through port buffers, and none is
 near the limits of either corner.
 
 Not yet done
@@ -475,7 +476,7 @@ Not yet done
 
 The tap figures are from the top's own extraction with the partition as its timing view. The
 flat run with every partition's parasitics (doc/signoff_scripts.rst) gives an insertion delay of
-462.8 ps and a core-domain skew of 55.0 ps at SS on the layouts of commit 5e9439f. The chain that
+464.6 ps and a core-domain skew of 61.2 ps at SS on the layouts of commit 60b5e64. The chain that
 lands the top's registers is trimmed at the slow corner only. At the fast corner the top's
-registers come 4.3 ps ahead of the partitions' registers (198.6 against 202.9 ps), which the top's
+registers come 3.1 ps ahead of the partitions' registers (199.8 against 202.9 ps), which the top's
 hold repairs take into their margin.

@@ -32,12 +32,12 @@ run, so they need not be kept in step by hand.
    * - 1, 3, ..., 15
      - chain 1 of ``u_slice0`` to ``u_slice7``
      - 1,391
-   * - 16, 18
+   * - 16 to 18
      - top
-     - 954
-   * - 17, 19
-     - top
-     - 955
+     - 934
+   * - 19
+     - top, the register port's 81 host-clock flops last
+     - 1,016
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
 top flop on it. That makes 2,781 scan flops in each partition and 3,818 in the top, 26,066 in
@@ -50,14 +50,13 @@ The register port's 81 scan flops run on ``host_clk``, the rest of the top on ``
 shift drives both clocks from one 10 ns source. The host clock's tree is about 250 ps shorter
 than the core's, so a hop from a host flop to a core flop would fail hold by some 200 ps, while a
 hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
-end of its chain. Chains 17 and 18 end with 24 and 57 of them, and each changes clock once, from
-core to host. The constraints keep the two clocks asynchronous in both modes, so sign-off does
-not time these two hops. A flat session with the shift constraints less the hold exceptions
-between the clocks gives them +329.4 and +342.4 ps of hold at SS and +153.3 and +161.0 ps at FF
-(``u_merger.u_fetch.column_word[127]`` to ``u_regs.hold_wdata[5]`` and
-``u_merger.u_output.res_data[2]`` to ``u_regs.hold_wdata[9]``), on the layouts of commit
-5e9439f. The chip must shift both clocks from one source, or with ``host_clk`` no later than
-``core_clk``.
+end of chain 19, which is why that chain is longer than the other three, and ``scan_out[19]`` is
+timed against ``host_clk``. The top's chains then change clock once, in chain 19, from core to
+host. The constraints keep the two clocks asynchronous in both modes, so sign-off does not time
+that hop. A flat session with the shift constraints less the hold exceptions between the clocks
+gives it +335.6 ps of hold at SS and +174.5 ps at FF (``u_merger.u_fetch.column_word[233]`` to
+``u_regs.hold_addr[10]``), on the layouts of commit 60b5e64. The chip must shift both clocks
+from one source, or with ``host_clk`` no later than ``core_clk``.
 
 These flops are on no chain:
 

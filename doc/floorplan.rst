@@ -11,7 +11,7 @@ stands upright, and a pair faces a shared logic column: the west macro of a pair
 .. figure:: images/lag_slice.png
    :width: 60%
 
-   The routed partition (layouts of commit 5e9439f, drawn by ``make doc/images/lag_slice.png``):
+   The routed partition (layouts of commit 60b5e64, drawn by ``make doc/images/lag_slice.png``):
    the surface banks at the far edge, the FFT stage buffers and the corner-turn banks on the east
    with the FFT column between them, and the four lanes along the spine edge.
 

@@ -120,19 +120,19 @@ of the register port.
      - SS
      - FF
    * - mean arrival at the partitions' clock pins (late)
-     - 233.7 ps
-     - 112.5 ps
+     - 232.6 ps
+     - 112.6 ps
    * - tap-to-tap skew
-     - 1.2 ps
-     - 1.1 ps
+     - 7.6 ps
+     - 5.0 ps
    * - insertion from the port to the latest register or macro clock pin
-     - 462.8 ps
-     - 243.5 ps
+     - 464.6 ps
+     - 245.4 ps
    * - skew over every register and macro clock pin of the engine
-     - 55.0 ps
-     - 38.8 ps
+     - 61.2 ps
+     - 38.7 ps
 
-These are the flow's extraction of the layouts of commit 5e9439f, from the tap report and the
+These are the flow's extraction of the layouts of commit 60b5e64, from the tap report and the
 flat timing script, and they count from the port through a ``BUFx4_ASAP7_75t_R`` driver. The
 chip's clock tree must deliver ``core_clk`` to the port with a slew like that driver's. A
 slower edge moves the insertion, and the port budgets below move with it.
@@ -182,7 +182,7 @@ The budgets are those that the sign-off runs judged. The minimum delay is 0 ps o
      - 4.0 ns, 4.0 ns
      - 4.0 ns, 4.0 ns
    * - ``scan_*``
-     - ``core_clk``
+     - ``core_clk`` (``scan_out[19]``: ``host_clk``)
      - 440 ps, 440 ps
      - 5.0 ns, 5.0 ns
 
@@ -209,15 +209,15 @@ Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,390 and 1,391 flops) and four in the top (chains 16 to 19, 954 or 955 flops), on ``scan_in`` and
+1,390 and 1,391 flops) and four in the top (chains 16 to 18 of 934 flops, chain 19 of 1,016), on ``scan_in`` and
 ``scan_out`` bits of the same number (doc/dft.rst). A full load takes 1,391 shift cycles. They
 shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
 asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
 two reset synchronizers and the first stages of the register port's synchronizers are on no
-chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains. Chains 17
-and 18 end with the register port's host-clock flops, so each changes clock once, from
-``core_clk`` to ``host_clk``. The chip must shift both clocks from one source, or with
-``host_clk`` no later than ``core_clk`` (doc/dft.rst, Two clocks on one chain).
+chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains. Chain 19
+ends with the register port's host-clock flops, so it changes clock once, from ``core_clk`` to
+``host_clk``, and ``scan_out[19]`` is timed against ``host_clk``. The chip must shift both clocks
+from one source, or with ``host_clk`` no later than ``core_clk`` (doc/dft.rst, Two clocks on one chain).
 
 Known limits
 ------------

@@ -425,7 +425,8 @@ Scan
      - chain outputs
 
 Chains 0 to 15 run through the partitions, two a partition (``u_slice`` ``s`` holds chains ``2s``
-and ``2s + 1``), and chains 16 to 19 through the top. Shift runs at 10 ns on both clocks. The
+and ``2s + 1``), and chains 16 to 19 through the top. Chain 19 ends with the register port's flops,
+which run on ``host_clk``, so ``scan_out[19]`` follows ``host_clk`` and the others ``core_clk``. Shift runs at 10 ns on both clocks. The
 flops that are cleared asynchronously (``smp_ready``, ``res_valid``, ``reg_ack`` and the four
 flops of the two reset synchronizers) and the first stages of the register port's
 synchronizers are on no chain.

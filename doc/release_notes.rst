@@ -15,25 +15,25 @@ Views
 
    * - view
      - files in ``build/handoff/``
-     - size (bytes, layouts of commit 5e9439f)
+     - size (bytes, layouts of commit 60b5e64)
    * - top GDS, partitions merged
      - ``fundao_caf/fundao_caf.gds``
-     - 72,837,706
+     - 73,627,422
    * - top netlist, and the partition's beside it
      - ``fundao_caf/fundao_caf.v``, ``fundao_caf/lag_slice.v``
-     - 2,354,197 and 6,630,984
+     - 2,356,098 and 6,630,984
    * - top abstract
      - ``fundao_caf/fundao_caf.lef``
      - 83,908
    * - top timing models, SS, TT and FF
      - ``fundao_caf/fundao_caf_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 591,982, 586,541 and 584,253
+     - 590,749, 588,452 and 582,033
    * - top parasitics (one extraction for SS and FF)
      - ``fundao_caf/fundao_caf_nominal.spef``
-     - 17,070,048
+     - 17,432,203
    * - top constraints, two modes
      - ``fundao_caf/fundao_caf_func.sdc``, ``_shift.sdc``
-     - 3,696 and 3,717
+     - 4,045 and 4,067
    * - H-tree tap report
      - ``fundao_caf/htree.rpt``
      - 8,252
@@ -68,26 +68,26 @@ Figures of record
      - +38.5 ps, +9.8 ps
      - ``make signoff`` on commit 1d5886e (run record 13)
    * - flat setup, hold SS, hold FF (flow's extraction)
-     - +32.2 ps, +19.2 ps, +10.0 ps
-     - flat timing script, layouts of commit 5e9439f (run record 14)
+     - +32.2 ps, +27.0 ps, +9.2 ps
+     - flat timing script, layouts of commit 60b5e64 (run record 14)
    * - flat setup, hold SS, hold FF (sign-off's extraction)
-     - +36.6 ps, +27.2 ps, +9.8 ps
+     - +36.6 ps, +26.9 ps, +8.8 ps
      - the same, on sign-off's layout and parasitics
    * - insertion, skew at SS
-     - 462.8 ps, 55.0 ps
-     - flat timing script, layouts of commit 5e9439f
+     - 464.6 ps, 61.2 ps
+     - flat timing script, layouts of commit 60b5e64
    * - tap-to-tap skew SS, FF
-     - 1.2 ps, 1.1 ps
-     - ``make htree-fundao_caf``, layouts of commit 5e9439f
+     - 7.6 ps, 5.0 ps
+     - ``make htree-fundao_caf``, layouts of commit 60b5e64
    * - top model against the flat design, largest difference at a port group
-     - 3.3 ps
-     - model check, hand-off views of the layouts of commit 5e9439f
+     - 3.0 ps
+     - model check, hand-off views of the layouts of commit 60b5e64
    * - search time
      - 9,361 cycles
      - the bench's workload run, in every sign-off run
    * - SLVT share flat, hold-buffer share partition and top
-     - 9.41%, 2.88%, 0.63%
-     - own scripts, layouts of commit 5e9439f
+     - 9.06%, 2.88%, 0.43%
+     - own scripts, layouts of commit 60b5e64
 
 The top's sign-off figures (timing through the partitions' views and the drop at the bumps)
 are in the README's table, from the run named there.
@@ -107,7 +107,7 @@ Skipped, sampled or estimated
 * Power comes from an activity run without cell delays, so glitch power is left out.
 * The top's timing models leave out the constraints' exceptions between ``core_clk`` and
   ``host_clk``, so they time the register port's crossings as ordinary paths.
-* The top's timing models agree with the flat design within 3.3 ps on the sample, result and
+* The top's timing models agree with the flat design within 3.0 ps on the sample, result and
   register ports at SS and FF (model check, doc/signoff_scripts.rst). At the register port the
   model is 2.5 to 3 ps optimistic on hold, because it lumps the port wires ahead of the first
   buffer.

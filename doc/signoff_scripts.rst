@@ -123,8 +123,8 @@ the flat mean from the same figures and the register counts, and add any amount 
 top's mean is later to their hold margin. The ECO stage does so on the extracted route, because
 the global-route estimates put the top's registers up to 28 ps later than extraction does.
 
-On the final layouts of commit 5e9439f the means at SS were 392.2 ps for the top's registers,
-388.6 ps for the partitions' and 389.1 ps for the flat engine, and at FF 198.6, 202.9 and 202.2 ps
+On the final layouts of commit 60b5e64 the means at SS were 388.2 ps for the top's registers,
+387.5 ps for the partitions' and 387.6 ps for the flat engine, and at FF 199.8, 202.9 and 202.4 ps
 (midway between early and late arrival, as the constraints take them). Before the fix, on the
 layouts of commit caca21e rebuilt from an empty folder, the top's registers were at 425.9 ps
 against 390.0 ps for the partitions and 395.2 ps flat, and the head of top chain 18 missed hold
@@ -192,7 +192,7 @@ beside them.
 Results
 -------
 
-On the layouts of commit 5e9439f, with the flow's own extraction (``make targets``) and with
+On the layouts of commit 60b5e64, with the flow's own extraction (``make targets``) and with
 sign-off's (the layout and parasitics that ``signoff run --only parasitics`` writes for each
 level, given by the options above):
 
@@ -206,45 +206,41 @@ level, given by the options above):
      - skew (ps), flow / sign-off
    * - func, SS
      - +32.2 / +36.6
-     - +19.2 / +27.2
-     - 462.8 / 433.1
-     - 55.0 / 58.8
+     - +27.0 / +26.9
+     - 464.6 / 440.1
+     - 61.2 / 62.0
    * - func, FF
-     - +257.2 / +248.1
-     - +10.0 / +9.8
-     - 243.5 / 243.2
-     - 38.8 / 50.9
+     - +257.2 / +249.6
+     - +9.2 / +8.8
+     - 245.4 / 247.4
+     - 38.7 / 46.8
    * - shift, SS
-     - +4,588.7 / +4,584.1
-     - +19.2 / +27.2
-     - 462.8 / 433.1
-     - 55.0 / 58.8
+     - +4,572.3 / +4,566.2
+     - +27.0 / +26.9
+     - 464.6 / 440.1
+     - 61.2 / 62.0
    * - shift, FF
-     - +4,767.1 / +4,768.2
-     - +10.0 / +9.8
-     - 243.5 / 243.2
-     - 38.8 / 50.9
+     - +4,773.4 / +4,763.0
+     - +9.2 / +8.8
+     - 245.4 / 247.4
+     - 38.7 / 46.8
 
 No total negative slack anywhere. The worst setup path at SS runs from a partition's surface
 memory into ``u_peak.surface_data`` (the macros are clocked late on purpose, doc/floorplan.rst).
-The worst hold at FF is a partition's own scan hop at the repair's margin
-(``u_peak.read_data[57]`` through SI), and at SS the head of top chain 18 (``scan_in[18]`` into
-``u_merger.u_fetch.column_address[30]`` through SI) with the flow's extraction, a partition's scan
-hop (``u_peak.read_key[10]``) with sign-off's.
+The worst hold paths are scan hops at the repair's margin: ``u_merger.fit_spread[0]`` through SI
+at FF, and at SS a partition's ``u_peak.read_key[10]`` (flow) or the same merger flop (sign-off).
 
-The two extractions differ on the clock trunk. Sign-off's gives the wide trunk wires less
-capacitance (the port net ``core_clk`` had 15.5 fF against 24.8 fF on the layouts of commit
-1a1c31c, and the root's input slew 80 ps against 103 ps at SS), so at SS every sink is clocked
-about 30 ps earlier, the partitions and the top alike (registers from 374.4 ps against 407.8 ps).
-Launch and capture share the trunk, so setup moves by less than 5 ps, but the insertion reads
-29.7 ps lower. The top's tree hangs on the level-1 net beside the root, while the taps are at the
-ends of the long level-1 and level-2 wires, which sign-off's extraction makes slightly slower.
-So the top's registers gain a few ps more than the partitions'. At SS that takes the head of top
-chain 18 from +19.2 ps to +32.5 ps, because its flop gains 37.4 ps against 29.2 ps for the
-reference register. At FF the taps move by 1 to 2 ps while the top's registers start at 192.3 ps
-against 204.8 ps, which widens the FF skew by 12 ps, and the worst FF setup path, which ends at a
-top register (``u_merger.u_output.res_data[27]``), loses 9.1 ps. The targets are judged on the
-flow's extraction, which is the more pessimistic on insertion and SS hold.
+The two extractions differ most on the clock trunk. Sign-off's gives the wide trunk wires less
+capacitance (on the layouts of commit 1a1c31c the port net ``core_clk`` had 15.5 fF against
+24.8 fF, and the root's input slew was 80 ps against 103 ps at SS), so at SS every sink is
+clocked about 25 ps earlier, the partitions and the top alike (registers from 378.1 ps against
+403.4 ps). Launch and capture share the trunk, so setup and hold move by less than 5 ps, but the
+insertion reads 24.5 ps lower. At FF the trunk's difference is small, and the top's registers,
+whose tree hangs on the level-1 net beside the root, start 6.0 ps earlier (200.7 against
+206.7 ps) while the latest macro pin comes 2.0 ps later. That widens the FF skew by 8.1 ps, and
+the worst FF setup path, which ends at a top register (``u_merger.u_output.res_data[43]``),
+loses 7.6 ps. The targets are judged on the flow's extraction, which is the more pessimistic on
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -260,15 +256,15 @@ flow's extraction, which is the more pessimistic on insertion and SS hold.
      - 886
      - 76.8 of 2,661.1 um2 (2.88%)
    * - ``fundao_caf``
-     - 17,756
-     - 836 (4.71%)
-     - 211
-     - 17.7 of 2,820.0 um2 (0.63%)
+     - 17,780
+     - 266 (1.50%)
+     - 142
+     - 11.9 of 2,786.2 um2 (0.43%)
    * - flat
-     - 163,508
-     - 15,388 (9.41%)
-     - 7,299
-     - 631.7 of 24,108.5 um2 (2.62%)
+     - 163,532
+     - 14,818 (9.06%)
+     - 7,230
+     - 625.9 of 24,074.7 um2 (2.60%)
 
 The broadcast, merger and hop tables of the same run are in the clock tree document
 ("fundao-caf clock tree", sections "Replica hops" and "Broadcast and merger paths"). On the layouts
@@ -298,9 +294,9 @@ port beyond it fails (exit 1), and a missing, repeated or unreadable row or a po
 session times stops the run (exit 2). ``reg_addr[1:0]`` are read by nothing, so neither session
 times them.
 
-On the hand-off views of the layouts of commit 5e9439f every row agrees within 3.3 ps at both
-corners. The ``smp_*`` and ``res_*`` rows agree within 2 ps. The register port differs by 1.6
-to 3.3 ps (3.7 ps on its worst port), because its ports and ``host_clk`` have 13 to 19 fF of
+On the hand-off views of the layouts of commit 60b5e64 every row agrees within 3.0 ps at both
+corners. The ``smp_*`` and ``res_*`` rows agree within 2 ps. The register port differs by up to
+3.0 ps (3.3 ps on its worst port), because its ports and ``host_clk`` have 13 to 19 fF of
 wire ahead of their first buffer, which the model gives the port's driver as a lumped load
 (on the layouts of commit 1a1c31c, 23.8 against 20.6 ps of driver delay on ``host_clk``). On hold the model is 2.5 to 3 ps
 optimistic at the register port.

@@ -51,3 +51,27 @@ endpoints against 76 and 61, and the nine more each way are all scan-in pins (37
 registers that follow a register of the other clock in a top chain. The chains are stitched by
 place, so their order moved with the new placement. No functional path joined an exception. Both go right in a ``make signoff`` run, which writes the partition's report where the
 top reads it and records the new figures. The top's deck ran on 173 of 861 windows again.
+
+Commit 998c9f5 (release candidate), with --record and --release
+----------------------------------------------------------------
+
+The layouts, the hand-off views and every own script passed (layouts 232 s, handoff 11 s, flat
+timing, model check and the rest). Both sign-off runs stopped at once with::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release compares its figures with ``runs/signoff.csv``, so the record is written first, in a
+``make signoff`` run of its own with ``SIGNOFF_ARGS=--record``, and committed, and the release
+run follows on that commit with ``SIGNOFF_ARGS=--release``.
+
+Record run on commit 8637425
+----------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` in the work tree, on layouts equal to those of a clean
+build, took 1,804 s. The partition passed, 28 checks, and its figures were recorded. The top
+failed one check, ``crossings``, because the first fix of run 14 ended two chains on host-clock
+flops while their outputs were timed against ``core_clk`` (run record 14 gives the lines). Every
+own script passed, flat timing and the model check included.
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed on commit 998c9f5: 22 checks,
+0 failed, in 567 s.

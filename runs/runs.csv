@@ -36,3 +36,6 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 13c,both,signoff,85.9,0,13.0,0,0,2796.9,"--release trial on the layouts of 1a1c31c: partition PASS 29; top 26 pass, power/ir/levels read the partition report from the standard folder, record moved"
 14a,fundao_caf,final,59.8,0,13.3,0,0,2820.0,"host-clock flops last in their chains: 37 host-to-core scan hops to 0; core-to-host hops +329/+342 ps hold SS; flat hold +19.2/+10.0 ps"
 15a,both,handoff,,,,,,,"make handoff: 22 views, every Liberty read back; top model against flat within 3.3 ps at every port group, SS and FF"
+13d,both,signoff,,,,,,,"make signoff from a clean clone at 998c9f5 with --record --release: layouts, views and own scripts pass; sign-off refuses the two options together"
+14b,fundao_caf,final,58.3,0,9.2,0,0,2786.2,"all 81 host-clock flops close chain 19, scan_out[19] against host_clk; crossing check of the record run (on 5e9439f) had failed on scan_out[17]/[18]"
+13e,both,signoff,67.5,0,12.7,0,0,2820.0,"record run of make signoff at 8637425: partition PASS 28 and recorded; top fails crossings on scan_out[17]/[18] ending on host-clock flops (fixed in 60b5e64)"

@@ -17,8 +17,8 @@ an estimate. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the layouts built from commit 5e9439f, whose flow is unchanged since (run
-records 12 to 14 in `runs/`): the flow's own extraction for the project's scripts, the
+Figures come from the layouts built from commit 60b5e64, whose flow is unchanged since (run
+records 12 to 15 in `runs/`): the flow's own extraction for the project's scripts, the
 sign-off command's whole runs of both levels for its checks, and the testbench's workload run.
 Timing is at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 5% OCV, 30 ps
 setup and 10 ps hold uncertainty.
@@ -27,25 +27,25 @@ setup and 10 ps hold uncertainty.
 |---|---|---|---|
 | partition timing | 976.5625 ps | setup +38.5 ps, hold +9.8 ps | sign-off, `lag_slice` |
 | top timing, partitions by their views | 976.5625 ps | setup +67.5 ps, hold +12.7 ps (`--only slack,clocks,electrical` on these layouts) | sign-off, `fundao_caf` |
-| flat timing, both levels, flow's extraction | 976.5625 ps | setup +32.2 ps; hold +19.2 ps SS, +10.0 ps FF (func and shift) | flat timing script |
-| flat timing, sign-off's extraction | 976.5625 ps | setup +36.6 ps; hold +27.2 ps SS, +9.8 ps FF | flat timing script |
+| flat timing, both levels, flow's extraction | 976.5625 ps | setup +32.2 ps; hold +27.0 ps SS, +9.2 ps FF (func and shift) | flat timing script |
+| flat timing, sign-off's extraction | 976.5625 ps | setup +36.6 ps; hold +26.9 ps SS, +8.8 ps FF | flat timing script |
 | search time, first sample to record | 9,600 cycles | 9,361 | bench, `test=workload` |
 | samples to the 32 lanes | equal latency | every lane two stages from its partition's pins, every partition two from a common source | flat timing script |
 | partition outline | 8,720 um2 | 92.232 x 94.500 um = 8,715.9 um2 | sign-off goal `die_area_um2` |
 | top outline | 85,600 um2 | 408.628 x 209.250 um = 85,505.4 um2 | sign-off goal `die_area_um2` |
 | partition utilization | 56% | 55.9% at the floorplan, 57.8% placed | floorplan check |
 | plain channels between partitions | at most 10 um | 9.86 to 9.91 um | floorplan check |
-| SLVT cells | at most 28% | 9.41% flat (partition 9.98%, top 4.71%) | SLVT script |
-| H-tree tap-to-tap skew | at most 20 ps | 1.2 ps SS, 1.1 ps FF | tap report |
-| insertion delay, root to any flop or macro | at most 595 ps | 462.8 ps SS (433.1 ps with sign-off's extraction) | flat timing script |
-| skew in the core domain | at most 100 ps | 55.0 ps SS, 38.8 ps FF (58.8 and 50.9 ps with sign-off's extraction) | flat timing script |
-| hold buffers, share of cell area | under 8% a level | partition 2.88%, top 0.63% | hold-buffer script |
+| SLVT cells | at most 28% | 9.06% flat (partition 9.98%, top 1.50%) | SLVT script |
+| H-tree tap-to-tap skew | at most 20 ps | 7.6 ps SS, 5.0 ps FF | tap report |
+| insertion delay, root to any flop or macro | at most 595 ps | 464.6 ps SS (440.1 ps with sign-off's extraction) | flat timing script |
+| skew in the core domain | at most 100 ps | 61.2 ps SS, 38.7 ps FF (62.0 and 46.8 ps with sign-off's extraction) | flat timing script |
+| hold buffers, share of cell area | under 8% a level | partition 2.88%, top 0.43% | hold-buffer script |
 | static IR drop, partition | 0.7% | 0.50% VDD | sign-off, `lag_slice` |
 | static IR drop, top | 1.8% | 1.52% VDD, 1.38% VSS (run on commit 25d1bbd) | sign-off, `fundao_caf` |
 
 The project's own checks on the same layouts (floorplan rules, scan shift through all 20
 chains, the four-state reset check, the bench in four states, and the top's hand-off timing
-models against the flat design, within 3.3 ps at every port group) all pass. The bench covers
+models against the flat design, within 3.0 ps at every port group) all pass. The bench covers
 99.0% of lines and 97.5% of branches of the partition and 99.5% and 98.8% of the top, and catches
 93% of the drawn mutants of the partition and 97% of the top's (90% of those in control logic at
 each level); every survivor is listed in the sign-off reports, and the top's are discussed in
@@ -56,8 +56,8 @@ each level); every survivor is listed in the sign-off reports, and the top's are
 | level | planned (requirements) | synthesized | final, without taps and fill |
 |---|---|---|---|
 | `lag_slice`, each | about 24,000 | 15,681 | 18,219 |
-| `fundao_caf` top logic | about 14,000 | 15,386 | 17,756 |
-| whole engine | about 206,000 | 140,834 | 163,508 |
+| `fundao_caf` top logic | about 14,000 | 15,386 | 17,780 |
+| whole engine | about 206,000 | 140,834 | 163,532 |
 
 A partition comes out near 16,000 cells with `LANES` = 4, the top of the accepted range,
 because synthesis builds its multipliers, butterfly and counters from compound cells (AO, OA,
@@ -80,8 +80,8 @@ where the margin is thinnest:
 * The sign-off command runs the rule deck on a sample of windows (36 of the partition's 100,
   173 of the top's 861); the others were not checked.
 * Scan is checked by shifting every chain; capture, fault coverage and ATPG are not run. The
-  top's two chains that change clock hold only if both clocks shift from one source, or
-  `host_clk` no later than `core_clk` (doc/dft.rst).
+  top's chain 19 changes clock once, from `core_clk` to `host_clk`, and holds only if both
+  clocks shift from one source, or `host_clk` no later than `core_clk` (doc/dft.rst).
 * The thinnest setup margins are ripple carry chains of majority cells, in the partition's
   butterfly and in the top's divider, which synthesis built that way (run record 11). The
   partition's repair now keeps 30 ps of setup margin, and they were not restructured.
