@@ -200,7 +200,7 @@ grid each, the VSS grid offset by 20 um in both directions (doc/top_floorplan.rs
 The partitions bring VDD and VSS out as M5 straps, which the top joins from above. The static
 drop limit of 2.5% a rail is shared as 0.7% inside a partition and 1.8% in the top.
 
-The sign-off run of the whole engine on commit 25d1bbd drew 351 mW at 0.70 V, so 0.50 A a rail,
+The sign-off run of the whole engine on commit f819cbb drew 351 mW at 0.70 V, so 0.50 A a rail,
 about 10 mA a bump on average. The largest current in one segment of the grid was 5.3 mA on VDD
 and 5.8 mA on VSS, and the worst static drop 1.52% on VDD and 1.38% on VSS. These rest on the fake
 SRAMs' own Liberty power and the planning figures of the memories, so they are estimates.
@@ -226,7 +226,7 @@ Known limits
   constraints give them twice the derate of the cells (10%), and their power in the drop
   analysis is an estimate.
 * The sign-off command runs the rule deck on a sample of windows rather than on the whole die:
-  36 of the partition's 100 and 173 of the top's 861 in the run on commit 25d1bbd. The windows it
+  36 of the partition's 100 and 173 of the top's 861 in the run on commit f819cbb. The windows it
   did not draw were not checked. Markers of the rules that the kit's own stock blocks break too
   (16 rules at the top) are counted there but not judged.
 * The fake SRAMs have no layout. Their cells in both GDS files are empty, and the deck takes them

@@ -66,7 +66,16 @@ Figures of record
      - run
    * - partition setup and hold (sign-off)
      - +38.5 ps, +9.8 ps
-     - ``make signoff`` on commit 1d5886e (run record 13)
+     - record run of ``make signoff`` on commit f819cbb (run record 13)
+   * - top setup and hold through the partitions' views (sign-off)
+     - +64.1 ps, +8.8 ps
+     - the same run
+   * - static drop, partition and top (sign-off)
+     - 0.50%; 1.52% VDD and 1.38% VSS
+     - the same run
+   * - power, partition and top (sign-off, typical corner, workload)
+     - 43.0 mW; 351.3 mW
+     - the same run
    * - flat setup, hold SS, hold FF (flow's extraction)
      - +32.2 ps, +27.0 ps, +9.2 ps
      - flat timing script, layouts of commit 60b5e64 (run record 14)
@@ -89,8 +98,6 @@ Figures of record
      - 9.06%, 2.88%, 0.43%
      - own scripts, layouts of commit 60b5e64
 
-The top's sign-off figures (timing through the partitions' views and the drop at the bumps)
-are in the README's table, from the run named there.
 
 Skipped, sampled or estimated
 -----------------------------
@@ -99,7 +106,7 @@ Skipped, sampled or estimated
   layout. Their timing takes a 10% derate, and their power in the drop analysis is the Liberty
   power plus the locked planning figures, so the drop figures are estimates.
 * The sign-off command's rule deck runs on a sample of windows (36 of the partition's 100, 173
-  of the top's 861 in the run on commit 25d1bbd). The other windows were not checked, and the
+  of the top's 861 in the run on commit f819cbb). The other windows were not checked, and the
   markers of the rules that the kit's stock blocks break too are not judged.
 * Scan is checked by shifting every chain in simulation. Capture, fault coverage and ATPG
   were not run.

@@ -75,3 +75,20 @@ own script passed, flat timing and the model check included.
 
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed on commit 998c9f5: 22 checks,
 0 failed, in 567 s.
+
+Record run on commit f819cbb
+----------------------------
+
+The first top run on the layouts of commit 60b5e64 failed ``levels``: the partition's GDS had been
+written again by the rebuild that the change of the shared scan script caused, and no partition
+run had judged that file. ``SIGNOFF_ARGS=--record make signoff`` then ran both levels in order,
+in 1,963 s, and everything passed::
+
+  signoff lag_slice      SIGNOFF PASS lag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   555 s
+  signoff fundao_caf     SIGNOFF PASS fundao_caf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record  1362 s
+
+with every own script passing (flat timing, model check, scan shift through all chains, the
+reset check, the bench in four states, the floorplan, tap, threshold and hold-buffer checks). The
+figures went into ``runs/signoff.csv``: partition setup +38.5 ps and hold +9.8 ps, drop 0.50%,
+43.0 mW; top setup +64.1 ps and hold +8.8 ps through the partitions' views, drop 1.52% on VDD and
+1.38% on VSS, 351.3 mW; the deck on 36 of 100 and 173 of 861 windows.

@@ -19,14 +19,15 @@ an estimate. `signoff/pending` is empty.
 
 Figures come from the layouts built from commit 60b5e64, whose flow is unchanged since (run
 records 12 to 15 in `runs/`): the flow's own extraction for the project's scripts, the
-sign-off command's whole runs of both levels for its checks, and the testbench's workload run.
+sign-off command's whole runs of both levels for its checks (the record run of `make signoff`
+on commit f819cbb, run record 13), and the testbench's workload run.
 Timing is at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 5% OCV, 30 ps
 setup and 10 ps hold uncertainty.
 
 | target | limit | measured | judged by |
 |---|---|---|---|
 | partition timing | 976.5625 ps | setup +38.5 ps, hold +9.8 ps | sign-off, `lag_slice` |
-| top timing, partitions by their views | 976.5625 ps | setup +67.5 ps, hold +12.7 ps (`--only slack,clocks,electrical` on these layouts) | sign-off, `fundao_caf` |
+| top timing, partitions by their views | 976.5625 ps | setup +64.1 ps, hold +8.8 ps | sign-off, `fundao_caf` |
 | flat timing, both levels, flow's extraction | 976.5625 ps | setup +32.2 ps; hold +27.0 ps SS, +9.2 ps FF (func and shift) | flat timing script |
 | flat timing, sign-off's extraction | 976.5625 ps | setup +36.6 ps; hold +26.9 ps SS, +8.8 ps FF | flat timing script |
 | search time, first sample to record | 9,600 cycles | 9,361 | bench, `test=workload` |
@@ -41,7 +42,7 @@ setup and 10 ps hold uncertainty.
 | skew in the core domain | at most 100 ps | 61.2 ps SS, 38.7 ps FF (62.0 and 46.8 ps with sign-off's extraction) | flat timing script |
 | hold buffers, share of cell area | under 8% a level | partition 2.88%, top 0.43% | hold-buffer script |
 | static IR drop, partition | 0.7% | 0.50% VDD | sign-off, `lag_slice` |
-| static IR drop, top | 1.8% | 1.52% VDD, 1.38% VSS (run on commit 25d1bbd) | sign-off, `fundao_caf` |
+| static IR drop, top | 1.8% | 1.52% VDD, 1.38% VSS | sign-off, `fundao_caf` |
 
 The project's own checks on the same layouts (floorplan rules, scan shift through all 20
 chains, the four-state reset check, the bench in four states, and the top's hand-off timing
