@@ -4,8 +4,9 @@ fundao-caf 1.0 release notes
 Release 1.0 hands fundao-caf to chip integration as one hard block, ``fundao_caf``, with its
 eight ``lag_slice`` partitions merged. Every view is rebuilt from the checkout by ``make
 handoff`` (doc/integration.rst, What is handed over), and ``make signoff`` rebuilds both levels
-from the RTL to GDS and runs the sign-off command and the project's own scripts on them. The
-release commit and the verdicts of its sign-off runs are in the README and in run record 13.
+from the RTL to GDS and runs the sign-off command and the project's own scripts on them. Release 1.0 is commit 618fac1 (tag ``v1.0``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` at both levels (29 and 30 checks) and every own
+script passed (run record 13).
 
 Views
 -----

@@ -92,3 +92,33 @@ reset check, the bench in four states, the floorplan, tap, threshold and hold-bu
 figures went into ``runs/signoff.csv``: partition setup +38.5 ps and hold +9.8 ps, drop 0.50%,
 43.0 mW; top setup +64.1 ps and hold +8.8 ps through the partitions' views, drop 1.52% on VDD and
 1.38% on VSS, 351.3 mW; the deck on 36 of 100 and 173 of 861 windows.
+
+Release run on commit 618fac1
+-----------------------------
+
+A fresh clone of commit 618fac1, with no ``build/`` folder, ran ``SIGNOFF_ARGS=--release make
+signoff`` in 2,281 s::
+
+  layouts                PASS                                                           301 s
+  handoff                PASS                                                            16 s
+  signoff lag_slice      SIGNOFF PASS lag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   658 s
+  signoff fundao_caf     SIGNOFF PASS fundao_caf: 30 passed; not applicable: frozen, antenna, rebuilt, faults  1267 s
+  floorplan-lag_slice    PASS                                                             1 s
+  floorplan-fundao_caf   PASS                                                             2 s
+  htree                  PASS                                                             2 s
+  slvt                   PASS                                                             1 s
+  hold-buffers           PASS                                                             1 s
+  flat-timing            PASS                                                            14 s
+  model-check            PASS                                                             9 s
+  scan-lag_slice         PASS                                                             1 s
+  scan-fundao_caf        PASS                                                             1 s
+  xcheck                 PASS                                                             0 s
+  bench-four-state       PASS                                                             6 s
+
+The ``record`` check passed at both levels: the clean build gave the figures of the record run on
+the work tree's layouts exactly (top setup +64.1 ps, hold +8.8 ps, 351.32 mW). The hand-off views
+came out with the same sizes as the work tree's, but for the tap report, whose log lines name the
+folder. Not applicable at both levels: ``frozen`` (nothing is frozen), ``antenna`` (the kit has no
+antenna rules), ``rebuilt`` (no committed view is compared) and ``faults`` (no project fault is
+listed), and ``levels`` at the partition, which holds no hardened block. CI passed on the same
+commit: 22 checks, 0 failed, in 644 s. The commit was tagged ``v1.0``.

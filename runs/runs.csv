@@ -40,3 +40,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 14b,fundao_caf,final,58.3,0,9.2,0,0,2786.2,"all 81 host-clock flops close chain 19, scan_out[19] against host_clk; crossing check of the record run (on 5e9439f) had failed on scan_out[17]/[18]"
 13e,both,signoff,67.5,0,12.7,0,0,2820.0,"record run of make signoff at 8637425: partition PASS 28 and recorded; top fails crossings on scan_out[17]/[18] ending on host-clock flops (fixed in 60b5e64)"
 13f,both,signoff,64.1,0,8.8,0,0,2786.2,"record run of make signoff at f819cbb: both levels SIGNOFF PASS (28 and 29), every own script passes; figures recorded"
+13g,both,signoff,64.1,0,8.8,0,0,2786.2,"release: make signoff --release from a clean clone at 618fac1, both levels SIGNOFF PASS (29 and 30), every own script passes, 2,281 s; tagged v1.0"

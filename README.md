@@ -9,11 +9,13 @@ horizontal spine of top logic (`fundao_caf`), with a scripted clock H-tree, and 
 
 ![The routed top: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.0** is the tree that this README describes: both levels go from RTL to GDS and to
-the hand-off views with `make signoff` and `make handoff`. The verdicts of its sign-off runs
-from a clean checkout are in run record 13 (`runs/13-make-signoff.rst`), and the release notes
+**Release 1.0 is commit 618fac1 (tag `v1.0`), and it is signed off.** `make signoff` from a
+clean checkout of that commit, with an empty `build/` and `SIGNOFF_ARGS=--release`, gave
+`SIGNOFF PASS` at both levels (`lag_slice` 29 checks, `fundao_caf` 30 checks, the release bars
+included) and every own script passed, in 2,281 s (run record 13). The commits after it change
+only `README.md`, `doc/` and `runs/`. Nothing is open on `signoff/pending`. The release notes
 (`doc/release_notes.rst`) list the views and every check that was skipped, sampled or rests on
-an estimate. `signoff/pending` is empty.
+an estimate, and the list below says where the margins are thinnest.
 
 ## Targets and results
 
@@ -70,8 +72,7 @@ to reach a count.
 
 ## Open
 
-Nothing is on the pending list. These are the limits of what was checked, and the places
-where the margin is thinnest:
+These are the limits of what was checked, and the places where the margin is thinnest:
 
 * Timing and power through the SRAMs rest on the kit's typical-only, abstract models of the
   fake memories, with a 10% derate: they are estimates, and the memories have no layout. The
