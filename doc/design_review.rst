@@ -106,3 +106,69 @@ Notes that are not faults: the hold buffers on the macros' inputs (about 50 ps o
 corner, on about 720 inputs a partition) are estimated at 3 to 6% of the cell area against the
 8% limit, to be checked at the first clock tree. The replica hop has about 4 ps of hold margin
 at FF before its delay cells, so the delay cells are needed.
+
+Release 1.1
+-----------
+
+The change of release 1.1 (the ``THRESHOLD`` register and the ``weak`` record bit, and a lockup
+latch on chain 19 with both shift clocks timed as one source) was reviewed before its patch was
+written, from the requirements, the specification and the change alone. Each finding was worked
+as a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The kit's scan flop keeps the setup and hold checks of its data pin with SE high. Timed as
+       one source in shift, a host hold register into the core's ``access_*`` registers, or the
+       request into its synchronizer's first stage, misses hold by about 160 ps at SS and
+       100 ps at FF, since the host tree is about 250 ps shorter.
+     - high
+     - One hold exception in the shift constraints, from ``host_clk`` to exactly those data pins,
+       with its reason: in shift they capture nothing that a chain uses. Core-to-host paths stay
+       timed.
+     - sign-off timing of ``fundao_caf_eco1`` in mode shift; flat timing in shift
+   * - E2
+     - "Half a shift period" is not exact: the latch hop's margins depend on the tree offset and
+       on the clock's high and low times, and timing at one offset does not show the window.
+     - medium
+     - The window is given as figures from the hop's shift setup and hold slack at SS and FF
+       (DFT document, Lockup latch), at 50% duty.
+     - flat timing in shift, hop of chain 19
+   * - E3
+     - Two free-running shift clocks drift through any window, and ``scan_out[19]`` still follows
+       ``host_clk``, so the one-source rule cannot be dropped.
+     - medium
+     - The rule stays, with its window: one source or phase-locked sources at a fixed offset
+       inside the window, and ``scan_out[19]`` strobed against ``host_clk``. Integration notes
+       and DFT document state it.
+     - review of the integration notes
+   * - E4
+     - The scan shift check traces chains through buffers and inverters only, so it stops at the
+       latch and fails on the ECO's layout.
+     - medium
+     - The trace passes one latch that opens while its clock is low (a ``DLL`` cell) and names
+       it in the chain's path; any other cell still ends the chain with a fault.
+     - scan shift simulation of the ECO's layout, all 20 chains
+   * - E5
+     - With ``READOUT`` set and a weak peak, the change did not say whether the readout still
+       follows.
+     - low
+     - ``weak`` changes record bit 58 (``RESULT_HI`` bit 26) and nothing else.
+     - ``test=threshold``
+   * - E6
+     - A driver that compares the whole ID with 0xCAF0_0104 rejects release 1.1.
+     - low
+     - The ID's fields are given: bits 31:16 0xCAF0, bits 15:8 the version, bits 7:0 the lanes.
+     - ``test=regs``, ``test=core_reset``
+
+Notes that are not faults: new flops hang on existing leaves, which moves those leaves' latency by
+a few picoseconds, so the ECO times the whole top again rather than the new paths alone; the
+equivalence check meets a latch that the RTL lacks, on the scan path only, which the scan
+insertion entry of the sign-off configuration covers.

@@ -172,7 +172,11 @@ Result record word
    * - 57
      - ``readout``
      - surface readout words follow this record
-   * - 59:58
+   * - 58
+     - ``weak``
+     - release 1.1: the peak magnitude ``mant`` x 2^``exp`` is below the search's copy of
+       ``THRESHOLD``; 0 in release 1.0 and in an aborted record
+   * - 59
      -
      - 0
    * - 63:60
@@ -182,6 +186,14 @@ Result record word
 
 An abort during a readout lets the word already offered go out, then sends one aborted record
 word with ``res_last`` = 1 and ends the sequence.
+
+``weak`` (release 1.1) compares the peak magnitude, an unsigned number below 2^28 since ``exp``
+never exceeds 12, with the unsigned 32-bit copy of ``THRESHOLD`` taken at START. A peak equal to
+the threshold is not weak, so ``THRESHOLD`` = 0 never marks a record, and any value above
+201,326,592 (49,152 x 2^12, the largest peak) marks every record. ``weak`` changes nothing else:
+the fits, the other flags, the surface readout, ``res_last`` and ``BUSY`` are as in release 1.0.
+For example, a peak of ``mant`` 0x5A00 and ``exp`` 3 (184,320) is weak with ``THRESHOLD`` =
+184,321 and not with 184,320.
 
 Surface readout
 ~~~~~~~~~~~~~~~
@@ -262,8 +274,10 @@ Registers
    * - 0x0000
      - ``ID``
      - R
-     - 0xCAF0_0104
-     - block identifier: 0xCAF0, version 1, 4 lanes
+     - 0xCAF0_0204
+     - block identifier: bits 31:16 0xCAF0, bits 15:8 the version (2 for release 1.1, 1 for
+       release 1.0), bits 7:0 the lanes per partition (4). Software should check bits 31:16 and
+       7:0.
    * - 0x0004
      - ``CTRL``
      - W
@@ -299,6 +313,13 @@ Registers
      - R
      - 0
      - bits 63:32 of the last record word sent
+   * - 0x0020
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - release 1.1: detection threshold, unsigned, in the units of the peak magnitude ``mant`` x
+       2^``exp``; a record whose peak lies below the copy taken at START has ``weak`` set. Release
+       1.0 reads 0 here and ignores writes.
    * - 0x0100 to 0x017C
      - ``PREAMBLE0`` to ``PREAMBLE31``
      - RW
@@ -350,17 +371,20 @@ The low bit is the sign of the in-phase part and the high bit the sign of the qu
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
 
-* ``RATE``, ``ACCEL`` and ``CONFIG`` can be written at any time. The engine copies them at START
-  and uses only the copies during the search, so the next hypothesis can be loaded while a
-  search runs.
+* ``RATE``, ``ACCEL``, ``CONFIG`` and ``THRESHOLD`` can be written at any time. The engine copies
+  them at START and uses only the copies during the search, so the next hypothesis can be loaded
+  while a search runs. The register port carries one access at a time, so a ``THRESHOLD`` write
+  acknowledged before the START write is in that search's copy, and one acknowledged after it
+  reads back at once but applies from the next START. A START that is refused takes no copy.
 * A preamble write while ``BUSY`` is acknowledged and dropped, and sets ``PREAMBLE_REFUSED``.
   Preamble reads always return the store.
 * A START while ``BUSY`` is ignored and sets ``START_REFUSED``. The search under way is not
   touched.
 * An ABORT while idle does nothing. While ``BUSY`` it stops the search, merge or readout, drops
   ``smp_ready``, clears the partitions (lanes, replica chain, FFT engines, peak trackers) and
-  sends the aborted record. ``BUSY`` falls once the aborted record has been taken, and
-  ``RESULT_LO`` and ``RESULT_HI`` then hold the aborted record. An ABORT that comes after the
+  sends the aborted record, whose ``weak`` is 0. ``BUSY`` falls once the aborted record has been
+  taken, and ``RESULT_LO`` and ``RESULT_HI`` then hold the aborted record. ``THRESHOLD`` is not
+  changed by an abort. An ABORT that comes after the
   last word of the sequence has entered the output stage is too late and is ignored, so a START
   never ends in two sequences.
 * A START and an ABORT in the same write: while ``BUSY`` the ABORT acts and ``START_REFUSED`` is
@@ -380,8 +404,8 @@ The two domains reset independently.
   edges after ``core_rst_n`` rises, and then until a search needs them.
 * A search, merge or readout in progress is lost without a record. The partitions are cleared
   while reset is low, replica chain included.
-* Every core register returns to its reset value, the preamble store and the rate registers
-  too. ``SEARCHES`` restarts at 0.
+* Every core register returns to its reset value, the preamble store, the rate registers and
+  ``THRESHOLD`` with the search's copy of it too. ``SEARCHES`` restarts at 0.
 * A register access under way waits: ``reg_ack`` does not rise while the core is in reset. Once
   the core is out of reset the access is carried out on the reset register values and
   acknowledged. Two cases at the edge of the reset: an acknowledge already on its way back
@@ -398,7 +422,8 @@ The two domains reset independently.
 * An access under way is abandoned. A write that had already reached the core domain takes
   effect, one that had not is lost. The host side waits until the core side has finished that
   access before it takes the next request.
-* The core domain goes on: a search under way completes and sends its record.
+* The core domain goes on: a search under way completes and sends its record. ``THRESHOLD`` and
+  the other core registers keep their values.
 * A request raised in the first host cycle after the reset ends is taken and completes.
 
 Scan
@@ -426,7 +451,11 @@ Scan
 
 Chains 0 to 15 run through the partitions, two a partition (``u_slice`` ``s`` holds chains ``2s``
 and ``2s + 1``), and chains 16 to 19 through the top. Chain 19 ends with the register port's flops,
-which run on ``host_clk``, so ``scan_out[19]`` follows ``host_clk`` and the others ``core_clk``. Shift runs at 10 ns on both clocks. The
+which run on ``host_clk``, so ``scan_out[19]`` follows ``host_clk`` and the others ``core_clk``.
+Shift runs at 10 ns on both clocks, from one tester source. In release 1.1 a lockup latch, open
+while ``core_clk`` is low, sits between the last ``core_clk`` flop of chain 19 and the first
+``host_clk`` flop, so the chain still shifts when ``host_clk`` lags ``core_clk`` by up to about half
+a shift period (the window is in the DFT document, Lockup latch). The
 flops that are cleared asynchronously (``smp_ready``, ``res_valid``, ``reg_ack`` and the four
 flops of the two reset synchronizers) and the first stages of the register port's
 synchronizers are on no chain.

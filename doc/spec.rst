@@ -57,8 +57,8 @@ so it needs another memory set and would take about 11,500 cycles a search.
 How a search runs
 -----------------
 
-The host writes the preamble, ``RATE``, ``ACCEL`` and ``CONFIG`` and sets ``START``. The pass
-sequencer copies the settings, clears the partitions (``bc_clear`` for 8 cycles) and streams
+The host writes the preamble, ``RATE``, ``ACCEL``, ``CONFIG`` and, from release 1.1,
+``THRESHOLD``, and sets ``START``. The pass sequencer copies the settings, clears the partitions (``bc_clear`` for 8 cycles) and streams
 eight passes. In pass ``p`` the capture buffer sends segment ``p``, samples ``x[32p]`` to
 ``x[32p + 1054]`` of the window; call them ``s[k]``, ``k`` = 0 to 1,054.
 
@@ -79,7 +79,10 @@ magnitudes go to the surface banks, and a peak tracker keeps the partition's lar
 After the last pass, once every partition has finished its eighth FFT, the result merger takes
 the largest of the eight partition peaks, reads its neighbours from the surface banks, fits a
 parabola on each axis and sends the record, followed by the surface readout if ``READOUT`` is
-set.
+set. In release 1.1 the merger also marks the record ``weak`` when the peak magnitude lies below
+the copy of ``THRESHOLD``. It shifts the peak's mantissa by its exponent in the fit of the lag
+axis and compares the result with the threshold in the next cycle, the first of the lag
+division, so neither step adds a cycle to the search.
 
 Cycle budget
 ~~~~~~~~~~~~
