@@ -1,21 +1,24 @@
 #!/usr/bin/env bash
 # Every run of the top-level testbench in poppy, four states, from the design description.
-# Usage: tools/bench_four_state.sh [SEED] [TEST ...]; exits 1 if any run fails.
+# Usage: tools/bench_four_state.sh [SEED] [TEST ...]; exits 1 if any run fails. DESIGN names
+# another design description (the ECO's, say).
 
 set -u
 cd "$(dirname "$0")/.."
 seed=${1:-1}
 shift || true
-out=build/bench_four_state
+design=${DESIGN:-designs/fundao_caf.json}
+out=build/bench_four_state/$(basename "$design" .json)
 mkdir -p "$out"
 
-python3 - > "$out/files.f" <<'PY'
+DESIGN_FILE=$design python3 - > "$out/files.f" <<'PY'
 import json
-design = json.load(open("designs/fundao_caf.json"))
+import os
+design = json.load(open(os.environ["DESIGN_FILE"]))
 print("\n".join(design["files"] + design["bench"]["files"]))
 PY
 if [ $# -eq 0 ]; then
-    set -- $(python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/fundao_caf.json"))["bench"]["plusargs"]))')
+    set -- $(python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("'"$design"'"))["bench"]["plusargs"]))')
 fi
 
 failed=0
