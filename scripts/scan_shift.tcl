@@ -40,6 +40,9 @@ proc cell_kind {master} {
     if {[regexp {^(INV|CKINV)} $name]} {
         return inverter
     }
+    if {[regexp {^DLL} $name]} {
+        return lockup
+    }
     return other
 }
 
@@ -53,7 +56,8 @@ proc output_net {inst} {
 }
 
 # Every chain element that a net reaches through buffers and inverters: a scan flop's SI, a
-# partition's scan input or a scan output port, each with the inversions on the way.
+# lockup latch's D (a latch open while its clock is low), a partition's scan input or a scan
+# output port, each with the inversions on the way.
 proc chain_loads {net inverted {seen {}}} {
     set loads {}
     if {$net eq "NULL" || $net eq ""} {
@@ -81,6 +85,11 @@ proc chain_loads {net inverted {seen {}}} {
                     lappend loads [list block $iterm $inverted]
                 }
             }
+            lockup {
+                if {$pin eq "D"} {
+                    lappend loads [list lockup $inst $inverted]
+                }
+            }
             buffer -
             inverter {
                 if {[lsearch -exact $seen $inst] >= 0} {
@@ -105,6 +114,7 @@ foreach bterm [$block getBTerms] {
 set inputs [lsort -integer -index 0 $inputs]
 
 set on_chain [dict create]
+set lockups [dict create]
 set scan_chain_flops [dict create]
 set table [open [file join $out chains.tsv] w]
 set order [open [file join $out chain_flops.tsv] w]
@@ -135,6 +145,14 @@ foreach pair $inputs {
         if {$kind eq "port"} {
             set end $item
             break
+        }
+        # A lockup latch passes the bit within the shift cycle, so it adds no length.
+        if {$kind eq "lockup"} {
+            dict set lockups [$item getName] $chain
+            lappend path "top $segment" "lockup [$item getName]"
+            set segment 0
+            set net [[$item findITerm Q] getNet]
+            continue
         }
         if {$kind eq "flop"} {
             if {[dict exists $on_chain [$item getName]]} {
@@ -186,7 +204,7 @@ foreach inst [$block getInsts] {
         if {$off_chain <= 20} {
             puts $table "#\toff chain\t[$inst getName]"
         }
-    } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
+    } elseif {[regexp {^(DFF|DHL|DLL)} $name] && ![dict exists $lockups [$inst getName]]} {
         incr plain
         puts $table "#\tplain\t[$inst getName]\t$name"
     }

@@ -33,6 +33,8 @@ def main():
                         help="simulator command; the file list is added as its last argument")
     parser.add_argument("--patch", type=pathlib.Path,
                         help="patch applied to a copy of rtl/ before the run (a fault to find)")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
+                        help="folder of the RTL to check (the ECO's patched copy, say)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "dft" / "xcheck")
     args = parser.parse_args()
 
@@ -41,11 +43,13 @@ def main():
     report["path"] = out / "xcheck.rpt"
 
     # sources, from a patched copy when asked
-    rtl = ROOT / "rtl"
+    rtl = args.rtl.resolve()
+    if not rtl.is_dir():
+        finish(2, f"FAIL: cannot run, no folder {args.rtl}")
     if args.patch:
         rtl = out / "rtl"
         shutil.rmtree(rtl, ignore_errors=True)
-        shutil.copytree(ROOT / "rtl", rtl)
+        shutil.copytree(args.rtl.resolve(), rtl)
         applied = subprocess.run(["patch", "-p1", "-s", "-d", str(out), "-i", str(args.patch.resolve())],
                                  capture_output=True, text=True)
         if applied.returncode != 0:
