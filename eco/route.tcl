@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch $frozen
-repair_design
+repair_with_scan_enable -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 unset_dont_touch $frozen
 

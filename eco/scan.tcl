@@ -36,7 +36,7 @@ proc driver_of {net} {
 # Lockup latch
 # Chain 19 goes from core_clk flops to host_clk flops once. A latch that is open while core_clk is
 # low holds the last core bit until core_clk falls, so the hop holds for up to half a shift period
-# of host_clk behind core_clk.
+# of host_clk behind core_clk. It sits beside the core flop, on that flop's clock leaf.
 set hops {}
 foreach inst [$block getInsts] {
   if {![scan_flop $inst] || ![string match *host_clk [clock_of $inst]]} {
@@ -59,7 +59,7 @@ set latched [odb::dbNet_create $block eco1_lockup_q]
 [$latch findITerm Q] connect $latched
 [$capture findITerm SI] disconnect
 [$capture findITerm SI] connect $latched
-lassign [$capture getLocation] x y
+lassign [$launch getLocation] x y
 $latch setLocation $x $y
 $latch setPlacementStatus PLACED
 puts "scan: lockup latch from [$launch getName] to [$capture getName]"
