@@ -34,14 +34,16 @@ run, so they need not be kept in step by hand.
      - 1,391
    * - 16 to 18
      - top
-     - 934
+     - 934 (release 1.1: 934, 967 and 999)
    * - 19
      - top, the register port's 81 host-clock flops last
      - 1,016
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
 top flop on it. That makes 2,781 scan flops in each partition and 3,818 in the top, 26,066 in
-all, and a full load takes 1,391 shift cycles.
+all, and a full load takes 1,391 shift cycles. Release 1.1 adds 98 flops to the top (3,916),
+each next to the flop of chain 17 or 18 that it is placed beside (doc/eco.rst); chain 16 has
+none of them nearby.
 
 Two clocks on one chain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -52,11 +54,51 @@ than the core's, so a hop from a host flop to a core flop would fail hold by som
 hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
 end of chain 19, which is why that chain is longer than the other three, and ``scan_out[19]`` is
 timed against ``host_clk``. The top's chains then change clock once, in chain 19, from core to
-host. The constraints keep the two clocks asynchronous in both modes, so sign-off does not time
-that hop. A flat session with the shift constraints less the hold exceptions between the clocks
-gives it +335.6 ps of hold at SS and +174.5 ps at FF (``u_merger.u_fetch.column_word[233]`` to
-``u_regs.hold_addr[10]``), on the layouts of commit 60b5e64. The chip must shift both clocks
-from one source, or with ``host_clk`` no later than ``core_clk``.
+host, at ``u_merger.u_fetch.column_word[233]`` to ``u_regs.hold_addr[10]``.
+
+In release 1.0 the shift constraints kept the two clocks asynchronous, so sign-off did not time
+that hop, and the chip had to shift both clocks from one source, or with ``host_clk`` no later
+than ``core_clk``. Release 1.1 changes both sides of that.
+
+Lockup latch
+~~~~~~~~~~~~
+
+Release 1.1 puts a latch (``eco1_lockup``, ``DLLx1``) between the last core flop and the first
+host flop of chain 19. It is open while ``core_clk`` is low and is clocked from the same leaf as
+the core flop, so it passes the core flop's new bit half a shift period after the edge that
+launched it. A host flop whose clock comes later than the core flop's, by less than about half a
+period, still takes the old bit. The latch adds no shift cycle: chain 19 stays 1,016 flops long.
+
+The shift constraints of release 1.1 (``constraints/fundao_caf_eco1_shift.sdc``) time both
+clocks as one tester source, so sign-off times the hop for setup and hold like any other path.
+One exception remains between the clocks, with its endpoints named. The kit's scan flop keeps
+the checks of its data pin with ``SE`` high, so the register port's host-to-core data paths
+would be timed for hold in shift and miss by about 150 ps, for a capture that shift never uses.
+The hold check from ``host_clk`` into the data pins of ``u_regs.access_we``, ``access_addr``,
+``access_wdata`` (those registers take ``SI`` in shift) and ``u_regs.u_request_sync.meta`` (on
+no chain) is therefore dropped in shift. Core-to-host paths stay timed.
+
+The hop's slack in shift gives the window in which the two clocks may stray from each other at
+the pins, at 50% duty (``make lockup-eco1``, on the ECO's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+   * - ``column_word[233]`` to the latch (``core_clk`` alone)
+     - +4,761.1 / +4,850.5
+     - +161.3 / +87.8
+   * - latch to ``u_regs.hold_addr[10]``
+     - +4,366.8 / +4,672.1
+     - +5,422.4 / +5,210.8
+
+So ``host_clk`` may arrive up to 4.3 ns before or 5.2 ns after ``core_clk``, measured at the
+pins, and the chain still shifts. The restriction that remains is that both clocks come from
+one source, or from phase-locked sources at a fixed offset inside that window: free-running
+clocks drift through any window. ``scan_out[19]`` is launched by ``host_clk`` and must be
+strobed against it, up to 5 ns after the other outputs when ``host_clk`` is that late.
 
 These flops are on no chain:
 
@@ -77,7 +119,8 @@ Scan shift simulation
 
 ``tools/scan_shift.sh LEVEL`` runs the check for ``lag_slice`` or ``fundao_caf``. It reads
 ``build/LEVEL/place.odb`` (for the top also ``build/lag_slice/place.odb``), traces the chains,
-writes the netlist and simulates it. Output goes to ``build/dft/LEVEL/``.
+writes the netlist and simulates it. Output goes to ``build/dft/LEVEL/``. For release 1.1,
+``--db build/eco1/final.odb --out build/dft/scan_eco1`` checks the ECO's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +138,10 @@ writes the netlist and simulates it. Output goes to ``build/dft/LEVEL/``.
      - the two tables and the verdict that the script prints
 
 The trace starts at each ``scan_in`` port and follows the net through buffers and inverters to
-the one element it feeds: a scan flop's ``SI``, a partition's ``scan_in`` pin or a ``scan_out``
-port. A partition counts with the length of its own traced chain of the same bit. A net that
+the one element it feeds: a scan flop's ``SI``, a partition's ``scan_in`` pin, a ``scan_out``
+port, or the ``D`` pin of a lockup latch that opens while its clock is low (``DLL``), which
+passes the bit on in the same cycle and is named in the chain's path. Any other latch ends the
+trace with a fault. A partition counts with the length of its own traced chain of the same bit. A net that
 feeds no element or several ends the trace with a fault, and so does a scan flop that is reached
 twice or by no chain.
 

@@ -2,7 +2,9 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes are for the team that places the block on the chip. The
+partition ``lag_slice``. These notes describe release 1.1, an ECO of the top of release 1.0
+(doc/eco.rst): the top's views come from the ECO's layout, and the partition's views are 1.0's,
+which the ECO did not touch. These notes are for the team that places the block on the chip. The
 ports, registers and protocols are in doc/interface.rst, the floorplans in doc/floorplan.rst
 (partition) and doc/top_floorplan.rst (top), and the clock tree in doc/clock_tree.rst.
 
@@ -97,6 +99,9 @@ A few things to know when using them:
 * The top's timing models leave out path exceptions with ``-to``, which are the one-period
   bounds and the hold exceptions between ``core_clk`` and ``host_clk``. The models therefore
   time the register port's crossings as ordinary paths between the two clocks.
+* In release 1.1 the shift constraints (``fundao_caf_shift.sdc`` in the hand-off, written as
+  ``constraints/fundao_caf_eco1_shift.sdc``) time the two clocks as one source, with one hold
+  exception into the register port's core-side data pins (doc/dft.rst, Lockup latch).
 * Timing the engine flat takes the top's SPEF with the partition's SPEF under each
   ``u_slice0`` to ``u_slice7``.
 
@@ -187,7 +192,7 @@ The budgets are those that the sign-off runs judged. The minimum delay is 0 ps o
      - 5.0 ns, 5.0 ns
 
 In ``func`` both clocks run at their own periods (976.5625 ps and 10 ns) and ``scan_en`` is 0.
-In ``shift`` both run at 10 ns and ``scan_en`` is 1. The budgets count from the mean clock arrival
+In ``shift`` both run at 10 ns from one source and ``scan_en`` is 1. The budgets count from the mean clock arrival
 at the top's registers, which the top's tree lands at the partitions' mean, so they hold for the
 engine flat as well (doc/signoff_scripts.rst, Port budgets and the two means). The constraints
 assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
@@ -209,15 +214,19 @@ Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,390 and 1,391 flops) and four in the top (chains 16 to 18 of 934 flops, chain 19 of 1,016), on ``scan_in`` and
+1,390 and 1,391 flops) and four in the top (chains 16 to 18 of 934, 967 and 999 flops, chain 19
+of 1,016), on ``scan_in`` and
 ``scan_out`` bits of the same number (doc/dft.rst). A full load takes 1,391 shift cycles. They
 shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
 asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
 two reset synchronizers and the first stages of the register port's synchronizers are on no
 chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains. Chain 19
 ends with the register port's host-clock flops, so it changes clock once, from ``core_clk`` to
-``host_clk``, and ``scan_out[19]`` is timed against ``host_clk``. The chip must shift both clocks
-from one source, or with ``host_clk`` no later than ``core_clk`` (doc/dft.rst, Two clocks on one chain).
+``host_clk``, through a lockup latch, and ``scan_out[19]`` is timed against ``host_clk``. The chip
+must shift both clocks from one source, or from phase-locked sources at a fixed offset, with
+``host_clk`` between 4.3 ns before and 5.2 ns after ``core_clk`` at the pins (SS and FF, 50%
+duty), and must strobe ``scan_out[19]`` against ``host_clk`` (doc/dft.rst, Lockup latch). Release
+1.0 had no latch and needed ``host_clk`` no later than ``core_clk``.
 
 Known limits
 ------------

@@ -339,6 +339,18 @@ The SDC sources the committed one by a path from the repository's root, where th
 The log holds only the figure and row lines of the session, so the case needs no layout. The
 same log cut short inside the hop rows stops with exit 2 and names the first row it lacks.
 
+Release 1.1
+-----------
+
+Every script runs on the ECO's layout as well, with the partition of 1.0 (``make signoff`` runs
+both sets). The flat timing takes the ECO's netlist, parasitics and shift constraints
+(``--top-netlist build/eco1/final.v --top-spef build/eco1/final.spef --sdc
+shift=constraints/fundao_caf_eco1_shift.sdc``), the SLVT and hold-buffer scripts its netlist,
+the scan check its database (``--db build/eco1/final.odb``), the reset check and the four-state
+bench its patched RTL (``--rtl build/eco1/src/rtl``, ``DESIGN=designs/fundao_caf_eco1.json``),
+and the model check the hand-off views, which are release 1.1's. ``make lockup-eco1`` reports the
+lockup latch's shift-mode slack, which fails if the latch or its path is missing.
+
 Not yet done
 ------------
 
