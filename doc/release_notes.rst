@@ -1,15 +1,136 @@
-fundao-caf 1.0 release notes
-============================
+fundao-caf release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone, as an ECO on the routed top of release 1.0 (doc/eco.rst).
+The eight ``lag_slice`` partitions and all of the partition's views are 1.0's.
+
+* Function: the ``THRESHOLD`` register at 0x0020 and the record's ``weak`` bit (bit 58,
+  ``RESULT_HI`` bit 26), copied at START like the other settings; ``ID`` reads 0xCAF0_0204
+  (doc/interface.rst). With ``THRESHOLD`` at 0 every record equals 1.0's.
+* Scan: a lockup latch between the core and host flops of chain 19, and shift constraints that
+  time both clocks as one source. The shift clocks must still come from one source or from
+  phase-locked ones, but ``host_clk`` may now lie between 4.3 ns before and 5.2 ns after
+  ``core_clk`` at the pins (doc/dft.rst, Lockup latch).
+* Layout: 552 cells added, 179 removed, 72 swapped to another threshold, none moved, 1,934 nets
+  routed again (run record 16). The top's views in ``build/handoff/fundao_caf/`` are the ECO's.
+
+The ECO's own sign-off configuration, ``fundao_caf_eco1``, gave ``SIGNOFF PASS`` (30 checks) in
+its record run on the layout of commit 5bfc442, and every own script passed on that layout (run
+record 16).
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - top setup and hold through the partitions' views (sign-off)
+     - +27.7 ps, +8.8 ps
+     - record run of the ECO's sign-off, layout of commit 5bfc442 (run record 16)
+   * - static drop of the top (sign-off)
+     - 1.53% VDD, 1.38% VSS
+     - the same run
+   * - power of the engine (sign-off, typical corner, workload)
+     - 351.5 mW
+     - the same run
+   * - flat setup, hold SS, hold FF (flow's extraction)
+     - +9.0 ps, +27.0 ps, +9.2 ps
+     - flat timing script on the ECO's layout (run record 16)
+   * - flat setup, hold SS, hold FF (sign-off's extraction)
+     - +23.4 ps, +26.9 ps, +8.8 ps
+     - the same, on sign-off's layout and parasitics
+   * - insertion, skew at SS
+     - 468.4 ps, 62.9 ps (443.0 ps, 63.3 ps with sign-off's extraction)
+     - flat timing script on the ECO's layout
+   * - tap-to-tap skew SS, FF
+     - 9.2 ps, 6.0 ps
+     - ``make htree-eco1``
+   * - lockup latch window, ``host_clk`` against ``core_clk``
+     - 4.3 ns before to 5.2 ns after
+     - ``make lockup-eco1``
+   * - top model against the flat design, largest difference at a port group
+     - 3.0 ps
+     - model check on the hand-off views of release 1.1
+   * - SLVT share flat and top, hold-buffer share top
+     - 9.08%, 1.78%, 0.45%
+     - own scripts on the ECO's layout
+   * - search time
+     - 9,361 cycles
+     - the bench's workload run
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The top's files are the ECO's, each written from its database as 1.0's were. The partition's
+files are byte for byte 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files in ``build/handoff/fundao_caf/``
+     - size (bytes)
+   * - top GDS, partitions merged
+     - ``fundao_caf.gds``
+     - 75,415,244
+   * - top netlist, and the partition's beside it
+     - ``fundao_caf.v``, ``lag_slice.v``
+     - 2,438,649 and 6,630,984
+   * - top abstract
+     - ``fundao_caf.lef``
+     - 83,908
+   * - top timing models, SS, TT and FF
+     - ``fundao_caf_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 588,837, 587,696 and 581,387
+   * - top parasitics (one extraction for SS and FF)
+     - ``fundao_caf_nominal.spef``
+     - 18,099,883
+   * - top constraints, two modes (shift from ``constraints/fundao_caf_eco1_shift.sdc``)
+     - ``fundao_caf_func.sdc``, ``_shift.sdc``
+     - 4,045 and 4,157
+   * - H-tree tap report
+     - ``htree.rpt``
+     - 8,228
+
+ASAP7 has one set of extraction rules, and sign-off extracts SS and FF from the same rules, so
+one SPEF serves both corners, as in release 1.0.
+
+Skipped, sampled or estimated in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 below still holds, and in addition:
+
+* The shift simulation drives both clocks from one clock, so it shows that chain 19 shifts
+  through the latch, not how much skew the latch tolerates. The window rests on the hop's timing
+  (``make lockup-eco1``), at 50% duty.
+* The scan trace was seen to fail on a wrong latch (run record 16) by hand on a copy of the
+  database; ``make test`` has no routed ECO database, so it is not a case there.
+* The unit testbench of the register port (``tests/unit/top``) tests release 1.0's RTL; the
+  patch does not change it, and the top-level testbench covers the new register.
+* 57 nets of the new cones agree with a net of 1.0 over 256 random patterns but were not
+  proved equal by Yosys, so their cones were copied rather than reused (run record 16).
+* The top's setup margin is now the ECO's new read multiplexer into ``u_regs.access_rdata``
+  (+9.0 ps with the flow's extraction, +27.7 ps at sign-off).
+
+Release 1.0
+-----------
 
 Release 1.0 hands fundao-caf to chip integration as one hard block, ``fundao_caf``, with its
 eight ``lag_slice`` partitions merged. Every view is rebuilt from the checkout by ``make
 handoff`` (doc/integration.rst, What is handed over), and ``make signoff`` rebuilds both levels
 from the RTL to GDS and runs the sign-off command and the project's own scripts on them. Release 1.0 is commit 618fac1 (tag ``v1.0``). ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` at both levels (29 and 30 checks) and every own
-script passed (run record 13).
+script passed (run record 13). The sections below are release 1.0's. ``make handoff`` now gives
+release 1.1's top views, whose sizes are in Views of release 1.1.
 
-Views
------
+Views of release 1.0
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +177,8 @@ Views
 
 ``build/handoff/MANIFEST`` lists every file with its size and SHA-256.
 
-Figures of record
------------------
+Figures of record of release 1.0
+--------------------------------
 
 .. list-table::
    :header-rows: 1

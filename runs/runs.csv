@@ -41,3 +41,9 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 13e,both,signoff,67.5,0,12.7,0,0,2820.0,"record run of make signoff at 8637425: partition PASS 28 and recorded; top fails crossings on scan_out[17]/[18] ending on host-clock flops (fixed in 60b5e64)"
 13f,both,signoff,64.1,0,8.8,0,0,2786.2,"record run of make signoff at f819cbb: both levels SIGNOFF PASS (28 and 29), every own script passes; figures recorded"
 13g,both,signoff,64.1,0,8.8,0,0,2786.2,"release: make signoff --release from a clean clone at 618fac1, both levels SIGNOFF PASS (29 and 30), every own script passes, 2,281 s; tagged v1.0"
+16a,fundao_caf_eco1,eco,-88.8,-1833.9,27.9,0,0,,"first ECO: 968 cells of copied cones placed at the mean of their pins, threshold compare in one cycle; -380.1 ps before repair"
+16b,fundao_caf_eco1,eco,-149.0,-3047.6,27.9,0,0,,"new cells moved to the mean of their nets, 40 passes: cones collapse onto their decode nets; -693.0 ps before repair"
+16c,fundao_caf_eco1,eco,10.9,0,27.9,0,0,,"global placer for the new cells with 1.0 fixed, compare a cycle after the shift; frozen fails (1 cell moved), 4,084 nets rerouted"
+16d,fundao_caf_eco1,eco,-250.2,,27.9,0,0,,"repair kept off 1.0's cells, nets proved equal in function reused (430 cells copied)"
+16e,fundao_caf_eco1,final,9.0,0,27.9,0,0,2873.3,"threshold swaps allowed on 1.0's cells, scan enable repaired, latch by its clock leaf (commit 5bfc442)"
+16f,fundao_caf_eco1,signoff,27.7,0,8.8,0,0,2853.2,"record run of the ECO's sign-off on 5bfc442: SIGNOFF PASS 30; 552 added, 179 removed, 72 resized, 0 moved, 1,934 nets rerouted"
