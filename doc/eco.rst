@@ -84,16 +84,22 @@ with buffers passed through, interchangeable inputs sorted and cell sizes and th
 ignored, so that the routed database's repair does not hide a match. Every sink (a register's
 data pin, a macro input, a clock gate's enable, an output port) whose key differs between the
 two is then proved equal or not by Yosys, sink by sink, on the cones with their registers cut
-open. Synthesis restructures much of the logic around a change, so about 3,600 sinks differ in
-structure, and all but about 100 of them are proved equal.
+open. Synthesis restructures much of the logic around a change, so 3,604 sinks differ in
+structure, and 3,568 of them are proved equal. The other 36 and the sinks of the 98 new
+registers are the changed ones.
 
-The cones of the sinks that really differ are copied from the new netlist, down to the nets
-that the database already has with the same key, and the registers that the patch adds are
-created with their synthesized names. This copies the whole read multiplexer of the register
-port, the preamble store's 32-to-1 word select included, since its gates match the database's
-only as a function and not in structure. The old multiplexer is removed, so the cell count
-hardly moves, but about 900 cells are added and 700 removed where a hand-made patch would have
-added about 250.
+Their cones are copied from the new netlist, down to the nets that the database already has.
+A net counts as had when its key matches, or when its values over 256 random patterns equal
+those of a database net and Yosys proves the two equal. The second rule matters for the
+register port's read multiplexer: its 32-to-1 preamble word select matches 1.0's in function but
+not in structure, and without it the whole select was copied (968 cells, 1,024 preamble flops
+gaining a load and 4,084 nets rerouted). With it 430 cells are copied, 489 nets of 1.0 are
+reused by function, and 179 gates of the old cones are removed. The registers that the patch
+adds are created with their synthesized names.
+
+The new cells are placed by the global placer with every cell of 1.0 fixed, then legalized. The
+repair after routing sizes and buffers the new cells and nets only, and may swap the threshold of
+a cell of 1.0, which keeps its footprint and place.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,9 +108,10 @@ The new flops sit on existing leaves of the core clock tree, so the tree's buffe
 and the leaves' latency changes by a few picoseconds. The whole top is timed again after the
 ECO, not only the new paths.
 
-The new flops join the top's chains 16 to 18 next to the flops they are placed beside. The
-lockup latch goes between the last ``core_clk`` flop of chain 19 and the first ``host_clk`` flop,
-clocked from the leaf of that last core flop (the DFT document, Lockup latch).
+The new flops join the top's chains right after the flops of 1.0 that they are placed beside,
+which are on chains 17 and 18. The lockup latch goes between the last ``core_clk`` flop of chain
+19 and the first ``host_clk`` flop, beside the core flop and on its clock leaf (the DFT document,
+Lockup latch).
 
 Sign-off
 --------
@@ -114,4 +121,5 @@ from 1.0's routed top and keeps pins, pin order, outline, placement and clock tr
 flops and the latch, which are new clock sinks, and the removed cells are its exceptions,
 written by ``eco/frozen.py`` into ``signoff/fundao_caf_eco1_frozen.toml`` from the ECO's own
 lists (``make signoff/fundao_caf_eco1_frozen.toml``). Its goals on ``cells_added``,
-``cells_moved`` and ``nets_rerouted`` were set from the patch before the first run.
+``cells_moved`` and ``nets_rerouted`` were set before the first run, from the first form of
+the patch, which copied about twice as many cells as the one kept (run record 16).
