@@ -17,9 +17,9 @@ The eight ``lag_slice`` partitions and all of the partition's views are 1.0's.
 * Layout: 552 cells added, 179 removed, 72 swapped to another threshold, none moved, 1,934 nets
   routed again (run record 16). The top's views in ``build/handoff/fundao_caf/`` are the ECO's.
 
-The ECO's own sign-off configuration, ``fundao_caf_eco1``, gave ``SIGNOFF PASS`` (30 checks) in
-its record run on the layout of commit 5bfc442, and every own script passed on that layout (run
-record 16).
+Release 1.1 is commit 2d6a6cf (tag ``v1.1``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` (29 checks), ``fundao_caf``
+(30) and ``fundao_caf_eco1`` (31), and every own script passed (run record 17).
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

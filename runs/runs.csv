@@ -47,3 +47,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 16d,fundao_caf_eco1,eco,-250.2,,27.9,0,0,,"repair kept off 1.0's cells, nets proved equal in function reused (430 cells copied)"
 16e,fundao_caf_eco1,final,9.0,0,27.9,0,0,2873.3,"threshold swaps allowed on 1.0's cells, scan enable repaired, latch by its clock leaf (commit 5bfc442)"
 16f,fundao_caf_eco1,signoff,27.7,0,8.8,0,0,2853.2,"record run of the ECO's sign-off on 5bfc442: SIGNOFF PASS 30; 552 added, 179 removed, 72 resized, 0 moved, 1,934 nets rerouted"
+17a,all,signoff,27.7,0,8.8,0,0,2853.2,"release: make signoff --release from a clean clone at 2d6a6cf, lag_slice 29, fundao_caf 30, fundao_caf_eco1 31 SIGNOFF PASS, every own script passes, 2,571 s; tagged v1.1"

@@ -12,18 +12,20 @@ and a lockup latch on scan chain 19, as an ECO on the routed top of release 1.0
 
 ![The routed top: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.1 is the ECO of the top on release 1.0 (doc/eco.rst).** Its sign-off
-configuration, `fundao_caf_eco1`, gave `SIGNOFF PASS` (30 checks) in its record run on the
-ECO's layout of commit 5bfc442, after `lag_slice` passed (29 checks) on the same partition GDS,
-and every own script passed on the ECO's layout (run record 16). `make signoff` rebuilds 1.0 and
-the ECO from a clean checkout and judges `lag_slice`, `fundao_caf` and `fundao_caf_eco1`.
-Nothing is open on `signoff/pending`.
+**Release 1.1 is commit 2d6a6cf (tag `v1.1`), and it is signed off.** It is an ECO of the top
+on release 1.0 (doc/eco.rst). `make signoff` from a clean checkout of that commit, with an empty
+`build/` and `SIGNOFF_ARGS=--release`, rebuilt 1.0 and the ECO and gave `SIGNOFF PASS` on all
+three configurations (`lag_slice` 29 checks, `fundao_caf` 30, `fundao_caf_eco1` 31, the release
+bars included), and every own script passed on the layout it judges, in 2,571 s (run record 17).
+The commits after it change only `README.md`, `doc/` and `runs/`. Nothing is open on
+`signoff/pending`.
 
 **Release 1.0 is commit 618fac1 (tag `v1.0`), and it is signed off.** `make signoff` from a
 clean checkout of that commit, with an empty `build/` and `SIGNOFF_ARGS=--release`, gave
 `SIGNOFF PASS` at both levels (`lag_slice` 29 checks, `fundao_caf` 30 checks, the release bars
 included) and every own script passed, in 2,281 s (run record 13). Release 1.1 leaves `rtl/`
-and `tb/` as they were, so make still rebuilds 1.0's layouts from them, byte for byte. The
+and `tb/` as they were, so make still rebuilds 1.0 from them (the top's final DEF came out
+byte for byte as released). The
 release notes (`doc/release_notes.rst`) list the views and every check that was skipped,
 sampled or rests on an estimate, and the list below says where the margins are thinnest.
 
