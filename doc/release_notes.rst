@@ -68,7 +68,9 @@ Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's files are the ECO's, each written from its database as 1.0's were. The partition's
-files are byte for byte 1.0's.
+files are 1.0's, rebuilt from the same inputs. Two builds of a GDS differ only in the dates of
+its library and cell records: the GDS of the workspace and of the clean release run matched
+record for record once those were left out, at both levels.
 
 .. list-table::
    :header-rows: 1
