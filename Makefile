@@ -7,7 +7,6 @@ SHELL := /bin/bash
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
-ECO_DIR := $(BUILD)/eco1
 LEVELS := lag_slice fundao_caf
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -43,7 +42,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: FORCE all test targets signoff handoff htree-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
+.PHONY: FORCE all test targets signoff handoff htree-fundao_caf lockup-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=place-%)
 
@@ -171,110 +170,18 @@ targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	tools/flat_timing.sh --out $(BUILD)/targets/flat
 	tools/model_check.sh --out $(BUILD)/targets/model_check
 
-# the README's picture of the final top of release 1.1, at 0.4 um a pixel
-doc/images/fundao_caf.png: $(ECO_DIR)/final.odb flow/fundao_caf/images.tcl
+# the README's picture of the final top, at 0.4 um a pixel
+doc/images/fundao_caf.png: $(BUILD)/fundao_caf/final.odb flow/fundao_caf/images.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.4 \
-	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(ECO_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/fundao_caf/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.4 \
+	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(BUILD)/fundao_caf/picture.log 2>&1
 	rm -f doc/images/fundao_caf_trunk.png
 
-# Release 1.1: an ECO of the top on 1.0's routed database (eco/). The patched RTL, bench and
-# model are a copy of rtl/, tb/ and model/ with the patch applied, so that rtl/ and tb/ stay as
-# released and make rebuilds 1.0 from them. The ECO's stages read the stage before, as the
-# flow's do, and its final stage and GDS are the flow's own.
-ECO_PATCH := eco/fundao_caf_eco1.patch
-ECO_RTL := $(RTL:rtl/%=$(ECO_DIR)/src/rtl/%)
-ECO_SCRIPTS := flow/fundao_caf/setup.tcl $(FLOW_COMMON) scripts/htree_report.tcl constraints/fundao_caf_func.sdc \
-  tools/tools.mk tools/layout_hooks.tcl
-ECO_LIBS := $(SLOW_LIBS) $(BUILD)/lag_slice/lag_slice_slow.lib
-
-.PHONY: eco1 eco1-src eco1-synth htree-eco1 lockup-eco1
-
-eco1: $(ECO_DIR)/fundao_caf.gds
-
-eco1-src: $(ECO_DIR)/src/applied
-
-$(ECO_DIR)/src.sha: FORCE
-	$(call stamp,$@,$(RTL) $(wildcard tb/* model/*.py model/*.rst) $(ECO_PATCH),)
-
-$(ECO_DIR)/src/applied: $(ECO_DIR)/src.sha
-	rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
-	cp -r rtl tb model $(ECO_DIR)/src/
-	rm -rf $(ECO_DIR)/src/model/__pycache__
-	patch -d $(ECO_DIR)/src -p1 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log
-	ln -s $(CURDIR)/tests $(ECO_DIR)/src/tests
-	touch $@
-
-# synthesis of the patched RTL, as 1.0's
-eco1-synth: $(ECO_DIR)/synth/fundao_caf.v
-
-$(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/src/applied FORCE
-	$(call stamp,$@,$(ECO_RTL) constraints/fundao_caf_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,fundao_caf lag_slice $(SLOW_LIBS) $(SYNTH_VERSION))
-
-$(ECO_DIR)/synth/fundao_caf.v: $(ECO_DIR)/synth/inputs.sha
-	rm -rf $(ECO_DIR)/synth/stages
-	$(call synthesize,fundao_caf,$(ECO_DIR)/synth,constraints/fundao_caf_func.sdc,lag_slice,$(ECO_RTL))
-
-# The database edits: the cones of the registers whose function the patch changes, found
-# against the netlist of 1.0's routed top.
-$(ECO_DIR)/edits.sha: $(ECO_DIR)/synth/inputs.sha $(BUILD)/fundao_caf/final.sha FORCE
-	$(call stamp,$@,$(ECO_DIR)/synth/inputs.sha $(BUILD)/fundao_caf/final.sha eco/cones.py,$(ECO_LIBS))
-
-$(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sha $(ECO_DIR)/synth/fundao_caf.v $(BUILD)/fundao_caf/final.odb \
-  $(BUILD)/lag_slice/lag_slice_slow.lib
-	python3 eco/cones.py --patched $(ECO_DIR)/synth/fundao_caf.v --database $(BUILD)/fundao_caf/final.v \
-	  --liberty $(ECO_LIBS) --tcl $@ --report $(ECO_DIR)/cones.rpt --workdir $(ECO_DIR)/proof \
-	  --jobs $(THREADS) > $(ECO_DIR)/edits.log 2>&1 || { tail -3 $(ECO_DIR)/edits.log; exit 1; }
-	cat $(ECO_DIR)/edits.log
-
-# A stage: its database, the script that writes it, and the stage before. The routed stage is
-# named eco, since the flow's final stage reads eco.odb.
-define eco_stage_rules
-$(ECO_DIR)/$(1).sha: $(3) FORCE
-	$$(call stamp,$$@,$(3) $(2) $(ECO_SCRIPTS) $(call block_views,fundao_caf),$$(PNR_VERSION))
-
-$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).sha
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO_DIR) ECO_START=$(BUILD)/fundao_caf/final.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
-	  $$(call layout_stage,$(2),$(ECO_DIR)/$(1).log) || { tail -3 $(ECO_DIR)/$(1).log; exit 1; }
-endef
-$(eval $(call eco_stage_rules,cones,eco/cones.tcl,$(ECO_DIR)/edits.sha $(ECO_DIR)/edits.tcl))
-$(eval $(call eco_stage_rules,place,eco/place.tcl,$(ECO_DIR)/cones.sha $(ECO_DIR)/cones.odb))
-$(eval $(call eco_stage_rules,clock,eco/clock.tcl,$(ECO_DIR)/place.sha $(ECO_DIR)/place.odb))
-$(eval $(call eco_stage_rules,scan,eco/scan.tcl,$(ECO_DIR)/clock.sha $(ECO_DIR)/clock.odb))
-$(eval $(call eco_stage_rules,eco,eco/route.tcl,$(ECO_DIR)/scan.sha $(ECO_DIR)/scan.odb))
-
-$(ECO_DIR)/final.sha: $(ECO_DIR)/eco.sha $(ECO_DIR)/eco.odb FORCE
-	$(call stamp,$@,$(ECO_DIR)/eco.sha flow/fundao_caf/final.tcl $(ECO_SCRIPTS) $(call block_views,fundao_caf),$(PNR_VERSION))
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO_DIR) \
-	  $(call layout_stage,flow/fundao_caf/final.tcl,$(ECO_DIR)/final.log) || { tail -3 $(ECO_DIR)/final.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_DIR)/final.def FLOW_IMAGE=$(ECO_DIR)/final.png FLOW_IMAGE_ROUTES=final \
-	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(ECO_DIR)/final.image.log 2>&1 || true
-
-$(ECO_DIR)/fundao_caf.gds: $(ECO_DIR)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEF) $(abspath $(BUILD)/lag_slice/lag_slice.lef)" \
-	  -rd cells="$(CELL_GDS) $(abspath $(BUILD)/lag_slice/lag_slice.gds)" \
-	  -rd empty='fake.*' -rd design=$(ECO_DIR)/final.def -rd out=$@ > $(ECO_DIR)/gds.log 2>&1
-
-# the cells of 1.0 that the ECO removed and the new flops, for its sign-off's frozen check
-signoff/fundao_caf_eco1_frozen.toml: $(ECO_DIR)/final.odb eco/frozen.py
-	python3 eco/frozen.py --removed $(ECO_DIR)/removed.txt --created $(ECO_DIR)/created.txt -o $@
-
-# The ECO keeps 1.0's power grid and bumps.
-$(ECO_DIR)/bumps.csv: $(BUILD)/fundao_caf/bumps.csv
-	cp $< $@
-
 # the lockup latch's shift-mode slack, which bounds the offset between the two shift clocks
-lockup-eco1: $(ECO_DIR)/final.odb eco/lockup_window.tcl constraints/fundao_caf_eco1_shift.sdc
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO_DIR) $(call layout_stage,eco/lockup_window.tcl,$(ECO_DIR)/lockup_window.log) \
-	  || { tail -3 $(ECO_DIR)/lockup_window.log; exit 1; }
-	cat $(ECO_DIR)/lockup_window.rpt
-
-htree-eco1: $(ECO_DIR)/final.odb
-	HTREE_DEF=$(ECO_DIR)/final.def HTREE_SPEF_SLOW=$(ECO_DIR)/final.spef \
-	  $(htree_report) > $(ECO_DIR)/htree.rpt 2>&1; status=$$?; tail -4 $(ECO_DIR)/htree.rpt; exit $$status
+lockup-fundao_caf: $(BUILD)/fundao_caf/final.odb scripts/lockup_window.tcl constraints/fundao_caf_shift.sdc
+	FLOW_LEVEL=fundao_caf FLOW_OUT=$(BUILD)/fundao_caf $(call layout_stage,scripts/lockup_window.tcl,$(BUILD)/fundao_caf/lockup_window.log) \
+	  || { tail -3 $(BUILD)/fundao_caf/lockup_window.log; exit 1; }
+	cat $(BUILD)/fundao_caf/lockup_window.rpt
 
 # every level from the checkout to GDS, sign-off at each level, and the project's own checks
 signoff:
@@ -302,7 +209,7 @@ HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v la
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
 
 handoff:
-	$(MAKE) final-lag_slice views-lag_slice eco1 htree-eco1 $(ECO_DIR)/bumps.csv
+	$(MAKE) final-lag_slice views-lag_slice final-fundao_caf htree-fundao_caf
 	$(MAKE) $(HANDOFF)/MANIFEST
 
 # partition: the views of views-lag_slice, and the committed tables
@@ -323,41 +230,41 @@ doc/generated/lag_slice_port_budgets.csv: scripts/handoff/port_budgets.py rtl/la
 	python3 scripts/handoff/port_budgets.py --level lag_slice -o $@
 
 # top: abstract and timing models by its view script, one corner a session, with each partition
-# by its own view of that corner. The top's views are release 1.1's, from the ECO's database.
-$(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_FROM)/eco1/final.odb $(HANDOFF_FROM)/eco1/bumps.csv \
+# by its own view of that corner.
+$(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/bumps.csv \
   flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/eco1 FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
+	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_abstract.log) \
 	  || { tail -3 $(@D)/views_abstract.log; exit 1; }
 
-$(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_FROM)/eco1/final.odb $(HANDOFF_FROM)/eco1/final.spef \
+$(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/final.spef \
   $(HANDOFF_FROM)/lag_slice/lag_slice_%.lib constraints/fundao_caf_func.sdc flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/eco1 FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
+	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
 	  PARTITION_LIB=$(HANDOFF_FROM)/lag_slice/lag_slice_slow.lib \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_$*.log) || { tail -3 $(@D)/views_$*.log; exit 1; }
 
 $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.lef $(CORNERS:%=fundao_caf_%.lib)): $(HANDOFF)/fundao_caf/%: $(HANDOFF)/work/%
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf.gds: $(HANDOFF_FROM)/eco1/fundao_caf.gds
+$(HANDOFF)/fundao_caf/fundao_caf.gds: $(HANDOFF_FROM)/fundao_caf/fundao_caf.gds
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf.v: $(HANDOFF_FROM)/eco1/final.v
+$(HANDOFF)/fundao_caf/fundao_caf.v: $(HANDOFF_FROM)/fundao_caf/final.v
 	$(copy)
 
 $(HANDOFF)/fundao_caf/lag_slice.v: $(HANDOFF_FROM)/lag_slice/lag_slice.v
 	$(copy)
 
-$(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_FROM)/eco1/htree.rpt
+$(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_FROM)/fundao_caf/htree.rpt
 	$(copy)
 
 # Each level has one extraction, with the kit's only RC rules, which serves SS and FF alike.
 $(HANDOFF)/lag_slice/lag_slice_nominal.spef: $(HANDOFF_FROM)/lag_slice/lag_slice.spef
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_FROM)/eco1/final.spef
+$(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_FROM)/fundao_caf/final.spef
 	$(copy)
 
 $(HANDOFF)/lag_slice/%.sdc: constraints/%.sdc
@@ -366,7 +273,7 @@ $(HANDOFF)/lag_slice/%.sdc: constraints/%.sdc
 $(HANDOFF)/fundao_caf/fundao_caf_func.sdc: constraints/fundao_caf_func.sdc
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf_shift.sdc: constraints/fundao_caf_eco1_shift.sdc
+$(HANDOFF)/fundao_caf/fundao_caf_shift.sdc: constraints/fundao_caf_shift.sdc
 	$(copy)
 
 # every Liberty view read back in a fresh timer session, then the manifest
@@ -387,7 +294,7 @@ doc/images/lag_slice.png: $(HANDOFF_FROM)/lag_slice/final.def flow/pictures/lag_
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/lag_slice.tcl > $(HANDOFF)/work/lag_slice_picture.log 2>&1 \
 	  || { tail -3 $(HANDOFF)/work/lag_slice_picture.log; exit 1; }
 
-doc/images/clock_tree.png: $(HANDOFF_FROM)/eco1/final.def $(HANDOFF_FROM)/lag_slice/lag_slice.lef \
+doc/images/clock_tree.png: $(HANDOFF_FROM)/fundao_caf/final.def $(HANDOFF_FROM)/lag_slice/lag_slice.lef \
   flow/pictures/clock_tree.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PARTITION_LEF=$(word 2,$^) \

@@ -1,6 +1,7 @@
 # fundao_caf, scan shift mode (ps, fF)
 
 # clocks
+# The tester drives both shift clocks from one source, so they are timed together.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name host_clk -period 10000 [get_ports host_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -62,16 +63,15 @@ set_output_delay {*}$core -min 0 [get_ports $scan_core_outputs]
 set_output_delay {*}$host -max 5000 [get_ports {scan_out[19]}]
 set_output_delay {*}$host -min 0 [get_ports {scan_out[19]}]
 
-# The register port crosses between the clocks only through the two-flop synchronizers and
-# the data they qualify. Bound host to core to one shift period, so that a request and its
-# data land within a cycle of each other.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
-# no hold check across the asynchronous host to core crossing
-set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
-# The acknowledge and read data go back the same way, bounded alike.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
-# no hold check across the asynchronous core to host crossing
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+# The kit's scan flop keeps the setup and hold checks of its data pin with SE high, so the
+# register port's host-to-core paths are timed here too. In shift these data pins capture nothing
+# that the chains use: the core's access registers take SI, and the request synchronizer's first
+# stage is on no chain. The host clock tree is about 250 ps shorter than the core's, so these
+# would need hold buffers on a functional crossing for a check that means nothing in this mode.
+set host_to_core [get_pins {u_regs.access_we*/D u_regs.access_addr*/D u_regs.access_wdata*/D \
+  u_regs.u_request_sync.meta*/D}]
+# no hold check from host_clk into the data pins of the register port's core side
+set_false_path -hold -from [get_clocks host_clk] -to $host_to_core
 
 # The resets are asserted asynchronously and released through a reset synchronizer in their
 # own domain. Bound each raw reset to one shift period.

@@ -42,6 +42,7 @@ RECORD_FIELDS = {
     "misframe": (55, 1),
     "aborted": (56, 1),
     "readout": (57, 1),
+    "weak": (58, 1),
     "seq": (60, 4),
 }
 
@@ -260,7 +261,12 @@ def merge_peaks(peaks):
     return min(peaks, key=lambda peak: (-peak[0], peak[1], peak[2]))
 
 
-def merge(mant, lag_exp, readout=0):
+def is_weak(mant, exp, threshold):
+    """The peak magnitude against the search's copy of THRESHOLD, unsigned and strict."""
+    return int((int(mant) << int(exp)) < (int(threshold) & 0xFFFFFFFF))
+
+
+def merge(mant, lag_exp, readout=0, threshold=0):
     """Record fields from the surface mantissas (256, 64) and the exponent of each lag."""
     value = np.asarray(mant, dtype=np.int64) << np.asarray(lag_exp, dtype=np.int64)[:, None]
     peaks = partition_peaks(value)
@@ -278,6 +284,7 @@ def merge(mant, lag_exp, readout=0):
                                                      int(value[lag + 1, bin_]))
     fields["bin_frac"], fields["bin_flat"] = fit(y0, int(value[lag, (bin_ - 1) % BINS]),
                                                  int(value[lag, (bin_ + 1) % BINS]))
+    fields["weak"] = is_weak(fields["mant"], fields["exp"], threshold)
     return fields, peaks, value
 
 
@@ -314,6 +321,11 @@ def record_word(fields):
     return word
 
 
+def aborted_record(seq, misframe=0):
+    """Record word of an aborted search. Only seq and misframe survive, so weak is 0."""
+    return record_word(dict(seq=seq, misframe=misframe, aborted=1))
+
+
 def decode_record(word):
     fields = {}
     for name, (low, width) in RECORD_FIELDS.items():
@@ -348,6 +360,7 @@ class Search:
     peaks: list
     clipped: int
     fields: dict
+    threshold: int = 0
 
     @property
     def record(self):
@@ -364,7 +377,7 @@ class Search:
         return out
 
 
-def search(window_i, window_q, preamble, rate, accel, config):
+def search(window_i, window_q, preamble, rate, accel, config, threshold=0):
     window_i = np.asarray(window_i, dtype=np.int64)
     window_q = np.asarray(window_q, dtype=np.int64)
     if window_i.shape != (WINDOW,) or window_q.shape != (WINDOW,):
@@ -393,14 +406,14 @@ def search(window_i, window_q, preamble, rate, accel, config):
     lag_exp = np.repeat(exponent, 2)
 
     mant = magnitude(spec_i, spec_q)
-    fields, peaks, value = merge(mant, lag_exp, config & 1)
+    fields, peaks, value = merge(mant, lag_exp, config & 1, threshold)
 
     return Search(rate=rate, accel=accel, config=config, sample_i=x_i, sample_q=x_q,
                   rep_i=rep_i, rep_q=rep_q,
                   dump_i=dump_i, dump_q=dump_q, pair_max=pair_max, stage_shift=stage_shift,
                   pair_exp=exponent.reshape(PASSES, PARTITIONS, 2), spec_i=spec_i, spec_q=spec_q,
                   mant=mant, lag_exp=lag_exp, value=value, peaks=peaks, clipped=clipped,
-                  fields=fields)
+                  fields=fields, threshold=threshold & 0xFFFFFFFF)
 
 
 # case files
@@ -430,9 +443,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the model on a case folder.")
     parser.add_argument("case", help="folder with config.hex, preamble.hex and window.hex")
     parser.add_argument("--check", action="store_true", help="compare with expected.hex")
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=0,
+                        help="THRESHOLD copied at START (default 0)")
     args = parser.parse_args(argv)
 
-    result = search(*read_case(args.case))
+    result = search(*read_case(args.case), threshold=args.threshold)
     fields = result.fields
     print(f"record {result.record:016x}")
     print(" ".join(f"{name}={value}" for name, value in fields.items()))

@@ -401,10 +401,66 @@ def test_value_compares_across_exponents():
 
 def test_record_packing():
     fields = dict(lag=255, bin=63, lag_frac=-64, bin_frac=64, mant=0xBEEF, exp=12, lag_edge=1,
-                  lag_flat=0, bin_flat=1, misframe=0, aborted=0, readout=1, seq=0)
+                  lag_flat=0, bin_flat=1, misframe=0, aborted=0, readout=1, weak=0, seq=0)
     word = caf.record_word(fields)
     assert word == 0x025C_BEEF_40C0_3FFF
     assert caf.decode_record(word) == fields
+
+    fields.update(weak=1)
+    word = caf.record_word(fields)
+    assert word == 0x065C_BEEF_40C0_3FFF
+    assert (word >> 32) >> 26 & 1 == 1
+    assert caf.decode_record(word) == fields
+
+
+# detection threshold
+
+@pytest.mark.parametrize("exponent", [0, 5, 12])
+def test_weak_below_equal_above(exponent):
+    mant, lag_exp = surface_with_peak(77, 30, peak=40000, exponent=exponent)
+    peak = 40000 << exponent
+    for threshold, weak in [(0, 0), (1, 0), (peak - 1, 0), (peak, 0), (peak + 1, 1)]:
+        fields, _, _ = caf.merge(mant, lag_exp, threshold=threshold)
+        assert (fields["lag"], fields["bin"]) == (77, 30)
+        assert fields["weak"] == weak, f"THRESHOLD {threshold:#x}"
+
+
+def test_weak_compare_is_unsigned():
+    # The largest peak the engine can give is 49,152 x 2^12. A signed compare would take
+    # 0x8000_0000 and above as negative and never mark it weak.
+    mant, lag_exp = surface_with_peak(200, 3, peak=49152, exponent=12)
+    assert 49152 << 12 == 201_326_592
+    for threshold, weak in [(201_326_592, 0), (201_326_593, 1), (0x7FFF_FFFF, 1),
+                            (0x8000_0000, 1), (0xFFFF_FFFF, 1), (-1, 1)]:
+        fields, _, _ = caf.merge(mant, lag_exp, threshold=threshold)
+        assert fields["weak"] == weak, f"THRESHOLD {threshold:#x}"
+
+
+def test_weak_changes_only_bit_58():
+    window_i, window_q, preamble, rate, accel, config = caf.read_case(CASES_DIR / "workload")
+    plain = caf.search(window_i, window_q, preamble, rate, accel, config)
+    weak = caf.search(window_i, window_q, preamble, rate, accel, config, threshold=0x8000_0000)
+    assert plain.fields["weak"] == 0 and weak.fields["weak"] == 1
+    plain_words, weak_words = plain.words(), weak.words()
+    assert len(weak_words) == len(plain_words) == 4105
+    assert weak_words[0] == plain_words[0] | 1 << 58
+    assert weak_words[1:] == plain_words[1:]
+
+
+def test_zero_window_weak():
+    zero = np.zeros(caf.WINDOW, dtype=np.int64)
+    result = caf.search(zero, zero, [0] * 32, 0, 0, 0x0000, threshold=1)
+    assert result.record == 0x0450_0000_0000_0000
+    result = caf.search(zero, zero, [0] * 32, 0, 0, 0x0000, threshold=0)
+    assert result.record == 0x0050_0000_0000_0000
+
+
+def test_aborted_record_is_never_weak():
+    word = caf.aborted_record(seq=9, misframe=1)
+    assert word == 0x9180_0000_0000_0000
+    fields = caf.decode_record(word)
+    assert fields["weak"] == 0 and fields["aborted"] == 1
+    assert sum(value != 0 for value in fields.values()) == 3
 
 
 def test_readout_layout():

@@ -48,12 +48,6 @@ step unit-slice tests/unit/slice/run.sh
 step unit-top tests/unit/top/run.sh
 step unit-merger tests/unit/merger/run.sh
 
-# release 1.1: the patched copy, its reference model, and its bench, coverage and mutants
-step eco1-src make eco1-src
-step model-eco1 python3 -m pytest -q -p no:cacheprovider build/eco1/src/model
-step function-fundao_caf_eco1 signoff run signoff/fundao_caf_eco1.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff-fundao_caf_eco1
-
 # bench, mutants and lock at both levels
 step function-fundao_caf signoff run signoff/fundao_caf.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff-fundao_caf

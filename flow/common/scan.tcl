@@ -70,7 +70,10 @@ proc swap_scan_flops {enable_port keep_out} {
 # both clocks from one source, and the host clock's tree is some 250 ps shorter than the core's,
 # so a hop from a host flop to a core flop would fail hold, while a hop the other way holds by
 # that much. Only the last chain then changes clock, once, and its output port is timed against
-# that clock.
+# that clock. A lockup latch (the kit's DLLx1, open while its clock is low) clocked with the
+# last flop before the change holds that flop's bit until its clock falls, so the hop also holds
+# while the host clock arrives up to about half a shift period after the core clock (the DFT
+# document, Lockup latch).
 proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -109,7 +112,12 @@ proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
         }
 
         set previous [port_net $block [lindex $inputs $chain]]
+        set launch ""
         foreach flop $order {
+            if {$launch ne "" && [clock_net_name $flop] eq $last_clock && [clock_net_name $launch] ne $last_clock} {
+                set previous [lockup_latch $block $launch $previous]
+            }
+            set launch $flop
             set si [$flop findITerm SI]
             $si disconnect
             $si connect $previous
@@ -122,6 +130,29 @@ proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
         drive_port $block [lindex $outputs $chain] $previous
         puts "scan: chain $chain of [llength $order] flops, [lindex $inputs $chain] to [lindex $outputs $chain]"
     }
+}
+
+proc clock_net_name {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [$net getName]
+}
+
+# A lockup latch behind the launch flop, on its clock net and at its place: it takes the net
+# that the flop drives onto the chain and gives the net that the next flop's scan input takes.
+proc lockup_latch {block launch net} {
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm D] connect $net
+    set latched [odb::dbNet_create $block scan_lockup_q]
+    [$latch findITerm Q] connect $latched
+    lassign [$launch getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    puts "scan: lockup latch scan_lockup from [$launch getName]"
+    return $latched
 }
 
 # Flops in bands of the given height, bands in the given direction, each band the other way

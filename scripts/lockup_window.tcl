@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] .. flow fundao_caf setup.tcl]
 set ::clock_tree_built 1
-set top_sdc [file join $root constraints fundao_caf_eco1_shift.sdc]
+set top_sdc [file join $root constraints fundao_caf_shift.sdc]
 load_top_design [file join $out final.odb] {slow fast}
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -13,8 +13,8 @@ foreach corner {slow fast} {
 set report [open [file join $out lockup_window.rpt] w]
 foreach corner {slow fast} {
   foreach delay {max min} {
-    set into [lindex [find_timing_paths -to [get_pins eco1_lockup/D] -path_delay $delay -scene $corner] 0]
-    set out_of [lindex [find_timing_paths -through [get_pins eco1_lockup/Q] -path_delay $delay -scene $corner] 0]
+    set into [lindex [find_timing_paths -to [get_pins scan_lockup/D] -path_delay $delay -scene $corner] 0]
+    set out_of [lindex [find_timing_paths -through [get_pins scan_lockup/Q] -path_delay $delay -scene $corner] 0]
     foreach {label path} [list "core flop to latch" $into "latch to host flop" $out_of] {
       if {$path eq ""} {
         error "lockup: no $delay path $label at $corner"
