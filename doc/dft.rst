@@ -1,10 +1,11 @@
 fundao-caf scan and reset checks
 ================================
 
-All but nine flops of fundao-caf are on one of 20 scan chains. Placement swaps
-each plain ``DFFHQN`` for the ``SDFH`` of the same size and threshold after the floorplan, and
-stitches the scan flops into chains by location after a first global placement. Each partition
-holds two chains and the top four (fundao-caf interface, Scan). ASAP7's ``SDFH`` has only a
+All but nine flops of fundao-caf are on one of 20 scan chains. Placement swaps each plain
+``DFFHQN`` for the ``SDFH`` of the same size and threshold after the floorplan, and stitches the
+scan flops into chains by location after a first global placement. In the top the stitch also
+puts a lockup latch where the last chain changes clock. Each partition holds two chains and the
+top four (fundao-caf interface, Scan). ASAP7's ``SDFH`` has only a
 ``QN`` output, so every flop inverts the bit it shifts, and a chain of odd length returns the
 complement of what went in.
 
@@ -12,13 +13,13 @@ Since sign-off does not trace chains, we check them ourselves in two ways. A tra
 database follows each chain from its ``scan_in`` port to its ``scan_out`` port, and a simulation
 of the placed netlist shifts a pattern through all chains at once and checks that it comes out
 after exactly the traced length. A separate four-state simulation of the RTL checks that no
-control output of the top is unknown after reset.
+control output of the top and no gated clock is unknown after reset.
 
 Chains
 ------
 
-The lengths below are those of the current placement. The trace reports them afresh on every
-run, so they need not be kept in step by hand.
+The lengths below are those of the current placement, as the stitch reports them. The trace
+reports them afresh on every run, so they need not be kept in step by hand.
 
 .. list-table::
    :header-rows: 1
@@ -34,71 +35,14 @@ run, so they need not be kept in step by hand.
      - 1,391
    * - 16 to 18
      - top
-     - 934 (release 1.1: 934, 967 and 999)
+     - 958, 959 and 959 (release 1.1: 934, 967 and 999)
    * - 19
      - top, the register port's 81 host-clock flops last
-     - 1,016
+     - 1,040 (release 1.1: 1,016)
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
-top flop on it. That makes 2,781 scan flops in each partition and 3,818 in the top, 26,066 in
-all, and a full load takes 1,391 shift cycles. Release 1.1 adds 98 flops to the top (3,916),
-each next to the flop of chain 17 or 18 that it is placed beside (doc/eco.rst); chain 16 has
-none of them nearby.
-
-Two clocks on one chain
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The register port's 81 scan flops run on ``host_clk``, the rest of the top on ``core_clk``, and
-shift drives both clocks from one 10 ns source. The host clock's tree is about 250 ps shorter
-than the core's, so a hop from a host flop to a core flop would fail hold by some 200 ps, while a
-hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
-end of chain 19, which is why that chain is longer than the other three, and ``scan_out[19]`` is
-timed against ``host_clk``. The top's chains then change clock once, in chain 19, from core to
-host, at ``u_merger.u_fetch.column_word[233]`` to ``u_regs.hold_addr[10]``.
-
-In release 1.0 the shift constraints kept the two clocks asynchronous, so sign-off did not time
-that hop, and the chip had to shift both clocks from one source, or with ``host_clk`` no later
-than ``core_clk``. Release 1.1 changes both sides of that.
-
-Lockup latch
-~~~~~~~~~~~~
-
-Release 1.1 puts a latch (``eco1_lockup``, ``DLLx1``) between the last core flop and the first
-host flop of chain 19. It is open while ``core_clk`` is low and is clocked from the same leaf as
-the core flop, so it passes the core flop's new bit half a shift period after the edge that
-launched it. A host flop whose clock comes later than the core flop's, by less than about half a
-period, still takes the old bit. The latch adds no shift cycle: chain 19 stays 1,016 flops long.
-
-The shift constraints of release 1.1 (``constraints/fundao_caf_eco1_shift.sdc``) time both
-clocks as one tester source, so sign-off times the hop for setup and hold like any other path.
-One exception remains between the clocks, with its endpoints named. The kit's scan flop keeps
-the checks of its data pin with ``SE`` high, so the register port's host-to-core data paths
-would be timed for hold in shift and miss by about 150 ps, for a capture that shift never uses.
-The hold check from ``host_clk`` into the data pins of ``u_regs.access_we``, ``access_addr``,
-``access_wdata`` (those registers take ``SI`` in shift) and ``u_regs.u_request_sync.meta`` (on
-no chain) is therefore dropped in shift. Core-to-host paths stay timed.
-
-The hop's slack in shift gives the window in which the two clocks may stray from each other at
-the pins, at 50% duty (``make lockup-eco1``, on the ECO's layout):
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - setup SS / FF (ps)
-     - hold SS / FF (ps)
-   * - ``column_word[233]`` to the latch (``core_clk`` alone)
-     - +4,761.1 / +4,850.5
-     - +161.3 / +87.8
-   * - latch to ``u_regs.hold_addr[10]``
-     - +4,366.8 / +4,672.1
-     - +5,422.4 / +5,210.8
-
-So ``host_clk`` may arrive up to 4.3 ns before or 5.2 ns after ``core_clk``, measured at the
-pins, and the chain still shifts. The restriction that remains is that both clocks come from
-one source, or from phase-locked sources at a fixed offset inside that window: free-running
-clocks drift through any window. ``scan_out[19]`` is launched by ``host_clk`` and must be
-strobed against it, up to 5 ns after the other outputs when ``host_clk`` is that late.
+top flop on it. That makes 2,781 scan flops in each partition and 3,916 in the top, 26,164 in
+all, and a full load takes 1,391 shift cycles.
 
 These flops are on no chain:
 
@@ -114,13 +58,88 @@ These flops are on no chain:
    * - ``u_regs.u_ack_sync.meta``, ``u_regs.u_request_sync.meta``
      - first stages of synchronizers, which a chain must not end on
 
+Two clocks on one chain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's 81 scan flops run on ``host_clk``, the rest of the top on ``core_clk``, and
+shift drives both clocks from one 10 ns source. The host clock's tree is about 250 ps shorter
+than the core's, so a hop from a host flop to a core flop would fail hold by some 200 ps, while a
+hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
+end of chain 19, which is why that chain is longer than the other three, and ``scan_out[19]`` is
+timed against ``host_clk``. The top's chains then change clock once, in chain 19, from core to
+host. On the current placement that hop runs from ``u_merger.u_buffer.entry[541]`` to
+``u_regs.reg_rdata[4]``.
+
+The shift constraints time both clocks as one tester source, so sign-off times that hop for setup
+and hold like any other path. A lockup latch on the hop lets the two clocks stray from each other
+at the pins by up to about half a shift period.
+
+Lockup latch
+~~~~~~~~~~~~
+
+The stitch inserts the latch itself when it builds chain 19 at placement (``lockup_latch`` in
+``flow/common/scan.tcl``). Where the chain passes from the last core flop to the first host flop,
+it puts a ``DLLx1_ASAP7_75t_R`` named ``scan_lockup`` between them, clocks it from the core flop's
+clock net and places it at that flop. The latch is open while ``core_clk`` is low, so it passes
+the core flop's new bit half a shift period after the edge that launched it. A host flop whose
+clock comes later than the core flop's, by less than about half a period, still takes the old
+bit. The latch adds no shift cycle, and the trace names it in chain 19's path.
+
+One exception remains between the clocks in the shift constraints, with its endpoints named. The
+kit's scan flop keeps the checks of its data pin with ``SE`` high, so the register port's
+host-to-core data paths would be timed for hold in shift and miss by about 150 ps, for a capture
+that shift never uses. The hold check from ``host_clk`` into the data pins of
+``u_regs.access_we``, ``access_addr``, ``access_wdata`` (those registers take ``SI`` in shift)
+and ``u_regs.u_request_sync.meta`` (on no chain) is therefore dropped in shift. Core-to-host
+paths stay timed.
+
+The hop's slack in shift gives the window in which the two clocks may stray from each other at
+the pins, at 50% duty. ``make lockup-fundao_caf`` times the latch's paths on the top's final
+layout and writes them to ``build/fundao_caf/lockup_window.rpt``. On the current layout it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+   * - last core flop to the latch (``core_clk`` alone)
+     - +4,839.9 / +4,909.9
+     - +75.5 / +29.1
+   * - latch to ``u_regs.reg_rdata[4]``
+     - +4,465.0 / +4,697.1
+     - +5,360.0 / +5,188.7
+
+So ``host_clk`` may arrive up to 4.4 ns before or 5.1 ns after ``core_clk``, measured at the
+pins, and the chain still shifts. On release 1.1's layout the window was 4.3 ns before to 5.2 ns
+after. The restriction that remains is that both clocks come from one source, or from
+phase-locked sources at a fixed offset inside that window, since free-running clocks drift
+through any window. ``scan_out[19]`` is launched by ``host_clk`` and must be strobed against it,
+up to 5 ns after the other outputs when ``host_clk`` is that late.
+
+Clock gates
+-----------
+
+The RTL ties the test enable (``SE``) of every clock gate low, and the scan insertion joins it to
+``scan_en`` when it swaps the flops (``swap_scan_flops`` in ``flow/common/scan.tcl``). Every gate
+is therefore open while the chains shift, and the flops behind a gate shift like any other. The
+macros behind gates are clocked during shift as well, with whatever enables their logic happens
+to hold, so their contents are not kept across a shift, as they were not before. The fall of ``scan_en``
+at the gates' test enables is not timed, since both modes hold ``scan_en`` constant, so the chip
+applies a core reset after shifting and before functional operation, and changes ``scan_en`` only
+with the shift clocks stopped.
+
+The reset check judges every gated clock too. ``scripts/xcheck_tb.sv`` binds a check into every
+``caf_clock_gate``, which fails if the gate's output is unknown a little after any rising edge
+of its clock once the resets are released. ``tests/cases/xcheck_gate_unknown`` shows it failing
+(see Results and failure cases below).
+
 Scan shift simulation
 ---------------------
 
 ``tools/scan_shift.sh LEVEL`` runs the check for ``lag_slice`` or ``fundao_caf``. It reads
 ``build/LEVEL/place.odb`` (for the top also ``build/lag_slice/place.odb``), traces the chains,
-writes the netlist and simulates it. Output goes to ``build/dft/LEVEL/``. For release 1.1,
-``--db build/eco1/final.odb --out build/dft/scan_eco1`` checks the ECO's routed top.
+writes the netlist and simulates it. Output goes to ``build/dft/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +189,8 @@ and all other inputs low. After both are released, the testbench samples every o
 falling core edge for 50 core cycles. It fails where a control output (``smp_ready``,
 ``res_valid``, ``res_last``, ``reg_ack`` or ``scan_out``) is unknown or high impedance, or
 where ``smp_ready``, ``res_valid``, ``res_last`` or ``reg_ack`` is high, since no search and no
-access has been started. Assertions are left out of this run, because in the first core cycles,
+access has been started. It also fails where a gated clock is unknown after the release (see
+Clock gates above). Assertions are left out of this run, because in the first core cycles,
 before the reset has reached the partitions, their assertions fire on unknown disable
 conditions. The data outputs ``res_data`` and ``reg_rdata`` have no reset and are unknown until
 the first word, so they are not judged: they count only while ``res_valid`` or ``reg_ack`` is
@@ -183,7 +203,7 @@ Each script prints its findings, then one last line ``PASS`` or ``FAIL: reason``
 0 for a pass, 1 for a failure and 2 where the check cannot run (a missing database, a failed
 trace, a simulation that ends early). A check that cannot run never passes.
 
-Two bad inputs show that the checks fail when they should:
+Three bad inputs show that the checks fail when they should:
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +219,18 @@ Two bad inputs show that the checks fail when they should:
      - ``tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch
        --out build/dft/xcheck_no_reset``
      - ``res_valid`` unknown after reset
+   * - ``tests/cases/xcheck_gate_unknown``
+     - ``tools/xcheck.sh --patch tests/cases/xcheck_gate_unknown/read_done_held.patch
+       --out build/dft/xcheck_gate_unknown``
+     - the surface banks' read-data gates unknown after reset
 
 The scan case is an edit of the database that is applied after the trace and before the netlist
 is written. It reconnects one flop of the level's last chain so that the flop before it is
-skipped, and works on either level. The reset case is a patch to a copy of the RTL that removes
-the asynchronous clear of ``res_valid``. Each folder's ``expected_failures.txt`` names what the
-output of the failing run must contain.
+skipped, and works on either level. The reset cases are patches to a copy of the RTL. The first
+removes the asynchronous clear of ``res_valid``. The second lets the surface memory's read-data
+gate load its enable only in an access, so that the enable keeps its unknown start value after
+reset. Each folder's ``expected_failures.txt`` names what the output of the failing run must
+contain.
 
 What is not checked
 -------------------
@@ -216,5 +242,6 @@ What is not checked
 * Fault coverage. There is no pattern generation.
 * Later layouts. The check runs on the placed database by default. ``--db`` and
   ``--partition-db`` give it a later stage's database once clock buffers and hold fixes are in.
-* Unknowns inside the design. The reset check looks only at the top's outputs, and the RTL's
-  four-state semantics can hide an unknown in a condition that a netlist would show.
+* Unknowns inside the design. The reset check looks only at the top's outputs and the gated
+  clocks, and the RTL's four-state semantics can hide an unknown in a condition that a netlist
+  would show.

@@ -2,11 +2,15 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 1.1, an ECO of the top of release 1.0
-(doc/eco.rst): the top's views come from the ECO's layout, and the partition's views are 1.0's,
-which the ECO did not touch. These notes are for the team that places the block on the chip. The
-ports, registers and protocols are in doc/interface.rst, the floorplans in doc/floorplan.rst
-(partition) and doc/top_floorplan.rst (top), and the clock tree in doc/clock_tree.rst.
+partition ``lag_slice``. These notes describe the block as the main line builds it for release 1.2,
+which is in progress. Release 1.2 carries release 1.1's change in the RTL, so the views of both
+levels come from the flow's own layouts. Figures that were measured on release 1.1's layout and
+have not been taken again are marked as release 1.1's. Releases 1.0 and 1.1 are rebuilt from
+their tags, v1.0 (commit 618fac1) and v1.1 (commit 2d6a6cf).
+
+These notes are for the team that places the block on the chip. The ports, registers and
+protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)
+and the fundao-caf top floorplan (top), and the clock tree in the fundao-caf clock tree.
 
 What is handed over
 -------------------
@@ -99,9 +103,9 @@ A few things to know when using them:
 * The top's timing models leave out path exceptions with ``-to``, which are the one-period
   bounds and the hold exceptions between ``core_clk`` and ``host_clk``. The models therefore
   time the register port's crossings as ordinary paths between the two clocks.
-* In release 1.1 the shift constraints (``fundao_caf_shift.sdc`` in the hand-off, written as
-  ``constraints/fundao_caf_eco1_shift.sdc``) time the two clocks as one source, with one hold
-  exception into the register port's core-side data pins (doc/dft.rst, Lockup latch).
+* The shift constraints time the two clocks as one source. They keep one hold exception between
+  them, from ``host_clk`` into the data pins of the register port's core side and of its request
+  synchronizer's first stage (fundao-caf scan and reset checks, Lockup latch).
 * Timing the engine flat takes the top's SPEF with the partition's SPEF under each
   ``u_slice0`` to ``u_slice7``.
 
@@ -214,19 +218,21 @@ Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,390 and 1,391 flops) and four in the top (chains 16 to 18 of 934, 967 and 999 flops, chain 19
-of 1,016), on ``scan_in`` and
-``scan_out`` bits of the same number (doc/dft.rst). A full load takes 1,391 shift cycles. They
-shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
+1,390 and 1,391 flops) and four in the top (chains 16 to 18 of 958, 959 and 959 flops, chain 19
+of 1,040, where release 1.1 had 934, 967, 999 and 1,016), on ``scan_in`` and ``scan_out`` bits of
+the same number (fundao-caf scan and reset checks, Chains). A full load takes 1,391 shift cycles.
+They shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
 asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
 two reset synchronizers and the first stages of the register port's synchronizers are on no
-chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as doc/dft.rst explains. Chain 19
-ends with the register port's host-clock flops, so it changes clock once, from ``core_clk`` to
-``host_clk``, through a lockup latch, and ``scan_out[19]`` is timed against ``host_clk``. The chip
-must shift both clocks from one source, or from phase-locked sources at a fixed offset, with
-``host_clk`` between 4.3 ns before and 5.2 ns after ``core_clk`` at the pins (SS and FF, 50%
-duty), and must strobe ``scan_out[19]`` against ``host_clk`` (doc/dft.rst, Lockup latch). Release
-1.0 had no latch and needed ``host_clk`` no later than ``core_clk``.
+chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as the same document explains.
+
+Chain 19 ends with the register port's host-clock flops, so it changes clock once, from
+``core_clk`` to ``host_clk``. The top's scan insertion puts a lockup latch on that hop, and
+``scan_out[19]`` is timed against ``host_clk``. The chip must shift both clocks from one source,
+or from phase-locked sources at a fixed offset, with ``host_clk`` between 4.4 ns before and
+5.1 ns after ``core_clk`` at the pins (SS and FF, 50% duty). Release 1.1's layout allowed 4.3 ns
+before and 5.2 ns after. The chip must also strobe ``scan_out[19]`` against ``host_clk``
+(fundao-caf scan and reset checks, Lockup latch).
 
 Known limits
 ------------

@@ -118,10 +118,11 @@ the tap latency plus the partition's mean register insertion, which is the earli
 the partition's timing view (its ``min_clock_tree_path`` at the tap's slew, over the early
 derate) plus the spread of its registers from the partition's own final report. The view's
 ``max_clock_tree_path`` is a macro clock pin, which the partition clocks late on purpose, and
-must not be used for this. The hold repairs of the top (clock, route and ECO stages) estimate
-the flat mean from the same figures and the register counts, and add any amount by which the
-top's mean is later to their hold margin. The ECO stage does so on the extracted route, because
-the global-route estimates put the top's registers up to 28 ps later than extraction does.
+must not be used for this. The hold repairs of the top (the flow's clock, route and post-route
+``eco`` stages) estimate the flat mean from the same figures and the register counts, and add any
+amount by which the top's mean is later to their hold margin. The ``eco`` stage does so on the
+extracted route, because the global-route estimates put the top's registers up to 28 ps later
+than extraction does.
 
 On the final layouts of commit 60b5e64 the means at SS were 388.2 ps for the top's registers,
 387.5 ps for the partitions' and 387.6 ps for the flat engine, and at FF 199.8, 202.9 and 202.4 ps
@@ -339,17 +340,17 @@ The SDC sources the committed one by a path from the repository's root, where th
 The log holds only the figure and row lines of the session, so the case needs no layout. The
 same log cut short inside the hop rows stops with exit 2 and names the first row it lacks.
 
-Release 1.1
------------
+In the sign-off run
+-------------------
 
-Every script runs on the ECO's layout as well, with the partition of 1.0 (``make signoff`` runs
-both sets). The flat timing takes the ECO's netlist, parasitics and shift constraints
-(``--top-netlist build/eco1/final.v --top-spef build/eco1/final.spef --sdc
-shift=constraints/fundao_caf_eco1_shift.sdc``), the SLVT and hold-buffer scripts its netlist,
-the scan check its database (``--db build/eco1/final.odb``), the reset check and the four-state
-bench its patched RTL (``--rtl build/eco1/src/rtl``, ``DESIGN=designs/fundao_caf_eco1.json``),
-and the model check the hand-off views, which are release 1.1's. ``make lockup-eco1`` reports the
-lockup latch's shift-mode slack, which fails if the latch or its path is missing.
+``make signoff`` runs every script here once, on the final layouts of both levels, next to the
+floorplan, tap report, scan and reset checks. The model check reads the hand-off views, which come
+from the same layouts. The lockup window (``make lockup-fundao_caf``) runs in the same list. It
+times chain 19's lockup latch in shift mode at SS and FF on the top's final layout, writes the
+setup and hold slack of the paths into and out of the latch to
+``build/fundao_caf/lockup_window.rpt``, and fails if the latch or one of its paths is missing
+(fundao-caf scan and reset checks, Lockup latch). Releases 1.0 and 1.1 are rebuilt, with the
+scripts of their own checkout, from the tags v1.0 (commit 618fac1) and v1.1 (commit 2d6a6cf).
 
 Not yet done
 ------------
