@@ -442,3 +442,133 @@ Wrappers: ``mem_cturn`` (``fakeregfile_128x64``), ``mem_stage`` (``fakeregfile_6
 ``mem_surface`` (``fakeram_256x64``), ``caf_clock_gate`` (``ICGx1_ASAP7_75t_R``),
 ``caf_sync`` (two-flop synchronizer) and ``caf_reset_sync`` (reset synchronizer). Every memory
 wrapper registers its read data, so read data is usable two cycles after the address.
+
+Clock gating
+------------
+
+Release 1.2 gates the clocks of the macros and of the register groups that load only now and
+then. Every gate is the kit's integrated gate behind ``caf_clock_gate``: its enable is taken
+while the clock is low and holds the gated clock still through a high phase. The RTL ties the
+test enable low, and scan insertion joins it to ``scan_en``, so that every gate is open while the
+chains shift (the DFT document, Clock gates).
+
+Rules:
+
+- A macro clock pin has a gate of its own, open in the cycles with an access on its port: the
+  read enable for ``rclk``, the write enable for ``wclk``, the chip enable for a single-port
+  ``clk``. The macro's model and Liberty act on the pin only when that enable is high, so the gate
+  changes no function.
+- A register group whose registers load only under one condition has one gate, whose enable is
+  that condition (or a condition that holds whenever it does). The registers keep their load
+  condition in the RTL, so a gate that stays open changes nothing but power; a gate that stays shut
+  loses loads, which the bench finds.
+- A group with a synchronous reset or clear takes that reset into its gate's enable, so that the
+  reset reaches every register behind the gate (the preamble store's words, the peak unit's
+  exponents).
+- The read data register of each memory wrapper is clocked only in the cycle after a read, the one
+  cycle in which the macro's output can have moved.
+- A gate's enable is a registered signal or a short function of registered signals of its own
+  unit. The gate's latch closes at the rising edge of the clock at the gate, so the enable is timed
+  as a setup to that edge, which comes a little ahead of the edge at the gate's sinks.
+- A macro's gate sits beside the macro's clock pin, in the place of the clock buffer that fed the
+  pin in release 1.1, and drives the pin alone (the clock tree document, Clock gates). The other
+  gates are placed among their sinks, and the tree builder balances the branches behind them
+  against the rest of the tree.
+
+Gates of the partition (26 besides the replica gate, 208 in the eight partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - open when
+     - open on the workload
+   * - ``u_cturn.u_bankN.u_read_gate``, ``u_write_gate``
+     - the corner-turn bank's ``rclk``, ``wclk``
+     - the bank's read enable; its write enable
+     - 3.2%; 6.4%
+   * - ``u_cturn.u_bankN.u_data_gate``
+     - the bank's 64 read data flops
+     - a read in the cycle before
+     - 3.2%
+   * - ``u_fft.u_buffer_a.u_read_gate``, ``u_write_gate``, ``u_data_gate``
+     - stage buffer a's ``rclk``, ``wclk``, read data flops
+     - read enable; write enable; a read in the cycle before
+     - 19.3% each
+   * - ``u_fft.u_buffer_b.u_read_gate``, ``u_write_gate``, ``u_data_gate``
+     - stage buffer b's, as for a
+     - as for a
+     - 12.9% each
+   * - ``u_peak.u_bankN.u_macro_gate``
+     - the surface bank's ``clk``
+     - the bank's chip enable
+     - 3.2%
+   * - ``u_peak.u_bankN.u_data_gate``
+     - the surface bank's read data flops
+     - a read (chip enable without write) in the cycle before
+     - 1.6%
+   * - ``u_laneK.u_sum_gate``
+     - the lane's block sums, block time and bank (49 flops)
+     - a term arrives (``term_valid``)
+     - 51.5%
+   * - ``u_fft.u_butterfly.u_first_gate``
+     - the first operand of a butterfly and its address (70)
+     - the first word of a pair arrives
+     - 19.3%
+   * - ``u_fft.u_butterfly.u_pair_gate``
+     - the butterfly's sum, difference, twiddle and address registers (145)
+     - the second word of a pair arrives
+     - 19.3%
+   * - ``u_fft.u_butterfly.u_write_gate``
+     - the stage buffers' write address and data (70)
+     - a sum or a product word is written
+     - 32.2%
+   * - ``u_fft.u_butterfly.u_quad_gate``
+     - the quad output's bin and data (133)
+     - a last-stage butterfly leaves
+     - 3.2%
+   * - ``u_peak.u_abs_gate``
+     - the block exponents, the surface write word and its exponent (132)
+     - a magnitude word arrives, or clear
+     - 3.5%
+   * - ``u_peak.u_read_gate``
+     - the read port's data and exponent (68)
+     - read data arrives
+     - 3.2%
+
+Gates of the top (42):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - open when
+     - open on the workload
+   * - ``u_preamble.g_word[W].u_gate`` (32)
+     - preamble word W (32 flops)
+     - core reset, or a write of word W
+     - 0.25%
+   * - ``u_merger.u_exponent_gate``
+     - the merger's block exponent store (512 flops)
+     - the first word of a surface column returns
+     - 0.8%
+   * - ``u_merger.u_buffer.g_entry[K].u_gate`` (9)
+     - readout buffer entry K (64 flops)
+     - a word is written into entry K
+     - 2.9%
+
+The shares are those of the gated RTL on the bench's workload run (``scripts/power/gate_duty.sv``
+bound into every gate). The power budget (``doc/power/budget.rst``) gives the baseline's power by
+unit, by macro and by class, and the saving expected of each gate.
+
+Not gated, and why:
+
+- The lanes' product and term stages, the FFT's read tags, the butterfly's multiplier stages and
+  the peak search run free: they load in every cycle of a busy unit and have no load condition of
+  their own. Gating them would need new enables, a change of function that the budget does not
+  justify (their flops draw 1.6 mW of a partition's 43 mW).
+- The macros' address and data inputs: the fake models put 0.01 mW a macro on them, so holding
+  them still while idle does not pay.
+- The register port's host side and the synchronizers: 0.25 mW in all.
