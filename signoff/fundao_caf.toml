@@ -109,6 +109,11 @@ reason = "the core side holds the read data until the request falls, and the hos
 
 # Structure
 [[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch of chain 19, open while core_clk is low, between the last core flop and the first host flop (the DFT document, Lockup latch)"
+
+[[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers, so the two low address bits are ignored (the interface specification, Register port)"
