@@ -80,6 +80,9 @@ step xcheck tools/xcheck.sh
 step xcheck-bad must_fail tests/cases/xcheck_no_reset/expected_failures.txt \
     tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch \
     --out build/dft/xcheck_no_reset
+step xcheck-gate-bad must_fail tests/cases/xcheck_gate_unknown/expected_failures.txt \
+    tools/xcheck.sh --patch tests/cases/xcheck_gate_unknown/read_done_held.patch \
+    --out build/dft/xcheck_gate_unknown
 
 # the target scripts seen to fail on their bad inputs
 step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \

@@ -81,7 +81,7 @@ def main():
 
     if faults:
         names = sorted({re.split(r"\s+", line)[2] for line in faults})
-        finish(1, f"FAIL: outputs unknown or active after reset: {', '.join(names)}")
+        finish(1, f"FAIL: outputs or gated clocks unknown, or outputs active, after reset: {', '.join(names)}")
     if run.returncode != 0:
         finish(1, f"FAIL: the simulator reported errors (exit {run.returncode}, see {log})")
     finish(0, "PASS")

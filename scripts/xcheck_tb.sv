@@ -1,4 +1,5 @@
-// Four-state reset check of fundao_caf: both resets, then every output known and idle
+// Four-state reset check of fundao_caf: both resets, then every output and gated clock known, and
+// every output idle
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -77,6 +78,9 @@ module xcheck_tb;
     report_high("reg_ack", reg_ack, cycle);
   endtask
 
+  // gated clocks are judged from the release of the resets on
+  logic judging = 1'b0;
+
   initial begin
     // resets
     #(RESET_NS);
@@ -84,6 +88,7 @@ module xcheck_tb;
     #0.2;
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
+    judging = 1'b1;
 
     // Only the first cycle of each kind of fault is printed, to keep a failing log short.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -97,3 +102,25 @@ module xcheck_tb;
   end
 
 endmodule
+
+// Every clock gate's output is judged a little after each rising edge of its clock, while the
+// gate passes or holds that edge. Only the first unknown edge of each gate is printed.
+module xcheck_gate (
+  input logic clk,
+  input logic gated_clk
+);
+
+  bit reported = 1'b0;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (xcheck_tb.judging && !reported && $isunknown(gated_clk)) begin
+      $display("XCHECK unknown %m.gated_clk at %0t", $time);
+      xcheck_tb.failures++;
+      reported = 1'b1;
+    end
+  end
+
+endmodule
+
+bind caf_clock_gate xcheck_gate u_xcheck (.clk(clk), .gated_clk(gated_clk));
