@@ -1,7 +1,23 @@
 # Clock tree helpers: macros off the tree while it is built, then on it; tree figures
 
-# Clock pins of the macros, as {instance pin net} triples, taken off their nets.
-proc disconnect_macro_clocks {} {
+# The clock gate that drives a net, or "" where something else does.
+proc gate_driving {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Clock pins of the macros, as {instance pin net} triples, taken off their nets. A pin behind a
+# clock gate of its own stays on it, and the gate takes the given cell, whose drive suits the
+# macro pin's 25 fF: the tree builder balances the branch behind the gate against the registers.
+proc disconnect_macro_clocks {gate_master_name} {
+    set gate_master [[ord::get_db] findMaster $gate_master_name]
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -12,6 +28,12 @@ proc disconnect_macro_clocks {} {
                 continue
             }
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set gate [gate_driving [$iterm getNet]]
+            if {$gate ne ""} {
+                $gate swapMaster $gate_master
+                puts "clock: [$inst getName] [[$iterm getMTerm] getName] behind [$gate getName]"
+                continue
+            }
             lappend found [list $inst $iterm [$iterm getNet]]
             $iterm disconnect
         }

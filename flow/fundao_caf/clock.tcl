@@ -154,7 +154,22 @@ set_net_routing -layers M6 [get_nets [lmap net $spine_nets {$net getName}]]
 set_net_routing -layers M7 [get_nets [lmap net $cross_nets {$net getName}]]
 
 # Own trees
-# Only the top's register net and the host clock get a tree, so the trunk is not buffered again.
+# Only the top's register net, the nets behind its clock gates and the host clock get a tree, so
+# the trunk is not buffered again. A gated net left off the list would get no tree at all.
+set gated_nets {}
+foreach iterm [$top_net getITerms] {
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] && [$iterm getMTerm] eq [[$gate getMaster] findMTerm CLK]} {
+    lappend gated_nets [[$gate findITerm GCLK] getNet]
+  }
+}
+# The trees behind the gates come first, so that the register net's tree, built next, sees the
+# time behind each gate and balances the gated branches against the rest. Built in one run, the
+# gated branches were left up to 210 ps apart.
+puts "clock: [llength $gated_nets] clock gates on [$top_net getName]"
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -max_skew 25
+}
 clock_tree_synthesis -clk_nets [list [$top_net getName] host_clk] -max_skew 25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

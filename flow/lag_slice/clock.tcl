@@ -7,8 +7,10 @@ load_design [file join $out place.odb] {slow fast}
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the macros on a tree of their own, clocked apart from the
-# registers, so their clock pins stay off the net until the register tree stands.
-set macro_clocks [disconnect_macro_clocks]
+# registers, so their clock pins stay off the net until the register tree stands. Pins behind a
+# clock gate of their own are the exception: hung by the gate beside a leaf's feed, as the macro
+# buffers are, they landed 60 ps after the registers, while on the tree they land with them.
+set macro_clocks [disconnect_macro_clocks ICGx3_ASAP7_75t_L]
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
