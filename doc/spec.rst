@@ -560,7 +560,7 @@ Gates of the top (42):
      - 2.9%
 
 The shares are those of the gated RTL on the bench's workload run (``scripts/power/gate_duty.sv``
-bound into every gate). The power budget (``doc/power/budget.rst``) gives the baseline's power by
+bound into every gate). The power budget document gives the baseline's power by
 unit, by macro and by class, and the saving expected of each gate.
 
 Not gated, and why:

@@ -117,3 +117,9 @@ reason = "the lockup latch of chain 19, open while core_clk is low, between the 
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers, so the two low address bits are ignored (the interface specification, Register port)"
+
+# Release 1.2's power goal, set before the first gated run from the baseline (run 18) and the
+# gating plan: the predicted figure plus a tenth of the predicted saving (the power budget).
+[[goal]]
+figure = "power_mw"
+max = 160.0

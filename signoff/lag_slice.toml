@@ -108,3 +108,9 @@ reason = "the scan flops are swapped in after the floorplan and stitched after p
 synth = "build/synth/lag_slice/lag_slice.v"
 def = "build/lag_slice/final.def"
 gds = "build/lag_slice/lag_slice.gds"
+
+# Release 1.2's power goal, set before the first gated run from the baseline (run 18) and the
+# gating plan: the predicted figure plus a tenth of the predicted saving (the power budget).
+[[goal]]
+figure = "power_mw"
+max = 19.3

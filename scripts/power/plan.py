@@ -21,7 +21,6 @@ the ceiling given (a fifth below release 1.1's figure).
 import argparse
 import collections
 import csv
-import fnmatch
 import json
 import pathlib
 import re
@@ -33,6 +32,12 @@ PARTITIONS = 8
 def fail(message):
     print(f"FAIL: {message}")
     sys.exit(1)
+
+
+def matcher(patterns):
+    """Names that match any pattern, where * stands for any text and all else is literal."""
+    expression = "|".join(re.escape(pattern).replace(r"\*", ".*") for pattern in patterns)
+    return re.compile(f"^(?:{expression})$").match
 
 
 def read_instances(run):
@@ -94,11 +99,13 @@ def main():
         for entry in csv.DictReader(handle):
             level, gate = entry["level"], entry["gate"]
             patterns = entry["sinks"].split()
-            sinks = [name for name in instances[level] if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+            match = matcher(patterns)
+            sinks = [name for name in instances[level] if match(name)]
             if not sinks:
                 fail(f"{gate}: no baseline instance matches {patterns}")
             internal = sum(instances[level][name][1] for name in sinks)
-            copies = [key for key in duty if key[0] == level and fnmatch.fnmatchcase(key[1], gate)]
+            match = matcher([gate])
+            copies = [key for key in duty if key[0] == level and match(key[1])]
             if not copies:
                 fail(f"{gate}: no DUTY line")
             opened = sum(duty[key] for key in copies) / len(copies)
