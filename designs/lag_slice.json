@@ -79,7 +79,8 @@
       "+test=host_reset",
       "+test=regs",
       "+test=abort",
-      "+test=misframe"
+      "+test=misframe",
+      "+test=threshold"
     ]
   },
   "flow": {
