@@ -52,6 +52,7 @@ run model-check tools/model_check.sh --out build/targets/model_check
 run scan-lag_slice tools/scan_shift.sh lag_slice
 run scan-fundao_caf tools/scan_shift.sh fundao_caf
 run xcheck tools/xcheck.sh
+run gate-check tools/gate_check.sh --out build/gate_check/rtl
 run bench-four-state tools/bench_four_state.sh 1
 
 printf '%s\n' "${results[@]}"

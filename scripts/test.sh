@@ -84,6 +84,14 @@ step xcheck-gate-bad must_fail tests/cases/xcheck_gate_unknown/expected_failures
     tools/xcheck.sh --patch tests/cases/xcheck_gate_unknown/read_done_held.patch \
     --out build/dft/xcheck_gate_unknown
 
+# every clock gate against its unit's use, and the check seen to fail on a gate held open and
+# on one held shut
+step gate-check tools/gate_check.sh --out build/gate_check/rtl
+step gate-high-bad must_fail tests/gating/enable_high.failures \
+    tools/gate_check.sh --patch tests/gating/enable_high.patch --out build/gate_check/enable_high
+step gate-low-bad must_fail tests/gating/enable_low.failures \
+    tools/gate_check.sh --patch tests/gating/enable_low.patch --out build/gate_check/enable_low
+
 # the target scripts seen to fail on their bad inputs
 step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \
     python3 scripts/targets/slvt_share.py tests/cases/targets_bad/slvt_heavy.v
