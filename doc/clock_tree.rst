@@ -149,6 +149,32 @@ came out later by about the same amount, and the flat timing script measures the
 at 388.2 ps against the partitions' 387.5 ps at SS (199.8 and 202.9 ps at FF). Why the two must
 agree is explained in doc/signoff_scripts.rst (Port budgets and the two means).
 
+Clock gates
+-----------
+
+Release 1.2 puts clock gates into both levels (the specification, Clock gating): 27 in each
+partition with the replica gate, and 42 in the top. They change how both trees are built.
+
+In the partition every macro clock pin has a gate of its own. In release 1.1 the macro pins were
+taken off the clock net while the tree was built and then hung, each on a ``BUFx12`` of its own,
+on the net above the nearest leaf, because the tree builder would otherwise clock the macros on a
+tree of their own, apart from the registers. Hung that way with the gate in the buffer's place,
+the macro pins landed 60 ps after the registers at SS, and with the gate's own drive of
+``ICGx1`` some 180 ps after them. The gates of the macros now stay on the register net, and the
+flow gives them the drive of an ``ICGx3_ASAP7_75t_L``. The tree builder then balances each
+gate's branch against the registers, as it does the branches of the other gates. At the routed
+partition of run 19 the registers land at 216.2 to 245.4 ps at SS (mean 226.9) and the macro pins
+at 222.1 to 230.0 ps. Release 1.1 had the registers at 168.5 to 189.2 ps and the macro pins at
+194.3 to 218.9 ps, so the tree is about 50 ps longer and its spread, macros included, 21 ps
+smaller.
+
+In the top the gated nets are built as trees of their own before the register net's tree. Built
+together with ``-clk_nets``, the gated branches were not balanced against the rest, and the top's
+registers spread over 212 ps. Built first, they are sinks with a known delay behind them when the
+register net's tree is built, and the top's registers spread over 16 ps at the routed top of run
+19. The chain ahead of ``clk_top_head`` then lands their mean as before, now at 431.5 ps (taps
+200.3 ps plus the partition's 231.2 ps), four ``BUFx4`` cells where release 1.1 needed two.
+
 Tap report
 ----------
 

@@ -133,7 +133,8 @@ as a concrete case.
      - One hold exception in the shift constraints, from ``host_clk`` to exactly those data pins,
        with its reason: in shift they capture nothing that a chain uses. Core-to-host paths stay
        timed.
-     - sign-off timing of ``fundao_caf_eco1`` in mode shift; flat timing in shift
+     - sign-off timing of the top (``fundao_caf_eco1`` in release 1.1) in mode shift; flat timing
+       in shift
    * - E2
      - "Half a shift period" is not exact: the latch hop's margins depend on the tree offset and
        on the clock's high and low times, and timing at one offset does not show the window.
@@ -172,3 +173,81 @@ Notes that are not faults: new flops hang on existing leaves, which moves those 
 a few picoseconds, so the ECO times the whole top again rather than the new paths alone; the
 equivalence check meets a latch that the RTL lacks, on the scan path only, which the scan
 insertion entry of the sign-off configuration covers.
+
+Release 1.2
+-----------
+
+The clock gating of release 1.2 was reviewed from the requirements, the specification's Clock
+gating section and the gated RTL, before either level was laid out with the gates, by a reviewer
+with no part in the plan. The cases of a reset behind a gate, scan shift through gated flops and
+macros, an enable's setup to a gate upstream of its sinks, macro read data used after its gate
+closes, and the first cycle after each reset and after shift were each worked with the signals
+and cycles involved. In RTL function the plan held. The faults found were physical, in
+verification and in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A macro's gate hung in the place of the macro's ``BUFx12`` drives the 25 fF pin alone with
+       the wrapper's ``ICGx1``: about 140 ps of delay and a 250 ps slew at SS, so the macro pins
+       come some 100 ps after the registers, against the 100 ps core skew target, the clock slew
+       limit and the hold of every macro input.
+     - high
+     - The macros' gates stay on the register tree, which balances their branches with the
+       registers, and the flow gives them the drive of ``ICGx3_ASAP7_75t_L``. A trial with the
+       gates hung beside a leaf's feed (run 19) had the macros 60 ps late; on the tree they land
+       within 1 ps of the register mean.
+     - partition clock report and sign-off's clocks check (run 19); flat skew 32.7 ps SS
+   * - G2
+     - The top's gated nets get trees of their own with no latency target, and more than half of
+       the top's flops sit behind gates, while the delay chain lands the mean of all of them.
+     - medium
+     - The gated nets' trees are built first and the register net's tree after them, so that
+       its builder balances the branches behind the gates (212 ps of spread built together,
+       16 ps built in this order, run 19).
+     - top clock report, flat skew and port budgets (run 19)
+   * - G3
+     - A gate held open changes no output, so neither the bench nor a port sees it.
+     - medium
+     - A clock gate check bound into every unit compares each gated clock with the unit's own
+       use in every cycle, and requires every gate seen open and shut on the run; it fails on a
+       data gate held open, which the bench alone passes, and on a lane gate held shut.
+     - ``tools/gate_check.sh`` and its two bad inputs in ``make test``
+   * - G4
+     - The readout buffer's one gate clocks all nine entries to write one.
+     - low
+     - One gate an entry, open when that entry is written (2.9% of the workload's cycles each).
+     - clock gate check, power budget
+   * - G5
+     - The rule said an enable settles before the falling edge that opens the latch; the check
+       that matters is setup to the rising edge at the gate, which comes ahead of the sinks'.
+     - low
+     - The rule is restated against the rising edge at the gate (the specification, Clock
+       gating).
+     - clock gating checks in sign-off's slack check at SS and FF
+   * - G6
+     - The fall of ``scan_en`` at the gates' test enables is never timed, since both modes hold
+       ``scan_en`` constant; a late fall could cut a gated clock pulse.
+     - low
+     - The DFT document requires a core reset after shifting and before functional operation,
+       and ``scan_en`` changed only with the shift clocks stopped.
+     - review of the DFT document (not timed)
+   * - G7
+     - The specification cited a DFT section and a power budget that did not exist.
+     - low
+     - The DFT document's Clock gates section and the power budget document were written.
+     - review of the documents
+
+Notes that are not faults: only the preamble words and the peak unit's exponents have a
+synchronous reset behind a gate, and both enables take it, so the gate is open at every reset
+edge; every gate's test enable is on ``scan_en``, so gated flops shift; each memory wrapper's data
+register loads in the one cycle after a read, the only edge at which the macro output moves; every
+enable is a reset register or a product that contains one, so it is known within three cycles of
+the partition reset, which the reset check now judges for every gated clock.

@@ -4,22 +4,27 @@ fundao-caf release notes
 Release 1.1
 -----------
 
-Release 1.1 changes the top alone, as an ECO on the routed top of release 1.0 (doc/eco.rst).
-The eight ``lag_slice`` partitions and all of the partition's views are 1.0's.
+Release 1.1 changed the top alone, as an ECO on the routed top of release 1.0. The eight
+``lag_slice`` partitions and all of the partition's views were 1.0's. It is rebuilt from commit
+2d6a6cf (tag ``v1.1``), whose ``eco/`` scripts and ECO document describe it. Release 1.2 folds
+its changes into the RTL, so main no longer builds the ECO.
 
 * Function: the ``THRESHOLD`` register at 0x0020 and the record's ``weak`` bit (bit 58,
   ``RESULT_HI`` bit 26), copied at START like the other settings; ``ID`` reads 0xCAF0_0204
-  (doc/interface.rst). With ``THRESHOLD`` at 0 every record equals 1.0's.
+  (the interface specification). With ``THRESHOLD`` at 0 every record equals 1.0's.
 * Scan: a lockup latch between the core and host flops of chain 19, and shift constraints that
   time both clocks as one source. The shift clocks must still come from one source or from
-  phase-locked ones, but ``host_clk`` may now lie between 4.3 ns before and 5.2 ns after
-  ``core_clk`` at the pins (doc/dft.rst, Lockup latch).
-* Layout: 552 cells added, 179 removed, 72 swapped to another threshold, none moved, 1,934 nets
-  routed again (run record 16). The top's views in ``build/handoff/fundao_caf/`` are the ECO's.
+  phase-locked ones, but ``host_clk`` may lie between 4.3 ns before and 5.2 ns after
+  ``core_clk`` at the pins.
+* Layout: the patched RTL was synthesized, and the cones of the registers whose function changed
+  were found against 1.0's routed netlist by structure and by proof, copied into 1.0's routed
+  database, placed, clocked, put on the scan chains and routed incrementally. That added 552
+  cells, removed 179, swapped 72 to another threshold, moved none and routed 1,934 nets again
+  (run record 16).
 
-Release 1.1 is commit 2d6a6cf (tag ``v1.1``). ``make signoff`` from a clean checkout of it, with
-``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` (29 checks), ``fundao_caf``
-(30) and ``fundao_caf_eco1`` (31), and every own script passed (run record 17).
+``make signoff`` from a clean checkout of commit 2d6a6cf, with ``SIGNOFF_ARGS=--release``, gave
+``SIGNOFF PASS`` on ``lag_slice`` (29 checks), ``fundao_caf`` (30) and ``fundao_caf_eco1`` (31),
+and every own script passed (run record 17).
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -50,10 +55,10 @@ Figures of release 1.1
      - flat timing script on the ECO's layout
    * - tap-to-tap skew SS, FF
      - 9.2 ps, 6.0 ps
-     - ``make htree-eco1``
+     - tap report on the ECO's layout
    * - lockup latch window, ``host_clk`` against ``core_clk``
      - 4.3 ns before to 5.2 ns after
-     - ``make lockup-eco1``
+     - lockup window on the ECO's layout
    * - top model against the flat design, largest difference at a port group
      - 3.0 ps
      - model check on the hand-off views of release 1.1
@@ -93,7 +98,7 @@ record for record once those were left out, at both levels.
    * - top parasitics (one extraction for SS and FF)
      - ``fundao_caf_nominal.spef``
      - 18,099,883
-   * - top constraints, two modes (shift from ``constraints/fundao_caf_eco1_shift.sdc``)
+   * - top constraints, two modes (the shift mode's as 1.2's ``constraints/fundao_caf_shift.sdc``)
      - ``fundao_caf_func.sdc``, ``_shift.sdc``
      - 4,045 and 4,157
    * - H-tree tap report
@@ -109,8 +114,8 @@ Skipped, sampled or estimated in release 1.1
 Everything listed for release 1.0 below still holds, and in addition:
 
 * The shift simulation drives both clocks from one clock, so it shows that chain 19 shifts
-  through the latch, not how much skew the latch tolerates. The window rests on the hop's timing
-  (``make lockup-eco1``), at 50% duty.
+  through the latch, not how much skew the latch tolerates. The window rests on the hop's timing,
+  at 50% duty.
 * The scan trace was seen to fail on a wrong latch (run record 16) by hand on a copy of the
   database; ``make test`` has no routed ECO database, so it is not a case there.
 * The unit testbench of the register port (``tests/unit/top``) tests release 1.0's RTL; the
