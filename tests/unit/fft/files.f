@@ -1,3 +1,5 @@
+rtl/caf_clock_gate.sv
+sim/ICGx1_ASAP7_75t_R.sv
 rtl/slice_twiddle.sv
 rtl/slice_butterfly.sv
 rtl/slice_fft.sv

@@ -12,7 +12,8 @@ python3 "$here/gen_cases.py" "$build/cases" --random "$random" > "$build/cases.l
 count=$(cat "$build/cases/count.txt")
 
 merger=("$root"/rtl/caf_merger.sv "$root"/rtl/caf_merger_buffer.sv "$root"/rtl/caf_merger_divider.sv
-        "$root"/rtl/caf_merger_fetch.sv "$root"/rtl/caf_merger_output.sv)
+        "$root"/rtl/caf_merger_fetch.sv "$root"/rtl/caf_merger_output.sv
+        "$root"/rtl/caf_clock_gate.sv "$root"/sim/ICGx1_ASAP7_75t_R.sv)
 
 failed=0
 run() {

@@ -35,8 +35,8 @@ run() {
   fi
 }
 
-run tb_caf_regs rtl/caf_regs.sv rtl/caf_sync.sv rtl/caf_reset_sync.sv rtl/caf_preamble.sv --
-run tb_caf_reshaper rtl/caf_reshaper.sv rtl/caf_quarter_wave.sv rtl/caf_preamble.sv -- \
+run tb_caf_regs rtl/caf_regs.sv rtl/caf_sync.sv rtl/caf_reset_sync.sv rtl/caf_preamble.sv rtl/caf_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv --
+run tb_caf_reshaper rtl/caf_reshaper.sv rtl/caf_quarter_wave.sv rtl/caf_preamble.sv rtl/caf_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv -- \
   +folder="$build/cases" +cases="$cases"
 run tb_caf_ingress rtl/caf_ingress.sv rtl/caf_reset_sync.sv --
 

@@ -11,6 +11,7 @@ module tb_caf_regs;
   localparam logic [15:0] ADDR_ACCEL     = 16'h0014;
   localparam logic [15:0] ADDR_RESULT_LO = 16'h0018;
   localparam logic [15:0] ADDR_RESULT_HI = 16'h001C;
+  localparam logic [15:0] ADDR_THRESHOLD = 16'h0020;
   localparam logic [15:0] ADDR_PREAMBLE  = 16'h0100;
   localparam int          HOST_HALF      = 5000;
   localparam int          CORE_HALF      = 488;
@@ -36,6 +37,7 @@ module tb_caf_regs;
   logic [3:0]  cfg_shift;
   logic [31:0] cfg_rate;
   logic [31:0] cfg_accel;
+  logic [31:0] cfg_threshold;
   logic        pre_we;
   logic [4:0]  pre_addr;
   logic [31:0] pre_wdata;
@@ -81,6 +83,7 @@ module tb_caf_regs;
     .cfg_shift  (cfg_shift),
     .cfg_rate   (cfg_rate),
     .cfg_accel  (cfg_accel),
+    .cfg_threshold(cfg_threshold),
     .pre_we     (pre_we),
     .pre_addr   (pre_addr),
     .pre_wdata  (pre_wdata),
@@ -238,7 +241,7 @@ module tb_caf_regs;
   endfunction
 
   logic [31:0] preamble [32];
-  logic [15:0] unmapped [7] = '{16'h0020, 16'h00FC, 16'h0180, 16'h0200, 16'h8108, 16'h8010,
+  logic [15:0] unmapped [7] = '{16'h0024, 16'h00FC, 16'h0180, 16'h0200, 16'h8108, 16'h8010,
                                 16'hFFFC};
 
   // register map, handshake and refusals
@@ -250,12 +253,14 @@ module tb_caf_regs;
     aborts_previous = aborts;
     measuring = 1'b1;
 
-    expect_read(ADDR_ID, 32'hCAF0_0104, "ID");
+    expect_read(ADDR_ID, 32'hCAF0_0204, "ID");
     expect_read(ADDR_CTRL, '0, "CTRL");
     expect_read(ADDR_CONFIG, '0, "CONFIG reset");
     expect_read(ADDR_STATUS, status_word(1'b0, 1'b0), "STATUS reset");
     expect_read(ADDR_RATE, '0, "RATE reset");
     expect_read(ADDR_ACCEL, '0, "ACCEL reset");
+    expect_read(ADDR_THRESHOLD, '0, "THRESHOLD reset");
+    if (cfg_threshold !== '0) fail("THRESHOLD output after reset");
     expect_read(ADDR_RESULT_LO, last_record[31:0], "RESULT_LO");
     expect_read(ADDR_RESULT_HI, last_record[63:32], "RESULT_HI");
     for (int word = 0; word < 32; word++) begin
@@ -273,6 +278,11 @@ module tb_caf_regs;
     write(ADDR_ACCEL, 32'hFFFF_FF00);
     expect_read(ADDR_RATE, 32'h8765_4321, "RATE");
     expect_read(ADDR_ACCEL, 32'hFFFF_FF00, "ACCEL");
+    write(ADDR_THRESHOLD, 32'hA5C3_0F96);
+    expect_read(ADDR_THRESHOLD, 32'hA5C3_0F96, "THRESHOLD");
+    if (cfg_threshold !== 32'hA5C3_0F96) fail("THRESHOLD output");
+    write(ADDR_THRESHOLD, 32'h0002_D000);
+    expect_read(ADDR_THRESHOLD, 32'h0002_D000, "THRESHOLD");
     if (cfg_rate !== 32'h8765_4321 || cfg_accel !== 32'hFFFF_FF00) fail("RATE and ACCEL outputs");
 
     // address bits 1:0 are ignored
