@@ -48,6 +48,9 @@ run lockup make lockup-fundao_caf
 run slvt python3 scripts/targets/slvt_share.py
 run hold-buffers python3 scripts/targets/hold_share.py
 run flat-timing tools/flat_timing.sh --out build/targets/flat
+run flat-timing-signoff-rc tools/flat_timing.sh --out build/targets/flat_signoff_rc \
+    --top-spef build/signoff/fundao_caf/parasitics/CORNER.spef \
+    --partition-spef build/signoff/lag_slice/parasitics/CORNER.spef
 run model-check tools/model_check.sh --out build/targets/model_check
 run scan-lag_slice tools/scan_shift.sh lag_slice
 run scan-fundao_caf tools/scan_shift.sh fundao_caf
