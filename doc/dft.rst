@@ -9,7 +9,7 @@ top four (fundao-caf interface, Scan). ASAP7's ``SDFH`` has only a
 ``QN`` output, so every flop inverts the bit it shifts, and a chain of odd length returns the
 complement of what went in.
 
-Since sign-off does not trace chains, we check them ourselves in two ways. A trace in the placed
+Since sign-off does not trace chains, the project checks them in two ways. A trace in the placed
 database follows each chain from its ``scan_in`` port to its ``scan_out`` port, and a simulation
 of the placed netlist shifts a pattern through all chains at once and checks that it comes out
 after exactly the traced length. A separate four-state simulation of the RTL checks that no
@@ -29,10 +29,10 @@ reports them afresh on every run, so they need not be kept in step by hand.
      - flops
    * - 0, 2, ..., 14
      - chain 0 of ``u_slice0`` to ``u_slice7``
-     - 1,390
+     - 1,393 (release 1.1: 1,390)
    * - 1, 3, ..., 15
      - chain 1 of ``u_slice0`` to ``u_slice7``
-     - 1,391
+     - 1,394 (release 1.1: 1,391)
    * - 16 to 18
      - top
      - 958, 959 and 959 (release 1.1: 934, 967 and 999)
@@ -41,8 +41,8 @@ reports them afresh on every run, so they need not be kept in step by hand.
      - 1,040 (release 1.1: 1,016)
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
-top flop on it. That makes 2,781 scan flops in each partition and 3,916 in the top, 26,164 in
-all, and a full load takes 1,391 shift cycles.
+top flop on it. That makes 2,787 scan flops in each partition and 3,916 in the top, 26,212 in
+all, and a full load takes 1,394 shift cycles (release 1.2, run 19).
 
 These flops are on no chain:
 
