@@ -48,3 +48,10 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 16e,fundao_caf_eco1,final,9.0,0,27.9,0,0,2873.3,"threshold swaps allowed on 1.0's cells, scan enable repaired, latch by its clock leaf (commit 5bfc442)"
 16f,fundao_caf_eco1,signoff,27.7,0,8.8,0,0,2853.2,"record run of the ECO's sign-off on 5bfc442: SIGNOFF PASS 30; 552 added, 179 removed, 72 resized, 0 moved, 1,934 nets rerouted"
 17a,all,signoff,27.7,0,8.8,0,0,2853.2,"release: make signoff --release from a clean clone at 2d6a6cf, lag_slice 29, fundao_caf 30, fundao_caf_eco1 31 SIGNOFF PASS, every own script passes, 2,571 s; tagged v1.1"
+18a,lag_slice,signoff,38.5,0,9.8,0,0,2661.1,"baseline of 1.2: 1.1 folded into the RTL, no gates, 1.0's flow (afeefb2); SIGNOFF PASS 29, power 42.98 mW"
+18b,fundao_caf,signoff,73.3,0,11.4,0,0,2896.7,"baseline of 1.2: 28 checks pass, levels fails from an RTL edit during the run; power 351.43 mW, access_rdata mux +177.5 ps"
+19a,lag_slice,clock,,,,,,,"macro gates hung above the nearest leaf with the wrapper's ICGx1: macro pins about 180 ps after the registers; dropped"
+19b,lag_slice,clock,,,,,,,"macro gates hung beside the leaf's feed: macro pins about 60 ps late; dropped for gates on the register tree, ICGx3"
+19c,fundao_caf,clock,,,,,,,"gated nets and register net in one tree run: top registers spread over 212 ps; dropped for two steps (16 ps)"
+19d,lag_slice,signoff,27.9,0,9.6,0,0,2703.5,"gated partition (27 gates): SIGNOFF PASS 28, power 16.37 mW (goal 19.3), figures recorded"
+19e,fundao_caf,signoff,69.4,0,12.0,0,0,3086.4,"gated top (42 gates): SIGNOFF PASS 29, power 135.22 mW (goal 160.0), figures recorded; flat +22.8/+9.8 ps"
