@@ -95,7 +95,8 @@ paths stay timed.
 
 The hop's slack in shift gives the window in which the two clocks may stray from each other at
 the pins, at 50% duty. ``make lockup-fundao_caf`` times the latch's paths on the top's final
-layout and writes them to ``build/fundao_caf/lockup_window.rpt``. On the current layout it reads:
+layout and writes them to ``build/fundao_caf/lockup_window.rpt``. On release 1.2's layout (run
+record 19) it reads:
 
 .. list-table::
    :header-rows: 1
@@ -104,15 +105,15 @@ layout and writes them to ``build/fundao_caf/lockup_window.rpt``. On the current
      - setup SS / FF (ps)
      - hold SS / FF (ps)
    * - last core flop to the latch (``core_clk`` alone)
-     - +4,839.9 / +4,909.9
-     - +75.5 / +29.1
-   * - latch to ``u_regs.reg_rdata[4]``
-     - +4,465.0 / +4,697.1
-     - +5,360.0 / +5,188.7
+     - +4,854.7 / +4,910.5
+     - +87.1 / +34.7
+   * - latch to ``u_regs.reg_rdata[1]``
+     - +4,282.6 / +4,598.4
+     - +5,527.9 / +5,280.7
 
-So ``host_clk`` may arrive up to 4.4 ns before or 5.1 ns after ``core_clk``, measured at the
+So ``host_clk`` may arrive up to 4.2 ns before or 5.2 ns after ``core_clk``, measured at the
 pins, and the chain still shifts. On release 1.1's layout the window was 4.3 ns before to 5.2 ns
-after. The restriction that remains is that both clocks come from one source, or from
+after, and on the baseline without gates (run record 18) 4.4 ns before to 5.1 ns after. The restriction that remains is that both clocks come from one source, or from
 phase-locked sources at a fixed offset inside that window, since free-running clocks drift
 through any window. ``scan_out[19]`` is launched by ``host_clk`` and must be strobed against it,
 up to 5 ns after the other outputs when ``host_clk`` is that late.

@@ -2,11 +2,11 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe the block as the main line builds it for release 1.2,
-which is in progress. Release 1.2 carries release 1.1's change in the RTL, so the views of both
-levels come from the flow's own layouts. Figures that were measured on release 1.1's layout and
-have not been taken again are marked as release 1.1's. Releases 1.0 and 1.1 are rebuilt from
-their tags, v1.0 (commit 618fac1) and v1.1 (commit 2d6a6cf).
+partition ``lag_slice``. These notes describe release 1.2, which adds clock gating at both
+levels and carries release 1.1's change in the RTL, so the views of both levels come from the
+flow's own layouts. Figures that were measured on release 1.1's layout and have not been taken
+again are marked as release 1.1's. Releases 1.0 and 1.1 are rebuilt from their tags, v1.0
+(commit 618fac1) and v1.1 (commit 2d6a6cf).
 
 These notes are for the team that places the block on the chip. The ports, registers and
 protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)
@@ -209,18 +209,21 @@ grid each, the VSS grid offset by 20 um in both directions (doc/top_floorplan.rs
 The partitions bring VDD and VSS out as M5 straps, which the top joins from above. The static
 drop limit of 2.5% a rail is shared as 0.7% inside a partition and 1.8% in the top.
 
-The sign-off run of the whole engine on commit f819cbb drew 351 mW at 0.70 V, so 0.50 A a rail,
-about 10 mA a bump on average. The largest current in one segment of the grid was 5.3 mA on VDD
-and 5.8 mA on VSS, and the worst static drop 1.52% on VDD and 1.38% on VSS. These rest on the fake
-SRAMs' own Liberty power and the planning figures of the memories, so they are estimates.
+The sign-off run of the whole engine with its clock gates (run record 19) drew 135.2 mW at
+0.70 V, so 0.19 A a rail, about 3.9 mA a bump on average. The largest current in one segment of
+the grid was 2.0 mA on VDD and 2.2 mA on VSS, and the worst static drop 0.58% on VDD and 0.53% on
+VSS. Release 1.0 drew 351 mW, with 1.52% and 1.38% of drop. The gates cut the power of the
+macros' clocks, so a workload that uses the memories in more cycles than the bench's draws more,
+up to about release 1.0's figure. These rest on the fake SRAMs' own Liberty power and the
+planning figures of the memories, so they are estimates.
 
 Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,390 and 1,391 flops) and four in the top (chains 16 to 18 of 958, 959 and 959 flops, chain 19
+1,393 and 1,394 flops) and four in the top (chains 16 to 18 of 958, 959 and 959 flops, chain 19
 of 1,040, where release 1.1 had 934, 967, 999 and 1,016), on ``scan_in`` and ``scan_out`` bits of
-the same number (fundao-caf scan and reset checks, Chains). A full load takes 1,391 shift cycles.
+the same number (fundao-caf scan and reset checks, Chains). A full load takes 1,394 shift cycles.
 They shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
 asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
 two reset synchronizers and the first stages of the register port's synchronizers are on no
@@ -229,8 +232,8 @@ chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as the same 
 Chain 19 ends with the register port's host-clock flops, so it changes clock once, from
 ``core_clk`` to ``host_clk``. The top's scan insertion puts a lockup latch on that hop, and
 ``scan_out[19]`` is timed against ``host_clk``. The chip must shift both clocks from one source,
-or from phase-locked sources at a fixed offset, with ``host_clk`` between 4.4 ns before and
-5.1 ns after ``core_clk`` at the pins (SS and FF, 50% duty). Release 1.1's layout allowed 4.3 ns
+or from phase-locked sources at a fixed offset, with ``host_clk`` between 4.2 ns before and
+5.2 ns after ``core_clk`` at the pins (SS and FF, 50% duty). Release 1.1's layout allowed 4.3 ns
 before and 5.2 ns after. The chip must also strobe ``scan_out[19]`` against ``host_clk``
 (fundao-caf scan and reset checks, Lockup latch).
 

@@ -1,6 +1,150 @@
 fundao-caf release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the engine's power on the workload from 351.43 to 135.22 mW by clock gating
+at both levels, and folds release 1.1 into the RTL. Function, the programming model (``ID`` stays
+0xCAF0_0204), outlines, pins and pin order, the partition's port budgets, the H-tree and the 20
+scan chains are those of release 1.1.
+
+* RTL: every macro clock pin of a partition has a gate of its own, open in the cycles with an
+  access on that port (10 gates). Each memory wrapper's read-data register is gated to the cycle
+  after a read (6), and the lanes' sums (4), the butterfly's stages (4), the peak unit's
+  registers (2) and the replica's flops (1) have one gate for each group with a common enable,
+  27 gates in a partition. The top gates each of the 32 preamble words, the merger's exponent store and each
+  of the readout buffer's nine entries (42 gates). Every gate is the clock-gate wrapper
+  (``rtl/caf_clock_gate.sv``), and its test enable is ``scan_en``, so every gated flop shifts. The
+  specification's Clock gating section gives each gate's enable and the budget its saving.
+* Release 1.1 folded in: the ``THRESHOLD`` register and the record's ``weak`` bit are RTL, the
+  top's own scan stage inserts chain 19's lockup latch, and the top's shift constraints are
+  1.1's. ``eco/`` and the ECO configuration left main.
+* Layout: both levels were laid out again with the same floorplans and flow. The macros' gates
+  stay on the partition's register tree with the drive of ``ICGx3_ASAP7_75t_L``, and the top
+  builds its gated nets' trees before the register net's (the clock tree document, Clock gates).
+* Checks: the clock gate check (``tools/gate_check.sh``) binds a checker into every unit with
+  gates and compares each gated clock with the unit's use in every cycle, and the reset check
+  judges every gated clock after reset.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value, release 1.2 (baseline without gates)
+     - run
+   * - power on the workload, ``lag_slice`` and ``fundao_caf`` (sign-off, typical corner)
+     - 16.37 mW and 135.22 mW (42.98 and 351.43 mW)
+     - run records 19 and 18
+   * - partition setup and hold (sign-off)
+     - +27.9 ps, +9.6 ps (+38.5, +9.8)
+     - the same
+   * - top setup and hold through the partitions' views (sign-off)
+     - +69.4 ps, +12.0 ps (+73.3, +11.4)
+     - the same
+   * - static drop, partition and top (sign-off)
+     - 0.16% and 0.58% (0.50% and 1.53%)
+     - the same
+   * - flat setup, hold SS, hold FF (flow's extraction)
+     - +22.8 ps, +28.6 ps, +9.8 ps (+32.2, +27.0, +10.0)
+     - flat timing script (run record 19)
+   * - flat setup, hold SS, hold FF (sign-off's extraction)
+     - +27.8 ps, +28.5 ps, +9.6 ps
+     - the same, with sign-off's parasitics of both levels
+   * - insertion and core-domain skew at SS (flow's extraction)
+     - 491.9 ps, 32.7 ps (465.9, 55.8)
+     - the same
+   * - tap-to-tap skew SS, FF
+     - 1.9 ps, 1.8 ps (2.2, 1.3)
+     - tap report
+   * - hold buffers, share of cell area, partition and top
+     - 3.47%, 4.22% (2.88%, 0.72%)
+     - hold-buffer script
+   * - SLVT share flat
+     - 8.74% (9.24%)
+     - SLVT script
+   * - lockup latch window, ``host_clk`` against ``core_clk``
+     - 4.2 ns before to 5.2 ns after
+     - lockup window (run record 19)
+   * - top model against the flat design, largest difference at a port group
+     - 2.2 ps
+     - model check on the hand-off views
+   * - search time
+     - 9,361 cycles
+     - the bench's workload run
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` gives release 1.2's views of both levels, each written from its database as
+before, in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files in ``build/handoff/``
+     - size (bytes)
+   * - top GDS, partitions merged
+     - ``fundao_caf/fundao_caf.gds``
+     - 76,097,426
+   * - top netlist, and the partition's beside it
+     - ``fundao_caf/fundao_caf.v``, ``fundao_caf/lag_slice.v``
+     - 2,625,443 and 6,604,511
+   * - top abstract
+     - ``fundao_caf/fundao_caf.lef``
+     - 83,908
+   * - top timing models, SS, TT and FF
+     - ``fundao_caf/fundao_caf_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 580,304, 576,624 and 572,794
+   * - top parasitics (one extraction for SS and FF)
+     - ``fundao_caf/fundao_caf_nominal.spef``
+     - 18,801,385
+   * - top constraints, two modes
+     - ``fundao_caf/fundao_caf_func.sdc``, ``_shift.sdc``
+     - 4,045 and 4,145
+   * - H-tree tap report
+     - ``fundao_caf/htree.rpt``
+     - 8,316
+   * - partition GDS, netlist, abstract
+     - ``lag_slice/lag_slice.gds``, ``.v``, ``.lef``
+     - 31,647,724, 6,604,511 and 29,635
+   * - partition timing models, SS, TT and FF
+     - ``lag_slice/lag_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 458,323, 485,766 and 480,474
+   * - partition parasitics
+     - ``lag_slice/lag_slice_nominal.spef``
+     - 22,939,683
+   * - partition constraints, pins and port budgets
+     - ``lag_slice/lag_slice_func.sdc``, ``_shift.sdc``, ``_pins.csv``, ``_port_budgets.csv``
+     - 2,079, 2,106, 5,016 and 2,457
+
+Skipped, sampled or estimated in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.1 and 1.0 below still holds, apart from the ECO's own items, and
+in addition:
+
+* The power of the macros rests on the kit's typical-only fake models, which put 1.345 pJ on
+  each edge of a macro clock pin, and the limits' planning figures are added whatever the
+  macro's clock does. The macro figures, 80% of the partition's power before and 58% after, are
+  estimates.
+* The savings of the flops' gates in the budget are upper bounds, because a flop's internal
+  power also follows its data.
+* The fall of ``scan_en`` at the gates' test enables is not timed, since both modes hold
+  ``scan_en`` constant. The DFT document requires a core reset after shifting (design review
+  G6).
+* The preamble words' gate enables take the core reset, which is asserted asynchronously at the
+  pin and released through the reset synchronizer, so a word's gate opens on every reset edge.
+* Sign-off's RTL-to-netlist comparison of the partition rests on 20,000 random cycles for 392
+  of its 9,223 compare points (the butterfly's products), as its notes list.
+* The clock gate check runs on the RTL only. The netlists are judged by the bench, by sign-off's
+  gate-level simulation and by the equivalence checks.
+
+
 Release 1.1
 -----------
 

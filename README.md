@@ -6,83 +6,103 @@ bins, for one rate hypothesis a search, and reports the peak with a fine delay a
 estimate. It is built in ASAP7 at 1.024 GHz as eight identical hardened lag-slice partitions
 (`lag_slice`, four lanes, an FFT engine and six SRAM macros each) in two rows around a
 horizontal spine of top logic (`fundao_caf`), with a scripted clock H-tree, and is timed flat.
-Release 1.1 adds a detection threshold (the `THRESHOLD` register and the record's `weak` bit)
-and a lockup latch on scan chain 19, as an ECO on the routed top of release 1.0
-([doc/eco.rst](doc/eco.rst)).
+Release 1.2 adds clock gating at both levels (27 gates in each partition, 42 in the top), which
+brings the engine's power on the workload from 351.4 to 135.2 mW, and folds release 1.1's
+detection threshold and chain 19's lockup latch into the RTL.
 
 ![The routed top: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.1 is commit 2d6a6cf (tag `v1.1`), and it is signed off.** It is an ECO of the top
-on release 1.0 (doc/eco.rst). `make signoff` from a clean checkout of that commit, with an empty
-`build/` and `SIGNOFF_ARGS=--release`, rebuilt 1.0 and the ECO and gave `SIGNOFF PASS` on all
-three configurations (`lag_slice` 29 checks, `fundao_caf` 30, `fundao_caf_eco1` 31, the release
-bars included), and every own script passed on the layout it judges, in 2,571 s (run record 17).
-The commits after it change only `README.md`, `doc/` and `runs/`. Nothing is open on
-`signoff/pending`.
+**Release 1.2.** Both levels gave `SIGNOFF PASS` with their power goals in the record runs of
+sign-off on the gated layouts (`lag_slice` 28 checks, `fundao_caf` 29), and every own script
+passed on the layout it judges (run record 19). `make signoff` rebuilds both levels from a clean
+checkout and judges them. Nothing is open on `signoff/pending`. Function, the programming model
+(`ID` reads 0xCAF0_0204), outlines, pins, pin order, port budgets, the H-tree and the 20 scan
+chains are those of release 1.1.
 
-**Release 1.0 is commit 618fac1 (tag `v1.0`), and it is signed off.** `make signoff` from a
-clean checkout of that commit, with an empty `build/` and `SIGNOFF_ARGS=--release`, gave
-`SIGNOFF PASS` at both levels (`lag_slice` 29 checks, `fundao_caf` 30 checks, the release bars
-included) and every own script passed, in 2,281 s (run record 13). Release 1.1 leaves `rtl/`
-and `tb/` as they were, so make still rebuilds 1.0 from them (the top's final DEF came out
-byte for byte as released). The
-release notes (`doc/release_notes.rst`) list the views and every check that was skipped,
-sampled or rests on an estimate, and the list below says where the margins are thinnest.
+**Earlier releases** are rebuilt from their own commits. Release 1.1 is commit 2d6a6cf (tag
+`v1.1`): it added the `THRESHOLD` register, the record's `weak` bit and chain 19's lockup latch
+as an ECO on 1.0's routed top, where the patched RTL's changed cones were copied into 1.0's
+database and routed incrementally (552 cells added, none moved), and it was signed off from a
+clean checkout (run record 17). Release 1.0 is commit 618fac1 (tag `v1.0`, run record 13). The
+release notes (`doc/release_notes.rst`) list each release's views and every check that was
+skipped, sampled or rests on an estimate, and the list below says where the margins are
+thinnest.
 
 ## Targets and results
 
-Figures are release 1.1's: the ECO's top (built by `make eco1` from commit 5bfc442) with
-1.0's partitions, whose layouts are unchanged since commit 60b5e64. They come from the flow's
-own extraction for the project's scripts (run record 16), from the sign-off command's whole runs
-for its checks (the record run of `fundao_caf_eco1` and the whole run of `lag_slice` before it, run record 16), and from the testbench's workload run. Timing is at SS
-(0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 5% OCV, 30 ps setup and 10 ps
-hold uncertainty.
+Figures are release 1.2's, from the layouts of run record 19. They come from the flow's own
+extraction for the project's scripts, from the sign-off command's record runs for its checks,
+and from the testbench's workload run. Timing is at SS (0.63 V, 100 C) for setup and at FF
+(0.77 V, 0 C) for hold, with 5% OCV, 30 ps setup and 10 ps hold uncertainty. The baseline in
+brackets is release 1.1 folded into the RTL without gates (run record 18).
 
-| target | limit | measured | judged by |
+| target | limit | measured (baseline) | judged by |
 |---|---|---|---|
-| partition timing | 976.5625 ps | setup +38.5 ps, hold +9.8 ps | sign-off, `lag_slice` |
-| top timing, partitions by their views | 976.5625 ps | setup +27.7 ps, hold +8.8 ps (1.0: +64.1, +8.8) | sign-off, `fundao_caf_eco1` |
-| flat timing, both levels, flow's extraction | 976.5625 ps | setup +9.0 ps; hold +27.0 ps SS, +9.2 ps FF (func and shift) | flat timing script |
-| flat timing, sign-off's extraction | 976.5625 ps | setup +23.4 ps; hold +26.9 ps SS, +8.8 ps FF | flat timing script |
+| partition timing | 976.5625 ps | setup +27.9 ps, hold +9.6 ps (+38.5, +9.8) | sign-off, `lag_slice` |
+| top timing, partitions by their views | 976.5625 ps | setup +69.4 ps, hold +12.0 ps (+73.3, +11.4) | sign-off, `fundao_caf` |
+| clock gating checks, every gate's enable | 976.5625 ps | setup +103.8 ps, hold +79.3 ps (partition); +212.2, +133.6 ps (top), both modes | sign-off, both levels |
+| flat timing, both levels, flow's extraction | 976.5625 ps | setup +22.8 ps; hold +28.6 ps SS, +9.8 ps FF, func and shift (+32.2, +27.0, +10.0) | flat timing script |
+| flat timing, sign-off's extraction | 976.5625 ps | setup +27.8 ps; hold +28.5 ps SS, +9.6 ps FF | flat timing script |
+| power, partition, on the workload | goal 19.3 mW (at most 34.4) | 16.37 mW (42.98) | sign-off goal `power_mw` |
+| power, whole engine, on the workload | goal 160.0 mW (at most 281.2) | 135.22 mW (351.43) | sign-off goal `power_mw` |
 | search time, first sample to record | 9,600 cycles | 9,361 | bench, `test=workload` |
 | samples to the 32 lanes | equal latency | every lane two stages from its partition's pins, every partition two from a common source | flat timing script |
 | partition outline | 8,720 um2 | 92.232 x 94.500 um = 8,715.9 um2 | sign-off goal `die_area_um2` |
 | top outline | 85,600 um2 | 408.628 x 209.250 um = 85,505.4 um2 | sign-off goal `die_area_um2` |
-| partition utilization | 56% | 55.9% at the floorplan, 57.8% placed | floorplan check |
+| partition utilization | 56% | 56.7% at the floorplan, 58.0% placed (55.9%, 57.8% in 1.0) | floorplan check |
 | plain channels between partitions | at most 10 um | 9.86 to 9.91 um | floorplan check |
-| SLVT cells | at most 28% | 9.08% flat (partition 9.98%, top 1.78%) | SLVT script |
-| H-tree tap-to-tap skew | at most 20 ps | 9.2 ps SS, 6.0 ps FF | tap report |
-| insertion delay, root to any flop or macro | at most 595 ps | 468.4 ps SS (443.0 ps with sign-off's extraction) | flat timing script |
-| skew in the core domain | at most 100 ps | 62.9 ps SS, 39.0 ps FF (63.3 and 46.2 ps with sign-off's extraction) | flat timing script |
-| hold buffers, share of cell area | under 8% a level | partition 2.88%, top 0.45% | hold-buffer script |
-| static IR drop, partition | 0.7% | 0.50% VDD | sign-off, `lag_slice` |
-| static IR drop, top | 1.8% | 1.53% VDD, 1.38% VSS | sign-off, `fundao_caf_eco1` |
-| ECO size against 1.0's routed top | goals 1,200 added, 0 moved, 2,700 nets | 552 added, 179 removed, 72 swapped, 0 moved, 1,934 nets rerouted | sign-off, `fundao_caf_eco1` |
-| chain 19 lockup latch | holds with `host_clk` up to half a shift period (5 ns) late | `host_clk` 4.3 ns before to 5.2 ns after `core_clk` | `make lockup-eco1` |
+| SLVT cells | at most 28% | 8.74% flat (partition 9.32%, top 4.54%) | SLVT script |
+| H-tree tap-to-tap skew | at most 20 ps | 1.9 ps SS, 1.8 ps FF (2.2, 1.3) | tap report |
+| insertion delay, root to any flop or macro | at most 595 ps | 491.9 ps SS (465.9); 473.8 ps with sign-off's extraction | flat timing script |
+| skew in the core domain | at most 100 ps | 32.7 ps SS, 32.9 ps FF (55.8, 37.0); 33.2 and 25.1 ps with sign-off's extraction | flat timing script |
+| hold buffers, share of cell area | under 8% a level | partition 3.47%, top 4.22% (2.88%, 0.72%) | hold-buffer script |
+| static IR drop, partition | 0.7% | 0.16% VSS, 0.14% VDD (release 1.1: 0.50% VDD) | sign-off, `lag_slice` |
+| static IR drop, top | 1.8% | 0.58% VDD, 0.53% VSS (1.53%) | sign-off, `fundao_caf` |
+| chain 19 lockup latch | holds with `host_clk` up to half a shift period (5 ns) late | `host_clk` 4.2 ns before to 5.2 ns after `core_clk` | `make lockup-fundao_caf` |
 
 The project's own checks on the same layouts (floorplan rules, scan shift through all 20
-chains, the four-state reset check, the bench in four states, and the top's hand-off timing
-models against the flat design, within 3.0 ps at every port group) all pass. The bench covers
-99.0% of lines and 97.5% of branches of the partition and 99.5% and 98.8% of the top, and catches
-93% of the drawn mutants of the partition and 97% of the top's (90% of those in control logic at
-each level); every survivor is listed in the sign-off reports, and the top's are discussed in
-`runs/05-fundao_caf-mutants.rst`.
+chains, the four-state reset check with every gated clock judged, the clock gate check, the
+bench in four states, and the top's hand-off timing models against the flat design, within
+2.2 ps at every port group) all pass. The bench covers 99.0% of lines and 93.2% of branches of
+the partition and 99.5% and 97.5% of the top, and catches 28 of 30 drawn mutants of the
+partition and 29 of 30 of the top's (19 and 18 of 20 in control logic); every survivor is listed
+in the sign-off reports, and the top's are discussed in `runs/05-fundao_caf-mutants.rst`.
+
+### Power
+
+Sign-off's power on the bench's workload, typical corner, by class (doc/power/budget.rst). A
+partition enters the top with its own run's figure, eight times.
+
+| class | `lag_slice` before | after | `fundao_caf` before | after |
+|---|---|---|---|---|
+| partitions (their own runs) | | | 343.82 mW | 130.96 mW |
+| macro clock pins | 27.55 mW | 2.48 mW | | |
+| planning figures of the macros | 7.00 mW | 7.00 mW | | |
+| clock network | 1.67 mW | 1.22 mW | 2.21 mW | 1.36 mW |
+| sequential | 3.81 mW | 2.67 mW | 4.83 mW | 2.29 mW |
+| combinational | 2.15 mW | 2.19 mW | 0.56 mW | 0.58 mW |
+| leakage | 0.80 mW | 0.80 mW | 0.01 mW | 0.03 mW |
+| total | 42.98 mW | 16.37 mW (-61.9%) | 351.43 mW | 135.22 mW (-61.5%) |
+
+"Before" is run record 18 and "after" run record 19. The macro figures rest on the kit's
+typical-only fake memory models, which put 1.345 pJ on each edge of a macro clock pin, and on the
+planning figures that the limits add to each macro whatever its clock does: they are estimates.
+Macro switching (0.01 mW) is left out of the table.
 
 ### Cell counts
 
 | level | planned (requirements) | synthesized | final, without taps and fill |
 |---|---|---|---|
-| `lag_slice`, each | about 24,000 | 15,681 | 18,219 |
-| `fundao_caf` top logic, release 1.1 | about 14,000 | 15,858 (1.0: 15,386) | 18,156 (1.0: 17,780) |
-| whole engine, release 1.1 | about 206,000 | 141,306 | 163,908 |
+| `lag_slice`, each | about 24,000 | 15,734 | 18,619 |
+| `fundao_caf` top logic | about 14,000 | 16,038 | 20,568 |
+| whole engine | about 206,000 | 141,910 | 169,520 |
 
 A partition comes out near 16,000 cells with `LANES` = 4, the top of the accepted range,
 because synthesis builds its multipliers, butterfly and counters from compound cells (AO, OA,
-majority and XOR cells are 8,506 of its 15,681 cells, each doing the work of two to four simple
-gates), and all storage beyond the pipeline registers (2,781 flops) sits in the six macros. The
-top is close to its estimate. Port buffers, the clock trees and hold and timing repair add the
-difference between the synthesized and the final count. The design was neither padded nor cut
-to reach a count.
+majority and XOR cells, each doing the work of two to four simple gates), and all storage beyond
+the pipeline registers (2,787 flops) sits in the six macros. The top is close to its estimate.
+Port buffers, the clock trees and hold and timing repair add the difference between the
+synthesized and the final count. The design was neither padded nor cut to reach a count.
 
 ## Open
 
@@ -90,43 +110,47 @@ These are the limits of what was checked, and the places where the margin is thi
 
 * Timing and power through the SRAMs rest on the kit's typical-only, abstract models of the
   fake memories, with a 10% derate: they are estimates, and the memories have no layout. The
-  drop analysis takes each memory's own Liberty power and adds the planning figures on top
-  (35 mW of a partition's 43 mW), so its figure is above what the planning figures alone would
-  give.
+  drop analysis takes each memory's own Liberty power and adds the planning figures on top, so
+  its figure is above what the planning figures alone would give.
 * The sign-off command runs the rule deck on a sample of windows (36 of the partition's 100,
   173 of the top's 861); the others were not checked.
-* Scan is checked by shifting every chain; capture, fault coverage and ATPG are not run. The
-  top's chain 19 changes clock once, from `core_clk` to `host_clk`, through the lockup latch of
-  release 1.1. Both shift clocks must still come from one source, or from phase-locked sources
-  at a fixed offset inside the latch's window, and the simulation shifts both from one clock, so
-  the window rests on timing alone (doc/dft.rst, Lockup latch).
-* The thinnest setup margin of release 1.1 is the ECO's new read multiplexer of the register
-  port into `u_regs.access_rdata`, +9.0 ps with the flow's extraction. The ECO repairs only its
-  own cells, apart from threshold swaps, so 1.0's cells around it keep their sizes.
-* The ECO copied 430 cells where a patch by hand would have needed fewer: 57 nets that match
-  1.0's over random patterns were not proved equal and were copied rather than reused
-  (run record 16).
+* Scan is checked by shifting every chain; capture, fault coverage and ATPG are not run. Both
+  shift clocks must come from one source, or from phase-locked sources at a fixed offset inside
+  the lockup latch's window, and the simulation shifts both from one clock, so the window rests
+  on timing alone (doc/dft.rst, Lockup latch).
+* The fall of `scan_en` at the gates' test enables is not timed, because both modes hold
+  `scan_en` constant; the DFT document requires a core reset after shifting (design review G6).
+* The clock gate check runs on the RTL. The netlists are judged by the bench, sign-off's
+  gate-level simulation and the equivalence checks, not by the gate check.
+* The budget's savings for gated flops are upper bounds, since a flop's internal power also
+  follows its data. Both levels came out slightly below the predicted power (16.37 against
+  16.71 mW, 135.22 against 138.76 mW), and the difference was not analysed.
+* Sign-off's comparison of the partition's RTL with its netlist settles 392 of 9,223 compare
+  points (in the butterfly) on 20,000 random cycles rather than by proof.
+* The bench never drives a butterfly sum into saturation (`rtl/slice_butterfly.sv`, lines 30
+  and 31 uncovered), and three of the partition's drawn mutants survive the bench.
 * The thinnest setup margins are ripple carry chains of majority cells, in the partition's
-  butterfly and in the top's divider, which synthesis built that way (run record 11). The
-  partition's repair now keeps 30 ps of setup margin, and they were not restructured.
-* At the register port the top's timing model is 2.5 to 3 ps optimistic on hold against the
-  flat design, because it lumps the port wires ahead of the first buffer.
+  butterfly (+27.9 ps) and in the top's divider (+69.4 ps), which synthesis built that way
+  (run record 11). The read multiplexer into `u_regs.access_rdata`, +9.0 ps in release 1.1's
+  ECO, is synthesized afresh and has +162.8 ps.
+* At the register port the top's timing model is up to 3.4 ps optimistic on hold against the
+  flat design at one port, because it lumps the port wires ahead of the first buffer.
 * `LANES` = 3 is not built (doc/spec.rst, Parameters).
 
 ## Documents
 
 | document | contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: method, arithmetic, timing of the chain, floorplan and clocks in brief, RTL freeze |
+| [doc/spec.rst](doc/spec.rst) | the specification: method, arithmetic, timing of the chain, floorplan, clocks and clock gating in brief, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, record and readout formats, resets |
 | [doc/floorplan.rst](doc/floorplan.rst) | the partition's floorplan, sizes and port budgets |
 | [doc/top_floorplan.rst](doc/top_floorplan.rst) | the top's floorplan, power mesh and bump array |
-| [doc/clock_tree.rst](doc/clock_tree.rst) | the H-tree and the clock trees of both levels |
-| [doc/dft.rst](doc/dft.rst) | scan chains and the reset check |
+| [doc/clock_tree.rst](doc/clock_tree.rst) | the H-tree, the clock trees of both levels and the trees through the gates |
+| [doc/power/budget.rst](doc/power/budget.rst) | the power budget by class, unit and macro, the gating plan's savings, and power before and after |
+| [doc/dft.rst](doc/dft.rst) | scan chains, the lockup latch, the clock gates in test and the reset check |
 | [doc/signoff_scripts.rst](doc/signoff_scripts.rst) | the project's own checks of the targets |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
-| [doc/eco.rst](doc/eco.rst) | release 1.1's ECO: the patch, its stages and its sign-off configuration |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.1 and 1.0: views, figures of record, what was skipped or estimated |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.2, 1.1 and 1.0: views, figures of record, what was skipped or estimated |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
 | [tb/README.rst](tb/README.rst) | the testbench and its runs |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
@@ -139,20 +163,17 @@ The project needs the installed EDA tools named in `tools/README.rst`, the ASAP7
 `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs the Python test
 packages and runs the test command.
 
-    make test          # the landing checks (about 20 minutes): model and unit benches, bench,
-                       # coverage and mutants at both levels and of release 1.1's patched top, the partition through placement,
-                       # its equivalence, early sign-off of both levels, floorplan, scan and
-                       # reset checks, and each own check on its bad input
-    make eco1          # release 1.1: the patched copy, its synthesis and the ECO on 1.0's
-                       # routed top, to GDS, in build/eco1 (doc/eco.rst)
-    make signoff       # both levels of 1.0 and the ECO of 1.1 from the checkout to GDS and
-                       # the hand-off views, the sign-off command on lag_slice, fundao_caf and
-                       # fundao_caf_eco1, and the project's own scripts on each layout
+    make test          # the landing checks (about 10 minutes): model and unit benches, bench,
+                       # coverage and mutants at both levels, the partition through placement,
+                       # its equivalence, early sign-off of both levels, floorplan, scan, reset
+                       # and clock gate checks, and each own check on its bad input
+    make signoff       # both levels from the checkout to GDS and the hand-off views, the
+                       # sign-off command on lag_slice and fundao_caf, and the project's own
+                       # scripts on each layout
     make handoff       # the views for chip integration, in build/handoff (doc/integration.rst)
 
 `build/` is the output folder of every step. Stages are redone when the content of their inputs
 changes. Single steps are `make synth-LEVEL`, `floorplan-`, `place-`, `clock-`, `route-`,
 `eco-fundao_caf`, `final-LEVEL`, `views-lag_slice`, `equiv-LEVEL`, `early-LEVEL`,
-`htree-fundao_caf`, `targets`, `handoff` and the pictures in `doc/images/`, and for release
-1.1 `eco1-src`, `eco1-synth`, `eco1`, `htree-eco1` and `lockup-eco1`. `make handoff` gives
-release 1.1's views.
+`htree-fundao_caf`, `lockup-fundao_caf`, `targets`, `handoff` and the pictures in
+`doc/images/`. `make handoff` gives release 1.2's views.
