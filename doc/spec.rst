@@ -470,10 +470,10 @@ Rules:
 - A gate's enable is a registered signal or a short function of registered signals of its own
   unit. The gate's latch closes at the rising edge of the clock at the gate, so the enable is timed
   as a setup to that edge, which comes a little ahead of the edge at the gate's sinks.
-- A macro's gate sits beside the macro's clock pin, in the place of the clock buffer that fed the
-  pin in release 1.1, and drives the pin alone (the clock tree document, Clock gates). The other
-  gates are placed among their sinks, and the tree builder balances the branches behind them
-  against the rest of the tree.
+- A macro's gate drives the macro's clock pin alone, and is placed by the pin. It stays on the
+  register tree with the drive of ``ICGx3_ASAP7_75t_L``, so the tree builder balances it with the
+  registers (the clock tree document, Clock gates). The other gates are placed among their
+  sinks, and the tree builder balances the branches behind them against the rest of the tree.
 
 Gates of the partition (26 besides the replica gate, 208 in the eight partitions):
 
