@@ -49,7 +49,7 @@ if missing or not glob.glob("tests/gating/*.sv"):
 print("\n".join(files))
 PY
 
-gate_types=19
+gate_types=28
 failed=0
 for test in "${tests[@]}"; do
     log=$out/$test.log
