@@ -84,13 +84,32 @@ step xcheck-gate-bad must_fail tests/cases/xcheck_gate_unknown/expected_failures
     tools/xcheck.sh --patch tests/cases/xcheck_gate_unknown/read_done_held.patch \
     --out build/dft/xcheck_gate_unknown
 
-# every clock gate against its unit's use, and the check seen to fail on a gate held open and
-# on one held shut
+# every clock gate against its unit's use and the FFT's gates against its schedule, and the check
+# seen to fail on a gate held open and on one held shut
 step gate-check tools/gate_check.sh --out build/gate_check/rtl
 step gate-high-bad must_fail tests/gating/enable_high.failures \
     tools/gate_check.sh --patch tests/gating/enable_high.patch --out build/gate_check/enable_high
 step gate-low-bad must_fail tests/gating/enable_low.failures \
     tools/gate_check.sh --patch tests/gating/enable_low.patch --out build/gate_check/enable_low
+
+# surviving mutants of sign-off's draws, each seen to fail: extra macro reads against the FFT's
+# schedule, a butterfly sum that wraps, read tags kept through an abort, and lane 0 dropping the
+# start-of-window marker
+step mutant-ren-a-bad must_fail tests/mutants/fft_ren_a_issue.failures \
+    tools/gate_check.sh --patch tests/mutants/fft_ren_a_issue.patch --test workload \
+    --out build/mutants/fft_ren_a_issue
+step mutant-ct-ren-bad must_fail tests/mutants/fft_ct_ren_stage.failures \
+    tools/gate_check.sh --patch tests/mutants/fft_ct_ren_stage.patch --test workload \
+    --out build/mutants/fft_ct_ren_stage
+step mutant-sum-bad must_fail tests/mutants/butterfly_sum_unsaturated.failures \
+    tests/mutants/run_unit.sh --bench fft --patch tests/mutants/butterfly_sum_unsaturated.patch \
+    --out build/mutants/butterfly_sum_unsaturated
+step mutant-tag-clear-bad must_fail tests/mutants/fft_tag_valid_clear.failures \
+    tests/mutants/run_unit.sh --bench slice --patch tests/mutants/fft_tag_valid_clear.patch \
+    --out build/mutants/fft_tag_valid_clear
+step mutant-lane-sow-bad must_fail tests/mutants/lane_sow_flush.failures \
+    tests/mutants/run_unit.sh --bench slice --patch tests/mutants/lane_sow_flush.patch \
+    --out build/mutants/lane_sow_flush
 
 # the target scripts seen to fail on their bad inputs
 step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \

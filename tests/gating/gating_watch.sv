@@ -2,7 +2,7 @@
 
 package gating_tally;
 
-  localparam int KINDS = 19;
+  localparam int KINDS = 28;
 
   localparam string LABEL [KINDS] = '{
     "mem_cturn.u_read_gate",
@@ -23,7 +23,16 @@ package gating_tally;
     "lag_slice.u_replica_gate",
     "caf_preamble.g_word[W].u_gate",
     "caf_merger.u_exponent_gate",
-    "caf_merger_buffer.g_entry[K].u_gate"
+    "caf_merger_buffer.g_entry[K].u_gate",
+    "schedule: mem_cturn.u_read_gate",
+    "schedule: mem_cturn.u_data_gate",
+    "schedule: mem_stage.u_read_gate",
+    "schedule: mem_stage.u_data_gate",
+    "schedule: mem_stage.u_write_gate",
+    "schedule: slice_butterfly.u_first_gate",
+    "schedule: slice_butterfly.u_pair_gate",
+    "schedule: slice_butterfly.u_write_gate",
+    "schedule: slice_butterfly.u_quad_gate"
   };
 
   // totals over the gates of a kind
@@ -58,6 +67,10 @@ module gating_watch #(
   input logic open_when,
   input logic gated_clk
 );
+
+  // The fault times are printed in ns, whatever the bench's own time unit.
+  timeunit 1ns;
+  timeprecision 1ps;
 
   import gating_tally::*;
 

@@ -251,7 +251,7 @@ def write_hex(path, words, digits=16):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("scenario", choices=["burst", "full", "constant", "zero", "abort", "reset"])
+    parser.add_argument("scenario", choices=["burst", "full", "constant", "zero", "abort", "reset", "fft_abort"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--partition", type=int, choices=range(8), help="partition index, else drawn")
@@ -268,7 +268,7 @@ def main():
     stream.checking = True
     stream.idle(3)
 
-    kind = {"abort": "quiet", "reset": "quiet"}.get(args.scenario, args.scenario)
+    kind = {"abort": "quiet", "reset": "quiet", "fft_abort": "quiet"}.get(args.scenario, args.scenario)
     gaps = 0.0 if args.scenario in ("constant", "zero") else 0.3
 
     # an aborted search with a stronger peak, which must leave nothing behind
@@ -280,6 +280,12 @@ def main():
         else:
             stream.idle(5, reset_n=0)
             stream.idle(8, clear=1)
+
+    # The FFT of pass 1 is in its fourth stage when this abort comes, so reads are in flight.
+    if args.scenario == "fft_abort":
+        segments, replica = make_search(rng, "full", partition)
+        stream.stream(segments, replica, partition, 0.0, stop_at=(2, 200))
+        stream.idle(8, clear=1)
 
     segments, replica = make_search(rng, kind, partition)
     stream.counting = True
