@@ -65,8 +65,9 @@ chains, the four-state reset check with every gated clock judged, the clock gate
 bench in four states, and the top's hand-off timing models against the flat design, within
 2.2 ps at every port group) all pass. The bench covers 99.0% of lines and 93.2% of branches of
 the partition and 99.5% and 97.5% of the top, and catches 28 of 30 drawn mutants of the
-partition and 29 of 30 of the top's (19 and 18 of 20 in control logic); every survivor is listed
-in the sign-off reports, and the top's are discussed in `runs/05-fundao_caf-mutants.rst`.
+partition and 29 of 30 of the top's (19 and 18 of 20 in control logic). Five of the six
+survivors are killed by own tests in `make test` (the clock gate check's FFT schedule and two
+unit benches), and the sixth changes nothing that a test can see (run record 20).
 
 ### Power
 
@@ -127,8 +128,10 @@ These are the limits of what was checked, and the places where the margin is thi
   16.71 mW, 135.22 against 138.76 mW), and the difference was not analysed.
 * Sign-off's comparison of the partition's RTL with its netlist settles 392 of 9,223 compare
   points (in the butterfly) on 20,000 random cycles rather than by proof.
-* The bench never drives a butterfly sum into saturation (`rtl/slice_butterfly.sv`, lines 30
-  and 31 uncovered), and three of the partition's drawn mutants survive the bench.
+* No input at the partition's ports drives a butterfly sum into saturation, because the block
+  shift bounds the operands (`rtl/slice_butterfly.sv`, lines 30 and 31 uncovered by the bench);
+  only the FFT unit bench reaches it. Sign-off's mutation check runs the top-level bench alone,
+  so it still counts the six survivors of run record 20.
 * The thinnest setup margins are ripple carry chains of majority cells, in the partition's
   butterfly (+27.9 ps) and in the top's divider (+69.4 ps), which synthesis built that way
   (run record 11). The read multiplexer into `u_regs.access_rdata`, +9.0 ps in release 1.1's
