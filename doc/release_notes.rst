@@ -27,6 +27,10 @@ scan chains are those of release 1.1.
   gates and compares each gated clock with the unit's use in every cycle, and the reset check
   judges every gated clock after reset.
 
+Release 1.2 is commit f6f2936 (tag ``v1.2``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` (29 checks) and ``fundao_caf``
+(30), with the power goals, and every own script passed (run record 21).
+
 Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -143,6 +147,9 @@ in addition:
   of its 9,223 compare points (the butterfly's products), as its notes list.
 * The clock gate check runs on the RTL only. The netlists are judged by the bench, by sign-off's
   gate-level simulation and by the equivalence checks.
+* Sign-off's mutation check runs the top-level bench alone and counts six survivors. Five are
+  killed by own tests in ``make test`` (the clock gate check's FFT schedule and two unit
+  benches), and the sixth changes nothing that a test can see (run record 20).
 
 
 Release 1.1

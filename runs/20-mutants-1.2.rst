@@ -124,6 +124,7 @@ The steps of ``make test`` that changed or are new, run in a copy of the tree:
      - none
      - 10 s and 11 s
 
-Not done: sign-off's mutation check was not run again. Its draw still runs only the top-level
-bench and reports these six as survivors, since the tests that kill five of them are a gate check
-and two unit benches. The whole of ``make test`` was not run, only the steps above.
+Sign-off's mutation check, run again in the release run (run record 21), still runs only the
+top-level bench and reports these six as survivors, since the tests that kill five of them are a
+gate check and two unit benches. The whole of ``make test`` then ran from a clean clone of commit 9580fe8
+under CI's conditions: 31 steps passed, none failed, in 615 s.

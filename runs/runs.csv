@@ -55,3 +55,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 19c,fundao_caf,clock,,,,,,,"gated nets and register net in one tree run: top registers spread over 212 ps; dropped for two steps (16 ps)"
 19d,lag_slice,signoff,27.9,0,9.6,0,0,2703.5,"gated partition (27 gates): SIGNOFF PASS 28, power 16.37 mW (goal 19.3), figures recorded"
 19e,fundao_caf,signoff,69.4,0,12.0,0,0,3086.4,"gated top (42 gates): SIGNOFF PASS 29, power 135.22 mW (goal 160.0), figures recorded; flat +22.8/+9.8 ps"
+20a,both,test,,,,,,,"surviving mutants of sign-off's draws: five killed by new make test steps (FFT schedule checker, fft_abort run, FFT unit bench), one unobservable; make test 31 steps in 615 s"
+21a,both,signoff,69.4,0,12.0,0,0,3086.4,"release: make signoff --release from a clean clone at f6f2936, lag_slice 29 and fundao_caf 30 SIGNOFF PASS, every own script passes, 1,751 s; tagged v1.2"

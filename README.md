@@ -12,10 +12,12 @@ detection threshold and chain 19's lockup latch into the RTL.
 
 ![The routed top: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.2.** Both levels gave `SIGNOFF PASS` with their power goals in the record runs of
-sign-off on the gated layouts (`lag_slice` 28 checks, `fundao_caf` 29), and every own script
-passed on the layout it judges (run record 19). `make signoff` rebuilds both levels from a clean
-checkout and judges them. Nothing is open on `signoff/pending`. Function, the programming model
+**Release 1.2 is commit f6f2936 (tag `v1.2`), and it is signed off.** `make signoff` from a
+clean checkout of that commit, with an empty `build/` and `SIGNOFF_ARGS=--release`, gave
+`SIGNOFF PASS` at both levels with the power goals (`lag_slice` 29 checks, `fundao_caf` 30, the
+release bars included), and every own script passed on the layout it judges, in 1,751 s (run
+record 21). The commits after it change only `README.md`, `doc/` and `runs/`. Nothing is open on
+`signoff/pending`. Function, the programming model
 (`ID` reads 0xCAF0_0204), outlines, pins, pin order, port budgets, the H-tree and the 20 scan
 chains are those of release 1.1.
 
@@ -30,7 +32,7 @@ thinnest.
 
 ## Targets and results
 
-Figures are release 1.2's, from the layouts of run record 19. They come from the flow's own
+Figures are release 1.2's, from the layouts of run record 19, which the release run repeated. They come from the flow's own
 extraction for the project's scripts, from the sign-off command's record runs for its checks,
 and from the testbench's workload run. Timing is at SS (0.63 V, 100 C) for setup and at FF
 (0.77 V, 0 C) for hold, with 5% OCV, 30 ps setup and 10 ps hold uncertainty. The baseline in
