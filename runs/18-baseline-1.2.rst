@@ -76,7 +76,8 @@ partitions' 343.82 mW, 1.25 mW of it in the preamble store.
 
 The budget predicted 16.71 mW for a gated partition and 138.76 mW for the engine, and the goals
 were set from it before the first gated run: 19.3 mW and 160.0 mW (the prediction plus a tenth
-of the predicted saving), below the issue's ceilings of 34.4 and 281.2 mW.
+of the predicted saving), below the release's ceilings of 34.4 and 281.2 mW (a fifth below
+release 1.1's figures).
 
 What failed
 -----------
