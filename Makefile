@@ -31,6 +31,10 @@ BOXES_fundao_caf := lag_slice
 CLOCKS_lag_slice := core_clk
 CLOCKS_fundao_caf := core_clk host_clk
 
+# The layout is built once, at the faster of the two speed grades (the specification, Speed
+# grade), and signed off at both. Synthesis, layout stages and views read the SDCs with it.
+FLOW_GRADE := 1152
+
 include tools/tools.mk
 
 # A stage is redone when the content of its inputs changes, not their dates. Write $(1) from
@@ -42,7 +46,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: FORCE all test targets signoff handoff htree-fundao_caf lockup-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
+.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=place-%)
 
@@ -51,11 +55,11 @@ define synth_rules
 synth-$(1): $(BUILD)/synth/$(1)/$(1).v
 
 $(BUILD)/synth/$(1)/inputs.sha: FORCE
-	$$(call stamp,$$@,$(RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(1) $(BOXES_$(1)) $(SLOW_LIBS) $$(SYNTH_VERSION))
+	$$(call stamp,$$@,$(RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(1) $(BOXES_$(1)) $(SLOW_LIBS) $$(SYNTH_VERSION) grade $(FLOW_GRADE))
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha
 	rm -rf $(BUILD)/synth/$(1)/stages
-	$$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
+	CAF_GRADE=$(FLOW_GRADE) $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
 	grep -oE '^\s*\w+_ASAP7_75t_(R|L|SL)\b' $$@ | awk '{ n = split($$$$1, part, "_"); count[part[n]]++; total++ } \
 	  END { for (vt in count) printf "%-3s %6d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total; \
 	        printf "all %6d\n", total }' | sort > $(BUILD)/synth/$(1)/vt.rpt
@@ -80,10 +84,10 @@ image_script = $(firstword $(wildcard flow/$(1)/images.tcl) flow/common/image.tc
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(3) $(call block_views,$(1)) FORCE
-	$$(call stamp,$$@,$(3) $(call block_views,$(1)) $(FLOW_COMMON) $$(call stage_scripts,$(1),$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc tools/tools.mk tools/layout_hooks.tcl,$$(PNR_VERSION))
+	$$(call stamp,$$@,$(3) $(call block_views,$(1)) $(FLOW_COMMON) $$(call stage_scripts,$(1),$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc tools/tools.mk tools/layout_hooks.tcl,$$(PNR_VERSION) grade $(FLOW_GRADE))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
-	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v \
 	  $$(call layout_stage,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/$(1)/$(2).def FLOW_IMAGE=$(BUILD)/$(1)/$(2).png \
 	  FLOW_IMAGE_ROUTES=$(filter route eco final,$(2)) \
@@ -127,11 +131,11 @@ views-$(1): final-$(1) $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUIL
   $(BUILD)/$(1)/$(1)_typical.lib
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/$(1)/views.tcl
-	FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VIEW=abstract \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VIEW=abstract \
 	  $$(call layout_stage,flow/$(1)/views.tcl,$(BUILD)/$(1)/views_abstract.log)
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/$(1)/views.tcl
-	FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VIEW=$$* \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VIEW=$$* \
 	  $$(call layout_stage,flow/$(1)/views.tcl,$(BUILD)/$(1)/views_$$*.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
@@ -155,6 +159,23 @@ early-$(1): $(BUILD)/$(1)/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# Timing of each level's placed and final databases, as they stand, at the grade READ_GRADE
+# (default 1152), with the flow's parasitics: the reading of a design at a new clock. Reports
+# in build/grade/read_GRADE/.
+READ_GRADE ?= 1152
+read-grade: $(foreach level,$(LEVELS),$(foreach stage,place final,read-grade-$(level)-$(stage)))
+	python3 scripts/grade/group_paths.py $(BUILD)/grade/read_$(READ_GRADE)
+
+define read_grade_rules
+read-grade-$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+	mkdir -p $(BUILD)/grade/read_$(READ_GRADE)
+	CAF_GRADE=$(READ_GRADE) READ_LEVEL=$(1) READ_STAGE=$(2) READ_OUT=$(BUILD)/grade/read_$(READ_GRADE) \
+	  FLOW_OUT=$(BUILD)/$(1) $$(call layout_stage,scripts/grade/read_timing.tcl,$(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log) \
+	  || { tail -3 $(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log; exit 1; }
+	cat $(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).summary
+endef
+$(foreach level,$(LEVELS),$(foreach stage,place final,$(eval $(call read_grade_rules,$(level),$(stage)))))
 
 # H-tree tap report of the final top, at both corners
 htree-fundao_caf: $(BUILD)/fundao_caf/final.odb

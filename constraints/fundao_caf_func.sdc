@@ -1,7 +1,20 @@
 # fundao_caf, functional mode (ps, fF)
 
+# Speed grade (the specification, Speed grade): CAF_GRADE is 1024 (the default) or 1152. It
+# sets the core clock's period; the port budgets are absolute and the same at both grades.
+if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ne ""} {
+    set grade $::env(CAF_GRADE)
+} else {
+    set grade 1024
+}
+switch -- $grade {
+    1024 { set core_period 976.5625 }
+    1152 { set core_period 868 }
+    default { error "CAF_GRADE is $grade, neither 1024 nor 1152" }
+}
+
 # clocks
-create_clock -name core_clk -period 976.5625 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name host_clk -period 10000 [get_ports host_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -65,17 +78,17 @@ set_output_delay {*}$host -min 0 [get_ports {scan_out[19]}]
 # The register port crosses between the clocks only through the two-flop synchronizers and
 # the data they qualify. Bound host to core to one core period, so that a request and its
 # data land within a cycle of each other.
-set_max_delay 976.5625 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 # no hold check across the asynchronous host to core crossing
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # The acknowledge and read data go back the same way, bounded alike.
-set_max_delay 976.5625 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 # no hold check across the asynchronous core to host crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # The resets are asserted asynchronously and released through a reset synchronizer in their
 # own domain. Bound each raw reset to one period of its clock.
-set_max_delay 976.5625 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # no hold check on the asynchronous core reset
 set_false_path -hold -from [get_ports core_rst_n]
 # The host reset is bounded alike, to one host period.

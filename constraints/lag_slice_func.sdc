@@ -1,7 +1,29 @@
 # lag_slice, functional mode (ps, fF)
 
+# Speed grade (the specification, Speed grade): CAF_GRADE is 1024 (the default) or 1152. It
+# sets the core clock's period and the port budgets of that grade (the floorplan document,
+# Port budgets).
+if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ne ""} {
+    set grade $::env(CAF_GRADE)
+} else {
+    set grade 1024
+}
+switch -- $grade {
+    1024 {
+        set core_period 976.5625
+        array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600}
+    }
+    1152 {
+        set core_period 868
+        array set budget {bc 452 rep_in 312 rep_out 492 srf_in 492 out 492}
+    }
+    default {
+        error "CAF_GRADE is $grade, neither 1024 nor 1152"
+    }
+}
+
 # clocks
-create_clock -name core_clk -period 976.5625 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -28,23 +50,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # broadcast and reset from the spine
-set_input_delay {*}$core -max 560 [get_ports {rst_n bc_*}]
+set_input_delay {*}$core -max $budget(bc) [get_ports {rst_n bc_*}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n bc_*}]
 
 # replica chain, from the neighbour's lane 3 register
-set_input_delay {*}$core -max 420 [get_ports rep_in_*]
+set_input_delay {*}$core -max $budget(rep_in) [get_ports rep_in_*]
 set_input_delay {*}$core -min -40 [get_ports rep_in_*]
-set_output_delay {*}$core -max 600 [get_ports rep_out_*]
+set_output_delay {*}$core -max $budget(rep_out) [get_ports rep_out_*]
 set_output_delay {*}$core -min 0 [get_ports rep_out_*]
 
 # surface read, peak and status, to and from the merger
-set_input_delay {*}$core -max 600 [get_ports {srf_req srf_addr*}]
+set_input_delay {*}$core -max $budget(srf_in) [get_ports {srf_req srf_addr*}]
 set_input_delay {*}$core -min 0 [get_ports {srf_req srf_addr*}]
-set_output_delay {*}$core -max 600 [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
+set_output_delay {*}$core -max $budget(out) [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
 set_output_delay {*}$core -min 0 [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
 
 # scan
-set_input_delay {*}$core -max 560 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max $budget(bc) [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 600 [get_ports scan_out*]
+set_output_delay {*}$core -max $budget(out) [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

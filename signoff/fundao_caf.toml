@@ -1,13 +1,16 @@
 include = ["signoff/fundao_caf.limits.toml", "signoff/fundao_caf_power.toml"]
 design = "designs/fundao_caf.json"
 
+# The 1.024 GHz grade: CAF_GRADE picks its period in the SDC (the specification, Speed grade).
 [[mode]]
 name = "func"
 sdc = ["constraints/fundao_caf_func.sdc"]
+vars = { CAF_GRADE = "1024" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fundao_caf_shift.sdc"]
+vars = { CAF_GRADE = "1024" }
 
 # Port budgets of the shift mode, and of the scan ports, as the constraints set them. The
 # functional budgets of the data ports are the locked ones.

@@ -1,13 +1,16 @@
 include = "signoff/lag_slice.limits.toml"
 design = "designs/lag_slice.json"
 
+# The 1.024 GHz grade: CAF_GRADE picks its period and port budgets in the SDC (the specification, Speed grade).
 [[mode]]
 name = "func"
 sdc = ["constraints/lag_slice_func.sdc"]
+vars = { CAF_GRADE = "1024" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lag_slice_shift.sdc"]
+vars = { CAF_GRADE = "1024" }
 
 # Partition budgets, as derived in the floorplan document
 [[timing.port]]
