@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every run of the top-level testbench in poppy, four states, from the design description.
 # Usage: tools/bench_four_state.sh [SEED] [TEST ...]; exits 1 if any run fails. DESIGN names
-# another design description (the ECO's, say).
+# another design description (the 1.152 GHz grade's, say), whose core clock sets the period.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,6 +17,9 @@ import os
 design = json.load(open(os.environ["DESIGN_FILE"]))
 print("\n".join(design["files"] + design["bench"]["files"]))
 PY
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("'"$design"'"))["clocks"] if c["port"] == "core_clk"))') \
+    || { echo "FAIL: no core clock in $design"; exit 1; }
+echo "design $design, core clock period $period ns"
 if [ $# -eq 0 ]; then
     set -- $(python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("'"$design"'"))["bench"]["plusargs"]))')
 fi
@@ -25,7 +28,7 @@ failed=0
 for test in "$@"; do
     log=$out/$test.log
     poppy sim --threads 2 --timescale 1ns/1ps -f "$out/files.f" --top caf_tb --seed "$seed" \
-        +test="$test" +period_ns=0.9765625 > "$log" 2>&1
+        +test="$test" +period_ns="$period" > "$log" 2>&1
     status=$?
     last=$(grep -v '^\s*$' "$log" | tail -1)
     if [ $status -eq 0 ] && grep -q '^BENCH PASS' <<< "$last"; then

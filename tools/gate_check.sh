@@ -7,13 +7,15 @@ root=$PWD
 
 patch_file=
 out=build/gate_check
+design=designs/fundao_caf.json
 tests=()
 while [ $# -gt 0 ]; do
     case $1 in
         --patch) patch_file=${2:?--patch needs a file}; shift 2 ;;
         --out) out=${2:?--out needs a folder}; shift 2 ;;
         --test) tests+=("${2:?--test needs a name}"); shift 2 ;;
-        *) echo "FAIL: cannot run, unknown argument $1 (--patch FILE, --out DIR, --test NAME)"; exit 1 ;;
+        --design) design=${2:?--design needs a file}; shift 2 ;;
+        *) echo "FAIL: cannot run, unknown argument $1 (--patch FILE, --out DIR, --test NAME, --design FILE)"; exit 1 ;;
     esac
 done
 [ ${#tests[@]} -gt 0 ] || tests=(workload gaps edges fullscale)
@@ -35,11 +37,16 @@ if [ -n "$patch_file" ]; then
     rtl=$out/rtl
 fi
 
-RTL=$rtl python3 - > "$out/files.f" <<'PY' || { echo "FAIL: cannot run, no file list"; exit 1; }
+# the core clock of the design description's grade
+period=$(DESIGN=$design python3 -c 'import json, os; print(next(c["period_ns"] for c in json.load(open(os.environ["DESIGN"]))["clocks"] if c["port"] == "core_clk"))') \
+    || { echo "FAIL: cannot run, no core clock in $design"; exit 1; }
+echo "design $design, core clock period $period ns"
+
+RTL=$rtl DESIGN=$design python3 - > "$out/files.f" <<'PY' || { echo "FAIL: cannot run, no file list"; exit 1; }
 import glob
 import json
 import os
-design = json.load(open("designs/fundao_caf.json"))
+design = json.load(open(os.environ["DESIGN"]))
 rtl = os.environ["RTL"]
 files = [os.path.join(rtl, os.path.basename(f)) if f.startswith("rtl/") else f for f in design["files"]]
 files += design["bench"]["files"] + sorted(glob.glob("tests/gating/*.sv"))
@@ -55,7 +62,7 @@ for test in "${tests[@]}"; do
     log=$out/$test.log
     start=$(date +%s.%N)
     timeout 120 poppy sim --threads 2 --timescale 1ns/1ps -f "$out/files.f" --top caf_tb \
-        +test="$test" +period_ns=0.9765625 +gating_report > "$log" 2>&1
+        +test="$test" +period_ns="$period" +gating_report > "$log" 2>&1
     status=$?
     seconds=$(python3 -c "import time; print(f'{time.time() - $start:.1f}')")
 
