@@ -350,7 +350,7 @@ def run_sessions(args):
                          "FLAT_TOP_SPEF": str(pathlib.Path(args.top_spef.replace("CORNER", corner)).resolve()),
                          "FLAT_PARTITION_SPEF":
                              str(pathlib.Path(args.partition_spef.replace("CORNER", corner)).resolve()),
-                         "FLAT_CHAIN": " ".join(args.chain)}
+                         "FLAT_CHAIN": " ".join(args.chain), "CAF_GRADE": args.grade}
                 sessions.append(pool.submit(run_session, args.timer, mode, corner, sdcs[mode], files, out))
     return [session.result() for session in sessions]
 
@@ -379,6 +379,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="constraints of a mode; default constraints/fundao_caf_MODE.sdc")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--grade", default="1024", choices=["1024", "1152"],
+                        help="speed grade whose core clock and budgets the SDC takes (CAF_GRADE)")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(LIBRARY_LISTS))
     parser.add_argument("--chain", nargs="+", default=[f"u_slice{index}" for index in range(COPIES)],
                         help="the partitions in the order the replica passes them")
@@ -394,6 +396,8 @@ def main():
         cannot_run(f"--chain names {len(set(args.chain))} partitions, not {COPIES}")
     results = saved_sessions(args) if args.logs else run_sessions(args)
 
+    if not args.logs:
+        say(f"grade {args.grade} (CAF_GRADE), constraints {' '.join(args.modes)}")
     say(f"{'mode':6} {'corner':6} {'setup wns':>10} {'tns':>10} {'hold wns':>10} {'tns':>10} "
           f"{'insertion':>10} {'skew':>8}")
     faults = []

@@ -71,7 +71,15 @@ if {$session eq "model"} {
 }
 
 # Clocks at the ports
-create_clock -name core_clk -period 976.5625 [get_ports core_clk]
+# The core clock of the speed grade that CAF_GRADE names (the specification, Speed grade)
+if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) eq "1152"} {
+  set core_period 868
+} elseif {![info exists ::env(CAF_GRADE)] || $::env(CAF_GRADE) in {"" 1024}} {
+  set core_period 976.5625
+} else {
+  error "model_check: CAF_GRADE is $::env(CAF_GRADE), neither 1024 nor 1152"
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name host_clk -period 10000 [get_ports host_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off of every level from the checkout: both levels to GDS, the sign-off command at the
-# partition and the top, and the project's own checks on each layout. Ends with each verdict and its time. SIGNOFF_ARGS goes on
-# to every sign-off run (--record, --release).
+# Sign-off of every level from the checkout: both levels to GDS (built once, at the 1.152 GHz
+# grade), the sign-off command at the partition and the top at both speed grades, and the
+# project's own checks on each layout at both grades where the clock enters them. Ends with each
+# verdict and its time. SIGNOFF_ARGS goes on to every sign-off run (--record, --release).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -32,7 +33,7 @@ run layouts make final-lag_slice views-lag_slice final-fundao_caf
 run handoff make handoff
 
 # the sign-off command, one whole run a level
-for level in lag_slice fundao_caf; do
+for level in lag_slice lag_slice_1152 fundao_caf fundao_caf_1152; do
     step_start=$SECONDS
     # shellcheck disable=SC2086
     signoff run signoff/$level.toml --out build/signoff/$level -j 8 ${SIGNOFF_ARGS:-} > build/signoff/$level.log 2>&1
@@ -41,22 +42,31 @@ for level in lag_slice fundao_caf; do
 done
 
 # own checks of the targets the command does not measure
+# Floorplan, H-tree taps, lockup window (shift mode), SLVT, hold buffers and scan shift read the
+# one layout without the core clock's period, so they run once for both grades.
 run floorplan-lag_slice python3 scripts/check_floorplan.py build/lag_slice/place.def
 run floorplan-fundao_caf python3 scripts/check_floorplan.py build/fundao_caf/place.def
 run htree make htree-fundao_caf
 run lockup make lockup-fundao_caf
 run slvt python3 scripts/targets/slvt_share.py
 run hold-buffers python3 scripts/targets/hold_share.py
-run flat-timing tools/flat_timing.sh --out build/targets/flat
-run flat-timing-signoff-rc tools/flat_timing.sh --out build/targets/flat_signoff_rc \
-    --top-spef build/signoff/fundao_caf/parasitics/CORNER.spef \
-    --partition-spef build/signoff/lag_slice/parasitics/CORNER.spef
-run model-check tools/model_check.sh --out build/targets/model_check
 run scan-lag_slice tools/scan_shift.sh lag_slice
 run scan-fundao_caf tools/scan_shift.sh fundao_caf
-run xcheck tools/xcheck.sh
-run gate-check tools/gate_check.sh --out build/gate_check/rtl
-run bench-four-state tools/bench_four_state.sh 1
+
+# Flat timing with both extractions, the hand-off model check, the four-state reset check, the
+# clock gate check and the bench in four states, at each grade's core clock.
+for grade in 1024 1152; do
+    suffix=$([ $grade = 1152 ] && echo _1152)
+    run flat-timing-$grade tools/flat_timing.sh --grade $grade --out build/targets/flat_$grade
+    run flat-timing-signoff-rc-$grade tools/flat_timing.sh --grade $grade --out build/targets/flat_signoff_rc_$grade \
+        --top-spef build/signoff/fundao_caf$suffix/parasitics/CORNER.spef \
+        --partition-spef build/signoff/lag_slice$suffix/parasitics/CORNER.spef
+    run model-check-$grade env CAF_GRADE=$grade tools/model_check.sh --out build/targets/model_check_$grade
+    run xcheck-$grade tools/xcheck.sh --period-ns "$([ $grade = 1152 ] && echo 0.868 || echo 0.9765625)" \
+        --out build/dft/xcheck_$grade
+    run gate-check-$grade tools/gate_check.sh --design designs/fundao_caf$suffix.json --out build/gate_check/rtl_$grade
+    run bench-four-state-$grade env DESIGN=designs/fundao_caf$suffix.json tools/bench_four_state.sh 1
+done
 
 printf '%s\n' "${results[@]}"
 printf 'total %d s, %s\n' $((SECONDS - started)) "$(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')"

@@ -53,17 +53,24 @@ step function-fundao_caf signoff run signoff/fundao_caf.toml --only lock,design,
     --out build/ci/signoff-fundao_caf
 step function-lag_slice signoff run signoff/lag_slice.toml --only lock,design,bench,mutants \
     --out build/ci/signoff-lag_slice
+# the bench at the 1.152 GHz grade's core clock (0.868 ns), with its search cycles
+step bench-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --only design,bench \
+    --out build/ci/signoff-fundao_caf_1152
 
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
 step equiv-lag_slice make equiv-lag_slice
 step early-lag_slice signoff run signoff/lag_slice.toml --early build/lag_slice/place.def \
     --out build/ci/early-lag_slice
+step early-lag_slice_1152 signoff run signoff/lag_slice_1152.toml --early build/lag_slice/place.def \
+    --out build/ci/early-lag_slice_1152
 
 # the top's constraints on its synthesized netlist
 step synth-fundao_caf make synth-fundao_caf
 step early-fundao_caf signoff run signoff/fundao_caf.toml --early build/synth/fundao_caf/fundao_caf.v \
     --out build/ci/early-fundao_caf
+step early-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --early build/synth/fundao_caf/fundao_caf.v \
+    --out build/ci/early-fundao_caf_1152
 
 # floorplan and scan rules on the placed partition, and the check seen to fail
 step floorplan-lag_slice python3 scripts/check_floorplan.py build/lag_slice/place.def
@@ -77,6 +84,7 @@ step scan-bad must_fail tests/cases/scan_broken_chain/expected_failures.txt \
     tools/scan_shift.sh lag_slice --edit tests/cases/scan_broken_chain/skip_flop.tcl \
     --out build/dft/scan_broken_chain
 step xcheck tools/xcheck.sh
+step xcheck-1152 tools/xcheck.sh --period-ns 0.868 --out build/dft/xcheck_1152
 step xcheck-bad must_fail tests/cases/xcheck_no_reset/expected_failures.txt \
     tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch \
     --out build/dft/xcheck_no_reset
@@ -87,6 +95,7 @@ step xcheck-gate-bad must_fail tests/cases/xcheck_gate_unknown/expected_failures
 # every clock gate against its unit's use and the FFT's gates against its schedule, and the check
 # seen to fail on a gate held open and on one held shut
 step gate-check tools/gate_check.sh --out build/gate_check/rtl
+step gate-check-1152 tools/gate_check.sh --design designs/fundao_caf_1152.json --out build/gate_check/rtl_1152
 step gate-high-bad must_fail tests/gating/enable_high.failures \
     tools/gate_check.sh --patch tests/gating/enable_high.patch --out build/gate_check/enable_high
 step gate-low-bad must_fail tests/gating/enable_low.failures \

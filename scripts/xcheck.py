@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
                         help="folder of the RTL to check (the ECO's patched copy, say)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "dft" / "xcheck")
+    parser.add_argument("--period-ns", type=float, default=0.9765625,
+                        help="core clock period: 0.9765625 (1.024 GHz grade) or 0.868 (1.152 GHz grade)")
     args = parser.parse_args()
 
     out = args.out.resolve()
@@ -62,7 +64,7 @@ def main():
 
     # simulation
     log = out / "sim.log"
-    command = shlex.split(args.sim) + [str(file_list)]
+    command = shlex.split(args.sim) + [str(file_list), f"+period_ns={args.period_ns}"]
     try:
         with log.open("w") as stream:
             run = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)

@@ -4,7 +4,10 @@
 
 module xcheck_tb;
 
-  localparam real CORE_HALF = 0.48828125;
+  // Half the core clock's period, from +period_ns (the 1.024 GHz grade's by default).
+  real CORE_HALF = 0.48828125;
+  real period_ns;
+  initial if ($value$plusargs("period_ns=%f", period_ns)) CORE_HALF = period_ns / 2.0;
   localparam real HOST_HALF = 5.0;
   localparam int  RESET_NS  = 60;
   localparam int  CYCLES    = 50;
