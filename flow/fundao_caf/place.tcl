@@ -20,6 +20,13 @@ stitch_scan_chains $chain_inputs $chain_outputs 5.0 {*meta*} host_clk
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_with_scan_enable
+
+# Setup repair before the tree, with ideal clocks: at the 1.152 GHz grade the result port's
+# ready, inside its absolute 490 ps budget, reaches the output stage's 64 record enables
+# 67 ps late without a buffer tree, and the placed figure is the one that each layout idea is
+# judged by (run record 22).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
