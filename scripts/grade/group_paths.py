@@ -30,7 +30,7 @@ def word(name):
 
 def main():
     folder = Path(sys.argv[1])
-    tables = sorted(folder.glob("*.tsv"))
+    tables = sorted(t for t in folder.glob("*.tsv") if not t.stem.endswith("_all"))
     if not tables:
         sys.exit(f"group_paths: no tables in {folder}")
     out = []

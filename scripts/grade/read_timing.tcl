@@ -38,13 +38,16 @@ if {$stage eq "final"} {
 # With one corner loaded, it has the default scene's name.
 set slow [expr {[llength $corners] > 1 ? {-scene slow} : {}}]
 
-# Setup endpoints below zero at SS, each by its worst path
+# Every setup endpoint at SS by its worst path (LEVEL_STAGE_all.tsv), and those below zero
+# (LEVEL_STAGE.tsv)
 set table [open $name.tsv w]
+set every [open ${name}_all.tsv w]
 puts $table "slack_ps\tstart\tend\tdepth"
+puts $every "slack_ps\tstart\tend\tdepth"
 set count 0
 set tns 0.0
-foreach path [find_timing_paths -path_delay max {*}$slow -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max {*}$slow -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 1e6] {
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
@@ -55,11 +58,16 @@ foreach path [find_timing_paths -path_delay max {*}$slow -group_path_count 10000
             incr depth
         }
     }
-    puts $table [format "%.1f\t%s\t%s\t%d" $slack $start $end $depth]
-    incr count
-    set tns [expr {$tns + $slack}]
+    set line [format "%.1f\t%s\t%s\t%d" $slack $start $end $depth]
+    puts $every $line
+    if {$slack < 0} {
+        puts $table $line
+        incr count
+        set tns [expr {$tns + $slack}]
+    }
 }
 close $table
+close $every
 
 set summary [open $name.summary w]
 puts $summary "level $level, stage $stage, grade $::env(CAF_GRADE), period [get_property [get_clocks core_clk] period] ps"
