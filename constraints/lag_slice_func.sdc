@@ -15,7 +15,7 @@ switch -- $grade {
     }
     1152 {
         set core_period 868
-        array set budget {bc 452 rep_in 312 rep_out 492 srf_in 492 out 492}
+        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492}
     }
     default {
         error "CAF_GRADE is $grade, neither 1024 nor 1152"

@@ -339,6 +339,58 @@ FF), so the hold repair after the tree has to put about 50 ps of delay cells bet
 ``rep_in_*`` and lane 0's replica registers. That is the planned fix, and it costs a few
 cells on 19 inputs. The delay comes out of the 526 ps setup share, so it costs no setup.
 
+Budgets of the 1.152 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 868 ps the same layout serves both grades (the specification, Speed grade), so each budget
+is derived again: the period shrinks by 108.6 ps, and it is taken from the outside of every
+port but the replica pair, whose two budgets must still add up to cover the hop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - 1.024 GHz grade, max (ps)
+     - 1.152 GHz grade, max (ps)
+     - inside the partition at 868 ps (SS)
+   * - ``rst_n``, ``bc_*``, ``scan_en``, ``scan_in``
+     - 560
+     - 452
+     - 386 ps, as at 1.024 GHz
+   * - ``rep_in_*``
+     - 420
+     - 420
+     - 418 ps
+   * - ``rep_out_*``
+     - 600
+     - 500
+     - 338 ps
+   * - ``srf_req``, ``srf_addr``
+     - 600
+     - 492
+     - 346 ps, as at 1.024 GHz
+   * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``, ``scan_out``
+     - 600
+     - 492
+     - 346 ps, as at 1.024 GHz
+
+Minimum delays and the shift mode's budgets do not change. The spine keeps 452 ps for the
+broadcast's long wire; release 1.2's top, timed at 868 ps, reached every partition's
+broadcast pins with 299.5 ps to spare on the partition's timing model, and the partition used
+344 ps of its 386 (run record 22), so the outside needs about 200 ps of its 452.
+
+The replica pair is set by the hop. The launching partition keeps ``T - 500 - 30`` and the
+capturing one ``T - 420 - 30``; the two budgets add up to 920 ps, which covers ``T - 30`` (838
+ps) plus the channel and the 60 ps of clock skew that neither partition sees, as at 1.024 GHz.
+Taking 108.6 ps from each budget, as from the others, would have left 804 ps, so two partitions
+that each met their budget could together miss the hop. Release 1.2's partition, timed at 868
+ps, used 321 ps of its ``rep_in`` share (delay cells for hold included) and 234 ps of its
+``rep_out`` share (run record 22), so 418 and 338 ps leave it some 100 ps each. Flat, the eight
+hops have over 300 ps of setup slack at 868 ps.
+
+Both grades' budgets are in the SDC, picked by ``CAF_GRADE``, and in the hand-off tables
+``lag_slice_port_budgets_1024.csv`` and ``lag_slice_port_budgets_1152.csv``.
+
 Placement
 ---------
 

@@ -24,11 +24,11 @@ input_ns = [0.0, 0.452]
 
 [[timing.port]]
 name = "rep_in_*"
-input_ns = [-0.04, 0.312]
+input_ns = [-0.04, 0.42]
 
 [[timing.port]]
 name = "rep_out_*"
-output_ns = [0.0, 0.492]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "srf_req"
