@@ -166,12 +166,14 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 READ_GRADE ?= 1152
 read-grade: $(foreach level,$(LEVELS),$(foreach stage,place final,read-grade-$(level)-$(stage)))
 	python3 scripts/grade/group_paths.py $(BUILD)/grade/read_$(READ_GRADE)
+	python3 scripts/grade/work_list.py $(BUILD)/grade/read_$(READ_GRADE)
 
 define read_grade_rules
 read-grade-$(1)-$(2): $(BUILD)/$(1)/$(2).odb
 	mkdir -p $(BUILD)/grade/read_$(READ_GRADE)
 	CAF_GRADE=$(READ_GRADE) READ_LEVEL=$(1) READ_STAGE=$(2) READ_OUT=$(BUILD)/grade/read_$(READ_GRADE) \
-	  FLOW_OUT=$(BUILD)/$(1) $$(call layout_stage,scripts/grade/read_timing.tcl,$(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log) \
+	  FLOW_OUT=$(BUILD)/$(1) PARTITION_LEF=$(BUILD)/lag_slice/lag_slice.lef \
+	  PARTITION_LIB=$(BUILD)/lag_slice/lag_slice_slow.lib $$(call layout_stage,scripts/grade/read_timing.tcl,$(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log) \
 	  || { tail -3 $(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log; exit 1; }
 	cat $(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).summary
 endef
@@ -222,11 +224,12 @@ HANDOFF_FROM := $(BUILD)/.
 CORNERS := slow typical fast
 copy = mkdir -p $(@D) && cp $< $@
 
+GRADES := 1024 1152
 HANDOFF_PARTITION := $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v \
-  $(CORNERS:%=lag_slice_%.lib) lag_slice_nominal.spef lag_slice_func.sdc lag_slice_shift.sdc \
-  lag_slice_pins.csv lag_slice_port_budgets.csv)
+  $(CORNERS:%=lag_slice_%.lib) lag_slice_nominal.spef $(GRADES:%=lag_slice_func_%.sdc) lag_slice_shift.sdc \
+  lag_slice_pins.csv $(GRADES:%=lag_slice_port_budgets_%.csv))
 HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v lag_slice.v fundao_caf.lef \
-  $(CORNERS:%=fundao_caf_%.lib) fundao_caf_nominal.spef fundao_caf_func.sdc fundao_caf_shift.sdc htree.rpt)
+  $(CORNERS:%=fundao_caf_%.lib) fundao_caf_nominal.spef $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
 
 handoff:
@@ -246,23 +249,27 @@ doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/lag_slice/final.odb scripts/ha
 	PIN_DATABASE=$< PIN_TABLE=$@ $(call layout_stage,scripts/handoff/pin_order.tcl,$(HANDOFF)/work/pin_order.log) \
 	  || { tail -3 $(HANDOFF)/work/pin_order.log; exit 1; }
 
-doc/generated/lag_slice_port_budgets.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
-  constraints/lag_slice_func.sdc constraints/lag_slice_shift.sdc
-	python3 scripts/handoff/port_budgets.py --level lag_slice -o $@
+# each grade's budgets, from that grade's functional SDC and the shift SDC; committed, so make
+# keeps them
+.SECONDARY: $(GRADES:%=doc/generated/lag_slice_port_budgets_%.csv)
+doc/generated/lag_slice_port_budgets_%.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
+  $(HANDOFF)/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
+	python3 scripts/handoff/port_budgets.py --level lag_slice \
+	  --sdc func=$(HANDOFF)/lag_slice/lag_slice_func_$*.sdc shift=constraints/lag_slice_shift.sdc -o $@
 
 # top: abstract and timing models by its view script, one corner a session, with each partition
 # by its own view of that corner.
 $(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/bumps.csv \
   flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_abstract.log) \
 	  || { tail -3 $(@D)/views_abstract.log; exit 1; }
 
 $(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/final.spef \
   $(HANDOFF_FROM)/lag_slice/lag_slice_%.lib constraints/fundao_caf_func.sdc flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
 	  PARTITION_LIB=$(HANDOFF_FROM)/lag_slice/lag_slice_slow.lib \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_$*.log) || { tail -3 $(@D)/views_$*.log; exit 1; }
 
@@ -288,10 +295,14 @@ $(HANDOFF)/lag_slice/lag_slice_nominal.spef: $(HANDOFF_FROM)/lag_slice/lag_slice
 $(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_FROM)/fundao_caf/final.spef
 	$(copy)
 
-$(HANDOFF)/lag_slice/%.sdc: constraints/%.sdc
-	$(copy)
+# Each grade's functional SDC with its period and budgets written in (the shift SDC serves both)
+$(HANDOFF)/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
+	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
 
-$(HANDOFF)/fundao_caf/fundao_caf_func.sdc: constraints/fundao_caf_func.sdc
+$(HANDOFF)/fundao_caf/fundao_caf_func_%.sdc: constraints/fundao_caf_func.sdc scripts/handoff/grade_sdc.py
+	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
+
+$(HANDOFF)/lag_slice/lag_slice_shift.sdc: constraints/lag_slice_shift.sdc
 	$(copy)
 
 $(HANDOFF)/fundao_caf/fundao_caf_shift.sdc: constraints/fundao_caf_shift.sdc

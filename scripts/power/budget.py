@@ -87,9 +87,12 @@ def main():
     parser.add_argument("--planning", nargs="*", default=[], help="MACRO=MW, as the limits give them")
     parser.add_argument("--block", nargs="*", default=[], help="hardened block cell names")
     parser.add_argument("--label", default="", help="name of the run, for the tables' captions")
+    parser.add_argument("--clock-hz", type=float, default=CLOCK_HZ,
+                        help="the core clock of the run's grade (1.024e9 or 1.152e9), for the macros' clocked share")
     parser.add_argument("--csv", type=pathlib.Path)
     parser.add_argument("--rst", type=pathlib.Path)
     args = parser.parse_args()
+    clock_hz = args.clock_hz
 
     planning = {}
     for item in args.planning:
@@ -142,7 +145,7 @@ def main():
                 "macro": inst, "cell": cell, "clock_pins_mw": internal,
                 "planning_mw": planning[cell],
                 "use": {MACRO_PORTS[pin]: pins[pin][1] for pin in ports},
-                "clocked": {MACRO_CLOCKS[pin]: pins[pin][0] / (2 * CLOCK_HZ) for pin in clocks},
+                "clocked": {MACRO_CLOCKS[pin]: pins[pin][0] / (2 * clock_hz) for pin in clocks},
             })
         elif kind == "partition":
             by_class["partitions (their own runs)"] += internal + switching + leakage
