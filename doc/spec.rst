@@ -364,7 +364,7 @@ partition and 1.8% in the top.
      - domain
    * - ``core_clk``
      - ``core_clk``
-     - 976.5625 ps
+     - 976.5625 ps (1.024 GHz grade), 868 ps (1.152 GHz grade)
      - everything but the register port's host side
    * - ``host_clk``
      - ``host_clk``
@@ -380,12 +380,77 @@ partition and 1.8% in the top.
      - case analysis
    * - ``func``
      - ``constraints/LEVEL_func.sdc``
-     - 976.5625 ps and 10 ns
+     - the grade's core period and 10 ns
      - ``scan_en`` = 0
    * - ``shift``
      - ``constraints/LEVEL_shift.sdc``
      - both 10 ns
      - ``scan_en`` = 1
+
+Speed grade
+~~~~~~~~~~~
+
+The engine has two grades of one design: the same RTL, netlists and GDS, signed off at both
+core clocks. The layout is built at the faster one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core clock
+     - sign-off configurations
+     - power goal on the workload
+   * - 1.024 GHz
+     - 976.5625 ps
+     - ``lag_slice``, ``fundao_caf``
+     - 19.3 mW, 160.0 mW
+   * - 1.152 GHz (72 Msps at sixteen times)
+     - 868 ps
+     - ``lag_slice_1152``, ``fundao_caf_1152``
+     - 19.7 mW, 163.3 mW
+
+Each level has one functional SDC. ``CAF_GRADE`` (1024 by default, or 1152) picks the core
+period, and at the partition the port budgets of the grade (the floorplan document, Budgets of
+the 1.152 GHz grade). The top's port budgets (440 ps, 490 ps, 4.0 ns) are absolute and the same
+at both grades; the register port's crossings are bounded to one core period of the grade.
+Function, register map, record format, floorplans, pins, power grid, H-tree, scan chains and
+every other target are the same at both grades.
+
+Plan for 868 ps. Release 1.2, timed at 868 ps, missed setup by 85.8 ps in the partition and
+48.5 ps in the top (run record 22). Every miss was a carry network that synthesis had built as
+a ripple chain of majority cells because 976.6 ps left it time to: the butterfly's partial
+products and sums, the lane multipliers' final adders and the block sums, the peak tracker's
+compare, the corner turn's write peak, the merger's divider step and its threshold compare.
+The fixes, each at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (run record 22)
+     - cause
+     - fix
+   * - carry chains of both levels
+     - synthesis sized the carry networks for 976.6 ps
+     - synthesize for the grade's 868 ps (the flow reads the SDC with ``CAF_GRADE=1152``); the
+       synthesis program then builds wider carry networks where the time is short
+   * - the butterfly's clock skew (41.5 ps against the worst path)
+     - the gated branches of the butterfly against the register tree
+     - none beyond the tree's own balance; the path meets 868 ps with it (run record 23)
+   * - the result port's ``res_ready`` at placement
+     - 64 record enables with no buffer tree before the clock stage's repair
+     - setup repair at the top's placement, so that the placed figure that judges an idea
+       includes it
+   * - the sample port's ``smp_valid``
+     - hold buffers on its setup paths
+     - the hold study of run record 23
+   * - the replica hop's budgets
+     - 108.6 ps less on both sides would no longer cover the hop
+     - 420 ps and 500 ps at the 1.152 GHz grade (the floorplan document)
+
+No pipeline stage is added, so the cycles do not change: a pass is 1,024 cycles, the corner
+turn's ping-pong and the FFT's stage schedule keep their order, the surface readout and the
+merger take as many cycles as before, and a search takes 9,361 cycles on the workload at both
+grades, against 9,600. In time a search takes 9.14 us at 1.024 GHz and 8.13 us at 1.152 GHz.
 
 Units
 -----

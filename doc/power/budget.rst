@@ -56,3 +56,52 @@ clock does, become the largest class at 7.00 mW.
 .. include:: release_lag_slice.rst
 
 .. include:: release_fundao_caf.rst
+
+Speed grade
+-----------
+
+The 1.152 GHz grade's goals were set before its first routed run (the specification, Speed
+grade), from release 1.2's classes (run 19) and the change that the faster clock and the new
+synthesis bring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``lag_slice``, release 1.2 at 1.024 GHz
+     - predicted at 1.152 GHz
+     - why
+   * - macro clock pins
+     - 2.48 mW
+     - 2.79 mW
+     - the same accesses a cycle, 1.125 times the cycles a second
+   * - planning figures
+     - 7.00 mW
+     - 7.00 mW
+     - fixed figures of the limits, whatever the clock
+   * - clock network
+     - 1.22 mW
+     - 1.37 mW
+     - times 1.125
+   * - sequential
+     - 2.67 mW
+     - 3.00 mW
+     - times 1.125
+   * - combinational
+     - 2.19 mW
+     - 2.59 mW
+     - times 1.125, and 5% for the wider carry networks of the synthesis at 868 ps
+   * - leakage
+     - 0.80 mW
+     - 1.20 mW
+     - half as much again for more LVT and SLVT cells; the synthesis at 868 ps in fact kept the
+       partition's mix (15.6% LVT and 9.9% SLVT, against 15.2% and 9.6%), so this row was
+       pessimistic when it was written
+   * - total
+     - 16.37 mW
+     - 17.95 mW
+     - goal 19.7 mW, a tenth above
+
+The top was predicted alike: eight partitions at 17.95 mW and the top's own clock network,
+sequential and combinational classes (4.23 mW) times 1.125, 148.4 mW in all; goal 163.3 mW.
+The run that meets them, and the comparison by class, are in run record 23.
