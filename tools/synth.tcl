@@ -26,6 +26,11 @@ set rtl_options [list -top $top -unit_per_file]
 foreach box $boxes { lappend rtl_options -blackbox $box }
 read_rtl {*}$rtl_options {*}$sources
 
+# The SDC picks the speed grade from CAF_GRADE, and one it does not know would leave the design
+# without a clock (the SDC's error is only a warning here), so the grade is checked first.
+if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ni {"" 1024 1152}} {
+    error "CAF_GRADE is $::env(CAF_GRADE), neither 1024 nor 1152"
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates that the RTL instantiates stay, even where their enable is constant.
