@@ -34,6 +34,9 @@ CLOCKS_fundao_caf := core_clk host_clk
 # The layout is built once, at the faster of the two speed grades (the specification, Speed
 # grade), and signed off at both. Synthesis, layout stages and views read the SDCs with it.
 FLOW_GRADE := 1152
+ifeq ($(filter $(FLOW_GRADE),1024 1152),)
+$(error FLOW_GRADE is '$(FLOW_GRADE)', neither 1024 nor 1152)
+endif
 
 include tools/tools.mk
 
@@ -190,8 +193,10 @@ targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	python3 scripts/check_floorplan.py $(BUILD)/fundao_caf/place.def
 	python3 scripts/targets/slvt_share.py
 	python3 scripts/targets/hold_share.py
-	tools/flat_timing.sh --out $(BUILD)/targets/flat
-	tools/model_check.sh --out $(BUILD)/targets/model_check
+	tools/flat_timing.sh --grade 1024 --out $(BUILD)/targets/flat_1024
+	tools/flat_timing.sh --grade 1152 --out $(BUILD)/targets/flat_1152
+	CAF_GRADE=1024 tools/model_check.sh --out $(BUILD)/targets/model_check_1024
+	CAF_GRADE=1152 tools/model_check.sh --out $(BUILD)/targets/model_check_1152
 
 # the README's picture of the final top, at 0.4 um a pixel
 doc/images/fundao_caf.png: $(BUILD)/fundao_caf/final.odb flow/fundao_caf/images.tcl

@@ -11,11 +11,11 @@ if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ne ""} {
 switch -- $grade {
     1024 {
         set core_period 976.5625
-        array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600}
+        array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600 scan_in 560 scan_out 600}
     }
     1152 {
         set core_period 868
-        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492}
+        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
     }
     default {
         error "CAF_GRADE is $grade, neither 1024 nor 1152"
@@ -66,7 +66,7 @@ set_output_delay {*}$core -max $budget(out) [get_ports {srf_rdata* srf_rexp* pk_
 set_output_delay {*}$core -min 0 [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
 
 # scan
-set_input_delay {*}$core -max $budget(bc) [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max $budget(scan_in) [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max $budget(out) [get_ports scan_out*]
+set_output_delay {*}$core -max $budget(scan_out) [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -343,8 +343,10 @@ Budgets of the 1.152 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 868 ps the same layout serves both grades (the specification, Speed grade), so each budget
-is derived again: the period shrinks by 108.6 ps, and it is taken from the outside of every
-port but the replica pair, whose two budgets must still add up to cover the hop.
+is derived again. The period shrinks by 108.6 ps, and 108 ps of it are taken from the outside
+of the broadcast, the surface read port and the outputs to the merger. The replica pair keeps
+budgets that still add up to cover the hop, and the scan ports keep theirs, since the top's
+own scan budgets (440 ps at its ports) are absolute.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +355,7 @@ port but the replica pair, whose two budgets must still add up to cover the hop.
      - 1.024 GHz grade, max (ps)
      - 1.152 GHz grade, max (ps)
      - inside the partition at 868 ps (SS)
-   * - ``rst_n``, ``bc_*``, ``scan_en``, ``scan_in``
+   * - ``rst_n``, ``bc_*``
      - 560
      - 452
      - 386 ps, as at 1.024 GHz
@@ -369,12 +371,24 @@ port but the replica pair, whose two budgets must still add up to cover the hop.
      - 600
      - 492
      - 346 ps, as at 1.024 GHz
-   * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``, ``scan_out``
+   * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``
      - 600
      - 492
      - 346 ps, as at 1.024 GHz
+   * - ``scan_en``, ``scan_in`` (functional mode)
+     - 560
+     - 560
+     - 278 ps, from the port to the first flop's scan input
+   * - ``scan_out`` (functional mode)
+     - 600
+     - 600
+     - 238 ps, from the last flop of the chain
 
-Minimum delays and the shift mode's budgets do not change. The spine keeps 452 ps for the
+Minimum delays and the shift mode's budgets do not change. The scan ports pass through the top
+to its own ports, whose functional budget is 440 ps each way: with the partition's scan budgets
+cut by 108 ps, the top's wire between its port and a partition's would have had 12 ps
+(``scan_in``) and 52 ps (``scan_out``), so those two keep their 1.024 GHz values and the top 120
+and 160 ps, as before; inside the partition a scan path is one wire and a buffer. The spine keeps 452 ps for the
 broadcast's long wire; release 1.2's top, timed at 868 ps, reached every partition's
 broadcast pins with 299.5 ps to spare on the partition's timing model, and the partition used
 344 ps of its 386 (run record 22), so the outside needs about 200 ps of its 452.

@@ -57,17 +57,17 @@ output_ns = [0.0, 0.492]
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.452]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.452]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.492]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "scan_en"
