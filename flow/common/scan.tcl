@@ -64,7 +64,8 @@ proc swap_scan_flops {enable_port keep_out} {
 # Stitch the scan flops into one chain for each pair of ports, by place. The flops are
 # cut into vertical strips of equal count, one a chain; each chain runs north through the
 # west half of its strip and back south through the east half, in bands, so that it starts
-# and ends at the south edge where its ports are.
+# and ends at the south edge where its ports are. Within each half it visits one clock branch
+# after another (branch_serpentine).
 #
 # Flops clocked from the net named by last_clock all go to the end of the last chain. Shift runs
 # both clocks from one source, and the host clock's tree is some 250 ps shorter than the core's,
@@ -104,8 +105,8 @@ proc stitch_scan_chains {inputs outputs band keep_out {last_clock ""}} {
         set last [expr {($chain + 1) * $total / $count - 1}]
         set strip [lrange $flops $first $last]
         set half [expr {[llength $strip] / 2}]
-        set order [concat [serpentine [lrange $strip 0 $half-1] $band increasing] \
-                          [serpentine [lrange $strip $half end] $band decreasing]]
+        set order [concat [branch_serpentine [lrange $strip 0 $half-1] $band increasing] \
+                          [branch_serpentine [lrange $strip $half end] $band decreasing]]
         if {$chain == $count - 1 && [llength $late]} {
             set order [concat $order [serpentine $late $band increasing]]
             puts "scan: chain $chain ends with [llength $late] flops on $last_clock"
@@ -178,6 +179,36 @@ proc serpentine {flops band direction} {
             lappend order [lindex $item 1]
         }
         set east [expr {!$east}]
+    }
+    return $order
+}
+
+# Flops of a half strip, one clock branch after the other. A hop between two branches (two
+# clock gates' nets, or a gate's net and the ungated net) shares only the clock path above the
+# split, and its 5% OCV beyond the split made such hops fail hold at FF; a hop inside a branch
+# has its launch and capture on the same net. So the flops of each clock net are visited
+# together, in bands as before, and the nets in the order of their mean height, in the
+# direction of the half strip (run record 23).
+proc branch_serpentine {flops band direction} {
+    set branches [dict create]
+    foreach flop $flops {
+        dict lappend branches [clock_net_name [lindex $flop 2]] $flop
+    }
+    set keyed {}
+    dict for {net members} $branches {
+        set sum 0.0
+        foreach flop $members {
+            set sum [expr {$sum + [lindex $flop 1]}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $net]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    if {$direction eq "decreasing"} {
+        set keyed [lreverse $keyed]
+    }
+    set order {}
+    foreach item $keyed {
+        lappend order {*}[serpentine [dict get $branches [lindex $item 1]] $band $direction]
     }
     return $order
 }
