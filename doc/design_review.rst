@@ -251,3 +251,93 @@ edge; every gate's test enable is on ``scan_en``, so gated flops shift; each mem
 register loads in the one cycle after a read, the only edge at which the macro output moves; every
 enable is a reset register or a product that contains one, so it is known within three cycles of
 the partition reset, which the reset check now judges for every gated clock.
+
+Release 1.3
+-----------
+
+The 1.152 GHz grade's changes (synthesis and layout at 868 ps from one SDC a level with the grade
+as a variable, the partition's budgets of the new grade, setup repair at the top's placement,
+and the two new sign-off configurations) were reviewed against the reading of release 1.2 at
+868 ps (run record 22) and the plan in the specification's Speed grade section, by a reviewer
+with no part in the changes, before the release's layouts were signed off. The RTL is
+unchanged and no pipeline stage was added, so each of the cases below was worked to show that
+the change holds, with the signals, registers and cycles involved:
+
+* Latency against the schedule: synthesis keeps every register as written (register policy
+  ``keep``, no retiming), the register counts equal release 1.2's, and a search took 9,361
+  cycles on the workload at 0.868 and 0.9765625 ns in the reviewer's own simulations.
+* The FFT stage buffers' read and write order: no stage is added, and every distance between a
+  read and a write of a stage buffer is counted in cycles, not in time. The tightest is the
+  block-shift decision, which sees a stage's last write in the next cycle, as before.
+* The block floating-point exponent: every exponent register meets 868 ps at SS; the thinnest
+  is ``u_peak.peak_exp`` with +108.7 ps (layout 23c of run record 23, which the review read).
+* Clock gate enables: none moved. Each is still a register or a short function of registers of
+  its unit; at 868 ps the thinnest enable has +75.5 ps in the partition and +115.3 ps in the top
+  (layout 23c; +85.1 and +115.6 ps in the release's layout 23d).
+* Reset mid-pass and the first cycle after reset: recovery at 868 ps has +340.8 ps or more, the
+  partition's ``rst_n`` path +217 ps inside its 452 ps budget, and the bench's ``core_reset``
+  run passes at 0.868 ns from three seeds.
+* Scan: the shift mode runs at 10 ns in both grades and its constraints do not depend on the
+  grade; chain lengths and the lockup latch's window are unchanged. The reviewer did not trace
+  the chains of the new layout; ``make signoff`` does (run record 24).
+
+The faults found were in the hand-off, the documents, the constraints and the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The hand-off copied the SDCs with their grade variable: the budget table's reader could
+       not parse the grade block, and an integrator reading the SDC without ``CAF_GRADE`` would
+       get 976.5625 ps without a word. The floorplan document promised a table a grade.
+     - medium
+     - ``make handoff`` writes each grade's functional SDC with its period and budgets written
+       in, and each grade's budget table from it; the 1.024 GHz SDC equals release 1.2's.
+     - ``make handoff`` in ``make signoff`` (25 files, each Liberty view read back)
+   * - T2
+     - The specification's Speed grade section and run record 23, which the configurations and
+       the SDCs cite, were not yet committed when the review began.
+     - medium
+     - Both committed before the release's runs.
+     - review of the documents
+   * - T3
+     - An unknown ``CAF_GRADE`` makes the SDC raise an error that synthesis only warns about: the
+       netlist is built with no clock and the run ends well.
+     - low
+     - Synthesis stops on a ``CAF_GRADE`` other than 1024, 1152 or empty, and make on a
+       ``FLOW_GRADE`` other than 1024 or 1152; every sign-off mode names its grade.
+     - both seen to stop on 999 (run record 23)
+   * - T4
+     - With the partition's scan budgets cut by 108 ps, the top's own wire from its scan ports
+       (absolute 440 ps) to a partition's had 12 ps (``scan_in``) and 52 ps (``scan_out``) of
+       budget; the top's placed repair began at -91.5 ps on ``scan_out[6]``.
+     - low
+     - The partition's functional scan budgets keep their 1.024 GHz values (560 and 600 ps) at
+       the fast grade, which leaves the partition 278 and 238 ps for one wire and a buffer.
+     - run 23d (the placed top's repair begins on ``res_ready``), sign-off of both grades
+   * - T5
+     - ``make targets`` ran flat timing and the model check at 1.024 GHz only, and the power
+       tables took 1.024 GHz for the macros' clocked share.
+     - low
+     - Both grades in ``make targets`` and ``make signoff``; the power script takes the grade's
+       clock.
+     - ``make signoff`` (run record 24)
+   * - T6
+     - The top's placement repair rebuilds logic cones, so the proof of the synthesized netlist
+       against the RTL (``make equiv-fundao_caf``) does not cover the routed netlist's logic.
+     - low
+     - None in the flow: the routed netlist is proved equal to the synthesized one by sign-off's
+       ``equiv`` check and checked against the RTL by its ``rtl`` check and gate-level bench.
+     - sign-off's ``equiv``, ``rtl`` and ``gatesim`` at both grades
+   * - T7
+     - The floorplan document said 108.6 ps where the budgets drop by 108 ps; the DFT document
+       named the lockup hop of an older placement.
+     - low
+     - Corrected.
+     - review of the documents

@@ -3,8 +3,10 @@ fundao-caf scan and reset checks
 
 All but nine flops of fundao-caf are on one of 20 scan chains. Placement swaps each plain
 ``DFFHQN`` for the ``SDFH`` of the same size and threshold after the floorplan, and stitches the
-scan flops into chains by location after a first global placement. In the top the stitch also
-puts a lockup latch where the last chain changes clock. Each partition holds two chains and the
+scan flops into chains by location after a first global placement; within each half of a
+chain's strip it visits the flops of one clock net after another, so that few hops cross
+between clock branches (release 1.3, run record 23). In the top the stitch also puts a lockup
+latch where the last chain changes clock. Each partition holds two chains and the
 top four (fundao-caf interface, Scan). ASAP7's ``SDFH`` has only a
 ``QN`` output, so every flop inverts the bit it shifts, and a chain of odd length returns the
 complement of what went in.
@@ -67,8 +69,8 @@ than the core's, so a hop from a host flop to a core flop would fail hold by som
 hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
 end of chain 19, which is why that chain is longer than the other three, and ``scan_out[19]`` is
 timed against ``host_clk``. The top's chains then change clock once, in chain 19, from core to
-host. On the current placement that hop runs from ``u_merger.u_buffer.entry[541]`` to
-``u_regs.reg_rdata[4]``.
+host. On the current placement (release 1.3) that hop runs from
+``u_merger.u_buffer.g_entry[6].word[25]`` to ``u_regs.reg_rdata[11]``.
 
 The shift constraints time both clocks as one tester source, so sign-off times that hop for setup
 and hold like any other path. A lockup latch on the hop lets the two clocks stray from each other
