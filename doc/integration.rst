@@ -2,11 +2,11 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 1.2, which adds clock gating at both
-levels and carries release 1.1's change in the RTL, so the views of both levels come from the
-flow's own layouts. Figures that were measured on release 1.1's layout and have not been taken
-again are marked as release 1.1's. Releases 1.0 and 1.1 are rebuilt from their tags, v1.0
-(commit 618fac1) and v1.1 (commit 2d6a6cf).
+partition ``lag_slice``. These notes describe release 1.3, which adds a 1.152 GHz speed grade
+(core clock 868 ps) to the 1.024 GHz one (976.5625 ps): one layout, netlist and GDS, signed off
+at both clocks, with a functional SDC for each grade. The layout is built at the faster clock.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their tags, v1.0 (commit 618fac1), v1.1 (commit
+2d6a6cf) and v1.2 (commit f6f2936).
 
 These notes are for the team that places the block on the chip. The ports, registers and
 protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)
@@ -57,9 +57,11 @@ sign-off command's own SS and FF extractions of the top are identical files too.
      - ``fundao_caf/fundao_caf_nominal.spef``
      - ``make final-fundao_caf``
      - one extraction, for SS and FF
-   * - top constraints, functional and shift mode
-     - ``fundao_caf/fundao_caf_func.sdc``, ``fundao_caf/fundao_caf_shift.sdc``
-     - committed (``constraints/``)
+   * - top constraints: functional mode, one file a grade, and shift mode
+     - ``fundao_caf/fundao_caf_func_1024.sdc``, ``fundao_caf/fundao_caf_func_1152.sdc``,
+       ``fundao_caf/fundao_caf_shift.sdc``
+     - ``make handoff``, from ``constraints/`` with the grade's period written in; the shift
+       file as committed
      - all corners
    * - H-tree tap report
      - ``fundao_caf/htree.rpt``
@@ -82,20 +84,31 @@ sign-off command's own SS and FF extractions of the top are identical files too.
      - ``lag_slice/lag_slice_nominal.spef``
      - ``make final-lag_slice``
      - one extraction, for SS and FF
-   * - partition constraints, functional and shift mode
-     - ``lag_slice/lag_slice_func.sdc``, ``lag_slice/lag_slice_shift.sdc``
-     - committed (``constraints/``)
+   * - partition constraints: functional mode, one file a grade, and shift mode
+     - ``lag_slice/lag_slice_func_1024.sdc``, ``lag_slice/lag_slice_func_1152.sdc``,
+       ``lag_slice/lag_slice_shift.sdc``
+     - ``make handoff``, from ``constraints/`` with the grade's period and budgets written in;
+       the shift file as committed
      - all corners
    * - partition pin order: pin, edge, layer and offset along the edge
      - ``lag_slice/lag_slice_pins.csv``
      - committed (``doc/generated/``), rewritten by ``make handoff`` from the final layout
      - final layout
-   * - partition port budgets: port, mode, input or output delay, min and max, clock
-     - ``lag_slice/lag_slice_port_budgets.csv``
-     - committed (``doc/generated/``), rewritten by ``make handoff`` from both SDC files
+   * - partition port budgets, one table a grade: port, mode, input or output delay, min and
+       max, clock
+     - ``lag_slice/lag_slice_port_budgets_1024.csv``, ``lag_slice/lag_slice_port_budgets_1152.csv``
+     - committed (``doc/generated/``), rewritten by ``make handoff`` from each grade's SDC
      - all corners
 
 A few things to know when using them:
+
+* One set of views serves both grades. The timing models' arcs do not depend on the clock's
+  period; only the functional SDCs and the partition's budget tables differ. The committed SDCs
+  in ``constraints/`` pick the grade from the environment variable ``CAF_GRADE`` (1024 when it
+  is unset); the hand-off files have it written in, so they need no variable. What differs
+  between the grades: the core period, the partition's functional budgets of the broadcast
+  (560 and 452 ps), the replica output (600 and 500 ps), the surface read port and the outputs to
+  the merger (600 and 492 ps), and the register port's crossing bounds (one core period).
 
 * The constraints take their port budgets from the mean clock arrival at the level's registers
   through ``at_mean_arrival``, which they source from the sign-off command's helper
@@ -129,19 +142,19 @@ of the register port.
      - SS
      - FF
    * - mean arrival at the partitions' clock pins (late)
-     - 232.6 ps
-     - 112.6 ps
+     - 240.0 ps
+     - 116.5 ps
    * - tap-to-tap skew
-     - 7.6 ps
-     - 5.0 ps
+     - 9.3 ps
+     - 7.5 ps
    * - insertion from the port to the latest register or macro clock pin
-     - 464.6 ps
-     - 245.4 ps
+     - 510.7 ps
+     - 273.0 ps
    * - skew over every register and macro clock pin of the engine
-     - 61.2 ps
-     - 38.7 ps
+     - 42.9 ps
+     - 28.6 ps
 
-These are the flow's extraction of the layouts of commit 60b5e64, from the tap report and the
+These are the flow's extraction of the layouts of run 23d (commit daec406), the same at both grades, from the tap report and the
 flat timing script, and they count from the port through a ``BUFx4_ASAP7_75t_R`` driver. The
 chip's clock tree must deliver ``core_clk`` to the port with a slew like that driver's. A
 slower edge moves the insertion, and the port budgets below move with it.
@@ -195,7 +208,8 @@ The budgets are those that the sign-off runs judged. The minimum delay is 0 ps o
      - 440 ps, 440 ps
      - 5.0 ns, 5.0 ns
 
-In ``func`` both clocks run at their own periods (976.5625 ps and 10 ns) and ``scan_en`` is 0.
+In ``func`` both clocks run at their own periods (the grade's core period, 976.5625 or 868 ps,
+and 10 ns) and ``scan_en`` is 0. The top's port budgets are the same at both grades.
 In ``shift`` both run at 10 ns from one source and ``scan_en`` is 1. The budgets count from the mean clock arrival
 at the top's registers, which the top's tree lands at the partitions' mean, so they hold for the
 engine flat as well (doc/signoff_scripts.rst, Port budgets and the two means). The constraints
@@ -209,13 +223,12 @@ grid each, the VSS grid offset by 20 um in both directions (doc/top_floorplan.rs
 The partitions bring VDD and VSS out as M5 straps, which the top joins from above. The static
 drop limit of 2.5% a rail is shared as 0.7% inside a partition and 1.8% in the top.
 
-The sign-off run of the whole engine with its clock gates (run record 19) drew 135.2 mW at
-0.70 V, so 0.19 A a rail, about 3.9 mA a bump on average. The largest current in one segment of
-the grid was 2.0 mA on VDD and 2.2 mA on VSS, and the worst static drop 0.58% on VDD and 0.53% on
-VSS. Release 1.0 drew 351 mW, with 1.52% and 1.38% of drop. The gates cut the power of the
-macros' clocks, so a workload that uses the memories in more cycles than the bench's draws more,
-up to about release 1.0's figure. These rest on the fake SRAMs' own Liberty power and the
-planning figures of the memories, so they are estimates.
+The sign-off runs of the whole engine (run record 24) drew 135.5 mW at 1.024 GHz and 143.6 mW at 1.152 GHz, at 0.70 V, so 0.19 and 0.21 A a rail, about 3.9 and 4.1 mA a bump on average. The worst static drop was 0.58% on VDD and 0.53% on VSS at 1.024 GHz, and 0.62% and 0.56% at 1.152 GHz. Release 1.2 drew
+135.2 mW at 1.024 GHz with 0.58% and 0.53% of drop, and release 1.0 351 mW with 1.52% and
+1.38%. The gates cut the power of the macros' clocks, so a workload that uses the memories in
+more cycles than the bench's draws more, up to about release 1.0's figure at 1.024 GHz and
+1.125 times its dynamic part at 1.152 GHz. These rest on the fake SRAMs' own Liberty power and
+the planning figures of the memories, so they are estimates.
 
 Scan
 ----
@@ -233,7 +246,8 @@ Chain 19 ends with the register port's host-clock flops, so it changes clock onc
 ``core_clk`` to ``host_clk``. The top's scan insertion puts a lockup latch on that hop, and
 ``scan_out[19]`` is timed against ``host_clk``. The chip must shift both clocks from one source,
 or from phase-locked sources at a fixed offset, with ``host_clk`` between 4.2 ns before and
-5.2 ns after ``core_clk`` at the pins (SS and FF, 50% duty). Release 1.1's layout allowed 4.3 ns
+5.2 ns after ``core_clk`` at the pins (SS and FF, 50% duty), at both grades, since shift runs
+at 10 ns in both. Release 1.1's layout allowed 4.3 ns
 before and 5.2 ns after. The chip must also strobe ``scan_out[19]`` against ``host_clk``
 (fundao-caf scan and reset checks, Lockup latch).
 
@@ -244,7 +258,7 @@ Known limits
   constraints give them twice the derate of the cells (10%), and their power in the drop
   analysis is an estimate.
 * The sign-off command runs the rule deck on a sample of windows rather than on the whole die:
-  36 of the partition's 100 and 173 of the top's 861 in the run on commit f819cbb. The windows it
+  36 of the partition's 100 and 173 of the top's 861 in the runs of run record 24. The windows it
   did not draw were not checked. Markers of the rules that the kit's own stock blocks break too
   (16 rules at the top) are counted there but not judged.
 * The fake SRAMs have no layout. Their cells in both GDS files are empty, and the deck takes them
@@ -253,12 +267,19 @@ Known limits
   ATPG were not run.
 * ``LANES`` = 3 is not built. Every view is for ``LANES`` = 4.
 * The top's timing models leave out the exceptions between the two clocks (see above).
+* At the register port's inputs the top's timing model is up to 6.3 ps pessimistic on setup and
+  5.1 ps optimistic on hold against the flat design (``reg_wdata[21]``, SS), beyond the project's
+  5 ps tolerance: the model lumps the 100 um of wire between each south-edge pin and its first
+  buffer. Leave that much hold margin at the register port when timing with the model.
+* The H-tree's east half reaches its partitions 7 to 9 ps after the west half (tap skew 9.3 ps
+  at SS).
 
 What integration must check again
 ---------------------------------
 
 * The port budgets against the neighbours as placed, with the chip's clock tree in front of
-  ``core_clk`` and ``host_clk``, and the slew at the clock ports.
+  ``core_clk`` and ``host_clk``, and the slew at the clock ports, with the SDC of the grade the
+  chip runs at.
 * Static and dynamic drop with the chip's package and bump currents, and electromigration at the
   bumps, since the figures above take ideal bumps.
 * The rule deck over the whole die, in the chip's context, including the bumps and the seal.

@@ -1,6 +1,157 @@
 fundao-caf release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.152 GHz speed grade (core clock 868 ps) to the 1.024 GHz one. The same
+RTL, netlists and GDS are signed off at both clocks; the layout is built at the faster one.
+Function, the programming model (``ID`` stays 0xCAF0_0204), outlines, floorplans, macro places,
+pins and pin order, the power grid, the H-tree and the 20 scan chains are release 1.2's.
+
+* Constraints: one functional SDC a level, in which ``CAF_GRADE`` (1024 by default, or 1152)
+  picks the core period and, at the partition, the port budgets of the grade. The top's port
+  budgets are absolute and the same at both grades; the register port's crossings are bounded
+  to one core period of the grade. The fast grade's partition budgets are derived in the
+  floorplan document (Budgets of the 1.152 GHz grade).
+* Sign-off: ``signoff/lag_slice_1152.toml`` and ``signoff/fundao_caf_1152.toml`` judge the same
+  netlists and GDS at 868 ps, with the locked limits of that grade, design descriptions whose
+  core clock is 0.868 ns (so the bench, its gate-level runs and the power workload run at that
+  period), and power goals set before the first routed run (19.7 and 163.3 mW). The 1.024 GHz
+  configurations keep release 1.2's goals (19.3 and 160.0 mW).
+* Synthesis and layout read the SDCs at 868 ps. Release 1.2, timed at 868 ps, missed by 85.8 ps
+  (run record 22): its carry networks were ripple chains that synthesis built for 976.6 ps.
+  Synthesized for 868 ps, the same RTL meets it with no pipeline change.
+* Layout: the top's placement repairs setup before the clock tree, and the scan chains visit
+  one clock branch after another, which took the top's hold buffers from 4.22% of its cell area
+  (release 1.2) to 1.37% (run record 23).
+* Checks: flat timing, the model check, the four-state reset check, the clock gate check and the
+  four-state bench take the grade; ``make signoff`` runs all four configurations and those checks
+  at both grades, and ``make test`` the fast grade's early checks and its bench at 0.868 ns.
+* Hand-off: a functional SDC for each grade with its period and budgets written in, and the
+  partition's port budget table of each grade. Timing views, netlists, parasitics and GDS are
+  one set for both grades.
+
+All four configurations gave ``SIGNOFF PASS`` on run 23d's layouts (run record 23 and ``runs/signoff.csv``); the release run from a clean checkout is run record 24.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2 at 1.024 GHz (run records 19 and 21) against release 1.3 at both clocks (run 23d,
+run record 24). Sign-off figures unless noted; the flat, insertion, skew, SLVT and hold-buffer
+figures are the project's scripts on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2, 1.024 GHz
+     - 1.3, 1.024 GHz
+     - 1.3, 1.152 GHz
+   * - partition setup WNS, TNS (SS)
+     - +27.9 ps, 0
+     - +41.8 ps, 0
+     - +36.2 ps, 0
+   * - partition hold, SS and FF
+     - +28.5 and +9.6 ps
+     - +27.0 and +9.5 ps
+     - +27.0 and +9.5 ps
+   * - top setup WNS, TNS (SS), through the partitions' views
+     - +69.4 ps, 0
+     - +156.7 ps, 0
+     - +48.2 ps, 0
+   * - top hold, SS and FF
+     - +34.9 and +12.0 ps
+     - +33.3 and +11.1 ps
+     - +33.3 and +11.1 ps
+   * - flat setup WNS, TNS; hold SS and FF (flow's extraction)
+     - +22.8 ps, 0; +28.6 and +9.8 ps
+     - +141.3 ps, 0; +27.3 and +9.6 ps
+     - +32.8 ps, 0; +27.3 and +9.6 ps
+   * - cells, partition and top (final, without taps and fill)
+     - 18,619 and 20,568
+     - 18,800 and 19,162
+     - the same
+   * - cell area, partition and top (sign-off)
+     - 2,703.5 and 3,086.4 um2
+     - 2,709.4 and 2,973.4 um2
+     - the same
+   * - SLVT share, flat (partition, top)
+     - 8.74% (9.32%, 4.54%)
+     - 11.49% (12.22%, 5.74%)
+     - the same
+   * - hold buffers, share of cell area, partition and top
+     - 3.47% and 4.22%
+     - 2.77% and 1.37%
+     - the same
+   * - insertion, root to the latest clock pin, SS and FF
+     - 491.9 and 274.9 ps
+     - 510.7 and 273.0 ps
+     - the same
+   * - core-domain skew, SS and FF
+     - 32.7 and 32.9 ps
+     - 42.9 and 28.6 ps
+     - the same
+   * - H-tree tap-to-tap skew, SS and FF
+     - 1.9 and 1.8 ps
+     - 9.3 and 7.5 ps
+     - the same
+   * - power, partition (macro clock pins, planning figures, clock network, sequential,
+       combinational, leakage)
+     - 16.37 mW (2.48, 7.00, 1.22, 2.67, 2.19, 0.80)
+     - 16.41 mW (2.48, 7.00, 1.24, 2.68, 2.20, 0.80)
+     - 17.37 mW (2.74, 7.00, 1.39, 3.00, 2.43, 0.80)
+   * - power, engine (partitions, clock network, sequential, combinational, leakage)
+     - 135.22 mW (130.96, 1.36, 2.29, 0.58, 0.03)
+     - 135.48 mW (131.31, 1.29, 2.30, 0.55, 0.04)
+     - 143.62 mW (138.94, 1.45, 2.59, 0.61, 0.04)
+   * - static IR drop, partition and top
+     - 0.16% and 0.58%
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` gives release 1.3's views in ``build/handoff/``, as release 1.2's (below),
+except for the constraints and budget tables, which come one a grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files in ``build/handoff/``
+   * - top functional constraints, one a grade, with the period written in
+     - ``fundao_caf/fundao_caf_func_1024.sdc``, ``fundao_caf/fundao_caf_func_1152.sdc``
+   * - top shift constraints, both grades
+     - ``fundao_caf/fundao_caf_shift.sdc``
+   * - partition functional constraints, one a grade, with period and budgets written in
+     - ``lag_slice/lag_slice_func_1024.sdc``, ``lag_slice/lag_slice_func_1152.sdc``
+   * - partition shift constraints, both grades
+     - ``lag_slice/lag_slice_shift.sdc``
+   * - partition port budgets, one a grade
+     - ``lag_slice/lag_slice_port_budgets_1024.csv``, ``lag_slice/lag_slice_port_budgets_1152.csv``
+
+What differs between the grades: the core clock's period, the partition's functional budgets of
+the broadcast (560 and 452 ps), the replica output (600 and 500 ps), the surface read port and
+the outputs to the merger (600 and 492 ps), and the register port's crossing bounds (976.5625 and
+868 ps). Everything else, the timing models included, is one set: a Liberty model's arcs do not
+depend on the clock's period.
+
+Skipped, sampled or estimated in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.2 below still holds, and in addition:
+
+* The top's hand-off timing model misses the model check's 5 ps tolerance at one register port
+  input at both grades: 6.3 ps pessimistic on setup and 5.1 ps optimistic on hold at
+  ``reg_wdata[21]`` (SS), since the model lumps the 100 um of wire between the south-edge pin and
+  its first buffer. The check fails in ``make signoff``, and this is its listed miss.
+* The H-tree's east half comes 7 to 9 ps after its west half (tap skew 9.3 ps, limit 20 ps); the
+  longer east route was not traced.
+* Both grades' power rests on the fake memories' typical-only models and the planning figures,
+  as before.
+
 Release 1.2
 -----------
 

@@ -87,7 +87,9 @@ sessions at once with one thread each. A session reads the corner's Liberty file
 or ``FAST_LIBS`` of the Makefile, which the script asks make for when they are not in the
 environment), the partition's and the top's final netlists, and links ``fundao_caf``. It then
 reads the top's parasitics and the partition's once for each instance with
-``read_spef -path u_sliceN``, and the mode's SDC. Fillers and taps are taken out of run-time copies
+``read_spef -path u_sliceN``, and the mode's SDC at the grade that ``--grade`` names (1024 by
+default, or 1152; it sets ``CAF_GRADE`` for the session, and the report's first line names
+it). Fillers and taps are taken out of run-time copies
 of the netlists, since they have no pins and only slow the link. The script stops with exit 2
 unless all eight partitions are found and every driver has parasitics.
 
@@ -280,7 +282,8 @@ the flat design. It runs four sessions, the model and the flat design at SS and 
 session links a wrapper that holds one ``fundao_caf`` cell from ``build/handoff``'s model of
 that corner. The flat session loads both levels as the flat timing script does. Both read the
 same plain constraints and not the project's SDC, whose budgets count from registers that a
-model does not have: clocks on the ports (976.5625 ps and 10 ns, propagated), 30 ps of setup
+model does not have: clocks on the ports (the grade's core period from ``CAF_GRADE``, 976.5625 or
+868 ps, and 10 ns, propagated), 30 ps of setup
 and 10 ps of hold uncertainty, ``scan_en`` held at 0, the 5% derates (and 10% on the flat
 design's fake SRAMs; the model session applies the derates itself, since the model's arcs are
 written without them), a ``BUFx4_ASAP7_75t_R`` on every input, 5 fF on every output, and port
@@ -295,12 +298,15 @@ port beyond it fails (exit 1), and a missing, repeated or unreadable row or a po
 session times stops the run (exit 2). ``reg_addr[1:0]`` are read by nothing, so neither session
 times them.
 
-On the hand-off views of the layouts of commit 60b5e64 every row agrees within 3.0 ps at both
-corners. The ``smp_*`` and ``res_*`` rows agree within 2 ps. The register port differs by up to
-3.0 ps (3.3 ps on its worst port), because its ports and ``host_clk`` have 13 to 19 fF of
-wire ahead of their first buffer, which the model gives the port's driver as a lumped load
-(on the layouts of commit 1a1c31c, 23.8 against 20.6 ps of driver delay on ``host_clk``). On hold the model is 2.5 to 3 ps
-optimistic at the register port.
+On the hand-off views of release 1.3's layouts (run 23d) every row agrees within 3.1 ps at both
+corners and both grades, and the ``smp_*`` and ``res_*`` ports within 2 ps. One port of the
+register port does not agree within the tolerance, so the check fails at both grades:
+``reg_wdata[21]`` is 6.3 ps pessimistic on setup and 5.1 ps optimistic on hold at SS (other
+register port inputs 1.7 to 4.1 ps). The register port's ports and ``host_clk`` have 13 to 19 fF
+of wire ahead of their first buffer, which the model gives the port's driver as a lumped load
+(on ``reg_wdata[21]``, 27.7 ps of driver delay in the model against 21.3 ps of driver and
+14.9 ps of wire flat). On release 1.2's views the same ports differed by up to 4.4 ps, and on
+the layouts of commit 60b5e64 by 3.3 ps.
 
 Seen to fail
 ------------

@@ -57,3 +57,9 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 19e,fundao_caf,signoff,69.4,0,12.0,0,0,3086.4,"gated top (42 gates): SIGNOFF PASS 29, power 135.22 mW (goal 160.0), figures recorded; flat +22.8/+9.8 ps"
 20a,both,test,,,,,,,"surviving mutants of sign-off's draws: five killed by new make test steps (FFT schedule checker, fft_abort run, FFT unit bench), one unobservable; make test 31 steps in 615 s"
 21a,both,signoff,69.4,0,12.0,0,0,3086.4,"release: make signoff --release from a clean clone at f6f2936, lag_slice 29 and fundao_caf 30 SIGNOFF PASS, every own script passes, 1,751 s; tagged v1.2"
+22a,lag_slice,final,-85.8,-8428.5,9.9,,,2754.0,"release 1.2's partition read at 0.868 ns (flow extraction): 248 endpoints below zero, ripple carry chains from synthesis at 976.6 ps"
+22b,fundao_caf,final,-48.5,-1073.5,,,,3086.4,"release 1.2's top read at 0.868 ns: merger divider, threshold compare, sample port (hold buffers on setup paths); flat -85.8 ps"
+23a,both,final,24.2,0,9.7,0,,,"synthesis and layout at 0.868 ns: partition placed -12.9, routed +25.6; top placed -66.9 (no setup repair at placement), routed +24.2; hold buffers 3.15%/3.15%"
+23b,fundao_caf,final,29.4,0,8.0,0,,,"setup repair at the top's placement: placed +39.8, routed +29.4; flat +25.6/+8.0 ps; insertion 512.9, skew 50.6 ps"
+23c,both,final,36.1,0,10.4,0,,,"replica budgets 420/500 ps: partition +21.7 placed, +37.5 routed; top -2.7 placed (scan pass-through -91.5 before repair), +36.1 routed; hold buffers 3.35%/3.46%; tops signed off at both grades (29 checks each)"
+23d,both,final,32.8,0,9.6,0,,,"scan budgets kept at 560/600 ps, chains stitched by clock branch: partition +24.8 placed, +32.8 routed; top +46.0 placed, +36.7 routed; hold buffers 2.77%/1.37%; flat +32.8/+9.6 ps"

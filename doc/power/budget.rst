@@ -105,3 +105,67 @@ synthesis bring:
 The top was predicted alike: eight partitions at 17.95 mW and the top's own clock network,
 sequential and combinational classes (4.23 mW) times 1.125, 148.4 mW in all; goal 163.3 mW.
 The run that meets them, and the comparison by class, are in run record 23.
+
+Measured on the release's layouts (run 23d, run record 24), by class against the prediction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, ``lag_slice``
+     - predicted at 1.152 GHz
+     - measured at 1.152 GHz
+     - measured at 1.024 GHz
+     - the difference
+   * - macro clock pins
+     - 2.79 mW
+     - 2.74 mW
+     - 2.48 mW
+     - 1.104 times the 1.024 GHz figure, not 1.125: the macros' clocks are gated to their
+       accesses, whose number is the same at both grades, and the workload run takes 14.08 us
+       at 1.152 GHz against 15.54 us, 1.104 times less, since its register accesses on the
+       10 ns host clock take the same time at both grades
+   * - planning figures
+     - 7.00 mW
+     - 7.00 mW
+     - 7.00 mW
+     - none
+   * - clock network
+     - 1.37 mW
+     - 1.39 mW
+     - 1.24 mW
+     - as predicted
+   * - sequential
+     - 3.00 mW
+     - 3.00 mW
+     - 2.68 mW
+     - as predicted
+   * - combinational
+     - 2.59 mW
+     - 2.43 mW
+     - 2.20 mW
+     - the wider carry networks cost no power: 1.105 times the 1.024 GHz figure of the same
+       netlist, and about as much as release 1.2's (2.19 mW)
+   * - leakage
+     - 1.20 mW
+     - 0.80 mW
+     - 0.80 mW
+     - the threshold mix did not change (see above), so neither did leakage
+   * - total
+     - 17.95 mW
+     - 17.37 mW
+     - 16.41 mW
+     - 0.58 mW under the prediction, 2.3 mW under the goal of 19.7 mW
+
+The engine at 1.152 GHz drew 143.62 mW against its predicted 148.4 mW and its goal of 163.3 mW:
+eight partitions at their own run's 17.37 mW (138.94 mW against 143.6 predicted), and the top's
+own clock network (1.45 mW), sequential (2.59 mW), combinational (0.61 mW) and leakage
+(0.04 mW) classes, 4.68 mW against 4.79 mW predicted. At 1.024 GHz it drew 135.48 mW against
+release 1.2's 135.22 mW (goal 160.0 mW).
+
+.. include:: release13_fundao_caf_1152.rst
+
+.. include:: release13_fundao_caf_1024.rst
+
+.. include:: release13_lag_slice_1152.rst
+
+.. include:: release13_lag_slice_1024.rst
