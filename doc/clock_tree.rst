@@ -243,8 +243,8 @@ Release 1.2's routed top had 1.9 ps of tap-to-tap skew at SS. Release 1.3's (run
 at SS and 7.5 ps at FF: the east half's taps come 7 to 9 ps after the west half's (208.8 to 211.1
 ps early in the west, 215.2 to 216.9 ps in the east, at SS), with the same cells in the same
 places. The router gave the east level-2 net ``clk_htree_l2_east`` 25.9 fF of wire and pins,
-against 23.2 fF for the west one and 23.2 fF in release 1.2 (run record 23). Why it took the
-longer route was not traced.
+against 23.2 fF for the west one and 23.2 fF in release 1.2, with 6.7 um of M5 jogs against
+0.9 um (run record 23). Why the router jogged there was not traced.
 
 To see the report fail, a copy of the final DEF was given a 300 um detour on ``clk_htree_tap0``
 (north on M7 over ``u_slice0``, then east on M6). The taps of column 0 then come 26.8 ps late

@@ -32,7 +32,11 @@ pins and pin order, the power grid, the H-tree and the 20 scan chains are releas
   partition's port budget table of each grade. Timing views, netlists, parasitics and GDS are
   one set for both grades.
 
-All four configurations gave ``SIGNOFF PASS`` on run 23d's layouts (run record 23 and ``runs/signoff.csv``); the release run from a clean checkout is run record 24.
+Release 1.3 is commit 8a477b2 (tag ``v1.3``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
+checks each) and on ``fundao_caf`` and ``fundao_caf_1152`` (30 each), with both grades' power
+goals, in 3,565 s; every own script passed at both grades but the model check, whose miss is
+listed below (run record 24).
 
 Before and after
 ~~~~~~~~~~~~~~~~

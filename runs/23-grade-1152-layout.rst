@@ -42,6 +42,10 @@ flow's own (flow extraction) unless sign-off is named; flat figures are
      - +32.8, +27.3 / +9.6; 510.7, 42.9 ps
      - 2.77% / 1.37%
 
+The fast grade's power goals (19.7 and 163.3 mW) were written into the configurations while
+23a's partition was being routed, and committed (7d604c5) before any routed figure of it was
+read; the first routed database of the grade existed by then.
+
 23a: the new synthesis closed every group of run record 22's work list at the partition's
 placement (-12.9 ps on two butterfly sum bits, inside 5%). The top's placement was 66.9 ps
 short, on ``res_ready`` into the output stage's 64 record enables, which the placement stage did
@@ -209,8 +213,9 @@ The H-tree
 Tap-to-tap skew rose from 1.9 ps (release 1.2) to 8.4 ps (23a), 8.6 ps (23c) and 9.3 ps (23d)
 at SS, inside the 20 ps limit. The east half's taps come 7 to 9 ps after the west half's: the
 router gave the east level-2 net (``clk_htree_l2_east``) 25.9 fF of wire and pin capacitance,
-against 23.2 fF for the west one and 23.2 fF in release 1.2. The trunk's cells and places are
-unchanged. The cause of the longer route was not traced.
+against 23.2 fF for the west one and 23.2 fF in release 1.2. In the DEF the east net has 6.7 um
+of M5 jogs beside its 99.8 um on M6, against 0.9 um on the west one and 0.1 um on both in release
+1.2. The trunk's cells and places are unchanged. Why the router jogged there was not traced.
 
 Other checks on 23d
 -------------------

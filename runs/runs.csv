@@ -63,3 +63,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 23b,fundao_caf,final,29.4,0,8.0,0,,,"setup repair at the top's placement: placed +39.8, routed +29.4; flat +25.6/+8.0 ps; insertion 512.9, skew 50.6 ps"
 23c,both,final,36.1,0,10.4,0,,,"replica budgets 420/500 ps: partition +21.7 placed, +37.5 routed; top -2.7 placed (scan pass-through -91.5 before repair), +36.1 routed; hold buffers 3.35%/3.46%; tops signed off at both grades (29 checks each)"
 23d,both,final,32.8,0,9.6,0,,,"scan budgets kept at 560/600 ps, chains stitched by clock branch: partition +24.8 placed, +32.8 routed; top +46.0 placed, +36.7 routed; hold buffers 2.77%/1.37%; flat +32.8/+9.6 ps"
+24a,both,signoff,48.2,0,9.5,0,0,2973.4,"release: make signoff --release from a clean clone at 8a477b2, lag_slice and lag_slice_1152 29, fundao_caf and fundao_caf_1152 30 SIGNOFF PASS; own scripts pass at both grades but the model check (reg_wdata[21], 6.3/5.1 ps against 5 ps); 3,565 s; tagged v1.3"
+24b,both,test,,,,,,,"make test under .ci/run with an empty HOME at 8a477b2: 36 steps pass in about 12 minutes"

@@ -12,15 +12,18 @@ front end). The layout is built at the faster clock.
 
 ![The routed top: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.3.** All four sign-off configurations give `SIGNOFF PASS` on the one layout of run
-23d, with the power goals of each grade, and the project's own checks pass at both grades but
-for the listed miss of the model check (see Open). The release run from a clean checkout is run
-record 24.
+**Release 1.3 is commit 8a477b2 (tag `v1.3`), and it is signed off at both grades.** `make
+signoff` from a clean checkout of that commit, with an empty `build/` and
+`SIGNOFF_ARGS=--release`, gave `SIGNOFF PASS` on all four configurations with the power goals of
+each grade, the release bars included, in 3,565 s (run record 24). Every own script passed on
+the layout it judges at both grades, but for the model check's listed miss (see Open). The
+commits after it change only `README.md`, `doc/` and `runs/`. Nothing is open on
+`signoff/pending`.
 
-| grade | core clock | sign-off configurations | verdicts (record runs on run 23d) |
+| grade | core clock | sign-off configurations | verdicts (run record 24) |
 |---|---|---|---|
-| 1.024 GHz | 976.5625 ps | `signoff/lag_slice.toml`, `signoff/fundao_caf.toml` | `lag_slice` PASS (28 checks), `fundao_caf` PASS (29) |
-| 1.152 GHz | 868 ps | `signoff/lag_slice_1152.toml`, `signoff/fundao_caf_1152.toml` | `lag_slice_1152` PASS (28), `fundao_caf_1152` PASS (29) |
+| 1.024 GHz | 976.5625 ps | `signoff/lag_slice.toml`, `signoff/fundao_caf.toml` | `lag_slice` SIGNOFF PASS (29 checks), `fundao_caf` SIGNOFF PASS (30) |
+| 1.152 GHz | 868 ps | `signoff/lag_slice_1152.toml`, `signoff/fundao_caf_1152.toml` | `lag_slice_1152` SIGNOFF PASS (29), `fundao_caf_1152` SIGNOFF PASS (30) |
 
 Function, the programming model (`ID` reads 0xCAF0_0204), outlines, floorplans, macro places,
 pins and pin order, the power grid, the H-tree and the 20 scan chains are release 1.2's. The RTL
@@ -93,9 +96,10 @@ Worst setup slack at SS of each group at 868 ps, flow's extraction (run 23d; run
 | top | the result port (490 ps budget) | +59.1 ps |
 | top | the sample port (440 ps budget) | +67.5 ps |
 
-The partition's worst path at the fast grade has up to 46 ps of clock skew against it: the
-gated branches of the peak unit and of the butterfly come out later than the registers they
-feed.
+The partition's worst path at the fast grade, lane 3's block sum, has 30.8 ps of clock skew
+against it: its count register is clocked at 239.2 ps and the sum register, behind the lane's
+sum gate, at 208.4 ps (SS). Skew between the gated branches and the registers that feed them is
+the largest part of what these paths lose (46 ps on the peak unit's worst path in run 23b).
 
 ### Power
 
