@@ -18,7 +18,7 @@ Clocks and resets
      - description
    * - ``core_clk``
      - in
-     - core clock, 1.024 GHz (976.5625 ps)
+     - core clock, 1.024 GHz (976.5625 ps) or, in the 1.152 GHz grade, 868 ps
    * - ``core_rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a synchronizer in

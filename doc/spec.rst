@@ -5,7 +5,8 @@ fundao-caf is the cross-ambiguity burst ranging engine of a LEO positioning chip
 captured burst window against the stored preamble replica over 256 delay lags and 64 Doppler
 bins, for one rate hypothesis a search, and reports the peak with a fine delay and Doppler
 estimate. It is built in ASAP7 at 1.024 GHz (976.5625 ps, sixteen times the 64 Msps front-end
-rate) as eight identical hardened lag-slice partitions (``lag_slice``, instances ``u_slice0`` to
+rate), with a second grade at 1.152 GHz (868 ps, sixteen times a 72 Msps front end; Speed
+grade, below), as eight identical hardened lag-slice partitions (``lag_slice``, instances ``u_slice0`` to
 ``u_slice7``) around a horizontal spine of top logic (``fundao_caf``). Each partition holds six
 SRAM macros, 48 in all; the top holds none.
 
