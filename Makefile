@@ -307,7 +307,7 @@ $(ECO2_DIR)/start.ok: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) 
 # The ECO's stages: the edits and the routing of the touched nets on release 1.4's final top
 # (eco.odb, as the flow's final stage reads it), then the flow's own final stage and GDS.
 ECO2_SCRIPTS := eco/eco2.tcl eco/edits.tcl eco/spares.tcl $(ECO2_DIR)/taps.tcl flow/fundao_caf/setup.tcl \
-  $(FLOW_COMMON) constraints/fundao_caf_func.sdc tools/tools.mk tools/layout_hooks.tcl
+  $(FLOW_COMMON) constraints/fundao_caf_func.sdc tools/tools.mk tools/layout_hooks.tcl tools/eco_hooks.tcl
 
 $(ECO2_DIR)/taps.tcl: eco/taps.py eco/taps.txt $(BUILD)/synth/fundao_caf/fundao_caf.v
 	mkdir -p $(@D)
@@ -319,7 +319,7 @@ $(ECO2_DIR)/eco.sha: $(ECO2_DIR)/start.ok $(ECO2_DIR)/taps.tcl $(BUILD)/fundao_c
 	$(call stamp,$@,$(BUILD)/fundao_caf/final.sha $(ECO2_SCRIPTS) $(call block_views,fundao_caf),$(PNR_VERSION) grade $(FLOW_GRADE))
 
 $(ECO2_DIR)/eco.odb: $(ECO2_DIR)/eco.sha
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO2_DIR) ECO_START=$(BUILD)/fundao_caf/final.odb ECO_TAPS=$(ECO2_DIR)/taps.tcl \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO2_DIR) ECO_START=$(BUILD)/fundao_caf/final.odb ECO_TAPS=$(ECO2_DIR)/taps.tcl ECO_HOOKS=tools/eco_hooks.tcl \
 	  $(call layout_stage,eco/eco2.tcl,$(ECO2_DIR)/eco.log) || { tail -3 $(ECO2_DIR)/eco.log; exit 1; }
 
 $(ECO2_DIR)/final.sha: $(ECO2_DIR)/eco.sha $(ECO2_DIR)/eco.odb FORCE

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set rules [file join $platform rcx_patterns.rules]
 source [file join [file dirname [info script]] spares.tcl]
+source [flow_env ECO_HOOKS]
 
 proc report_layers {label nets} {
   set all [dict create]
@@ -28,8 +29,11 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Routes of the start, to find every net that the router changes
+set start_routes [all_wire_shapes]
+
 # Timing of the start, for the taps on paths with little slack
-extract_parasitics -for_timing -ext_model_file $rules
+eco_extract $rules
 
 # Edits
 source [file join [file dirname [info script]] edits.tcl]
@@ -81,30 +85,83 @@ detailed_route -output_drc [file join $out eco_drc.rpt]
 foreach net $set_aside {
   $net clearSpecial
 }
-set markers [finish_route]
+set markers [eco_finish_route]
 puts "eco: $markers router markers left"
+
+# Nets that the router changed
+# Setting the other nets special does not hold every neighbour, so each net's routes are compared
+# with the start. A changed net outside the edits joins the touched nets, and no net may change on
+# a frozen layer.
+set frozen_layers [flow_env ECO_FROZEN_LAYERS {V5 M6 V6 M7 V7 M8 V8 M9}]
+set neighbours {}
+set frozen_faults {}
+set changed [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set before_shapes [expr {[dict exists $start_routes $name] ? [dict get $start_routes $name] : {}}]
+  set layers [changed_layers $before_shapes [wire_shapes $net]]
+  if {![llength $layers]} {
+    continue
+  }
+  if {![dict exists $::eco_touched $name]} {
+    lappend neighbours $name
+    dict set ::eco_touched $name $net
+  }
+  foreach layer $layers {
+    dict set changed $layer 1
+    if {$layer in $frozen_layers} {
+      lappend frozen_faults "$name on $layer"
+    }
+  }
+}
+set list [open [file join $out neighbours.txt] w]
+puts $list [join [lsort $neighbours] \n]
+close $list
+puts "eco: [llength $neighbours] nets outside the edits changed by the router: [lsort $neighbours]"
+set touched [dict values $::eco_touched]
+set list [open [file join $out rerouted.txt] w]
+puts $list [join [lsort [dict keys $::eco_touched]] \n]
+close $list
+if {[llength $frozen_faults]} {
+  error "eco: [llength $frozen_faults] changes on frozen layers: [lrange $frozen_faults 0 19]"
+}
 set after [report_layers "release 1.5" $touched]
 set report [open [file join $out layers.txt] w]
 puts $report "release 1.4 routes of the touched nets: $before"
 puts $report "release 1.5 routes of the touched nets: $after"
+puts $report "layers on which any net's routes changed: [lsort [dict keys $changed]]"
 close $report
 set antennas [check_antennas -report_file [file join $out eco_antenna.rpt]]
 puts "eco: $antennas antenna violations"
 
 # Timing on the extracted route
-extract_parasitics -for_timing -ext_model_file $rules
+eco_extract $rules
 foreach corner {slow fast} {
   puts [format "eco: %s setup wns %.1f ps, hold wns %.1f ps" $corner \
-    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    [eco_worst_slack -max $corner] [eco_worst_slack -min $corner]]
 }
-foreach pin {eco_seen_d eco_weak_n eco_read12 eco_id8} {
-  report_checks -through [get_nets $pin] -path_delay max -scene slow -format full_clock_expanded \
+report_check_types -max_slew -max_capacitance -violators > [file join $out eco_electrical.rpt]
+set slew_violators [sta::max_slew_violation_count]
+set cap_violators [sta::max_capacitance_violation_count]
+puts "eco: $slew_violators slew and $cap_violators capacitance violators at the two corners"
+foreach pin {eco_seen_d eco_weak_n eco_read12 eco_id8 eco_clear eco_seen_far_n} {
+  report_checks -through [get_nets $pin] -path_delay max -scenes slow -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
 }
-report_checks -through [get_nets eco_seen_d] -path_delay min -scene fast -digits 1
+report_checks -through [get_nets eco_seen_d] -path_delay min -scenes fast -digits 1
+foreach name $neighbours {
+  report_checks -through [get_nets $name] -path_delay max -scenes slow -digits 1 -format end
+  report_checks -through [get_nets $name] -path_delay min -scenes fast -digits 1 -format end
+}
 report_stage $out eco
 report_corners $out eco
 save_stage $out eco
 if {$markers} {
   error "eco: $markers router markers left"
+}
+if {$slew_violators || $cap_violators} {
+  error "eco: $slew_violators slew and $cap_violators capacitance violators (eco_electrical.rpt)"
 }

@@ -53,7 +53,14 @@ lassign [inst_centre $gate] x y
 set gate [nearest_spare NAND2x1_* $x $y]
 move_pin $gate A $clear_n
 move_pin $gate B [tap $core_reset_n $x $y]
-set clear [spare_output $gate Y eco_clear]
+set clear_local [spare_output $gate Y eco_clear_local]
+
+# The clear runs about 140 um east to the output stage, beyond a NAND2x1's reach at the 320 ps
+# slew limit, so the cluster's own BUFx4 drives it.
+lassign [inst_centre $gate] x y
+set buffer [nearest_spare BUFx4_* $x $y]
+move_pin $buffer A $clear_local
+set clear [spare_output $buffer Y eco_clear]
 
 # Next state: set, or WEAK_SEEN held without a clear
 lassign [inst_centre $flop] x y
@@ -62,6 +69,13 @@ move_pin $gate A1 $seen_n
 move_pin $gate A2 $clear
 move_pin $gate B $set_n
 move_pin $flop D [spare_output $gate Y eco_seen_d]
+
+# The read of WEAK_SEEN runs about 90 um west to the register block. The flop's QN keeps only
+# the next-state gate and the chain's next SI, and the cluster's BUFx4 drives the run west.
+lassign [inst_centre $flop] x y
+set buffer [nearest_spare BUFx4_* $x $y]
+move_pin $buffer A $seen_n
+set seen_far [spare_output $buffer Y eco_seen_far_n]
 
 # STATUS bit 12 read
 # The decodes are taken inverted: the true STATUS word decode runs on M6 and M7 to the write
@@ -76,7 +90,7 @@ set status_n [spare_output $gate Y eco_status_n]
 lassign [pins_centre [list $status_cell/$status_leg]] x y
 set gate [nearest_spare OR2x2_* $x $y]
 move_pin $gate A $status_n
-move_pin $gate B $seen_n
+move_pin $gate B $seen_far
 set read_n [spare_output $gate Y eco_read_n]
 set gate [nearest_spare AND2x2_* $x $y]
 move_pin $gate A $status_old

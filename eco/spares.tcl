@@ -264,3 +264,58 @@ proc tap_inverted {candidates complements x y name {order near}} {
   move_pin $gate A $complement
   return [spare_output $gate Y $name]
 }
+
+# A net's routed wire as a dict of layer to its sorted shapes (a via counts on each layer of its
+# boxes), to find every net that the router changed
+proc wire_shapes {net} {
+  set layers [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set item [list [$via getName] [$shape xMin] [$shape yMin]]
+      foreach box [$via getBoxes] {
+        dict lappend layers [[$box getTechLayer] getName] $item
+      }
+    } else {
+      dict lappend layers [[$shape getTechLayer] getName] \
+        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  dict for {layer items} $layers {
+    dict set layers $layer [lsort -unique $items]
+  }
+  return $layers
+}
+
+proc all_wire_shapes {} {
+  set all [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set all [$net getName] [wire_shapes $net]
+    }
+  }
+  return $all
+}
+
+# Layers on which a net's shapes differ between two wire_shapes dicts
+proc changed_layers {before after} {
+  set layers {}
+  foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $layer] ? [dict get $before $layer] : {}}]
+    set new [expr {[dict exists $after $layer] ? [dict get $after $layer] : {}}]
+    if {$old ne $new} {
+      lappend layers $layer
+    }
+  }
+  return $layers
+}
