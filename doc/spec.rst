@@ -600,7 +600,8 @@ Neither the period nor the slew limit binds near 40 um. The slowest pair fills t
 included, at about 159 um. The kit's 320 ps maximum transition at the driving pin is reached by
 the x1 gates and ``AO22x1`` at 147 to 155 um (135 to 141 um if the wire ran on M2 with M4's
 capacitance, 46.2 ohm/um and 0.189 fF/um, the worst of M2 to M5), and by the x2 and x4 cells
-beyond 270 um. What sets the reach is the share of the period that a spare path may take. We
+beyond 270 um. These slew figures are estimates, and the layout of release 1.5 came out worse
+(Release 1.5's metal-only ECO, below). What sets the reach is the share of the period that a spare path may take. We
 allow half of it (434 ps, skew included), so that a fix keeps the other half for its own logic
 ahead of the spares. A kind's reach is the length of the wires out and back at which its worst
 path, with the kind driving the wire back behind the slowest first gate (``XOR2x2`` in every
@@ -781,54 +782,57 @@ Release 1.5's metal-only ECO
 Release 1.5 is a functional ECO on release 1.4's routed top that uses only these spares. It
 rewires spare cells and tie nets and reroutes only the nets it touches. No cell is added,
 removed, moved or resized. The ECO lifts dont_touch on a spare gate before it rewires the
-gate. The layers it may change follow from the release 1.4 routes of the touched
-nets. Each touched net stays on the layers that its release 1.4 route uses, and V1 and M2 are
-always among them, since every spare pin is on M1. M1, V0 and the base layers never change. No
-H-tree net (``core_clk``, ``clk_htree_l1``, ``clk_htree_l2_west``, ``clk_htree_l2_east``,
-``clk_htree_tap0`` to ``clk_htree_tap3``) and no clock net is touched. A digest of each layer of
-release 1.4's GDS at each level is kept from the 1.4 tag. The ECO rebuilds its start from the
-tag and stops when that start differs from the digest. After the ECO, every layer outside the
-touched nets' layers, and every layer of the partition, must still match it.
+gate.
 
-Some nets of the 1.5 function are longer than the reach. ``START`` (near x = 66 um) and the
-write-1 decode (x = 158 to 196 um) go to the result output stage (x = 298 to 302 um), and
-``WEAK_SEEN`` comes back from there to the read-data register ``access_rdata[12]``
-(x = 189 um). Such a net is repeated from cluster to cluster with spare ``BUFx4``, one every
-cluster or every second cluster. The 232 um from ``START`` to the output stage, estimated as in
-Reach (SS, signal wire, 5% OCV) from the launching register's clock pin to the capturing
-register's ``D`` with no logic between, at run 25b's cluster places:
+The touched nets are routed again on M2 to M5, whatever layers their release 1.4 routes used.
+Every spare pin is on M1, so each touched net lands on its pins with ``VIA12``, and M1 changes
+by those via landings only, with no new M1 wire. The masks that change are therefore M1 to M5
+and V1 to V4. V5 and everything above it, V0 and the base layers stay as release 1.4's. The
+router may move a neighbour's wires to make room for a touched net. After the route every net's
+wire is compared with the start, and a neighbour that the router changed joins the touched
+set, so that it is reported and timed with it. The stage stops on any change on V5 or above. No
+H-tree net (``core_clk``, ``clk_htree_l1``, ``clk_htree_l2_west``, ``clk_htree_l2_east``,
+``clk_htree_tap0`` to ``clk_htree_tap3``) and no clock net is touched.
+
+A digest of each layer of release 1.4's GDS at each level is kept from the 1.4 tag. The ECO
+rebuilds its start from the tag and stops when that start differs from the digest. After the
+ECO, the top must still match it on every layer but M1 to M5 and V1 to V4, and the partition on
+every layer.
+
+Some nets of the 1.5 function are longer than the reach. The ECO taps each signal where it
+already is in release 1.4's layout. ``START``, the write strobe, ``access_wdata[12]`` and the
+synchronized core reset are all in the register block, so the clears are merged at cluster c04
+(x = 182 to 186 um). The merged clear then runs about 139 um east to the next-state gate at the
+output stage (cluster c07, x = 304 to 308 um), and ``WEAK_SEEN`` comes back about 97 um from
+there to cluster c05 (x = 225 to 229 um) on its way to ``access_rdata[12]``. The estimates in
+Reach do not bound such a net. A ``NAND2x1`` driving the clear reached 440 ps of slew at SS at
+137 um, where Reach expects the 320 ps limit only beyond 147 um. The ECO's own stop on any slew
+or capacitance violator at SS and FF is therefore the check on a long net.
+
+A long net is repeated by the spare ``BUFx4`` of its driver's own cluster. A ``BUFx4`` costs 44
+to 88 ps at SS, while splitting 80 um of wire in two saves only about 10 ps of its RC, so one
+repeater serves better than several. The driving x1 gate or scan flop is weak, so that repeater
+goes right behind it. One was enough for each of the two nets:
 
 .. list-table::
    :header-rows: 1
 
-   * - repeaters
-     - route (ps)
-     - with 5% OCV (ps)
-     - with setup, uncertainty and skew (ps)
-   * - none
-     - 511.9
-     - 537.5
-     - (685 ps slew at ``D``, beyond the 320 ps limit)
-   * - every cluster, x = 102 to 266 um (5)
-     - 405.5
-     - 425.8
-     - 528.5 (60.9%)
-   * - every second cluster, x = 102, 184 and 266 um (3)
-     - 369.1
-     - 387.5
-     - 490.7 (56.5%)
-   * - ``START``'s own cluster and every second one, x = 61, 143 and 227 um (3)
-     - 330.2
-     - 346.7
-     - 457.0 (52.6%)
+   * - net
+     - repeater
+     - wire (um)
+     - worst setup slack through it, SS (ps)
+   * - clear, ``spare_c04_nand2`` to ``spare_c07_oai21``
+     - ``spare_c04_buf4``
+     - 139
+     - +343.7
+   * - ``WEAK_SEEN``, ``spare_c07_flop0`` to ``spare_c05_or2``
+     - ``spare_c07_buf4``
+     - 97
+     - +404.9
 
-A ``BUFx4`` costs 44 to 88 ps at SS, while splitting 80 um of wire in two saves only about
-10 ps of its RC, so every second cluster is faster than every cluster. The launching scan flop is
-weak, so the first repeater is best in its own cluster even though that adds 4.7 um back to
-x = 61 um. An estimate of the whole ``START`` path with its gates, repeated near x = 76 and
-227 um, came to 456 ps of data delay with 5% OCV and about 560 ps of the 868 ps in all. The
-cell-by-cell assignment of the spares, repeaters included, belongs to the ECO and is given in
-its own document (the release 1.5 ECO).
+The record taken signal is tapped on a ``BUFx6f`` branch 82 um west of the set gate, which needs
+no repeater. The cell-by-cell assignment of the spares, repeaters included, belongs to the ECO and is given in
+its own document (Release 1.5 ECO, Gates).
 
 The host side of the register port has no spare flop, and this is a known limit. That side is
 a fixed four-phase handshake and read-data register on ``host_clk``, and chain 19's host segment
