@@ -251,6 +251,74 @@ at 10 ns in both. Release 1.1's layout allowed 4.3 ns
 before and 5.2 ns after. The chip must also strobe ``scan_out[19]`` against ``host_clk``
 (fundao-caf scan and reset checks, Lockup latch).
 
+Release 1.5
+-----------
+
+Release 1.5 is a change of function in the top only, made in metal on release 1.4's routed top
+with its spare cells. Release 1.4 is release 1.3 with spare cells placed at both levels. For the
+chip, release 1.5 changes what software and the DSP see, and nine masks. A record word is now
+weak when a fit is flat as well as when its peak lies below the threshold, and a new status bit
+tells the host that a weak record has gone out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - ``ID`` (0x0000)
+     - 0xCAF0_0204
+     - 0xCAF0_0304 (version 3 in bits 15:8)
+   * - ``STATUS`` bit 12 (0x000C)
+     - reads 0
+     - ``WEAK_SEEN``, sticky, write 1 to clear
+   * - record word bit 58, ``weak``
+     - peak below the search's copy of ``THRESHOLD``
+     - the same, or ``lag_flat`` or ``bin_flat`` set
+   * - ``weak`` in an aborted record
+     - 0
+     - 0
+   * - surface and exponent words
+     - not changed by ``weak``
+     - not changed by ``weak``
+
+``WEAK_SEEN`` is set at the ``core_clk`` edge where a record word with ``weak`` = 1 is taken on the
+result port (``res_valid`` and ``res_ready`` both high). Surface and exponent words never set it,
+although their bit 58 is data. It is cleared by an accepted START, by a ``STATUS`` write with
+bit 12 set, and by a core reset. A host reset leaves it. Where a set and a clear fall in the
+same core cycle, the set wins, so a weak record taken in the cycle of a write-1-to-clear stays
+flagged. A driver can take ``ID`` version 3 as the sign that both changes are present. For
+example, the all-zero window's record without ``READOUT`` is now 0x0450_0000_0000_0000 at any
+``THRESHOLD``, where release 1.4 gave 0x0050_0000_0000_0000 with ``THRESHOLD`` = 0. The full
+rules are in the fundao-caf interface (Result record word, Registers, and Weak records seen).
+
+The change is made in the metal and via masks of the top alone. Its nets are routed on M2 to M5
+and land on the spare cells' M1 pins through ``VIA12``, so M1 changes only by those landings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.5
+   * - M1 (via landings only), V1, M2, V2, M3, V3, M4, V4, M5
+     - new
+   * - V0 and the layers below it, V5, M6, V6, M7, V7, M8, V8, M9
+     - release 1.4's
+   * - the partition ``lag_slice``, every layer
+     - release 1.4's
+
+No cell is added, removed, moved or resized, and the die, the pins and the power grid are
+release 1.4's. The partition, its views and its budgets, the top's outline and pins in its
+abstract, the clocks and their trees, and the port budgets at both grades are therefore
+unchanged. No clock net was touched. Inside the top, ``res_ready`` now also reaches the
+``WEAK_SEEN`` flop, and that path has +42.1 ps of setup slack at SS on the 868 ps clock within
+the unchanged 490 ps input budget. It is the top's worst setup path. The top's GDS, netlist and
+parasitics must therefore be taken from the release 1.5 layout (``make eco2``, in
+``build/eco2``). ``make handoff`` still gathers the top's views from release 1.4's layout, and no
+target yet writes the abstract and timing models of release 1.5's top. How the change was made
+and checked is in the fundao-caf specification (Spare cells, Release 1.5's metal-only ECO) and
+in the ECO's own document (Release 1.5 ECO).
+
 Known limits
 ------------
 
