@@ -35,7 +35,7 @@ more factor of the inverted read word, and must carry the register-hit gate. The
 is the OR2 of not ``register_hit`` and not ``STATUS`` word, so it has ``register_hit`` in its
 own gate. For bit 8, ``_05851_`` sits in ``_18080_``'s first OR group beside ``_05347_``
 (not ``register_hit``), and the ``ID`` factor must join there, since the word decode alone
-(word address bits 2:0 of 0) also matches ``THRESHOLD`` and the preamble words.
+(word address bits 2:0 of 0) also matches ``THRESHOLD`` and some preamble words.
 
 Three signals are not taken in the form that the netlist first offers. The nets that carry
 them run on M6 or M7, and a touched net is routed again on M2 to M5, so a tap on one of them
@@ -52,8 +52,8 @@ Gates
 -----
 
 The change takes 14 gates and one flop, in four clusters. Clusters c04 (x = 181.9 to 185.8 um)
-and c07 (x = 304.5 to 308.4 um) hold all but two of them, and c03 (x = 141.0 um) and c05
-(x = 224.7 um) give an ``AND2x2`` and an ``OR2x2`` once c04's were taken. Every cell is the
+and c07 (x = 304.5 to 308.4 um) hold all but two of them. Once c04's own were taken, c03
+(x = 141.0 um) gives an ``AND2x2`` and c05 (x = 224.7 um) an ``OR2x2``. Every cell is the
 ``_ASAP7_75t_L`` form but the flop (``SDFHx1_ASAP7_75t_R``). The nets are those of the routed
 ``build/eco2/final.v``.
 
