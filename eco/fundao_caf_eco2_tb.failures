@@ -15,3 +15,4 @@ race: clear with the record taken at offset 34 gave WEAK_SEEN 0
 race: read with the record taken at offset 2 gave WEAK_SEEN 0
 weak_seen, before the core reset: STATUS .*, expected WEAK_SEEN 1
 weak_seen: ID after the core reset: read caf00204
+abort at the record, lead 1000: STATUS .* after the record, expected BUSY 0 and WEAK_SEEN 1
