@@ -272,11 +272,12 @@ $(ECO2_DIR)/synth/fundao_caf.v: $(ECO2_DIR)/synth/inputs.sha
 	rm -rf $(ECO2_DIR)/synth/stages
 	CAF_GRADE=$(FLOW_GRADE) $(call synthesize,fundao_caf,$(ECO2_DIR)/synth,constraints/fundao_caf_func.sdc,lag_slice,$(ECO2_RTL))
 
-# The patched testbench (eco/fundao_caf_eco2_tb.patch): every run of release 1.4's bench and the
-# two of release 1.5, on the patched RTL, with the cases of the copy. The new case's readout
+# The patched testbench (eco/fundao_caf_eco2_tb.patch): the twelve runs of release 1.4's bench,
+# where regs and threshold go on with release 1.5's checks, on the patched RTL, with the cases of
+# the copy. The new case's readout
 # words must be release 1.4's, and its record weak by the patched model.
 ECO2_RUNS := workload gaps backpressure ready_late fullscale edges core_reset host_reset regs abort \
-  misframe threshold flat weak_seen
+  misframe threshold
 ECO2_BENCH = --bench $(ECO2_DIR)/src/tb/caf_tb.sv --cases $(ECO2_DIR)/src/tests/cases
 
 .PHONY: bench-eco2

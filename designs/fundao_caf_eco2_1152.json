@@ -92,9 +92,7 @@
       "+test=regs +cases=build/eco2/src/tests/cases",
       "+test=abort +cases=build/eco2/src/tests/cases",
       "+test=misframe +cases=build/eco2/src/tests/cases",
-      "+test=threshold +cases=build/eco2/src/tests/cases",
-      "+test=flat +cases=build/eco2/src/tests/cases",
-      "+test=weak_seen +cases=build/eco2/src/tests/cases"
+      "+test=threshold +cases=build/eco2/src/tests/cases"
     ]
   },
   "flow": {

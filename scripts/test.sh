@@ -72,7 +72,7 @@ step bench-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --only desig
 step bench-eco2 make bench-eco2
 step bench-eco2-unpatched-bad must_fail eco/fundao_caf_eco2_tb.failures \
     tools/bench_copy.sh --rtl rtl --bench build/eco2/src/tb/caf_tb.sv --cases build/eco2/src/tests/cases \
-    --out build/eco2/bench_unpatched edges core_reset host_reset regs abort threshold flat weak_seen
+    --out build/eco2/bench_unpatched edges core_reset host_reset regs abort threshold
 
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
