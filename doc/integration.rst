@@ -335,15 +335,23 @@ Known limits
   ATPG were not run.
 * ``LANES`` = 3 is not built. Every view is for ``LANES`` = 4.
 * The top's timing models leave out the exceptions between the two clocks (see above).
-* At the register port's inputs the top's timing model is up to 6.3 ps pessimistic on setup and
-  5.1 ps optimistic on hold against the flat design (``reg_wdata[21]``, SS), beyond the project's
-  5 ps tolerance: the model puts the capacitance of the 100 um of wire between each south-edge
-  pin and its first buffer on the pin, and the error grows with that wire's resistance. The
-  figures hold for the ``BUFx4_ASAP7_75t_R`` driver that the constraints assume. Leave that much
-  hold margin at the register port when timing with the model. Buffers at the pins removed the
-  error in a trial layout (run record 27), which is not yet the flow's.
-* The H-tree's east half reaches its partitions 7 to 9 ps after the west half (tap skew 9.3 ps
-  at SS).
+* At four register port inputs the top's timing model misses the project's 5 ps tolerance
+  against the flat design: at ``reg_wdata[23]`` it is 5.37 ps pessimistic on input setup at SS,
+  in release 1.4 and release 1.5 alike. The model puts the capacitance of the 100 um of wire
+  between each south-edge pin and its first buffer on the pin, and the error grows with that
+  wire's resistance. The figures hold for the ``BUFx4_ASAP7_75t_R`` driver that the constraints
+  assume. Leave 6 ps of margin at the register port when timing with the model. Buffers at the
+  pins removed the error in a trial layout (run record 27), but broke the H-tree's mirror rule,
+  so they are not the flow's.
+* An ABORT that reaches the core while the record is held on the result port, before the DSP
+  takes it, leaves the record as it is, as the interface specification says, and the record
+  goes out. The sequencer still counts the abort, so ``STATUS`` ``ABORTED`` reads 1 after such a
+  search, and the partitions are cleared (run record 32). Software must take a record that
+  arrives as the search's result even when ``ABORTED`` is set. Either the specification or the
+  sequencer will change in a later release. This holds in every release.
+* In release 1.5 the ECO's path from ``res_ready`` to ``WEAK_SEEN`` is the top's worst setup
+  path at the 1.152 GHz grade (+41.2 ps at SS, sign-off). It starts at the result port, whose
+  budget is unchanged.
 
 What integration must check again
 ---------------------------------

@@ -157,3 +157,13 @@ What failed or is open:
 * the hand mutants ran in the four-state simulator only. The new trial also ran in sign-off's
   bench on the unmutated RTL. ``make test`` and the 1.152 GHz configuration's sign-off were not
   run.
+
+Later change
+------------
+
+The sign-off command's design check allows twelve bench runs, and the bench above has fourteen.
+In commit 0ee7e1b the ``WEAK_SEEN`` checks of ``weak_seen`` go on in the ``regs`` run and the
+``flat`` checks in the ``threshold`` run, each after a core reset, with the watchdogs added. The
+twelve runs pass on the patched RTL, and release 1.4's RTL under them still gives every expected
+failure. The mutant counts above are from the fourteen-run bench; the sign-off runs of run
+record 33 repeat them on the twelve.
