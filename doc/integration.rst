@@ -347,8 +347,8 @@ Known limits
   takes it, leaves the record as it is, as the interface specification says, and the record
   goes out. The sequencer still counts the abort, so ``STATUS`` ``ABORTED`` reads 1 after such a
   search, and the partitions are cleared (run record 32). Software must take a record that
-  arrives as the search's result even when ``ABORTED`` is set. Either the specification or the
-  sequencer will change in a later release. This holds in every release.
+  arrives as the search's result even when ``ABORTED`` is set. The mismatch between the
+  specification and the sequencer is open, and holds in every release.
 * In release 1.5 the ECO's path from ``res_ready`` to ``WEAK_SEEN`` is the top's worst setup
   path at the 1.152 GHz grade (+41.2 ps at SS, sign-off). It starts at the result port, whose
   budget is unchanged.
