@@ -375,8 +375,9 @@ flop's clock power (0.96 uW), and found them as written.
        (``res_record``, in the record-taken term that loads ``last_record``) and the register's
        bit 58; the flop and its set gates stand at the output stage. The flat flags join
        ``weak`` where the record word is formed.
-     - the ECO's patched bench (runs ``flat`` and ``weak_seen``: readouts after a weak record
-       and a flat fit, surface words as in 1.4); the ECO's flat timing at 868 ps (run record 31)
+     - the ECO's patched bench (release 1.5's checks in the ``threshold`` and ``regs`` runs:
+       readouts after a weak record and a flat fit, surface words as in 1.4); the ECO's own
+       timing and flat timing at 868 ps (run records 31 and 33)
    * - S2
      - Spare flops with every input tied are on no chain, so a flop that the ECO uses is not
        scanned, and stitching it in later changes the chains.
@@ -518,8 +519,9 @@ ECO otherwise than it was built.
        and stops when a net outside the touched set has changed, or adds it to the touched
        list and the layer report and times it. The ECO's run record names the six nets either
        way.
-     - a segment comparison of the ECO's DEF with release 1.4's in the ECO stage, which must
-       stop on this layout
+     - the ECO stage's shape-by-shape comparison of every net with the start, which named
+       these six nets on this ECO's edits and five on the ECO as built, and stops on a change
+       on V5 and above, seen to fail with M5 taken as frozen (run record 31)
    * - E9
      - The ECO's own document (Release 1.5 ECO, The change and Taps) describes another ECO. It
        lists 10 gates and a flop, a NAND2 for the ``STATUS`` decode, and the flop on
@@ -533,7 +535,8 @@ ECO otherwise than it was built.
      - low
      - The gate and tap tables are written from the layout (cluster, cell, pins, nets,
        clock leaf), with the repeaters of E7.
-     - review of the ECO's document against its used-cell list and routed netlist
+     - the ECO's document as rewritten, against its used-cell list and routed netlist
+       (run record 31, run 31b)
    * - E10
      - The specification (Spare cells, Release 1.5's metal-only ECO) says that each touched
        net stays on the layers of its release 1.4 route, and that M1 never changes. 14 of the
@@ -544,7 +547,8 @@ ECO otherwise than it was built.
      - The section states the rule as built. The touched nets are routed on M2 to M5, the
        masks that change are M1 (via landings only) to M5 and V1 to V4, and V5 and up stay
        as they are.
-     - review of the specification
+     - the specification's section as rewritten, and the ECO's GDS against release 1.4's
+       digest, which differs on M1 to M5 and V1 to V4 alone (run record 31)
 
 Notes that are not faults: the figures below are from our timing sessions at 868 ps in func mode
 (setup uncertainty 30 ps, hold uncertainty 10 ps, 5% OCV), unless the ECO's reports are named.
