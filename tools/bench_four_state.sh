@@ -20,15 +20,26 @@ PY
 period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("'"$design"'"))["clocks"] if c["port"] == "core_clk"))') \
     || { echo "FAIL: no core clock in $design"; exit 1; }
 echo "design $design, core clock period $period ns"
+# Each run's plusargs as the design description gives them (release 1.5's name their cases too),
+# or +test=NAME for the runs named.
+runs=()
 if [ $# -eq 0 ]; then
-    set -- $(python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("'"$design"'"))["bench"]["plusargs"]))')
+    mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
+else
+    for test in "$@"; do
+        runs+=("+test=$test")
+    done
 fi
+[ ${#runs[@]} -gt 0 ] || { echo "FAIL: no run in $design"; exit 1; }
 
 failed=0
-for test in "$@"; do
+for plusargs in "${runs[@]}"; do
+    test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$plusargs")
+    [ -n "$test" ] || { echo "FAIL: no +test in '$plusargs'"; failed=1; continue; }
     log=$out/$test.log
+    # shellcheck disable=SC2086
     poppy sim --threads 2 --timescale 1ns/1ps -f "$out/files.f" --top caf_tb --seed "$seed" \
-        +test="$test" +period_ns="$period" > "$log" 2>&1
+        $plusargs +period_ns="$period" > "$log" 2>&1
     status=$?
     last=$(grep -v '^\s*$' "$log" | tail -1)
     if [ $status -eq 0 ] && grep -q '^BENCH PASS' <<< "$last"; then
