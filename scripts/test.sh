@@ -108,6 +108,10 @@ step xcheck-1152 tools/xcheck.sh --period-ns 0.868 --out build/dft/xcheck_1152
 step xcheck-bad must_fail tests/cases/xcheck_no_reset/expected_failures.txt \
     tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch \
     --out build/dft/xcheck_no_reset
+# WEAK_SEEN without its reset in release 1.5's patched RTL, seen only through the STATUS read
+step xcheck-weak-seen-bad must_fail tests/cases/xcheck_weak_seen_no_reset/expected_failures.txt \
+    tools/xcheck.sh --rtl build/eco2/src/rtl --patch tests/cases/xcheck_weak_seen_no_reset/weak_seen_no_reset.patch \
+    --out build/dft/xcheck_weak_seen_no_reset
 step xcheck-gate-bad must_fail tests/cases/xcheck_gate_unknown/expected_failures.txt \
     tools/xcheck.sh --patch tests/cases/xcheck_gate_unknown/read_done_held.patch \
     --out build/dft/xcheck_gate_unknown

@@ -1,5 +1,5 @@
-// Four-state reset check of fundao_caf: both resets, then every output and gated clock known, and
-// every output idle
+// Four-state reset check of fundao_caf: both resets, then every output and gated clock known, every
+// output idle, and STATUS known when read
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -11,6 +11,8 @@ module xcheck_tb;
   localparam real HOST_HALF = 5.0;
   localparam int  RESET_NS  = 60;
   localparam int  CYCLES    = 50;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h000C;
+  localparam int  ACCESS_LIMIT = 40;
 
   logic        core_clk = 1'b0;
   logic        host_clk = 1'b0;
@@ -100,6 +102,25 @@ module xcheck_tb;
         check_outputs(cycle);
       end
     end
+    // STATUS read
+    // Its sticky flags (WEAK_SEEN from release 1.5 on) reach no output but the read data, so they
+    // are judged through a read once the outputs are.
+    @(posedge host_clk);
+    #1;
+    reg_addr = ADDRESS_STATUS;
+    reg_req = 1'b1;
+    for (int cycle = 0; cycle < ACCESS_LIMIT && reg_ack !== 1'b1; cycle++) begin
+      @(posedge host_clk);
+    end
+    if (reg_ack !== 1'b1) begin
+      $display("XCHECK noack STATUS read, no acknowledge in %0d host cycles", ACCESS_LIMIT);
+      failures++;
+    end else begin
+      report_unknown("STATUS", 64'(reg_rdata), 32, CYCLES);
+    end
+    #1;
+    reg_req = 1'b0;
+
     $display("XCHECK done %0d cycles, %0d faults", CYCLES, failures);
     $finish;
   end
