@@ -193,8 +193,8 @@ htree-fundao_caf: $(BUILD)/fundao_caf/final.odb
 	HTREE_DEF=$(BUILD)/fundao_caf/final.def HTREE_SPEF_SLOW=$(BUILD)/fundao_caf/final.spef \
 	  $(htree_report) > $(BUILD)/fundao_caf/htree.rpt 2>&1; status=$$?; tail -4 $(BUILD)/fundao_caf/htree.rpt; exit $$status
 
-# targets that sign-off does not measure, on the final layouts of both levels
-targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
+# targets that sign-off does not measure, on release 1.4's final layouts of both levels
+targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff-1.4
 	python3 scripts/check_floorplan.py $(BUILD)/lag_slice/place.def
 	python3 scripts/check_floorplan.py $(BUILD)/fundao_caf/place.def
 	python3 scripts/targets/slvt_share.py
@@ -202,8 +202,8 @@ targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	$(MAKE) hold-fundao_caf
 	tools/flat_timing.sh --grade 1024 --out $(BUILD)/targets/flat_1024
 	tools/flat_timing.sh --grade 1152 --out $(BUILD)/targets/flat_1152
-	CAF_GRADE=1024 tools/model_check.sh --out $(BUILD)/targets/model_check_1024
-	CAF_GRADE=1152 tools/model_check.sh --out $(BUILD)/targets/model_check_1152
+	CAF_GRADE=1024 tools/model_check.sh --handoff $(BUILD)/handoff-1.4 --out $(BUILD)/targets/model_check_1024
+	CAF_GRADE=1152 tools/model_check.sh --handoff $(BUILD)/handoff-1.4 --out $(BUILD)/targets/model_check_1152
 
 # the README's picture of the final top, at 0.4 um a pixel
 doc/images/fundao_caf.png: $(BUILD)/fundao_caf/final.odb flow/fundao_caf/images.tcl
@@ -359,13 +359,27 @@ hold-eco2: $(ECO2_DIR)/final.odb scripts/hold_need.tcl scripts/hold_buffers.tcl
 	  cat $(ECO2_DIR)/hold_need_$$mode.summary; \
 	done
 
-# Hand-off views of both levels in build/handoff, taken from the final databases and views as
-# they stand (make final-LEVEL, views-lag_slice and htree-fundao_caf build those). The inputs
-# are named through "build/./", which make takes for other files than the targets of the layout
-# rules, so that it never starts a layout stage for them. A missing input stops make with "No
-# rule to make target".
+# Hand-off views of both levels, taken from the final databases and views as they stand. The
+# top's come from release 1.5's ECO (build/eco2, made by make eco2 and htree-eco2) into
+# build/handoff, or with HANDOFF_RELEASE=1.4 (make handoff-1.4) from release 1.4's final top
+# into build/handoff-1.4. The partition's are the same in both. The inputs are named through
+# "build/./", which make takes for other files than the targets of the layout and ECO rules, so
+# that it never starts a layout stage for them. A missing input stops make with "No rule to make
+# target".
+HANDOFF_RELEASE ?= 1.5
+ifeq ($(HANDOFF_RELEASE),1.5)
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP_DIR := eco2
+HANDOFF_TOP_TARGETS := eco2 htree-eco2
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF := $(BUILD)/handoff-1.4
+HANDOFF_TOP_DIR := fundao_caf
+HANDOFF_TOP_TARGETS := final-fundao_caf htree-fundao_caf
+else
+$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', neither 1.5 nor 1.4)
+endif
 HANDOFF_FROM := $(BUILD)/.
+HANDOFF_TOP_FROM := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)
 CORNERS := slow typical fast
 copy = mkdir -p $(@D) && cp $< $@
 
@@ -377,9 +391,14 @@ HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v la
   $(CORNERS:%=fundao_caf_%.lib) fundao_caf_nominal.spef $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
 
+.PHONY: handoff-1.4
+
 handoff:
-	$(MAKE) final-lag_slice views-lag_slice final-fundao_caf htree-fundao_caf
+	$(MAKE) final-lag_slice views-lag_slice $(HANDOFF_TOP_TARGETS)
 	$(MAKE) $(HANDOFF)/MANIFEST
+
+handoff-1.4:
+	$(MAKE) handoff HANDOFF_RELEASE=1.4
 
 # partition: the views of views-lag_slice, and the committed tables
 $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v $(CORNERS:%=lag_slice_%.lib)): \
@@ -395,54 +414,60 @@ doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/lag_slice/final.odb scripts/ha
 	  || { tail -3 $(HANDOFF)/work/pin_order.log; exit 1; }
 
 # each grade's budgets, from that grade's functional SDC and the shift SDC; committed, so make
-# keeps them
+# keeps them. Both releases write them from build/handoff's SDCs, so that their header, which
+# names the SDC, stays the same.
 .SECONDARY: $(GRADES:%=doc/generated/lag_slice_port_budgets_%.csv)
 doc/generated/lag_slice_port_budgets_%.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
-  $(HANDOFF)/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
+  $(BUILD)/handoff/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
 	python3 scripts/handoff/port_budgets.py --level lag_slice \
-	  --sdc func=$(HANDOFF)/lag_slice/lag_slice_func_$*.sdc shift=constraints/lag_slice_shift.sdc -o $@
+	  --sdc func=$(BUILD)/handoff/lag_slice/lag_slice_func_$*.sdc shift=constraints/lag_slice_shift.sdc -o $@
 
 # top: abstract and timing models by its view script, one corner a session, with each partition
 # by its own view of that corner.
-$(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/bumps.csv \
+$(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_TOP_FROM)/final.odb $(HANDOFF_TOP_FROM)/bumps.csv \
   flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_TOP_FROM) FLOW_VIEW_OUT=$(@D) FLOW_VIEW=abstract \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_abstract.log) \
 	  || { tail -3 $(@D)/views_abstract.log; exit 1; }
 
-$(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_FROM)/fundao_caf/final.odb $(HANDOFF_FROM)/fundao_caf/final.spef \
+$(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_TOP_FROM)/final.odb $(HANDOFF_TOP_FROM)/final.spef \
   $(HANDOFF_FROM)/lag_slice/lag_slice_%.lib constraints/fundao_caf_func.sdc flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_FROM)/fundao_caf FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_TOP_FROM) FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
 	  PARTITION_LIB=$(HANDOFF_FROM)/lag_slice/lag_slice_slow.lib \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_$*.log) || { tail -3 $(@D)/views_$*.log; exit 1; }
 
 $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.lef $(CORNERS:%=fundao_caf_%.lib)): $(HANDOFF)/fundao_caf/%: $(HANDOFF)/work/%
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf.gds: $(HANDOFF_FROM)/fundao_caf/fundao_caf.gds
+$(HANDOFF)/fundao_caf/fundao_caf.gds: $(HANDOFF_TOP_FROM)/fundao_caf.gds
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf.v: $(HANDOFF_FROM)/fundao_caf/final.v
+$(HANDOFF)/fundao_caf/fundao_caf.v: $(HANDOFF_TOP_FROM)/final.v
 	$(copy)
 
 $(HANDOFF)/fundao_caf/lag_slice.v: $(HANDOFF_FROM)/lag_slice/lag_slice.v
 	$(copy)
 
-$(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_FROM)/fundao_caf/htree.rpt
+$(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_TOP_FROM)/htree.rpt
 	$(copy)
 
 # Each level has one extraction, with the kit's only RC rules, which serves SS and FF alike.
 $(HANDOFF)/lag_slice/lag_slice_nominal.spef: $(HANDOFF_FROM)/lag_slice/lag_slice.spef
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_FROM)/fundao_caf/final.spef
+$(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_TOP_FROM)/final.spef
 	$(copy)
 
 # Each grade's functional SDC with its period and budgets written in (the shift SDC serves both)
 $(HANDOFF)/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
 	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
+
+ifneq ($(HANDOFF),$(BUILD)/handoff)
+$(BUILD)/handoff/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
+	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
+endif
 
 $(HANDOFF)/fundao_caf/fundao_caf_func_%.sdc: constraints/fundao_caf_func.sdc scripts/handoff/grade_sdc.py
 	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
@@ -462,7 +487,8 @@ $(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LIBS:$(HANDOFF)/%.lib=$(HANDOFF)/work/%.read) \
   scripts/handoff/manifest.py
-	python3 scripts/handoff/manifest.py $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
+	python3 scripts/handoff/manifest.py --release $(HANDOFF_RELEASE) --top-from $(BUILD)/$(HANDOFF_TOP_DIR) \
+	  $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 
 # pictures of the final layouts for the documents; the session needs the GUI for its highlights
 doc/images/lag_slice.png: $(HANDOFF_FROM)/lag_slice/final.def flow/pictures/lag_slice.tcl

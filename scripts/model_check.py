@@ -231,12 +231,14 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(VIEWS))
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=FILE",
                         help="the top's Liberty model of a corner; default the hand-off view of that corner")
-    parser.add_argument("--top-netlist", type=pathlib.Path, default=HANDOFF / "fundao_caf" / "fundao_caf.v")
-    parser.add_argument("--partition-netlist", type=pathlib.Path, default=HANDOFF / "fundao_caf" / "lag_slice.v")
+    parser.add_argument("--handoff", type=pathlib.Path, default=HANDOFF,
+                        help="hand-off folder that the netlists, parasitics and models come from by default")
+    parser.add_argument("--top-netlist", type=pathlib.Path, help="default HANDOFF/fundao_caf/fundao_caf.v")
+    parser.add_argument("--partition-netlist", type=pathlib.Path, help="default HANDOFF/fundao_caf/lag_slice.v")
     parser.add_argument("--top-spef", type=pathlib.Path,
-                        default=HANDOFF / "fundao_caf" / "fundao_caf_nominal.spef")
+                        help="default HANDOFF/fundao_caf/fundao_caf_nominal.spef")
     parser.add_argument("--partition-spef", type=pathlib.Path,
-                        default=HANDOFF / "lag_slice" / "lag_slice_nominal.spef")
+                        help="default HANDOFF/lag_slice/lag_slice_nominal.spef")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE,
                         help="ps that a row or a port may differ by")
     parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
@@ -246,6 +248,10 @@ def main():
                         help="judge the session logs SESSION_CORNER.log in DIR again, without the timer, "
                              "and write nothing")
     args = parser.parse_args()
+    args.top_netlist = args.top_netlist or args.handoff / "fundao_caf" / "fundao_caf.v"
+    args.partition_netlist = args.partition_netlist or args.handoff / "fundao_caf" / "lag_slice.v"
+    args.top_spef = args.top_spef or args.handoff / "fundao_caf" / "fundao_caf_nominal.spef"
+    args.partition_spef = args.partition_spef or args.handoff / "lag_slice" / "lag_slice_nominal.spef"
     if not (args.tolerance >= 0 and math.isfinite(args.tolerance)):
         cannot_run(f"tolerance {args.tolerance}")
 
@@ -258,7 +264,7 @@ def main():
                     cannot_run(f"no file {log}")
                 results.append((session, corner, 0, log))
     else:
-        models = {corner: HANDOFF / "fundao_caf" / f"fundao_caf_{VIEWS[corner]}.lib" for corner in args.corners}
+        models = {corner: args.handoff / "fundao_caf" / f"fundao_caf_{VIEWS[corner]}.lib" for corner in args.corners}
         for entry in args.model:
             corner, _, path = entry.partition("=")
             if corner not in models or not path:

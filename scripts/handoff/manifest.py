@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: each file with its size in bytes and its SHA-256."""
+"""Manifest of the hand-off folder: the release and where its top came from, then each file with its
+size in bytes and its SHA-256."""
 
 import argparse
 import hashlib
@@ -17,6 +18,8 @@ def digest(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--release", required=True, help="the release whose views these are (1.5, say)")
+    parser.add_argument("--top-from", required=True, help="the build folder of the top's layout")
     parser.add_argument("folder", type=pathlib.Path, help="the hand-off folder; the manifest is FOLDER/MANIFEST")
     parser.add_argument("files", nargs="+", type=pathlib.Path, help="files inside the folder")
     args = parser.parse_args()
@@ -35,13 +38,16 @@ def main():
 
     rows.sort()
     width = max(len(name) for name, _, _ in rows)
-    lines = [f"{'file':{width}}  {'bytes':>11}  sha256"]
+    # The file names are the same in every release, so the first line says which one this is.
+    lines = [f"release {args.release}, top from {args.top_from}", ""]
+    lines += [f"{'file':{width}}  {'bytes':>11}  sha256"]
     lines += [f"{name:{width}}  {size:11d}  {sha}" for name, size, sha in rows]
     target = folder / "MANIFEST"
     temporary = folder / "MANIFEST.new"
     temporary.write_text("\n".join(lines) + "\n")
     temporary.replace(target)
-    print(f"manifest: {len(rows)} files, {sum(size for _, size, _ in rows)} bytes in {args.folder}")
+    total = sum(size for _, size, _ in rows)
+    print(f"manifest: release {args.release}, {len(rows)} files, {total} bytes in {args.folder}")
     return 0
 
 
