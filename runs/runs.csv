@@ -77,3 +77,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 28b,fundao_caf,final,36.7,0,8.1,0,0,2939.8,"eco stage takes out the hold buffers that the extracted route does not need and routes their nets again: 484 to 70 (1.37% to 0.24%), hold +14.5/+8.1 ps SS/FF in both modes against 5.0 ps, setup unchanged; sign-off hold +24.4/+8.0 ps"
 29a,both,signoff,49.1,0,10.0,0,0,2979.7,"release 1.4 candidate, make signoff --record at ca93e36: four configurations SIGNOFF PASS; flat timing stopped on the spare gates open outputs and passed once fixed (b183455); model check listed miss reg_wdata[23] 5.37 ps; not yet run clean with --release"
 30a,both,signoff,49.1,0,10.0,0,0,2979.7,"release: make signoff --release from a clean clone at 9282e1d, lag_slice and lag_slice_1152 29, fundao_caf and fundao_caf_1152 30 SIGNOFF PASS; own scripts pass but the listed model check; GDS digests equal; 2,235 s; tagged v1.4"
+31b,fundao_caf_eco2,signoff,41.2,0,11.3,0,0,2979.7,"release 1.5 ECO, make signoff --record at dceb174: release 1.4 four configurations SIGNOFF PASS; fundao_caf_eco2 and _1152 SIGNOFF FAIL on design only (14 bench runs, at most 12), frozen, equiv, gatesim and goals pass (38 nets rerouted); own checks on the ECO pass but the listed model check (reg_wdata[23] 5.37 ps)"
