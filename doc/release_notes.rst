@@ -1,6 +1,236 @@
 fundao-caf release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 changes the function of the top, made in metal on release 1.4's routed top with 15
+of its 160 spare cells. A record word is now ``weak`` when its lag or Doppler fit is flat as well
+as when its peak lies below ``THRESHOLD``, and ``STATUS`` bit 12, ``WEAK_SEEN``, tells the host
+that a weak record has gone out on the result port. ``ID`` reads 0xCAF0_0304. The interface
+specification gives the function (Result record word, Registers, Weak records seen), and the
+integration notes what changes for the chip (Release 1.5). The partition, the top's cells and
+their places, the pins, the outline, the power grid and the clock tree are release 1.4's.
+
+* ECO: ``make eco2`` rebuilds release 1.4, stops unless each level's GDS gives release 1.4's
+  committed per-layer digest, rewires 15 spares and the tie nets (14 gates, among them two
+  ``BUFx4`` repeaters, and one scan flop), and routes the 33 nets it touches again on M2 to M5
+  by incremental global and detailed routing. The router changed five neighbouring nets on M2
+  to M4, which are counted with them (38 nets). No cell is added, removed, moved or resized
+  (the ECO's document, Release 1.5 ECO).
+* The stage stops on a cell change, on router markers, on any slew or capacitance violator at
+  either corner, and on any change of a net on V5 and above. Each stop was seen to fail once
+  (run record 31).
+* RTL, model and bench changes are patches in ``eco/``, applied to a copy. The patched RTL is
+  synthesized only as the reference for equivalence. The bench keeps twelve runs, where
+  ``regs`` and ``threshold`` go on with release 1.5's checks.
+* Sign-off: ``signoff/fundao_caf_eco2.toml`` and ``signoff/fundao_caf_eco2_1152.toml`` judge the
+  ECO with the locked limits of ``fundao_caf`` and ``fundao_caf_1152``, the partition's runs of
+  release 1.4, and a ``[frozen]`` table whose start is release 1.4's routed top.
+* Hand-off: ``make handoff`` gives release 1.5's views (``make handoff-1.4`` release 1.4's).
+
+Masks
+~~~~~
+
+The ECO's GDS against release 1.4's committed digest of the top differs on M1 to M5 and V1 to V4
+and on no other layer (run record 31). M1 changes only by the via landings of the touched nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.5
+   * - changed
+     - M1 (via landings), V1, M2, V2, M3, V3, M4, V4, M5
+   * - unchanged
+     - every base layer, V0, V5, M6, V6, M7, V7, M8, V8, M9, the pins and the partition
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Releases 1.3 (run records 23 and 24), 1.4 (run records 29 and 30) and 1.5 (run records 31 and
+33) at both grades. Sign-off figures unless noted; the flat, insertion, skew, SLVT and
+hold-buffer figures are the project's scripts on the flow's extraction. Release 1.5's partition
+is release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3, 1.024 GHz
+     - 1.3, 1.152 GHz
+     - 1.4, 1.024 GHz
+     - 1.4, 1.152 GHz
+     - 1.5, 1.024 GHz
+     - 1.5, 1.152 GHz
+   * - partition setup, hold
+     - +41.8, +9.5 ps
+     - +36.2, +9.5 ps
+     - +35.8, +10.0 ps
+     - +35.2, +10.0 ps
+     - +35.8, +10.0 ps
+     - +35.2, +10.0 ps
+   * - top setup, hold, through the partitions' views
+     - +156.7, +11.1 ps
+     - +48.2, +11.1 ps
+     - +157.6, +11.2 ps
+     - +49.1, +11.2 ps
+     - +149.7, +11.3 ps
+     - +41.2, +11.3 ps
+   * - flat setup; hold SS and FF
+     - +141.3; +27.3, +9.6 ps
+     - +32.8; +27.3, +9.6 ps
+     - +136.8; +25.9, +10.2 ps
+     - +28.3; +25.9, +10.2 ps
+     - +136.8; +24.7, +10.2 ps
+     - +28.3; +24.7, +10.2 ps
+   * - cells, partition and top (without taps and fill)
+     - 18,800 and 19,162
+     - the same
+     - 18,949 and 19,086
+     - the same
+     - 18,949 and 19,086
+     - the same
+   * - cell area, partition and top
+     - 2,709.4 and 2,973.4 um2
+     - the same
+     - 2,720.0 and 2,979.7 um2
+     - the same
+     - 2,720.0 and 2,979.7 um2
+     - the same
+   * - spare cells placed, used, left (partition; top)
+     - none
+     - none
+     - 144, 0, 144; 160, 0, 160
+     - the same
+     - 144, 0, 144; 160, 15, 145
+     - the same
+   * - hold buffers, share of cell area, partition and top
+     - 2.77% and 1.37% (484 at the top)
+     - the same
+     - 2.62% and 0.39% (116)
+     - the same
+     - 2.62% and 0.39% (116)
+     - the same
+   * - SLVT share, flat (partition, top)
+     - 11.49% (12.22%, 5.74%)
+     - the same
+     - 11.33% (12.02%, 5.88%)
+     - the same
+     - 11.33% (12.02%, 5.88%)
+     - the same
+   * - insertion, SS and FF
+     - 510.7 and 273.0 ps
+     - the same
+     - 484.4 and 261.7 ps
+     - the same
+     - 484.4 and 261.8 ps
+     - the same
+   * - core-domain skew, SS and FF
+     - 42.9 and 28.6 ps
+     - the same
+     - 31.8 and 23.7 ps
+     - the same
+     - 31.8 and 23.8 ps
+     - the same
+   * - H-tree tap-to-tap skew, SS and FF
+     - 9.3 and 7.5 ps
+     - the same
+     - 0.4 and 0.2 ps
+     - the same
+     - 0.4 and 0.2 ps
+     - the same
+   * - power, partition (macros, clock network, sequential, combinational, leakage)
+     - 16.41 mW (9.49, 1.24, 2.68, 2.20, 0.80)
+     - 17.37 mW (9.75, 1.39, 3.00, 2.43, 0.80)
+     - 16.46 mW (9.47, 1.25, 2.71, 2.23, 0.80)
+     - 17.42 mW (9.72, 1.40, 3.03, 2.46, 0.80)
+     - 16.46 mW, as 1.4
+     - 17.42 mW, as 1.4
+   * - power, engine (partitions, clock network, sequential, combinational, leakage)
+     - 135.48 mW (131.31, 1.29, 2.30, 0.55, 0.04)
+     - 143.62 mW (138.94, 1.45, 2.59, 0.61, 0.04)
+     - 135.93 mW (131.66, 1.37, 2.33, 0.56, 0.04)
+     - 144.12 mW (139.34, 1.54, 2.62, 0.62, 0.04)
+     - 135.93 mW (131.66, 1.37, 2.33, 0.56, 0.04)
+     - 144.12 mW (139.34, 1.54, 2.62, 0.62, 0.04)
+   * - static IR drop, partition and top
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+   * - nets routed again, masks changed
+     - every mask (new layouts)
+     - the same
+     - every mask (new layouts)
+     - the same
+     - 38 nets; M1 (via landings), V1 to V4, M2 to M5
+     - the same
+
+Release 1.5 costs 7.9 ps of setup at the top at both grades, because the set of ``WEAK_SEEN``
+from ``res_ready`` is now the top's worst path, and 1.2 ps of flat hold at SS (24.7 against
+25.9 ps) on the same path into ``res_valid``, whose required time is 1.25 ps later; the cause of
+that shift was not traced further. Every other figure is release 1.4's, or within 0.1 ps of
+it.
+
+Views of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` gives release 1.5's views in ``build/handoff/``, with the same files as release
+1.3's set. The top's GDS, netlist, abstract, timing models, parasitics and tap report come from
+the ECO's layout (``build/eco2``), and the partition's views are release 1.4's, which the ECO does
+not change. The first line of ``build/handoff/MANIFEST`` names the release and where the top was
+taken from. ``make handoff-1.4`` gives release 1.4's views in ``build/handoff-1.4/``.
+
+Skipped, sampled or estimated in releases 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.3 below still holds but its H-tree item, which release 1.4
+fixed, and in addition:
+
+* The model check's miss is now at four register port inputs, 5.37 ps at ``reg_wdata[23]``, in
+  both releases (``signoff/pending``).
+* The ECO was timed in its own stage at the flow's 868 ps, and by the sign-off command at both
+  grades; its hand-made mutants ran in the four-state simulator only (run record 32).
+* An ABORT that meets a record held on offer at the result port leaves ``ABORTED`` set while the
+  record goes out, against the interface specification; this is open in every release (run
+  record 32).
+* A second mutant draw (seed 2) left two survivors outside the ECO that no test answers yet.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells designed in at both levels, so that a later fix can
+be made in the metal and via masks alone, and with three findings of release 1.3 fixed. Function,
+the programming model (``ID`` stays 0xCAF0_0204), outlines, floorplans, macro places, pins and
+pin order, the power grid, the H-tree's structure and the 20 scan chains are release 1.3's.
+
+* Spare cells: 9 clusters of 16 cells in each partition (144 cells, 17.85 um2) and 10 along the
+  spine (160 cells, 19.83 um2), each with two scan flops, two tie cells, two inverters, NAND2,
+  NOR2, AND2, OR2, AOI21, OAI21, AO22, XOR2 and BUFx2 and BUFx4 (the specification, Spare
+  cells). The clusters are placed by a stage script before fill and are fixed, their inputs
+  tied, their outputs open. The spare flops hang on the ungated register tree and are stitched
+  into the 20 chains, which stay balanced.
+* The H-tree's trunk is routed before every other net, so that its mirrored nets carry equal
+  wire on each layer. Tap skew came back from 9.3 to 0.4 ps at SS (run record 26).
+* The top's hold buffers that the final extraction does not need are taken out by a scripted
+  step: 116 stay at the top, each needed at SS or FF in func or shift (run record 28).
+* The model check's miss at the register port is listed in ``signoff/pending``. Four attempts at
+  its cause failed or were reverted (run record 27), so the row stays, with release 1.4's figure.
+* Checks: the floorplan check holds the spares to the plan (count and mix a level, reach from
+  every register, ties, open outputs, placed and fixed), the flat timing and model checks leave
+  out the spares' open outputs and still stop on a loaded driver without parasitics, and a
+  per-layer digest of each level's GDS is committed (``make gds-digest``).
+
+Release 1.4 is commit 9282e1d (tag ``v1.4``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
+checks each) and on ``fundao_caf`` and ``fundao_caf_1152`` (30 each), every own script passed
+at both grades but the listed model check, and the clean build's GDS gave the committed digest
+of each level (run record 30; figures in run record 29). Its views are release 1.3's set, from
+its own layout.
+
 Release 1.3
 -----------
 
