@@ -15,9 +15,11 @@ and the fundao-caf top floorplan (top), and the clock tree in the fundao-caf clo
 What is handed over
 -------------------
 
-``make handoff`` first brings both levels up to date (final layouts, the partition's views and
-the H-tree tap report), then gathers the views of both levels in ``build/handoff/``, one folder a
-level, and writes ``build/handoff/MANIFEST`` last, with the size and SHA-256 of every file. The
+``make handoff`` first brings both levels and release 1.5's ECO up to date (final layouts, the
+partition's views and the H-tree tap report), then gathers the views of both levels in
+``build/handoff/``, one folder a level, the top's from the ECO's layout, and writes
+``build/handoff/MANIFEST`` last, with the release on its first line and the size and SHA-256 of
+every file. The
 top's abstract and timing models are written by ``make handoff`` itself, and each Liberty view of
 both levels is read back once in a fresh timer session before the manifest is written. A missing
 input stops it.
@@ -313,9 +315,10 @@ abstract, the clocks and their trees, and the port budgets at both grades are th
 unchanged. No clock net was touched. Inside the top, ``res_ready`` now also reaches the
 ``WEAK_SEEN`` flop, and that path has +42.1 ps of setup slack at SS on the 868 ps clock within
 the unchanged 490 ps input budget. It is the top's worst setup path. The top's GDS, netlist and
-parasitics must therefore be taken from the release 1.5 layout (``make eco2``, in
-``build/eco2``). ``make handoff`` still gathers the top's views from release 1.4's layout, and no
-target yet writes the abstract and timing models of release 1.5's top. How the change was made
+parasitics must therefore be taken from the release 1.5 layout. ``make handoff`` gathers them,
+and writes the top's abstract and timing models, from the ECO's layout (``build/eco2``), and
+takes the partition's views as they are. ``make handoff-1.4`` gives release 1.4's views in
+``build/handoff-1.4/``. How the change was made
 and checked is in the fundao-caf specification (Spare cells, Release 1.5's metal-only ECO) and
 in the ECO's own document (Release 1.5 ECO).
 
