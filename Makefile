@@ -294,11 +294,15 @@ bench-eco2: $(ECO2_DIR)/src/applied
 RELEASE14_DIGEST := $(LEVELS:%=doc/generated/release_1.4_gds_digest_%.txt)
 PYTHON_EXE ?= python3
 
-.PHONY: gds-digest eco2 htree-eco2 lockup-eco2 hold-eco2
+.PHONY: gds-digest gds-digest-eco2 eco2 htree-eco2 lockup-eco2 hold-eco2
 
 gds-digest: $(LEVELS:%=final-%)
 	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(BUILD)/$(level)/$(level).gds \
 	  -o doc/generated/release_1.4_gds_digest_$(level).txt &&) true
+
+# Release 1.5's per-layer digest of the ECO's top, committed at its tag
+gds-digest-eco2: $(ECO2_DIR)/fundao_caf.gds
+	$(PYTHON_EXE) scripts/release/gds_digest.py $< -o doc/generated/release_1.5_gds_digest_fundao_caf.txt
 
 $(ECO2_DIR)/start.ok: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) $(RELEASE14_DIGEST) scripts/release/gds_digest.py
 	mkdir -p $(@D)

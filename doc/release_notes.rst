@@ -29,6 +29,13 @@ their places, the pins, the outline, the power grid and the clock tree are relea
   release 1.4, and a ``[frozen]`` table whose start is release 1.4's routed top.
 * Hand-off: ``make handoff`` gives release 1.5's views (``make handoff-1.4`` release 1.4's).
 
+Release 1.5 is commit cddf747 (tag ``v1.5``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
+checks each), ``fundao_caf`` and ``fundao_caf_1152`` (30 each) and ``fundao_caf_eco2`` and
+``fundao_caf_eco2_1152`` (31 each), and every own script passed on both layouts at both grades
+but the listed model check, in 4,201 s (run record 34). The per-layer digest of the ECO's top is
+committed as ``doc/generated/release_1.5_gds_digest_fundao_caf.txt`` (``make gds-digest-eco2``).
+
 Masks
 ~~~~~
 

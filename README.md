@@ -11,7 +11,7 @@ sixteen times a 72 Msps front end). One layout, built at the faster clock, serve
 
 ![The routed top of release 1.4: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.5 is the current release.** It is a metal-only change of function on release 1.4's
+**Release 1.5 is commit cddf747 (tag `v1.5`), the current release.** It is a metal-only change of function on release 1.4's
 routed top. A record is now `weak` when its lag or Doppler fit is flat, `STATUS` bit 12
 (`WEAK_SEEN`) tells the host that a weak record went out, and `ID` reads 0xCAF0_0304 (doc/interface.rst,
 release 1.5). `make eco2` rebuilds release 1.4, stops unless its GDS matches release 1.4's
@@ -20,20 +20,22 @@ that changed, on M2 to M5. No cell is added, removed, moved or resized, and the 
 are M1 (via landings) to M5 and V1 to V4 (`eco/README.rst`, run record 31). The partition is
 release 1.4's.
 
-| configuration | grade | what it judges | verdict (run records 30 and 33) |
+| configuration | grade | what it judges | verdict, `--release` from a clean clone (run record 34) |
 |---|---|---|---|
 | `lag_slice` | 1.024 GHz | the partition, release 1.4 and 1.5 | SIGNOFF PASS (29 checks) |
 | `lag_slice_1152` | 1.152 GHz | the partition, release 1.4 and 1.5 | SIGNOFF PASS (29) |
 | `fundao_caf` | 1.024 GHz | the top of release 1.4 | SIGNOFF PASS (30) |
 | `fundao_caf_1152` | 1.152 GHz | the top of release 1.4 | SIGNOFF PASS (30) |
-| `fundao_caf_eco2` | 1.024 GHz | the top of release 1.5, frozen against release 1.4 | SIGNOFF PASS (30) |
-| `fundao_caf_eco2_1152` | 1.152 GHz | the top of release 1.5, frozen against release 1.4 | SIGNOFF PASS (30) |
+| `fundao_caf_eco2` | 1.024 GHz | the top of release 1.5, frozen against release 1.4 | SIGNOFF PASS (31) |
+| `fundao_caf_eco2_1152` | 1.152 GHz | the top of release 1.5, frozen against release 1.4 | SIGNOFF PASS (31) |
 
 `make signoff` runs all six and the project's own scripts on both layouts at both grades. Every
 own script passes but the model check, which misses at four register port inputs in both
 releases and is listed in `signoff/pending` (see Open). A release is called signed off here when
 the sign-off command passes on every configuration and every own script passes or has its
-listed row. Release 1.5 is not yet tagged: its clean `--release` run is in progress.
+listed row, and in that sense both releases are signed off. The clean run took 4,201 s, and its
+GDS gave release 1.4's committed per-layer digests and release 1.5's own
+(`doc/generated/`).
 
 **Release 1.4 is commit 9282e1d (tag `v1.4`).** It is release 1.3 with spare cells at both
 levels (9 clusters of 16 cells in each partition, 10 along the spine; the specification's Spare
@@ -53,7 +55,7 @@ of releases 1.3, 1.4 and 1.5, and every check that was skipped, sampled or rests
 
 Figures are release 1.5's, from the sign-off runs of run record 33 (the rerun of the ECO pair)
 and of run record 30 for the partition, and from the project's scripts on the ECO's layout in
-run record 33. They come from the flow's own extraction for the project's scripts, from the
+run record 33; the release run of run record 34 repeated them within its record check. They come from the flow's own extraction for the project's scripts, from the
 sign-off command for its checks, and from the testbench's workload run. Timing is at SS
 (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 5% OCV, 30 ps setup and 10 ps
 hold uncertainty. Where release 1.4's figure differs, it is in brackets.
@@ -157,8 +159,6 @@ count.
 
 These are the limits of what was checked, and the places where the margin is thinnest:
 
-* **Release 1.5's tag.** The clean `SIGNOFF_ARGS=--release make signoff` of all six
-  configurations is in progress, so release 1.5 has no tag yet.
 * **The top's hand-off model at the register port.** `tools/model_check.sh` fails at both
   grades in both releases on four register port inputs: at `reg_wdata[23]` the top's timing
   model is 5.37 ps pessimistic on input setup against the flat design (SS), against its 5 ps
