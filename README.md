@@ -11,14 +11,14 @@ sixteen times a 72 Msps front end). One layout, built at the faster clock, serve
 
 ![The routed top of release 1.4: eight partitions in two rows around the spine](doc/images/fundao_caf.png)
 
-**Release 1.5 is commit cddf747 (tag `v1.5`), the current release.** It is a metal-only change of function on release 1.4's
-routed top. A record is now `weak` when its lag or Doppler fit is flat, `STATUS` bit 12
-(`WEAK_SEEN`) tells the host that a weak record went out, and `ID` reads 0xCAF0_0304 (doc/interface.rst,
-release 1.5). `make eco2` rebuilds release 1.4, stops unless its GDS matches release 1.4's
-committed per-layer digest, rewires 15 of the top's 160 spare cells and reroutes the 38 nets
-that changed, on M2 to M5. No cell is added, removed, moved or resized, and the masks that change
-are M1 (via landings) to M5 and V1 to V4 (`eco/README.rst`, run record 31). The partition is
-release 1.4's.
+**Release 1.5 is commit cddf747 (tag `v1.5`), the current release.** It is a metal-only change of
+function on release 1.4's routed top. A record is now `weak` when its lag or Doppler fit is flat,
+`STATUS` bit 12 (`WEAK_SEEN`) tells the host that a weak record went out, and `ID` reads
+0xCAF0_0304 (doc/interface.rst, release 1.5). `make eco2` rebuilds release 1.4, stops unless its
+GDS matches release 1.4's committed per-layer digest, rewires 15 of the top's 160 spare cells and
+reroutes the 38 nets that changed, on M2 to M5. No cell is added, removed, moved or resized, and
+the masks that change are M1 (via landings) to M5 and V1 to V4 (`eco/README.rst`, run record 31).
+The partition is release 1.4's.
 
 | configuration | grade | what it judges | verdict, `--release` from a clean clone (run record 34) |
 |---|---|---|---|
@@ -53,12 +53,13 @@ of releases 1.3, 1.4 and 1.5, and every check that was skipped, sampled or rests
 
 ## Targets and results
 
-Figures are release 1.5's, from the sign-off runs of run record 33 (the rerun of the ECO pair)
-and of run record 30 for the partition, and from the project's scripts on the ECO's layout in
-run record 33; the release run of run record 34 repeated them within its record check. They come from the flow's own extraction for the project's scripts, from the
-sign-off command for its checks, and from the testbench's workload run. Timing is at SS
-(0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 5% OCV, 30 ps setup and 10 ps
-hold uncertainty. Where release 1.4's figure differs, it is in brackets.
+Figures are release 1.5's, from the sign-off runs of run record 33 (the rerun of the ECO pair) and
+of run record 30 for the partition, and from the project's scripts on the ECO's layout in run
+record 33; the release run of run record 34 repeated them within its record check. They come from
+the flow's own extraction for the project's scripts, from the sign-off command for its checks, and
+from the testbench's workload run. Timing is at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0
+C) for hold, with 5% OCV, 30 ps setup and 10 ps hold uncertainty. Where release 1.4's figure
+differs, it is in brackets.
 
 | target | limit | 1.024 GHz grade | 1.152 GHz grade | judged by |
 |---|---|---|---|---|
