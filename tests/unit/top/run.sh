@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Top unit testbenches (register port, reshaper, ingress): builds each with Verilator and runs it.
+# Top unit testbenches (register port, reshaper, ingress, reset synchronizer), each built with
+# Verilator and run
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,15 +9,26 @@ build=${TOPUNITS_BUILD:-$root/build/topunits/unit}
 seed=${TOPUNITS_SEED:-1}
 mkdir -p "$build"
 
+# RTL sources from TOPUNITS_RTL when it is set, for a patched copy of rtl/, and only the benches
+# named in TOPUNITS_ONLY when that is set
+rtl=${TOPUNITS_RTL:-$root/rtl}
+only=${TOPUNITS_ONLY:-}
+
 cases=$(python3 "$here/replica_cases.py" "$build/cases" --seed "$seed")
 
 failed=0
 run() {
   local top=$1
   shift
+  if [ -n "$only" ] && [[ " $only " != *" $top "* ]]; then
+    return
+  fi
   local sources=()
   while [ "$1" != "--" ]; do
-    sources+=("$root/$1")
+    case $1 in
+      rtl/*) sources+=("$rtl/${1#rtl/}") ;;
+      *) sources+=("$root/$1") ;;
+    esac
     shift
   done
   shift
@@ -39,5 +51,6 @@ run tb_caf_regs rtl/caf_regs.sv rtl/caf_sync.sv rtl/caf_reset_sync.sv rtl/caf_pr
 run tb_caf_reshaper rtl/caf_reshaper.sv rtl/caf_quarter_wave.sv rtl/caf_preamble.sv rtl/caf_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv -- \
   +folder="$build/cases" +cases="$cases"
 run tb_caf_ingress rtl/caf_ingress.sv rtl/caf_reset_sync.sv --
+run tb_caf_reset_sync rtl/caf_reset_sync.sv --
 
 [ "$failed" -eq 0 ]
