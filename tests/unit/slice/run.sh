@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds the partition testbench with Verilator and runs each scenario
+# Lane and partition testbenches: builds both with Verilator, runs the lane bench and each scenario
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -19,6 +19,22 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "${search[@]}" -y "$root/rtl" -y "$root/sim" \
   "$here/tb_lag_slice.sv" "$root/tests/gating/gating_watch.sv" "$root/tests/gating/gating_schedule.sv" \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
+
+# one lane at the ends of its range
+lane=0
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_slice_lane --Mdir "$build/lane" -o tb_slice_lane \
+  "${search[@]}" -y "$root/rtl" -y "$root/sim" "$here/tb_slice_lane.sv" \
+  > "$build/lane.build.log" 2>&1 || { cat "$build/lane.build.log"; exit 1; }
+if "$build/lane/tb_slice_lane" +verilator+seed+"$seed" > "$build/lane.log" 2>&1 \
+    && grep -q '^PASS' "$build/lane.log"; then
+  grep '^tb_slice_lane:' "$build/lane.log"
+else
+  lane=1
+  echo "tb_slice_lane failed:"
+  grep -E 'ERROR|%Error' "$build/lane.log" | head -20
+  grep '^tb_slice_lane:' "$build/lane.log" || true
+fi
 
 passed=0
 failed=0
@@ -44,4 +60,4 @@ for entry in "${scenarios[@]}"; do
 done
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$lane" -eq 0 ]
