@@ -143,6 +143,14 @@ step mutant-tag-clear-bad must_fail tests/mutants/fft_tag_valid_clear.failures \
 step mutant-lane-sow-bad must_fail tests/mutants/lane_sow_flush.failures \
     tests/mutants/run_unit.sh --bench slice --patch tests/mutants/lane_sow_flush.patch \
     --out build/mutants/lane_sow_flush
+# seed 2's survivors: a lane's positive saturation value off by one, and the reset synchronizer
+# releasing at the first edge
+step mutant-lane-sat-bad must_fail tests/mutants/lane_saturation_lsb.failures \
+    tests/mutants/run_unit.sh --bench slice --patch tests/mutants/lane_saturation_lsb.patch \
+    --out build/mutants/lane_saturation_lsb
+step mutant-reset-sync-bad must_fail tests/mutants/reset_sync_stage_stuck.failures \
+    tests/mutants/run_unit.sh --bench top --only tb_caf_reset_sync \
+    --patch tests/mutants/reset_sync_stage_stuck.patch --out build/mutants/reset_sync_stage_stuck
 
 # the target scripts seen to fail on their bad inputs
 step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# A unit testbench (fft or slice) on a patched copy of rtl/
+# A unit testbench (fft, slice or top) on a patched copy of rtl/
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -7,17 +7,19 @@ root=$PWD
 bench=
 patch_file=
 out=
+only=
 while [ $# -gt 0 ]; do
     case $1 in
-        --bench) bench=${2:?--bench needs fft or slice}; shift 2 ;;
+        --bench) bench=${2:?--bench needs fft, slice or top}; shift 2 ;;
         --patch) patch_file=${2:?--patch needs a file}; shift 2 ;;
         --out) out=${2:?--out needs a folder}; shift 2 ;;
-        *) echo "FAIL: cannot run, unknown argument $1 (--bench fft|slice, --patch FILE, --out DIR)"; exit 2 ;;
+        --only) only=${2:?--only needs a testbench name}; shift 2 ;;
+        *) echo "FAIL: cannot run, unknown argument $1 (--bench fft|slice|top, --patch FILE, --out DIR, --only TB)"; exit 2 ;;
     esac
 done
 case $bench in
-    fft|slice) ;;
-    *) echo "FAIL: cannot run, no bench named '$bench' (fft or slice)"; exit 2 ;;
+    fft|slice|top) ;;
+    *) echo "FAIL: cannot run, no bench named '$bench' (fft, slice or top)"; exit 2 ;;
 esac
 [ -f "$patch_file" ] || { echo "FAIL: cannot run, no patch ${patch_file:-given}"; exit 2; }
 out=${out:-build/mutants/$bench}
@@ -37,6 +39,9 @@ if [ "$bench" = fft ]; then
     FFT_RTL=$out/rtl FFT_BUILD=$out/unit tests/unit/fft/run.sh
     status=$?
     grep -m 5 '^ERROR' "$out/unit/run.log" 2>/dev/null
+elif [ "$bench" = top ]; then
+    TOPUNITS_RTL=$out/rtl TOPUNITS_BUILD=$out/unit TOPUNITS_ONLY=$only tests/unit/top/run.sh
+    status=$?
 else
     SLICE_EXTRA_DIRS=$out/rtl SLICE_BUILD=$out/unit tests/unit/slice/run.sh
     status=$?
