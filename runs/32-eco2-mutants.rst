@@ -167,3 +167,75 @@ In commit 0ee7e1b the ``WEAK_SEEN`` checks of ``weak_seen`` go on in the ``regs`
 twelve runs pass on the patched RTL, and release 1.4's RTL under them still gives every expected
 failure. The mutant counts above are from the fourteen-run bench; the sign-off runs of run
 record 33 repeat them on the twelve.
+
+Seed 2 survivors answered
+-------------------------
+
+Both survivors now fail a unit bench, and the design is unchanged. Each was applied to the module
+in a copy of the RTL outside the repository, because the unit benches instantiate the module
+alone, and both patches are now bad inputs of ``make test``.
+
+Mutant 22 (``u_core_reset_sync``, the first stage stuck at 1). The interface specification
+(Resets) keeps the synchronized core reset low until two ``core_clk`` edges after
+``core_rst_n`` rises. The new bench ``tb_caf_reset_sync`` in the top's unit benches drives
+``arst_n`` at seven phases of a 1 ns clock (0.05 to 0.95 ns after the rising edge). It checks
+that ``rst_n`` is low 1 ps after every assertion, that it stays low at each edge while
+``arst_n`` is low and at the first edge after the rise, and that it is high from the second edge
+on. The runs are every pair of assertion and release phases, six pulses shorter than a period
+with no edge while ``arst_n`` is low, and a new assertion after the first edge of a release.
+Releases on the edge itself are left out, because there the order of events alone decides. On
+the mutant all 63 releases fail at their first edge::
+
+  tb_caf_reset_sync failed:
+  ERROR: power-up, release 0.60: rst_n 1 after edge 1, expected 0
+  ERROR: assert 0.05 release 0.05: rst_n 1 after edge 1, expected 0
+
+Patched in the module, the mutant also fails the register port bench (``host reset: write that
+reached the core is lost``), through its host reset synchronizer. With the mutant in the core
+instance alone, that bench passes, so it would not have caught the drawn mutant either.
+
+Mutant 2 (``u_slice0.u_lane1``, ``dump_i``'s positive saturation value 0x7FFE). The
+specification (Lanes) gives ``D = sat_16(acc >>> 4)`` for each component of a sum of 16
+products. A product's ``p_i`` lies within -32,512 to 32,768 and its ``p_q`` within -32,640 to
+32,640, so only ``dump_i`` can saturate. It does so only when all 16 products are 32,768, with
+-128 on all four inputs, and it then reads 0x7FFF. No input reaches the negative clamp of either
+component or the positive clamp of ``dump_q``. Instead the bench checks the lowest reachable
+values exactly, so a clamp taken too early would show. The new lane bench ``tb_slice_lane`` in
+the partition's unit benches drives one ``slice_lane`` with two windows of 47 blocks. Each window
+contains blocks at every end of the range, a block one product short of saturation (0x7FF8), full
+scale at +127 and 40 random blocks. Every dump is checked bit for bit, including its bank and
+time. The mutant fails in the four saturated dumps::
+
+  tb_slice_lane failed:
+  ERROR: bank 0, positive saturation: dump bank 0 time 0 i 7ffe q 0000, expected bank 0 time 0 i 7fff q 0000
+
+All eight partition scenarios still pass on that mutant. In the chip the mutant cannot act.
+The specification (Replica) keeps the replica within -126 to 126 (the reference model's test
+holds it), so ``p_i`` is at most 32,256 and so is every dump. Sign-off's mutation check runs
+the top-level bench alone, so a later draw that picks this mutant will still count it as a
+survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - after
+   * - 2, lane saturation value
+     - survives every bench
+     - fails ``tb_slice_lane`` (4 dumps), ``mutant-lane-sat-bad`` passes
+   * - 22, reset synchronizer stage
+     - survives every bench
+     - fails ``tb_caf_reset_sync`` (63 releases), ``mutant-reset-sync-bad`` passes
+
+On the real RTL, with clean build folders, ``make test``'s steps ``unit-slice`` (16 s),
+``unit-top`` (36 s), ``mutant-tag-clear-bad``, ``mutant-lane-sow-bad``, ``mutant-lane-sat-bad``
+and ``mutant-reset-sync-bad`` passed::
+
+  tb_caf_reset_sync: 70 assertions and 63 releases checked, 0 errors
+  tb_slice_lane: 94 dumps checked, 4 saturated, dump_i down to -32512, dump_q -32640 to 32640, 0 errors
+
+The two new benches run in milliseconds each. The older mutant steps were rerun because the
+partition's run script now builds the lane bench too. Their expected lines are unchanged.
+The whole of ``make test`` and sign-off's mutation check were not rerun, and the new benches ran
+in Verilator only.

@@ -198,7 +198,9 @@ These are the limits of what was checked, and the places where the margin is thi
   only the FFT unit bench reaches it. Sign-off's mutation check runs the top-level bench alone,
   so it still counts the survivors of run record 20. A second draw of mutants on release 1.5's
   RTL (seed 2) left two more survivors outside the ECO, a lane's saturation bit and the core
-  reset synchronizer's first stage, which no test answers yet (run record 32).
+  reset synchronizer's first stage. Unit benches of the lane and of the reset synchronizer now
+  fail on both, and sign-off still counts them (run record 32). No input of the chip saturates a
+  lane.
 * The thinnest setup paths at 1.152 GHz are in the partition (+28.3 ps flat) and the ECO's
   `WEAK_SEEN` set (+41.2 ps at the top). At 1.024 GHz every path has over 100 ps but the
   partition's port paths.
