@@ -129,8 +129,10 @@ is therefore open while the chains shift, and the flops behind a gate shift like
 macros behind gates are clocked during shift as well, with whatever enables their logic happens
 to hold, so their contents are not kept across a shift, as they were not before. The fall of ``scan_en``
 at the gates' test enables is not timed, since both modes hold ``scan_en`` constant, so the chip
-applies a core reset after shifting and before functional operation, and changes ``scan_en`` only
-with the shift clocks stopped.
+changes ``scan_en`` only with the shift clocks stopped. After shifting and before functional
+operation it applies both resets, core and host, with ``scan_en`` low. The host reset is needed
+as well as the core reset, because the register port's flops on ``host_clk`` keep their shifted
+bits otherwise, and a request flop left at 1 makes ``reg_ack`` rise with no ``reg_req``.
 
 The reset check judges every gated clock too. ``scripts/xcheck_tb.sv`` binds a check into every
 ``caf_clock_gate``, which fails if the gate's output is unknown a little after any rising edge

@@ -289,11 +289,12 @@ Registers
    * - 0x0000
      - ``ID``
      - R
-     - 0xCAF0_0304
-     - block identifier: bits 31:16 0xCAF0, bits 15:8 the version (3 for release 1.5, 2 for
-       releases 1.1 to 1.4, 1 for release 1.0), bits 7:0 the lanes per partition (4). Software
-       should check bits 31:16 and 7:0, and can take version 3 as the sign that ``weak``
-       covers flat fits and that ``WEAK_SEEN`` exists.
+     - 0xCAF0_0404
+     - block identifier: bits 31:16 0xCAF0, bits 15:8 the version (4 for release 2.0, 3 for
+       release 1.5, 2 for releases 1.1 to 1.4, 1 for release 1.0), bits 7:0 the lanes per
+       partition (4). Software should check bits 31:16 and 7:0, and compare the version as a
+       number: 3 or above means that ``weak`` covers flat fits and that ``WEAK_SEEN`` exists, and
+       4 or above that the ABORT rule of ABORT at the end of a sequence holds.
    * - 0x0004
      - ``CTRL``
      - W
@@ -468,15 +469,78 @@ Where accesses meet
   ``smp_ready``, clears the partitions (lanes, replica chain, FFT engines, peak trackers) and
   sends the aborted record, whose ``weak`` is 0. ``BUSY`` falls once the aborted record has been
   taken, and ``RESULT_LO`` and ``RESULT_HI`` then hold the aborted record. ``THRESHOLD`` is not
-  changed by an abort. An ABORT that comes after the
-  last word of the sequence has entered the output stage is too late and is ignored, so a START
-  never ends in two sequences.
-* A START and an ABORT in the same write: while ``BUSY`` the ABORT acts and ``START_REFUSED`` is
-  not set; while idle nothing happens.
+  changed by an abort. An ABORT that comes after the last word of the sequence has entered the
+  output stage is ignored (ABORT at the end of a sequence, below).
+* A START and an ABORT in the same write: while the sequence is open the ABORT acts and
+  ``START_REFUSED`` is not set. Once the last word has entered the output stage, while ``BUSY``
+  is still 1, the ABORT is ignored and the START is refused like any START while ``BUSY``, so
+  ``START_REFUSED`` is set. While idle nothing happens.
 * Writing ``CTRL`` with both bits 0 while idle does nothing.
 * ``MISFRAME`` is cleared at START. ``ABORTED`` is cleared at START.
 * ``WEAK_SEEN`` is cleared by an accepted START and by a ``STATUS`` write with bit 12 set. A
   refused START does not clear it.
+
+ABORT at the end of a sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last word of a sequence is the record when ``READOUT`` is 0, the eighth exponent word when
+it is 1, and the aborted record after an abort. Once it has entered the output stage the sequence
+is complete, and an ABORT that arrives later is ignored by every unit: no word is dropped, no
+aborted record follows, ``ABORTED`` stays 0, the partitions are not cleared and ``BUSY`` falls
+once the last word has been taken, exactly as if no ABORT had been written. The only trace of
+such an ABORT is ``START_REFUSED`` when the same write also set ``START``. The sequencer, the
+merger and the register port decide this from one flag at the output stage, so they never
+disagree.
+
+The times are counted in ``core_clk`` cycles. Call cycle ``A`` the cycle after the one in
+which the ``CTRL`` write is carried out in the core domain. The ABORT acts in cycle ``A`` if
+the sequence is still open then. Call cycle ``L`` the cycle in which the merger offers the last
+word to the output stage with room for it. The word enters at the rising edge that ends cycle
+``L``, and with ``res_ready`` held high and the stage empty it is on ``res_data`` from that edge,
+so ``res_valid`` and ``res_last`` rise there together. An ABORT with ``A`` up to ``L`` acts, and
+one with ``A`` = ``L`` + 1 or later is ignored.
+
+Without the readout, with ``res_ready`` held high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABORT in cycle
+     - result port
+     - ``STATUS`` once ``BUSY`` has fallen
+   * - ``L``
+     - the record is dropped. The aborted record is on ``res_data`` from the edge that ends
+       cycle ``L`` + 1, one cycle later than the record would have been, with ``res_last`` = 1.
+     - ``ABORTED`` = 1. ``RESULT_HI`` and ``RESULT_LO`` hold the aborted record.
+   * - ``L`` + 1
+     - the record is on ``res_data`` from the edge that ends cycle ``L``, with ``res_last`` = 1,
+       and nothing follows it
+     - ``ABORTED`` = 0. ``RESULT_HI`` and ``RESULT_LO`` hold the record.
+
+With the readout, with ``res_ready`` held high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABORT in cycle
+     - result port
+     - ``STATUS`` once ``BUSY`` has fallen
+   * - ``L``
+     - the readout goes out up to the seventh exponent word, which is taken at the edge that
+       ends cycle ``L``. The eighth is dropped and the aborted record follows from the edge that
+       ends cycle ``L`` + 1, so ``res_valid`` is low for one cycle in between.
+     - ``ABORTED`` = 1. ``RESULT_HI`` and ``RESULT_LO`` hold the aborted record.
+   * - ``L`` + 1
+     - the record and all 4,104 readout words go out, the eighth exponent word with
+       ``res_last`` = 1, and nothing follows
+     - ``ABORTED`` = 0. ``RESULT_HI`` and ``RESULT_LO`` hold the search's record.
+
+When the DSP holds ``res_ready`` low, cycle ``L`` comes later, when the stage has room again,
+and the last word then waits in the stage until it is taken. Until it is taken ``BUSY`` stays
+1, so an ABORT in that time is ignored and a START is refused. In releases 1.0 to 1.5 such an
+ABORT let the last word go out but still set ``ABORTED`` and cleared the partitions; ``ID``
+version 4 marks the release that ignores it completely. An aborted sequence's own last word is
+the aborted record, so a second ABORT after the first has acted is ignored in the same way.
 
 Resets
 ------
@@ -546,3 +610,10 @@ a shift period (the window is in the DFT document, Lockup latch). The
 flops that are cleared asynchronously (``smp_ready``, ``res_valid``, ``reg_ack`` and the four
 flops of the two reset synchronizers) and the first stages of the register port's
 synchronizers are on no chain.
+
+After shifting, and before functional operation, both resets must be applied with ``scan_en``
+low: ``core_rst_n`` and ``host_rst_n``, each for at least two cycles of its clock. A core reset
+alone is not enough, because the register port's host-side flops keep their shifted bits. A
+request flop left at 1 would be carried into the core domain once the core leaves reset, and
+``reg_ack`` would rise with no ``reg_req``. After both resets ``reg_ack``, ``smp_ready`` and
+``res_valid`` stay low until a request, a search or a record needs them.
