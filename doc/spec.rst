@@ -231,6 +231,33 @@ and the tie rule would then have picked the lower neighbour, so ``lag_flat`` is 
 ``bin_flat`` can be set only at bin 0 (an all-zero window, for example). The flags stay in the
 record so that its format does not depend on the tie rule.
 
+End of a sequence
+~~~~~~~~~~~~~~~~~
+
+The output stage keeps one flag, ``sequence_open``, for the sequencer, the merger and the
+register port. It is set at the edge that takes an accepted START, and cleared at the edge where
+the last word of the sequence enters the stage (a word offered with its last flag while the stage
+has room) or where an ABORT acts. An ABORT pulse from the register port acts only in a cycle
+where the flag is set, and both units see that pulse and that flag in the same cycle. So the
+sequencer counts the abort (``ABORTED``) and clears the partitions exactly when the merger drops
+what the stage holds and sends the aborted record. In releases 1.0 to 1.5 the merger took the
+abort a cycle later from the sequencer, and each unit had its own idea of the end of the
+sequence. The merger's idea was the one the interface specification describes, while the
+sequencer went on counting an abort until ``BUSY`` fell.
+
+Because the merger now takes the register port's pulse directly, the aborted record enters the
+stage one cycle earlier than in release 1.5, two cycles after the abort pulse. The clear of the
+partitions still starts in the cycle after the pulse.
+
+A ``CTRL`` write with both ``START`` and ``ABORT`` while ``BUSY`` sends the abort pulse with a
+second flop that marks the START. In the pulse's cycle the register port sets ``START_REFUSED``
+when ``sequence_open`` is clear, since the abort is ignored and the START was made while
+``BUSY``.
+
+``WEAK_SEEN`` sits in the same stage. Its set term takes ``res_ready`` in the cycle of the
+transfer, and ``res_ready`` arrives about 490 ps into the 868 ps cycle at the 1.152 GHz grade, so
+the flop stays beside the port register and the register block only reads it.
+
 Replica chain
 -------------
 
@@ -867,7 +894,8 @@ Top (``fundao_caf``):
      - start, abort, clear, pass count, settings copies, status
    * - result merger
      - ``caf_merger``
-     - peak compare, neighbour reads, fits, record, readout, result output stage
+     - peak compare, neighbour reads, fits, record, readout, result output stage with
+       ``sequence_open`` and ``WEAK_SEEN``
 
 Partition (``lag_slice``):
 
