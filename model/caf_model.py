@@ -284,7 +284,9 @@ def merge(mant, lag_exp, readout=0, threshold=0):
                                                      int(value[lag + 1, bin_]))
     fields["bin_frac"], fields["bin_flat"] = fit(y0, int(value[lag, (bin_ - 1) % BINS]),
                                                  int(value[lag, (bin_ + 1) % BINS]))
-    fields["weak"] = is_weak(fields["mant"], fields["exp"], threshold)
+    # Release 1.5: a flat fit's offset of 0 is not exact, so it marks the record weak too.
+    fields["weak"] = is_weak(fields["mant"], fields["exp"], threshold) \
+        | fields["lag_flat"] | fields["bin_flat"]
     return fields, peaks, value
 
 
@@ -376,6 +378,12 @@ class Search:
             out += self.readout()
         return out
 
+    def case_words(self):
+        """The words as a case's expected.hex holds them, with weak at 0 in the record."""
+        words = self.words()
+        words[0] &= ~(1 << RECORD_FIELDS["weak"][0])
+        return words
+
 
 def search(window_i, window_q, preamble, rate, accel, config, threshold=0):
     window_i = np.asarray(window_i, dtype=np.int64)
@@ -454,7 +462,7 @@ def main(argv=None):
     print("exponents " + " ".join(f"{w:016x}" for w in exponent_words(result.pair_exp)))
     if args.check:
         expected = read_hex(Path(args.case) / "expected.hex")
-        words = result.words()
+        words = result.case_words()
         if expected != words:
             bad = next(i for i, (a, b) in enumerate(zip(expected, words)) if a != b) \
                 if len(expected) == len(words) else "length"

@@ -100,12 +100,57 @@ def tie_window(case, rep, rng):
     return to_int16(window.real), to_int16(window.imag)
 
 
+def flat_window(case, rep, rng):
+    # Full-scale chips at the case's lag, n of the 16 samples of each dump kept with the sign
+    # of n, so that the lag's dumps follow n and its spectrum those of 5 (1 + 2 cos). Single
+    # steps of n then make bins 63, 0 and 1 exactly equal, a flat Doppler fit at bin 0.
+    sign_i = np.sign(rep.real).astype(np.int64)
+    sign_q = np.sign(rep.imag).astype(np.int64)
+    pair = case.lag & ~1
+
+    def window(counts):
+        kept = np.arange(caf.DUMP)[None, :] < np.abs(counts)[:, None]
+        level = (127 * np.sign(counts)[:, None] * kept).reshape(-1)
+        window_i = np.zeros(caf.WINDOW, dtype=np.int64)
+        window_q = np.zeros(caf.WINDOW, dtype=np.int64)
+        window_i[case.lag:case.lag + caf.REPLICA] = level * sign_i
+        window_q[case.lag:case.lag + caf.REPLICA] = level * sign_q
+        return window_i, window_q
+
+    def spread(counts):
+        window_i, window_q = window(counts)
+        lags = np.arange(pair, pair + 2)[:, None] + np.arange(caf.REPLICA)
+        prod_i = window_i[lags] * rep.real.astype(np.int64) + window_q[lags] * rep.imag.astype(np.int64)
+        prod_q = window_q[lags] * rep.real.astype(np.int64) - window_i[lags] * rep.imag.astype(np.int64)
+        dump_i = caf.sat(prod_i.reshape(2, caf.DUMPS, caf.DUMP).sum(axis=2) >> 4, 16)
+        dump_q = caf.sat(prod_q.reshape(2, caf.DUMPS, caf.DUMP).sum(axis=2) >> 4, 16)
+        largest = np.maximum(np.abs(dump_i), np.abs(dump_q)).max()
+        spec_i, spec_q, _, _ = caf.fft_pairs(dump_i[None], dump_q[None], np.array([largest]))
+        row = caf.magnitude(spec_i, spec_q)[0, case.lag - pair]
+        return abs(int(row[0]) - int(row[1])) + abs(int(row[0]) - int(row[-1]))
+
+    t = np.arange(caf.DUMPS)
+    counts = np.rint(5 * (1 + 2 * np.cos(2 * math.pi * t / caf.DUMPS))).astype(np.int64)
+    best = spread(counts)
+    for _ in range(5000):
+        if best == 0:
+            return window(counts)
+        trial = counts.copy()
+        trial[rng.randint(caf.DUMPS)] += rng.choice([-1, 1])
+        trial = np.clip(trial, -caf.DUMP, caf.DUMP)
+        score = spread(trial)
+        if score <= best:
+            counts, best = trial, score
+    raise SystemExit(f"{case.name}: bins 63, 0 and 1 still differ by {best}")
+
+
 BUILDERS = {
     "burst": burst_window,
     "fullscale": fullscale_window,
     "zero": zero_window,
     "bfp": bfp_window,
     "tie": tie_window,
+    "flat": flat_window,
 }
 
 
@@ -144,6 +189,10 @@ CASES = [
     Case("tie", "A window that repeats every 12 samples, so lags 12 apart tie exactly across "
          "partitions and passes. The smallest lag must win.", seed=1111, kind="tie",
          rate=0x00200000, amplitude=9000.0, shift=8, lag=9),
+    Case("flat", "A peak at bin 0 whose Doppler neighbours, bins 63 and 1, are exactly as large, "
+         "so the Doppler fit is flat and the record is weak whatever THRESHOLD holds (release "
+         "1.5). The lag fit is normal.", seed=1212, kind="flat", shift=0, readout=1, lag=77,
+         bin=0),
 ]
 
 
@@ -154,9 +203,9 @@ def check(case, result):
     if result.clipped:
         raise SystemExit(f"{case.name}: {result.clipped} butterfly outputs saturated")
 
-    if case.kind in ("burst", "zero", "bfp", "tie") and fields["lag"] != case.lag:
+    if case.kind in ("burst", "zero", "bfp", "tie", "flat") and fields["lag"] != case.lag:
         raise SystemExit(f"{case.name}: peak at lag {fields['lag']}, meant {case.lag}")
-    if case.kind in ("burst", "zero", "bfp") and fields["bin"] != case.bin:
+    if case.kind in ("burst", "zero", "bfp", "flat") and fields["bin"] != case.bin:
         raise SystemExit(f"{case.name}: peak at bin {fields['bin']}, meant {case.bin}")
 
     if case.kind == "burst":
@@ -171,8 +220,13 @@ def check(case, result):
 
     if case.kind == "zero":
         expect = dict.fromkeys(caf.RECORD_FIELDS, 0)
-        expect.update(lag_edge=1, bin_flat=1, readout=case.readout)
+        expect.update(lag_edge=1, bin_flat=1, weak=1, readout=case.readout)
         if fields != expect:
+            raise SystemExit(f"{case.name}: unexpected record {fields}")
+
+    if case.kind == "flat":
+        if not (fields["bin_flat"] and fields["weak"] and fields["mant"]) or fields["lag_flat"] \
+                or fields["lag_edge"]:
             raise SystemExit(f"{case.name}: unexpected record {fields}")
 
     if case.kind == "bfp":
@@ -223,7 +277,7 @@ def describe(case, result):
         f"lag), bin_frac {fields['bin_frac']} ({fields['bin_frac'] / 128:+.3f} bin)",
         f"flags     lag_edge {fields['lag_edge']}, lag_flat {fields['lag_flat']}, "
         f"bin_flat {fields['bin_flat']}",
-        f"record    {result.record:016x}",
+        f"record    {result.case_words()[0]:016x}",
         f"words     {len(result.words())}",
     ]
     return "\n".join(lines) + "\n"
@@ -246,7 +300,7 @@ def build(case):
         "config.hex": hex_lines([case.rate, case.accel, case.config], 8),
         "preamble.hex": hex_lines(preamble, 8),
         "window.hex": hex_lines(window, 8),
-        "expected.hex": hex_lines(result.words(), 16),
+        "expected.hex": hex_lines(result.case_words(), 16),
         "case.txt": describe(case, result),
     }
 

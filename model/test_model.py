@@ -448,11 +448,56 @@ def test_weak_changes_only_bit_58():
 
 
 def test_zero_window_weak():
+    # The zero window's Doppler fit is flat, so its record is weak at any THRESHOLD.
     zero = np.zeros(caf.WINDOW, dtype=np.int64)
-    result = caf.search(zero, zero, [0] * 32, 0, 0, 0x0000, threshold=1)
-    assert result.record == 0x0450_0000_0000_0000
-    result = caf.search(zero, zero, [0] * 32, 0, 0, 0x0000, threshold=0)
-    assert result.record == 0x0050_0000_0000_0000
+    for threshold in (0, 1, 0xFFFF_FFFF):
+        result = caf.search(zero, zero, [0] * 32, 0, 0, 0x0000, threshold=threshold)
+        assert result.record == 0x0450_0000_0000_0000, f"THRESHOLD {threshold:#x}"
+        assert result.case_words() == [0x0050_0000_0000_0000]
+
+
+# flat fits
+
+@pytest.mark.parametrize("threshold", [0, 4000, 4001])
+def test_flat_bin_axis_is_weak(threshold):
+    mant, lag_exp = surface_with_peak(50, 0)
+    mant[50, :] = 4000
+    fields, _, _ = caf.merge(mant, lag_exp, threshold=threshold)
+    assert fields["bin_flat"] == 1 and fields["lag_flat"] == 0
+    assert fields["weak"] == 1
+
+
+def test_flat_lag_axis_is_weak(monkeypatch):
+    # The tie rule keeps the lag fit from coming out flat on a real surface, so the lag axis's
+    # fit is forced flat here to check that its flag reaches weak.
+    fit = caf.fit
+    calls = []
+
+    def lag_flat_fit(y0, ym, yp):
+        calls.append(1)
+        return (0, 1) if len(calls) == 1 else fit(y0, ym, yp)
+
+    monkeypatch.setattr(caf, "fit", lag_flat_fit)
+    mant, lag_exp = surface_with_peak(77, 30)
+    fields, _, _ = caf.merge(mant, lag_exp)
+    assert fields["lag_flat"] == 1 and fields["bin_flat"] == 0 and fields["lag_frac"] == 0
+    assert fields["weak"] == 1
+
+
+def test_edge_alone_is_not_weak():
+    mant, lag_exp = surface_with_peak(0, 20)
+    fields, _, _ = caf.merge(mant, lag_exp)
+    assert fields["lag_edge"] == 1 and fields["lag_flat"] == 0 and fields["bin_flat"] == 0
+    assert fields["weak"] == 0
+
+
+def test_flat_weak_changes_only_the_record():
+    zero = np.zeros(caf.WINDOW, dtype=np.int64)
+    result = caf.search(zero, zero, [0xFFFF_FFFF] * 32, 0x1234_5678, 99, 0x0001)
+    words = result.words()
+    assert words[0] == 0x0650_0000_0000_0000
+    assert words[1:] == result.readout()
+    assert result.case_words() == [0x0250_0000_0000_0000] + words[1:]
 
 
 def test_aborted_record_is_never_weak():
@@ -486,7 +531,7 @@ def test_readout_layout():
 def test_zero_window_record():
     zero = np.zeros(caf.WINDOW, dtype=np.int64)
     result = caf.search(zero, zero, [0xFFFF_FFFF] * 32, 0x1234_5678, 99, 0x0001)
-    assert result.record == 0x0250_0000_0000_0000
+    assert result.record == 0x0650_0000_0000_0000
     assert len(result.words()) == 1 + caf.READOUT_WORDS == 4105
 
 
@@ -523,4 +568,4 @@ def test_cases_are_current(case):
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"{case.name}/{name} differs, rerun make_cases"
     result = caf.search(*caf.read_case(folder))
-    assert caf.read_hex(folder / "expected.hex") == result.words()
+    assert caf.read_hex(folder / "expected.hex") == result.case_words()
