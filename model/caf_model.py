@@ -384,6 +384,23 @@ class Search:
         words[0] &= ~(1 << RECORD_FIELDS["weak"][0])
         return words
 
+    def port_words(self, abort_at=None, seq=0, misframe=0):
+        """Words taken on the result port, with res_ready held high, when an ABORT acts in the
+        cycle in which the merger offers word abort_at to the output stage. The words before it
+        go out, the rest are dropped and the aborted record follows. An ABORT after the last
+        word has entered the stage (abort_at at or beyond the sequence's length) is ignored.
+        Returns the words and ABORTED."""
+        words = self.words()
+        if abort_at is None or abort_at >= len(words):
+            return words, 0
+        return words[:abort_at] + [aborted_record(seq, misframe)], 1
+
+
+def weak_seen(words):
+    """WEAK_SEEN after the sequence's words are taken: only the first word, the record or the
+    aborted record, can set it; surface and exponent words carry data in bit 58."""
+    return (words[0] >> RECORD_FIELDS["weak"][0]) & 1 if words else 0
+
 
 def search(window_i, window_q, preamble, rate, accel, config, threshold=0):
     window_i = np.asarray(window_i, dtype=np.int64)

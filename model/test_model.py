@@ -569,3 +569,32 @@ def test_cases_are_current(case):
         assert (folder / name).read_text() == text, f"{case.name}/{name} differs, rerun make_cases"
     result = caf.search(*caf.read_case(folder))
     assert caf.read_hex(folder / "expected.hex") == result.case_words()
+
+
+# end of a sequence
+
+@pytest.mark.parametrize("readout", [0, 1])
+def test_abort_after_the_last_word_is_ignored(readout):
+    zero = np.zeros(caf.WINDOW, dtype=np.int64)
+    result = caf.search(zero, zero, [0] * 32, 0, 0, readout, threshold=1)
+    words = result.words()
+    last = len(words) - 1
+    assert last == (4104 if readout else 0)
+
+    taken, aborted = result.port_words(abort_at=last + 1, seq=3)
+    assert taken == words and aborted == 0
+    assert caf.weak_seen(taken) == 1
+
+    taken, aborted = result.port_words(abort_at=last, seq=3)
+    assert aborted == 1
+    assert taken[:-1] == words[:last]
+    assert taken[-1] == caf.aborted_record(3)
+    assert caf.weak_seen(taken) == (1 if readout else 0)
+
+
+def test_weak_seen_ignores_readout_words():
+    mant, lag_exp = surface_with_peak(50, 20)
+    fields, _, _ = caf.merge(mant, lag_exp, readout=1)
+    assert fields["weak"] == 0
+    words = [caf.record_word(fields)] + [1 << 58] * 4104
+    assert caf.weak_seen(words) == 0
