@@ -31,20 +31,20 @@ reports them afresh on every run, so they need not be kept in step by hand.
      - flops
    * - 0, 2, ..., 14
      - chain 0 of ``u_slice0`` to ``u_slice7``
-     - 1,393 (release 1.1: 1,390)
+     - 1,402 (release 1.3: 1,393)
    * - 1, 3, ..., 15
      - chain 1 of ``u_slice0`` to ``u_slice7``
-     - 1,394 (release 1.1: 1,391)
+     - 1,403 (release 1.3: 1,394)
    * - 16 to 18
      - top
-     - 958, 959 and 959 (release 1.1: 934, 967 and 999)
+     - 963, 964 and 964 (release 1.3: 958, 959 and 959)
    * - 19
-     - top, the register port's 81 host-clock flops last
-     - 1,040 (release 1.1: 1,016)
+     - top, the register port's 81 host-clock flops and the four host spares last
+     - 1,049 (release 1.4: 1,045)
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
-top flop on it. That makes 2,787 scan flops in each partition and 3,916 in the top, 26,212 in
-all, and a full load takes 1,394 shift cycles (release 1.2, run 19).
+top flop on it. That makes 2,805 scan flops in each partition and 3,940 in the top, 26,380 in
+all, spare flops included, and a full load takes 1,403 shift cycles (release 2.0, run 35).
 
 These flops are on no chain:
 
@@ -63,7 +63,8 @@ These flops are on no chain:
 Two clocks on one chain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port's 81 scan flops run on ``host_clk``, the rest of the top on ``core_clk``, and
+The register port's 81 scan flops and the four host spares (fundao-caf specification, Spare
+cells) run on ``host_clk``, the rest of the top on ``core_clk``, and
 shift drives both clocks from one 10 ns source. The host clock's tree is about 250 ps shorter
 than the core's, so a hop from a host flop to a core flop would fail hold by some 200 ps, while a
 hop the other way holds by that much. The stitching therefore puts every host-clock flop at the

@@ -834,10 +834,21 @@ The record taken signal is tapped on a ``BUFx6f`` branch 82 um west of the set g
 no repeater. The cell-by-cell assignment of the spares, repeaters included, belongs to the ECO and is given in
 its own document (Release 1.5 ECO, Gates).
 
-The host side of the register port has no spare flop, and this is a known limit. That side is
-a fixed four-phase handshake and read-data register on ``host_clk``, and chain 19's host segment
-stays as it is behind the lockup latch, so no spare flop joins it. A fix on the host side uses
-spare gates only.
+Release 1.5 had no spare flop on the register port's host side. Release 2.0 keeps the grid of
+clusters and adds one host cluster, ``spare_host``, with four ``SDFHx1_ASAP7_75t_R`` flops on
+``host_clk`` and a grid cluster's ties, inverters and gates, 18 cells and 2.71 um2. Four flops
+cover the host-side fixes we foresee, such as a new handshake state bit with a two-flop
+synchronizer for a level from the core, or a register field of up to four bits. More gates are
+in cluster c04, about 17 um away. The top then holds 178 spare cells and 24 spare flops.
+
+The placement stage puts the host cluster after global placement, at the free place nearest to
+the median of the flops on ``host_clk``, and fixes it there. In run 35 it stands at
+(195.6, 98.0) um, within 2.7 um of that median. The host clock has no gate, so its flops hang on
+the ungated tree. The stitch takes them into chain 19's host segment behind the lockup latch,
+with the register port's host flops, and chain 19 grows from 1,045 to 1,049 flops. Its spread
+from the shortest top chain (963) stays inside the floorplan check's 10%. That check holds the
+cluster's mix, the host clock without a gate, the place on chain 19's host segment, and a
+distance of at most 10 um from the median of the other registers on ``host_clk``.
 
 Units
 -----

@@ -44,6 +44,15 @@ SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
 SPARE_FLOP_LIVE_INPUTS = ("CLK", "SE", "SI")
 SPARE_FLOP_OUTPUT = "QN"
 SPARE_REACH = 40.0
+
+# The host spares of the top (the specification, "Spare cells"): one cluster with four flops,
+# clocked from the host clock without a gate, on the last chain behind its lockup latch, and
+# within reach of the register port's host-clock flops
+HOST_CLUSTER = "host"
+HOST_CLOCK = "host_clk"
+HOST_CHAIN = "scan_in[19]"
+HOST_MIX = dict(SPARE_MIX, SDFHx1_ASAP7_75t_R=4)
+HOST_REACH = 10.0
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
@@ -560,7 +569,7 @@ def check_orientation(design, macros, result):
     result.judge("orientation", faults, f"{len(blocks)} macros")
 
 
-def trace_chains(design, macros, result):
+def trace_chains(design, macros, result, orders=None):
     level = design.name
     driver = {}
     readers = {}
@@ -654,6 +663,8 @@ def trace_chains(design, macros, result):
                 break
             visited.add(inst)
             chained.add(inst)
+            if orders is not None:
+                orders.setdefault(scan_in, []).append(inst)
             length += 1
             component = design.components[inst]
             outputs = [p for p, info in macros[component.master].pins.items()
@@ -770,7 +781,7 @@ def spare_clusters(design):
     for component in design.components.values():
         if not component.name.startswith(SPARE_PREFIX):
             continue
-        match = re.match(re.escape(SPARE_PREFIX) + r"(c\d+)_\w+$", component.name)
+        match = re.match(re.escape(SPARE_PREFIX) + rf"(c\d+|{HOST_CLUSTER})_\w+$", component.name)
         if match:
             clusters.setdefault(match.group(1), []).append(component)
         else:
@@ -785,6 +796,7 @@ def centre(component, macros):
 
 def check_spare_cells(design, macros, result):
     clusters, strays = spare_clusters(design)
+    host = clusters.pop(HOST_CLUSTER, [])
     faults = [f"{name} belongs to no cluster" for name in sorted(strays)]
     faults += [f"net {name} shares its name with a spare cell" for name in sorted(design.nets)
                if name.startswith(SPARE_PREFIX) and name in design.components]
@@ -808,8 +820,9 @@ def check_spare_cells(design, macros, result):
             if component.name.startswith(SPARE_PREFIX):
                 spare_area += macro.width * macro.height
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
-    cells = sum(len(members) for members in clusters.values())
-    result.judge("spare_cells", faults, f"{len(clusters)} clusters, {cells} cells, "
+    cells = sum(len(members) for members in clusters.values()) + len(host)
+    result.judge("spare_cells", faults, f"{len(clusters)} clusters"
+                 f"{' and the host cluster' if host else ''}, {cells} cells, "
                  f"{spare_area:.2f} um2, {share:.2f}% of the cell area")
 
 
@@ -931,6 +944,114 @@ def check_spare_placement(design, macros, result):
     result.judge("spare_placement", faults, f"{len(spares)} spare cells, fixed on row sites")
 
 
+def clock_root(name, net_of, drivers, design, macros):
+    """Port that reaches an instance's clock pin through buffers, inverters and clock gates, and
+    whether a clock gate lies on the way."""
+    gated = False
+    net = net_of.get((name, "CLK"))
+    for _ in range(100):
+        driver = drivers.get(net)
+        if driver is None:
+            return None, gated
+        inst, pin = driver
+        if inst == "PIN":
+            return pin, gated
+        master = design.components[inst].master
+        if master.startswith("ICG"):
+            gated = True
+            net = net_of.get((inst, "CLK"))
+            continue
+        inputs = [p for p, info in macros[master].pins.items()
+                  if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
+        if len(inputs) != 1:
+            return None, gated
+        net = net_of.get((inst, inputs[0]))
+    return None, gated
+
+
+def check_host_spares(design, macros, result):
+    clusters, _ = spare_clusters(design)
+    members = clusters.get(HOST_CLUSTER, [])
+    if design.name != TOP:
+        faults = [f"{c.name} stands in {design.name}, which has no host clock" for c in members]
+        result.judge("host_spares", faults, f"no host clock in {design.name}")
+        return
+
+    net_of = {}
+    drivers = {}
+    for net, terminals in design.nets.items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if design.ports.get(pin, Port(pin)).direction == "INPUT":
+                    drivers[net] = (inst, pin)
+                continue
+            component = design.components.get(inst)
+            if component is None:
+                raise CannotRun(f"net {net} names an unknown instance {inst}")
+            if macros[component.master].pins.get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (inst, pin)
+
+    faults = []
+    if not members:
+        faults.append(f"no {SPARE_PREFIX}{HOST_CLUSTER} cluster")
+    found = {}
+    for component in members:
+        found[component.master] = found.get(component.master, 0) + 1
+    if members:
+        for master in sorted(set(found) | set(HOST_MIX)):
+            if found.get(master, 0) != HOST_MIX.get(master, 0):
+                faults.append(f"{SPARE_PREFIX}{HOST_CLUSTER} has {found.get(master, 0)} {master}, "
+                              f"not {HOST_MIX.get(master, 0)}")
+
+    # clocks of the host spares and of the register port's host side
+    spares = sorted(c.name for c in members if c.master == SPARE_FLOP)
+    port_flops = []
+    for component in design.components.values():
+        if component.name.startswith(SPARE_PREFIX) or not REGISTER.match(component.master):
+            continue
+        if clock_root(component.name, net_of, drivers, design, macros)[0] == HOST_CLOCK:
+            port_flops.append(centre(component, macros))
+    for name in spares:
+        root, gated = clock_root(name, net_of, drivers, design, macros)
+        if root != HOST_CLOCK:
+            faults.append(f"{name} is clocked from {root or 'no port'}, not {HOST_CLOCK}")
+        elif gated:
+            faults.append(f"{name} is behind a clock gate on {HOST_CLOCK}")
+
+    # place on the last chain: its trailing run of host-clock flops
+    orders = {}
+    trace_chains(design, macros, Result(quiet=True), orders)
+    order = orders.get(HOST_CHAIN, [])
+    segment = []
+    for name in reversed(order):
+        if clock_root(name, net_of, drivers, design, macros)[0] != HOST_CLOCK:
+            break
+        segment.append(name)
+    for name in spares:
+        if name not in order:
+            faults.append(f"{name} is not on the chain from {HOST_CHAIN}")
+        elif name not in segment:
+            faults.append(f"{name} is on the chain from {HOST_CHAIN} ahead of its host segment")
+
+    # distance from the register port's host flops
+    if not port_flops:
+        faults.append(f"no register on {HOST_CLOCK} outside the spares")
+    else:
+        middle = (sorted(x for x, _ in port_flops)[len(port_flops) // 2],
+                  sorted(y for _, y in port_flops)[len(port_flops) // 2])
+        for name in spares:
+            x, y = centre(design.components[name], macros)
+            distance = abs(x - middle[0]) + abs(y - middle[1])
+            if distance > HOST_REACH:
+                faults.append(f"{name} at ({x:.1f}, {y:.1f}) is {distance:.1f} um from the median "
+                              f"of the register port's host flops ({middle[0]:.1f}, {middle[1]:.1f})")
+    summary = (f"{len(spares)} host spare flops, {len(segment)} flops in the host "
+               f"segment of the chain from {HOST_CHAIN}, {len(port_flops)} other registers on "
+               f"{HOST_CLOCK}")
+    result.judge("host_spares", faults, summary)
+
+
 # Flow settings
 
 def read_settings(level, flow_dirs):
@@ -973,7 +1094,7 @@ def default_lefs(level):
 
 
 RULES = ("utilization", "halos", "pin_sides", "orientation", "scan_chains", "routing_layers",
-         "channels", "spare_cells", "spare_reach", "spare_pins", "spare_placement")
+         "channels", "spare_cells", "spare_reach", "spare_pins", "spare_placement", "host_spares")
 
 
 def main():
@@ -1045,6 +1166,8 @@ def main():
                 check_spare_pins(design, macros, result)
             elif rule == "spare_placement":
                 check_spare_placement(design, macros, result)
+            elif rule == "host_spares":
+                check_host_spares(design, macros, result)
     except CannotRun as error:
         print(f"FAIL check: cannot run: {error}")
         return 2

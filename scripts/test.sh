@@ -89,14 +89,20 @@ step early-fundao_caf signoff run signoff/fundao_caf.toml --early build/synth/fu
 step early-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --early build/synth/fundao_caf/fundao_caf.v \
     --out build/ci/early-fundao_caf_1152
 
-# floorplan, scan and spare cell rules on the placed partition, and the check seen to fail
+# the top through global placement, on the partition's views
+step place-fundao_caf make place-fundao_caf
+
+# floorplan, scan and spare cell rules on both placed levels, and the check seen to fail
 step floorplan-lag_slice python3 scripts/check_floorplan.py build/lag_slice/place.def
+step floorplan-fundao_caf python3 scripts/check_floorplan.py build/fundao_caf/place.def
 step floorplan-bad must_fail tests/cases/floorplan_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top.def \
     --lef tests/cases/floorplan_bad/lag_slice.lef --only halos,pin_sides,orientation,channels
 step spares-bad must_fail tests/cases/spares_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/spares_bad/lag_slice.def \
     --only spare_cells,spare_reach,spare_pins,spare_placement
+step host-spares-bad must_fail tests/cases/host_spares_bad/expected_failures.txt \
+    python3 scripts/check_floorplan.py tests/cases/host_spares_bad/fundao_caf.def --only host_spares
 
 # scan chains of the placed partition, the reset check of the RTL, and both seen to fail
 step scan-lag_slice tools/scan_shift.sh lag_slice

@@ -13,13 +13,14 @@ set spare_rows {
 
 # Free spans of each row, in database units, as {row yMin yMax xMin xMax {{x0 x1} ...}}: the
 # row less every placed instance and every placement blockage, and less the keep-out boxes
-# given in microns.
-proc spare_free_rows {keep_out} {
+# given in microns. After global placement only fixed instances count, since the detailed
+# placement moves the rest out of the way.
+proc spare_free_rows {keep_out {fixed_only 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set taken {}
     foreach inst [$block getInsts] {
-        if {[$inst isPlaced]} {
+        if {$fixed_only ? [$inst isFixed] : [$inst isPlaced]} {
             set box [$inst getBBox]
             lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
@@ -115,16 +116,15 @@ proc spare_nearest_place {rows x y width} {
     return $best
 }
 
-# Create cluster number index with its lower-left corner at x on the given pair of rows, tie every
-# data input low, hang the flops on the clock and scan enable nets, and fix every cell.
-proc spare_cluster {index rows row_indices left clock enable} {
-    global spare_rows
+# Create a cluster of the given rows of cells, named with the prefix, with its lower-left corner at
+# x on the given pair of rows, tie every data input low, hang the flops on the clock and scan
+# enable nets, and fix every cell.
+proc spare_cluster {prefix layout rows row_indices left clock enable} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set prefix [format "spare_c%02d" $index]
     set tie_lo [odb::dbNet_create $block ${prefix}_tie_lo]
     set cells {}
-    foreach items $spare_rows row_index $row_indices {
+    foreach items $layout row_index $row_indices {
         set row [lindex $rows $row_index 0]
         set y [[$row getBBox] yMin]
         set x $left
@@ -232,7 +232,8 @@ proc place_spare_cells {pitch reach clock_port enable_port report {keep_out {}}}
             }
             lassign $place cost lower_index upper_index left
             set index [llength $clusters]
-            set cells [spare_cluster $index $rows [list $lower_index $upper_index] $left $clock $enable]
+            set cells [spare_cluster [format "spare_c%02d" $index] $spare_rows $rows \
+                [list $lower_index $upper_index] $left $clock $enable]
             set bottom [lindex $rows $lower_index 1]
             set centre_x [expr {double($left + $width / 2) / $dbu}]
             set centre_y [expr {double($bottom + $height / 2) / $dbu}]
@@ -304,4 +305,70 @@ proc place_spare_cells {pitch reach clock_port enable_port report {keep_out {}}}
     close $channel
     puts "spares: [llength $clusters] clusters, $cells cells"
     return [llength $clusters]
+}
+
+# Host spares: four scan flops on the host clock, with a cluster's ties, inverters and gates, so
+# that a fix in the register port's host side has flops of its own clock nearby.
+set host_spare_rows [list \
+    {flop0 SDFHx1_ASAP7_75t_R flop1 SDFHx1_ASAP7_75t_R flop2 SDFHx1_ASAP7_75t_R
+     flop3 SDFHx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+     inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L} \
+    [lindex $spare_rows 1]]
+
+# Place the host cluster after global placement, at the free place nearest to the median of the
+# flops on the host clock, and append it to the report. The stitch that follows puts its flops
+# on the last chain's host segment with the other flops of that clock.
+proc place_host_spares {clock_port enable_port report {keep_out {}}} {
+    global host_spare_rows
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock [port_net $block $clock_port]
+    set enable [port_net $block $enable_port]
+
+    set xs {}
+    set ys {}
+    foreach iterm [$clock getITerms] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+        error "spares: no flops on $clock_port"
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+
+    set width 0
+    foreach items $host_spare_rows {
+        set row_width 0
+        foreach {suffix master_name} $items {
+            incr row_width [[[ord::get_db] findMaster $master_name] getWidth]
+        }
+        set width [expr {max($width, $row_width)}]
+    }
+    set rows [spare_free_rows $keep_out 1]
+    set place [spare_nearest_place $rows $x $y $width]
+    if {![llength $place]} {
+        error "spares: no room for the host cluster near ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
+    }
+    lassign $place cost lower_index upper_index left
+    set cells [spare_cluster spare_host $host_spare_rows $rows [list $lower_index $upper_index] \
+        $left $clock $enable]
+    global_connect
+
+    set flops [llength [lsearch -all [concat {*}$host_spare_rows] SDF*]]
+    set centre_x [expr {double($left + $width / 2) / $dbu}]
+    set centre_y [expr {double([lindex $rows $lower_index 2]) / $dbu}]
+    set channel [open $report a]
+    puts $channel [format "spare_host at (%.3f, %.3f) um, %d cells, %d flops on %s, median of %d flops at (%.3f, %.3f) um" \
+        $centre_x $centre_y [llength $cells] $flops $clock_port [llength $xs] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    close $channel
+    puts "spares: host cluster of [llength $cells] cells, $flops flops on $clock_port"
+    return [llength $cells]
 }

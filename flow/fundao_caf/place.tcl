@@ -21,9 +21,13 @@ place_spare_cells 40.0 40.0 core_clk scan_en [file join $out spares.rpt] [list $
 
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Host spares
+# Placed once the register port's host flops have a place, and fixed there before the stitch.
+place_host_spares host_clk scan_en [file join $out spares.rpt] [list $trunk_band]
+
 # Top scan chains
 # The four chains are stitched by place along the spine, each from and back to the south ports
-# in the centre channel; the register port's host-clock flops close chain 19.
+# in the centre channel; the register port's host-clock flops and the host spares close chain 19.
 set chain_inputs {}
 set chain_outputs {}
 for {set chain 16} {$chain < 20} {incr chain} {
