@@ -130,8 +130,10 @@ is therefore open while the chains shift, and the flops behind a gate shift like
 macros behind gates are clocked during shift as well, with whatever enables their logic happens
 to hold, so their contents are not kept across a shift, as they were not before. The fall of ``scan_en``
 at the gates' test enables is not timed, since both modes hold ``scan_en`` constant, so the chip
-applies a core reset after shifting and before functional operation, and changes ``scan_en`` only
-with the shift clocks stopped.
+changes ``scan_en`` only with the shift clocks stopped. After shifting and before functional
+operation it applies both resets, core and host, with ``scan_en`` low. A core reset alone leaves
+the register port's host flops with shifted bits, and a request flop left at 1 is carried out
+once the core leaves reset, so that ``reg_ack`` rises with no ``reg_req``.
 
 The reset check judges every gated clock too. ``scripts/xcheck_tb.sv`` binds a check into every
 ``caf_clock_gate``, which fails if the gate's output is unknown a little after any rising edge
@@ -175,6 +177,13 @@ exactly the traced length later, and from then on every bit must equal the bit t
 many cycles before, complemented where the chain has an odd number of inversions. The flops start
 unknown, so a chain that is too long shows an unknown bit where the pattern should be.
 
+The shift ends with a last load of one constant bit a chain, chosen so that the register port's
+request flop ``u_regs.host_request`` holds 1. On run 35's layout that bit is 0 for chain 19,
+since a load of ones leaves the flop at 0. The testbench then drops ``scan_en`` and asserts both resets
+together, with the clock low, holds them for 4 cycles and runs 100 more with all inputs low.
+``reg_ack``, ``smp_ready`` and ``res_valid`` must stay low at every falling edge from the first
+one on. ``--resets core`` applies the core reset alone, for the bad case below.
+
 The netlist is simulated from the kit's cell models. They exist for the regular threshold only,
 so a copy in the build folder gives the same models the names of the low and super-low threshold
 cells. In that copy every flop and latch output also gets 50 ps of delay, so that a flop behind a
@@ -207,7 +216,7 @@ Each script prints its findings, then one last line ``PASS`` or ``FAIL: reason``
 0 for a pass, 1 for a failure and 2 where the check cannot run (a missing database, a failed
 trace, a simulation that ends early). A check that cannot run never passes.
 
-Three bad inputs show that the checks fail when they should:
+Four bad inputs show that the checks fail when they should:
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +228,9 @@ Three bad inputs show that the checks fail when they should:
      - ``tools/scan_shift.sh lag_slice --edit tests/cases/scan_broken_chain/skip_flop.tcl
        --out build/dft/scan_broken_chain``
      - chain 1 comes out one cycle early
+   * - ``tests/cases/scan_no_host_reset_bad``
+     - ``tools/scan_shift.sh fundao_caf --resets core --out build/dft/scan_no_host_reset_bad``
+     - ``reg_ack`` high 10 cycles after the core reset's release
    * - ``tests/cases/xcheck_no_reset``
      - ``tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch
        --out build/dft/xcheck_no_reset``
@@ -228,9 +240,10 @@ Three bad inputs show that the checks fail when they should:
        --out build/dft/xcheck_gate_unknown``
      - the surface banks' read-data gates unknown after reset
 
-The scan case is an edit of the database that is applied after the trace and before the netlist
+The first scan case is an edit of the database that is applied after the trace and before the netlist
 is written. It reconnects one flop of the level's last chain so that the flop before it is
-skipped, and works on either level. The reset cases are patches to a copy of the RTL. The first
+skipped, and works on either level. The second scan case leaves out the host reset after the
+shift. The reset cases are patches to a copy of the RTL. The first
 removes the asynchronous clear of ``res_valid``. The second lets the surface memory's read-data
 gate load its enable only in an access, so that the enable keeps its unknown start value after
 reset. Each folder's ``expected_failures.txt`` names what the output of the failing run must
@@ -239,8 +252,9 @@ contain.
 What is not checked
 -------------------
 
-* Capture. ``scan_en`` never falls, so the scan multiplexers' functional side, the clock gates'
-  enables and the asynchronous clears are not exercised by the shift.
+* Capture. ``scan_en`` falls only for the resets after the last load, and no captured value is
+  compared, so the scan multiplexers' functional side and the clock gates' enables are exercised
+  only by those cycles.
 * Shift timing. The simulation has no delays, so hold at the chain hops between clock gates and
   partitions is left to the shift-mode constraints and sign-off's timing.
 * Fault coverage. There is no pattern generation.

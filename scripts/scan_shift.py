@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a placed level through every chain, against the traced lengths."""
+"""Scan shift simulation of a placed level through every chain, against the traced lengths, and
+the resets after it."""
 
 import argparse
 import os
@@ -17,6 +18,10 @@ TAIL = 48
 FLOP_DELAY = "0.05"
 THRESHOLDS = ("R", "L", "SL")
 MACROS = ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
+RESET_CYCLES = 4
+QUIET_CYCLES = 100
+QUIET = ("reg_ack", "smp_ready", "res_valid")
+REQUEST = "u_regs.host_request"
 
 
 report = {"path": None, "lines": []}
@@ -120,7 +125,20 @@ def module_ports(netlist, module):
     return ports
 
 
-def write_testbench(out, level, ports, chains, cycles):
+def request_load(table, width):
+    """Bit for each chain's last load: 1, but where the register port's request flop is, the bit
+    that leaves that flop at 1. Also the chain and place of that flop, or None."""
+    bits = [1] * width
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) == 4 and re.match(re.escape(REQUEST) + r"\b", fields[2]):
+            chain, place, inversions = int(fields[0]), int(fields[1]), int(fields[3])
+            bits[chain] = 1 ^ (inversions % 2)
+            return bits, (chain, place)
+    return bits, None
+
+
+def write_testbench(out, level, ports, chains, cycles, load, host_reset):
     width = next(bits for _, bits, name in ports if name == "scan_out")
     traced = ["-1"] * width
     invert = ["1'b0"] * width
@@ -130,20 +148,31 @@ def write_testbench(out, level, ports, chains, cycles):
             invert[chain["chain"]] = f"1'b{chain['inversions'] % 2}"
 
     connections = []
+    quiet = []
     for direction, bits, name in ports:
         if name in ("scan_in", "scan_out"):
             connections.append(f"    .{name}({name})")
+        elif direction == "output" and name in QUIET:
+            connections.append(f"    .{name}(quiet[{len(quiet)}])")
+            quiet.append(name)
         elif direction == "output":
             connections.append(f"    .{name}()")
         elif name.endswith("clk"):
             connections.append(f"    .{name}(clock)")
-        elif name.endswith("rst_n") or name == "scan_en":
-            connections.append(f"    .{name}(1'b1)")
+        elif name == "scan_en":
+            connections.append(f"    .{name}(scan_enable)")
+        elif name == "host_rst_n":
+            connections.append(f"    .{name}(host_reset_n)")
+        elif name.endswith("rst_n"):
+            connections.append(f"    .{name}(core_reset_n)")
         else:
             connections.append(f"    .{name}({bits}'d0)")
 
     port_list = ",\n".join(connections)
-    text = f"""// Scan shift of {level}: every chain at once, scan_en high, both clocks at 10 ns
+    quiet_names = ", ".join(f'"{name}"' for name in quiet) or '""'
+    load_bits = "".join(str(bit) for bit in reversed(load))
+    text = f"""// Scan shift of {level}: every chain at once, scan_en high, both clocks at 10 ns, then the
+// resets with scan_en low
 `timescale 1ns/10ps
 
 module scan_tb;
@@ -153,10 +182,21 @@ module scan_tb;
   localparam int MARK = {MARK};
   localparam int TRACED [CHAINS] = '{{{", ".join(traced)}}};
   localparam bit INVERT [CHAINS] = '{{{", ".join(invert)}}};
+  localparam int LOAD = {max(chain["length"] for chain in chains)};
+  localparam logic [CHAINS-1:0] LOAD_BITS = {width}'b{load_bits};
+  localparam bit HOST_RESET = 1'b{int(host_reset)};
+  localparam int RESET_CYCLES = {RESET_CYCLES};
+  localparam int QUIET_CYCLES = {QUIET_CYCLES};
+  localparam int QUIET = {max(len(quiet), 1)};
+  localparam string QUIET_NAMES [QUIET] = '{{{quiet_names}}};
 
   logic clock = 1'b0;
+  logic scan_enable = 1'b1;
+  logic core_reset_n = 1'b1;
+  logic host_reset_n = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
+  wire  [QUIET-1:0] quiet;
   logic [CHAINS-1:0] seen [CYCLES];
 
   {level} dut (
@@ -201,6 +241,33 @@ module scan_tb;
       $display("SCAN chain %0d traced %0d measured %0d mismatches %0d known %0d",
                chain, TRACED[chain], measured, mismatches, known);
     end
+
+    // last load
+    // A constant bit into each chain, which leaves the register port's request flop at 1.
+    for (int cycle = 0; cycle < LOAD; cycle++) begin
+      scan_in = LOAD_BITS;
+      #10;
+    end
+
+    // resets after shift
+    // scan_en falls and the resets are applied together, with the clock low. The outputs must
+    // stay low from the first falling edge on, through the resets and the cycles after them.
+    scan_enable = 1'b0;
+    core_reset_n = 1'b0;
+    host_reset_n = !HOST_RESET;
+    for (int cycle = 0; cycle < RESET_CYCLES + QUIET_CYCLES; cycle++) begin
+      if (cycle == RESET_CYCLES) begin
+        #1;
+        core_reset_n = 1'b1;
+        host_reset_n = 1'b1;
+      end
+      @(negedge clock);
+      for (int index = 0; index < QUIET; index++) begin
+        if (QUIET_NAMES[index] != "" && quiet[index] !== 1'b0)
+          $display("SCAN quiet %s %s at cycle %0d", QUIET_NAMES[index],
+                   $isunknown(quiet[index]) ? "unknown" : "high", cycle);
+      end
+    end
     $display("SCAN done %0d cycles", CYCLES);
     $finish;
   end
@@ -225,6 +292,9 @@ def main():
                         help="odb script run on the level's database after the chains are traced "
                              "and before the netlist is written (a fault to find)")
     parser.add_argument("--out", type=pathlib.Path, help="build folder")
+    parser.add_argument("--resets", choices=("both", "core"), default="both",
+                        help="resets applied after shift: both, or the core reset alone (a fault "
+                             "to find)")
     args = parser.parse_args()
 
     build = ROOT / "build"
@@ -267,21 +337,37 @@ def main():
         cannot_run(f"no scan_out port in {out / 'netlist.v'}")
     longest = max(chain["length"] for chain in chains)
     cycles = longest + MARK + TAIL
+    width = next(bits for _, bits, name in ports if name == "scan_out")
+    load, request = request_load(out / "chain_flops.tsv", width)
+    if args.level == TOP and request is None:
+        cannot_run(f"no flop {REQUEST} on a chain of {TOP}")
+    quiet = [name for direction, _, name in ports if direction == "output" and name in QUIET]
+    resets = "its reset" if args.level == PARTITION else \
+        "both resets" if args.resets == "both" else "the core reset alone"
+    say(f"after shift: scan_en low with {resets} "
+        f"for {RESET_CYCLES} cycles, then {QUIET_CYCLES} cycles with all inputs low; "
+        f"{', '.join(quiet) or 'no output'} judged")
+    if request:
+        say(f"last load leaves {REQUEST} (chain {request[0]}, flop {request[1]}) at 1")
     files = [write_cell_models(out)]
     files += [ROOT / "sim" / f"{macro}.sv" for macro in MACROS]
     files += netlists
-    files.append(write_testbench(out, args.level, ports, chains, cycles))
+    files.append(write_testbench(out, args.level, ports, chains, cycles, load, args.resets == "both"))
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
 
     log = out / "sim.log"
     run = run_logged(shlex.split(args.sim) + [str(file_list)], log)
     results = {}
+    loud = {}
     done = False
     for line in log.read_text(errors="replace").splitlines():
         found = re.match(r"SCAN chain (\d+) traced (-?\d+) measured (-?\d+) mismatches (\d+) known (\d+)", line)
         if found:
             results[int(found[1])] = [int(value) for value in found.groups()[1:]]
+        found = re.match(r"SCAN quiet (\w+) (high|unknown) at cycle (-?\d+)", line)
+        if found:
+            loud.setdefault((found[1], found[2]), []).append(int(found[3]))
         done = done or line.startswith("SCAN done")
     if not done:
         cannot_run(f"the simulation ended early (exit {run.returncode}, see {log})")
@@ -310,6 +396,10 @@ def main():
         failed.append(f"{partition_off_chain} scan flops of {PARTITION} on no chain")
     if off_chain:
         failed.append(f"{off_chain} scan flops on no chain")
+    for (name, state), times in sorted(loud.items()):
+        say(f"{name} {state} in {len(times)} of {RESET_CYCLES + QUIET_CYCLES} samples, first in cycle "
+            f"{times[0]} after scan_en fell (the resets end after cycle {RESET_CYCLES - 1})")
+        failed.append(f"{name} {state} after shift and reset")
     if failed:
         finish(1, f"FAIL: {', '.join(failed)}")
     if run.returncode != 0:

@@ -161,7 +161,7 @@ foreach pair $inputs {
             }
             dict set on_chain [$item getName] $chain
             dict lappend scan_chain_flops $chain $item
-            puts $order "$chain\t$length\t[$item getName]"
+            puts $order "$chain\t$length\t[$item getName]\t$inversions"
             incr length
             incr inversions
             incr segment

@@ -104,11 +104,15 @@ step spares-bad must_fail tests/cases/spares_bad/expected_failures.txt \
 step host-spares-bad must_fail tests/cases/host_spares_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/host_spares_bad/fundao_caf.def --only host_spares
 
-# scan chains of the placed partition, the reset check of the RTL, and both seen to fail
+# scan chains of both placed levels with the resets after the shift, the reset check of the RTL,
+# and each seen to fail; the top's bad run leaves out the host reset
 step scan-lag_slice tools/scan_shift.sh lag_slice
 step scan-bad must_fail tests/cases/scan_broken_chain/expected_failures.txt \
     tools/scan_shift.sh lag_slice --edit tests/cases/scan_broken_chain/skip_flop.tcl \
     --out build/dft/scan_broken_chain
+step scan-fundao_caf tools/scan_shift.sh fundao_caf
+step scan-host-reset-bad must_fail tests/cases/scan_no_host_reset_bad/expected_failures.txt \
+    tools/scan_shift.sh fundao_caf --resets core --out build/dft/scan_no_host_reset_bad
 step xcheck tools/xcheck.sh
 step xcheck-1152 tools/xcheck.sh --period-ns 0.868 --out build/dft/xcheck_1152
 step xcheck-bad must_fail tests/cases/xcheck_no_reset/expected_failures.txt \
