@@ -82,3 +82,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 32a,fundao_caf,test,,,,,,,"release 1.5 RTL mutants: default draw 47 caught, 3 equivalent, survivors 1, 96, 106 outside the ECO; 47 hand mutants of the ECO lines, the abort-at-record trial in weak_seen kills res_valid stuck 1, lag_flat stuck 0 equivalent; ABORTED set by an ABORT after the record entered the port register (open); design check 14 runs over 12"
 33a,fundao_caf_eco2,signoff,41.2,0,11.3,0,0,2979.7,"release 1.5 ECO, make signoff --record at dceb174: release 1.4 four configurations SIGNOFF PASS; fundao_caf_eco2 and _1152 SIGNOFF FAIL on design only (14 bench runs, at most 12), frozen, equiv, gatesim and goals pass (38 nets rerouted); own checks on the ECO pass but the listed model check (reg_wdata[23] 5.37 ps)"
 34a,both,signoff,41.2,0,10.0,0,0,2979.7,"release: make signoff --release from a clean clone at cddf747, lag_slice and _1152 29, fundao_caf and _1152 30, fundao_caf_eco2 and _1152 31 SIGNOFF PASS; own scripts pass but the four listed model checks; GDS digests equal to 1.4's and to the ECO's; 4,201 s; tagged v1.5"
+35a,fundao_caf,final,38.1,0,9.5,,0,2990.1,"host spares: spare_host, 4 host_clk flops and a grid cluster's gates at the register port, on chain 19's host segment (1045 to 1049); scan shift ends with both resets, core reset alone fails with reg_ack high; against 9554054 top setup +44.2 to +38.1 SS, hold +31.0 to +19.8 SS and +11.3 to +9.5 FF; lockup window and H-tree unchanged; no sign-off"
