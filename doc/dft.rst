@@ -31,20 +31,20 @@ reports them afresh on every run, so they need not be kept in step by hand.
      - flops
    * - 0, 2, ..., 14
      - chain 0 of ``u_slice0`` to ``u_slice7``
-     - 1,393 (release 1.1: 1,390)
+     - 1,402 (release 1.3: 1,393)
    * - 1, 3, ..., 15
      - chain 1 of ``u_slice0`` to ``u_slice7``
-     - 1,394 (release 1.1: 1,391)
+     - 1,403 (release 1.3: 1,394)
    * - 16 to 18
      - top
-     - 958, 959 and 959 (release 1.1: 934, 967 and 999)
+     - 963, 964 and 964 (release 1.3: 958, 959 and 959)
    * - 19
-     - top, the register port's 81 host-clock flops last
-     - 1,040 (release 1.1: 1,016)
+     - top, the register port's 81 host-clock flops and the four host spares last
+     - 1,049 (release 1.4: 1,045)
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
-top flop on it. That makes 2,787 scan flops in each partition and 3,916 in the top, 26,212 in
-all, and a full load takes 1,394 shift cycles (release 1.2, run 19).
+top flop on it. That makes 2,805 scan flops in each partition and 3,940 in the top, 26,380 in
+all, spare flops included, and a full load takes 1,403 shift cycles (release 2.0, run 35).
 
 These flops are on no chain:
 
@@ -63,7 +63,8 @@ These flops are on no chain:
 Two clocks on one chain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port's 81 scan flops run on ``host_clk``, the rest of the top on ``core_clk``, and
+The register port's 81 scan flops and the four host spares (fundao-caf specification, Spare
+cells) run on ``host_clk``, the rest of the top on ``core_clk``, and
 shift drives both clocks from one 10 ns source. The host clock's tree is about 250 ps shorter
 than the core's, so a hop from a host flop to a core flop would fail hold by some 200 ps, while a
 hop the other way holds by that much. The stitching therefore puts every host-clock flop at the
@@ -176,6 +177,13 @@ exactly the traced length later, and from then on every bit must equal the bit t
 many cycles before, complemented where the chain has an odd number of inversions. The flops start
 unknown, so a chain that is too long shows an unknown bit where the pattern should be.
 
+The shift ends with a last load of one constant bit a chain, chosen so that the register port's
+request flop ``u_regs.host_request`` holds 1. On run 35's layout that bit is 0 for chain 19,
+since a load of ones leaves the flop at 0. The testbench then drops ``scan_en`` and asserts both resets
+together, with the clock low, holds them for 4 cycles and runs 100 more with all inputs low.
+``reg_ack``, ``smp_ready`` and ``res_valid`` must stay low at every falling edge from the first
+one on. ``--resets core`` applies the core reset alone, for the bad case below.
+
 The netlist is simulated from the kit's cell models. They exist for the regular threshold only,
 so a copy in the build folder gives the same models the names of the low and super-low threshold
 cells. In that copy every flop and latch output also gets 50 ps of delay, so that a flop behind a
@@ -208,7 +216,7 @@ Each script prints its findings, then one last line ``PASS`` or ``FAIL: reason``
 0 for a pass, 1 for a failure and 2 where the check cannot run (a missing database, a failed
 trace, a simulation that ends early). A check that cannot run never passes.
 
-Three bad inputs show that the checks fail when they should:
+Four bad inputs show that the checks fail when they should:
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +228,9 @@ Three bad inputs show that the checks fail when they should:
      - ``tools/scan_shift.sh lag_slice --edit tests/cases/scan_broken_chain/skip_flop.tcl
        --out build/dft/scan_broken_chain``
      - chain 1 comes out one cycle early
+   * - ``tests/cases/scan_no_host_reset_bad``
+     - ``tools/scan_shift.sh fundao_caf --resets core --out build/dft/scan_no_host_reset_bad``
+     - ``reg_ack`` high 10 cycles after the core reset's release
    * - ``tests/cases/xcheck_no_reset``
      - ``tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch
        --out build/dft/xcheck_no_reset``
@@ -229,9 +240,10 @@ Three bad inputs show that the checks fail when they should:
        --out build/dft/xcheck_gate_unknown``
      - the surface banks' read-data gates unknown after reset
 
-The scan case is an edit of the database that is applied after the trace and before the netlist
+The first scan case is an edit of the database that is applied after the trace and before the netlist
 is written. It reconnects one flop of the level's last chain so that the flop before it is
-skipped, and works on either level. The reset cases are patches to a copy of the RTL. The first
+skipped, and works on either level. The second scan case leaves out the host reset after the
+shift. The reset cases are patches to a copy of the RTL. The first
 removes the asynchronous clear of ``res_valid``. The second lets the surface memory's read-data
 gate load its enable only in an access, so that the enable keeps its unknown start value after
 reset. Each folder's ``expected_failures.txt`` names what the output of the failing run must
@@ -240,8 +252,9 @@ contain.
 What is not checked
 -------------------
 
-* Capture. ``scan_en`` never falls, so the scan multiplexers' functional side, the clock gates'
-  enables and the asynchronous clears are not exercised by the shift.
+* Capture. ``scan_en`` falls only for the resets after the last load, and no captured value is
+  compared, so the scan multiplexers' functional side and the clock gates' enables are exercised
+  only by those cycles.
 * Shift timing. The simulation has no delays, so hold at the chain hops between clock gates and
   partitions is left to the shift-mode constraints and sign-off's timing.
 * Fault coverage. There is no pattern generation.
