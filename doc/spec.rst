@@ -627,8 +627,9 @@ Neither the period nor the slew limit binds near 40 um. The slowest pair fills t
 included, at about 159 um. The kit's 320 ps maximum transition at the driving pin is reached by
 the x1 gates and ``AO22x1`` at 147 to 155 um (135 to 141 um if the wire ran on M2 with M4's
 capacitance, 46.2 ohm/um and 0.189 fF/um, the worst of M2 to M5), and by the x2 and x4 cells
-beyond 270 um. These slew figures are estimates, and the layout of release 1.5 came out worse
-(Release 1.5's metal-only ECO, below). What sets the reach is the share of the period that a spare path may take. We
+beyond 270 um. These slew figures are estimates, and release 1.5's ECO came out worse: a
+``NAND2x1`` reached 440 ps at SS on 137 um, so an ECO stops on any slew or capacitance violator
+of its own. What sets the reach is the share of the period that a spare path may take. We
 allow half of it (434 ps, skew included), so that a fix keeps the other half for its own logic
 ahead of the spares. A kind's reach is the length of the wires out and back at which its worst
 path, with the kind driving the wire back behind the slowest first gate (``XOR2x2`` in every
@@ -803,65 +804,18 @@ and its 0.48 fF clock pin another 0.23 fJ, so 0.96 uW at 1.152 GHz. That is 17 u
 (0.10% of its 17.37 mW), 19 uW in the top and 157 uW in the engine (0.11% of 143.62 mW). The
 wire and buffers that the tree adds for them are measured on the layout.
 
-Release 1.5's metal-only ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Use of the spares
+~~~~~~~~~~~~~~~~~
 
-Release 1.5 is a functional ECO on release 1.4's routed top that uses only these spares. It
-rewires spare cells and tie nets and reroutes only the nets it touches. No cell is added,
-removed, moved or resized. The ECO lifts dont_touch on a spare gate before it rewires the
-gate.
+Release 1.5 used 15 of the top's spares for its change of function, made in metal on release
+1.4's routed top (the release notes, Release 1.5, and that release's own ECO document at its
+tag). Release 2.0 carries that function in the RTL and lays out every mask anew, so its spares
+are all unused again. A later metal-only change starts from release 2.0's per-layer GDS digest.
 
-The touched nets are routed again on M2 to M5, whatever layers their release 1.4 routes used.
-Every spare pin is on M1, so each touched net lands on its pins with ``VIA12``, and M1 changes
-by those via landings only, with no new M1 wire. The masks that change are therefore M1 to M5
-and V1 to V4. V5 and everything above it, V0 and the base layers stay as release 1.4's. The
-router may move a neighbour's wires to make room for a touched net. After the route every net's
-wire is compared with the start, and a neighbour that the router changed joins the touched
-set, so that it is reported and timed with it. The stage stops on any change on V5 or above. No
-H-tree net (``core_clk``, ``clk_htree_l1``, ``clk_htree_l2_west``, ``clk_htree_l2_east``,
-``clk_htree_tap0`` to ``clk_htree_tap3``) and no clock net is touched.
+Host cluster
+~~~~~~~~~~~~
 
-A digest of each layer of release 1.4's GDS at each level is kept from the 1.4 tag. The ECO
-rebuilds its start from the tag and stops when that start differs from the digest. After the
-ECO, the top must still match it on every layer but M1 to M5 and V1 to V4, and the partition on
-every layer.
-
-Some nets of the 1.5 function are longer than the reach. The ECO taps each signal where it
-already is in release 1.4's layout. ``START``, the write strobe, ``access_wdata[12]`` and the
-synchronized core reset are all in the register block, so the clears are merged at cluster c04
-(x = 182 to 186 um). The merged clear then runs about 139 um east to the next-state gate at the
-output stage (cluster c07, x = 304 to 308 um), and ``WEAK_SEEN`` comes back about 97 um from
-there to cluster c05 (x = 225 to 229 um) on its way to ``access_rdata[12]``. The estimates in
-Reach do not bound such a net. A ``NAND2x1`` driving the clear reached 440 ps of slew at SS at
-137 um, where Reach expects the 320 ps limit only beyond 147 um. The ECO's own stop on any slew
-or capacitance violator at SS and FF is therefore the check on a long net.
-
-A long net is repeated by the spare ``BUFx4`` of its driver's own cluster. A ``BUFx4`` costs 44
-to 88 ps at SS, while splitting 80 um of wire in two saves only about 10 ps of its RC, so one
-repeater serves better than several. The driving x1 gate or scan flop is weak, so that repeater
-goes right behind it. One was enough for each of the two nets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - repeater
-     - wire (um)
-     - worst setup slack through it, SS (ps)
-   * - clear, ``spare_c04_nand2`` to ``spare_c07_oai21``
-     - ``spare_c04_buf4``
-     - 139
-     - +343.7
-   * - ``WEAK_SEEN``, ``spare_c07_flop0`` to ``spare_c05_or2``
-     - ``spare_c07_buf4``
-     - 97
-     - +404.9
-
-The record taken signal is tapped on a ``BUFx6f`` branch 82 um west of the set gate, which needs
-no repeater. The cell-by-cell assignment of the spares, repeaters included, belongs to the ECO and is given in
-its own document (Release 1.5 ECO, Gates).
-
-Release 1.5 had no spare flop on the register port's host side. Release 2.0 keeps the grid of
+Releases 1.4 and 1.5 had no spare flop on the register port's host side. Release 2.0 keeps the grid of
 clusters and adds one host cluster, ``spare_host``, with four ``SDFHx1_ASAP7_75t_R`` flops on
 ``host_clk`` and a grid cluster's ties, inverters and gates, 18 cells and 2.71 um2. Four flops
 cover the host-side fixes we foresee, such as a new handshake state bit with a two-flop
