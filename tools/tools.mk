@@ -12,7 +12,8 @@ synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) "$(4)" $(5) > $(2)/syn
 # layout: one stage script of a level, run in batch
 PNR_TOOL := laypnr
 PNR_VERSION = $(shell $(PNR_TOOL) -version 2>&1 | head -1)
-layout_stage = FLOW_HOOKS=tools/layout_hooks.tcl $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+LAYOUT_COMMANDS := tools/layout_commands.tcl
+layout_stage = FLOW_HOOKS=tools/layout_hooks.tcl FLOW_COMMANDS=$(LAYOUT_COMMANDS) $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # equivalence: reference from the RTL, job against the synthesized netlist
 EQ_TOOL := eqcheck
@@ -48,7 +49,7 @@ space := $(empty) $(empty)
 eq_run = cd $(1) && { $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -m1 'Verdict' run.log; exit $$status; }
 
 # H-tree tap report on the final top, with its own parasitics
-htree_report = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) scripts/htree_report.tcl
+htree_report = FLOW_COMMANDS=$(LAYOUT_COMMANDS) $(PNR_TOOL) -exit -no_splash -threads $(THREADS) scripts/htree_report.tcl
 
 # simulation, for the testbench
 SIM_TOOL := poppy
