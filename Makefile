@@ -93,7 +93,7 @@ stage_sources_fundao_caf_final := scripts/htree_report.tcl
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(3) $(call block_views,$(1)) FORCE
-	$$(call stamp,$$@,$(3) $(call block_views,$(1)) $(FLOW_COMMON) $$(call stage_scripts,$(1),$(2)) $(stage_sources_$(1)_$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc tools/tools.mk tools/layout_hooks.tcl,$$(PNR_VERSION) grade $(FLOW_GRADE))
+	$$(call stamp,$$@,$(3) $(call block_views,$(1)) $(FLOW_COMMON) $$(call stage_scripts,$(1),$(2)) $(stage_sources_$(1)_$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc tools/tools.mk tools/layout_hooks.tcl $(LAYOUT_COMMANDS),$$(PNR_VERSION) grade $(FLOW_GRADE))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v \
@@ -312,7 +312,7 @@ $(ECO2_DIR)/start.ok: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) 
 # The ECO's stages: the edits and the routing of the touched nets on release 1.4's final top
 # (eco.odb, as the flow's final stage reads it), then the flow's own final stage and GDS.
 ECO2_SCRIPTS := eco/eco2.tcl eco/edits.tcl eco/spares.tcl $(ECO2_DIR)/taps.tcl flow/fundao_caf/setup.tcl \
-  $(FLOW_COMMON) constraints/fundao_caf_func.sdc tools/tools.mk tools/layout_hooks.tcl tools/eco_hooks.tcl
+  $(FLOW_COMMON) constraints/fundao_caf_func.sdc tools/tools.mk tools/layout_hooks.tcl $(LAYOUT_COMMANDS) tools/eco_hooks.tcl
 
 $(ECO2_DIR)/taps.tcl: eco/taps.py eco/taps.txt $(BUILD)/synth/fundao_caf/fundao_caf.v
 	mkdir -p $(@D)

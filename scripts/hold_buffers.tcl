@@ -35,7 +35,7 @@ proc hold_buffer_paths {buffers scenes} {
         }
         set delays {}
         set previous 0.0
-        foreach point [$end points] {
+        foreach point [get_property $end points] {
           set arrival [expr {[$point arrival] * 1e12}]
           if {[regexp {^(hold\d+)/Y$} [get_full_name [$point pin]] -> cell] && [dict exists $is_hold $cell]} {
             lappend delays $cell [expr {$arrival - $previous}]

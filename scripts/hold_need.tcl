@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 # Parasitics: the flow's extraction, or a SPEF given for both corners
 set spef [flow_env HOLD_SPEF]
 if {$spef eq ""} {
-  extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+  extract_for_timing [file join $platform rcx_patterns.rules]
   set source flow
 } else {
   foreach corner {slow fast} {

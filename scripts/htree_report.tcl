@@ -120,15 +120,11 @@ proc htree::layer_wire {net {axis ""}} {
   set narrow [expr {round($htree::trunk_width * $dbu)}]
   set split [expr {$axis eq "" ? "" : round($axis * $dbu)}]
   set wire [dict create]
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape via layer x0 y0 x1 y1
+    if {$via} {
       continue
     }
-    set rect [$shape getBox]
-    lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x0 y0 x1 y1
     set inside 0
     foreach window $windows {
       lassign $window left bottom right top
@@ -142,7 +138,6 @@ proc htree::layer_wire {net {axis ""}} {
     }
     set width [expr {min($x1 - $x0, $y1 - $y0)}]
     set length [expr {double(max($x1 - $x0, $y1 - $y0) - $width) / $dbu}]
-    set layer [[$shape getTechLayer] getName]
     set key [expr {$layer in {M6 M7} && $width < $narrow ? "$layer/narrow" : $layer}]
 
     # A shape across the axis is shared by its span on each side.
@@ -378,7 +373,7 @@ if {[info exists ::env(HTREE_DB)] || [info exists ::env(HTREE_DEF)]} {
       read_spef -corner fast [flow_env HTREE_SPEF_FAST $::env(HTREE_SPEF_SLOW)]
     }
   } elseif {[htree::routed]} {
-    extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+    extract_for_timing [file join $platform rcx_patterns.rules]
   } else {
     estimate_parasitics -placement
   }

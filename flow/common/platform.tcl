@@ -7,6 +7,11 @@ proc flow_env {name {default ""}} {
     return $default
 }
 
+# The layout tool's own commands, as procedures of the make include's file
+if {[flow_env FLOW_COMMANDS] ne ""} {
+    source [flow_env FLOW_COMMANDS]
+}
+
 set platform [flow_env PLATFORM_DIR [file join [flow_env FLOW_HOME] platforms asap7]]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}

@@ -150,8 +150,8 @@ set trunk_nets [lmap net [concat $spine_nets $cross_nets] {$net getName}]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
-set_net_routing -layers M6 [get_nets [lmap net $spine_nets {$net getName}]]
-set_net_routing -layers M7 [get_nets [lmap net $cross_nets {$net getName}]]
+set_net_layers M6 [get_nets [lmap net $spine_nets {$net getName}]]
+set_net_layers M7 [get_nets [lmap net $cross_nets {$net getName}]]
 
 # Own trees
 # Only the top's register net, the nets behind its clock gates and the host clock get a tree, so
@@ -168,9 +168,9 @@ foreach iterm [$top_net getITerms] {
 # gated branches were left up to 210 ps apart.
 puts "clock: [llength $gated_nets] clock gates on [$top_net getName]"
 if {[llength $gated_nets]} {
-  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -max_skew 25
+  build_clock_tree 25 -clk_nets [lmap net $gated_nets {$net getName}]
 }
-clock_tree_synthesis -clk_nets [list [$top_net getName] host_clk] -max_skew 25
+build_clock_tree 25 -clk_nets [list [$top_net getName] host_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1

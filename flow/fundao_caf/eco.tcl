@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # The route stage repairs hold on global-route estimates, which put the top's registers 28 ps
 # later than extraction does, and left one scan input at +2.6 ps once extracted. So the repair is
 # done once more here, on the extracted route.
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing [file join $platform rcx_patterns.rules]
 foreach corner {slow fast} {
   puts [format "eco: before, %s hold wns %.1f ps" $corner [worst_slack -min -scene $corner]]
 }
@@ -61,7 +61,7 @@ proc repair_hold {margin drc_report} {
   puts "eco: routing [llength $touched] nets again"
   global_route -end_incremental
   detailed_route -output_drc $drc_report
-  return [finish_route]
+  return [mend_route_markers]
 }
 
 set margin [flat_hold_margin 5]
@@ -73,7 +73,7 @@ puts "eco: $markers router markers left"
 # The route stage repairs hold on global-route estimates, and each repair also pads endpoints
 # that meet the margin narrowly. On the extracted route, a hold buffer goes when every path
 # through it keeps the margin without it (hold_buffers.tcl), and its nets are routed again.
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing [file join $platform rcx_patterns.rules]
 set buffers [hold_buffers]
 set kept [needed_hold_buffers [hold_buffer_paths $buffers {slow fast}] $margin]
 set unneeded [lmap name $buffers {expr {$name in $kept ? [continue] : $name}}]
@@ -106,12 +106,12 @@ if {[llength $unneeded]} {
   puts "eco: routing [llength $touched] nets of the removed buffers again"
   global_route -end_incremental
   detailed_route -output_drc [file join $out eco_trim_drc.rpt]
-  set markers [finish_route]
+  set markers [mend_route_markers]
   puts "eco: $markers router markers left"
 }
 
 # Hold on the new extraction, repaired once more where it misses the margin
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing [file join $platform rcx_patterns.rules]
 set missed {}
 foreach corner {slow fast} {
   set slack [worst_slack -min -scene $corner]
@@ -137,7 +137,7 @@ global_connect
 check_placement -verbose
 
 # Extracted timing after the ECO
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing [file join $platform rcx_patterns.rules]
 foreach corner {slow fast} {
   puts [format "eco: after, %s hold wns %.1f ps, setup wns %.1f ps" $corner \
     [worst_slack -min -scene $corner] [worst_slack -max -scene $corner]]

@@ -8,13 +8,13 @@ set_propagated_clock [all_clocks]
 
 # Layout checks
 check_placement -verbose
-set opens [check_wiring]
+set opens [count_wiring_faults]
 drt::check_drc -output_file [file join $out final_drc.rpt]
 set antennas [check_antennas -report_file [file join $out final_antenna.rpt]]
 puts "final: $opens wiring faults, $antennas antenna violations"
 
 # Extracted timing
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing [file join $platform rcx_patterns.rules]
 write_spef [file join $out final.spef]
 report_stage $out final
 report_corners $out final

@@ -34,7 +34,7 @@ foreach net [$block getNets] {
   }
 }
 global_route
-detailed_route -first_nets $trunk
+route_nets_first $trunk
 foreach net $set_aside {
   $net clearSpecial
 }
@@ -57,9 +57,8 @@ set antennas [check_antennas -report_file [file join $out route_antenna_global.r
 puts "route: $antennas antenna violations after global routing"
 
 # Detailed route, trunk first
-detailed_route -first_nets $trunk -bridge_antennas \
-  -output_drc [file join $out route_drc.rpt]
-set markers [finish_route]
+route_nets_first_bridging_antennas $trunk -output_drc [file join $out route_drc.rpt]
+set markers [mend_route_markers]
 puts "route: $markers router markers left"
 
 # Markers the router gave up on
@@ -80,22 +79,22 @@ if {[llength $marked]} {
   foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $check] {
     lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
   }
-  set shape [odb::dbShape]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $marked} {
       continue
     }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
     set near 0
-    while {!$near && [$shapes next $shape]} {
-      set rect [$shape getBox]
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape via layer left bottom right top
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {[$rect xMax] >= $x0 - $reach && [$rect xMin] <= $x1 + $reach &&
-            [$rect yMax] >= $y0 - $reach && [$rect yMin] <= $y1 + $reach} {
+        if {$right >= $x0 - $reach && $left <= $x1 + $reach &&
+            $top >= $y0 - $reach && $bottom <= $y1 + $reach} {
           set near 1
         }
+      }
+      if {$near} {
+        break
       }
     }
     if {$near} {
@@ -110,10 +109,10 @@ if {[llength $marked]} {
   }
   puts "route: routing [llength $marked] nets at the markers again"
   detailed_route -output_drc [file join $out route_drc_again.rpt]
-  set markers [finish_route]
+  set markers [mend_route_markers]
   puts "route: $markers router markers left"
 }
-report_net_routing
+report_net_layers
 set antennas [check_antennas -report_file [file join $out route_antenna.rpt]]
 puts "route: $antennas antenna violations after detailed routing"
 
@@ -127,7 +126,7 @@ global_connect
 check_placement -verbose
 
 # Extracted timing
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing [file join $platform rcx_patterns.rules]
 report_stage $out route
 report_corners $out route
 report_clock_stage [file join $out route.rpt] core_clk {slow fast}

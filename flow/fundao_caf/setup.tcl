@@ -281,7 +281,7 @@ proc report_corners {out stage} {
     }
   }
   puts $report [format "cell area without fillers %.1f um2" $area]
-  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  foreach corner [scene_names] {
     puts $report [format "%-5s setup wns %8.1f tns %10.1f  hold wns %8.1f tns %10.1f" $corner \
       [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
       [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]

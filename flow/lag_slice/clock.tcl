@@ -12,9 +12,8 @@ set_wire_rc -clock -layer M5
 # buffers are, they landed 60 ps after the registers, while on the tree they land with them.
 set macro_clocks [disconnect_macro_clocks ICGx3_ASAP7_75t_L]
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 40
+build_clock_tree 40 -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 hang_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L
 detailed_placement
 global_connect

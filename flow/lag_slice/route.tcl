@@ -38,13 +38,14 @@ check_supplies {VDD VSS}
 # Wires start on M2 and reach the cells' M1 pins by vias. Router wires on M1 merged with a
 # cell's own M1 beside one of its V0 cuts, which the kit's rule V0.M1.AUX.3 forbids.
 set route_options [list -bottom_routing_layer M2 -top_routing_layer M5 -droute_end_iter 64 \
-    -droute_time_limit 1800 -output_drc [file join $out route_drc.rpt]]
-detailed_route {*}$route_options
+    -output_drc [file join $out route_drc.rpt]]
+set route_seconds 1800
+route_with_time_limit $route_seconds {*}$route_options
 
 # One more start from the wires that the first left, and no more: a route that does not
 # close then needs another placement, not more iterations.
 if {[detailed_route_num_drvs] > 0} {
-    detailed_route {*}$route_options
+    route_with_time_limit $route_seconds {*}$route_options
 }
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
