@@ -193,8 +193,8 @@ htree-fundao_caf: $(BUILD)/fundao_caf/final.odb
 	HTREE_DEF=$(BUILD)/fundao_caf/final.def HTREE_SPEF_SLOW=$(BUILD)/fundao_caf/final.spef \
 	  $(htree_report) > $(BUILD)/fundao_caf/htree.rpt 2>&1; status=$$?; tail -4 $(BUILD)/fundao_caf/htree.rpt; exit $$status
 
-# targets that sign-off does not measure, on release 1.4's final layouts of both levels
-targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff-1.4
+# targets that sign-off does not measure, on the final layouts of both levels
+targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	python3 scripts/check_floorplan.py $(BUILD)/lag_slice/place.def
 	python3 scripts/check_floorplan.py $(BUILD)/fundao_caf/place.def
 	python3 scripts/targets/slvt_share.py
@@ -202,8 +202,8 @@ targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff-1.4
 	$(MAKE) hold-fundao_caf
 	tools/flat_timing.sh --grade 1024 --out $(BUILD)/targets/flat_1024
 	tools/flat_timing.sh --grade 1152 --out $(BUILD)/targets/flat_1152
-	CAF_GRADE=1024 tools/model_check.sh --handoff $(BUILD)/handoff-1.4 --out $(BUILD)/targets/model_check_1024
-	CAF_GRADE=1152 tools/model_check.sh --handoff $(BUILD)/handoff-1.4 --out $(BUILD)/targets/model_check_1152
+	CAF_GRADE=1024 tools/model_check.sh --handoff $(BUILD)/handoff --out $(BUILD)/targets/model_check_1024
+	CAF_GRADE=1152 tools/model_check.sh --handoff $(BUILD)/handoff --out $(BUILD)/targets/model_check_1152
 
 # the README's picture of the final top, at 0.4 um a pixel
 doc/images/fundao_caf.png: $(BUILD)/fundao_caf/final.odb flow/fundao_caf/images.tcl
@@ -236,155 +236,24 @@ signoff:
 test:
 	scripts/test.sh
 
-# Release 1.5: a metal-only ECO on release 1.4's routed top (eco/README.rst). The patched RTL,
-# model and testbench are a copy of rtl/, model/ and tb/ with the patches applied, so that the
-# released sources stay as they are; the testbench's own patch is applied where it exists. The
-# patched RTL is synthesized only as the reference for equivalence, and no layout is built from
-# it.
-ECO2_DIR := $(BUILD)/eco2
-ECO2_PATCH := eco/fundao_caf_eco2.patch
-ECO2_TB_PATCH := $(wildcard eco/fundao_caf_eco2_tb.patch)
-ECO2_RTL := $(RTL:rtl/%=$(ECO2_DIR)/src/rtl/%)
-
-.PHONY: eco2-src eco2-synth
-
-eco2-src: $(ECO2_DIR)/src/applied
-
-$(ECO2_DIR)/src.sha: FORCE
-	$(call stamp,$@,$(RTL) $(wildcard tb/* model/*.py model/*.rst) $(shell find tests/cases -type f | sort) $(ECO2_PATCH) $(ECO2_TB_PATCH),)
-
-# The case folders are copied, not linked, since the testbench's patch adds one.
-$(ECO2_DIR)/src/applied: $(ECO2_DIR)/src.sha
-	rm -rf $(ECO2_DIR)/src && mkdir -p $(ECO2_DIR)/src/tests
-	cp -r rtl tb model $(ECO2_DIR)/src/
-	cp -r tests/cases $(ECO2_DIR)/src/tests/
-	rm -rf $(ECO2_DIR)/src/model/__pycache__
-	patch -d $(ECO2_DIR)/src -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO2_PATCH) > $(ECO2_DIR)/patch.log
-	$(if $(ECO2_TB_PATCH),patch -d $(ECO2_DIR)/src -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO2_TB_PATCH) >> $(ECO2_DIR)/patch.log)
-	touch $@
-
-eco2-synth: $(ECO2_DIR)/synth/fundao_caf.v
-
-$(ECO2_DIR)/synth/inputs.sha: $(ECO2_DIR)/src/applied FORCE
-	$(call stamp,$@,$(ECO2_RTL) constraints/fundao_caf_func.sdc $(SYNTH_SCRIPT) tools/tools.mk,fundao_caf lag_slice $(SLOW_LIBS) $(SYNTH_VERSION) grade $(FLOW_GRADE))
-
-$(ECO2_DIR)/synth/fundao_caf.v: $(ECO2_DIR)/synth/inputs.sha
-	rm -rf $(ECO2_DIR)/synth/stages
-	CAF_GRADE=$(FLOW_GRADE) $(call synthesize,fundao_caf,$(ECO2_DIR)/synth,constraints/fundao_caf_func.sdc,lag_slice,$(ECO2_RTL))
-
-# The patched testbench (eco/fundao_caf_eco2_tb.patch): the twelve runs of release 1.4's bench,
-# where regs and threshold go on with release 1.5's checks, on the patched RTL, with the cases of
-# the copy. The new case's readout
-# words must be release 1.4's, and its record weak by the patched model.
-ECO2_RUNS := workload gaps backpressure ready_late fullscale edges core_reset host_reset regs abort \
-  misframe threshold
-ECO2_BENCH = --bench $(ECO2_DIR)/src/tb/caf_tb.sv --cases $(ECO2_DIR)/src/tests/cases
-
-.PHONY: bench-eco2
-
-bench-eco2: $(ECO2_DIR)/src/applied
-	python3 model/caf_model.py $(ECO2_DIR)/src/tests/cases/flat --check > $(ECO2_DIR)/flat_release14.log
-	python3 $(ECO2_DIR)/src/model/caf_model.py $(ECO2_DIR)/src/tests/cases/flat --check > $(ECO2_DIR)/flat_release15.log
-	grep -q ' weak=1 ' $(ECO2_DIR)/flat_release15.log || { echo "flat: the patched model's record is not weak"; exit 1; }
-	tools/bench_copy.sh --rtl $(ECO2_DIR)/src/rtl $(ECO2_BENCH) --out $(ECO2_DIR)/bench $(ECO2_RUNS)
-
-# Per-layer digests of release 1.4's GDS at each level, committed at its tag (make gds-digest
-# writes them). The ECO starts from release 1.4 as make rebuilds it, and stops when the rebuilt
-# GDS differs from them on any layer.
-RELEASE14_DIGEST := $(LEVELS:%=doc/generated/release_1.4_gds_digest_%.txt)
+# Per-layer digests of each level's GDS, committed at the release's tag
+RELEASE := 2.0
 PYTHON_EXE ?= python3
 
-.PHONY: gds-digest gds-digest-eco2 eco2 htree-eco2 lockup-eco2 hold-eco2
+.PHONY: gds-digest
 
 gds-digest: $(LEVELS:%=final-%)
 	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(BUILD)/$(level)/$(level).gds \
-	  -o doc/generated/release_1.4_gds_digest_$(level).txt &&) true
+	  -o doc/generated/release_$(RELEASE)_gds_digest_$(level).txt &&) true
 
-# Release 1.5's per-layer digest of the ECO's top, committed at its tag
-gds-digest-eco2: $(ECO2_DIR)/fundao_caf.gds
-	$(PYTHON_EXE) scripts/release/gds_digest.py $< -o doc/generated/release_1.5_gds_digest_fundao_caf.txt
-
-$(ECO2_DIR)/start.ok: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) $(RELEASE14_DIGEST) scripts/release/gds_digest.py
-	mkdir -p $(@D)
-	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(BUILD)/$(level)/$(level).gds \
-	  --compare doc/generated/release_1.4_gds_digest_$(level).txt &&) touch $@
-
-# The ECO's stages: the edits and the routing of the touched nets on release 1.4's final top
-# (eco.odb, as the flow's final stage reads it), then the flow's own final stage and GDS.
-ECO2_SCRIPTS := eco/eco2.tcl eco/edits.tcl eco/spares.tcl $(ECO2_DIR)/taps.tcl flow/fundao_caf/setup.tcl \
-  $(FLOW_COMMON) constraints/fundao_caf_func.sdc tools/tools.mk tools/layout_hooks.tcl $(LAYOUT_COMMANDS) tools/eco_hooks.tcl
-
-$(ECO2_DIR)/taps.tcl: eco/taps.py eco/taps.txt $(BUILD)/synth/fundao_caf/fundao_caf.v
-	mkdir -p $(@D)
-	python3 eco/taps.py --netlist $(BUILD)/synth/fundao_caf/fundao_caf.v --signals eco/taps.txt -o $@
-
-eco2: $(ECO2_DIR)/fundao_caf.gds
-
-$(ECO2_DIR)/eco.sha: $(ECO2_DIR)/start.ok $(ECO2_DIR)/taps.tcl $(BUILD)/fundao_caf/final.sha FORCE
-	$(call stamp,$@,$(BUILD)/fundao_caf/final.sha $(ECO2_SCRIPTS) $(call block_views,fundao_caf),$(PNR_VERSION) grade $(FLOW_GRADE))
-
-$(ECO2_DIR)/eco.odb: $(ECO2_DIR)/eco.sha
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO2_DIR) ECO_START=$(BUILD)/fundao_caf/final.odb ECO_TAPS=$(ECO2_DIR)/taps.tcl ECO_HOOKS=tools/eco_hooks.tcl \
-	  $(call layout_stage,eco/eco2.tcl,$(ECO2_DIR)/eco.log) || { tail -3 $(ECO2_DIR)/eco.log; exit 1; }
-
-$(ECO2_DIR)/final.sha: $(ECO2_DIR)/eco.sha $(ECO2_DIR)/eco.odb FORCE
-	$(call stamp,$@,$(ECO2_DIR)/eco.sha flow/fundao_caf/final.tcl scripts/htree_report.tcl $(ECO2_SCRIPTS),$(PNR_VERSION) grade $(FLOW_GRADE))
-
-$(ECO2_DIR)/final.odb: $(ECO2_DIR)/final.sha $(ECO2_DIR)/bumps.csv
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO2_DIR) \
-	  $(call layout_stage,flow/fundao_caf/final.tcl,$(ECO2_DIR)/final.log) || { tail -3 $(ECO2_DIR)/final.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO2_DIR)/final.def FLOW_IMAGE=$(ECO2_DIR)/final.png FLOW_IMAGE_ROUTES=final \
-	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(ECO2_DIR)/final.image.log 2>&1 || true
-
-$(ECO2_DIR)/fundao_caf.gds: $(ECO2_DIR)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEF) $(abspath $(BUILD)/lag_slice/lag_slice.lef)" \
-	  -rd cells="$(CELL_GDS) $(abspath $(BUILD)/lag_slice/lag_slice.gds)" \
-	  -rd empty='fake.*' -rd design=$(ECO2_DIR)/final.def -rd out=$@ > $(ECO2_DIR)/gds.log 2>&1
-
-# The ECO keeps release 1.4's power grid and bumps.
-$(ECO2_DIR)/bumps.csv: $(BUILD)/fundao_caf/bumps.csv
-	cp $< $@
-
-# the own checks of the top on the ECO's layout
-htree-eco2: $(ECO2_DIR)/final.odb
-	HTREE_DEF=$(ECO2_DIR)/final.def HTREE_SPEF_SLOW=$(ECO2_DIR)/final.spef \
-	  $(htree_report) > $(ECO2_DIR)/htree.rpt 2>&1; status=$$?; tail -4 $(ECO2_DIR)/htree.rpt; exit $$status
-
-lockup-eco2: $(ECO2_DIR)/final.odb scripts/lockup_window.tcl constraints/fundao_caf_shift.sdc
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO2_DIR) $(call layout_stage,scripts/lockup_window.tcl,$(ECO2_DIR)/lockup_window.log) \
-	  || { tail -3 $(ECO2_DIR)/lockup_window.log; exit 1; }
-	cat $(ECO2_DIR)/lockup_window.rpt
-
-hold-eco2: $(ECO2_DIR)/final.odb scripts/hold_need.tcl scripts/hold_buffers.tcl
-	for mode in func shift; do \
-	  CAF_GRADE=$(FLOW_GRADE) HOLD_MODE=$$mode FLOW_LEVEL=fundao_caf FLOW_OUT=$(ECO2_DIR) \
-	    $(call layout_stage,scripts/hold_need.tcl,$(ECO2_DIR)/hold_need_$$mode.log) \
-	    || { tail -3 $(ECO2_DIR)/hold_need_$$mode.log; exit 1; }; \
-	  cat $(ECO2_DIR)/hold_need_$$mode.summary; \
-	done
-
-# Hand-off views of both levels, taken from the final databases and views as they stand. The
-# top's come from release 1.5's ECO (build/eco2, made by make eco2 and htree-eco2) into
-# build/handoff, or with HANDOFF_RELEASE=1.4 (make handoff-1.4) from release 1.4's final top
-# into build/handoff-1.4. The partition's are the same in both. The inputs are named through
-# "build/./", which make takes for other files than the targets of the layout and ECO rules, so
-# that it never starts a layout stage for them. A missing input stops make with "No rule to make
-# target".
-HANDOFF_RELEASE ?= 1.5
-ifeq ($(HANDOFF_RELEASE),1.5)
+# Hand-off views of both levels, taken from the final databases and views as they stand into
+# build/handoff. The inputs are named through "build/./", which make takes for other files than
+# the targets of the layout rules, so that it never starts a layout stage for them. A missing
+# input stops make with "No rule to make target".
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP_DIR := eco2
-HANDOFF_TOP_TARGETS := eco2 htree-eco2
-else ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF := $(BUILD)/handoff-1.4
-HANDOFF_TOP_DIR := fundao_caf
 HANDOFF_TOP_TARGETS := final-fundao_caf htree-fundao_caf
-else
-$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', neither 1.5 nor 1.4)
-endif
 HANDOFF_FROM := $(BUILD)/.
-HANDOFF_TOP_FROM := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)
+HANDOFF_TOP_FROM := $(HANDOFF_FROM)/fundao_caf
 CORNERS := slow typical fast
 copy = mkdir -p $(@D) && cp $< $@
 
@@ -396,14 +265,9 @@ HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v la
   $(CORNERS:%=fundao_caf_%.lib) fundao_caf_nominal.spef $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
 
-.PHONY: handoff-1.4
-
 handoff:
 	$(MAKE) final-lag_slice views-lag_slice $(HANDOFF_TOP_TARGETS)
 	$(MAKE) $(HANDOFF)/MANIFEST
-
-handoff-1.4:
-	$(MAKE) handoff HANDOFF_RELEASE=1.4
 
 # partition: the views of views-lag_slice, and the committed tables
 $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v $(CORNERS:%=lag_slice_%.lib)): \
@@ -419,8 +283,7 @@ doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/lag_slice/final.odb scripts/ha
 	  || { tail -3 $(HANDOFF)/work/pin_order.log; exit 1; }
 
 # each grade's budgets, from that grade's functional SDC and the shift SDC; committed, so make
-# keeps them. Both releases write them from build/handoff's SDCs, so that their header, which
-# names the SDC, stays the same.
+# keeps them
 .SECONDARY: $(GRADES:%=doc/generated/lag_slice_port_budgets_%.csv)
 doc/generated/lag_slice_port_budgets_%.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
   $(BUILD)/handoff/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
@@ -469,11 +332,6 @@ $(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_TOP_FROM)/final.spef
 $(HANDOFF)/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
 	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
 
-ifneq ($(HANDOFF),$(BUILD)/handoff)
-$(BUILD)/handoff/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
-	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
-endif
-
 $(HANDOFF)/fundao_caf/fundao_caf_func_%.sdc: constraints/fundao_caf_func.sdc scripts/handoff/grade_sdc.py
 	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
 
@@ -492,7 +350,7 @@ $(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LIBS:$(HANDOFF)/%.lib=$(HANDOFF)/work/%.read) \
   scripts/handoff/manifest.py
-	python3 scripts/handoff/manifest.py --release $(HANDOFF_RELEASE) --top-from $(BUILD)/$(HANDOFF_TOP_DIR) \
+	python3 scripts/handoff/manifest.py --release $(RELEASE) --top-from $(BUILD)/fundao_caf \
 	  $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 
 # pictures of the final layouts for the documents; the session needs the GUI for its highlights

@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # Sign-off of every level from the checkout: both levels to GDS (built once, at the 1.152 GHz
-# grade) and release 1.5's ECO on that top, the sign-off command at the partition, the top and
-# the ECO at both speed grades, and the project's own checks on each layout at both grades where
-# the clock enters them. Ends with each verdict and its time. SIGNOFF_ARGS goes on to every
-# sign-off run (--record, --release).
+# grade), the sign-off command at the partition and the top at both speed grades, and the
+# project's own checks on each layout at both grades where the clock enters them. Ends with each
+# verdict and its time. SIGNOFF_ARGS goes on to every sign-off run (--record, --release).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -45,16 +44,11 @@ run() {
 }
 
 # layouts and views
-# The ECO's synthesis of the patched RTL is only sign-off's reference. The hand-off is release
-# 1.5's, and release 1.4's is kept beside it for its model check.
 run layouts make final-lag_slice views-lag_slice final-fundao_caf
-run eco2 make eco2 eco2-synth
 run handoff make handoff
-run handoff-1.4 make handoff-1.4
 
 # The sign-off command, one whole run a configuration: both grades of a level side by side with
-# half the cores each, the partitions first, since each top reads its partition's report. The
-# ECO's pair waits for the top's, so that no more than two runs share the memory.
+# half the cores each, the partitions first, since each top reads its partition's report.
 signoff_pair() {
     local level
     for level in "$@"; do
@@ -97,24 +91,8 @@ run scan-fundao_caf tools/scan_shift.sh fundao_caf
 wait $tops
 verdicts fundao_caf fundao_caf_1152
 
-# the same on the ECO's layout, beside its own sign-off runs
-# The ECO moves no cell, so the floorplan rules are release 1.4's and are not run again.
-pair_start=$SECONDS
-signoff_pair fundao_caf_eco2 fundao_caf_eco2_1152 &
-ecos=$!
-run htree-eco2 make htree-eco2
-run lockup-eco2 make lockup-eco2
-run slvt-eco2 python3 scripts/targets/slvt_share.py build/eco2/final.v build/lag_slice/lag_slice.v
-run hold-buffers-eco2 python3 scripts/targets/hold_share.py build/eco2/final.v build/lag_slice/lag_slice.v \
-    --before fundao_caf=build/fundao_caf/place.def --before lag_slice=build/lag_slice/place.def
-run hold-eco2 make hold-eco2
-run scan-eco2 tools/scan_shift.sh fundao_caf --db build/eco2/final.odb --out build/dft/scan_eco2
-wait $ecos
-verdicts fundao_caf_eco2 fundao_caf_eco2_1152
-
 # Flat timing with both extractions, the hand-off model check, the four-state reset check, the
-# clock gate check and the bench in four states, at each grade's core clock: release 1.4's layout,
-# hand-off and RTL, then release 1.5's.
+# clock gate check and the bench in four states, at each grade's core clock
 for grade in 1024 1152; do
     suffix=$([ $grade = 1152 ] && echo _1152)
     period=$([ $grade = 1152 ] && echo 0.868 || echo 0.9765625)
@@ -122,25 +100,11 @@ for grade in 1024 1152; do
     run flat-timing-signoff-rc-$grade tools/flat_timing.sh --grade $grade --out build/targets/flat_signoff_rc_$grade \
         --top-spef build/signoff/fundao_caf$suffix/parasitics/CORNER.spef \
         --partition-spef build/signoff/lag_slice$suffix/parasitics/CORNER.spef
-    run model-check-$grade env CAF_GRADE=$grade tools/model_check.sh --handoff build/handoff-1.4 \
+    run model-check-$grade env CAF_GRADE=$grade tools/model_check.sh --handoff build/handoff \
         --out build/targets/model_check_$grade
     run xcheck-$grade tools/xcheck.sh --period-ns $period --out build/dft/xcheck_$grade
     run gate-check-$grade tools/gate_check.sh --design designs/fundao_caf$suffix.json --out build/gate_check/rtl_$grade
     run bench-four-state-$grade env DESIGN=designs/fundao_caf$suffix.json tools/bench_four_state.sh 1
-
-    run flat-timing-eco2-$grade tools/flat_timing.sh --grade $grade --out build/targets/flat_eco2_$grade \
-        --top-netlist build/eco2/final.v --top-spef build/eco2/final.spef
-    run flat-timing-signoff-rc-eco2-$grade tools/flat_timing.sh --grade $grade \
-        --out build/targets/flat_signoff_rc_eco2_$grade --top-netlist build/eco2/final.v \
-        --top-spef build/signoff/fundao_caf_eco2$suffix/parasitics/CORNER.spef \
-        --partition-spef build/signoff/lag_slice$suffix/parasitics/CORNER.spef
-    run model-check-eco2-$grade env CAF_GRADE=$grade tools/model_check.sh --handoff build/handoff \
-        --out build/targets/model_check_eco2_$grade
-    run xcheck-eco2-$grade tools/xcheck.sh --rtl build/eco2/src/rtl --period-ns $period \
-        --out build/dft/xcheck_eco2_$grade
-    run gate-check-eco2-$grade tools/gate_check.sh --design designs/fundao_caf_eco2$suffix.json \
-        --out build/gate_check/eco2_$grade
-    run bench-four-state-eco2-$grade env DESIGN=designs/fundao_caf_eco2$suffix.json tools/bench_four_state.sh 1
 done
 
 printf '%s\n' "${results[@]}"

@@ -67,13 +67,6 @@ step function-lag_slice signoff run signoff/lag_slice.toml --only lock,design,be
 step bench-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --only design,bench \
     --out build/ci/signoff-fundao_caf_1152
 
-# release 1.5's testbench on the patched RTL, and on release 1.4's RTL, where every run with a
-# check of the new function must fail
-step bench-eco2 make bench-eco2
-step bench-eco2-unpatched-bad must_fail eco/fundao_caf_eco2_tb.failures \
-    tools/bench_copy.sh --rtl rtl --bench build/eco2/src/tb/caf_tb.sv --cases build/eco2/src/tests/cases \
-    --out build/eco2/bench_unpatched edges core_reset host_reset regs abort threshold
-
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
 step equiv-lag_slice make equiv-lag_slice
@@ -108,10 +101,6 @@ step xcheck-1152 tools/xcheck.sh --period-ns 0.868 --out build/dft/xcheck_1152
 step xcheck-bad must_fail tests/cases/xcheck_no_reset/expected_failures.txt \
     tools/xcheck.sh --patch tests/cases/xcheck_no_reset/res_valid_no_reset.patch \
     --out build/dft/xcheck_no_reset
-# WEAK_SEEN without its reset in release 1.5's patched RTL, seen only through the STATUS read
-step xcheck-weak-seen-bad must_fail tests/cases/xcheck_weak_seen_no_reset/expected_failures.txt \
-    tools/xcheck.sh --rtl build/eco2/src/rtl --patch tests/cases/xcheck_weak_seen_no_reset/weak_seen_no_reset.patch \
-    --out build/dft/xcheck_weak_seen_no_reset
 step xcheck-gate-bad must_fail tests/cases/xcheck_gate_unknown/expected_failures.txt \
     tools/xcheck.sh --patch tests/cases/xcheck_gate_unknown/read_done_held.patch \
     --out build/dft/xcheck_gate_unknown
@@ -171,7 +160,7 @@ step htree-bad must_fail tests/cases/htree_bad/expected_failures.txt \
     env HTREE_SCOPE=wires HTREE_DEF=tests/cases/htree_bad/trunk.def \
     PARTITION_LEF=tests/cases/htree_bad/lag_slice.lef tools/htree_report.sh
 
-# the per-layer GDS digest that the ECO's start is held to, seen to fail on a changed start
+# the per-layer GDS digest, seen to fail on a changed layout
 step gds-digest-bad must_fail tests/cases/gds_digest_bad/expected_failures.txt \
     tests/cases/gds_digest_bad/run.sh build/ci/gds_digest_bad
 

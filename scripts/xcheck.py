@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--patch", type=pathlib.Path,
                         help="patch applied to a copy of rtl/ before the run (a fault to find)")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
-                        help="folder of the RTL to check (the ECO's patched copy, say)")
+                        help="folder of the RTL to check (a patched copy, say)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "dft" / "xcheck")
     parser.add_argument("--period-ns", type=float, default=0.9765625,
                         help="core clock period: 0.9765625 (1.024 GHz grade) or 0.868 (1.152 GHz grade)")
