@@ -20,8 +20,7 @@ PY
 period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("'"$design"'"))["clocks"] if c["port"] == "core_clk"))') \
     || { echo "FAIL: no core clock in $design"; exit 1; }
 echo "design $design, core clock period $period ns"
-# Each run's plusargs as the design description gives them (release 1.5's name their cases too),
-# or +test=NAME for the runs named.
+# Each run's plusargs as the design description gives them, or +test=NAME for the runs named.
 runs=()
 if [ $# -eq 0 ]; then
     mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
