@@ -259,10 +259,10 @@ copy = mkdir -p $(@D) && cp $< $@
 
 GRADES := 1024 1152
 HANDOFF_PARTITION := $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v \
-  $(CORNERS:%=lag_slice_%.lib) lag_slice_nominal.spef $(GRADES:%=lag_slice_func_%.sdc) lag_slice_shift.sdc \
+  $(CORNERS:%=lag_slice_%.lib) $(CORNERS:%=lag_slice_%.spef) $(GRADES:%=lag_slice_func_%.sdc) lag_slice_shift.sdc \
   lag_slice_pins.csv $(GRADES:%=lag_slice_port_budgets_%.csv))
 HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v lag_slice.v fundao_caf.lef \
-  $(CORNERS:%=fundao_caf_%.lib) fundao_caf_nominal.spef $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt)
+  $(CORNERS:%=fundao_caf_%.lib) $(CORNERS:%=fundao_caf_%.spef) $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
 
 handoff:
@@ -321,11 +321,12 @@ $(HANDOFF)/fundao_caf/lag_slice.v: $(HANDOFF_FROM)/lag_slice/lag_slice.v
 $(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_TOP_FROM)/htree.rpt
 	$(copy)
 
-# Each level has one extraction, with the kit's only RC rules, which serves SS and FF alike.
-$(HANDOFF)/lag_slice/lag_slice_nominal.spef: $(HANDOFF_FROM)/lag_slice/lag_slice.spef
+# Each level has one extraction, since the kit's RC rules hold a single corner. It is handed off
+# under each corner's name, so that the chip's scripts find a file for every corner they time.
+$(CORNERS:%=$(HANDOFF)/lag_slice/lag_slice_%.spef): $(HANDOFF_FROM)/lag_slice/lag_slice.spef
 	$(copy)
 
-$(HANDOFF)/fundao_caf/fundao_caf_nominal.spef: $(HANDOFF_TOP_FROM)/final.spef
+$(CORNERS:%=$(HANDOFF)/fundao_caf/fundao_caf_%.spef): $(HANDOFF_TOP_FROM)/final.spef
 	$(copy)
 
 # Each grade's functional SDC with its period and budgets written in (the shift SDC serves both)

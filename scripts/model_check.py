@@ -236,9 +236,9 @@ def main():
     parser.add_argument("--top-netlist", type=pathlib.Path, help="default HANDOFF/fundao_caf/fundao_caf.v")
     parser.add_argument("--partition-netlist", type=pathlib.Path, help="default HANDOFF/fundao_caf/lag_slice.v")
     parser.add_argument("--top-spef", type=pathlib.Path,
-                        help="default HANDOFF/fundao_caf/fundao_caf_nominal.spef")
+                        help="default HANDOFF/fundao_caf/fundao_caf_slow.spef")
     parser.add_argument("--partition-spef", type=pathlib.Path,
-                        help="default HANDOFF/lag_slice/lag_slice_nominal.spef")
+                        help="default HANDOFF/lag_slice/lag_slice_slow.spef")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE,
                         help="ps that a row or a port may differ by")
     parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
@@ -250,8 +250,8 @@ def main():
     args = parser.parse_args()
     args.top_netlist = args.top_netlist or args.handoff / "fundao_caf" / "fundao_caf.v"
     args.partition_netlist = args.partition_netlist or args.handoff / "fundao_caf" / "lag_slice.v"
-    args.top_spef = args.top_spef or args.handoff / "fundao_caf" / "fundao_caf_nominal.spef"
-    args.partition_spef = args.partition_spef or args.handoff / "lag_slice" / "lag_slice_nominal.spef"
+    args.top_spef = args.top_spef or args.handoff / "fundao_caf" / "fundao_caf_slow.spef"
+    args.partition_spef = args.partition_spef or args.handoff / "lag_slice" / "lag_slice_slow.spef"
     if not (args.tolerance >= 0 and math.isfinite(args.tolerance)):
         cannot_run(f"tolerance {args.tolerance}")
 
