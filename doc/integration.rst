@@ -2,11 +2,12 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 1.3, which adds a 1.152 GHz speed grade
-(core clock 868 ps) to the 1.024 GHz one (976.5625 ps): one layout, netlist and GDS, signed off
-at both clocks, with a functional SDC for each grade. The layout is built at the faster clock.
-Releases 1.0, 1.1 and 1.2 are rebuilt from their tags, v1.0 (commit 618fac1), v1.1 (commit
-2d6a6cf) and v1.2 (commit f6f2936).
+partition ``lag_slice``. These notes describe release 2.0, an all-layer revision that carries
+release 1.5's function in the RTL, ignores an ABORT that comes after the last word of a sequence,
+and adds spare flops on the host clock. It has two speed grades, 1.024 GHz (976.5625 ps) and
+1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and signed off at
+both, with a functional SDC for each grade. Earlier releases are rebuilt from their tags, v1.0
+(commit 618fac1) to v1.5 (commit cddf747), as the README lists.
 
 These notes are for the team that places the block on the chip. The ports, registers and
 protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)
@@ -15,19 +16,17 @@ and the fundao-caf top floorplan (top), and the clock tree in the fundao-caf clo
 What is handed over
 -------------------
 
-``make handoff`` first brings both levels and release 1.5's ECO up to date (final layouts, the
-partition's views and the H-tree tap report), then gathers the views of both levels in
-``build/handoff/``, one folder a level, the top's from the ECO's layout, and writes
-``build/handoff/MANIFEST`` last, with the release on its first line and the size and SHA-256 of
-every file. The
-top's abstract and timing models are written by ``make handoff`` itself, and each Liberty view of
-both levels is read back once in a fresh timer session before the manifest is written. A missing
-input stops it.
+``make handoff`` first brings both levels up to date (final layouts, the partition's views and
+the H-tree tap report), then gathers the views of both levels in ``build/handoff/``, one folder a
+level, and writes ``build/handoff/MANIFEST`` last, with the release on its first line and the size
+and SHA-256 of every file. The top's abstract and timing models are written by ``make handoff``
+itself, and each Liberty view of both levels is read back once in a fresh timer session before
+the manifest is written. A missing input stops it.
 
 The timing corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-ASAP7 has one set of extraction rules, so each level has a single extraction, and its SPEF
-serves the SS and the FF timing alike. The file names say ``nominal`` for that reason. The
-sign-off command's own SS and FF extractions of the top are identical files too.
+ASAP7 has one set of extraction rules, so each level has a single extraction. It is handed over
+once for each corner (``_slow``, ``_typical`` and ``_fast``), and the three files are identical,
+as the sign-off command's own SS and FF extractions are.
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +55,9 @@ sign-off command's own SS and FF extractions of the top are identical files too.
      - SS, TT and FF, with the top's extraction and the functional constraints less
        ``set_driving_cell``
    * - top parasitics, partitions as instances
-     - ``fundao_caf/fundao_caf_nominal.spef``
+     - ``fundao_caf/fundao_caf_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make final-fundao_caf``
-     - one extraction, for SS and FF
+     - one extraction, under each corner's name
    * - top constraints: functional mode, one file a grade, and shift mode
      - ``fundao_caf/fundao_caf_func_1024.sdc``, ``fundao_caf/fundao_caf_func_1152.sdc``,
        ``fundao_caf/fundao_caf_shift.sdc``
@@ -83,9 +82,9 @@ sign-off command's own SS and FF extractions of the top are identical files too.
      - SS, TT and FF, with the partition's extraction and its functional constraints less
        ``set_driving_cell``
    * - partition parasitics
-     - ``lag_slice/lag_slice_nominal.spef``
+     - ``lag_slice/lag_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make final-lag_slice``
-     - one extraction, for SS and FF
+     - one extraction, under each corner's name
    * - partition constraints: functional mode, one file a grade, and shift mode
      - ``lag_slice/lag_slice_func_1024.sdc``, ``lag_slice/lag_slice_func_1152.sdc``,
        ``lag_slice/lag_slice_shift.sdc``
@@ -236,13 +235,19 @@ Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,393 and 1,394 flops) and four in the top (chains 16 to 18 of 958, 959 and 959 flops, chain 19
-of 1,040, where release 1.1 had 934, 967, 999 and 1,016), on ``scan_in`` and ``scan_out`` bits of
-the same number (fundao-caf scan and reset checks, Chains). A full load takes 1,394 shift cycles.
-They shift at 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared
-asynchronously by a reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the
-two reset synchronizers and the first stages of the register port's synchronizers are on no
-chain. Every chain inverts at each flop (``SDFH`` has only ``QN``), as the same document explains.
+1,393 and 1,394 flops) and four in the top (chains 16 to 18 of 963, 964 and 964 flops, chain 19
+of 1,049 with the four host spare flops), on ``scan_in`` and ``scan_out`` bits of the same number
+(fundao-caf scan and reset checks, Chains). A full load takes 1,394 shift cycles. They shift at
+10 ns on both clocks with ``scan_en`` high. The three flops that are cleared asynchronously by a
+reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the two reset
+synchronizers and the first stages of the register port's synchronizers are on no chain. Every
+chain inverts at each flop (``SDFH`` has only ``QN``), as the same document explains.
+
+After shifting, the chip must apply both resets, ``core_rst_n`` and ``host_rst_n``, with
+``scan_en`` low, before functional operation. Up to release 1.5 only a core reset was asked for,
+but the register port's flops on ``host_clk`` keep their shifted bits through it, and a request
+flop left at 1 makes ``reg_ack`` rise with no ``reg_req``. The scan shift simulation ends with
+both resets and checks that ``reg_ack``, ``smp_ready`` and ``res_valid`` stay low.
 
 Chain 19 ends with the register port's host-clock flops, so it changes clock once, from
 ``core_clk`` to ``host_clk``. The top's scan insertion puts a lockup latch on that hop, and
@@ -253,74 +258,53 @@ at 10 ns in both. Release 1.1's layout allowed 4.3 ns
 before and 5.2 ns after. The chip must also strobe ``scan_out[19]`` against ``host_clk``
 (fundao-caf scan and reset checks, Lockup latch).
 
-Release 1.5
+Release 2.0
 -----------
 
-Release 1.5 is a change of function in the top only, made in metal on release 1.4's routed top
-with its spare cells. Release 1.4 is release 1.3 with spare cells placed at both levels. For the
-chip, release 1.5 changes what software and the DSP see, and nine masks. A record word is now
-weak when a fit is flat as well as when its peak lies below the threshold, and a new status bit
-tells the host that a weak record has gone out:
+Release 2.0 lays out every mask anew, from an RTL that holds release 1.5's function. For the chip
+it changes three things that software or the test program see, and every mask:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.4
      - release 1.5
+     - release 2.0
    * - ``ID`` (0x0000)
-     - 0xCAF0_0204
-     - 0xCAF0_0304 (version 3 in bits 15:8)
-   * - ``STATUS`` bit 12 (0x000C)
-     - reads 0
-     - ``WEAK_SEEN``, sticky, write 1 to clear
-   * - record word bit 58, ``weak``
-     - peak below the search's copy of ``THRESHOLD``
-     - the same, or ``lag_flat`` or ``bin_flat`` set
-   * - ``weak`` in an aborted record
-     - 0
-     - 0
-   * - surface and exponent words
-     - not changed by ``weak``
-     - not changed by ``weak``
+     - 0xCAF0_0304
+     - 0xCAF0_0404 (version 4 in bits 15:8)
+   * - ABORT after the last word of the sequence has entered the output stage
+     - the last word goes out, but ``ABORTED`` reads 1 and the partitions are cleared
+     - ignored: ``ABORTED`` stays 0, the partitions keep their state, and the search ends as one
+       without an abort
+   * - ``START`` and ``ABORT`` in one write after that point, while ``BUSY``
+     - the ABORT is counted as above, ``START_REFUSED`` stays 0
+     - the ABORT is ignored and the START refused, so ``START_REFUSED`` is set
+   * - an ABORT that acts
+     - the aborted record is offered to the output stage two cycles after the cycle in which
+       the ABORT takes effect
+     - one cycle after it, so it comes one ``core_clk`` cycle earlier
+   * - after scan shift
+     - a core reset
+     - both resets, core and host, with ``scan_en`` low
+   * - record word, ``weak``, ``WEAK_SEEN``, surface and exponent words
+     - release 1.5's
+     - unchanged
 
-``WEAK_SEEN`` is set at the ``core_clk`` edge where a record word with ``weak`` = 1 is taken on the
-result port (``res_valid`` and ``res_ready`` both high). Surface and exponent words never set it,
-although their bit 58 is data. It is cleared by an accepted START, by a ``STATUS`` write with
-bit 12 set, and by a core reset. A host reset leaves it. Where a set and a clear fall in the
-same core cycle, the set wins, so a weak record taken in the cycle of a write-1-to-clear stays
-flagged. A driver can take ``ID`` version 3 as the sign that both changes are present. For
-example, the all-zero window's record without ``READOUT`` is now 0x0450_0000_0000_0000 at any
-``THRESHOLD``, where release 1.4 gave 0x0050_0000_0000_0000 with ``THRESHOLD`` = 0. The full
-rules are in the fundao-caf interface (Result record word, Registers, and Weak records seen).
+A driver should compare the version in ``ID`` bits 15:8 as a number. Version 3 or above means that
+``weak`` covers flat fits and ``WEAK_SEEN`` exists, and version 4 or above that the ABORT rule
+holds. A driver that tests for exactly 3 would miss ``WEAK_SEEN`` on release 2.0. The cycle on
+each side of the ABORT rule, with and without the readout, is given in the fundao-caf interface
+(ABORT at the end of a sequence).
 
-The change is made in the metal and via masks of the top alone. Its nets are routed on M2 to M5
-and land on the spare cells' M1 pins through ``VIA12``, so M1 changes only by those landings.
-
-.. list-table::
-   :header-rows: 1
-
-   * - masks
-     - release 1.5
-   * - M1 (via landings only), V1, M2, V2, M3, V3, M4, V4, M5
-     - new
-   * - V0 and the layers below it, V5, M6, V6, M7, V7, M8, V8, M9
-     - release 1.4's
-   * - the partition ``lag_slice``, every layer
-     - release 1.4's
-
-No cell is added, removed, moved or resized, and the die, the pins and the power grid are
-release 1.4's. The partition, its views and its budgets, the top's outline and pins in its
-abstract, the clocks and their trees, and the port budgets at both grades are therefore
-unchanged. No clock net was touched. Inside the top, ``res_ready`` now also reaches the
-``WEAK_SEEN`` flop, and that path has +42.1 ps of setup slack at SS on the 868 ps clock within
-the unchanged 490 ps input budget. It is the top's worst setup path. The top's GDS, netlist and
-parasitics must therefore be taken from the release 1.5 layout. ``make handoff`` gathers them,
-and writes the top's abstract and timing models, from the ECO's layout (``build/eco2``), and
-takes the partition's views as they are. ``make handoff-1.4`` gives release 1.4's views in
-``build/handoff-1.4/``. How the change was made
-and checked is in the fundao-caf specification (Spare cells, Release 1.5's metal-only ECO) and
-in the ECO's own document (Release 1.5 ECO).
+Every mask is new, at both levels. The partition's RTL did not change, and its GDS equals release
+1.4's and 1.5's on every layer, but it is released again with the top. The outlines, pins, pin
+order, power grid, bump sites and H-tree structure are release 1.5's, so the abstracts, the
+partition's budgets and the port budgets at both grades stay as they were. The top's netlist,
+GDS, parasitics and timing models must be taken from release 2.0. The top's spares are all
+unused again, and a cluster of four scan flops with gates on ``host_clk`` stands next to the
+register port (the fundao-caf specification, Host cluster). A later metal-only change starts from
+release 2.0's per-layer GDS digest, committed with the release.
 
 Known limits
 ------------
@@ -346,15 +330,6 @@ Known limits
   assume. Leave 6 ps of margin at the register port when timing with the model. Buffers at the
   pins removed the error in a trial layout (run record 27), but broke the H-tree's mirror rule,
   so they are not the flow's.
-* An ABORT that reaches the core while the record is held on the result port, before the DSP
-  takes it, leaves the record as it is, as the interface specification says, and the record
-  goes out. The sequencer still counts the abort, so ``STATUS`` ``ABORTED`` reads 1 after such a
-  search, and the partitions are cleared (run record 32). Software must take a record that
-  arrives as the search's result even when ``ABORTED`` is set. The mismatch between the
-  specification and the sequencer is open, and holds in every release.
-* In release 1.5 the ECO's path from ``res_ready`` to ``WEAK_SEEN`` is the top's worst setup
-  path at the 1.152 GHz grade (+41.2 ps at SS, sign-off). It starts at the result port, whose
-  budget is unchanged.
 
 What integration must check again
 ---------------------------------

@@ -245,9 +245,9 @@ abort a cycle later from the sequencer, and each unit had its own idea of the en
 sequence. The merger's idea was the one the interface specification describes, while the
 sequencer went on counting an abort until ``BUSY`` fell.
 
-Because the merger now takes the register port's pulse directly, the aborted record enters the
-stage one cycle earlier than in release 1.5, two cycles after the abort pulse. The clear of the
-partitions still starts in the cycle after the pulse.
+Because the merger now takes the register port's pulse directly, it offers the aborted record
+to the stage in the cycle after the pulse's, one cycle earlier than in release 1.5. The clear of
+the partitions still starts in the cycle after the pulse's.
 
 A ``CTRL`` write with both ``START`` and ``ABORT`` while ``BUSY`` sends the abort pulse with a
 second flop that marks the START. In the pulse's cycle the register port sets ``START_REFUSED``
