@@ -162,6 +162,13 @@ equiv-$(1): $(BUILD)/synth/$(1)/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
+# Release 2.0's top RTL against release 1.5's, register by register, with the ABORT condition and
+# ID as the only points that differ (the fold proof document)
+.PHONY: fold-proof
+
+fold-proof:
+	python3 scripts/fold_proof/fold_proof.py --out $(BUILD)/fold_proof/proof
+
 # sign-off's early checks of constraints and taps on the placed layout
 define early_rules
 early-$(1): $(BUILD)/$(1)/place.odb
