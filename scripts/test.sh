@@ -74,6 +74,15 @@ step bench-eco2-unpatched-bad must_fail eco/fundao_caf_eco2_tb.failures \
     tools/bench_copy.sh --rtl rtl --bench build/eco2/src/tb/caf_tb.sv --cases build/eco2/src/tests/cases \
     --out build/eco2/bench_unpatched edges core_reset host_reset regs abort threshold
 
+# release 2.0's top RTL against release 1.5's, and the proof seen to fail on exactly the ABORT
+# condition's and ID's points when they are not excused, and on a WEAK_SEEN mutant
+step fold-proof python3 scripts/fold_proof/fold_proof.py --out build/fold_proof/proof
+step fold-proof-unexcused-bad must_fail tests/cases/release15_rtl_bad/fold_proof.failures \
+    python3 scripts/fold_proof/fold_proof.py --no-excuse --out build/fold_proof/unexcused
+step fold-proof-mutant-bad must_fail tests/cases/fold_proof_bad/weak_seen_clear_wins.failures \
+    python3 scripts/fold_proof/fold_proof.py --patch tests/cases/fold_proof_bad/weak_seen_clear_wins.patch \
+    --out build/fold_proof/weak_seen_clear_wins
+
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
 step equiv-lag_slice make equiv-lag_slice
