@@ -163,7 +163,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # Release 2.0's top RTL against release 1.5's, register by register, with the ABORT condition and
-# ID as the only points that differ (the fold proof document)
+# ID as the only points that differ (fundao-caf fold proof)
 .PHONY: fold-proof
 
 fold-proof:

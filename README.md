@@ -227,6 +227,7 @@ These are the limits of what was checked, and the places where the margin is thi
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [doc/release_notes.rst](doc/release_notes.rst) | releases 1.5 to 1.0: views, figures of record, the before-and-after table of 1.3, 1.4 and 1.5, masks, what was skipped or estimated |
 | [eco/README.rst](eco/README.rst) | release 1.5's metal-only ECO: the change, the spare cells and nets it uses, its checks and masks |
+| [doc/fold_proof.rst](doc/fold_proof.rst) | release 2.0's top RTL proved equal to release 1.5's but for the ABORT condition and `ID` |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
 | [tb/README.rst](tb/README.rst) | the testbench and its runs |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
@@ -242,9 +243,10 @@ packages and runs the test command.
     make test          # the landing checks (about 12 minutes): model and unit benches, bench,
                        # coverage and mutants at both levels, the bench at 0.868 ns, release
                        # 1.5's patched bench and release 1.4's RTL failing under it, the
-                       # partition through placement, its equivalence, early sign-off of both
-                       # levels at both grades, floorplan, scan, reset and clock gate checks
-                       # (at both periods), and each own check on its bad input
+                       # fold proof of release 2.0's top RTL, the partition through
+                       # placement, its equivalence, early sign-off of both levels at both
+                       # grades, floorplan, scan, reset and clock gate checks (at both
+                       # periods), and each own check on its bad input
     make signoff       # both levels from the checkout to GDS (built at 1.152 GHz), release
                        # 1.5's ECO on the top and both releases' hand-off views, the sign-off
                        # command on all six configurations, and the project's own scripts on
@@ -256,9 +258,9 @@ packages and runs the test command.
 `build/` is the output folder of every step. Stages are redone when the content of their inputs
 changes. Single steps are `make synth-LEVEL`, `floorplan-`, `place-`, `clock-`, `route-`,
 `eco-fundao_caf`, `final-LEVEL`, `views-lag_slice`, `equiv-LEVEL`, `early-LEVEL`,
-`htree-fundao_caf`, `lockup-fundao_caf`, `targets`, `read-grade` (timing of the placed and
-final databases at a grade, `READ_GRADE=1152` by default), `handoff` and the pictures in
-`doc/images/`, and for the ECO `eco2-src`, `eco2-synth`, `bench-eco2`, `htree-eco2`,
+`htree-fundao_caf`, `lockup-fundao_caf`, `fold-proof`, `targets`, `read-grade` (timing of the
+placed and final databases at a grade, `READ_GRADE=1152` by default), `handoff` and the pictures
+in `doc/images/`, and for the ECO `eco2-src`, `eco2-synth`, `bench-eco2`, `htree-eco2`,
 `hold-eco2` and `lockup-eco2`. The hand-off has a functional SDC and a partition budget table for
 each grade. The SDCs take the grade from `CAF_GRADE` (1024 by default, or
 1152); the flow sets it from `FLOW_GRADE` in the Makefile (1152).
