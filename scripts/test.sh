@@ -67,6 +67,15 @@ step function-lag_slice signoff run signoff/lag_slice.toml --only lock,design,be
 step bench-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --only design,bench \
     --out build/ci/signoff-fundao_caf_1152
 
+# release 2.0's top RTL against release 1.5's, and the proof seen to fail on exactly the ABORT
+# condition's and ID's points when they are not excused, and on a WEAK_SEEN mutant
+step fold-proof python3 scripts/fold_proof/fold_proof.py --out build/fold_proof/proof
+step fold-proof-unexcused-bad must_fail tests/cases/release15_rtl_bad/fold_proof.failures \
+    python3 scripts/fold_proof/fold_proof.py --no-excuse --out build/fold_proof/unexcused
+step fold-proof-mutant-bad must_fail tests/cases/fold_proof_bad/weak_seen_clear_wins.failures \
+    python3 scripts/fold_proof/fold_proof.py --patch tests/cases/fold_proof_bad/weak_seen_clear_wins.patch \
+    --out build/fold_proof/weak_seen_clear_wins
+
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
 step equiv-lag_slice make equiv-lag_slice
