@@ -84,21 +84,6 @@ foreach index [lsort -integer [dict keys $slices]] {
   odb::dbBox_create $inst $margin $margin $margin $margin
 }
 
-# Rows in the spine only
-# Channels and end margins stay plain routing, since rows there would be too short for taps.
-set row_bottom [expr {round(($spine_bottom + $halo) * $dbu)}]
-set row_top [expr {round(($spine_top - $halo) * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $row_bottom || [$box yMax] > $row_top} {
-    odb::dbRow_destroy $row
-  }
-}
-
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R
-
 # Ports
 # South ports sit in the channel between u_slice6 and u_slice5, which is the die centre, with
 # core_clk and core_rst_n in the middle. The register data go on M7, since the channel cannot
@@ -131,6 +116,70 @@ set east [port_bits {res_valid res_ready res_last res_data}]
 place_pin_row $west M4 0 [expr {$spine_middle - 0.096 * [llength $west]}] 0 0.192
 place_pin_row $east M4 $die_width [expr {$spine_middle - 0.096 * [llength $east]}] 0 0.192
 
+# Rows in the spine only
+# Channels and end margins stay plain routing, since rows there would be too short for taps. The
+# port rows below are the one exception.
+set row_bottom [expr {round(($spine_bottom + $halo) * $dbu)}]
+set row_top [expr {round(($spine_top - $halo) * $dbu)}]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_orients [$box yMin] [$row getOrient]
+  if {[$box yMin] < $row_bottom || [$box yMax] > $row_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Port rows
+# The register port's inputs get rows at the south end of the channel that holds their pins, so
+# that each input's buffer can stand at its pin (the top floorplan document, Port rows). The rows
+# span the channel less the partitions' halos, and hold the buffers at half fill or less.
+set register_inputs [port_bits {reg_req reg_we reg_addr reg_wdata}]
+set pin_xs [lmap name $register_inputs {
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  expr {double($x) / $dbu}
+}]
+set pin_west [tcl::mathfunc::min {*}$pin_xs]
+set pin_east [tcl::mathfunc::max {*}$pin_xs]
+set channel_west 0.0
+set channel_east $die_width
+foreach inst [dict values $slices] {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $row_bottom} {
+    continue
+  }
+  set west [expr {double([$box xMin]) / $dbu}]
+  set east [expr {double([$box xMax]) / $dbu}]
+  if {$east <= $pin_west} {
+    set channel_west [expr {max($channel_west, $east)}]
+  } elseif {$west >= $pin_east} {
+    set channel_east [expr {min($channel_east, $west)}]
+  } else {
+    error "floorplan: register port pins [format %.3f $pin_west] to [format %.3f $pin_east] um reach over [$inst getName]"
+  }
+}
+set spine_site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$spine_site getWidth]
+set port_row_west [expr {round(ceil(($channel_west + $halo) * $dbu / $site_dbu)) * $site_dbu}]
+set port_row_sites [expr {int(floor((($channel_east - $halo) * $dbu - $port_row_west) / $site_dbu))}]
+set buffer_width [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]
+set cap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+set port_row_count [expr {int(ceil([llength $register_inputs] * double($buffer_width) /
+  (0.5 * ($port_row_sites * $site_dbu - 2 * $cap_width))))}]
+set row_dbu [expr {round($row_height * $dbu)}]
+for {set index 1} {$index <= $port_row_count} {incr index} {
+  set y [expr {$index * $row_dbu}]
+  odb::dbRow_create $block port_row_$index $spine_site $port_row_west $y [dict get $row_orients $y] \
+    HORIZONTAL $port_row_sites $site_dbu
+}
+puts [format "floorplan: %d port rows of %.3f um from %.3f um for %d register port inputs" \
+  $port_row_count [expr {$port_row_sites * $site_dbu / double($dbu)}] \
+  [expr {double($port_row_west) / $dbu}] [llength $register_inputs]]
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
 source [file join $root flow fundao_caf pdn.tcl]
 
 # Report and save
@@ -149,6 +198,10 @@ foreach {west_index east_index} {0 1 1 2 2 3 7 6 6 5 5 4} {
   puts $report [format "channel      u_slice%d to u_slice%d %.3f um" $west_index $east_index \
     [expr {double([$right xMin] - [$left xMax]) / $dbu}]]
 }
+puts $report [format "port rows    %d of %.3f um at %.3f to %.3f um, y %.3f to %.3f um" \
+  $port_row_count [expr {$port_row_sites * $site_dbu / double($dbu)}] \
+  [expr {double($port_row_west) / $dbu}] [expr {double($port_row_west + $port_row_sites * $site_dbu) / $dbu}] \
+  $row_height [expr {($port_row_count + 1) * $row_height}]]
 foreach index [lsort -integer [dict keys $slices]] {
   set inst [dict get $slices $index]
   set box [$inst getBBox]
