@@ -46,6 +46,14 @@ SPARE_FLOP_OUTPUT = "QN"
 SPARE_REACH = 40.0
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
+# Port rows at the top, as planned in the top floorplan document's "Port rows": the register
+# port's inputs, the most rows at the south end of their channel, and the reach from a pin to its
+# buffer
+REGISTER_INPUTS = ("reg_req", "reg_we", "reg_addr", "reg_wdata")
+PORT_ROWS_MAX = 6
+PORT_REACH = 5.0
+END_CAP = "TAPCELL_ASAP7_75t_R"
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 
@@ -477,6 +485,32 @@ def spine_and_channel(design, macros):
     return slices, spine, channel
 
 
+def is_register_input(name):
+    return name.split("[")[0] in REGISTER_INPUTS
+
+
+def port_rows(design, spine):
+    """Rows outside the spine, that is the port rows."""
+    return [row for row in design.rows if row[1] < spine[0] - 1e-6 or row[3] > spine[1] + 1e-6]
+
+
+def register_buffers(design):
+    """The single cell that each register port input drives, by port, or None."""
+    buffers = {}
+    for net, terminals in design.nets.items():
+        ports = [pin for inst, pin in terminals if inst == "PIN" and is_register_input(pin)]
+        cells = [inst for inst, pin in terminals if inst != "PIN"]
+        for port in ports:
+            if cells:
+                buffers[port] = cells[0] if len(cells) == 1 else None
+    return buffers
+
+
+def inside(box, outer):
+    return outer[0] - 1e-6 <= box[0] and box[2] <= outer[2] + 1e-6 and \
+        outer[1] - 1e-6 <= box[1] and box[3] <= outer[3] + 1e-6
+
+
 def check_pin_sides(design, macros, result):
     level = design.name
     faults = []
@@ -722,7 +756,9 @@ def check_routing_layers(design, layers, settings, result):
 def check_channels(design, macros, result):
     faults = []
     if design.name == TOP:
-        slices, _, _ = spine_and_channel(design, macros)
+        slices, spine, _ = spine_and_channel(design, macros)
+        rows = port_rows(design, spine)
+        buffers = set(name for name in register_buffers(design).values() if name)
         widths = []
         for row in ((0, 1, 2, 3), (7, 6, 5, 4)):
             for west, east in zip(row, row[1:]):
@@ -734,11 +770,18 @@ def check_channels(design, macros, result):
                 channel = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
                 for component in design.components.values():
                     macro = macros[component.master]
-                    if macro.cls.startswith("CORE") and component.status and \
-                            component.status != "UNPLACED" and \
-                            overlaps(placed_box(component, macros), channel):
+                    if not (macro.cls.startswith("CORE") and component.status and
+                            component.status != "UNPLACED"):
+                        continue
+                    box = placed_box(component, macros)
+                    if not overlaps(box, channel):
+                        continue
+                    if not any(inside(box, row) for row in rows):
                         faults.append(f"{component.name} stands in the channel u_slice{west} to "
                                       f"u_slice{east}")
+                    elif component.master != END_CAP and component.name not in buffers:
+                        faults.append(f"{component.name} ({component.master}) stands in the port "
+                                      "rows, which hold only end caps and register port buffers")
         summary = f"widths {', '.join(f'{w:.2f}' for w in widths)} um"
     else:
         core = (min(r[0] for r in design.rows), max(r[2] for r in design.rows)) if design.rows \
@@ -759,6 +802,80 @@ def check_channels(design, macros, result):
                                   f"zero nor {MACRO_GAP_MIN:g} um")
         summary = f"gaps beside {len(boxes)} macros"
     result.judge("channels", faults, summary)
+
+
+def check_port_rows(design, macros, result):
+    _, spine, channel = spine_and_channel(design, macros)
+    rows = port_rows(design, spine)
+    faults = []
+    row_height = min((row[3] - row[1] for row in design.rows), default=0.0)
+    south = design.die[1] + (PORT_ROWS_MAX + 1) * row_height
+    for row in rows:
+        if not (channel[0] - 1e-6 <= row[0] and row[2] <= channel[1] + 1e-6):
+            faults.append(f"row at ({row[0]:.3f}, {row[1]:.3f}) lies outside the channel between "
+                          f"u_slice6 and u_slice5 ({channel[0]:.2f} to {channel[1]:.2f})")
+        elif row[3] > south + 1e-6:
+            faults.append(f"row at ({row[0]:.3f}, {row[1]:.3f}) reaches {row[3]:.3f} um, over "
+                          f"{PORT_ROWS_MAX} rows from the south edge")
+    if len(rows) > PORT_ROWS_MAX:
+        faults.append(f"{len(rows)} rows outside the spine, more than {PORT_ROWS_MAX}")
+
+    inputs = [p for p in design.ports.values() if is_register_input(p.name)]
+    if not inputs:
+        faults.append("no register port inputs found")
+    buffers = register_buffers(design)
+    farthest = (0.0, "")
+    unread = 0
+    for port in sorted(inputs, key=lambda p: p.name):
+        name = buffers.get(port.name)
+        if port.name not in buffers:
+            unread += 1
+            continue
+        if name is None:
+            faults.append(f"{port.name} drives more than one cell, not a buffer of its own")
+            continue
+        component = design.components.get(name)
+        if component is None:
+            raise CannotRun(f"net of {port.name} names an unknown instance {name}")
+        box = placed_box(component, macros)
+        pin = port_box(port)
+        distance = abs((box[0] + box[2]) / 2 - (pin[0] + pin[2]) / 2) + \
+            abs((box[1] + box[3]) / 2 - (pin[1] + pin[3]) / 2)
+        if not any(inside(box, row) for row in rows):
+            faults.append(f"buffer {name} of {port.name} at ({component.x:.3f}, {component.y:.3f}) "
+                          "stands outside the port rows")
+        elif distance > PORT_REACH:
+            faults.append(f"buffer {name} of {port.name} is {distance:.2f} um from its pin, over "
+                          f"{PORT_REACH:g} um")
+        elif distance > farthest[0]:
+            farthest = (distance, port.name)
+    summary = (f"{len(rows)} rows outside the spine, {len(inputs)} register port inputs "
+               f"({unread} read by nothing)")
+    if farthest[1]:
+        summary += f", farthest buffer {farthest[0]:.2f} um from its pin ({farthest[1]})"
+    result.judge("port_rows", faults, summary)
+
+
+def top_utilization(design, macros):
+    """Cell area over the area of the spine's rows and of the port rows, in percent."""
+    _, spine, _ = spine_and_channel(design, macros)
+    extra = port_rows(design, spine)
+    groups = {"spine": [r for r in design.rows if r not in extra], "port rows": extra}
+    figures = []
+    for label, rows in groups.items():
+        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rows)
+        cells = 0.0
+        for component in design.components.values():
+            macro = macros[component.master]
+            if not macro.cls.startswith("CORE") or component.master.startswith(FILLERS) or \
+                    component.status in ("", "UNPLACED"):
+                continue
+            box = placed_box(component, macros)
+            if any(inside(box, row) for row in rows):
+                cells += macro.width * macro.height
+        figures.append(f"{label} {100.0 * cells / area:.2f}% of {area:.1f} um2" if area else
+                       f"no {label}")
+    return ", ".join(figures)
 
 
 # Spare cells
@@ -973,7 +1090,7 @@ def default_lefs(level):
 
 
 RULES = ("utilization", "halos", "pin_sides", "orientation", "scan_chains", "routing_layers",
-         "channels", "spare_cells", "spare_reach", "spare_pins", "spare_placement")
+         "channels", "port_rows", "spare_cells", "spare_reach", "spare_pins", "spare_placement")
 
 
 def main():
@@ -1024,7 +1141,8 @@ def main():
                 if design.name == PARTITION:
                     check_utilization(design, macros, settings, result)
                 else:
-                    print("SKIP utilization: judged at the partition")
+                    print(f"SKIP utilization: judged at the partition; cells over their rows, "
+                          f"{top_utilization(design, macros)}")
             elif rule == "halos":
                 check_halos(design, macros, result)
             elif rule == "pin_sides":
@@ -1037,6 +1155,11 @@ def main():
                 check_routing_layers(design, layers, settings, result)
             elif rule == "channels":
                 check_channels(design, macros, result)
+            elif rule == "port_rows":
+                if design.name == TOP:
+                    check_port_rows(design, macros, result)
+                else:
+                    print("SKIP port_rows: the partition's rows fill its core")
             elif rule == "spare_cells":
                 check_spare_cells(design, macros, result)
             elif rule == "spare_reach":

@@ -94,6 +94,9 @@ step floorplan-lag_slice python3 scripts/check_floorplan.py build/lag_slice/plac
 step floorplan-bad must_fail tests/cases/floorplan_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top.def \
     --lef tests/cases/floorplan_bad/lag_slice.lef --only halos,pin_sides,orientation,channels
+step port-rows-bad must_fail tests/cases/port_rows_bad/expected_failures.txt \
+    python3 scripts/check_floorplan.py tests/cases/port_rows_bad/top.def \
+    --lef tests/cases/port_rows_bad/lag_slice.lef --only channels,port_rows
 step spares-bad must_fail tests/cases/spares_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/spares_bad/lag_slice.def \
     --only spare_cells,spare_reach,spare_pins,spare_placement
