@@ -97,7 +97,8 @@ Halos, rows and channels
 Every partition has a halo of 1.08 um (four rows). Cell rows exist only in the spine, from one
 halo above the bottom row to one halo below the top row, and run the full die width. The channels
 and end margins have no rows. Rows there would be shorter than 14 um and get no taps, so they
-stay plain routing. Taps are placed 25 um apart with an end cap at both ends of every row.
+stay plain routing. The one exception is the port rows at the south end of the centre channel
+(see Port rows below). Taps are placed 25 um apart with an end cap at both ends of every row.
 
 Ports
 -----
@@ -137,14 +138,45 @@ ports on M5 at two tracks a port. The spine's M5 straps (every 5.4 um) run down 
 die edge, and a pin under one cannot be left on M5. So a slot of the M5 row within 0.09 um of a
 strap's middle stays empty and the row goes on past it (two slots on the routed partition's die).
 
-The south ports' buffers stand in the spine, since the channel has no rows, so
-each south input has 95 to 100 um of wire ahead of its first buffer. The top's timing model
-lumps that wire at the pin. The inputs whose wire the router took up the channel on M5 or M3
-come closest to the model check's tolerance, and three of them miss it (fundao-caf target
-scripts, "Top model against the flat design"). Six rows at the south end of this channel, with
-the register port inputs' buffers at their pins, brought every one of them within 2 ps in a trial
-layout. That layout stopped on the H-tree's mirror rule, so the channel still has no rows (run
-record 27, attempt 27d).
+Port rows
+~~~~~~~~~
+
+The register port's inputs (``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``, 50 pins)
+are the one exception to plain channels. With their buffers in the spine, each of them had 95 to
+100 um of wire ahead of its first buffer. The top's timing model lumps that wire at the pin, and
+four of the inputs missed the model check's tolerance (fundao-caf target scripts, "Top model
+against the flat design"). So six rows at the south end of the channel between ``u_slice6`` and
+``u_slice5`` hold these inputs' buffers, each within a few microns of its pin, and the wire that
+the model lumps is then a few microns long.
+
+The rows are sized from the pins:
+
+* row width: the 9.912 um channel less a partition halo (1.08 um) on each side, 7.722 um
+  (143 sites), of which 7.506 um lie between the end caps
+* cells: 50 buffers of at most 0.378 um (``BUFx4``, the largest that setup repair gave them),
+  18.9 um in all
+* rows: kept at most half full, so that a buffer can stand next to its pin, 18.9 / (0.5 x 7.506)
+  = 5.04, so six rows from 0.27 to 1.89 um above the die's south edge
+
+The floorplan script finds the channel from the pins' positions, as the gap between the partitions
+on either side of them, and creates the rows on the spine's site grid before the taps and the
+power grid. The rows get end caps, and the grid's M1 and M2 rails reach the channel's M5 straps as
+they do in the spine. The partitions do not move, and the channel keeps its width.
+
+The placer takes the rows' bounding box for its core. With the port rows in it, that box reaches
+from the die's south edge to the top of the spine, and the spine's placement came out worse: 5%
+more wire, setup at global route 85 ps short instead of 35 ps, and a level-1 half of the H-tree
+pushed off its track by the detailed route (run record 35). The placement script therefore takes
+the port rows out while the spare cells and the global placement are placed, and puts them back
+afterwards under a placement blockage that keeps every other cell out. ``buffer_ports`` gives each
+port a buffer, and setup repair sizes it. The placement script then moves each register port
+input's buffer to the free site nearest its pin, fixes it there and keeps it from later repair.
+The two unread address bits have no buffer.
+
+The floorplan check learns the rows. Its ``channels`` rule allows a cell in a channel only in the
+port rows, and only an end cap or the buffer of a register port input. A ``port_rows`` rule allows
+rows outside the spine only in that channel, no more than six of them from the south edge, and
+wants each register port input's buffer in them within 5 um of its pin.
 
 Power mesh
 ----------
@@ -343,7 +375,7 @@ line it cannot parse is a failure too (exit 2).
      - top
    * - ``utilization``
      - cells, taps and macros over the rows' area within 3 points of 56%
-     - not judged
+     - not judged, but the cells over the spine's rows and over the port rows are reported
    * - ``halos``
      - every macro has a halo or a placement blockage beside it
      - the same for the partitions
@@ -364,7 +396,12 @@ line it cannot parse is a failure too (exit 2).
      - signals up to M7, mesh on M8 and M9
    * - ``channels``
      - every gap beside a macro either zero or at least 14 um
-     - channels at most 10 um, with no cell in them
+     - channels at most 10 um, with no cell in them but end caps and register port buffers in
+       the port rows
+   * - ``port_rows``
+     - not judged
+     - rows outside the spine only at the south end of the centre channel, six at most, and each
+       read register port input's buffer in them within 5 um of its pin
 
 The signal layers are judged both in the DEF and in the ``set_routing_layers`` lines of the
 level's flow scripts. For example:
@@ -378,6 +415,12 @@ level's flow scripts. For example:
 east (a 13.9 um channel), and ``res_valid`` on the north edge. Run with
 ``--lef tests/cases/floorplan_bad/lag_slice.lef --only halos,pin_sides,orientation,channels``,
 it must fail exactly the rules in its ``expected_failures.txt``.
+
+``tests/cases/port_rows_bad`` holds port rows as the flow makes them with each way of breaking
+them once: a row in another channel and one above the six (eight rows in all), a hold buffer in
+the channel and an inverter in the port rows, a register port buffer in the spine and another
+8.9 um from its pin, and an input that drives two cells. Run with ``--only channels,port_rows``,
+it must fail both rules with every fault listed in its ``expected_failures.txt``.
 
 Not yet done
 ------------
