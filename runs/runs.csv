@@ -82,3 +82,6 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 32a,fundao_caf,test,,,,,,,"release 1.5 RTL mutants: default draw 47 caught, 3 equivalent, survivors 1, 96, 106 outside the ECO; 47 hand mutants of the ECO lines, the abort-at-record trial in weak_seen kills res_valid stuck 1, lag_flat stuck 0 equivalent; ABORTED set by an ABORT after the record entered the port register (open); design check 14 runs over 12"
 33a,fundao_caf_eco2,signoff,41.2,0,11.3,0,0,2979.7,"release 1.5 ECO, make signoff --record at dceb174: release 1.4 four configurations SIGNOFF PASS; fundao_caf_eco2 and _1152 SIGNOFF FAIL on design only (14 bench runs, at most 12), frozen, equiv, gatesim and goals pass (38 nets rerouted); own checks on the ECO pass but the listed model check (reg_wdata[23] 5.37 ps)"
 34a,both,signoff,41.2,0,10.0,0,0,2979.7,"release: make signoff --release from a clean clone at cddf747, lag_slice and _1152 29, fundao_caf and _1152 30, fundao_caf_eco2 and _1152 31 SIGNOFF PASS; own scripts pass but the four listed model checks; GDS digests equal to 1.4's and to the ECO's; 4,201 s; tagged v1.5"
+35,fundao_caf,final,44.2,0,11.3,,0,2999.7,"main branch rebuilt from an empty build folder: model check reg_wdata[23] -5.37 ps SS, 4 of 48 register port inputs over 5 ps at both grades; level-1 mirror 0.05 um"
+35a,fundao_caf,route,12.4,0,22.5,,0,3235.4,"27d's floorplan and placement commits on the current flow: global placer's wire estimate +6.3%, setup at global route -84.8 ps before repair; level-1 mirror fault 3.94 um on M6 as in 27d, the trunk's own first pass within 0.84 um; final not run"
+35b,fundao_caf,final,59.7,0,9.6,,0,2983.8,"27d's port rows kept out of the global placement: wire estimate the main branch's, level-1 mirror 0.05 um, model check passes at both grades (register port inputs +1.5/-1.7 ps SS), flat hold FF +4.5 ps (was +10.2), sign-off slack +58.5/+11.3 ps at 1.152 GHz"
