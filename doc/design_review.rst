@@ -663,3 +663,67 @@ of the touched list has wire on M6 or above, in either release. The H-tree repor
 final log has tap skew 0.4 ps at SS and a largest mirror difference of 0.92 um. The three M2
 markers in the ECO's route report are from an earlier iteration. The ECO's log ends with 0 router
 markers, and its final check finds 0 violations.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (release 1.5's function in the RTL, the ABORT rule, spare flops on the
+host clock, the layout tool's commands behind procedures, and the end of release 1.5's ECO on the
+main branch) was reviewed by reading before the RTL and the testbench were written. The faults
+found were in where a flop stands, in the scan procedure, in one rule of the register port, in the
+host spares' chain and in what software is told about ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``WEAK_SEEN`` moved into the register block, where its function reads as belonging, would
+       add about 120 um to its set path. The set takes ``res_ready`` in the cycle of the
+       transfer, and release 1.5's path there had only +31.9 ps at 868 ps.
+     - high
+     - The flop and its set term stay in the merger's output stage, and the register block only
+       reads it (the specification, End of a sequence).
+     - flat timing at 868 ps in run record 37, the ``WEAK_SEEN`` trials of ``test=regs`` and
+       ``test=threshold``, and the fold proof (``u_merger.u_output.weak_seen`` equal to release
+       1.5's)
+   * - V2
+     - After shift only a core reset was asked for. The register port's host flops keep their
+       shifted bits, a request flop left at 1 is carried out once the core leaves reset, and
+       ``reg_ack`` rises with no ``reg_req``. Host spare flops would also start from shifted
+       values.
+     - high
+     - Both resets, core and host, with ``scan_en`` low after shifting (the interface
+       specification, Scan, and the scan and reset checks document).
+     - the scan shift simulation ends with both resets and checks ``reg_ack``, ``smp_ready`` and
+       ``res_valid`` low, and fails with the core reset alone (``scan_no_host_reset_bad``, run
+       record 35)
+   * - V3
+     - A START and an ABORT in one write while the last word is held on offer had two answers for
+       ``START_REFUSED``: the old rule (the ABORT acts, no refusal) and the new one (the ABORT is
+       ignored, so this is a START while ``BUSY``).
+     - low
+     - The ABORT is ignored and the START refused, with ``START_REFUSED`` set.
+     - ``test=abort`` (the write with both bits in that window and while the sequence is open),
+       the register port's unit bench, and release 1.5's RTL failing it
+   * - V4
+     - A separate chain for the host spares needs a 21st pair of scan pins in the full centre
+       channel, whose pin changes broke the H-tree's mirror rule before (run record 27), and
+       breaks the 10% balance of the four top chains.
+     - low
+     - The host spares go into chain 19's host segment behind the lockup latch. The chains stay
+       20 and balanced.
+     - scan shift through all 20 chains, the floorplan check's ``host_spares`` and chain balance
+       rules with the bad input ``host_spares_bad`` (run record 35)
+   * - V5
+     - The interface told software to take version 3 as the sign of ``WEAK_SEEN``. A driver that
+       tests for exactly 3 ignores it on version 4.
+     - low
+     - Version 3 or above for ``WEAK_SEEN`` and flat ``weak``, version 4 or above for the ABORT
+       rule (the interface specification, Registers).
+     - the bench's ``ID`` reads (0xCAF0_0404), which release 1.5's RTL fails
