@@ -22,6 +22,7 @@ if {$spef eq ""} {
   set source [file tail $spef]
 }
 set margin [flat_hold_margin 5]
+flat_input_hold $flat_input_allowance
 
 set buffers [hold_buffers]
 if {![llength $buffers]} {
@@ -71,6 +72,8 @@ foreach buffer $buffers {
   puts $channel [join $row \t]
 }
 close $channel
+
+flat_input_hold 0.0
 
 set summary [format "hold_need: %s mode, %s parasitics, margin %.1f ps: %d hold buffers, %d needed, %d not" \
   $mode $source $margin [llength $buffers] [llength $kept] [expr {[llength $buffers] - [llength $kept]}]]

@@ -65,6 +65,7 @@ proc repair_hold {margin drc_report} {
 }
 
 set margin [flat_hold_margin 5]
+flat_input_hold $flat_input_allowance
 remove_fillers
 set markers [repair_hold $margin [file join $out eco_drc.rpt]]
 puts "eco: $markers router markers left"
@@ -126,6 +127,8 @@ if {[llength $missed]} {
 }
 set antennas [check_antennas -report_file [file join $out eco_antenna.rpt]]
 puts "eco: $antennas antenna violations"
+
+flat_input_hold 0.0
 
 # Fillers
 set fillers {}

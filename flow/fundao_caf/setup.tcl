@@ -254,6 +254,18 @@ proc flat_hold_margin {margin} {
   return [expr {$margin + $extra}]
 }
 
+# Hold allowance on the core clock's input ports
+# The estimate of the flat mean above can miss. On run 37's layout it allowed 4.1 ps where the
+# flat session's reference lay 10.3 ps earlier at FF, and scan_in[18] missed hold flat by 1.1 ps.
+# Only the input ports see that offset, so their minimum input delay is lowered by the allowance
+# while hold is repaired and judged, and set back to the constraints' 0 afterwards.
+set flat_input_allowance 7.0
+proc flat_input_hold {allowance} {
+  set ports [get_ports {smp_valid smp_first smp_seg* smp_i* smp_q* res_ready scan_en scan_in*}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$allowance}] $ports
+  puts [format "input hold allowance %.1f ps on %d core inputs" $allowance [llength $ports]]
+}
+
 # Linear interpolation in a table, held at its ends
 proc interpolate {xs ys x} {
   if {$x <= [lindex $xs 0]} {
