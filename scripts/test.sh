@@ -67,6 +67,10 @@ step function-lag_slice signoff run signoff/lag_slice.toml --only lock,design,be
 step bench-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --only design,bench \
     --out build/ci/signoff-fundao_caf_1152
 
+# release 1.5's RTL under the testbench: the runs that read ID or abort at the end of a sequence
+step bench-release15-bad must_fail tests/cases/release15_rtl_bad/expected_failures.txt \
+    tests/cases/release15_rtl_bad/run.sh build/release15_rtl_bad
+
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
 step equiv-lag_slice make equiv-lag_slice
