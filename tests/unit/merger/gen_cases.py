@@ -18,7 +18,7 @@ EXPECTED_BASE = SURFACE_BASE + caf.PARTITIONS * caf.SURFACE_WORDS
 # res_ready patterns of the bench
 ALWAYS, TOGGLE, RANDOM, STALL, FOLLOW, ALTERNATE = range(6)
 # abort points of the bench
-NO_ABORT, ABORT_IDLE, ABORT_MERGE, ABORT_READOUT, ABORT_LATE = range(5)
+NO_ABORT, ABORT_IDLE, ABORT_MERGE, ABORT_READOUT, ABORT_LATE, ABORT_AT_LAST, ABORT_AFTER_LAST = range(7)
 
 
 def lag_exponents(pair_exp):
@@ -54,6 +54,8 @@ def expected_words(mant, pair_exp, peaks, readout, misframe, seq):
                                                          int(value[lag + 1, bin_]))
     fields["bin_frac"], fields["bin_flat"] = caf.fit(
         y0, int(value[lag, (bin_ - 1) % caf.BINS]), int(value[lag, (bin_ + 1) % caf.BINS]))
+    # The bench holds THRESHOLD at 0, so only a flat fit makes the record weak.
+    fields["weak"] = int(fields["lag_flat"] or fields["bin_flat"])
     words = [caf.record_word(fields)]
     if readout:
         words += [int(w) for w in caf.surface_words(mant).reshape(-1)]
@@ -145,6 +147,12 @@ def cases(count):
     add("after_abort", *random_surface(rng), readout=1, ready=TOGGLE)
     add("abort_late", *random_surface(rng), abort=ABORT_LATE)
     add("abort_late_readout", *random_surface(rng), readout=1, abort=ABORT_LATE)
+
+    # aborts in the cycle in which the last word is offered to the output stage, and in the next
+    add("abort_at_last", *random_surface(rng), abort=ABORT_AT_LAST)
+    add("abort_at_last_readout", *random_surface(rng), readout=1, abort=ABORT_AT_LAST)
+    add("abort_after_last", *random_surface(rng), abort=ABORT_AFTER_LAST)
+    add("abort_after_last_readout", *random_surface(rng), readout=1, abort=ABORT_AFTER_LAST)
 
     # random surfaces, record only
     for index in range(count):

@@ -6,14 +6,17 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/merger
 build=${MERGER_BUILD:-$root/build/seqmerge/unit}
 random=${MERGER_RANDOM:-100}
+
+# RTL sources from MERGER_RTL when it is set, for a patched copy of rtl/
+rtl=${MERGER_RTL:-$root/rtl}
 mkdir -p "$build"
 
 python3 "$here/gen_cases.py" "$build/cases" --random "$random" > "$build/cases.log"
 count=$(cat "$build/cases/count.txt")
 
-merger=("$root"/rtl/caf_merger.sv "$root"/rtl/caf_merger_buffer.sv "$root"/rtl/caf_merger_divider.sv
-        "$root"/rtl/caf_merger_fetch.sv "$root"/rtl/caf_merger_output.sv
-        "$root"/rtl/caf_clock_gate.sv "$root"/sim/ICGx1_ASAP7_75t_R.sv)
+merger=("$rtl"/caf_merger.sv "$rtl"/caf_merger_buffer.sv "$rtl"/caf_merger_divider.sv
+        "$rtl"/caf_merger_fetch.sv "$rtl"/caf_merger_output.sv
+        "$rtl"/caf_clock_gate.sv "$root"/sim/ICGx1_ASAP7_75t_R.sv)
 
 failed=0
 run() {
@@ -37,8 +40,8 @@ run() {
   fi
 }
 
-run tb_caf_merger_divider "$here/tb_caf_merger_divider.sv" "$root/rtl/caf_merger_divider.sv" --
-run tb_caf_sequencer "$here/tb_caf_sequencer.sv" "$root/rtl/caf_sequencer.sv" --
+run tb_caf_merger_divider "$here/tb_caf_merger_divider.sv" "$rtl/caf_merger_divider.sv" --
+run tb_caf_sequencer "$here/tb_caf_sequencer.sv" "$rtl/caf_sequencer.sv" --
 run tb_caf_merger "$here/tb_caf_merger.sv" "${merger[@]}" -- +cases="$build/cases" +count="$count"
 
 [ "$failed" -eq 0 ]

@@ -19,6 +19,8 @@ module tb_caf_merger;
   localparam int AbortMerge = 2;
   localparam int AbortReadout = 3;
   localparam int AbortLate = 4;
+  localparam int AbortAtLast = 5;
+  localparam int AbortAfterLast = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -27,6 +29,9 @@ module tb_caf_merger;
 
   logic                   start = 1'b0;
   logic                   abort = 1'b0;
+  logic                   accepted = 1'b0;
+  logic                   sequence_open;
+  logic                   weak_seen;
   logic                   readout = 1'b0;
   logic                   misframe = 1'b0;
   logic [3:0]             seq = '0;
@@ -51,6 +56,7 @@ module tb_caf_merger;
     .rst_n       (rst_n),
     .start       (start),
     .abort       (abort),
+    .accepted    (accepted),
     .readout     (readout),
     .misframe    (misframe),
     .seq         (seq),
@@ -68,7 +74,11 @@ module tb_caf_merger;
     .res_data    (res_data),
     .res_ready   (res_ready),
     .busy        (busy),
-    .last_record (last_record)
+    .last_record (last_record),
+    .sequence_open (sequence_open),
+    .threshold   (32'd0),
+    .weak_clear  (1'b0),
+    .weak_seen   (weak_seen)
   );
 
   // case image
@@ -120,6 +130,14 @@ module tb_caf_merger;
         $error("res_valid while the merger is not busy");
         errors++;
       end
+      if (res_valid && res_last && sequence_open) begin
+        $error("sequence_open still set with the last word in the output stage");
+        errors++;
+      end
+      if (start && !sequence_open) begin
+        $error("merge started with sequence_open clear");
+        errors++;
+      end
       held      <= res_valid & ~res_ready;
       held_data <= res_data;
       held_last <= res_last;
@@ -168,6 +186,20 @@ module tb_caf_merger;
     start <= 1'b0;
   endtask
 
+  // the sequencer's accepted START opens the sequence well before the merge starts
+  task automatic pulse_accepted();
+    @(posedge clk);
+    accepted <= 1'b1;
+    @(posedge clk);
+    accepted <= 1'b0;
+  endtask
+
+  task automatic begin_sequence();
+    pulse_accepted();
+    repeat (5) @(posedge clk);
+    pulse_start();
+  endtask
+
   task automatic pulse_abort();
     @(posedge clk);
     abort <= 1'b1;
@@ -189,6 +221,27 @@ module tb_caf_merger;
     end
     // catch any word sent after busy fell
     repeat (40) @(posedge clk);
+    if (sequence_open !== 1'b0) begin
+      $error("sequence_open still set after the sequence");
+      errors++;
+    end
+  endtask
+
+  // Raises abort for the whole cycle `after` cycles from the one in which the merger offers the
+  // last word to the output stage, cycle L of the interface specification.
+  task automatic abort_at_last(int after);
+    fork
+      begin
+        do begin
+          @(negedge clk);
+        end while (!(u_dut.word_valid && u_dut.word_last));
+        repeat (after) @(negedge clk);
+        abort = 1'b1;
+        @(negedge clk);
+        abort = 1'b0;
+      end
+      begin_sequence();
+    join
   endtask
 
   function automatic logic [63:0] aborted_word();
@@ -246,15 +299,48 @@ module tb_caf_merger;
 
     case (abort_mode)
       AbortIdle: begin
+        // no sequence open: nothing happens
+        pulse_abort();
+        wait_idle();
+        if (count != 0 || busy) begin
+          $error("%s: abort with no sequence open gave %0d words", name, count);
+          errors++;
+        end
+        // open but not merging, as while the search streams
+        pulse_accepted();
+        repeat (20) @(posedge clk);
         pulse_abort();
         wait_idle();
         if (count != 1 || received[0] !== aborted_word() || !received_last[0]) begin
-          $error("%s: abort while idle gave %0d words, first %016x", name, count, received[0]);
+          $error("%s: abort before the merge gave %0d words, first %016x", name, count, received[0]);
           errors++;
         end
       end
+      AbortAtLast: begin
+        // the last word is dropped and the aborted record takes its place
+        abort_at_last(0);
+        wait_idle();
+        if (count != expected_count) begin
+          $error("%s: %0d words, expected %0d with the aborted record last", name, count, expected_count);
+          errors++;
+        end
+        check_words(name, 0, count - 1, expected_count);
+        if (received[count - 1] !== aborted_word() || !received_last[count - 1]) begin
+          $error("%s: abort in the cycle of the last word did not end in the aborted record", name);
+          errors++;
+        end
+      end
+      AbortAfterLast: begin
+        abort_at_last(1);
+        wait_idle();
+        if (count != expected_count) begin
+          $error("%s: %0d words, expected %0d", name, count, expected_count);
+          errors++;
+        end
+        check_words(name, 0, count, expected_count);
+      end
       AbortMerge: begin
-        pulse_start();
+        begin_sequence();
         repeat (when) @(posedge clk);
         pulse_abort();
         wait_idle();
@@ -264,7 +350,7 @@ module tb_caf_merger;
         end
       end
       AbortReadout: begin
-        pulse_start();
+        begin_sequence();
         while (count < when) begin
           @(posedge clk);
         end
@@ -297,7 +383,7 @@ module tb_caf_merger;
             hold_ready = 1'b1;
             res_ready  = 1'b0;
           end
-          pulse_start();
+          begin_sequence();
         join
         repeat (3) @(posedge clk);
         pulse_abort();
@@ -311,7 +397,7 @@ module tb_caf_merger;
         check_words(name, 0, count, expected_count);
       end
       default: begin
-        pulse_start();
+        begin_sequence();
         wait_idle();
         if (count != expected_count) begin
           $error("%s: %0d words, expected %0d", name, count, expected_count);
@@ -325,8 +411,8 @@ module tb_caf_merger;
       end
     endcase
 
-    if (last_record !== ((abort_mode == NoAbort || abort_mode == AbortLate) ? image[ExpectedBase]
-                                                                             : aborted_word())) begin
+    if (last_record !== ((abort_mode == NoAbort || abort_mode == AbortLate || abort_mode == AbortAfterLast)
+                         ? image[ExpectedBase] : aborted_word())) begin
       $error("%s: last_record %016x", name, last_record);
       errors++;
     end

@@ -23,10 +23,11 @@ module tb_caf_sequencer;
   logic            first_taken = 1'b0;
   logic [7:0][3:0] ctl_done = '0;
   logic            merge_start;
-  logic            merge_abort;
   logic            misframe_flag;
   logic [3:0]      seq;
   logic            merge_busy = 1'b0;
+  logic            sequence_open = 1'b0;
+  logic            accepted;
   logic [31:0]     status;
 
   always #5 clk = ~clk;
@@ -54,10 +55,11 @@ module tb_caf_sequencer;
     .first_taken   (first_taken),
     .ctl_done      (ctl_done),
     .merge_start   (merge_start),
-    .merge_abort   (merge_abort),
     .misframe_flag (misframe_flag),
     .seq           (seq),
     .merge_busy    (merge_busy),
+    .sequence_open (sequence_open),
+    .accepted      (accepted),
     .status        (status)
   );
 
@@ -84,25 +86,40 @@ module tb_caf_sequencer;
     end
   end
 
-  // merger stand-in: busy from the edge that takes merge_start or merge_abort
+  // Merger and output stage stand-in. The merger is busy from the edge that takes merge_start,
+  // or an abort that acts, to the end of its sequence. sequence_open rises with the accepted START
+  // and falls with an abort that acts or at the edge where the last word enters the stage, which
+  // is last_lead cycles before busy falls.
   int merge_length = 60;
+  int last_lead = 5;
   int merge_left = 0;
   int merge_starts = 0;
   int merge_aborts = 0;
+  int accepts = 0;
+  bit hold_open = 1'b0;
 
   always @(posedge clk) begin
-    if (merge_start || (merge_abort && !merge_busy)) begin
+    if (merge_start) begin
       merge_busy <= 1'b1;
       merge_left <= merge_length;
-    end else if (merge_abort) begin
+    end else if (abort && sequence_open) begin
+      merge_busy <= 1'b1;
       merge_left <= 3;
     end else if (merge_left > 1) begin
       merge_left <= merge_left - 1;
     end else begin
       merge_busy <= 1'b0;
     end
+    if (!rst_n) begin
+      sequence_open <= 1'b0;
+    end else if (accepted) begin
+      sequence_open <= 1'b1;
+    end else if ((abort && sequence_open) || (merge_busy && merge_left == last_lead && !hold_open)) begin
+      sequence_open <= 1'b0;
+    end
     merge_starts <= merge_starts + int'(merge_start);
-    merge_aborts <= merge_aborts + int'(merge_abort);
+    merge_aborts <= merge_aborts + int'(abort && sequence_open);
+    accepts <= accepts + int'(accepted);
   end
 
   // protocol checks and a trace of the passes
@@ -146,6 +163,9 @@ module tb_caf_sequencer;
         passes_seen <= passes_seen + 1;
       end
       stream_before <= stream_en;
+      if (accepted !== (start && !abort && !status[0])) begin
+        fail("accepted does not mark the START taken while idle");
+      end
       if (status[0] !== (u_dut.state != u_dut.IDLE) || status[1] !== stream_en
           || status[6:4] !== pass || status[8] !== misframe_flag || status[10:9] !== 2'b00
           || status[31:20] !== '0 || status[15:12] !== '0 || status[7] !== 1'b0
@@ -214,10 +234,12 @@ module tb_caf_sequencer;
   task automatic full_search(logic want_readout, int late);
     int          searches_before;
     int          starts_before;
+    int          accepts_before;
     logic [31:0] rate_set;
 
     searches_before = int'(status[19:16]);
     starts_before   = merge_starts;
+    accepts_before  = accepts;
     rate_set        = $urandom();
     cfg_readout     = want_readout;
     cfg_shift       = 4'($urandom());
@@ -258,7 +280,8 @@ module tb_caf_sequencer;
       fail("MERGING and BUSY not set while merging");
     end
     wait_for("the end of the search", Busy, 1'b0, 200);
-    if (merge_starts != starts_before + 1 || status[19:16] !== 4'(searches_before + 1)) begin
+    if (merge_starts != starts_before + 1 || status[19:16] !== 4'(searches_before + 1)
+        || accepts != accepts_before + 1) begin
       fail("merge started more than once, or the ignored START counted");
     end
     for (int p = 0; p < 8; p++) begin
@@ -294,12 +317,46 @@ module tb_caf_sequencer;
     cycles(10);
   endtask
 
+  // An abort `after` cycles after the last one in which sequence_open is set, found at the falling
+  // edges, so that the abort is high for the whole cycle that the next rising edge ends.
+  task automatic abort_at_end(int after, bit acts);
+    int aborts_before;
+    int accepts_before;
+    aborts_before  = merge_aborts;
+    accepts_before = accepts;
+    pass_order.delete();
+    pulse_start();
+    while (pass_order.size() < 8 || stream_en) begin
+      @(posedge clk);
+    end
+    partitions_finish(2);
+    wait_for("merge_start", MergeStart, 1'b1, 50);
+    do begin
+      @(negedge clk);
+    end while (!(merge_busy && merge_left == last_lead));
+    repeat (after) @(negedge clk);
+    abort = 1'b1;
+    @(negedge clk);
+    abort = 1'b0;
+    @(posedge clk);
+    if (clear !== acts) begin
+      fail($sformatf("abort %0d cycles after the last word: clear %0d", after, clear));
+    end
+    wait_for("BUSY to fall after the end", Busy, 1'b0, 200);
+    if (status[11] !== acts || merge_aborts != aborts_before + int'(acts) || accepts != accepts_before + 1) begin
+      fail($sformatf("abort %0d cycles after the last word: ABORTED %0d, %0d aborts and %0d STARTs taken", after,
+                     status[11], merge_aborts - aborts_before, accepts - accepts_before));
+    end
+    ctl_done = '0;
+    cycles(10);
+  endtask
+
   initial begin
     cycles(3);
     rst_n <= 1'b1;
     cycles(2);
     if ($isunknown({readout, shift, rate, accel, clear, stream_en, pass, pass_start, pass_par,
-                    merge_start, merge_abort, misframe_flag, seq, status})) begin
+                    merge_start, accepted, misframe_flag, seq, status})) begin
       fail("output unknown after reset");
     end
     cycles(3);
@@ -319,7 +376,7 @@ module tb_caf_sequencer;
     start <= 1'b0;
     abort <= 1'b0;
     cycles(3);
-    if (status[0]) begin
+    if (status[0] || accepts != 0) begin
       fail("START with ABORT started a search");
     end
 
@@ -357,25 +414,19 @@ module tb_caf_sequencer;
     ctl_done = '0;
     cycles(10);
 
-    // an abort in the cycle the merger finishes is ignored
+    // an abort in the last cycle with sequence_open set acts, one in the next cycle is ignored
     merge_length = 20;
-    pass_order.delete();
-    pulse_start();
-    while (pass_order.size() < 8 || stream_en) begin
-      @(posedge clk);
+    abort_at_end(0, 1'b1);
+    abort_at_end(1, 1'b0);
+    abort_at_end(3, 1'b0);
+    if (merge_aborts != 5) begin
+      fail($sformatf("%0d aborts acted, expected 5", merge_aborts));
     end
-    partitions_finish(2);
-    wait_for("merge_start", MergeStart, 1'b1, 50);
-    wait_for("merger busy", MergeBusy, 1'b1, 10);
-    wait_for("merger done", MergeBusy, 1'b0, 100);
-    abort <= 1'b1;
-    @(posedge clk);
-    abort <= 1'b0;
-    cycles(5);
-    if (status[11] || status[0] || merge_aborts != 4) begin
-      fail($sformatf("late abort acted: aborted %0d busy %0d aborts %0d", status[11], status[0], merge_aborts));
-    end
-    ctl_done = '0;
+
+    // while the flag is held, the sequencer still takes the abort in the merge
+    hold_open = 1'b1;
+    abort_at_end(1, 1'b1);
+    hold_open = 1'b0;
 
     // sixteen more searches wrap SEARCHES
     stream_length = 40;

@@ -44,6 +44,9 @@ module tb_caf_regs;
   logic [31:0] pre_rdata;
   logic [31:0] seq_status = 32'h0003_0870;
   logic [63:0] last_record = 64'h5A00_1234_0F0E_2A11;
+  logic        sequence_open = 1'b0;
+  logic        weak_seen = 1'b0;
+  logic        weak_clear;
   logic [8:0]  chip_index = '0;
   logic [1:0]  chip;
 
@@ -89,7 +92,10 @@ module tb_caf_regs;
     .pre_wdata  (pre_wdata),
     .pre_rdata  (pre_rdata),
     .seq_status (seq_status),
-    .last_record(last_record)
+    .last_record(last_record),
+    .sequence_open(sequence_open),
+    .weak_seen  (weak_seen),
+    .weak_clear (weak_clear)
   );
 
   caf_preamble u_preamble (
@@ -106,6 +112,7 @@ module tb_caf_regs;
   int errors = 0;
   int starts = 0;
   int aborts = 0;
+  int weak_clears = 0;
   int preamble_writes = 0;
   int core_accesses = 0;
   int fastest = 1000;
@@ -127,6 +134,7 @@ module tb_caf_regs;
   always @(posedge core_clk) begin
     if (start === 1'b1) starts++;
     if (abort === 1'b1) aborts++;
+    if (weak_clear === 1'b1) weak_clears++;
     if (pre_we === 1'b1) preamble_writes++;
     if (dut.exec === 1'b1) core_accesses++;
   end
@@ -140,6 +148,17 @@ module tb_caf_regs;
     if (start === 1'b1 && abort === 1'b1) fail("start and abort together");
     start_before = start;
     abort_before = abort;
+  end
+
+  // Flips sequence_open at the edge that ends the cycle in which a CTRL write is carried out, so
+  // that the abort pulse's cycle sees the other value.
+  bit flip_at_exec = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (flip_at_exec && dut.exec === 1'b1 && dut.write_ctrl === 1'b1) begin
+      sequence_open <= ~sequence_open;
+      flip_at_exec = 1'b0;
+    end
   end
 
   // host side monitors
@@ -223,9 +242,11 @@ module tb_caf_regs;
     #1000;
   endtask
 
+  // The sequence is open while busy, until a test closes it
   task automatic set_busy(input logic busy);
     @(negedge core_clk);
     seq_status[0] = busy;
+    sequence_open = busy;
     repeat (3) @(negedge core_clk);
     @(posedge host_clk);
     #1000;
@@ -237,6 +258,7 @@ module tb_caf_regs;
     word     = seq_status;
     word[9]  = start_refused;
     word[10] = preamble_refused;
+    word[12] = weak_seen;
     return word;
   endfunction
 
@@ -249,11 +271,12 @@ module tb_caf_regs;
     logic [31:0] data;
     int          previous;
     int          aborts_previous;
+    int          clears_previous;
 
     aborts_previous = aborts;
     measuring = 1'b1;
 
-    expect_read(ADDR_ID, 32'hCAF0_0204, "ID");
+    expect_read(ADDR_ID, 32'hCAF0_0404, "ID");
     expect_read(ADDR_CTRL, '0, "CTRL");
     expect_read(ADDR_CONFIG, '0, "CONFIG reset");
     expect_read(ADDR_STATUS, status_word(1'b0, 1'b0), "STATUS reset");
@@ -316,9 +339,11 @@ module tb_caf_regs;
 
     // START and ABORT while idle
     previous = starts;
+    clears_previous = weak_clears;
     write(ADDR_CTRL, 32'h1);
     host_idle(2);
     if (starts != previous + 1 || aborts != aborts_previous) fail("START while idle");
+    if (weak_clears != clears_previous + 1) fail("WEAK_SEEN not cleared by an accepted START");
     write(ADDR_CTRL, 32'h2);
     write(ADDR_CTRL, 32'h3);
     write(ADDR_CTRL, 32'h0);
@@ -343,6 +368,39 @@ module tb_caf_regs;
     if (starts != previous || aborts != aborts_previous + 2) fail("START with ABORT while busy");
     expect_read(ADDR_STATUS, status_word(1'b0, 1'b0), "START with ABORT is not refused");
     expect_read(ADDR_CTRL, '0, "CTRL reads 0");
+
+    // after the last word an ABORT is ignored, and a START with it is refused
+    sequence_open = 1'b0;
+    write(ADDR_CTRL, 32'h2);
+    expect_read(ADDR_STATUS, status_word(1'b0, 1'b0), "ABORT after the last word");
+    write(ADDR_CTRL, 32'h3);
+    host_idle(2);
+    if (starts != previous || aborts != aborts_previous + 4) fail("START with ABORT after the last word");
+    expect_read(ADDR_STATUS, status_word(1'b1, 1'b0), "START with ABORT after the last word is refused");
+    write(ADDR_STATUS, 32'h0000_0200);
+
+    // the flag counts in the abort pulse's cycle
+    flip_at_exec = 1'b1;
+    write(ADDR_CTRL, 32'h3);
+    expect_read(ADDR_STATUS, status_word(1'b0, 1'b0), "START with ABORT, flag set in the pulse's cycle");
+    flip_at_exec = 1'b1;
+    write(ADDR_CTRL, 32'h3);
+    expect_read(ADDR_STATUS, status_word(1'b1, 1'b0), "START with ABORT, flag clear in the pulse's cycle");
+    write(ADDR_STATUS, 32'h0000_0200);
+    if (aborts != aborts_previous + 6) fail("abort pulses after the last word");
+    sequence_open = 1'b1;
+
+    // WEAK_SEEN is read from the output stage, and a refused START or a STATUS write without bit
+    // 12 leaves it
+    clears_previous = weak_clears;
+    weak_seen = 1'b1;
+    write(ADDR_CTRL, 32'h1);
+    write(ADDR_STATUS, 32'h0000_0200);
+    expect_read(ADDR_STATUS, status_word(1'b0, 1'b0), "WEAK_SEEN");
+    if (weak_clears != clears_previous) fail("WEAK_SEEN cleared by a refused START or bit 12 at 0");
+    write(ADDR_STATUS, 32'h0000_1000);
+    if (weak_clears != clears_previous + 1) fail("WEAK_SEEN not cleared by a write of 1 to bit 12");
+    weak_seen = 1'b0;
 
     previous = preamble_writes;
     write(ADDR_PREAMBLE + 16'h14, ~preamble[5]);
