@@ -18,7 +18,8 @@ EXPECTED_BASE = SURFACE_BASE + caf.PARTITIONS * caf.SURFACE_WORDS
 # res_ready patterns of the bench
 ALWAYS, TOGGLE, RANDOM, STALL, FOLLOW, ALTERNATE = range(6)
 # abort points of the bench
-NO_ABORT, ABORT_IDLE, ABORT_MERGE, ABORT_READOUT, ABORT_LATE, ABORT_AT_LAST, ABORT_AFTER_LAST = range(7)
+(NO_ABORT, ABORT_IDLE, ABORT_MERGE, ABORT_READOUT, ABORT_LATE, ABORT_AT_LAST, ABORT_AFTER_LAST,
+ ABORT_TWICE, ABORT_WAITING) = range(9)
 
 
 def lag_exponents(pair_exp):
@@ -153,6 +154,10 @@ def cases(count):
     add("abort_at_last_readout", *random_surface(rng), readout=1, abort=ABORT_AT_LAST)
     add("abort_after_last", *random_surface(rng), abort=ABORT_AFTER_LAST)
     add("abort_after_last_readout", *random_surface(rng), readout=1, abort=ABORT_AFTER_LAST)
+
+    # an abort held for two cycles, and one while the last word waits for room in a full stage
+    add("abort_twice", *random_surface(rng), abort=ABORT_TWICE, when=25)
+    add("abort_waiting", *random_surface(rng), readout=1, abort=ABORT_WAITING)
 
     # random surfaces, record only
     for index in range(count):

@@ -21,6 +21,8 @@ module tb_caf_merger;
   localparam int AbortLate = 4;
   localparam int AbortAtLast = 5;
   localparam int AbortAfterLast = 6;
+  localparam int AbortTwice = 7;
+  localparam int AbortWaiting = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -272,6 +274,8 @@ module tb_caf_merger;
     int          expected_count;
     int          taken_at_abort;
     logic        offered_at_abort;
+    longint      abort_cycle;
+    int          waited;
 
     file = $sformatf("%s/case_%03d.hex", case_folder, index);
     name = $sformatf("case %0d", index);
@@ -396,6 +400,65 @@ module tb_caf_merger;
         end
         check_words(name, 0, count, expected_count);
       end
+      AbortTwice: begin
+        // held for two cycles, the abort acts once, and the aborted record enters the stage at
+        // the edge that ends the cycle after the first
+        begin_sequence();
+        repeat (when) @(posedge clk);
+        @(negedge clk);
+        abort = 1'b1;
+        abort_cycle = cycle;
+        repeat (2) @(negedge clk);
+        abort = 1'b0;
+        wait_idle();
+        if (count != 1 || received[0] !== aborted_word() || !received_last[0]) begin
+          $error("%s: an abort held for two cycles gave %0d words, first %016x", name, count, received[0]);
+          errors++;
+        end else if (first_cycle != abort_cycle + 2) begin
+          $error("%s: aborted record taken %0d cycles after the abort, expected 2", name, first_cycle - abort_cycle);
+          errors++;
+        end
+      end
+      AbortWaiting: begin
+        // The last word waits for room in a full stage, so the sequence is still open and the
+        // abort acts: the word on offer goes out, then the aborted record.
+        fork
+          begin
+            while (count < expected_count - 3) begin
+              @(negedge clk);
+            end
+            hold_ready = 1'b1;
+            res_ready  = 1'b0;
+          end
+          begin_sequence();
+        join
+        waited = 0;
+        while (!(u_dut.word_last && !u_dut.word_valid) && waited < 100) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (waited == 100) begin
+          $error("%s: the last word never waited for room", name);
+          errors++;
+        end
+        repeat (2) @(negedge clk);
+        if (!(u_dut.word_last && !u_dut.word_valid)) begin
+          $error("%s: the last word stopped waiting for room", name);
+          errors++;
+        end
+        abort = 1'b1;
+        @(negedge clk);
+        abort = 1'b0;
+        repeat (20) @(posedge clk);
+        hold_ready = 1'b0;
+        wait_idle();
+        check_words(name, 0, count - 1, expected_count);
+        if (count != expected_count - 1 || received[count - 1] !== aborted_word() || !received_last[count - 1]) begin
+          $error("%s: %0d words ending in %016x, expected %0d and the aborted record", name, count,
+                 received[count - 1], expected_count - 2);
+          errors++;
+        end
+      end
       default: begin
         begin_sequence();
         wait_idle();
@@ -436,6 +499,25 @@ module tb_caf_merger;
     end
     for (int index = 0; index < cases; index++) begin
       run_case(index);
+    end
+
+    // a reset in the middle of a sequence closes it, so a later abort does nothing
+    count = 0;
+    begin_sequence();
+    repeat (30) @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    if (sequence_open !== 1'b0 || busy !== 1'b0) begin
+      $error("sequence_open %0d, busy %0d after a reset in the sequence", sequence_open, busy);
+      errors++;
+    end
+    pulse_abort();
+    wait_idle();
+    if (count != 0) begin
+      $error("an abort after a reset in the sequence gave %0d words", count);
+      errors++;
     end
     if (errors == 0) begin
       $display("PASS %0d cases", cases);
