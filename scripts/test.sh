@@ -155,6 +155,17 @@ step mutant-reset-sync-bad must_fail tests/mutants/reset_sync_stage_stuck.failur
     tests/mutants/run_unit.sh --bench top --only tb_caf_reset_sync \
     --patch tests/mutants/reset_sync_stage_stuck.patch --out build/mutants/reset_sync_stage_stuck
 
+# hand mutants of the ABORT rule's lines, each seen to fail (tests/mutants/README.rst)
+while read -r name bench runs; do
+    tests=()
+    for run in $runs; do
+        tests+=(--test "$run")
+    done
+    step "mutant-$name" must_fail "tests/mutants/abort_rule/$name.failures" \
+        tests/mutants/run_unit.sh --bench "$bench" "${tests[@]}" \
+        --patch "tests/mutants/abort_rule/$name.patch" --out "build/mutants/$name"
+done < <(grep -v '^#' tests/mutants/abort_rule/mutants.txt)
+
 # the target scripts seen to fail on their bad inputs
 step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \
     python3 scripts/targets/slvt_share.py tests/cases/targets_bad/slvt_heavy.v
