@@ -76,6 +76,10 @@ step fold-proof-mutant-bad must_fail tests/cases/fold_proof_bad/weak_seen_clear_
     python3 scripts/fold_proof/fold_proof.py --patch tests/cases/fold_proof_bad/weak_seen_clear_wins.patch \
     --out build/fold_proof/weak_seen_clear_wins
 
+# release 1.5's RTL under the testbench: the runs that read ID or abort at the end of a sequence
+step bench-release15-bad must_fail tests/cases/release15_rtl_bad/expected_failures.txt \
+    tests/cases/release15_rtl_bad/run.sh build/release15_rtl_bad
+
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
 step equiv-lag_slice make equiv-lag_slice
@@ -162,6 +166,17 @@ step mutant-lane-sat-bad must_fail tests/mutants/lane_saturation_lsb.failures \
 step mutant-reset-sync-bad must_fail tests/mutants/reset_sync_stage_stuck.failures \
     tests/mutants/run_unit.sh --bench top --only tb_caf_reset_sync \
     --patch tests/mutants/reset_sync_stage_stuck.patch --out build/mutants/reset_sync_stage_stuck
+
+# hand mutants of the ABORT rule's lines, each seen to fail (tests/mutants/README.rst)
+while read -r name bench runs; do
+    tests=()
+    for run in $runs; do
+        tests+=(--test "$run")
+    done
+    step "mutant-$name" must_fail "tests/mutants/abort_rule/$name.failures" \
+        tests/mutants/run_unit.sh --bench "$bench" "${tests[@]}" \
+        --patch "tests/mutants/abort_rule/$name.patch" --out "build/mutants/$name"
+done < <(grep -v '^#' tests/mutants/abort_rule/mutants.txt)
 
 # the target scripts seen to fail on their bad inputs
 step slvt-bad must_fail tests/cases/targets_bad/slvt_heavy.failures \
