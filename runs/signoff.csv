@@ -27,34 +27,6 @@ fundao_caf_1152,setup_slack_ns,0.049072
 fundao_caf_1152,synth_cells,16198
 fundao_caf_1152,timed_endpoints,16858
 fundao_caf_1152,wire_length_um,226057
-fundao_caf_eco2,bench_search_cycles,9361
-fundao_caf_eco2,cell_area_um2,2979.69
-fundao_caf_eco2,core_area_um2,7391.9
-fundao_caf_eco2,die_area_um2,85505.4
-fundao_caf_eco2,excepted_endpoints,228
-fundao_caf_eco2,exceptions,15
-fundao_caf_eco2,hold_slack_ns,0.011268
-fundao_caf_eco2,max_delays_ns,10.9766
-fundao_caf_eco2,period_ns,0.976562
-fundao_caf_eco2,power_mw,135.93
-fundao_caf_eco2,setup_slack_ns,0.14972
-fundao_caf_eco2,synth_cells,16142
-fundao_caf_eco2,timed_endpoints,16860
-fundao_caf_eco2,wire_length_um,226794
-fundao_caf_eco2_1152,bench_search_cycles,9361
-fundao_caf_eco2_1152,cell_area_um2,2979.69
-fundao_caf_eco2_1152,core_area_um2,7391.9
-fundao_caf_eco2_1152,die_area_um2,85505.4
-fundao_caf_eco2_1152,excepted_endpoints,228
-fundao_caf_eco2_1152,exceptions,15
-fundao_caf_eco2_1152,hold_slack_ns,0.011268
-fundao_caf_eco2_1152,max_delays_ns,10.868
-fundao_caf_eco2_1152,period_ns,0.868
-fundao_caf_eco2_1152,power_mw,144.118
-fundao_caf_eco2_1152,setup_slack_ns,0.041158
-fundao_caf_eco2_1152,synth_cells,16142
-fundao_caf_eco2_1152,timed_endpoints,16860
-fundao_caf_eco2_1152,wire_length_um,226794
 lag_slice,bench_search_cycles,9361
 lag_slice,cell_area_um2,2720.04
 lag_slice,core_area_um2,8715.92
