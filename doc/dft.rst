@@ -37,14 +37,14 @@ reports them afresh on every run, so they need not be kept in step by hand.
      - 1,403 (release 1.3: 1,394)
    * - 16 to 18
      - top
-     - 963, 964 and 964 (release 1.3: 958, 959 and 959)
+     - 964 each (release 1.4: 963, 964 and 964)
    * - 19
      - top, the register port's 81 host-clock flops and the four host spares last
-     - 1,049 (release 1.4: 1,045)
+     - 1,050 (release 1.4: 1,045)
 
 A partition's chain goes straight from the top's port to the partition's pin and back, with no
-top flop on it. That makes 2,805 scan flops in each partition and 3,940 in the top, 26,380 in
-all, spare flops included, and a full load takes 1,403 shift cycles (release 2.0, run 35).
+top flop on it. That makes 2,805 scan flops in each partition and 3,942 in the top, 26,382 in
+all, spare flops included, and a full load takes 1,403 shift cycles (release 2.0, run 37).
 
 These flops are on no chain:
 

@@ -235,9 +235,10 @@ Scan
 ----
 
 There are 20 chains, two in each partition (chains ``2s`` and ``2s + 1`` of ``u_slice`` ``s``,
-1,393 and 1,394 flops) and four in the top (chains 16 to 18 of 963, 964 and 964 flops, chain 19
-of 1,049 with the four host spare flops), on ``scan_in`` and ``scan_out`` bits of the same number
-(fundao-caf scan and reset checks, Chains). A full load takes 1,394 shift cycles. They shift at
+1,402 and 1,403 flops with the spare flops) and four in the top (chains 16 to 18 of 964 flops
+each, chain 19 of 1,050 with the four host spare flops), on ``scan_in`` and ``scan_out`` bits of
+the same number (fundao-caf scan and reset checks, Chains). A full load takes 1,403 shift
+cycles. They shift at
 10 ns on both clocks with ``scan_en`` high. The three flops that are cleared asynchronously by a
 reset (``smp_ready``, ``res_valid`` and ``reg_ack``), the four flops of the two reset
 synchronizers and the first stages of the register port's synchronizers are on no chain. Every

@@ -826,8 +826,8 @@ The placement stage puts the host cluster after global placement, at the free pl
 the median of the flops on ``host_clk``, and fixes it there. In run 35 it stands at
 (195.6, 98.0) um, within 2.7 um of that median. The host clock has no gate, so its flops hang on
 the ungated tree. The stitch takes them into chain 19's host segment behind the lockup latch,
-with the register port's host flops, and chain 19 grows from 1,045 to 1,049 flops. Its spread
-from the shortest top chain (963) stays inside the floorplan check's 10%. That check holds the
+with the register port's host flops, and chain 19 grows from 1,045 to 1,050 flops in release 2.0's
+layout. Its spread from the other top chains (964) stays inside the floorplan check's 10%. That check holds the
 cluster's mix, the host clock without a gate, the place on chain 19's host segment, and a
 distance of at most 10 um from the median of the other registers on ``host_clk``.
 

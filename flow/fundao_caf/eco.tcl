@@ -66,7 +66,7 @@ proc repair_hold {margin drc_report} {
 
 set margin [flat_hold_margin 5]
 flat_input_hold $flat_input_allowance
-remove_fillers
+remove_spine_fillers
 set markers [repair_hold $margin [file join $out eco_drc.rpt]]
 puts "eco: $markers router markers left"
 
@@ -131,11 +131,7 @@ puts "eco: $antennas antenna violations"
 flat_input_hold 0.0
 
 # Fillers
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
-filler_placement $fillers
+fill_rows
 global_connect
 check_placement -verbose
 

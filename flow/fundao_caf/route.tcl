@@ -117,11 +117,7 @@ set antennas [check_antennas -report_file [file join $out route_antenna.rpt]]
 puts "route: $antennas antenna violations after detailed routing"
 
 # Fillers
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
-filler_placement $fillers
+fill_rows
 global_connect
 check_placement -verbose
 

@@ -266,6 +266,57 @@ proc flat_input_hold {allowance} {
   puts [format "input hold allowance %.1f ps on %d core inputs" $allowance [llength $ports]]
 }
 
+# Fill, with the port rows opened for it
+# The placement blockages over the port rows' free spans keep repair buffers out of them, and
+# would keep fill out too. The rows then held islands of n-well between the register port's
+# buffers with no tap, which the sign-off's well check found at (202.77, 1.35) um. So the
+# blockages go before the first fill, and the fill in the port rows stays from then on and keeps
+# later repairs out of them (remove_spine_fillers). A blockage over placed fill would fail the
+# placement check.
+proc spine_bottom {} {
+  set block [ord::get_db_block]
+  set bottom Inf
+  foreach inst [instances_of lag_slice] {
+    set box [$inst getBBox]
+    if {[$box yMin] < [[$block getDieArea] yMax] / 2} {
+      set bottom [expr {min($bottom, [$box yMax])}]
+    }
+  }
+  return $bottom
+}
+
+proc fill_rows {} {
+  set block [ord::get_db_block]
+  set bottom [spine_bottom]
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] <= $bottom} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+    }
+  }
+  puts "fill: $opened port row blockages taken out"
+
+  set fillers {}
+  foreach vt {R L SL} {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+}
+
+proc remove_spine_fillers {} {
+  set block [ord::get_db_block]
+  set bottom [spine_bottom]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]] && [[$inst getBBox] yMin] >= $bottom} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill: $removed fillers removed, those of the port rows kept"
+}
+
 # Linear interpolation in a table, held at its ends
 proc interpolate {xs ys x} {
   if {$x <= [lindex $xs 0]} {
