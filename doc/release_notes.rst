@@ -10,7 +10,9 @@ as when its peak lies below ``THRESHOLD``, and ``STATUS`` bit 12, ``WEAK_SEEN``,
 that a weak record has gone out on the result port. ``ID`` reads 0xCAF0_0304. The interface
 specification gives the function (Result record word, Registers, Weak records seen), and the
 integration notes what changes for the chip (Release 1.5). The partition, the top's cells and
-their places, the pins, the outline, the power grid and the clock tree are release 1.4's.
+their places, the pins, the outline, the power grid and the clock tree are release 1.4's. The
+ECO's files and make targets named below are in its commit; the main branch no longer has them
+from release 2.0 on, and ``git checkout v1.5`` followed by ``make eco2`` rebuilds it.
 
 * ECO: ``make eco2`` rebuilds release 1.4, stops unless each level's GDS gives release 1.4's
   committed per-layer digest, rewires 15 spares and the tie nets (14 gates, among them two

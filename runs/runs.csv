@@ -86,3 +86,7 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 36,fundao_caf,final,44.2,0,11.3,,0,2999.7,"main branch rebuilt from an empty build folder: model check reg_wdata[23] -5.37 ps SS, 4 of 48 register port inputs over 5 ps at both grades; level-1 mirror 0.05 um"
 36a,fundao_caf,route,12.4,0,22.5,,0,3235.4,"27d's floorplan and placement commits on the current flow: global placer's wire estimate +6.3%, setup at global route -84.8 ps before repair; level-1 mirror fault 3.94 um on M6 as in 27d, the trunk's own first pass within 0.84 um; final not run"
 36b,fundao_caf,final,59.7,0,9.6,,0,2983.8,"27d's port rows kept out of the global placement: wire estimate the main branch's, level-1 mirror 0.05 um, model check passes at both grades (register port inputs +1.5/-1.7 ps SS), flat hold FF +4.5 ps (was +10.2), sign-off slack +58.5/+11.3 ps at 1.152 GHz"
+37a,fundao_caf,final,34.0,0,9.2,,0,2990.1,"release 2.0 RTL with hooks, host spares and port rows merged: flow timing met, 100 hold buffers; flat hold FF -1.1 ps at scan_in[18] (func and shift), the flat-mean estimate 4.1 ps against 10.3 ps"
+37b,fundao_caf,final,33.9,0,19.0,,0,,"hold margin of the whole repair +7 ps: 960 hold buffers, 860 of them not needed at the flow's margin; dropped"
+37c,fundao_caf,final,34.0,0,12.0,,0,2973.8,"core inputs' minimum input delay -7 ps during the ECO stage's repair: 132 hold buffers all needed, flat hold FF +9.9 ps, model check within 2.3 ps at both grades; sign-off --record failed lvs (an n-well island in the port rows without fill)"
+37d,fundao_caf,signoff,42.7,0,11.4,0,0,2973.8,"port rows filled before the blockages' fill gap: lvs passes; fundao_caf and _1152 29 checks SIGNOFF PASS with --record, lag_slice and _1152 28 PASS; digests written"

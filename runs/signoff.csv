@@ -1,32 +1,32 @@
 name,figure,value
 fundao_caf,bench_search_cycles,9361
-fundao_caf,cell_area_um2,2979.69
-fundao_caf,core_area_um2,7391.9
+fundao_caf,cell_area_um2,2973.78
+fundao_caf,core_area_um2,46337.3
 fundao_caf,die_area_um2,85505.4
 fundao_caf,excepted_endpoints,228
 fundao_caf,exceptions,15
-fundao_caf,hold_slack_ns,0.011198
+fundao_caf,hold_slack_ns,0.011437
 fundao_caf,max_delays_ns,10.9766
 fundao_caf,period_ns,0.976562
-fundao_caf,power_mw,135.927
-fundao_caf,setup_slack_ns,0.157634
-fundao_caf,synth_cells,16198
-fundao_caf,timed_endpoints,16858
-fundao_caf,wire_length_um,226057
+fundao_caf,power_mw,135.971
+fundao_caf,setup_slack_ns,0.151276
+fundao_caf,synth_cells,16178
+fundao_caf,timed_endpoints,16874
+fundao_caf,wire_length_um,230697
 fundao_caf_1152,bench_search_cycles,9361
-fundao_caf_1152,cell_area_um2,2979.69
-fundao_caf_1152,core_area_um2,7391.9
+fundao_caf_1152,cell_area_um2,2973.78
+fundao_caf_1152,core_area_um2,46337.3
 fundao_caf_1152,die_area_um2,85505.4
 fundao_caf_1152,excepted_endpoints,228
 fundao_caf_1152,exceptions,15
-fundao_caf_1152,hold_slack_ns,0.011198
+fundao_caf_1152,hold_slack_ns,0.011437
 fundao_caf_1152,max_delays_ns,10.868
 fundao_caf_1152,period_ns,0.868
-fundao_caf_1152,power_mw,144.115
-fundao_caf_1152,setup_slack_ns,0.049072
-fundao_caf_1152,synth_cells,16198
-fundao_caf_1152,timed_endpoints,16858
-fundao_caf_1152,wire_length_um,226057
+fundao_caf_1152,power_mw,144.165
+fundao_caf_1152,setup_slack_ns,0.042714
+fundao_caf_1152,synth_cells,16178
+fundao_caf_1152,timed_endpoints,16874
+fundao_caf_1152,wire_length_um,230697
 lag_slice,bench_search_cycles,9361
 lag_slice,cell_area_um2,2720.04
 lag_slice,core_area_um2,8715.92

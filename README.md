@@ -160,24 +160,6 @@ count.
 
 These are the limits of what was checked, and the places where the margin is thinnest:
 
-* **The top's hand-off model at the register port.** `tools/model_check.sh` fails at both
-  grades in both releases on four register port inputs: at `reg_wdata[23]` the top's timing
-  model is 5.37 ps pessimistic on input setup against the flat design (SS), against its 5 ps
-  tolerance (run records 29 and 33). The register port's pins sit at the south edge, about
-  100 um of wire from their first buffer in the spine, and the model gives that wire to the
-  port's driver as a lumped load (doc/signoff_scripts.rst). Holding the wires to M7, spacing or
-  widening them did not pass, and buffers at the pins in port rows passed the check but broke
-  the H-tree's mirror rule and cost 24 ps of setup (run record 27). The misses are listed in
-  `signoff/pending` (`model-check-1024`, `-1152`, `model-check-eco2-1024`, `-1152`).
-* **`ABORTED` after an ABORT that meets a held record.** An ABORT that reaches the core while
-  the record is on offer at the result port, before the DSP takes it, leaves the record to go
-  out, as the interface specification says, but the sequencer still counts the abort:
-  `STATUS` reads `ABORTED` = 1 and the partitions are cleared (run record 32). The
-  specification and the sequencer disagree there, in every release. Release 1.5's bench checks
-  `ABORTED` only where the abort acted.
-* **Layout scripts and the layout tool.** Release 1.4's layout scripts, which stay as tagged so
-  that make rebuilds the ECO's start, call some of the layout tool's own commands and options
-  directly instead of through `tools/` (listed in tools/README.rst).
 * Timing and power through the SRAMs rest on the kit's typical-only, abstract models of the
   fake memories, with a 10% derate: they are estimates, and the memories have no layout. The
   drop analysis takes each memory's own Liberty power and adds the planning figures on top, so
@@ -189,7 +171,8 @@ These are the limits of what was checked, and the places where the margin is thi
   the lockup latch's window, and the simulation shifts both from one clock, so the window rests
   on timing alone (doc/dft.rst, Lockup latch).
 * The fall of `scan_en` at the gates' test enables is not timed, because both modes hold
-  `scan_en` constant; the DFT document requires a core reset after shifting (design review G6).
+  `scan_en` constant; the chip applies both resets with `scan_en` low after shifting (design
+  review G6 and V2).
 * The clock gate check runs on the RTL. The netlists are judged by the bench, sign-off's
   gate-level simulation and the equivalence checks, not by the gate check.
 * Sign-off's comparison of the partition's RTL with its netlist settles 406 of 9,237 compare
@@ -197,27 +180,38 @@ These are the limits of what was checked, and the places where the margin is thi
 * No input at the partition's ports drives a butterfly sum into saturation, because the block
   shift bounds the operands (`rtl/slice_butterfly.sv`, lines 30 and 31 uncovered by the bench);
   only the FFT unit bench reaches it. Sign-off's mutation check runs the top-level bench alone,
-  so it still counts the survivors of run record 20. A second draw of mutants on release 1.5's
-  RTL (seed 2) left two more survivors outside the ECO, a lane's saturation bit and the core
-  reset synchronizer's first stage. Unit benches of the lane and of the reset synchronizer now
-  fail on both, and sign-off still counts them (run record 32). No input of the chip saturates a
-  lane.
-* The thinnest setup paths at 1.152 GHz are in the partition (+28.3 ps flat) and the ECO's
-  `WEAK_SEEN` set (+41.2 ps at the top). At 1.024 GHz every path has over 100 ps but the
-  partition's port paths.
+  so it still counts the survivors of run record 20. Two more survivors of a second draw (seed
+  2), a lane's saturation bit and the core reset synchronizer's first stage, fail only unit
+  benches (run record 32). No input of the chip saturates a lane.
+* Three hand mutants of the ABORT rule (`sequence_open` not cleared by an acting abort, cleared
+  while the last word waits for room, or not reset) cannot be seen at the pins, and only the
+  merger's unit bench kills them. One more, the lost reset of the flop that marks a START
+  written with an ABORT, passes every bench and is taken as equivalent (tests/mutants/README.rst).
+* From the pins alone the testbench cannot tell release 1.5's later aborted record from a slower
+  register port, so release 1.5's RTL passes the ABORT trials up to cycle L and fails from L + 1
+  on (ABORTED and START_REFUSED). Under back-pressure the cycle in which an ABORT still acts
+  depends on the output stage's depth, which the interface does not give; the merger's unit
+  bench checks it.
+* The fold proof is combinational, with registers matched by name and the two `cancel` nets
+  cut. That the cut nets stay 0 while no ABORT is written rests on an argument, not on a
+  sequential proof (doc/fold_proof.rst).
+* The top's hold repair lowers the core inputs' minimum input delay by a fixed 7 ps allowance,
+  because the flow's estimate of the flat clock mean missed the flat session's reference by
+  6.2 ps at FF (run record 37). A later layout whose offset moves further would show it in the
+  flat timing script, not in the flow.
+* The H-tree's level-1 track follows a buffer that legalization places, and the full route can
+  still move trunk wire; only the mirror rule would catch it (run record 36).
 * The 1.152 GHz grade's partition budgets leave the outside 452 ps for the broadcast where it
   needs about 200 ps, and keep 1.024 GHz values for the replica pair's input and the scan ports
   (doc/floorplan.rst, Budgets of the 1.152 GHz grade).
-* Release 1.5's host side has no spare flop, so a later fix there that needs state would need
-  more than metal (the specification, Spare cells).
 * `LANES` = 3 is not built (doc/spec.rst, Parameters).
 
 ## Documents
 
 | document | contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: method, arithmetic, timing of the chain, floorplan, clocks, speed grades, clock gating in brief, spare cells and the metal-only ECO, RTL freeze |
-| [doc/interface.rst](doc/interface.rst) | ports, registers, record and readout formats, resets |
+| [doc/spec.rst](doc/spec.rst) | the specification: method, arithmetic, timing of the chain, the end of a sequence, floorplan, clocks, speed grades, clock gating in brief, spare cells, RTL freeze |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, record and readout formats, the ABORT at the end of a sequence, resets, scan |
 | [doc/floorplan.rst](doc/floorplan.rst) | the partition's floorplan, sizes and port budgets |
 | [doc/top_floorplan.rst](doc/top_floorplan.rst) | the top's floorplan, power mesh and bump array |
 | [doc/clock_tree.rst](doc/clock_tree.rst) | the H-tree, the clock trees of both levels and the trees through the gates |
@@ -225,8 +219,7 @@ These are the limits of what was checked, and the places where the margin is thi
 | [doc/dft.rst](doc/dft.rst) | scan chains, the lockup latch, the clock gates in test and the reset check |
 | [doc/signoff_scripts.rst](doc/signoff_scripts.rst) | the project's own checks of the targets |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.5 to 1.0: views, figures of record, the before-and-after table of 1.3, 1.4 and 1.5, masks, what was skipped or estimated |
-| [eco/README.rst](eco/README.rst) | release 1.5's metal-only ECO: the change, the spare cells and nets it uses, its checks and masks |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 2.0 to 1.0: views, figures of record, the before-and-after tables, masks, what was skipped or estimated |
 | [doc/fold_proof.rst](doc/fold_proof.rst) | release 2.0's top RTL proved equal to release 1.5's but for the ABORT condition and `ID` |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
 | [tb/README.rst](tb/README.rst) | the testbench and its runs |
@@ -240,27 +233,26 @@ The project needs the installed EDA tools named in `tools/README.rst`, the ASAP7
 `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs the Python test
 packages and runs the test command.
 
-    make test          # the landing checks (about 12 minutes): model and unit benches, bench,
+    make test          # the landing checks (about 15 minutes): model and unit benches, bench,
                        # coverage and mutants at both levels, the bench at 0.868 ns, release
-                       # 1.5's patched bench and release 1.4's RTL failing under it, the
-                       # fold proof of release 2.0's top RTL, the partition through
-                       # placement, its equivalence, early sign-off of both levels at both
-                       # grades, floorplan, scan, reset and clock gate checks (at both
+                       # 1.5's RTL failing under the bench, the fold proof of the top RTL
+                       # against release 1.5's, the hand mutants of the ABORT rule, the
+                       # partition through its views and the top through placement, their
+                       # equivalence, early sign-off of both levels at both grades, floorplan,
+                       # scan (with both resets), reset and clock gate checks (at both
                        # periods), and each own check on its bad input
-    make signoff       # both levels from the checkout to GDS (built at 1.152 GHz), release
-                       # 1.5's ECO on the top and both releases' hand-off views, the sign-off
-                       # command on all six configurations, and the project's own scripts on
-                       # both releases' layouts, at both grades where the clock enters them
-    make eco2          # release 1.5: release 1.4 rebuilt and held to its digest, then the ECO
-    make handoff       # release 1.5's views for chip integration, in build/handoff
-                       # (doc/integration.rst); make handoff-1.4 gives release 1.4's
+    make signoff       # both levels from the checkout to GDS (built at 1.152 GHz), the hand-off
+                       # views, the sign-off command on all four configurations, and the
+                       # project's own scripts, at both grades where the clock enters them
+    make handoff       # the views for chip integration, in build/handoff (doc/integration.rst)
+    make gds-digest    # the per-layer GDS digests of both levels, for a later metal-only change
 
 `build/` is the output folder of every step. Stages are redone when the content of their inputs
 changes. Single steps are `make synth-LEVEL`, `floorplan-`, `place-`, `clock-`, `route-`,
-`eco-fundao_caf`, `final-LEVEL`, `views-lag_slice`, `equiv-LEVEL`, `early-LEVEL`,
-`htree-fundao_caf`, `lockup-fundao_caf`, `fold-proof`, `targets`, `read-grade` (timing of the
-placed and final databases at a grade, `READ_GRADE=1152` by default), `handoff` and the pictures
-in `doc/images/`, and for the ECO `eco2-src`, `eco2-synth`, `bench-eco2`, `htree-eco2`,
-`hold-eco2` and `lockup-eco2`. The hand-off has a functional SDC and a partition budget table for
+`eco-fundao_caf` (the top's hold repair on the extracted route), `final-LEVEL`,
+`views-lag_slice`, `equiv-LEVEL`, `early-LEVEL`, `htree-fundao_caf`, `hold-fundao_caf`,
+`lockup-fundao_caf`, `fold-proof`, `targets`, `read-grade` (timing of the placed and final
+databases at a grade, `READ_GRADE=1152` by default), `handoff` and the pictures in
+`doc/images/`. The hand-off has a functional SDC and a partition budget table for
 each grade. The SDCs take the grade from `CAF_GRADE` (1024 by default, or
 1152); the flow sets it from `FLOW_GRADE` in the Makefile (1152).
