@@ -1,6 +1,209 @@
 fundao-caf release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer revision. Its RTL holds release 1.5's function, written by hand in the
+units where each part belongs: flat fits join ``weak`` where the record word is formed, and
+``WEAK_SEEN`` sits in the merger's output stage, which sets it, while the register block reads
+it. It fixes the one disagreement between the specification and the RTL: an ABORT that comes
+after the sequence's last word has entered the output stage is now ignored by every unit, as the
+interface specification says (ABORT at the end of a sequence). ``ID`` reads 0xCAF0_0404. The
+integration notes say what changes for the chip (Release 2.0).
+
+* RTL: one flag at the output stage, ``sequence_open``, decides an ABORT for the sequencer, the
+  merger and the register port in the same cycle. A START written with an ABORT that comes too
+  late is refused. The merger takes the register port's abort pulse directly, so an aborted
+  record comes one cycle earlier than in release 1.5 (the specification, End of a sequence).
+* Proof of the fold: the top RTL is proved equal to release 1.5's, register by register, with
+  the ABORT condition and ``ID`` the only points that differ, and the proof fails on exactly
+  those when they are not excused (doc/fold_proof.rst, ``make fold-proof``).
+* Bench: twelve runs, with every check of release 1.5's bench and new trials of an ABORT in each
+  core cycle from L - 3 to L + 3 with and without the readout, START with ABORT in that window,
+  ``ID``, and each reset alone in mid-traffic (tb/README.rst). Release 1.5's RTL fails it on the
+  ABORT trials and ``ID`` with 18 listed messages. Coverage of the top's RTL is 99.5% of lines and
+  97.5% of branches. Sign-off's draw of mutants catches 29 of 30 (18 of 20 in control logic), and
+  23 hand mutants of the new lines are all caught or shown equivalent (one), three of them only
+  by the merger's unit bench (tests/mutants/README.rst).
+* Layout: the same floorplans, outlines, pins, pin order, power grid and H-tree structure as
+  release 1.5, with three changes at the top. A host cluster of spare cells with four scan flops
+  on ``host_clk`` stands next to the register port, on chain 19's host segment behind the lockup
+  latch (run record 35). Six port rows at the south end of the centre channel hold the register
+  port's input buffers within 1.7 um of their pins, kept out of the global placement, which
+  brings the hand-off model within 2.3 ps of the flat design at every register port input (run
+  record 36). The top's hold repair gives the core clock's input ports an allowance of 7 ps for
+  the flat clock mean (run record 37).
+* Scan: after shifting, both resets with ``scan_en`` low. The scan shift simulation ends with
+  them and checks ``reg_ack``, ``smp_ready`` and ``res_valid`` low, and fails with the core reset
+  alone.
+* Flow: every command of the layout tool's own is called through procedures in ``tools/``, so the
+  layout scripts keep to OpenROAD's commands (tools/README.rst). The partition rebuilt through
+  them gives release 1.4's GDS on every layer.
+* Release 1.5's ECO, its configurations and its make targets left the main branch. Releases 1.5
+  and 1.4 are rebuilt from their tags.
+
+Release 2.0 is commit 6bec0ee (tag ``v2.0``). The per-layer digests of its GDS are committed as
+``doc/generated/release_2.0_gds_digest_lag_slice.txt`` and ``_fundao_caf.txt`` (``make
+gds-digest``), the start check for a later metal-only change.
+
+Masks
+~~~~~
+
+Every mask of the top is new. The partition's RTL did not change, and its GDS equals release
+1.4's and 1.5's on every layer, but it is released again with the top.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Releases 1.5 (run records 31 and 33, the partition of run record 30) and 2.0 (run record 37) at
+both grades. Sign-off figures unless noted. The flat, insertion, skew, SLVT and hold-buffer
+figures are the project's scripts on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5, 1.024 GHz
+     - 1.5, 1.152 GHz
+     - 2.0, 1.024 GHz
+     - 2.0, 1.152 GHz
+   * - partition setup, hold
+     - +35.8, +10.0 ps
+     - +35.2, +10.0 ps
+     - +35.8, +10.0 ps
+     - +35.2, +10.0 ps
+   * - top setup, hold, through the partitions' views
+     - +149.7, +11.3 ps
+     - +41.2, +11.3 ps
+     - +151.3, +11.4 ps
+     - +42.7, +11.4 ps
+   * - flat setup; hold SS and FF
+     - +136.8; +24.7, +10.2 ps
+     - +28.3; +24.7, +10.2 ps
+     - +136.8; +28.6, +9.9 ps
+     - +28.3; +28.6, +9.9 ps
+   * - flat, sign-off's extraction: setup; hold SS and FF
+     - +140.1; +28.0, +10.0 ps
+     - +31.5; +28.0, +10.0 ps
+     - +140.1; +28.0, +10.0 ps
+     - +31.5; +28.0, +10.0 ps
+   * - cells, partition and top (without taps and fill)
+     - 18,949 and 19,086
+     - the same
+     - 18,949 and 19,208
+     - the same
+   * - cell area, partition and top
+     - 2,720.0 and 2,979.7 um2
+     - the same
+     - 2,720.0 and 2,973.8 um2
+     - the same
+   * - spare cells placed, used (partition; top)
+     - 144, 0; 160, 15
+     - the same
+     - 144, 0; 178, 0
+     - the same
+   * - spare cells by kind, each grid cluster
+     - 2 ``INVx2``, 1 each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``,
+       ``OAI21x1``, ``AO22x1``, ``XOR2x2``, ``BUFx2``, ``BUFx4``, ``TIEHI``, ``TIELO``, 2
+       ``SDFHx1`` on ``core_clk``
+     - the same
+     - the same, 9 clusters in a partition and 10 at the top
+     - the same
+   * - host cluster at the top
+     - none
+     - none
+     - a grid cluster's gates and ties, 4 ``SDFHx1`` on ``host_clk`` (18 cells)
+     - the same
+   * - spare flops, partition and top
+     - 18 and 20
+     - the same
+     - 18 and 24
+     - the same
+   * - hold buffers, share of cell area, partition and top
+     - 2.62% and 0.39% (116)
+     - the same
+     - 2.62% and 0.42% (132)
+     - the same
+   * - SLVT share, flat (partition, top)
+     - 11.33% (12.02%, 5.88%)
+     - the same
+     - 11.28% (12.02%, 5.45%)
+     - the same
+   * - insertion, SS and FF
+     - 484.4 and 261.8 ps
+     - the same
+     - 485.1 and 268.7 ps
+     - the same
+   * - core-domain skew, SS and FF
+     - 31.8 and 23.8 ps
+     - the same
+     - 33.1 and 30.6 ps
+     - the same
+   * - H-tree tap-to-tap skew, SS and FF
+     - 0.4 and 0.2 ps
+     - the same
+     - 1.6 and 0.7 ps
+     - the same
+   * - power, partition (macros, clock network, sequential, combinational, leakage)
+     - 16.46 mW (9.47, 1.25, 2.71, 2.23, 0.80)
+     - 17.42 mW (9.72, 1.40, 3.03, 2.46, 0.80)
+     - 16.46 mW, as 1.5
+     - 17.42 mW, as 1.5
+   * - power, engine (partitions, clock network, sequential, combinational, leakage)
+     - 135.93 mW (131.66, 1.37, 2.33, 0.56, 0.04)
+     - 144.12 mW (139.34, 1.54, 2.62, 0.62, 0.04)
+     - 135.97 mW (131.66, 1.43, 2.33, 0.56, 0.03)
+     - 144.17 mW (139.34, 1.60, 2.61, 0.61, 0.03)
+   * - static IR drop, partition and top
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+   * - hand-off model at the register port, worst input against flat
+     - 5.37 ps (4 of 48 over 5 ps)
+     - 5.37 ps
+     - 2.3 ps
+     - 2.3 ps
+   * - masks changed
+     - M1 (via landings), V1 to V4, M2 to M5
+     - the same
+     - every mask (new layout)
+     - the same
+
+The top's setup at 868 ps is 1.5 ps better than release 1.5's, whose worst path was the ECO's
+``WEAK_SEEN`` set. Flat hold at SS gained 3.9 ps and lost 0.3 ps at FF, where the scan and sample
+inputs are now the thinnest paths, held by the input allowance. The clock's insertion at FF grew
+6.9 ps and the core-domain skew 6.8 ps. Runs 36 and 37 saw the top's registers land later
+against the partitions' once the port rows were in, but the cause in the tree was not traced.
+The H-tree's tap skew went from 0.4 to 1.6 ps at SS, against 20 ps allowed. The top has 122 more
+cells, 18 of them the host cluster and 16 more hold buffers. The rest come from repair and were
+not traced.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` gives release 2.0's views in ``build/handoff/``, as listed in the integration
+notes. The parasitics are handed over once for each corner's name (``_slow``, ``_typical`` and
+``_fast``), as copies of the one extraction, where earlier releases gave one ``_nominal`` file.
+
+Skipped, sampled or estimated in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.4 and 1.5 below still holds but the model check's miss, which
+the port rows removed, and in addition:
+
+* The fold proof is combinational, with registers matched by name and the ``cancel`` nets cut.
+  That they stay 0 while no ABORT is written is argued, not proved sequentially.
+* Three hand mutants of ``sequence_open`` are invisible at the pins and are killed only by the
+  merger's unit bench. One, the lost reset of the flop that marks a START written with an ABORT,
+  is taken as equivalent.
+* The bench places each ABORT's cycle from the pins, and cannot tell release 1.5's later aborted
+  record from a slower register port. Under back-pressure only the merger's unit bench checks
+  the cycle in which an ABORT still acts.
+* The 7 ps input allowance of the top's hold repair is a figure from run 37, not derived from
+  the layout itself; the flat timing script is what checks it.
+
 Release 1.5
 -----------
 

@@ -425,12 +425,9 @@ from the same layouts. The lockup window (``make lockup-fundao_caf``) runs in th
 times chain 19's lockup latch in shift mode at SS and FF on the top's final layout, writes the
 setup and hold slack of the paths into and out of the latch to
 ``build/fundao_caf/lockup_window.rpt``, and fails if the latch or one of its paths is missing
-(fundao-caf scan and reset checks, Lockup latch). Since release 1.5 it runs each script on both
-layouts, release 1.4's top (``build/fundao_caf``) and the ECO's (``build/eco2``), and the model
-check reads each release's hand-off (``build/handoff-1.4`` and ``build/handoff``). The reset
-check, the clock gate check and the four-state bench run on release 1.4's RTL and on the patched
-copy of release 1.5 (``build/eco2/src``). Releases 1.0 to 1.4 are rebuilt, with the scripts of
-their own checkout, from their tags.
+(fundao-caf scan and reset checks, Lockup latch). From release 2.0 there is one layout again
+(``build/fundao_caf``) and one hand-off (``build/handoff``). Releases 1.0 to 1.5 are rebuilt,
+with the scripts of their own checkout, from their tags.
 
 Not yet done
 ------------

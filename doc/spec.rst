@@ -27,7 +27,11 @@ its branches (sign-off's coverage check). A later RTL change needs a reason from
 review finding or a failing test. One has come since: the two assertions of the corner turn
 and the surface port moved into the partition's unit bench, because the top's gate-level runs
 from random states fired them before reset (sign-off gatesim). The synthesized logic did not
-change.
+change. Later releases changed the RTL for their functions: ``THRESHOLD`` (1.1), clock gating
+(1.2), and in release 2.0 the function of release 1.5's ECO and the ABORT rule, whose mismatch
+with the interface specification the mutant runs of release 1.5 found (run record 32). Release
+2.0's top RTL is proved equal to release 1.5's but for the ABORT condition and ``ID`` (the fold
+proof document), and the testbench covers 99.5% of the top's lines and 97.5% of its branches.
 
 Parameters
 ----------

@@ -109,3 +109,16 @@ The partition's GDS equals release 1.4's on every layer, and its figures equal r
 top's core area in the sign-off figures is now 46,337 um2, against 7,392 um2 before the port rows,
 because the rows reach the die's south edge and the core is the box around every row. No limit
 reads it. The per-layer digests of 37d's GDS were written by ``make gds-digest`` and committed.
+
+The design review's V1 asked for flat timing at 868 ps with ``WEAK_SEEN``'s set path named. A
+flat session at SS on 37d (flow's extraction, 1.152 GHz constraints) gave::
+
+  probe u_merger.u_output.weak_seen* setup 110.9 ps from res_ready
+  probe u_merger.u_output.sequence_open* setup 172.1 ps from u_merger.state[2]$_SDFF_PP0_/QN
+  probe u_regs.start_refused* setup 345.6 ps from u_regs.access_wdata[1]$_DFFE_PP_/QN
+  probe u_sequencer.aborted* setup 455.7 ps from u_sequencer.state[0]$_SDFF_PP0_/QN
+
+The set path had +31.9 ps in release 1.5, where it ran through spare cells across the spine. In
+the RTL the flop stands beside the port register, and the path is no longer among the top's
+thinnest. The top's worst setup path at 868 ps in sign-off is the merger's divider step
+(+42.7 ps).
