@@ -302,7 +302,10 @@ Every mask is new, at both levels. The partition's RTL did not change, and its G
 1.4's and 1.5's on every layer, but it is released again with the top. The outlines, pins, pin
 order, power grid, bump sites and H-tree structure are release 1.5's, so the abstracts, the
 partition's budgets and the port budgets at both grades stay as they were. The top's netlist,
-GDS, parasitics and timing models must be taken from release 2.0. The top's spares are all
+GDS, parasitics and timing models must be taken from release 2.0. The register port's input
+buffers now stand in six rows at the south end of the centre channel, within 1.7 um of their
+pins, so the top's timing model no longer lumps 100 um of wire on each of those pins (run record
+36). The top's spares are all
 unused again, and a cluster of four scan flops with gates on ``host_clk`` stands next to the
 register port (the fundao-caf specification, Host cluster). A later metal-only change starts from
 release 2.0's per-layer GDS digest, committed with the release.
@@ -323,14 +326,9 @@ Known limits
   ATPG were not run.
 * ``LANES`` = 3 is not built. Every view is for ``LANES`` = 4.
 * The top's timing models leave out the exceptions between the two clocks (see above).
-* At four register port inputs the top's timing model misses the project's 5 ps tolerance
-  against the flat design: at ``reg_wdata[23]`` it is 5.37 ps pessimistic on input setup at SS,
-  in release 1.4 and release 1.5 alike. The model puts the capacitance of the 100 um of wire
-  between each south-edge pin and its first buffer on the pin, and the error grows with that
-  wire's resistance. The figures hold for the ``BUFx4_ASAP7_75t_R`` driver that the constraints
-  assume. Leave 6 ps of margin at the register port when timing with the model. Buffers at the
-  pins removed the error in a trial layout (run record 27), but broke the H-tree's mirror rule,
-  so they are not the flow's.
+* The top's timing models agree with the flat design within 2.3 ps at every register port input
+  at both grades, where releases 1.4 and 1.5 missed the project's 5 ps by up to 0.37 ps. The
+  figures hold for the ``BUFx4_ASAP7_75t_R`` driver that the constraints assume.
 
 What integration must check again
 ---------------------------------
