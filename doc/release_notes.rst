@@ -43,7 +43,10 @@ integration notes say what changes for the chip (Release 2.0).
 * Release 1.5's ECO, its configurations and its make targets left the main branch. Releases 1.5
   and 1.4 are rebuilt from their tags.
 
-Release 2.0 is commit 6bec0ee (tag ``v2.0``). The per-layer digests of its GDS are committed as
+Release 2.0 is commit 6bec0ee (tag ``v2.0``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
+checks each) and ``fundao_caf`` and ``fundao_caf_1152`` (30 each), and every own script passed
+at both grades, in 2,761 s (run record 38). The per-layer digests of its GDS are committed as
 ``doc/generated/release_2.0_gds_digest_lag_slice.txt`` and ``_fundao_caf.txt`` (``make
 gds-digest``), the start check for a later metal-only change.
 

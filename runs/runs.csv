@@ -90,3 +90,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 37b,fundao_caf,final,33.9,0,19.0,,0,,"hold margin of the whole repair +7 ps: 960 hold buffers, 860 of them not needed at the flow's margin; dropped"
 37c,fundao_caf,final,34.0,0,12.0,,0,2973.8,"core inputs' minimum input delay -7 ps during the ECO stage's repair: 132 hold buffers all needed, flat hold FF +9.9 ps, model check within 2.3 ps at both grades; sign-off --record failed lvs (an n-well island in the port rows without fill)"
 37d,fundao_caf,signoff,42.7,0,11.4,0,0,2973.8,"port rows filled before the blockages' fill gap: lvs passes; fundao_caf and _1152 29 checks SIGNOFF PASS with --record, lag_slice and _1152 28 PASS; digests written"
+38a,both,signoff,42.7,0,10.0,0,0,2973.8,"release: make signoff --release from a clean clone at 6bec0ee beside the project, lag_slice and _1152 29, fundao_caf and _1152 30 SIGNOFF PASS, lock compared; every own script passes, pending empty; GDS digests equal to the committed 2.0 ones; 2,761 s; tagged v2.0"

@@ -32,7 +32,7 @@ its own is called through `tools/`. What changed for the chip is in the integrat
 `make signoff` runs all four and the project's own scripts at both grades, and every own script
 passes; `signoff/pending` is empty. A release is called signed off here when the sign-off command
 passes on every configuration and every own script passes or has its listed row. The clean run
-took RELEASE_SECONDS s, and its GDS gave the committed per-layer digests of release 2.0
+took 2,761 s, and its GDS gave the committed per-layer digests of release 2.0
 (`doc/generated/`).
 
 **Earlier releases** are rebuilt from their own commits (`git checkout TAG`, then the `make`
