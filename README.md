@@ -229,7 +229,7 @@ The project needs the installed EDA tools named in `tools/README.rst`, the ASAP7
 `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs the Python test
 packages and runs the test command.
 
-    make test          # the landing checks (about 15 minutes): model and unit benches, bench,
+    make test          # the landing checks (about 17 minutes): model and unit benches, bench,
                        # coverage and mutants at both levels, the bench at 0.868 ns, release
                        # 1.5's RTL failing under the bench, the fold proof of the top RTL
                        # against release 1.5's, the hand mutants of the ABORT rule, the
