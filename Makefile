@@ -38,6 +38,19 @@ ifeq ($(filter $(FLOW_GRADE),1024 1152),)
 $(error FLOW_GRADE is '$(FLOW_GRADE)', neither 1024 nor 1152)
 endif
 
+# Two outlines of the same design (the specification, "Square derivative"): the base of release
+# 2.0 and the square derivative. OUTLINE picks the settings file and the build folders.
+OUTLINE ?= base
+ifeq ($(filter $(OUTLINE),base square),)
+$(error OUTLINE is '$(OUTLINE)', neither base nor square)
+endif
+NAME_lag_slice := $(if $(filter square,$(OUTLINE)),lag_slice_tall,lag_slice)
+NAME_fundao_caf := $(if $(filter square,$(OUTLINE)),fundao_caf_square,fundao_caf)
+DIR_lag_slice := $(BUILD)/$(NAME_lag_slice)
+DIR_fundao_caf := $(BUILD)/$(NAME_fundao_caf)
+OUTLINE_SETTINGS := flow/outlines/$(OUTLINE).tcl
+export CAF_OUTLINE := $(OUTLINE)
+
 include tools/tools.mk
 
 # A stage is redone when the content of its inputs changes, not their dates. Write $(1) from
@@ -62,7 +75,7 @@ $(BUILD)/synth/$(1)/inputs.sha: FORCE
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha
 	rm -rf $(BUILD)/synth/$(1)/stages
-	CAF_GRADE=$(FLOW_GRADE) $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
+	CAF_GRADE=$(FLOW_GRADE) CAF_OUTLINE=base $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
 	grep -oE '^\s*\w+_ASAP7_75t_(R|L|SL)\b' $$@ | awk '{ n = split($$$$1, part, "_"); count[part[n]]++; total++ } \
 	  END { for (vt in count) printf "%-3s %6d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total; \
 	        printf "all %6d\n", total }' | sort > $(BUILD)/synth/$(1)/vt.rpt
@@ -79,8 +92,8 @@ STAGES := floorplan place clock route eco final views
 stage_scripts = $(filter-out flow/$(1)/images.tcl $(foreach other,$(filter-out $(2),$(STAGES)),flow/$(1)/$(other).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
 
 # The views of the hard blocks inside a level are inputs of each of its stages.
-block_views = $(foreach box,$(BOXES_$(1)),$(BUILD)/$(box)/$(box).lef $(BUILD)/$(box)/$(box)_slow.lib \
-  $(BUILD)/$(box)/$(box)_fast.lib $(BUILD)/$(box)/$(box).gds $(BUILD)/$(box)/final.rpt)
+block_views = $(foreach box,$(BOXES_$(1)),$(DIR_$(box))/$(box).lef $(DIR_$(box))/$(box)_slow.lib \
+  $(DIR_$(box))/$(box)_fast.lib $(DIR_$(box))/$(box).gds $(DIR_$(box))/final.rpt)
 
 # A level with its own picture script (one that reads its blocks' abstracts) uses it.
 image_script = $(firstword $(wildcard flow/$(1)/images.tcl) flow/common/image.tcl)
@@ -92,19 +105,19 @@ stage_sources_fundao_caf_eco := scripts/htree_report.tcl scripts/hold_buffers.tc
 stage_sources_fundao_caf_final := scripts/htree_report.tcl
 
 define stage_rules
-$(BUILD)/$(1)/$(2).sha: $(3) $(call block_views,$(1)) FORCE
-	$$(call stamp,$$@,$(3) $(call block_views,$(1)) $(FLOW_COMMON) $$(call stage_scripts,$(1),$(2)) $(stage_sources_$(1)_$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc tools/tools.mk tools/layout_hooks.tcl $(LAYOUT_COMMANDS),$$(PNR_VERSION) grade $(FLOW_GRADE))
+$(DIR_$(1))/$(2).sha: $(3) $(call block_views,$(1)) FORCE
+	$$(call stamp,$$@,$(3) $(call block_views,$(1)) $(FLOW_COMMON) $$(call stage_scripts,$(1),$(2)) $(stage_sources_$(1)_$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc tools/tools.mk tools/layout_hooks.tcl $(LAYOUT_COMMANDS) $(OUTLINE_SETTINGS),$$(PNR_VERSION) grade $(FLOW_GRADE) outline $(OUTLINE))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v \
-	  $$(call layout_stage,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/$(1)/$(2).def FLOW_IMAGE=$(BUILD)/$(1)/$(2).png \
+$(DIR_$(1))/$(2).odb: $(DIR_$(1))/$(2).sha
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(DIR_$(1)) FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v \
+	  $$(call layout_stage,flow/$(1)/$(2).tcl,$(DIR_$(1))/$(2).log)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(DIR_$(1))/$(2).def FLOW_IMAGE=$(DIR_$(1))/$(2).png \
 	  FLOW_IMAGE_ROUTES=$(filter route eco final,$(2)) \
-	  openroad -exit -no_splash -threads $(THREADS) $(call image_script,$(1)) > $(BUILD)/$(1)/$(2).image.log 2>&1 || true
+	  openroad -exit -no_splash -threads $(THREADS) $(call image_script,$(1)) > $(DIR_$(1))/$(2).image.log 2>&1 || true
 
-$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+$(2)-$(1): $(DIR_$(1))/$(2).odb
 endef
-after = $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(2).odb
+after = $(DIR_$(1))/$(2).sha $(DIR_$(1))/$(2).odb
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/synth/$(level)/$(level).v)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(call after,$(level),floorplan))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),clock,$(call after,$(level),place))))
@@ -122,30 +135,30 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 
 define gds_rules
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/final.odb flow/common/gds.py
+$(DIR_$(1))/$(1).gds: $(DIR_$(1))/final.odb flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEF) $(foreach box,$(BOXES_$(1)),$(abspath $(BUILD)/$(box)/$(box).lef))" \
-	  -rd cells="$(CELL_GDS) $(foreach box,$(BOXES_$(1)),$(abspath $(BUILD)/$(box)/$(box).gds))" \
-	  -rd empty='fake.*' -rd design=$(BUILD)/$(1)/final.def \
-	  -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1
+	  -rd lefs="$(KIT_LEF) $(foreach box,$(BOXES_$(1)),$(abspath $(DIR_$(box))/$(box).lef))" \
+	  -rd cells="$(CELL_GDS) $(foreach box,$(BOXES_$(1)),$(abspath $(DIR_$(box))/$(box).gds))" \
+	  -rd empty='fake.*' -rd design=$(DIR_$(1))/final.def \
+	  -rd out=$$@ > $(DIR_$(1))/gds.log 2>&1
 
-final-$(1): $(BUILD)/$(1)/$(1).gds
+final-$(1): $(DIR_$(1))/$(1).gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Views of a partition for the level above: the abstract and pin places in one session, each
 # corner's timing in a session of its own, and the netlist and GDS of the final stage.
 define view_rules
-views-$(1): final-$(1) $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib \
-  $(BUILD)/$(1)/$(1)_typical.lib
+views-$(1): final-$(1) $(DIR_$(1))/$(1).lef $(DIR_$(1))/$(1)_slow.lib $(DIR_$(1))/$(1)_fast.lib \
+  $(DIR_$(1))/$(1)_typical.lib
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/$(1)/views.tcl
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VIEW=abstract \
-	  $$(call layout_stage,flow/$(1)/views.tcl,$(BUILD)/$(1)/views_abstract.log)
+$(DIR_$(1))/$(1).lef: $(DIR_$(1))/final.odb flow/$(1)/views.tcl
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_OUT=$(DIR_$(1)) FLOW_VIEW=abstract \
+	  $$(call layout_stage,flow/$(1)/views.tcl,$(DIR_$(1))/views_abstract.log)
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/$(1)/views.tcl
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VIEW=$$* \
-	  $$(call layout_stage,flow/$(1)/views.tcl,$(BUILD)/$(1)/views_$$*.log)
+$(DIR_$(1))/$(1)_%.lib: $(DIR_$(1))/final.odb flow/$(1)/views.tcl
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=$(1) FLOW_OUT=$(DIR_$(1)) FLOW_VIEW=$$* \
+	  $$(call layout_stage,flow/$(1)/views.tcl,$(DIR_$(1))/views_$$*.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
@@ -171,8 +184,8 @@ fold-proof:
 
 # sign-off's early checks of constraints and taps on the placed layout
 define early_rules
-early-$(1): $(BUILD)/$(1)/place.odb
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+early-$(1): $(DIR_$(1))/place.odb
+	signoff run signoff/$(1).toml --early $(DIR_$(1))/place.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
@@ -185,25 +198,25 @@ read-grade: $(foreach level,$(LEVELS),$(foreach stage,place final,read-grade-$(l
 	python3 scripts/grade/work_list.py $(BUILD)/grade/read_$(READ_GRADE)
 
 define read_grade_rules
-read-grade-$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+read-grade-$(1)-$(2): $(DIR_$(1))/$(2).odb
 	mkdir -p $(BUILD)/grade/read_$(READ_GRADE)
 	CAF_GRADE=$(READ_GRADE) READ_LEVEL=$(1) READ_STAGE=$(2) READ_OUT=$(BUILD)/grade/read_$(READ_GRADE) \
-	  FLOW_OUT=$(BUILD)/$(1) PARTITION_LEF=$(BUILD)/lag_slice/lag_slice.lef \
-	  PARTITION_LIB=$(BUILD)/lag_slice/lag_slice_slow.lib $$(call layout_stage,scripts/grade/read_timing.tcl,$(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log) \
+	  FLOW_OUT=$(DIR_$(1)) PARTITION_LEF=$(DIR_lag_slice)/lag_slice.lef \
+	  PARTITION_LIB=$(DIR_lag_slice)/lag_slice_slow.lib $$(call layout_stage,scripts/grade/read_timing.tcl,$(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log) \
 	  || { tail -3 $(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).log; exit 1; }
 	cat $(BUILD)/grade/read_$(READ_GRADE)/$(1)_$(2).summary
 endef
 $(foreach level,$(LEVELS),$(foreach stage,place final,$(eval $(call read_grade_rules,$(level),$(stage)))))
 
 # H-tree tap report of the final top, at both corners
-htree-fundao_caf: $(BUILD)/fundao_caf/final.odb
-	HTREE_DEF=$(BUILD)/fundao_caf/final.def HTREE_SPEF_SLOW=$(BUILD)/fundao_caf/final.spef \
-	  $(htree_report) > $(BUILD)/fundao_caf/htree.rpt 2>&1; status=$$?; tail -4 $(BUILD)/fundao_caf/htree.rpt; exit $$status
+htree-fundao_caf: $(DIR_fundao_caf)/final.odb
+	HTREE_DEF=$(DIR_fundao_caf)/final.def HTREE_SPEF_SLOW=$(DIR_fundao_caf)/final.spef \
+	  $(htree_report) > $(DIR_fundao_caf)/htree.rpt 2>&1; status=$$?; tail -4 $(DIR_fundao_caf)/htree.rpt; exit $$status
 
 # targets that sign-off does not measure, on the final layouts of both levels
 targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
-	python3 scripts/check_floorplan.py $(BUILD)/lag_slice/place.def
-	python3 scripts/check_floorplan.py $(BUILD)/fundao_caf/place.def
+	python3 scripts/check_floorplan.py $(DIR_lag_slice)/place.def
+	python3 scripts/check_floorplan.py $(DIR_fundao_caf)/place.def
 	python3 scripts/targets/slvt_share.py
 	python3 scripts/targets/hold_share.py
 	$(MAKE) hold-fundao_caf
@@ -213,27 +226,27 @@ targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	CAF_GRADE=1152 tools/model_check.sh --handoff $(BUILD)/handoff --out $(BUILD)/targets/model_check_1152
 
 # the README's picture of the final top, at 0.4 um a pixel
-doc/images/fundao_caf.png: $(BUILD)/fundao_caf/final.odb flow/fundao_caf/images.tcl
+doc/images/fundao_caf.png: $(DIR_fundao_caf)/final.odb flow/fundao_caf/images.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/fundao_caf/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.4 \
-	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(BUILD)/fundao_caf/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(DIR_fundao_caf)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.4 \
+	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(DIR_fundao_caf)/picture.log 2>&1
 	rm -f doc/images/fundao_caf_trunk.png
 
 # which of the final top's hold buffers each mode's extracted timing needs, and its hold slack
 # against the flow's margin at both corners
-hold-fundao_caf: $(BUILD)/fundao_caf/final.odb scripts/hold_need.tcl scripts/hold_buffers.tcl
+hold-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/hold_need.tcl scripts/hold_buffers.tcl
 	for mode in func shift; do \
-	  CAF_GRADE=$(FLOW_GRADE) HOLD_MODE=$$mode FLOW_LEVEL=fundao_caf FLOW_OUT=$(BUILD)/fundao_caf \
-	    $(call layout_stage,scripts/hold_need.tcl,$(BUILD)/fundao_caf/hold_need_$$mode.log) \
-	    || { tail -3 $(BUILD)/fundao_caf/hold_need_$$mode.log; exit 1; }; \
-	  cat $(BUILD)/fundao_caf/hold_need_$$mode.summary; \
+	  CAF_GRADE=$(FLOW_GRADE) HOLD_MODE=$$mode FLOW_LEVEL=fundao_caf FLOW_OUT=$(DIR_fundao_caf) \
+	    $(call layout_stage,scripts/hold_need.tcl,$(DIR_fundao_caf)/hold_need_$$mode.log) \
+	    || { tail -3 $(DIR_fundao_caf)/hold_need_$$mode.log; exit 1; }; \
+	  cat $(DIR_fundao_caf)/hold_need_$$mode.summary; \
 	done
 
 # the lockup latch's shift-mode slack, which bounds the offset between the two shift clocks
-lockup-fundao_caf: $(BUILD)/fundao_caf/final.odb scripts/lockup_window.tcl constraints/fundao_caf_shift.sdc
-	FLOW_LEVEL=fundao_caf FLOW_OUT=$(BUILD)/fundao_caf $(call layout_stage,scripts/lockup_window.tcl,$(BUILD)/fundao_caf/lockup_window.log) \
-	  || { tail -3 $(BUILD)/fundao_caf/lockup_window.log; exit 1; }
-	cat $(BUILD)/fundao_caf/lockup_window.rpt
+lockup-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/lockup_window.tcl constraints/fundao_caf_shift.sdc
+	FLOW_LEVEL=fundao_caf FLOW_OUT=$(DIR_fundao_caf) $(call layout_stage,scripts/lockup_window.tcl,$(DIR_fundao_caf)/lockup_window.log) \
+	  || { tail -3 $(DIR_fundao_caf)/lockup_window.log; exit 1; }
+	cat $(DIR_fundao_caf)/lockup_window.rpt
 
 # every level from the checkout to GDS, sign-off at each level, and the project's own checks
 signoff:
@@ -257,10 +270,10 @@ gds-digest: $(LEVELS:%=final-%)
 # build/handoff. The inputs are named through "build/./", which make takes for other files than
 # the targets of the layout rules, so that it never starts a layout stage for them. A missing
 # input stops make with "No rule to make target".
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(if $(filter square,$(OUTLINE)),_square)
 HANDOFF_TOP_TARGETS := final-fundao_caf htree-fundao_caf
 HANDOFF_FROM := $(BUILD)/.
-HANDOFF_TOP_FROM := $(HANDOFF_FROM)/fundao_caf
+HANDOFF_TOP_FROM := $(HANDOFF_FROM)/$(NAME_fundao_caf)
 CORNERS := slow typical fast
 copy = mkdir -p $(@D) && cp $< $@
 
@@ -278,13 +291,13 @@ handoff:
 
 # partition: the views of views-lag_slice, and the committed tables
 $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v $(CORNERS:%=lag_slice_%.lib)): \
-  $(HANDOFF)/lag_slice/%: $(HANDOFF_FROM)/lag_slice/%
+  $(HANDOFF)/lag_slice/%: $(HANDOFF_FROM)/$(NAME_lag_slice)/%
 	$(copy)
 
 $(HANDOFF)/lag_slice/%.csv: doc/generated/%.csv
 	$(copy)
 
-doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/lag_slice/final.odb scripts/handoff/pin_order.tcl
+doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/$(NAME_lag_slice)/final.odb scripts/handoff/pin_order.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	PIN_DATABASE=$< PIN_TABLE=$@ $(call layout_stage,scripts/handoff/pin_order.tcl,$(HANDOFF)/work/pin_order.log) \
 	  || { tail -3 $(HANDOFF)/work/pin_order.log; exit 1; }
@@ -307,10 +320,10 @@ $(HANDOFF)/work/fundao_caf.lef: $(HANDOFF_TOP_FROM)/final.odb $(HANDOFF_TOP_FROM
 	  || { tail -3 $(@D)/views_abstract.log; exit 1; }
 
 $(HANDOFF)/work/fundao_caf_%.lib: $(HANDOFF_TOP_FROM)/final.odb $(HANDOFF_TOP_FROM)/final.spef \
-  $(HANDOFF_FROM)/lag_slice/lag_slice_%.lib constraints/fundao_caf_func.sdc flow/fundao_caf/views.tcl
+  $(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice_%.lib constraints/fundao_caf_func.sdc flow/fundao_caf/views.tcl
 	mkdir -p $(@D)
 	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(HANDOFF_TOP_FROM) FLOW_VIEW_OUT=$(@D) FLOW_VIEW=$* \
-	  PARTITION_LIB=$(HANDOFF_FROM)/lag_slice/lag_slice_slow.lib \
+	  PARTITION_LIB=$(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice_slow.lib \
 	  $(call layout_stage,flow/fundao_caf/views.tcl,$(@D)/views_$*.log) || { tail -3 $(@D)/views_$*.log; exit 1; }
 
 $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.lef $(CORNERS:%=fundao_caf_%.lib)): $(HANDOFF)/fundao_caf/%: $(HANDOFF)/work/%
@@ -322,7 +335,7 @@ $(HANDOFF)/fundao_caf/fundao_caf.gds: $(HANDOFF_TOP_FROM)/fundao_caf.gds
 $(HANDOFF)/fundao_caf/fundao_caf.v: $(HANDOFF_TOP_FROM)/final.v
 	$(copy)
 
-$(HANDOFF)/fundao_caf/lag_slice.v: $(HANDOFF_FROM)/lag_slice/lag_slice.v
+$(HANDOFF)/fundao_caf/lag_slice.v: $(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice.v
 	$(copy)
 
 $(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_TOP_FROM)/htree.rpt
@@ -330,7 +343,7 @@ $(HANDOFF)/fundao_caf/htree.rpt: $(HANDOFF_TOP_FROM)/htree.rpt
 
 # Each level has one extraction, since the kit's RC rules hold a single corner. It is handed off
 # under each corner's name, so that the chip's scripts find a file for every corner they time.
-$(CORNERS:%=$(HANDOFF)/lag_slice/lag_slice_%.spef): $(HANDOFF_FROM)/lag_slice/lag_slice.spef
+$(CORNERS:%=$(HANDOFF)/lag_slice/lag_slice_%.spef): $(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice.spef
 	$(copy)
 
 $(CORNERS:%=$(HANDOFF)/fundao_caf/fundao_caf_%.spef): $(HANDOFF_TOP_FROM)/final.spef
@@ -358,17 +371,17 @@ $(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LIBS:$(HANDOFF)/%.lib=$(HANDOFF)/work/%.read) \
   scripts/handoff/manifest.py
-	python3 scripts/handoff/manifest.py --release $(RELEASE) --top-from $(BUILD)/fundao_caf \
+	python3 scripts/handoff/manifest.py --release $(RELEASE) --top-from $(DIR_fundao_caf) \
 	  $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 
 # pictures of the final layouts for the documents; the session needs the GUI for its highlights
-doc/images/lag_slice.png: $(HANDOFF_FROM)/lag_slice/final.def flow/pictures/lag_slice.tcl
+doc/images/lag_slice.png: $(HANDOFF_FROM)/$(NAME_lag_slice)/final.def flow/pictures/lag_slice.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/lag_slice.tcl > $(HANDOFF)/work/lag_slice_picture.log 2>&1 \
 	  || { tail -3 $(HANDOFF)/work/lag_slice_picture.log; exit 1; }
 
-doc/images/clock_tree.png: $(HANDOFF_FROM)/fundao_caf/final.def $(HANDOFF_FROM)/lag_slice/lag_slice.lef \
+doc/images/clock_tree.png: $(HANDOFF_FROM)/fundao_caf/final.def $(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice.lef \
   flow/pictures/clock_tree.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PARTITION_LEF=$(word 2,$^) \

@@ -1,24 +1,36 @@
 # lag_slice, functional mode (ps, fF)
 
-# Speed grade (the specification, Speed grade): CAF_GRADE is 1024 (the default) or 1152. It
-# sets the core clock's period and the port budgets of that grade (the floorplan document,
-# Port budgets).
+# Speed grade and outline (the specification, Speed grade and Square derivative): CAF_GRADE is
+# 1024 (the default) or 1152, CAF_OUTLINE base (the default) or square. They set the core clock's
+# period and the port budgets of that grade and outline (the floorplan document, Port budgets).
+set grade 1024
 if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ne ""} {
     set grade $::env(CAF_GRADE)
-} else {
-    set grade 1024
+}
+set outline_name base
+if {[info exists ::env(CAF_OUTLINE)] && $::env(CAF_OUTLINE) ne ""} {
+    set outline_name $::env(CAF_OUTLINE)
 }
 switch -- $grade {
-    1024 {
-        set core_period 976.5625
+    1024 { set core_period 976.5625 }
+    1152 { set core_period 868 }
+    default { error "CAF_GRADE is $grade, neither 1024 nor 1152" }
+}
+switch -- $outline_name,$grade {
+    base,1024 {
         array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600 scan_in 560 scan_out 600}
     }
-    1152 {
-        set core_period 868
+    base,1152 {
+        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
+    }
+    square,1024 {
+        array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600 scan_in 560 scan_out 600}
+    }
+    square,1152 {
         array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
     }
     default {
-        error "CAF_GRADE is $grade, neither 1024 nor 1152"
+        error "CAF_OUTLINE is $outline_name, neither base nor square"
     }
 }
 

@@ -86,3 +86,10 @@ proc apply_flow_hooks {} {
         source $hooks
     }
 }
+
+# The outline's settings: sizes, macro and pin places, spine and spare grids (base or square)
+set outline_file [file join $root flow outlines [flow_env CAF_OUTLINE base].tcl]
+if {![file exists $outline_file]} {
+    error "no outline settings $outline_file"
+}
+source $outline_file

@@ -26,11 +26,9 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # and are left as they are.
 swap_scan_flops scan_en {*meta*}
 
-# The outline is frozen at RTL freeze (doc/top_floorplan.rst, "Outline"): partitions of
-# 92.232 x 94.500 um, channels of 9.9 um, end margins of 5 um and a spine of 20.25 um (75 rows,
-# the floor under which the buses to the merger no longer fit on the spine's M4 and M6 tracks),
-# so 408.628 x 209.250 um. The top's cell area is reported against the spine, not used to size it;
-# a netlist that no longer fits is a finding.
+# The partition's size and the spine come from the outline's settings (the top floorplan
+# document, "Outline"): channels of 9.9 um and end margins of 5 um. The top's cell area is
+# reported against the spine, not used to size it; a netlist that no longer fits is a finding.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell [$inst getMaster]
@@ -41,10 +39,10 @@ foreach inst [$block getInsts] {
 set channel 9.9
 set end_margin 5.0
 set halo 1.08
-set spine 20.25
-if {abs($slice_width - 92.232) > 1e-6 || abs($slice_height - 94.5) > 1e-6} {
-  error [format "floorplan: the partition is %.3f x %.3f um, the frozen outline 92.232 x 94.500 um" \
-    $slice_width $slice_height]
+set spine $outline(spine)
+if {abs($slice_width - $outline(frozen_width)) > 1e-6 || abs($slice_height - $outline(height)) > 1e-6} {
+  error [format "floorplan: the partition is %.3f x %.3f um, the outline's %.3f x %.3f um" \
+    $slice_width $slice_height $outline(frozen_width) $outline(height)]
 }
 set die_width [expr {2 * $end_margin + 4 * $slice_width + 3 * $channel}]
 set spine_bottom [snap $slice_height $row_height]

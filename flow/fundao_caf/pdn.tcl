@@ -28,7 +28,7 @@ set lower_middle [lindex $middles 0]
 set upper_middle [lindex $middles end]
 set mesh_width 2.0
 set pair_gap 1.0
-set periods [expr {round(($upper_middle - $lower_middle) / 8.8)}]
+set periods [expr {round(($upper_middle - $lower_middle) / $outline(m8_period))}]
 set m8_pitch [expr {round(($upper_middle - $lower_middle) / $periods * $dbu) / double($dbu)}]
 set m8_offset [expr {fmod($lower_middle - ($mesh_width + $pair_gap) / 2.0, $m8_pitch)}]
 

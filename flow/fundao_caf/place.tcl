@@ -43,7 +43,7 @@ if {![llength $port_rows]} {
   error "place: the floorplan has no port rows"
 }
 
-place_spare_cells 40.0 40.0 core_clk scan_en [file join $out spares.rpt] [list $trunk_band]
+place_spare_cells $outline(top_spare_pitch) $outline(top_spare_reach) core_clk scan_en [file join $out spares.rpt] [list $trunk_band]
 global_placement -timing_driven -routability_driven -density 0.6
 
 set port_box {}

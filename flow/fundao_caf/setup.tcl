@@ -11,8 +11,8 @@ file mkdir $out $standin_dir
 
 set top_netlist [flow_env FLOW_NETLIST [file join $root build synth fundao_caf fundao_caf.v]]
 set top_sdc [flow_env TOP_SDC [file join $root constraints fundao_caf_func.sdc]]
-set partition_lef [flow_env PARTITION_LEF [file join $root build lag_slice lag_slice.lef]]
-set partition_lib [flow_env PARTITION_LIB [file join $root build lag_slice lag_slice_slow.lib]]
+set partition_lef [flow_env PARTITION_LEF [file join $root build $outline(partition_build) lag_slice.lef]]
+set partition_lib [flow_env PARTITION_LIB [file join $root build $outline(partition_build) lag_slice_slow.lib]]
 
 # Stand-in partition
 # Until the partition has been placed and written out, the top is laid out around a block of the

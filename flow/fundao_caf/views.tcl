@@ -208,7 +208,7 @@ if {$view eq "abstract"} {
 }
 
 # One corner a session, with the partitions by their own view of the same corner.
-set partition_lib [flow_env PARTITION_LIB [file join $root build lag_slice lag_slice_slow.lib]]
+set partition_lib [flow_env PARTITION_LIB [file join $root build $outline(partition_build) lag_slice_slow.lib]]
 set partition_view [string map [list _slow. _$view.] $partition_lib]
 set database [file join $out final.odb]
 set parasitics [file join $out final.spef]

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] scan.tcl]
 source [file join $root flow common spares.tcl]
 
 # Spare cells, fixed before the placer spreads the logic around them
-place_spare_cells 30.0 40.0 core_clk scan_en [file join $out spares.rpt]
+place_spare_cells $outline(spare_pitch) $outline(spare_reach) core_clk scan_en [file join $out spares.rpt]
 
 set density 0.62
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 set design [flow_env FLOW_DEF]
-set partition_lef [flow_env PARTITION_LEF [file join $root build lag_slice lag_slice.lef]]
+set partition_lef [flow_env PARTITION_LEF [file join $root build $outline(partition_build) lag_slice.lef]]
 foreach file [list $design $partition_lef] {
     if {![file isfile $file]} {
         error "clock_tree: missing input $file"
