@@ -344,7 +344,7 @@ proc htree_report {{corners {slow fast}} {channel stdout}} {
 if {[info exists ::env(HTREE_DB)] || [info exists ::env(HTREE_DEF)]} {
   set root [file normalize [file join [file dirname [info script]] ..]]
   source [file join $root flow common platform.tcl]
-  set partition_lib [flow_env PARTITION_LIB [file join $root build lag_slice lag_slice_slow.lib]]
+  set partition_lib [flow_env PARTITION_LIB [file join $root build $outline(partition_build) lag_slice_slow.lib]]
   set wires_only [expr {[flow_env HTREE_SCOPE] eq "wires"}]
   set corners [expr {$wires_only ? "slow" : "slow fast"}]
   define_corners {*}$corners
@@ -361,7 +361,7 @@ if {[info exists ::env(HTREE_DB)] || [info exists ::env(HTREE_DEF)]} {
     read_db $::env(HTREE_DB)
   } else {
     read_kit_lef
-    read_lef [flow_env PARTITION_LEF [file join $root build lag_slice lag_slice.lef]]
+    read_lef [flow_env PARTITION_LEF [file join $root build $outline(partition_build) lag_slice.lef]]
     read_def $::env(HTREE_DEF)
   }
   read_sdc [flow_env TOP_SDC [file join $root constraints fundao_caf_func.sdc]]
