@@ -557,3 +557,66 @@ flat run with every partition's parasitics (doc/signoff_scripts.rst) gives an in
 lands the top's registers is trimmed at the slow corner only. At the fast corner the top's
 registers come 3.1 ps ahead of the partitions' registers (199.8 against 202.9 ps), which the top's
 hold repairs take into their margin.
+
+Square derivative (release 2.1)
+-------------------------------
+
+The square top of release 2.1 (``fundao_caf_square``, the top floorplan document, Square top)
+keeps the H-tree as it is built for the base. ``core_clk`` climbs the centre channel on M7 to the
+root at the die centre on the spine, level 1 runs on M6 to the centre of each half, level 2 on
+M6 to each column, and level 3 on M7 across half the spine to the two taps of the column. The
+positions follow from the eight clock pins as before. A tall partition's ``core_clk`` pin lies
+31.836 um from its west corner in R0 and 32.208 um from it in R180, so a column's point is
+32.022 um east of the column's west edge, and the tap pitch along a row is the partition's width
+plus a channel, 64.044 + 9.9 = 73.944 um. The planned figures, before the placer's track snap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - driver and place
+     - branches to
+     - layer
+     - branch length (base)
+   * - port net
+     - south pin at x = 147.94 um
+     - the root's input
+     - M7
+     - 136.08 + 24.03 / 2 = 148.1 um (104.9 um routed)
+   * - 1
+     - ``clk_htree_root`` at (147.94, 148.10)
+     - the half centres at x = 73.99 and 221.88 um
+     - M6
+     - 73.94 um (102.1 um)
+   * - 2
+     - ``clk_htree_l1_west``, ``_east`` at the half centres
+     - the column points at x = 37.02, 110.97, 184.91 and 258.85 um
+     - M6
+     - 36.97 um (51.0 um)
+   * - 3
+     - ``clk_htree_l2_0`` to ``_3`` at the column points
+     - ``core_clk`` of the two partitions of the column, at y = 160.11 and 136.08 um
+     - M7
+     - 12.0 um (10.1 um)
+
+The port net grows by about 43 um and levels 1 and 2 shrink by 28 and 14 um, so the path from the
+port to a tap is about as long as the base's (148.1 + 73.9 + 37.0 + 12.0 = 271 um against 268 um).
+The clock stage places the level-1 track from the geometry, at the trunk's height and with the
+buffers' x taken from the taps, and not where legalization leaves a buffer. A buffer moved a
+site or two aside by a tap cell then does not move the track, and the two halves stay mirror
+images for the tap report.
+
+The partition's own tree now reaches flops up to about 136 um from its clock pin (94.5 um in the
+base), since the surface read port and the peak logic stand beside the surface banks at the far
+edge. The insertion target stays at 595 ps from the port to any flop. The planning split of
+about 200 ps in the H-tree and 300 ps in the partition is redone from the derivative's first
+clock tree, and the top's delay chain is landed again on the tall partition's own mean register
+insertion (derived from the first clock tree of the derivative, see the run records).
+
+The replica hops still cross a 9.9 um channel at the spine corners. The hop from ``u_slice3`` to
+``u_slice4`` runs down the east end margin across the spine, which is 3.78 um taller than the
+base's (24.03 against 20.25 um), so that hop is longer by as much. The hops' clocks part at the
+same nodes of the tree as in the base. Their delay cells and the partition's port budgets at both
+grades come from the derivative's own layout. The base's 1.152 GHz budgets are not copied,
+since they leave the broadcast 452 ps where it needs about 200 ps. The flat run prints the hop
+table of Replica hops above for the square top at both grades.

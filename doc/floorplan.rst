@@ -505,3 +505,217 @@ The paths with the least setup slack after extraction, at SS, all run inside the
 
 Sign-off timing, with its own extraction and one corner a session, reads +20.4 ps of setup
 and +10.2 ps of hold slack.
+
+Tall partition (release 2.1)
+----------------------------
+
+Release 2.1 hardens the same netlist again as ``lag_slice_tall`` (``lag_slice_tall_1152`` at the
+fast grade) for the near-square top of the top floorplan document (Square top). Module, ports,
+instance names, clocks and modes are those of ``lag_slice``, and one layout is built at 868 ps for
+both grades. The layout scripts are the base's. What depends on the outline stands in the
+outline's settings file, ``flow/outlines/square.tcl`` here and ``flow/outlines/base.tcl`` for the
+base, whose build must still give release 2.0's per-layer GDS digests.
+
+The four lanes keep their band along the south (spine) edge, lane 0 at the west. The six macros
+stand in two columns against the west and east edges, and the logic runs up the column between
+them, so data flows straight north from the spine: corner-turn control beside the corner-turn
+banks, the FFT engine beside the stage buffers, and magnitude and peak logic beside the surface
+banks.
+
+Size
+~~~~
+
+The top wants a square die of about eight times the base's area. Across it lie four partitions,
+three 9.9 um channels and two 5 um end margins, and up it two partitions and a spine of about
+24 um. With ``4 w + 39.7 = 2 h + 24.03`` and ``w h = 8,715.9`` um2 that asks for a partition
+about 64.1 um wide. The depth then follows from the base's formula at that width, and the width
+from the locked area limit (8,720 um2) at that depth:
+
+* depth = (2,442 + 2,434) / 0.56 / 64.044 = 135.97 um, snapped up to 504 rows, 136.08 um
+* width = 8,720 / 136.08 = 64.08 um at most, so 1,186 sites of 0.054 um, 64.044 um (1,187 sites
+  would give 8,722.5 um2)
+
+The partition is 64.044 x 136.080 um, 8,715.1 um2. That is 0.8 um2 less than the base's
+8,715.9 um2, so the first synthesis still sits at 55.9% and the placement aims at the same 56%.
+
+Depth stack
+~~~~~~~~~~~
+
+The macro columns stand flush with the north edge, and the lane band takes the rest of the depth.
+From the spine edge north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - what
+     - depth (um)
+   * - 0 to 31.908
+     - lane band
+     - 31.908
+   * - 31.908 to 32.448
+     - halo under the corner-turn banks
+     - 0.54
+   * - 32.448 to 66.048
+     - corner-turn banks, ``fakeregfile_128x64``
+     - 33.6
+   * - 66.048 to 94.048
+     - stage buffers, ``fakeregfile_64x64``
+     - 28.0
+   * - 94.048 to 94.080
+     - sliver left by the track snap, which counts as abutting
+     - 0.032
+   * - 94.080 to 136.080
+     - surface banks, ``fakeram_256x64``
+     - 42.0
+
+The y places are snapped down to the 0.048 um M4 pitch, as in the base. The surface banks' y,
+136.08 - 42.0 = 94.08 um, lies on the pitch. The stage buffers' 94.08 - 28.0 = 66.08 um drops to
+66.048 um, and the corner-turn banks go 33.6 um below that, to 32.448 um. The column is
+103.632 um tall, and with the halo under it the lane band is 31.9 um deep (32.9 um in the base).
+
+Every gap beside a macro in this stack is zero or at least 14 um: 32.448 um from the corner-turn
+banks to the south edge and zero everywhere else. The plan's first stack put a lane band of 21 um
+under the halo and the 103.6 um of macros, which left 136.08 - 21 - 0.54 - 103.632 = 10.9 um
+between the surface banks and the north edge, a row piece too short for taps (the design review,
+W3).
+
+Columns
+~~~~~~~
+
+Every macro of the kit has all its signal pins on its west edge (M4) in R0. So the west column
+is mirrored (MY) at x = 0 and the east column stays in R0 against the east edge, and both pin
+faces look into the logic column (the design review, W1). With the 1.08 um halos at the sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beside
+     - logic column between the halos
+     - logic in the column
+   * - corner-turn banks (8.36 um wide)
+     - 64.044 - 2 x 8.36 - 2 x 1.08 = 45.2 um
+     - corner-turn write arbitration and pair maxima
+   * - stage buffers (8.36 um)
+     - 45.2 um
+     - FFT engine
+   * - surface banks (16.72 um)
+     - 64.044 - 2 x 16.72 - 2 x 1.08 = 28.4 um
+     - magnitude, peak tracker, surface read port
+
+Lower-left corners in um. The east column's x is snapped down to the site grid, which leaves it
+0.01 um (1R1W macros) and 0.02 um (surface bank) short of the east edge, as stage buffer B is in
+the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x
+     - y
+     - orientation
+   * - corner-turn bank 0
+     - 0
+     - 32.448
+     - MY
+   * - corner-turn bank 1
+     - 64.044 - 8.36, 55.674
+     - 32.448
+     - R0
+   * - stage buffer A
+     - 0
+     - 66.048
+     - MY
+   * - stage buffer B
+     - 55.674
+     - 66.048
+     - R0
+   * - surface bank 0
+     - 0
+     - 94.080
+     - MY
+   * - surface bank 1
+     - 64.044 - 16.72, 47.304
+     - 94.080
+     - R0
+
+The halos are the base's, 1.08 um at the sides and 0.54 um above and below. No soft blockage is
+needed under the corner-turn pair. The base has one there because every wire between its FFT
+column and its west half turns under that pair. Here the lanes lie straight south of the logic
+column, and the column reaches the spine edge without a turn.
+
+The M5 straps are the base's: 0.12 um wide, each net every 2.976 um, VDD from x = 1.5 um and VSS
+1.488 um east of it, 21 or 22 straps a net. The pin-face M5 blockages (0.15 um into the macro and
+0.06 um out of it) lie at x = 8.21 to 8.42 and 16.57 to 16.78 um on the west and 47.244 to
+47.454 and 55.614 to 55.824 um on the east. No strap crosses one. The nearest, VSS at
+x = 47.628 um, stays 0.11 um clear of surface bank 1's strip.
+
+Pins
+~~~~
+
+The base's order does not fit the 64 um edge. With all 113 merger pins east of the middle it
+needs 2.0 + 112 x 0.384 = 45.0 um east of the middle track, and 32.0 um exist (the design review,
+W4). The derivative splits the merger pins so that each side of the middle holds 68 pins, and
+keeps the broadcast and scan group next to the clock, since the broadcast feeds all four lanes.
+The pitches and layers are the base's. The middle track is the M5 track nearest the middle,
+0.012 + 0.048 x round((32.022 - 0.012) / 0.048) = 32.028 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - ``core_clk``, ``rst_n``
+     - south
+     - 0.192 um each side of the middle track (x = 31.836 and 32.220)
+   * - ``bc_*``, ``scan_*`` (23)
+     - south
+     - west of the middle, from 2 um off it, going west (about x = 30.0 to 21.6)
+   * - ``srf_req``, ``srf_addr``, ``srf_rdata[34:0]`` (45)
+     - south
+     - west of the broadcast and scan group, going west (about x = 21.2 to 4.3)
+   * - ``srf_rdata[63:35]``, ``srf_rexp``, ``pk_*``, ``ctl_done`` (68)
+     - south
+     - east of the middle, from 2 um off it, going east (about x = 34.0 to 59.8)
+   * - ``rep_in_*``
+     - west
+     - the base's heights, from y = 1.020 um, 0.192 um apart
+   * - ``rep_out_*``
+     - east
+     - the same heights
+
+The south edge carries 138 pins. Each side's row spans 67 x 0.384 = 25.7 um and ends about
+4.3 um from its corner, so the replica pins keep their place within 10 um of the south corners.
+The exact order and positions come from the layout and are listed in the hand-off pin table
+``lag_slice_tall_pins.csv``.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of both grades are derived again from the derivative's own layout, and none is
+copied from the base. The base's 1.152 GHz budgets leave the broadcast 452 ps outside the
+partition, where the top's wire needs about 200 ps (Budgets of the 1.152 GHz grade, above). The
+derivative's figures will come from its first placement and clock tree (see the run records).
+
+The surface read data register stays beside the surface banks. The banks' read data pins lie in
+the lowest 18.2 um of their pin faces, at y = 94.1 to 112.3 um, so the register's wires to the
+spine edge are about 95 to 112 um long, against about 100 um in the base. The path is timed
+against the partition's output budget like every other output (the design review, W6). The
+replica hop's delay cells come from the derivative's own hold repair.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare grid follows from the same ECO reach as in the base, 40 um from every register to a
+spare of each kind, with the placement's pitch of 30 um. Across 64.044 um that gives
+round(64.044 / 30) = 2 columns at 32.0 um. A point is then at most 16.0 um along from a grid
+point, and with the cluster's 4.4 um it leaves 40 - 16.0 - 4.4 = 19.6 um across, so the rows of
+clusters may be at most 39.1 um apart, and 136.08 / 39.1 = 3.5 gives 4 rows at 34.0 um. The
+farthest row point is then 16.0 + 17.0 + 4.4 = 37.4 um from a cluster. The two grid points of the
+top row fall on the surface banks and move into the 28.4 um column beside them, about 4 um aside.
+
+That is 8 clusters (15.9 um2) against the base's 9 in a 3 x 3 grid (17.8 um2). A row point left
+out of reach by a moved grid point would get a cluster of its own. The grid, the cluster count
+and the farthest register are to be confirmed by the first placement of the derivative (see the
+run records).

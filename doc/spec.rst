@@ -487,6 +487,57 @@ turn's ping-pong and the FFT's stage schedule keep their order, the surface read
 merger take as many cycles as before, and a search takes 9,361 cycles on the workload at both
 grades, against 9,600. In time a search takes 9.14 us at 1.024 GHz and 8.13 us at 1.152 GHz.
 
+Square derivative
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds a derivative of the same design for a chip whose floorplan leaves the engine a slot
+of at most 310 um a side and 88,500 um2. RTL, netlists, clocks, modes, grades, ports, module and
+instance names are the base's, and one layout serves both grades, built at 868 ps. Only the outline
+and what follows from it change. The partition is hardened again as a tall rectangle with the same
+area, and the top places eight of them in the base's arrangement on a near-square die. One set of
+layout scripts builds both outlines, and what depends on the outline stands in one settings file an
+outline. The base's build must still give release 2.0's per-layer GDS digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (release 2.0)
+     - square derivative (release 2.1)
+   * - sign-off configurations
+     - ``lag_slice``, ``lag_slice_1152``, ``fundao_caf``, ``fundao_caf_1152``
+     - ``lag_slice_tall``, ``lag_slice_tall_1152``, ``fundao_caf_square``,
+       ``fundao_caf_square_1152``
+   * - partition
+     - 92.232 x 94.500 um, 8,715.9 um2
+     - 64.044 x 136.080 um, 8,715.1 um2 (limit 8,720)
+   * - macros
+     - two tiers behind the lane band
+     - two columns against the west and east edges, flush with the far edge
+   * - pins on the spine edge
+     - 138 on 92.2 um, the merger pins east of the clock
+     - 138 on 64.0 um, 68 each side of the clock
+   * - spine
+     - 20.25 um (75 rows), set by the floor for the merger buses
+     - 24.03 um (89 rows), set by the top's cells at 45%
+   * - die
+     - 408.628 x 209.250 um, 85,505 um2
+     - 295.876 x 296.190 um, 87,636 um2
+   * - H-tree levels 1, 2 and 3
+     - 102.1, 51.0 and 10.1 um
+     - 73.9, 37.0 and 12.0 um
+   * - bumps
+     - 50 VDD and 50 VSS
+     - 49 VDD and 49 VSS
+
+The partition's width is chosen so that the top comes out square. Its depth follows from the
+base's cells and macros at 56%, (2,442 + 2,434) / 0.56 / 64.044 = 135.97 um, or 504 rows. The
+width is then the most sites whose die stays within 8,720 um2 at that depth, 1,186 sites. The top
+is 2 x 5 + 4 x 64.044 + 3 x 9.9 = 295.876 um wide and 2 x 136.08 + 24.03 = 296.19 um tall. The
+floorplan document (Tall partition), the top floorplan document (Square top) and the clock tree
+document (Square derivative) derive these sizes, and the design review (Release 2.1) lists what
+the plan's review found.
+
 Spare cells
 -----------
 

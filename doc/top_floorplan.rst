@@ -430,3 +430,139 @@ of its own run and reads 1.52% on VDD and 1.38% on VSS (run 09). The drop analys
 in ``place.tcl`` still uses the planning figure of 30 mW a partition and the extraction rules'
 small M8 and M9 resistances, so it reads low (about 1.1%); ``scripts/ir_estimate.tcl`` is the one
 to judge a mesh with.
+
+Square top (release 2.1)
+------------------------
+
+Release 2.1 builds the same top netlist again as ``fundao_caf_square`` (``fundao_caf_square_1152``
+at the fast grade) for a chip whose floorplan leaves the engine a slot of at most 310 um a side
+and 88,500 um2. It holds eight ``lag_slice_tall`` partitions of 64.044 x 136.080 um (the
+floorplan document, Tall partition). The rows, their order and orientations, the serpentine
+replica chain and the port edges are those of the Arrangement and Ports tables above. The same
+scripts build both tops, and the die size, the spine and everything drawn from them come from the
+outline's settings file.
+
+Sizes
+~~~~~
+
+The channels (9.9 um) and end margins (5 um) are the base's, so the die is
+2 x 5 + 4 x 64.044 + 3 x 9.9 = 295.876 um wide.
+
+The spine is sized from the top's cell area at 45%, as planned for the base, and here the area
+sets it rather than the 20 um floor. The spine's cell rows run the full die width, so the 45% is
+taken on 295.876 um, not on the 285.9 um between the end margins (the design review, W6). With
+release 2.0's placed top, 2,885.2 um2 of cells (place stage, 19,278 cells):
+
+* 2,885.2 / (0.45 x 295.876) + 2 x 1.08 = 23.83 um
+* rounded up to whole rows, 89 rows of 0.27 um, 24.03 um, of which 81 rows (21.87 um) hold cells
+  between the halos
+
+The floor still holds. A cut east of ``u_slice2`` and ``u_slice5`` crosses the buses of six
+partitions, 6 x 113 = 678 wires, which need 678 / 36 = 18.8 um of the spine's M4 and M6 tracks.
+On the width between the end margins the same area would have asked for 92 rows (24.84 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (release 2.0)
+     - square (release 2.1)
+   * - partition (``w`` x ``h``)
+     - 92.232 x 94.500 um
+     - 64.044 x 136.080 um
+   * - spine between the rows
+     - 20.25 um (75 rows, the floor)
+     - 24.03 um (89 rows, 45% of the cells)
+   * - die
+     - 408.628 x 209.250 um
+     - 295.876 x 296.190 um
+   * - die area
+     - 85,505 um2
+     - 87,636 um2 (limit 88,500)
+   * - tap pitch along a row (``w + c``)
+     - 102.132 um
+     - 73.944 um
+   * - centre channel, south edge to spine
+     - 94.5 um
+     - 136.08 um
+
+The die height is 2 x 136.08 + 24.03 = 296.19 um, so each side is under 310 um and the die is
+square within 0.4 um. The derivative's own placed cell area is checked against the spine at its
+first placement (see the run records). The sizes given are those of the plan. The placer moves
+each partition by at most a track, as in the base, so the layout's channels and spine differ by
+hundredths of a micron.
+
+Channels, rows and ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows exist only in the spine, over the full die width, and in the port rows, as in the base. The
+channels and end margins are plain routing. ``smp_*`` and ``res_*`` stay centred on the spine,
+at y = 148.095 um. The south ports sit in the channel between ``u_slice6`` and ``u_slice5``,
+x = 142.988 to 152.888 um, with ``core_clk`` and ``core_rst_n`` at the die centre
+(x = 147.938 um). The channel now climbs 136.08 um to the spine instead of 94.5 um.
+
+The port rows stay at the channel's south end, six rows of 7.722 um (143 sites) for the 50
+buffers of the register port's inputs, since the channel's width did not change. Every other
+south input has its first buffer in the spine, so clock, reset and scan inputs have about
+136.1 + 12.0 = 148 um of wire ahead of it, against 95 to 100 um in the base, where four register
+port inputs already missed the model check (the design review, W5). The model check (fundao-caf
+target scripts, "Top model against the flat design") runs on the first placed square top at
+both grades, and those inputs get buffers beside their pins if it misses.
+
+Power mesh and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+``pdn.tcl`` lays the mesh and the bump array out again from the die size, with the pitches of the
+Power mesh and Bump array sections. M9 and the spine's M5 keep their pitches. The middle lines of
+the two rows of partitions lie at y = 68.04 and 228.15 um, 136.08 + 24.03 = 160.11 um apart. The
+M8 pitch is that distance over a whole number of periods near 8.8 um, round(160.11 / 8.8) = 18
+periods of 8.895 um, so that an M8 pair sits on both lines. No M8 strap crosses a partition's
+edge. The nearest strap edges stay 0.62 um from the spine's edges at y = 136.08 and 160.11 um.
+
+A tall partition has 21 or 22 M5 straps a net where the base has 30 or 31, so each strap carries
+about 2.8 mA of the partition's 61 mA instead of 2.0 mA, and its drop near the middle line grows
+in proportion. The mesh is therefore judged with ``scripts/ir_estimate.tcl`` on the first square
+floorplan, and by sign-off's drop analysis on the routed layout (see the run records).
+
+The bumps keep the 40 um grid a net, offset by half a pitch, with 16 um pads, centred on the die
+centre (147.938, 148.095) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 49 (7 x 7)
+     - 17.938 to 257.938
+     - 18.095 to 258.095
+   * - VSS
+     - 49 (7 x 7)
+     - 37.938 to 277.938
+     - 38.095 to 278.095
+
+The base's die has 50 of each (10 x 5).
+
+Floorplan check of the square top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the Floorplan check table apply to both outlines, with the tall partition's pins as
+in the floorplan document. The derivative adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - partition
+     - top
+   * - ``pin_faces``
+     - every macro's pin face looks into the logic column (west column MY, east column R0)
+     - not judged
+   * - ``die_sides``
+     - not judged
+     - each side of the die at most 310 um
+
+The die area of each level is a goal of its sign-off configuration (8,720 um2 for the tall
+partition, 88,500 um2 for the square top).
