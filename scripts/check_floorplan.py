@@ -28,10 +28,10 @@ CENTRE_REACH = 5.0
 CORNER_REACH = 10.0
 FILLERS = ("FILLER", "DECAP")
 
-# Spare cells, as planned in the specification's section "Spare cells": clusters at each level,
-# the cells of one cluster, and the reach from every register to a spare of each kind
+# Spare cells, as planned in the specification's section "Spare cells": the cells of one
+# cluster, and the reach from every register to a spare of each kind (clusters at each level are
+# in the outline table)
 SPARE_PREFIX = "spare_"
-SPARE_CLUSTERS = {PARTITION: 9, TOP: 10}
 SPARE_MIX = {
     "INVx2_ASAP7_75t_L": 2, "NAND2x1_ASAP7_75t_L": 1, "NOR2x1_ASAP7_75t_L": 1,
     "AND2x2_ASAP7_75t_L": 1, "OR2x2_ASAP7_75t_L": 1, "AOI21x1_ASAP7_75t_L": 1,
@@ -62,6 +62,35 @@ REGISTER_INPUTS = ("reg_req", "reg_we", "reg_addr", "reg_wdata")
 PORT_ROWS_MAX = 6
 PORT_REACH = 5.0
 END_CAP = "TAPCELL_ASAP7_75t_R"
+
+# Outlines
+# The square derivative's spare grid is not planned yet. Until it is, its clusters stay None and
+# spare_cells fails on that alone; set the counts here when the grid is fixed.
+SQUARE_SPARE_CLUSTERS = {PARTITION: None, TOP: None}
+
+
+@dataclass(frozen=True)
+class Outline:
+    partition_width: tuple
+    partition_height: tuple
+    die_side_max: float = None
+    die_area_max: float = None
+    spare_clusters: dict = field(default_factory=dict)
+    partition_lefs: tuple = ()
+
+
+# The size bands tell a partition of one outline from the other, and take in earlier outlines of
+# the same shape.
+OUTLINES = {
+    "base": Outline(partition_width=(85.0, 100.0), partition_height=(85.0, 110.0),
+                    spare_clusters={PARTITION: 9, TOP: 10},
+                    partition_lefs=("build/lag_slice/lag_slice.lef",
+                                    "build/top/lag_slice_standin.lef")),
+    "square": Outline(partition_width=(58.0, 70.0), partition_height=(125.0, 145.0),
+                      die_side_max=310.0, die_area_max=88500.0,
+                      spare_clusters=SQUARE_SPARE_CLUSTERS,
+                      partition_lefs=("build/lag_slice_tall/lag_slice.lef",)),
+}
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -441,6 +470,19 @@ def check_utilization(design, macros, settings, result):
             faults.append(f"{file}:{number}: floorplan utilization {value:g}% against {UTILIZATION:g}%")
     result.judge("utilization", faults, f"{utilization:.2f}% of a {core_area:.0f} um2 core, "
                  f"{without:.2f}% without the {spare_area:.2f} um2 of spare cells")
+
+
+def check_die_sides(design, outline, result):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    faults = []
+    for side, length in (("width", width), ("height", height)):
+        if length > outline.die_side_max + 1e-6:
+            faults.append(f"die {side} {length:.3f} um is over {outline.die_side_max:g} um")
+    if outline.die_area_max is not None and width * height > outline.die_area_max:
+        faults.append(f"die area {width * height:,.0f} um2 is over {outline.die_area_max:,.0f} um2")
+    result.judge("die_sides", faults, f"die {width:.3f} x {height:.3f} um, "
+                 f"{width * height:,.0f} um2")
 
 
 def check_halos(design, macros, result):
@@ -911,14 +953,17 @@ def centre(component, macros):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def check_spare_cells(design, macros, result):
+def check_spare_cells(design, macros, outline, result):
     clusters, strays = spare_clusters(design)
     host = clusters.pop(HOST_CLUSTER, [])
     faults = [f"{name} belongs to no cluster" for name in sorted(strays)]
     faults += [f"net {name} shares its name with a spare cell" for name in sorted(design.nets)
                if name.startswith(SPARE_PREFIX) and name in design.components]
-    wanted = SPARE_CLUSTERS[design.name]
-    if len(clusters) != wanted:
+    wanted = outline.spare_clusters.get(design.name)
+    if wanted is None:
+        faults.append(f"no planned count of spare clusters for {design.name} in this outline "
+                      "(SQUARE_SPARE_CLUSTERS)")
+    elif len(clusters) != wanted:
         faults.append(f"{len(clusters)} spare clusters, not {wanted}")
     for cluster, members in sorted(clusters.items()):
         found = {}
@@ -1169,6 +1214,24 @@ def check_host_spares(design, macros, result):
     result.judge("host_spares", faults, summary)
 
 
+# Outline of the DEF
+
+def check_outline(design, macros, name, outline):
+    """Refuse a DEF whose partitions lie outside the outline's size band."""
+    if design.name == PARTITION:
+        sizes = {PARTITION: (design.die[2] - design.die[0], design.die[3] - design.die[1])}
+    else:
+        sizes = {c.name: (macros[c.master].width, macros[c.master].height)
+                 for c in design.components.values() if c.master == PARTITION}
+    low_width, high_width = outline.partition_width
+    low_height, high_height = outline.partition_height
+    for what, (width, height) in sorted(sizes.items()):
+        if not (low_width <= width <= high_width and low_height <= height <= high_height):
+            raise CannotRun(f"{what} is {width:.3f} x {height:.3f} um, outside the {name} "
+                            f"outline's partition band ({low_width:g} to {high_width:g} by "
+                            f"{low_height:g} to {high_height:g} um)")
+
+
 # Flow settings
 
 def read_settings(level, flow_dirs):
@@ -1193,7 +1256,7 @@ def read_settings(level, flow_dirs):
     return settings
 
 
-def default_lefs(level):
+def default_lefs(level, outline):
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(
         os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -1202,17 +1265,16 @@ def default_lefs(level):
     lefs += [os.path.join(platform, "lef", f"{name}.lef")
              for name in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64")]
     if level == TOP:
-        for candidate in (os.path.join(ROOT, "build", "lag_slice", "lag_slice.lef"),
-                          os.path.join(ROOT, "build", "top", "lag_slice_standin.lef")):
+        for candidate in (os.path.join(ROOT, path) for path in outline.partition_lefs):
             if os.path.exists(candidate):
                 lefs.append(candidate)
                 break
     return lefs
 
 
-RULES = ("utilization", "halos", "pin_sides", "orientation", "scan_chains", "routing_layers",
-         "channels", "port_rows", "spare_cells", "spare_reach", "spare_pins", "spare_placement",
-         "host_spares")
+RULES = ("utilization", "die_sides", "halos", "pin_sides", "orientation", "scan_chains",
+         "routing_layers", "channels", "port_rows", "spare_cells", "spare_reach", "spare_pins",
+         "spare_placement", "host_spares")
 
 
 def main():
@@ -1225,6 +1287,8 @@ def main():
     parser.add_argument("--flow", action="append", default=[],
                         help="folder of the level's flow scripts (default flow/common and "
                              "flow/LEVEL)")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
+                        help="outline the DEF belongs to (default base)")
     parser.add_argument("--only", default="", help="comma-separated rules to run")
     args = parser.parse_args()
 
@@ -1234,7 +1298,8 @@ def main():
         if design.name not in (PARTITION, TOP):
             raise CannotRun(f"design {design.name!r} is neither {PARTITION} nor {TOP}")
         macros, layers, sites = {}, [], {}
-        lefs = ([] if args.no_kit_lef else default_lefs(design.name)) + args.lef
+        outline = OUTLINES[args.outline]
+        lefs = ([] if args.no_kit_lef else default_lefs(design.name, outline)) + args.lef
         for lef in lefs:
             read_lef(lef, macros, layers, sites)
         rows = []
@@ -1249,6 +1314,7 @@ def main():
         missing = sorted({c.master for c in design.components.values()} - set(macros))
         if missing:
             raise CannotRun(f"no LEF for {', '.join(missing[:5])}")
+        check_outline(design, macros, args.outline, outline)
         flow_dirs = args.flow or [os.path.join(ROOT, "flow", "common"),
                                   os.path.join(ROOT, "flow", design.name)]
         settings = read_settings(design.name, flow_dirs)
@@ -1257,7 +1323,8 @@ def main():
         if unknown:
             raise CannotRun(f"unknown rules {', '.join(sorted(unknown))}")
 
-        print(f"check_floorplan: {design.name} from {args.def_file}")
+        shape = "" if args.outline == "base" else f" ({args.outline} outline)"
+        print(f"check_floorplan: {design.name} from {args.def_file}{shape}")
         for rule in rules:
             if rule == "utilization":
                 if design.name == PARTITION:
@@ -1265,6 +1332,17 @@ def main():
                 else:
                     print(f"SKIP utilization: judged at the partition; cells over their rows, "
                           f"{top_utilization(design, macros)}")
+            elif rule == "die_sides":
+                width = design.die[2] - design.die[0]
+                height = design.die[3] - design.die[1]
+                if design.name == PARTITION:
+                    print(f"SKIP die_sides: a limit of the top's die; the partition is "
+                          f"{width:.3f} x {height:.3f} um")
+                elif outline.die_side_max is None:
+                    print(f"SKIP die_sides: the {args.outline} outline sets no side limit; its "
+                          f"die is {width:.3f} x {height:.3f} um")
+                else:
+                    check_die_sides(design, outline, result)
             elif rule == "halos":
                 check_halos(design, macros, result)
             elif rule == "pin_sides":
@@ -1283,7 +1361,7 @@ def main():
                 else:
                     print("SKIP port_rows: the partition's rows fill its core")
             elif rule == "spare_cells":
-                check_spare_cells(design, macros, result)
+                check_spare_cells(design, macros, outline, result)
             elif rule == "spare_reach":
                 check_spare_reach(design, macros, result)
             elif rule == "spare_pins":
