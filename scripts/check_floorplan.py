@@ -153,11 +153,17 @@ def read_lef(path, macros, layers, sites):
                 macro.cls = words[1].rstrip(";")
             elif key == "PIN" and len(words) == 2:
                 pin = words[1]
-                macro.pins[pin] = {"direction": "", "use": "SIGNAL"}
+                macro.pins[pin] = {"direction": "", "use": "SIGNAL", "shapes": []}
             elif pin is not None and key == "DIRECTION":
                 macro.pins[pin]["direction"] = words[1].rstrip(";")
             elif pin is not None and key == "USE":
                 macro.pins[pin]["use"] = words[1].rstrip(";")
+            elif pin is not None and key == "RECT":
+                numbers = [w.rstrip(";") for w in words[1:] if w != ";"]
+                try:
+                    macro.pins[pin]["shapes"].append(tuple(float(w) for w in numbers[-4:]))
+                except ValueError:
+                    raise CannotRun(f"{path}:{number}: unparsed RECT line")
             elif pin is not None and key == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
     if macro is not None:
@@ -417,6 +423,65 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+         "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+         "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+         "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def placed_side(side, orient):
+    """Side of the placed instance that a side of its master becomes."""
+    vector = TURNS[orient](*SIDES[side])
+    return next(name for name, direction in SIDES.items() if direction == vector)
+
+
+def pin_edge(macro):
+    """Side of a master that holds most of its signal pins, and the count there and in all."""
+    counts = {}
+    total = 0
+    for info in macro.pins.values():
+        if info["use"] in ("POWER", "GROUND") or not info["shapes"]:
+            continue
+        total += 1
+        x0, y0, x1, y1 = info["shapes"][0]
+        distances = {"west": x0, "east": macro.width - x1, "south": y0,
+                     "north": macro.height - y1}
+        side = min(distances, key=distances.get)
+        if distances[side] <= 0.5:
+            counts[side] = counts.get(side, 0) + 1
+    if not counts:
+        return None, 0, total
+    side = max(counts, key=counts.get)
+    return side, counts[side], total
+
+
+def room_beyond(box, side, others, outer=None):
+    """Free distance from one side of a box to the nearest of the other boxes that overlap the
+    side's span, or to the outer boundary if one is given, with the name of what stands there
+    (None for the boundary); None if nothing does."""
+    x0, y0, x1, y1 = box
+    if side == "west":
+        found = [(x0 - b[2], name) for name, b in others
+                 if b[2] <= x0 + 1e-6 and b[1] < y1 and y0 < b[3]]
+        limit = None if outer is None else x0 - outer[0]
+    elif side == "east":
+        found = [(b[0] - x1, name) for name, b in others
+                 if b[0] >= x1 - 1e-6 and b[1] < y1 and y0 < b[3]]
+        limit = None if outer is None else outer[2] - x1
+    elif side == "south":
+        found = [(y0 - b[3], name) for name, b in others
+                 if b[3] <= y0 + 1e-6 and b[0] < x1 and x0 < b[2]]
+        limit = None if outer is None else y0 - outer[1]
+    else:
+        found = [(b[1] - y1, name) for name, b in others
+                 if b[1] >= y1 - 1e-6 and b[0] < x1 and x0 < b[2]]
+        limit = None if outer is None else outer[3] - y1
+    if limit is not None:
+        found.append((limit, None))
+    return min(found, key=lambda item: item[0]) if found else None
+
+
 # Rules
 
 class Result:
@@ -643,6 +708,40 @@ def check_orientation(design, macros, result):
             if component.master != PARTITION:
                 faults.append(f"{component.name} ({component.master}) is a macro at the top")
     result.judge("orientation", faults, f"{len(blocks)} macros")
+
+
+def check_pin_faces(design, macros, result):
+    faults = []
+    blocks = block_components(design, macros)
+    boxes = [(c.name, placed_box(c, macros)) for c in blocks]
+    narrowest = None
+    for component in sorted(blocks, key=lambda c: c.name):
+        macro = macros[component.master]
+        side, count, total = pin_edge(macro)
+        if side is None:
+            faults.append(f"{component.name} ({component.master}) has no signal pin on an edge "
+                          "in its LEF")
+            continue
+        if component.orient not in TURNS:
+            faults.append(f"{component.name} has an unknown orientation {component.orient}")
+            continue
+        face = placed_side(side, component.orient)
+        box = placed_box(component, macros)
+        others = [(name, b) for name, b in boxes if name != component.name]
+        room, facing = room_beyond(box, face, others, design.die)
+        what = facing or f"the die's {face} edge"
+        if room < MACRO_GAP_MIN - 1e-6:
+            faults.append(f"{component.name} ({component.master}, "
+                          f"{ORIENTATIONS[component.orient]}) turns its pin edge ({count} of "
+                          f"{total} signal pins) {face}, {room:.2f} um from {what}, under "
+                          f"{MACRO_GAP_MIN:g} um")
+        elif narrowest is None or room < narrowest[0]:
+            narrowest = (room, component.name, what)
+    summary = f"{len(blocks)} macros"
+    if narrowest:
+        summary += (f", narrowest room before a pin edge {narrowest[0]:.2f} um ({narrowest[1]} "
+                    f"to {narrowest[2]})")
+    result.judge("pin_faces", faults, summary)
 
 
 def trace_chains(design, macros, result, orders=None):
@@ -1272,9 +1371,9 @@ def default_lefs(level, outline):
     return lefs
 
 
-RULES = ("utilization", "die_sides", "halos", "pin_sides", "orientation", "scan_chains",
-         "routing_layers", "channels", "port_rows", "spare_cells", "spare_reach", "spare_pins",
-         "spare_placement", "host_spares")
+RULES = ("utilization", "die_sides", "halos", "pin_sides", "orientation", "pin_faces",
+         "scan_chains", "routing_layers", "channels", "port_rows", "spare_cells", "spare_reach",
+         "spare_pins", "spare_placement", "host_spares")
 
 
 def main():
@@ -1349,6 +1448,8 @@ def main():
                 check_pin_sides(design, macros, result)
             elif rule == "orientation":
                 check_orientation(design, macros, result)
+            elif rule == "pin_faces":
+                check_pin_faces(design, macros, result)
             elif rule == "scan_chains":
                 trace_chains(design, macros, result)
             elif rule == "routing_layers":
