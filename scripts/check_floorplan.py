@@ -936,24 +936,29 @@ def check_channels(design, macros, result):
                                       "rows, which hold only end caps and register port buffers")
         summary = f"widths {', '.join(f'{w:.2f}' for w in widths)} um"
     else:
-        core = (min(r[0] for r in design.rows), max(r[2] for r in design.rows)) if design.rows \
-            else (design.die[0], design.die[2])
+        core = core_box(design)
         boxes = [(c.name, placed_box(c, macros)) for c in block_components(design, macros)]
         for name, box in boxes:
-            for side in ("west", "east"):
-                if side == "west":
-                    neighbours = [b[2] for _, b in boxes if b[2] <= box[0] + 1e-6 and
-                                  b[1] < box[3] and box[1] < b[3] and b is not box]
-                    gap = box[0] - max(neighbours + [core[0]])
-                else:
-                    neighbours = [b[0] for _, b in boxes if b[0] >= box[2] - 1e-6 and
-                                  b[1] < box[3] and box[1] < b[3] and b is not box]
-                    gap = min(neighbours + [core[1]]) - box[2]
+            others = [(other, b) for other, b in boxes if other != name]
+            for side in ("west", "east", "south", "north"):
+                # Below the lowest macro of a column lies the lane row, whose cells reach its
+                # halo, so only a macro counts there.
+                room = room_beyond(box, side, others, None if side == "south" else core)
+                if room is None:
+                    continue
+                gap = room[0]
                 if 0.1 < gap < MACRO_GAP_MIN:
                     faults.append(f"{name} leaves {gap:.2f} um on its {side} side, neither "
                                   f"zero nor {MACRO_GAP_MIN:g} um")
         summary = f"gaps beside {len(boxes)} macros"
     result.judge("channels", faults, summary)
+
+
+def core_box(design):
+    if not design.rows:
+        return design.die
+    return (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
+            max(r[2] for r in design.rows), max(r[3] for r in design.rows))
 
 
 def check_port_rows(design, macros, result):
