@@ -112,6 +112,17 @@ step spares-bad must_fail tests/cases/spares_bad/expected_failures.txt \
     --only spare_cells,spare_reach,spare_pins,spare_placement
 step host-spares-bad must_fail tests/cases/host_spares_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/host_spares_bad/fundao_caf.def --only host_spares
+# the square outline's floorplans seen to fail: the tall partition's pin edges turned out of the
+# die, a gap in a macro column and pins off their places, and a top die over 310 um
+step tall-pin-faces-bad must_fail tests/cases/square_outline_bad/columns_swapped.failures \
+    python3 scripts/check_floorplan.py tests/cases/square_outline_bad/columns_swapped.def \
+    --outline square --only orientation,pin_faces,channels
+step tall-column-gap-bad must_fail tests/cases/square_outline_bad/column_gap.failures \
+    python3 scripts/check_floorplan.py tests/cases/square_outline_bad/column_gap.def \
+    --outline square --only pin_faces,channels
+step tall-pins-bad must_fail tests/cases/square_outline_bad/pins_moved.failures \
+    python3 scripts/check_floorplan.py tests/cases/square_outline_bad/pins_moved.def \
+    --outline square --only utilization,pin_sides
 
 # scan chains of both placed levels with the resets after the shift, the reset check of the RTL,
 # and each seen to fail; the top's bad run leaves out the host reset
