@@ -30,7 +30,12 @@ our own scripts on the final netlists of both levels:
      - ``scripts/flat_timing.py``
 
 Partition utilization and the channels are held by the floorplan check, and the H-tree's
-tap-to-tap skew by the tap report (the top floorplan and clock tree documents).
+tap-to-tap skew by the tap report (the top floorplan and clock tree documents). The floorplan
+check judges the square derivative with ``--outline square``, where its ``die_sides`` rule holds
+the top's die to 310 um a side and 88,500 um2. On both outlines ``pin_faces`` holds every
+macro's pin edge to face its logic column (design review W1), ``channels`` holds the gaps in a
+macro column as well as beside it (W3), and ``pin_sides`` takes the spine edge's middle from the
+DEF, so the tall partition's 64 um edge is judged as the base's is (W4).
 
 Every script prints its figures and then one last line, ``PASS`` or ``FAIL: reason``. It exits
 with 0 on a pass and 1 on a fail. When it cannot judge, because a file is missing, a netlist

@@ -376,6 +376,10 @@ line it cannot parse is a failure too (exit 2).
    * - ``utilization``
      - cells, taps and macros over the rows' area within 3 points of 56%
      - not judged, but the cells over the spine's rows and over the port rows are reported
+   * - ``die_sides``
+     - not judged
+     - square outline: each side at most 310 um and the die at most 88,500 um2; not applicable
+       to the base outline, whose die is 408.6 um wide
    * - ``halos``
      - every macro has a halo or a placement blockage beside it
      - the same for the partitions
@@ -387,6 +391,10 @@ line it cannot parse is a failure too (exit 2).
    * - ``orientation``
      - every macro R0 or MY
      - rows, order and orientation as in the Arrangement table
+   * - ``pin_faces``
+     - the edge that holds a macro's signal pins, taken from its LEF and turned by its placed
+       orientation, has at least 14 um free in front of it, up to the die edge or the next macro
+     - the same for the partitions, whose pin edge must face the spine
    * - ``scan_chains``
      - 2 chains from ``scan_in`` to ``scan_out``, lengths within 10%
      - 4 top chains within 10%, and ``scan_in`` and ``scan_out`` 0 to 15 joined to their
@@ -395,7 +403,8 @@ line it cannot parse is a failure too (exit 2).
      - signals and supply up to M5
      - signals up to M7, mesh on M8 and M9
    * - ``channels``
-     - every gap beside a macro either zero or at least 14 um
+     - every gap beside, above or below a macro either zero or at least 14 um, counting the
+       core's edges except under a column's lowest macro, where the lane row begins
      - channels at most 10 um, with no cell in them but end caps and register port buffers in
        the port rows
    * - ``port_rows``
@@ -404,12 +413,28 @@ line it cannot parse is a failure too (exit 2).
        read register port input's buffer in them within 5 um of its pin
 
 The signal layers are judged both in the DEF and in the ``set_routing_layers`` lines of the
-level's flow scripts. For example:
+level's flow scripts.
+
+Three rules answer the square derivative's design review. ``pin_faces`` is the answer to W1.
+Every kit macro has its pins on its west edge in R0, so a west column left in R0 against x = 0
+passes the orientation and gap rules while no wire can reach a single pin. ``channels`` judges
+the depth stack of the tall partition as well as its width (W3), so a gap between two macros of
+a column, or between a column and the north edge, must be zero or 14 um as well. ``pin_sides``
+takes the middle of the spine edge from the DEF's die, so it holds the tall partition's 64 um
+edge as it holds the base's, with the merger pins on both sides of the clock (W4).
+
+The check judges the base outline unless it is given ``--outline square``. A table in the script
+holds the figures that differ between the two: the partition's size band, the die's limits,
+the spare clusters of each level and where the partition's LEF is built. A DEF whose partitions
+lie outside the outline's band is refused (exit 2), so a base layout is never judged by the
+square outline's figures. The square outline's spare grid is not planned yet, and
+``spare_cells`` fails on it until its counts are set in the script. For example:
 
 .. code-block:: sh
 
    python3 scripts/check_floorplan.py build/lag_slice/place.def
    python3 scripts/check_floorplan.py build/fundao_caf/place.def
+   python3 scripts/check_floorplan.py build/lag_slice_tall/place.def --outline square
 
 ``tests/cases/floorplan_bad`` holds a top with ``u_slice4`` in R0 and ``u_slice2`` moved 4 um
 east (a 13.9 um channel), and ``res_valid`` on the north edge. Run with
@@ -421,6 +446,16 @@ them once: a row in another channel and one above the six (eight rows in all), a
 the channel and an inverter in the port rows, a register port buffer in the spine and another
 8.9 um from its pin, and an input that drives two cells. Run with ``--only channels,port_rows``,
 it must fail both rules with every fault listed in its ``expected_failures.txt``.
+
+``tests/cases/square_outline_bad`` holds bad floorplans that its ``make_defs.py`` writes from
+the flow's tall partition. In ``columns_swapped.def`` the west column is in R0 and the east in
+MY, which must fail ``pin_faces`` on all six macros while ``orientation`` and ``channels`` pass.
+In ``column_gap.def`` the west column's stage buffer and corner-turn bank stand 5 um lower,
+which must fail ``channels``. ``pins_moved.def`` keeps the macros and pins without the cells and
+moves ``core_clk`` 6 um off the middle, ``rep_in_valid`` 11 um up the west edge and ``srf_req``
+to the north edge, which must fail ``pin_sides`` and ``utilization``. Each runs with
+``--outline square`` and the rules named in ``scripts/test.sh``, and must fail with every line
+of its ``.failures`` file.
 
 Not yet done
 ------------
