@@ -453,7 +453,9 @@ MY, which must fail ``pin_faces`` on all six macros while ``orientation`` and ``
 In ``column_gap.def`` the west column's stage buffer and corner-turn bank stand 5 um lower,
 which must fail ``channels``. ``pins_moved.def`` keeps the macros and pins without the cells and
 moves ``core_clk`` 6 um off the middle, ``rep_in_valid`` 11 um up the west edge and ``srf_req``
-to the north edge, which must fail ``pin_sides`` and ``utilization``. Each runs with
+to the north edge, which must fail ``pin_sides`` and ``utilization``. ``wide_die.def`` is the
+flow's square top with its die 15 um wider (310.9 um), run with the tall partition's size in
+``lag_slice.lef``, which must fail ``die_sides`` on its width and area. Each runs with
 ``--outline square`` and the rules named in ``scripts/test.sh``, and must fail with every line
 of its ``.failures`` file.
 

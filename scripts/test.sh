@@ -123,6 +123,9 @@ step tall-column-gap-bad must_fail tests/cases/square_outline_bad/column_gap.fai
 step tall-pins-bad must_fail tests/cases/square_outline_bad/pins_moved.failures \
     python3 scripts/check_floorplan.py tests/cases/square_outline_bad/pins_moved.def \
     --outline square --only utilization,pin_sides
+step square-die-bad must_fail tests/cases/square_outline_bad/wide_die.failures \
+    python3 scripts/check_floorplan.py tests/cases/square_outline_bad/wide_die.def \
+    --outline square --lef tests/cases/square_outline_bad/lag_slice.lef --only die_sides
 
 # scan chains of both placed levels with the resets after the shift, the reset check of the RTL,
 # and each seen to fail; the top's bad run leaves out the host reset
