@@ -28,10 +28,10 @@ CENTRE_REACH = 5.0
 CORNER_REACH = 10.0
 FILLERS = ("FILLER", "DECAP")
 
-# Spare cells, as planned in the specification's section "Spare cells": clusters at each level,
-# the cells of one cluster, and the reach from every register to a spare of each kind
+# Spare cells, as planned in the specification's section "Spare cells": the cells of one
+# cluster, and the reach from every register to a spare of each kind (clusters at each level are
+# in the outline table)
 SPARE_PREFIX = "spare_"
-SPARE_CLUSTERS = {PARTITION: 9, TOP: 10}
 SPARE_MIX = {
     "INVx2_ASAP7_75t_L": 2, "NAND2x1_ASAP7_75t_L": 1, "NOR2x1_ASAP7_75t_L": 1,
     "AND2x2_ASAP7_75t_L": 1, "OR2x2_ASAP7_75t_L": 1, "AOI21x1_ASAP7_75t_L": 1,
@@ -62,6 +62,35 @@ REGISTER_INPUTS = ("reg_req", "reg_we", "reg_addr", "reg_wdata")
 PORT_ROWS_MAX = 6
 PORT_REACH = 5.0
 END_CAP = "TAPCELL_ASAP7_75t_R"
+
+# Outlines
+# The square derivative's spare grid is not planned yet. Until it is, its clusters stay None and
+# spare_cells fails on that alone; set the counts here when the grid is fixed.
+SQUARE_SPARE_CLUSTERS = {PARTITION: None, TOP: None}
+
+
+@dataclass(frozen=True)
+class Outline:
+    partition_width: tuple
+    partition_height: tuple
+    die_side_max: float = None
+    die_area_max: float = None
+    spare_clusters: dict = field(default_factory=dict)
+    partition_lefs: tuple = ()
+
+
+# The size bands tell a partition of one outline from the other, and take in earlier outlines of
+# the same shape.
+OUTLINES = {
+    "base": Outline(partition_width=(85.0, 100.0), partition_height=(85.0, 110.0),
+                    spare_clusters={PARTITION: 9, TOP: 10},
+                    partition_lefs=("build/lag_slice/lag_slice.lef",
+                                    "build/top/lag_slice_standin.lef")),
+    "square": Outline(partition_width=(58.0, 70.0), partition_height=(125.0, 145.0),
+                      die_side_max=310.0, die_area_max=88500.0,
+                      spare_clusters=SQUARE_SPARE_CLUSTERS,
+                      partition_lefs=("build/lag_slice_tall/lag_slice.lef",)),
+}
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -124,11 +153,17 @@ def read_lef(path, macros, layers, sites):
                 macro.cls = words[1].rstrip(";")
             elif key == "PIN" and len(words) == 2:
                 pin = words[1]
-                macro.pins[pin] = {"direction": "", "use": "SIGNAL"}
+                macro.pins[pin] = {"direction": "", "use": "SIGNAL", "shapes": []}
             elif pin is not None and key == "DIRECTION":
                 macro.pins[pin]["direction"] = words[1].rstrip(";")
             elif pin is not None and key == "USE":
                 macro.pins[pin]["use"] = words[1].rstrip(";")
+            elif pin is not None and key == "RECT":
+                numbers = [w.rstrip(";") for w in words[1:] if w != ";"]
+                try:
+                    macro.pins[pin]["shapes"].append(tuple(float(w) for w in numbers[-4:]))
+                except ValueError:
+                    raise CannotRun(f"{path}:{number}: unparsed RECT line")
             elif pin is not None and key == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
     if macro is not None:
@@ -388,6 +423,65 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+         "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+         "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+         "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def placed_side(side, orient):
+    """Side of the placed instance that a side of its master becomes."""
+    vector = TURNS[orient](*SIDES[side])
+    return next(name for name, direction in SIDES.items() if direction == vector)
+
+
+def pin_edge(macro):
+    """Side of a master that holds most of its signal pins, and the count there and in all."""
+    counts = {}
+    total = 0
+    for info in macro.pins.values():
+        if info["use"] in ("POWER", "GROUND") or not info["shapes"]:
+            continue
+        total += 1
+        x0, y0, x1, y1 = info["shapes"][0]
+        distances = {"west": x0, "east": macro.width - x1, "south": y0,
+                     "north": macro.height - y1}
+        side = min(distances, key=distances.get)
+        if distances[side] <= 0.5:
+            counts[side] = counts.get(side, 0) + 1
+    if not counts:
+        return None, 0, total
+    side = max(counts, key=counts.get)
+    return side, counts[side], total
+
+
+def room_beyond(box, side, others, outer=None):
+    """Free distance from one side of a box to the nearest of the other boxes that overlap the
+    side's span, or to the outer boundary if one is given, with the name of what stands there
+    (None for the boundary); None if nothing does."""
+    x0, y0, x1, y1 = box
+    if side == "west":
+        found = [(x0 - b[2], name) for name, b in others
+                 if b[2] <= x0 + 1e-6 and b[1] < y1 and y0 < b[3]]
+        limit = None if outer is None else x0 - outer[0]
+    elif side == "east":
+        found = [(b[0] - x1, name) for name, b in others
+                 if b[0] >= x1 - 1e-6 and b[1] < y1 and y0 < b[3]]
+        limit = None if outer is None else outer[2] - x1
+    elif side == "south":
+        found = [(y0 - b[3], name) for name, b in others
+                 if b[3] <= y0 + 1e-6 and b[0] < x1 and x0 < b[2]]
+        limit = None if outer is None else y0 - outer[1]
+    else:
+        found = [(b[1] - y1, name) for name, b in others
+                 if b[1] >= y1 - 1e-6 and b[0] < x1 and x0 < b[2]]
+        limit = None if outer is None else outer[3] - y1
+    if limit is not None:
+        found.append((limit, None))
+    return min(found, key=lambda item: item[0]) if found else None
+
+
 # Rules
 
 class Result:
@@ -441,6 +535,19 @@ def check_utilization(design, macros, settings, result):
             faults.append(f"{file}:{number}: floorplan utilization {value:g}% against {UTILIZATION:g}%")
     result.judge("utilization", faults, f"{utilization:.2f}% of a {core_area:.0f} um2 core, "
                  f"{without:.2f}% without the {spare_area:.2f} um2 of spare cells")
+
+
+def check_die_sides(design, outline, result):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    faults = []
+    for side, length in (("width", width), ("height", height)):
+        if length > outline.die_side_max + 1e-6:
+            faults.append(f"die {side} {length:.3f} um is over {outline.die_side_max:g} um")
+    if outline.die_area_max is not None and width * height > outline.die_area_max:
+        faults.append(f"die area {width * height:,.0f} um2 is over {outline.die_area_max:,.0f} um2")
+    result.judge("die_sides", faults, f"die {width:.3f} x {height:.3f} um, "
+                 f"{width * height:,.0f} um2")
 
 
 def check_halos(design, macros, result):
@@ -601,6 +708,40 @@ def check_orientation(design, macros, result):
             if component.master != PARTITION:
                 faults.append(f"{component.name} ({component.master}) is a macro at the top")
     result.judge("orientation", faults, f"{len(blocks)} macros")
+
+
+def check_pin_faces(design, macros, result):
+    faults = []
+    blocks = block_components(design, macros)
+    boxes = [(c.name, placed_box(c, macros)) for c in blocks]
+    narrowest = None
+    for component in sorted(blocks, key=lambda c: c.name):
+        macro = macros[component.master]
+        side, count, total = pin_edge(macro)
+        if side is None:
+            faults.append(f"{component.name} ({component.master}) has no signal pin on an edge "
+                          "in its LEF")
+            continue
+        if component.orient not in TURNS:
+            faults.append(f"{component.name} has an unknown orientation {component.orient}")
+            continue
+        face = placed_side(side, component.orient)
+        box = placed_box(component, macros)
+        others = [(name, b) for name, b in boxes if name != component.name]
+        room, facing = room_beyond(box, face, others, design.die)
+        what = facing or f"the die's {face} edge"
+        if room < MACRO_GAP_MIN - 1e-6:
+            faults.append(f"{component.name} ({component.master}, "
+                          f"{ORIENTATIONS[component.orient]}) turns its pin edge ({count} of "
+                          f"{total} signal pins) {face}, {room:.2f} um from {what}, under "
+                          f"{MACRO_GAP_MIN:g} um")
+        elif narrowest is None or room < narrowest[0]:
+            narrowest = (room, component.name, what)
+    summary = f"{len(blocks)} macros"
+    if narrowest:
+        summary += (f", narrowest room before a pin edge {narrowest[0]:.2f} um ({narrowest[1]} "
+                    f"to {narrowest[2]})")
+    result.judge("pin_faces", faults, summary)
 
 
 def trace_chains(design, macros, result, orders=None):
@@ -795,24 +936,29 @@ def check_channels(design, macros, result):
                                       "rows, which hold only end caps and register port buffers")
         summary = f"widths {', '.join(f'{w:.2f}' for w in widths)} um"
     else:
-        core = (min(r[0] for r in design.rows), max(r[2] for r in design.rows)) if design.rows \
-            else (design.die[0], design.die[2])
+        core = core_box(design)
         boxes = [(c.name, placed_box(c, macros)) for c in block_components(design, macros)]
         for name, box in boxes:
-            for side in ("west", "east"):
-                if side == "west":
-                    neighbours = [b[2] for _, b in boxes if b[2] <= box[0] + 1e-6 and
-                                  b[1] < box[3] and box[1] < b[3] and b is not box]
-                    gap = box[0] - max(neighbours + [core[0]])
-                else:
-                    neighbours = [b[0] for _, b in boxes if b[0] >= box[2] - 1e-6 and
-                                  b[1] < box[3] and box[1] < b[3] and b is not box]
-                    gap = min(neighbours + [core[1]]) - box[2]
+            others = [(other, b) for other, b in boxes if other != name]
+            for side in ("west", "east", "south", "north"):
+                # Below the lowest macro of a column lies the lane row, whose cells reach its
+                # halo, so only a macro counts there.
+                room = room_beyond(box, side, others, None if side == "south" else core)
+                if room is None:
+                    continue
+                gap = room[0]
                 if 0.1 < gap < MACRO_GAP_MIN:
                     faults.append(f"{name} leaves {gap:.2f} um on its {side} side, neither "
                                   f"zero nor {MACRO_GAP_MIN:g} um")
         summary = f"gaps beside {len(boxes)} macros"
     result.judge("channels", faults, summary)
+
+
+def core_box(design):
+    if not design.rows:
+        return design.die
+    return (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
+            max(r[2] for r in design.rows), max(r[3] for r in design.rows))
 
 
 def check_port_rows(design, macros, result):
@@ -911,14 +1057,17 @@ def centre(component, macros):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def check_spare_cells(design, macros, result):
+def check_spare_cells(design, macros, outline, result):
     clusters, strays = spare_clusters(design)
     host = clusters.pop(HOST_CLUSTER, [])
     faults = [f"{name} belongs to no cluster" for name in sorted(strays)]
     faults += [f"net {name} shares its name with a spare cell" for name in sorted(design.nets)
                if name.startswith(SPARE_PREFIX) and name in design.components]
-    wanted = SPARE_CLUSTERS[design.name]
-    if len(clusters) != wanted:
+    wanted = outline.spare_clusters.get(design.name)
+    if wanted is None:
+        faults.append(f"no planned count of spare clusters for {design.name} in this outline "
+                      "(SQUARE_SPARE_CLUSTERS)")
+    elif len(clusters) != wanted:
         faults.append(f"{len(clusters)} spare clusters, not {wanted}")
     for cluster, members in sorted(clusters.items()):
         found = {}
@@ -1169,6 +1318,24 @@ def check_host_spares(design, macros, result):
     result.judge("host_spares", faults, summary)
 
 
+# Outline of the DEF
+
+def check_outline(design, macros, name, outline):
+    """Refuse a DEF whose partitions lie outside the outline's size band."""
+    if design.name == PARTITION:
+        sizes = {PARTITION: (design.die[2] - design.die[0], design.die[3] - design.die[1])}
+    else:
+        sizes = {c.name: (macros[c.master].width, macros[c.master].height)
+                 for c in design.components.values() if c.master == PARTITION}
+    low_width, high_width = outline.partition_width
+    low_height, high_height = outline.partition_height
+    for what, (width, height) in sorted(sizes.items()):
+        if not (low_width <= width <= high_width and low_height <= height <= high_height):
+            raise CannotRun(f"{what} is {width:.3f} x {height:.3f} um, outside the {name} "
+                            f"outline's partition band ({low_width:g} to {high_width:g} by "
+                            f"{low_height:g} to {high_height:g} um)")
+
+
 # Flow settings
 
 def read_settings(level, flow_dirs):
@@ -1193,7 +1360,7 @@ def read_settings(level, flow_dirs):
     return settings
 
 
-def default_lefs(level):
+def default_lefs(level, outline):
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(
         os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -1202,17 +1369,16 @@ def default_lefs(level):
     lefs += [os.path.join(platform, "lef", f"{name}.lef")
              for name in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64")]
     if level == TOP:
-        for candidate in (os.path.join(ROOT, "build", "lag_slice", "lag_slice.lef"),
-                          os.path.join(ROOT, "build", "top", "lag_slice_standin.lef")):
+        for candidate in (os.path.join(ROOT, path) for path in outline.partition_lefs):
             if os.path.exists(candidate):
                 lefs.append(candidate)
                 break
     return lefs
 
 
-RULES = ("utilization", "halos", "pin_sides", "orientation", "scan_chains", "routing_layers",
-         "channels", "port_rows", "spare_cells", "spare_reach", "spare_pins", "spare_placement",
-         "host_spares")
+RULES = ("utilization", "die_sides", "halos", "pin_sides", "orientation", "pin_faces",
+         "scan_chains", "routing_layers", "channels", "port_rows", "spare_cells", "spare_reach",
+         "spare_pins", "spare_placement", "host_spares")
 
 
 def main():
@@ -1225,6 +1391,8 @@ def main():
     parser.add_argument("--flow", action="append", default=[],
                         help="folder of the level's flow scripts (default flow/common and "
                              "flow/LEVEL)")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
+                        help="outline the DEF belongs to (default base)")
     parser.add_argument("--only", default="", help="comma-separated rules to run")
     args = parser.parse_args()
 
@@ -1234,7 +1402,8 @@ def main():
         if design.name not in (PARTITION, TOP):
             raise CannotRun(f"design {design.name!r} is neither {PARTITION} nor {TOP}")
         macros, layers, sites = {}, [], {}
-        lefs = ([] if args.no_kit_lef else default_lefs(design.name)) + args.lef
+        outline = OUTLINES[args.outline]
+        lefs = ([] if args.no_kit_lef else default_lefs(design.name, outline)) + args.lef
         for lef in lefs:
             read_lef(lef, macros, layers, sites)
         rows = []
@@ -1249,6 +1418,7 @@ def main():
         missing = sorted({c.master for c in design.components.values()} - set(macros))
         if missing:
             raise CannotRun(f"no LEF for {', '.join(missing[:5])}")
+        check_outline(design, macros, args.outline, outline)
         flow_dirs = args.flow or [os.path.join(ROOT, "flow", "common"),
                                   os.path.join(ROOT, "flow", design.name)]
         settings = read_settings(design.name, flow_dirs)
@@ -1257,7 +1427,8 @@ def main():
         if unknown:
             raise CannotRun(f"unknown rules {', '.join(sorted(unknown))}")
 
-        print(f"check_floorplan: {design.name} from {args.def_file}")
+        shape = "" if args.outline == "base" else f" ({args.outline} outline)"
+        print(f"check_floorplan: {design.name} from {args.def_file}{shape}")
         for rule in rules:
             if rule == "utilization":
                 if design.name == PARTITION:
@@ -1265,12 +1436,25 @@ def main():
                 else:
                     print(f"SKIP utilization: judged at the partition; cells over their rows, "
                           f"{top_utilization(design, macros)}")
+            elif rule == "die_sides":
+                width = design.die[2] - design.die[0]
+                height = design.die[3] - design.die[1]
+                if design.name == PARTITION:
+                    print(f"SKIP die_sides: a limit of the top's die; the partition is "
+                          f"{width:.3f} x {height:.3f} um")
+                elif outline.die_side_max is None:
+                    print(f"SKIP die_sides: the {args.outline} outline sets no side limit; its "
+                          f"die is {width:.3f} x {height:.3f} um")
+                else:
+                    check_die_sides(design, outline, result)
             elif rule == "halos":
                 check_halos(design, macros, result)
             elif rule == "pin_sides":
                 check_pin_sides(design, macros, result)
             elif rule == "orientation":
                 check_orientation(design, macros, result)
+            elif rule == "pin_faces":
+                check_pin_faces(design, macros, result)
             elif rule == "scan_chains":
                 trace_chains(design, macros, result)
             elif rule == "routing_layers":
@@ -1283,7 +1467,7 @@ def main():
                 else:
                     print("SKIP port_rows: the partition's rows fill its core")
             elif rule == "spare_cells":
-                check_spare_cells(design, macros, result)
+                check_spare_cells(design, macros, outline, result)
             elif rule == "spare_reach":
                 check_spare_reach(design, macros, result)
             elif rule == "spare_pins":
