@@ -64,9 +64,9 @@ PORT_REACH = 5.0
 END_CAP = "TAPCELL_ASAP7_75t_R"
 
 # Outlines
-# The square derivative's spare grid is not planned yet. Until it is, its clusters stay None and
-# spare_cells fails on that alone; set the counts here when the grid is fixed.
-SQUARE_SPARE_CLUSTERS = {PARTITION: None, TOP: None}
+# The square derivative's spare grid, as planned in the floorplan documents: two columns of four
+# in the tall partition, seven along the square top's spine (the host cluster apart).
+SQUARE_SPARE_CLUSTERS = {PARTITION: 8, TOP: 7}
 
 
 @dataclass(frozen=True)
