@@ -22,7 +22,7 @@ if {$spef eq ""} {
   set source [file tail $spef]
 }
 set margin [flat_hold_margin 5]
-flat_input_hold $flat_input_allowance
+flat_input_hold [input_hold_allowance]
 
 set buffers [hold_buffers]
 if {![llength $buffers]} {

@@ -65,7 +65,7 @@ proc repair_hold {margin drc_report} {
 }
 
 set margin [flat_hold_margin 5]
-flat_input_hold $flat_input_allowance
+flat_input_hold [input_hold_allowance]
 remove_spine_fillers
 set markers [repair_hold $margin [file join $out eco_drc.rpt]]
 puts "eco: $markers router markers left"

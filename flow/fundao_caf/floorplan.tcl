@@ -45,7 +45,7 @@ if {abs($slice_width - $outline(frozen_width)) > 1e-6 || abs($slice_height - $ou
     $slice_width $slice_height $outline(frozen_width) $outline(height)]
 }
 set die_width [expr {2 * $end_margin + 4 * $slice_width + 3 * $channel}]
-set spine_bottom [snap $slice_height $row_height]
+set spine_bottom [snap [expr {$slice_height + $outline(lower_row_lift)}] $row_height]
 set spine_top [expr {$spine_bottom + $spine}]
 set die_height [expr {$spine_top + $slice_height}]
 set spine_utilization [expr {$cell_area / ($die_width * ($spine - 2 * $halo))}]
@@ -80,6 +80,20 @@ foreach index [lsort -integer [dict keys $slices]] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# Pin access at the spine edges
+# The router reaches a partition's M5 pins (0.084 um deep) through an M6 track that must cross
+# the pin at least 15 nm from either end. Which track does depends on the edge's height, so an
+# outline whose edges miss is moved by its settings (lower_row_lift, spine_extra_rows).
+set pin_depth 0.084
+foreach {edge side} [list $spine_bottom below $spine_top above] {
+  set phase [expr {fmod($edge - 0.016, 0.064)}]
+  set inset [expr {$side eq "below" ? $phase : fmod(0.064 - $phase, 0.064)}]
+  puts [format "floorplan: M6 track %.3f um inside the pins %s the spine edge at %.3f um" $inset $side $edge]
+  if {$inset < 0.015 || $inset > $pin_depth - 0.015} {
+    error [format "floorplan: no M6 track reaches the partition pins %s the spine edge at %.3f um" $side $edge]
+  }
 }
 
 # Ports

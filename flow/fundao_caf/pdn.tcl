@@ -120,6 +120,28 @@ foreach net_name {VDD VSS} side {1 -1} {
   }
 }
 
+# No M8 strap may cross a partition's edge, where its stacks would crowd the partition's pins.
+set m8_layer [[ord::get_db_tech] findLayer M8]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8_layer} {
+        continue
+      }
+      foreach inst [instances_of lag_slice] {
+        set edges [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+        foreach edge $edges {
+          if {[$box yMin] < $edge && $edge < [$box yMax]} {
+            error [format "pdn: an M8 strap of %s at %.3f to %.3f um crosses the edge of %s at %.3f um" \
+              $net_name [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+              [$inst getName] [expr {$edge / double($dbu)}]]
+          }
+        }
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

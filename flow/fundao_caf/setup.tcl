@@ -255,15 +255,102 @@ proc flat_hold_margin {margin} {
 }
 
 # Hold allowance on the core clock's input ports
-# The estimate of the flat mean above can miss. On run 37's layout it allowed 4.1 ps where the
-# flat session's reference lay 10.3 ps earlier at FF, and scan_in[18] missed hold flat by 1.1 ps.
-# Only the input ports see that offset, so their minimum input delay is lowered by the allowance
-# while hold is repaired and judged, and set back to the constraints' 0 afterwards.
-set flat_input_allowance 7.0
+# A flat session counts the input budgets from its own reference register, the one of both levels
+# nearest the mean arrival at both corners. Where that register sees the clock earlier at FF than
+# the top's own reference does, the core inputs have that much less hold flat than in the top's
+# session, so their minimum input delay is lowered by the allowance while hold is repaired and
+# judged, and set back to the constraints' 0 afterwards. The outline's settings give the allowance
+# as a figure, or as "derived" for the offset that flat_reference_offset finds on the layout.
 proc flat_input_hold {allowance} {
   set ports [get_ports {smp_valid smp_first smp_seg* smp_i* smp_q* res_ready scan_en scan_in*}]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$allowance}] $ports
   puts [format "input hold allowance %.1f ps on %d core inputs" $allowance [llength $ports]]
+}
+
+proc input_hold_allowance {} {
+  global outline
+  lassign [flat_reference_offset] top flat
+  set derived [expr {max(0.0, $top - $flat)}]
+  puts [format "flat reference at FF: top's own %.1f ps, flat %.1f ps, derived allowance %.1f ps" $top $flat $derived]
+  if {$outline(input_hold_allowance) eq "derived"} {
+    return $derived
+  }
+  puts [format "input hold allowance set by the outline to %.1f ps" $outline(input_hold_allowance)]
+  return $outline(input_hold_allowance)
+}
+
+# The register nearest the mean at both corners, as {offset name}, from {name {slow fast}} pairs
+proc reference_register {arrivals} {
+  set count [expr {[llength $arrivals] / 2}]
+  set sum_slow 0.0
+  set sum_fast 0.0
+  foreach {name times} $arrivals {
+    set sum_slow [expr {$sum_slow + [lindex $times 0]}]
+    set sum_fast [expr {$sum_fast + [lindex $times 1]}]
+  }
+  set mean_slow [expr {$sum_slow / $count}]
+  set mean_fast [expr {$sum_fast / $count}]
+  set ranked {}
+  foreach {name times} $arrivals {
+    lassign $times slow fast
+    lappend ranked [list [expr {max(abs($slow - $mean_slow), abs($fast - $mean_fast))}] $name $fast]
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+}
+
+# FF arrival of the top's own reference register and of the flat session's, in ps. A partition's
+# register arrives at its tap's arrival (midway between early and late) plus its own arrival in
+# the partition's table (flow/lag_slice/final.tcl).
+proc flat_reference_offset {} {
+  global partition_lib
+  set sinks [::clock_arrival::sinks core_clk]
+  set top {}
+  dict for {pin slow} [dict get $sinks slow] {
+    lappend top [get_full_name $pin] [list $slow [dict get $sinks fast $pin]]
+  }
+
+  set path [file join [file dirname $partition_lib] register_arrivals.tsv]
+  set channel [open $path]
+  gets $channel
+  set inside {}
+  while {[gets $channel line] >= 0} {
+    if {[llength [split $line \t]] != 3} {
+      error "flat reference: unreadable line in $path: $line"
+    }
+    lassign [split $line \t] name slow fast
+    lappend inside $name [list $slow $fast]
+  }
+  close $channel
+  if {![llength $inside]} {
+    error "flat reference: no registers in $path"
+  }
+
+  # The partitions' own clock pins, where the top's session counts them, give way to their
+  # registers.
+  set partitions [lmap inst [instances_of lag_slice] {$inst getName}]
+  set flat {}
+  foreach {name times} $top {
+    if {[lindex [split $name /] 0] ni $partitions} {
+      lappend flat $name $times
+    }
+  }
+  foreach inst [instances_of lag_slice] {
+    set pin [get_pins [$inst getName]/core_clk]
+    set tap {}
+    foreach corner {slow fast} {
+      lassign [htree::arrival $pin $corner] early late
+      lappend tap [expr {($early + $late) / 2.0}]
+    }
+    foreach {name times} $inside {
+      lappend flat [$inst getName]/$name [list [expr {[lindex $tap 0] + [lindex $times 0]}] \
+        [expr {[lindex $tap 1] + [lindex $times 1]}]]
+    }
+  }
+  set own [reference_register $top]
+  set whole [reference_register $flat]
+  puts [format "flat reference: top's own %s (the constraints': %s), flat %s" [lindex $own 1] \
+    [get_full_name [lindex [at_mean_arrival core_clk] 3]] [lindex $whole 1]]
+  return [list [lindex $own 2] [lindex $whole 2]]
 }
 
 # Fill, with the port rows opened for it

@@ -19,3 +19,13 @@ report_stage $out final
 report_clock_stage [file join $out final.rpt] core_clk {slow fast}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out final_electrical.rpt]
 report_checks -path_delay min -scene fast -group_path_count 10 -format end > [file join $out final_hold.rpt]
+
+# Each register's clock arrival at both corners, midway between early and late, for the top's
+# flat hold reference
+set sinks [::clock_arrival::sinks core_clk]
+set table [open [file join $out register_arrivals.tsv] w]
+puts $table "pin\tslow_ps\tfast_ps"
+dict for {pin time} [dict get $sinks slow] {
+    puts $table [format "%s\t%.3f\t%.3f" [get_full_name $pin] $time [dict get $sinks fast $pin]]
+}
+close $table

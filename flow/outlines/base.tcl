@@ -53,6 +53,11 @@ set outline(spare_reach) 40.0
 
 # Top
 set outline(spine) 20.25
+set outline(lower_row_lift) 0.0
 set outline(top_spare_pitch) 40.0
 set outline(top_spare_reach) 40.0
 set outline(m8_period) 8.8
+
+# Hold allowance on the core inputs for the flat reference (the flat timing document): the
+# figure of run record 37, one measurement on the 2.0 layout
+set outline(input_hold_allowance) 7.0

@@ -46,10 +46,20 @@ set outline(spare_reach) 40.0
 # Top
 # The spine is sized from the top's placed cell area at 45% on the full die width, with the halos
 # of both partition rows, in whole rows, and never under the buses' floor of 20 um (the top
-# floorplan document, "Square derivative"). The cell area is that of the derivative's placement.
-set outline(spine_cell_area) 2885.2
+# floorplan document, "Square derivative"). The cell area is that of the derivative's first placement
+# (run record 39), which a spine of 24.03 um gave.
+set outline(spine_cell_area) 2860.3
 set outline(die_width) [expr {2 * 5.0 + 4 * $outline(width) + 3 * 9.9}]
 set outline(spine) [expr {max(20.0, [snap [expr {$outline(spine_cell_area) / (0.45 * $outline(die_width)) + 2 * 1.08}] $row_height])}]
+
+# The partitions' pins need an M6 track inside them at both spine edges (floorplan.tcl). At the
+# sizes above the lower row's edge lies on a track, so the lower row stands two rows above the die
+# edge and the spine takes two more rows for the upper edge.
+set outline(lower_row_lift) 0.54
+set outline(spine) [expr {$outline(spine) + 2 * $row_height}]
 set outline(top_spare_pitch) 40.0
 set outline(top_spare_reach) 40.0
 set outline(m8_period) 8.8
+
+# Hold allowance on the core inputs, derived from the layout by the flow (flat_reference_offset)
+set outline(input_hold_allowance) derived
