@@ -83,15 +83,15 @@ foreach index [lsort -integer [dict keys $slices]] {
 }
 
 # Pin access at the spine edges
-# The router reaches a partition's M5 pins (0.084 um deep) through an M6 track that must cross
-# the pin at least 15 nm from either end. Which track does depends on the edge's height, so an
-# outline whose edges miss is moved by its settings (lower_row_lift, spine_extra_rows).
-set pin_depth 0.084
+# The router reaches a partition's M5 pins (0.084 um deep) from an M6 track that must cross them
+# 15 to 30 nm from the partition's edge. Further in, the M5 wire out to the spine runs through
+# the abstract's 23 nm obstruction band beyond the edge and shorts to it. Which track crosses
+# where depends on the edge's height, so an outline whose edges miss is moved by its settings.
 foreach {edge side} [list $spine_bottom below $spine_top above] {
   set phase [expr {fmod($edge - 0.016, 0.064)}]
   set inset [expr {$side eq "below" ? $phase : fmod(0.064 - $phase, 0.064)}]
   puts [format "floorplan: M6 track %.3f um inside the pins %s the spine edge at %.3f um" $inset $side $edge]
-  if {$inset < 0.015 || $inset > $pin_depth - 0.015} {
+  if {$inset < 0.015 || $inset > 0.030} {
     error [format "floorplan: no M6 track reaches the partition pins %s the spine edge at %.3f um" $side $edge]
   }
 }
