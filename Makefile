@@ -266,6 +266,31 @@ gds-digest: $(LEVELS:%=final-%)
 	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(BUILD)/$(level)/$(level).gds \
 	  -o doc/generated/release_$(RELEASE)_gds_digest_$(level).txt &&) true
 
+# The base's GDS of both levels against release 2.0's digests, which are the start of any later
+# metal-only change of 2.0: a difference on any layer fails. The release is fixed here and not
+# taken from RELEASE, so that a later release never moves the gate. The GDS files are read as
+# they stand, with no layout rule behind them. GATE_FROM and GATE_DIGESTS point the same
+# comparison at other files, for the test on a changed start.
+override GATE_RELEASE := 2.0
+GATE_FROM := $(BUILD)
+GATE_DIGESTS := doc/generated
+
+.PHONY: gds-gate
+
+gds-gate:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  gds=$(GATE_FROM)/$$level/$$level.gds; \
+	  digest=$(GATE_DIGESTS)/release_$(GATE_RELEASE)_gds_digest_$$level.txt; \
+	  for file in $$gds $$digest; do \
+	    [ -f $$file ] || { echo "gds gate: $$file is missing"; status=1; continue 2; }; \
+	  done; \
+	  $(PYTHON_EXE) scripts/release/gds_digest.py $$gds --compare $$digest || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "gds gate: PASS, the base equals release $(GATE_RELEASE) on every layer"; \
+	else echo "gds gate: FAIL, the base does not match release $(GATE_RELEASE)"; fi; \
+	exit $$status
+
 # Hand-off views of both levels, taken from the final databases and views as they stand into
 # build/handoff. The inputs are named through "build/./", which make takes for other files than
 # the targets of the layout rules, so that it never starts a layout stage for them. A missing

@@ -215,6 +215,10 @@ step htree-bad must_fail tests/cases/htree_bad/expected_failures.txt \
 step gds-digest-bad must_fail tests/cases/gds_digest_bad/expected_failures.txt \
     tests/cases/gds_digest_bad/run.sh build/ci/gds_digest_bad
 
+# make signoff's gate of the base against release 2.0's digests, seen to fail on a changed start
+step gds-gate-bad must_fail tests/cases/gds_gate_bad/expected_failures.txt \
+    tests/cases/gds_gate_bad/run.sh build/ci/gds_gate_bad
+
 echo
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
