@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Sign-off of every level from the checkout: both levels to GDS (built once, at the 1.152 GHz
-# grade), the sign-off command at the partition and the top at both speed grades, and the
-# project's own checks on each layout at both grades where the clock enters them. Ends with each
-# verdict and its time. SIGNOFF_ARGS goes on to every sign-off run (--record, --release).
-
+# grade), the base's GDS against release 2.0's digests, the sign-off command at the partition and
+# the top at both speed grades, and the project's own checks on each layout at both grades where
+# the clock enters them. Ends with each verdict and its time. SIGNOFF_ARGS goes on to every
+# sign-off run (--record, --release).
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -45,6 +45,18 @@ run() {
 
 # layouts and views
 run layouts make final-lag_slice views-lag_slice final-fundao_caf
+
+# The base's GDS against release 2.0's per-layer digests, the start of any later metal-only change
+# of 2.0. A row for this step in signoff/pending is ignored: a base that moved on any layer fails
+# the run.
+step_start=$SECONDS
+if make gds-gate > build/signoff/gds-gate-base.log 2>&1; then
+    record gds-gate-base "PASS"
+else
+    record gds-gate-base "FAIL, never excused (build/signoff/gds-gate-base.log)"
+    failed=1
+fi
+
 run handoff make handoff
 
 # The sign-off command, one whole run a configuration: both grades of a level side by side with
