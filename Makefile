@@ -250,6 +250,7 @@ lockup-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/lockup_window.tcl constra
 
 # every level from the checkout to GDS, sign-off at each level, and the project's own checks
 signoff:
+	$(if $(filter base,$(OUTLINE)),,$(error make signoff builds both outlines itself, so it takes no OUTLINE))
 	scripts/signoff.sh
 
 # the checks that run at every landing

@@ -90,7 +90,7 @@ verdicts() {
 # one layout without the core clock's period, so they run once for both grades, beside the top's
 # sign-off runs, which do not write to build/LEVEL. The arguments are the outline, the suffix of
 # the step names and the partition's and top's build folders; the floorplan check takes the
-# options after them.
+# options after them. Make takes the outline as OUTLINE, the scripts as CAF_OUTLINE.
 layout_checks() {
     local outline=$1 suffix=$2 partition=$3 top=$4
     shift 4
@@ -98,11 +98,11 @@ layout_checks() {
     run "floorplan-fundao_caf$suffix" python3 scripts/check_floorplan.py "$@" "build/$top/place.def"
     run "htree$suffix" make OUTLINE="$outline" htree-fundao_caf
     run "lockup$suffix" make OUTLINE="$outline" lockup-fundao_caf
-    run "slvt$suffix" env OUTLINE="$outline" python3 scripts/targets/slvt_share.py
-    run "hold-buffers$suffix" env OUTLINE="$outline" python3 scripts/targets/hold_share.py
+    run "slvt$suffix" env CAF_OUTLINE="$outline" python3 scripts/targets/slvt_share.py
+    run "hold-buffers$suffix" env CAF_OUTLINE="$outline" python3 scripts/targets/hold_share.py
     run "hold-fundao_caf$suffix" make OUTLINE="$outline" hold-fundao_caf
-    run "scan-lag_slice$suffix" env OUTLINE="$outline" tools/scan_shift.sh lag_slice
-    run "scan-fundao_caf$suffix" env OUTLINE="$outline" tools/scan_shift.sh fundao_caf
+    run "scan-lag_slice$suffix" env CAF_OUTLINE="$outline" tools/scan_shift.sh lag_slice
+    run "scan-fundao_caf$suffix" env CAF_OUTLINE="$outline" tools/scan_shift.sh fundao_caf
 }
 
 # base
@@ -140,15 +140,15 @@ for grade in 1024 1152; do
             suffix="" partition=lag_slice top=fundao_caf handoff=build/handoff targets=build/targets
         else
             suffix=-square partition=lag_slice_tall top=fundao_caf_square handoff=build/handoff_square
-            targets=build/targets/square
+            targets=build/targets_square
         fi
-        run flat-timing-$grade$suffix env OUTLINE=$outline tools/flat_timing.sh --grade $grade \
+        run flat-timing-$grade$suffix env CAF_OUTLINE=$outline tools/flat_timing.sh --grade $grade \
             --out $targets/flat_$grade
-        run flat-timing-signoff-rc-$grade$suffix env OUTLINE=$outline tools/flat_timing.sh --grade $grade \
+        run flat-timing-signoff-rc-$grade$suffix env CAF_OUTLINE=$outline tools/flat_timing.sh --grade $grade \
             --out $targets/flat_signoff_rc_$grade \
             --top-spef "build/signoff/$top$grade_suffix/parasitics/CORNER.spef" \
             --partition-spef "build/signoff/$partition$grade_suffix/parasitics/CORNER.spef"
-        run model-check-$grade$suffix env OUTLINE=$outline CAF_GRADE=$grade tools/model_check.sh \
+        run model-check-$grade$suffix env CAF_OUTLINE=$outline CAF_GRADE=$grade tools/model_check.sh \
             --handoff $handoff --out $targets/model_check_$grade
     done
     run xcheck-$grade tools/xcheck.sh --period-ns "$period" --out build/dft/xcheck_$grade
