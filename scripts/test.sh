@@ -2,7 +2,7 @@
 # The project's test: every check that runs at each landing, one line each, and a count.
 
 set -u
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/.." || exit 1
 mkdir -p build/ci
 passed=0
 failed=0
@@ -88,6 +88,14 @@ step early-lag_slice signoff run signoff/lag_slice.toml --early build/lag_slice/
 step early-lag_slice_1152 signoff run signoff/lag_slice_1152.toml --early build/lag_slice/place.def \
     --out build/ci/early-lag_slice_1152
 
+# the square derivative's tall partition through global placement, on the same synthesis, and its
+# early checks
+step place-lag_slice_tall make OUTLINE=square place-lag_slice
+step early-lag_slice_tall signoff run signoff/lag_slice_tall.toml --early build/lag_slice_tall/place.def \
+    --out build/ci/early-lag_slice_tall
+step early-lag_slice_tall_1152 signoff run signoff/lag_slice_tall_1152.toml --early build/lag_slice_tall/place.def \
+    --out build/ci/early-lag_slice_tall_1152
+
 # the top's constraints on its synthesized netlist
 step synth-fundao_caf make synth-fundao_caf
 step early-fundao_caf signoff run signoff/fundao_caf.toml --early build/synth/fundao_caf/fundao_caf.v \
@@ -95,12 +103,18 @@ step early-fundao_caf signoff run signoff/fundao_caf.toml --early build/synth/fu
 step early-fundao_caf_1152 signoff run signoff/fundao_caf_1152.toml --early build/synth/fundao_caf/fundao_caf.v \
     --out build/ci/early-fundao_caf_1152
 
-# the top through global placement, on the partition's views
+# the top through global placement, on the partition's views, and the square top on the tall
+# partition's
 step place-fundao_caf make place-fundao_caf
+step place-fundao_caf_square make OUTLINE=square place-fundao_caf
 
-# floorplan, scan and spare cell rules on both placed levels, and the check seen to fail
+# floorplan, scan and spare cell rules on both placed levels of each outline, and the check seen to
+# fail
 step floorplan-lag_slice python3 scripts/check_floorplan.py build/lag_slice/place.def
 step floorplan-fundao_caf python3 scripts/check_floorplan.py build/fundao_caf/place.def
+step floorplan-lag_slice_tall python3 scripts/check_floorplan.py --outline square build/lag_slice_tall/place.def
+step floorplan-fundao_caf_square python3 scripts/check_floorplan.py --outline square \
+    build/fundao_caf_square/place.def
 step floorplan-bad must_fail tests/cases/floorplan_bad/expected_failures.txt \
     python3 scripts/check_floorplan.py tests/cases/floorplan_bad/top.def \
     --lef tests/cases/floorplan_bad/lag_slice.lef --only halos,pin_sides,orientation,channels
