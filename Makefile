@@ -257,15 +257,20 @@ signoff:
 test:
 	scripts/test.sh
 
-# Per-layer digests of each level's GDS, committed at the release's tag
+# Per-layer digests of each level's GDS of the outline, committed at the release's tag. A
+# release's digests are written once: the target stops where one exists, so that a later build
+# never replaces the committed start of a metal-only change.
 RELEASE := 2.0
 PYTHON_EXE ?= python3
+digest_file = doc/generated/release_$(RELEASE)_gds_digest_$(NAME_$(1)).txt
 
 .PHONY: gds-digest
 
 gds-digest: $(LEVELS:%=final-%)
-	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(BUILD)/$(level)/$(level).gds \
-	  -o doc/generated/release_$(RELEASE)_gds_digest_$(level).txt &&) true
+	$(foreach level,$(LEVELS),! test -e $(call digest_file,$(level)) \
+	  || { echo "gds digest: $(call digest_file,$(level)) exists; remove it by hand to write it again"; exit 1; };)
+	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(DIR_$(level))/$(level).gds \
+	  -o $(call digest_file,$(level)) &&) true
 
 # The base's GDS of both levels against release 2.0's digests, which are the start of any later
 # metal-only change of 2.0: a difference on any layer fails. The release is fixed here and not
