@@ -229,7 +229,7 @@ The project needs the installed EDA tools named in `tools/README.rst`, the ASAP7
 `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs the Python test
 packages and runs the test command.
 
-    make test          # the landing checks (about 17 minutes): model and unit benches, bench,
+    make test          # the landing checks (about 20 minutes): model and unit benches, bench,
                        # coverage and mutants at both levels, the bench at 0.868 ns, release
                        # 1.5's RTL failing under the bench, the fold proof of the top RTL
                        # against release 1.5's, the hand mutants of the ABORT rule, the
@@ -237,11 +237,21 @@ packages and runs the test command.
                        # equivalence, early sign-off of both levels at both grades, floorplan,
                        # scan (with both resets), reset and clock gate checks (at both
                        # periods), and each own check on its bad input
-    make signoff       # both levels from the checkout to GDS (built at 1.152 GHz), the hand-off
-                       # views, the sign-off command on all four configurations, and the
+    make signoff       # both levels of both outlines from the checkout to GDS (built at
+                       # 1.152 GHz), the base's GDS against release 2.0's digests, the hand-off
+                       # views, the sign-off command on all eight configurations, and the
                        # project's own scripts, at both grades where the clock enters them
     make handoff       # the views for chip integration, in build/handoff (doc/integration.rst)
     make gds-digest    # the per-layer GDS digests of both levels, for a later metal-only change
+    make gds-gate      # the base's GDS against release 2.0's digests, layer by layer
+
+The square derivative is built with `OUTLINE=square` into `build/lag_slice_tall` and
+`build/fundao_caf_square`. `make test` takes it through placement at both levels (the tall
+partition through its views, as for the base), with the floorplan check on each and the tall
+partition's early sign-off at both grades. Its hand-off, the sign-off command on its four
+configurations and the own checks of its final layouts run only in `make signoff`. That run fails
+when the base's GDS differs on any layer from release 2.0's committed digests, and no row in
+`signoff/pending` can excuse it.
 
 `build/` is the output folder of every step. Stages are redone when the content of their inputs
 changes. Single steps are `make synth-LEVEL`, `floorplan-`, `place-`, `clock-`, `route-`,
