@@ -250,21 +250,52 @@ lockup-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/lockup_window.tcl constra
 
 # every level from the checkout to GDS, sign-off at each level, and the project's own checks
 signoff:
+	$(if $(filter base,$(OUTLINE)),,$(error make signoff builds both outlines itself, so it takes no OUTLINE))
 	scripts/signoff.sh
 
 # the checks that run at every landing
 test:
 	scripts/test.sh
 
-# Per-layer digests of each level's GDS, committed at the release's tag
+# Per-layer digests of each level's GDS of the outline, committed at the release's tag. A
+# release's digests are written once: the target stops where one exists, so that a later build
+# never replaces the committed start of a metal-only change.
 RELEASE := 2.0
 PYTHON_EXE ?= python3
+digest_file = doc/generated/release_$(RELEASE)_gds_digest_$(NAME_$(1)).txt
 
 .PHONY: gds-digest
 
 gds-digest: $(LEVELS:%=final-%)
-	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(BUILD)/$(level)/$(level).gds \
-	  -o doc/generated/release_$(RELEASE)_gds_digest_$(level).txt &&) true
+	$(foreach level,$(LEVELS),! test -e $(call digest_file,$(level)) \
+	  || { echo "gds digest: $(call digest_file,$(level)) exists; remove it by hand to write it again"; exit 1; };)
+	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/release/gds_digest.py $(DIR_$(level))/$(level).gds \
+	  -o $(call digest_file,$(level)) &&) true
+
+# The base's GDS of both levels against release 2.0's digests, which are the start of any later
+# metal-only change of 2.0: a difference on any layer fails. The release is fixed here and not
+# taken from RELEASE, so that a later release never moves the gate. The GDS files are read as
+# they stand, with no layout rule behind them. GATE_FROM and GATE_DIGESTS point the same
+# comparison at other files, for the test on a changed start.
+override GATE_RELEASE := 2.0
+GATE_FROM := $(BUILD)
+GATE_DIGESTS := doc/generated
+
+.PHONY: gds-gate
+
+gds-gate:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  gds=$(GATE_FROM)/$$level/$$level.gds; \
+	  digest=$(GATE_DIGESTS)/release_$(GATE_RELEASE)_gds_digest_$$level.txt; \
+	  for file in $$gds $$digest; do \
+	    [ -f $$file ] || { echo "gds gate: $$file is missing"; status=1; continue 2; }; \
+	  done; \
+	  $(PYTHON_EXE) scripts/release/gds_digest.py $$gds --compare $$digest || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "gds gate: PASS, the base equals release $(GATE_RELEASE) on every layer"; \
+	else echo "gds gate: FAIL, the base does not match release $(GATE_RELEASE)"; fi; \
+	exit $$status
 
 # Hand-off views of both levels, taken from the final databases and views as they stand into
 # build/handoff. The inputs are named through "build/./", which make takes for other files than
