@@ -62,7 +62,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
+.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf shares-fundao_caf inside-lag_slice $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=place-%)
 
@@ -418,3 +418,18 @@ doc/images/clock_tree.png: $(HANDOFF_FROM)/fundao_caf/final.def $(HANDOFF_FROM)/
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PARTITION_LEF=$(word 2,$^) \
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/clock_tree.tcl > $(HANDOFF)/work/clock_tree_picture.log 2>&1 \
 	  || { tail -3 $(HANDOFF)/work/clock_tree_picture.log; exit 1; }
+
+# The top's share of each partition port group on the final top at the flow's grade, for the
+# partition's budgets (the floorplan document, Port budgets)
+shares-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/budgets/port_shares.tcl
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(DIR_fundao_caf) \
+	  $(call layout_stage,scripts/budgets/port_shares.tcl,$(DIR_fundao_caf)/port_shares.log) \
+	  || { tail -3 $(DIR_fundao_caf)/port_shares.log; exit 1; }
+	cat $(DIR_fundao_caf)/port_shares.tsv
+
+# The partition's own share of each port group on its final layout, at the flow's grade
+inside-lag_slice: $(DIR_lag_slice)/final.odb scripts/budgets/port_inside.tcl
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=lag_slice FLOW_OUT=$(DIR_lag_slice) \
+	  $(call layout_stage,scripts/budgets/port_inside.tcl,$(DIR_lag_slice)/port_inside.log) \
+	  || { tail -3 $(DIR_lag_slice)/port_inside.log; exit 1; }
+	cat $(DIR_lag_slice)/port_inside.tsv

@@ -24,10 +24,10 @@ switch -- $outline_name,$grade {
         array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
     }
     square,1024 {
-        array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600 scan_in 560 scan_out 600}
+        array set budget {bc 390 rep_in 450 rep_out 520 srf_in 480 out 610 scan_in 560 scan_out 600}
     }
     square,1152 {
-        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
+        array set budget {bc 340 rep_in 390 rep_out 470 srf_in 430 out 560 scan_in 560 scan_out 600}
     }
     default {
         error "CAF_OUTLINE is $outline_name, neither base nor square"

@@ -3,10 +3,13 @@
 # for the budgets of the outline (the floorplan document, Port budgets).
 
 source [file join [file dirname [info script]] .. .. flow fundao_caf setup.tcl]
+source [file join $root scripts htree_report.tcl]
 set ::clock_tree_built 1
-load_top_design [file join $out [flow_env SHARES_STAGE final].odb]
+load_top_design [file join $out [flow_env SHARES_STAGE final].odb] {slow fast}
 set_propagated_clock [all_clocks]
-read_spef [file join $out [flow_env SHARES_STAGE final].spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $out [flow_env SHARES_STAGE final].spef]
+}
 
 # Partition registers' mean arrival, as the partitions' budgets count from it
 lassign [register_means slow] top_mean reference flat_mean
@@ -16,7 +19,7 @@ puts [format "shares: core clock %.1f ps, partition registers' mean arrival %.1f
 # The time at the partition pin on the worst path through it, and that path's slack
 proc pin_point {pin} {
   with_output_to_variable text {
-    report_checks -through $pin -path_delay max -digits 3
+    report_checks -through $pin -path_delay max -scene slow -digits 3
   }
   set time ""
   set slack ""
