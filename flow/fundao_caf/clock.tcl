@@ -32,21 +32,26 @@ proc place_clock_buffer {name cell x y {input_side west}} {
     if {[$other isFixed]} {
       set other_box [$other getBBox]
       if {[$other_box yMax] > $bottom && [$other_box yMin] < $bottom + $height} {
-        lappend fixed [list [$other_box xMin] [$other_box xMax]]
+        lappend fixed [list [$other_box xMin] [$other_box xMax] $other]
       }
     }
   }
-  # step outwards, a site at a time, until the buffer is clear of every fixed cell
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-    set trial [expr {$left + $step * $site}]
-    set clear 1
-    foreach span $fixed {
-      if {[lindex $span 1] > $trial && [lindex $span 0] < $trial + $width} {
-        set clear 0
+  if {[set ::outline(trunk_exact)]} {
+    set trial $left
+    clear_trunk_point $fixed $left [expr {$left + $width}] $site $name
+  } else {
+    # step outwards, a site at a time, until the buffer is clear of every fixed cell
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set trial [expr {$left + $step * $site}]
+      set clear 1
+      foreach span $fixed {
+        if {[lindex $span 1] > $trial && [lindex $span 0] < $trial + $width} {
+          set clear 0
+        }
       }
-    }
-    if {$clear} {
-      break
+      if {$clear} {
+        break
+      }
     }
   }
   set orient [$row getOrient]
@@ -57,6 +62,46 @@ proc place_clock_buffer {name cell x y {input_side west}} {
   $inst setLocation $trial $bottom
   $inst setPlacementStatus FIRM
   return $inst
+}
+
+# The trunk buffer stands at its point of the geometry, and a tap cell in the way moves aside to
+# the nearer free side instead, by whole sites. Any other fixed cell there stops the stage.
+proc clear_trunk_point {fixed left right site name} {
+  foreach span $fixed {
+    lassign $span west east other
+    if {$east <= $left || $west >= $right} {
+      continue
+    }
+    if {![string match TAPCELL* [[$other getMaster] getName]]} {
+      error "clock: [$other getName] stands where $name belongs"
+    }
+    set width [expr {$east - $west}]
+    set moved 0
+    foreach target [list [expr {$left - $width}] $right [expr {$left - $width - $site}] [expr {$right + $site}]] {
+      set target [expr {$west + $site * round(double($target - $west) / $site)}]
+      set clear 1
+      foreach other_span $fixed {
+        if {[lindex $other_span 2] eq $other} {
+          continue
+        }
+        if {[lindex $other_span 1] > $target && [lindex $other_span 0] < $target + $width} {
+          set clear 0
+        }
+      }
+      if {$clear && ($target + $width <= $left || $target >= $right)} {
+        set status [$other getPlacementStatus]
+        $other setPlacementStatus PLACED
+        $other setLocation $target [[$other getBBox] yMin]
+        $other setPlacementStatus $status
+        puts [format "clock: %s moved %.3f um for %s" [$other getName] [expr {double($target - $west) / [[ord::get_db_block] getDbUnitsPerMicron]}] $name]
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "clock: no room to move [$other getName] aside for $name"
+    }
+  }
 }
 
 proc clock_net {name} {

@@ -61,3 +61,6 @@ set outline(m8_period) 8.8
 # Hold allowance on the core inputs for the flat reference (the flat timing document): the
 # figure of run record 37, one measurement on the 2.0 layout
 set outline(input_hold_allowance) 7.0
+
+# H-tree buffers at their points of the geometry, tap cells moved aside (the clock stage)
+set outline(trunk_exact) 0

@@ -62,3 +62,6 @@ set outline(m8_period) 8.8
 
 # Hold allowance on the core inputs, derived from the layout by the flow (flat_reference_offset)
 set outline(input_hold_allowance) derived
+
+# H-tree buffers at their points of the geometry, tap cells moved aside (the clock stage)
+set outline(trunk_exact) 1
