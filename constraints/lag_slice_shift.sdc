@@ -23,24 +23,34 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# The functional budgets stand in this mode too, well inside the slower clock.
+# The functional budgets of the 1.024 GHz grade stand in this mode too, well inside the slower
+# clock. They are the outline's (CAF_OUTLINE, base by default), as in the functional mode.
+set outline_name base
+if {[info exists ::env(CAF_OUTLINE)] && $::env(CAF_OUTLINE) ne ""} {
+    set outline_name $::env(CAF_OUTLINE)
+}
+switch -- $outline_name {
+    base { array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600} }
+    square { array set budget {bc 390 rep_in 450 rep_out 520 srf_in 480 out 610} }
+    default { error "CAF_OUTLINE is $outline_name, neither base nor square" }
+}
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # broadcast and reset from the spine
-set_input_delay {*}$core -max 560 [get_ports {rst_n bc_*}]
+set_input_delay {*}$core -max $budget(bc) [get_ports {rst_n bc_*}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n bc_*}]
 
 # replica chain, from the neighbour's lane 3 register
-set_input_delay {*}$core -max 420 [get_ports rep_in_*]
+set_input_delay {*}$core -max $budget(rep_in) [get_ports rep_in_*]
 set_input_delay {*}$core -min -40 [get_ports rep_in_*]
-set_output_delay {*}$core -max 600 [get_ports rep_out_*]
+set_output_delay {*}$core -max $budget(rep_out) [get_ports rep_out_*]
 set_output_delay {*}$core -min 0 [get_ports rep_out_*]
 
 # surface read, peak and status, to and from the merger
-set_input_delay {*}$core -max 600 [get_ports {srf_req srf_addr*}]
+set_input_delay {*}$core -max $budget(srf_in) [get_ports {srf_req srf_addr*}]
 set_input_delay {*}$core -min 0 [get_ports {srf_req srf_addr*}]
-set_output_delay {*}$core -max 600 [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
+set_output_delay {*}$core -max $budget(out) [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
 set_output_delay {*}$core -min 0 [get_ports {srf_rdata* srf_rexp* pk_* ctl_*}]
 
 # scan, half the shift period each side
