@@ -11,6 +11,8 @@ import shlex
 import subprocess
 import sys
 
+import outline
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TCL = ROOT / "scripts" / "flat_timing.tcl"
 COPIES = 8
@@ -368,13 +370,16 @@ def saved_sessions(args):
 
 
 def main():
+    try:
+        layout = outline.load()
+    except outline.OutlineError as error:
+        cannot_run(str(error))
     parser = argparse.ArgumentParser(description=__doc__)
-    build = ROOT / "build"
-    parser.add_argument("--top-netlist", type=pathlib.Path, default=build / "fundao_caf" / "final.v")
-    parser.add_argument("--partition-netlist", type=pathlib.Path, default=build / "lag_slice" / "lag_slice.v")
-    parser.add_argument("--top-spef", default=str(build / "fundao_caf" / "final.spef"),
+    parser.add_argument("--top-netlist", type=pathlib.Path, default=layout.top_dir / "final.v")
+    parser.add_argument("--partition-netlist", type=pathlib.Path, default=layout.partition_dir / "lag_slice.v")
+    parser.add_argument("--top-spef", default=str(layout.top_dir / "final.spef"),
                         help="parasitics of the top; CORNER in the name becomes SS or FF")
-    parser.add_argument("--partition-spef", default=str(build / "lag_slice" / "lag_slice.spef"),
+    parser.add_argument("--partition-spef", default=str(layout.partition_dir / "lag_slice.spef"),
                         help="parasitics of one partition; CORNER in the name becomes SS or FF")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="constraints of a mode; default constraints/fundao_caf_MODE.sdc")
@@ -386,7 +391,7 @@ def main():
                         help="the partitions in the order the replica passes them")
     parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once")
-    parser.add_argument("--out", type=pathlib.Path, default=build / "targets" / "flat")
+    parser.add_argument("--out", type=pathlib.Path, default=layout.build(f"targets{layout.suffix}", "flat"))
     parser.add_argument("--logs", type=pathlib.Path, metavar="DIR",
                         help="judge the session logs MODE_CORNER.log in DIR again, without the timer, "
                              "and write nothing")
@@ -397,7 +402,7 @@ def main():
     results = saved_sessions(args) if args.logs else run_sessions(args)
 
     if not args.logs:
-        say(f"grade {args.grade} (CAF_GRADE), constraints {' '.join(args.modes)}")
+        say(f"grade {args.grade} (CAF_GRADE), outline {layout.name} (CAF_OUTLINE), constraints {' '.join(args.modes)}")
     say(f"{'mode':6} {'corner':6} {'setup wns':>10} {'tns':>10} {'hold wns':>10} {'tns':>10} "
           f"{'insertion':>10} {'skew':>8}")
     faults = []

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] .. flow common platform.tcl]
 
 set mode [flow_env FLAT_MODE func]
 set corner [flow_env FLAT_CORNER SS]
-set out [flow_env FLAT_OUT [file join $root build targets flat]]
+set targets [expr {$outline(name) eq "base" ? "targets" : "targets_$outline(name)"}]
+set out [flow_env FLAT_OUT [file join $root build $targets flat]]
 set clock_name core_clk
 
 # Libraries, netlists and links
