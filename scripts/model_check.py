@@ -11,11 +11,11 @@ import shlex
 import subprocess
 import sys
 
+import outline
 from flat_timing import libraries, linkable_copy
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TCL = ROOT / "scripts" / "model_check.tcl"
-HANDOFF = ROOT / "build" / "handoff"
 SESSIONS = ("flat", "model")
 VIEWS = {"SS": "slow", "FF": "fast"}
 GROUPS = {"smp": "core_clk", "res": "core_clk", "reg": "host_clk"}
@@ -227,12 +227,17 @@ def compare(corner, flat, model, tolerance, faults):
 
 
 def main():
+    try:
+        layout = outline.load()
+    except outline.OutlineError as error:
+        cannot_run(str(error))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(VIEWS))
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=FILE",
                         help="the top's Liberty model of a corner; default the hand-off view of that corner")
-    parser.add_argument("--handoff", type=pathlib.Path, default=HANDOFF,
-                        help="hand-off folder that the netlists, parasitics and models come from by default")
+    parser.add_argument("--handoff", type=pathlib.Path, default=layout.handoff_dir,
+                        help="hand-off folder that the netlists, parasitics and models come from by default "
+                             "(build/handoff, or build/handoff_square when CAF_OUTLINE is square)")
     parser.add_argument("--top-netlist", type=pathlib.Path, help="default HANDOFF/fundao_caf/fundao_caf.v")
     parser.add_argument("--partition-netlist", type=pathlib.Path, help="default HANDOFF/fundao_caf/lag_slice.v")
     parser.add_argument("--top-spef", type=pathlib.Path,
@@ -243,7 +248,7 @@ def main():
                         help="ps that a row or a port may differ by")
     parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once")
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "targets" / "model_check")
+    parser.add_argument("--out", type=pathlib.Path, default=layout.build(f"targets{layout.suffix}", "model_check"))
     parser.add_argument("--logs", type=pathlib.Path, metavar="DIR",
                         help="judge the session logs SESSION_CORNER.log in DIR again, without the timer, "
                              "and write nothing")

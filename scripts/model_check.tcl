@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] .. flow common platform.tcl]
 
 set session [flow_env MODEL_SESSION flat]
 set corner [flow_env MODEL_CORNER SS]
-set out [flow_env MODEL_OUT [file join $root build targets model_check]]
+set targets [expr {$outline(name) eq "base" ? "targets" : "targets_$outline(name)"}]
+set out [flow_env MODEL_OUT [file join $root build $targets model_check]]
 set tag "${session}_$corner"
 puts "figure session $session $corner"
 
