@@ -10,6 +10,8 @@ import shlex
 import subprocess
 import sys
 
+import outline
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PARTITION = "lag_slice"
 TOP = "fundao_caf"
@@ -280,27 +282,34 @@ endmodule
 
 
 def main():
+    try:
+        layout = outline.load()
+    except outline.OutlineError as error:
+        cannot_run(str(error))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=(PARTITION, TOP))
     parser.add_argument("--layout", required=True,
                         help="layout tool command in batch; the Tcl script is added as its last argument")
     parser.add_argument("--sim", required=True,
                         help="simulator command; the file list is added as its last argument")
-    parser.add_argument("--db", type=pathlib.Path, help="placed database of the level")
+    parser.add_argument("--db", type=pathlib.Path,
+                        help="placed database of the level; default place.odb in the outline's build folder")
     parser.add_argument("--partition-db", type=pathlib.Path, help="placed database of the partition")
     parser.add_argument("--edit", type=pathlib.Path,
                         help="odb script run on the level's database after the chains are traced "
                              "and before the netlist is written (a fault to find)")
-    parser.add_argument("--out", type=pathlib.Path, help="build folder")
+    parser.add_argument("--out", type=pathlib.Path,
+                        help="build folder; default build/dft/LEVEL, or build/dft_square/LEVEL on the square "
+                             "outline")
     parser.add_argument("--resets", choices=("both", "core"), default="both",
                         help="resets applied after shift: both, or the core reset alone (a fault "
                              "to find)")
     args = parser.parse_args()
 
-    build = ROOT / "build"
-    out = (args.out or build / "dft" / args.level).resolve()
-    database = (args.db or build / args.level / "place.odb").resolve()
-    partition_db = (args.partition_db or build / PARTITION / "place.odb").resolve()
+    level_dir = layout.top_dir if args.level == TOP else layout.partition_dir
+    out = (args.out or layout.build(f"dft{layout.suffix}", args.level)).resolve()
+    database = (args.db or level_dir / "place.odb").resolve()
+    partition_db = (args.partition_db or layout.partition_dir / "place.odb").resolve()
     for path in [database] + ([partition_db] if args.level == TOP else []):
         if not path.exists():
             cannot_run(f"{path} is missing")
