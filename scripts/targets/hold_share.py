@@ -6,7 +6,8 @@ import pathlib
 import re
 import sys
 
-from netlist import ROOT, cannot_run, copies, def_components, kit_masters, logic_cells, read_modules, root_module
+from netlist import (cannot_run, copies, def_components, kit_masters, logic_cells, outline_layouts, read_modules,
+                     root_module)
 
 LIMIT = 8.0
 HOLD_NAME = re.compile(r"hold\d+$")
@@ -15,7 +16,8 @@ BUFFER_MASTER = re.compile(r"(BUF|HB)\w+_ASAP7_75t_(R|L|SL)$")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlists", nargs="*", type=pathlib.Path)
+    parser.add_argument("netlists", nargs="*", type=pathlib.Path,
+                        help="default the final netlists of the outline that CAF_OUTLINE names")
     parser.add_argument("--before", action="append", default=[], metavar="MODULE=DEF",
                         help="a level's layout before its first hold repair")
     parser.add_argument("--limit", type=float, default=LIMIT, help="largest share in percent")
@@ -23,9 +25,7 @@ def main():
 
     before = {}
     if not args.netlists:
-        args.netlists = [ROOT / "build" / "fundao_caf" / "final.v", ROOT / "build" / "lag_slice" / "lag_slice.v"]
-        before = {"fundao_caf": ROOT / "build" / "fundao_caf" / "place.def",
-                  "lag_slice": ROOT / "build" / "lag_slice" / "place.def"}
+        args.netlists, before = outline_layouts()
     for entry in args.before:
         module, _, path = entry.partition("=")
         if not path:

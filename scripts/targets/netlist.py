@@ -6,6 +6,8 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import outline  # noqa: E402
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 THRESHOLD_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "wand", "wor"}
@@ -17,6 +19,18 @@ PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP P
 def cannot_run(reason):
     print(f"FAIL: cannot run, {reason}")
     sys.exit(2)
+
+
+def outline_layouts():
+    """Final netlists of the top and the partition of the outline that CAF_OUTLINE names, and each
+    level's placed layout by module."""
+    try:
+        layout = outline.load()
+    except outline.OutlineError as error:
+        cannot_run(str(error))
+    netlists = [layout.top_dir / "final.v", layout.partition_dir / "lag_slice.v"]
+    placed = {"fundao_caf": layout.top_dir / "place.def", "lag_slice": layout.partition_dir / "place.def"}
+    return netlists, placed
 
 
 def platform_dir():

@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-from netlist import ROOT, THRESHOLD, cannot_run, copies, kit_masters, logic_cells, read_modules, root_module
+from netlist import THRESHOLD, cannot_run, copies, kit_masters, logic_cells, outline_layouts, read_modules, root_module
 
 LIMIT = 28.0
 
@@ -13,10 +13,12 @@ LIMIT = 28.0
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="*", type=pathlib.Path,
-                        default=[ROOT / "build" / "fundao_caf" / "final.v", ROOT / "build" / "lag_slice" / "lag_slice.v"])
+                        help="default the final netlists of the outline that CAF_OUTLINE names")
     parser.add_argument("--limit", type=float, default=LIMIT, help="largest share in percent")
     args = parser.parse_args()
 
+    if not args.netlists:
+        args.netlists = outline_layouts()[0]
     for path in args.netlists:
         if not path.is_file():
             cannot_run(f"no netlist {path}")
