@@ -2,6 +2,7 @@
 # and whether hold keeps the flow's margin there
 
 source [file join [file dirname [info script]] .. flow fundao_caf setup.tcl]
+set out [flow_env FLOW_OUT [file join $root build $outline(top_build)]]
 source [file join $root scripts hold_buffers.tcl]
 source [file join $root scripts htree_report.tcl]
 set ::clock_tree_built 1

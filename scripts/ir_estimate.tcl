@@ -8,15 +8,18 @@ proc setting {name default} {
 }
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow common platform.tcl]
 set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set design [setting IR_DESIGN [file join $root build fundao_caf place.def]]
-set partition_lef [setting PARTITION_LEF [file join $root build lag_slice lag_slice.lef]]
-set sources_file [setting IR_SOURCES [file join $root signoff fundao_caf_power.toml]]
-set power_file [setting IR_POWER [file join $root build signoff fundao_caf power instances.tsv]]
+set top $outline(top_build)
+set design [setting IR_DESIGN [file join $root build $top place.def]]
+set partition_lef [setting PARTITION_LEF [file join $root build $outline(partition_build) lag_slice.lef]]
+set sources_file [setting IR_SOURCES [file join $root signoff ${top}_power.toml]]
+set power_file [setting IR_POWER [file join $root build signoff $top power instances.tsv]]
 set partition_watts [expr {[setting IR_PARTITION_MW 43.0] / 1000.0}]
 set top_watts [expr {[setting IR_TOP_MW 7.0] / 1000.0}]
 set supply 0.7
-set out [setting IR_OUT [file join $root build ir estimate]]
+set estimate [expr {$outline(name) eq "base" ? "estimate" : "estimate_$outline(name)"}]
+set out [setting IR_OUT [file join $root build ir $estimate]]
 file mkdir $out
 
 # Design

@@ -2,6 +2,7 @@
 # which bound how far host_clk may stray from core_clk at the pins
 
 source [file join [file dirname [info script]] .. flow fundao_caf setup.tcl]
+set out [flow_env FLOW_OUT [file join $root build $outline(top_build)]]
 set ::clock_tree_built 1
 set top_sdc [file join $root constraints fundao_caf_shift.sdc]
 load_top_design [file join $out final.odb] {slow fast}
