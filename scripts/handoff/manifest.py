@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: the release and where its top came from, then each file with its
-size in bytes and its SHA-256."""
+"""Manifest of the hand-off folder: the release, its outline and where its top came from, then each
+file with its size in bytes and its SHA-256."""
 
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -19,6 +20,8 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, help="the release whose views these are (1.5, say)")
+    parser.add_argument("--outline", default=os.environ.get("CAF_OUTLINE") or "base",
+                        help="the outline of the views (base or square); default CAF_OUTLINE, else base")
     parser.add_argument("--top-from", required=True, help="the build folder of the top's layout")
     parser.add_argument("folder", type=pathlib.Path, help="the hand-off folder; the manifest is FOLDER/MANIFEST")
     parser.add_argument("files", nargs="+", type=pathlib.Path, help="files inside the folder")
@@ -38,8 +41,8 @@ def main():
 
     rows.sort()
     width = max(len(name) for name, _, _ in rows)
-    # The file names are the same in every release, so the first line says which one this is.
-    lines = [f"release {args.release}, top from {args.top_from}", ""]
+    # The file names are the same in every release and outline, so the first line says which this is.
+    lines = [f"release {args.release}, {args.outline} outline, top from {args.top_from}", ""]
     lines += [f"{'file':{width}}  {'bytes':>11}  sha256"]
     lines += [f"{name:{width}}  {size:11d}  {sha}" for name, size, sha in rows]
     target = folder / "MANIFEST"
@@ -47,7 +50,8 @@ def main():
     temporary.write_text("\n".join(lines) + "\n")
     temporary.replace(target)
     total = sum(size for _, size, _ in rows)
-    print(f"manifest: release {args.release}, {len(rows)} files, {total} bytes in {args.folder}")
+    print(f"manifest: release {args.release}, {args.outline} outline, {len(rows)} files, {total} bytes "
+          f"in {args.folder}")
     return 0
 
 
