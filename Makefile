@@ -48,6 +48,7 @@ NAME_lag_slice := $(if $(filter square,$(OUTLINE)),lag_slice_tall,lag_slice)
 NAME_fundao_caf := $(if $(filter square,$(OUTLINE)),fundao_caf_square,fundao_caf)
 DIR_lag_slice := $(BUILD)/$(NAME_lag_slice)
 DIR_fundao_caf := $(BUILD)/$(NAME_fundao_caf)
+OUTLINE_SUFFIX := $(if $(filter square,$(OUTLINE)),_square)
 OUTLINE_SETTINGS := flow/outlines/$(OUTLINE).tcl
 export CAF_OUTLINE := $(OUTLINE)
 
@@ -213,24 +214,28 @@ htree-fundao_caf: $(DIR_fundao_caf)/final.odb
 	HTREE_DEF=$(DIR_fundao_caf)/final.def HTREE_SPEF_SLOW=$(DIR_fundao_caf)/final.spef \
 	  $(htree_report) > $(DIR_fundao_caf)/htree.rpt 2>&1; status=$$?; tail -4 $(DIR_fundao_caf)/htree.rpt; exit $$status
 
-# targets that sign-off does not measure, on the final layouts of both levels
+# Targets that sign-off does not measure, on the final layouts of both levels. The scripts take
+# the outline's layouts from CAF_OUTLINE, and write to build/targets (build/targets_square).
+TARGETS := $(BUILD)/targets$(OUTLINE_SUFFIX)
+
 targets: final-lag_slice final-fundao_caf htree-fundao_caf handoff
 	python3 scripts/check_floorplan.py $(DIR_lag_slice)/place.def
 	python3 scripts/check_floorplan.py $(DIR_fundao_caf)/place.def
 	python3 scripts/targets/slvt_share.py
 	python3 scripts/targets/hold_share.py
 	$(MAKE) hold-fundao_caf
-	tools/flat_timing.sh --grade 1024 --out $(BUILD)/targets/flat_1024
-	tools/flat_timing.sh --grade 1152 --out $(BUILD)/targets/flat_1152
-	CAF_GRADE=1024 tools/model_check.sh --handoff $(BUILD)/handoff --out $(BUILD)/targets/model_check_1024
-	CAF_GRADE=1152 tools/model_check.sh --handoff $(BUILD)/handoff --out $(BUILD)/targets/model_check_1152
+	tools/flat_timing.sh --grade 1024 --out $(TARGETS)/flat_1024
+	tools/flat_timing.sh --grade 1152 --out $(TARGETS)/flat_1152
+	CAF_GRADE=1024 tools/model_check.sh --handoff $(HANDOFF) --out $(TARGETS)/model_check_1024
+	CAF_GRADE=1152 tools/model_check.sh --handoff $(HANDOFF) --out $(TARGETS)/model_check_1152
 
-# the README's picture of the final top, at 0.4 um a pixel
-doc/images/fundao_caf.png: $(DIR_fundao_caf)/final.odb flow/fundao_caf/images.tcl
+# the README's picture of the final top, at 0.4 um a pixel (doc/images/fundao_caf_square.png for
+# the derivative)
+doc/images/$(NAME_fundao_caf).png: $(DIR_fundao_caf)/final.odb flow/fundao_caf/images.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(DIR_fundao_caf)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.4 \
 	  openroad -exit -no_splash -threads $(THREADS) flow/fundao_caf/images.tcl > $(DIR_fundao_caf)/picture.log 2>&1
-	rm -f doc/images/fundao_caf_trunk.png
+	rm -f doc/images/$(NAME_fundao_caf)_trunk.png
 
 # which of the final top's hold buffers each mode's extracted timing needs, and its hold slack
 # against the flow's margin at both corners
@@ -270,7 +275,7 @@ gds-digest: $(LEVELS:%=final-%)
 # build/handoff. The inputs are named through "build/./", which make takes for other files than
 # the targets of the layout rules, so that it never starts a layout stage for them. A missing
 # input stops make with "No rule to make target".
-HANDOFF := $(BUILD)/handoff$(if $(filter square,$(OUTLINE)),_square)
+HANDOFF := $(BUILD)/handoff$(OUTLINE_SUFFIX)
 HANDOFF_TOP_TARGETS := final-fundao_caf htree-fundao_caf
 HANDOFF_FROM := $(BUILD)/.
 HANDOFF_TOP_FROM := $(HANDOFF_FROM)/$(NAME_fundao_caf)
@@ -289,26 +294,27 @@ handoff:
 	$(MAKE) final-lag_slice views-lag_slice $(HANDOFF_TOP_TARGETS)
 	$(MAKE) $(HANDOFF)/MANIFEST
 
-# partition: the views of views-lag_slice, and the committed tables
+# Partition: the views of views-lag_slice, and the committed tables of the outline's partition
+# (doc/generated/lag_slice_tall_*.csv for the derivative), under the module's names.
 $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v $(CORNERS:%=lag_slice_%.lib)): \
   $(HANDOFF)/lag_slice/%: $(HANDOFF_FROM)/$(NAME_lag_slice)/%
 	$(copy)
 
-$(HANDOFF)/lag_slice/%.csv: doc/generated/%.csv
+$(HANDOFF)/lag_slice/lag_slice_%.csv: doc/generated/$(NAME_lag_slice)_%.csv
 	$(copy)
 
-doc/generated/lag_slice_pins.csv: $(HANDOFF_FROM)/$(NAME_lag_slice)/final.odb scripts/handoff/pin_order.tcl
+doc/generated/$(NAME_lag_slice)_pins.csv: $(HANDOFF_FROM)/$(NAME_lag_slice)/final.odb scripts/handoff/pin_order.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	PIN_DATABASE=$< PIN_TABLE=$@ $(call layout_stage,scripts/handoff/pin_order.tcl,$(HANDOFF)/work/pin_order.log) \
 	  || { tail -3 $(HANDOFF)/work/pin_order.log; exit 1; }
 
-# each grade's budgets, from that grade's functional SDC and the shift SDC; committed, so make
-# keeps them
-.SECONDARY: $(GRADES:%=doc/generated/lag_slice_port_budgets_%.csv)
-doc/generated/lag_slice_port_budgets_%.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
-  $(BUILD)/handoff/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
+# each grade's budgets, from that grade's functional SDC of the outline and the shift SDC;
+# committed, so make keeps them
+.SECONDARY: $(GRADES:%=doc/generated/$(NAME_lag_slice)_port_budgets_%.csv)
+doc/generated/$(NAME_lag_slice)_port_budgets_%.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
+  $(HANDOFF)/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
 	python3 scripts/handoff/port_budgets.py --level lag_slice \
-	  --sdc func=$(BUILD)/handoff/lag_slice/lag_slice_func_$*.sdc shift=constraints/lag_slice_shift.sdc -o $@
+	  --sdc func=$(HANDOFF)/lag_slice/lag_slice_func_$*.sdc shift=constraints/lag_slice_shift.sdc -o $@
 
 # top: abstract and timing models by its view script, one corner a session, with each partition
 # by its own view of that corner.
@@ -349,12 +355,13 @@ $(CORNERS:%=$(HANDOFF)/lag_slice/lag_slice_%.spef): $(HANDOFF_FROM)/$(NAME_lag_s
 $(CORNERS:%=$(HANDOFF)/fundao_caf/fundao_caf_%.spef): $(HANDOFF_TOP_FROM)/final.spef
 	$(copy)
 
-# Each grade's functional SDC with its period and budgets written in (the shift SDC serves both)
+# Each grade's functional SDC with the period and the outline's budgets written in (the shift SDC
+# serves both)
 $(HANDOFF)/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
-	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
+	python3 scripts/handoff/grade_sdc.py --grade $* --outline $(OUTLINE) $< $@
 
 $(HANDOFF)/fundao_caf/fundao_caf_func_%.sdc: constraints/fundao_caf_func.sdc scripts/handoff/grade_sdc.py
-	python3 scripts/handoff/grade_sdc.py --grade $* $< $@
+	python3 scripts/handoff/grade_sdc.py --grade $* --outline $(OUTLINE) $< $@
 
 $(HANDOFF)/lag_slice/lag_slice_shift.sdc: constraints/lag_slice_shift.sdc
 	$(copy)
@@ -371,17 +378,18 @@ $(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LIBS:$(HANDOFF)/%.lib=$(HANDOFF)/work/%.read) \
   scripts/handoff/manifest.py
-	python3 scripts/handoff/manifest.py --release $(RELEASE) --top-from $(DIR_fundao_caf) \
+	python3 scripts/handoff/manifest.py --release $(RELEASE) --outline $(OUTLINE) --top-from $(DIR_fundao_caf) \
 	  $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 
-# pictures of the final layouts for the documents; the session needs the GUI for its highlights
-doc/images/lag_slice.png: $(HANDOFF_FROM)/$(NAME_lag_slice)/final.def flow/pictures/lag_slice.tcl
+# Pictures of the final layouts for the documents; the session needs the GUI for its highlights.
+# The derivative's are doc/images/lag_slice_tall.png and clock_tree_square.png.
+doc/images/$(NAME_lag_slice).png: $(HANDOFF_FROM)/$(NAME_lag_slice)/final.def flow/pictures/lag_slice.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/lag_slice.tcl > $(HANDOFF)/work/lag_slice_picture.log 2>&1 \
 	  || { tail -3 $(HANDOFF)/work/lag_slice_picture.log; exit 1; }
 
-doc/images/clock_tree.png: $(HANDOFF_FROM)/fundao_caf/final.def $(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice.lef \
+doc/images/clock_tree$(OUTLINE_SUFFIX).png: $(HANDOFF_TOP_FROM)/final.def $(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice.lef \
   flow/pictures/clock_tree.tcl
 	mkdir -p $(@D) $(HANDOFF)/work
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ PARTITION_LEF=$(word 2,$^) \
