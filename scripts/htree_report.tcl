@@ -16,6 +16,13 @@ namespace eval htree {
   variable layers {M2 M3 M4 M5 M6 M7}
   variable trunk_width 0.16
 
+  # Level of each trunk net, and the axis through its driver that parts its two branches: along
+  # the spine for levels 1 and 2, across it for the taps (south and north partition).
+  variable levels {clk_htree_l1 1 clk_htree_l2_west 2 clk_htree_l2_east 2 clk_htree_tap0 3
+    clk_htree_tap1 3 clk_htree_tap2 3 clk_htree_tap3 3}
+  variable branch_axes {clk_htree_l2_west x clk_htree_l2_east x clk_htree_tap0 y clk_htree_tap1 y
+    clk_htree_tap2 y clk_htree_tap3 y}
+
   # Wire within pin_reach of a pin is its via stack and is left out of the comparison. Mirrored
   # wire may differ by layer_tolerance on a layer, about 0.5 ps at the taps at SS where the tree
   # is most sensitive (the far end of level 1).
@@ -100,8 +107,9 @@ proc htree::routed {} {
 
 # Wire of a net by layer and side of the mirror axis, in microns, leaving out the shapes that lie
 # within pin_reach of one of its pins. Each key is LAYER or LAYER/narrow (M6 and M7 wire under
-# the trunk's width), each value a pair {west east}; without an axis all goes west.
-proc htree::layer_wire {net {axis ""}} {
+# the trunk's width), each value a pair {west east}, or {south north} for an axis at a height
+# (direction y); without an axis all goes west.
+proc htree::layer_wire {net {axis ""} {direction x}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($htree::pin_reach * $dbu)}]
   set windows {}
@@ -141,14 +149,15 @@ proc htree::layer_wire {net {axis ""}} {
     set key [expr {$layer in {M6 M7} && $width < $narrow ? "$layer/narrow" : $layer}]
 
     # A shape across the axis is shared by its span on each side.
+    lassign [expr {$direction eq "y" ? [list $y0 $y1] : [list $x0 $x1]}] low high
     set west $length
     if {$split ne ""} {
-      if {$x1 <= $split} {
+      if {$high <= $split} {
         set west $length
-      } elseif {$x0 >= $split} {
+      } elseif {$low >= $split} {
         set west 0.0
       } else {
-        set west [expr {$length * double($split - $x0) / ($x1 - $x0)}]
+        set west [expr {$length * double($split - $low) / ($high - $low)}]
       }
     }
     if {![dict exists $wire $key]} {
@@ -158,6 +167,31 @@ proc htree::layer_wire {net {axis ""}} {
     dict set wire $key [list [expr {$sum_west + $west}] [expr {$sum_east + $length - $west}]]
   }
   return $wire
+}
+
+# Wire of a net on each side of its driver's middle along x or y, all layers: {west east} or
+# {south north}, or nothing when the net has no driver.
+proc htree::branch_wire {net direction} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  set box [$driver getBBox]
+  set axis [expr {$direction eq "y" ? ([$box yMin] + [$box yMax]) / 2.0 / $dbu
+    : ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set low 0.0
+  set high 0.0
+  dict for {key sides} [htree::layer_wire $net $axis $direction] {
+    set low [expr {$low + [lindex $sides 0]}]
+    set high [expr {$high + [lindex $sides 1]}]
+  }
+  return [list $low $high]
 }
 
 proc htree::wire_on {wire key side} {
@@ -228,6 +262,43 @@ proc htree::trunk_wires {corner channel} {
 
   set pairs [list [list $htree::halved_net/west $htree::halved_net/east]]
   lappend pairs {*}$htree::mirrors
+
+  # Wire against its mirror
+  # Level by level, the wire of each net away from its pins against its mirrored net's, and each
+  # net's two branches against each other. The figures are for reading; the layer comparison
+  # below is the rule.
+  set rows {}
+  foreach pair $pairs {
+    lassign $pair west east
+    if {[dict exists $table $west] && [dict exists $table $east]} {
+      lappend rows [list [dict get $htree::levels [lindex [split $west /] 0]] \
+        $west [tcl::mathop::+ 0.0 {*}[dict get $table $west]] $east [tcl::mathop::+ 0.0 {*}[dict get $table $east]]]
+    }
+  }
+  dict for {name direction} $htree::branch_axes {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set sides [htree::branch_wire $net $direction]
+    if {[llength $sides] != 2} {
+      puts $channel "FAULT no driver of $name to part its branches at"
+      incr faults
+      continue
+    }
+    lassign [expr {$direction eq "y" ? {south north} : {west east}}] low high
+    lappend rows [list [dict get $htree::levels $name] $name/$low [lindex $sides 0] \
+      $name/$high [lindex $sides 1]]
+  }
+  puts $channel ""
+  puts $channel [format "%-5s %-24s %8s   %-24s %8s %10s" level wire um mirror um difference]
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row level west west_length east east_length
+    puts $channel [format "%-5d %-24s %8.2f   %-24s %8.2f %10.2f" $level $west $west_length $east $east_length \
+      [expr {abs($west_length - $east_length)}]]
+  }
+  puts $channel ""
+
   foreach pair $pairs {
     lassign $pair west east
     if {![dict exists $table $west] || ![dict exists $table $east]} {
