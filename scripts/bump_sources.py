@@ -12,6 +12,8 @@ import re
 import sys
 from pathlib import Path
 
+import outline
+
 
 def read_straps(def_path):
     """M9 stripes of each supply net in the DEF, as (x, y0, y1) in um."""
@@ -38,10 +40,17 @@ def read_straps(def_path):
 
 
 def main():
+    try:
+        top = outline.load().top
+    except outline.OutlineError as error:
+        sys.exit(f"bump_sources: {error}")
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("bumps", help="bumps.csv of the top (net, x, y, size)")
-    parser.add_argument("def_file", help="the top's DEF with its supply mesh")
-    parser.add_argument("--out", default="signoff/fundao_caf_power.toml")
+    parser.add_argument("bumps", nargs="?", default=f"build/{top}/bumps.csv",
+                        help="bumps.csv of the top (net, x, y, size); default that of the outline that "
+                             "CAF_OUTLINE names")
+    parser.add_argument("def_file", nargs="?", default=f"build/{top}/floorplan.def",
+                        help="the top's DEF with its supply mesh; default the outline's floorplan")
+    parser.add_argument("--out", default=f"signoff/{top}_power.toml")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
