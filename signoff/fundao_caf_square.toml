@@ -1,4 +1,4 @@
-include = ["signoff/fundao_caf_square.limits.toml", "signoff/fundao_caf_power.toml"]
+include = ["signoff/fundao_caf_square.limits.toml", "signoff/fundao_caf_square_power.toml"]
 design = "designs/fundao_caf.json"
 
 # The 1.024 GHz grade: CAF_GRADE picks its period in the SDC (the specification, Speed grade).

@@ -1,4 +1,4 @@
-include = ["signoff/fundao_caf_square_1152.limits.toml", "signoff/fundao_caf_power.toml"]
+include = ["signoff/fundao_caf_square_1152.limits.toml", "signoff/fundao_caf_square_power.toml"]
 design = "designs/fundao_caf_1152.json"
 
 # The 1.152 GHz grade of the same design, netlists and GDS as fundao_caf: CAF_GRADE picks its
