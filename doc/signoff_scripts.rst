@@ -53,6 +53,34 @@ kit's cell LEF (under ``PLATFORM_DIR``, by default the ASAP7 platform of ``FLOW_
 take only a second. ``tools/flat_timing.sh`` runs the flat timing in the layout tool's timer and
 writes to ``build/targets/flat/``.
 
+Each script reads the layouts of the outline that ``CAF_OUTLINE`` names, as the flow does
+(``make OUTLINE=square`` exports it). The build folders come from the outline's settings in
+``flow/outlines``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CAF_OUTLINE``
+     - partition
+     - top
+     - hand-off
+     - own results
+   * - ``base`` (or unset)
+     - ``build/lag_slice``
+     - ``build/fundao_caf``
+     - ``build/handoff``
+     - ``build/targets``, ``build/dft``
+   * - ``square``
+     - ``build/lag_slice_tall``
+     - ``build/fundao_caf_square``
+     - ``build/handoff_square``
+     - ``build/targets_square``, ``build/dft_square``
+
+So the derivative's checks run the same way with the variable set, for example
+``CAF_OUTLINE=square python3 scripts/targets/slvt_share.py``. The module names stay
+``lag_slice`` and ``fundao_caf`` on both outlines. The flat timing report names the outline on
+its first line, and so does the hand-off's ``MANIFEST``.
+
 Threshold mix
 -------------
 
@@ -184,9 +212,9 @@ nothing.
    * - option
      - default
    * - ``--top-netlist``, ``--partition-netlist``
-     - ``build/fundao_caf/final.v``, ``build/lag_slice/lag_slice.v``
+     - ``final.v`` of the top, ``lag_slice.v`` of the partition, in the outline's folders
    * - ``--top-spef``, ``--partition-spef`` (``CORNER`` becomes ``SS`` or ``FF``)
-     - ``build/fundao_caf/final.spef``, ``build/lag_slice/lag_slice.spef``
+     - ``final.spef`` of the top, ``lag_slice.spef`` of the partition
    * - ``--sdc MODE=FILE``
      - ``constraints/fundao_caf_MODE.sdc``
    * - ``--modes``, ``--corners``
@@ -198,12 +226,13 @@ nothing.
    * - ``--timer``, ``--jobs``
      - OpenSTA with one thread, 4 sessions at once
    * - ``--out``
-     - ``build/targets/flat``
+     - ``build/targets/flat`` (``build/targets_square/flat``)
 
 To time with sign-off's own extraction, point the parasitics at its folders, for example
 ``--partition-netlist build/signoff/lag_slice/layout/final.v --partition-spef
-build/signoff/lag_slice/parasitics/CORNER.spef``, and the same for the top. Each netlist must
-come from the same layout as its parasitics.
+build/signoff/lag_slice/parasitics/CORNER.spef``, and the same for the top (sign-off's folders
+of the derivative are ``build/signoff/lag_slice_tall`` and ``build/signoff/fundao_caf_square``).
+Each netlist must come from the same layout as its parasitics.
 
 The flat design has about 168,000 cells. In the layout tool's timer a session takes about 20 s,
 and in OpenSTA about five minutes. The summary is in ``flat_timing.rpt``, the worst setup and
@@ -297,8 +326,8 @@ Top model against the flat design
 
 ``scripts/model_check.py`` checks that the top's hand-off timing models give the port timing of
 the flat design. It runs four sessions, the model and the flat design at SS and at FF. The model
-session links a wrapper that holds one ``fundao_caf`` cell from ``build/handoff``'s model of
-that corner. The flat session loads both levels as the flat timing script does. Both read the
+session links a wrapper that holds one ``fundao_caf`` cell from the hand-off's model of that
+corner (``build/handoff``, or ``build/handoff_square`` on the derivative). The flat session loads both levels as the flat timing script does. Both read the
 same plain constraints and not the project's SDC, whose budgets count from registers that a
 model does not have: clocks on the ports (the grade's core period from ``CAF_GRADE``, 976.5625 or
 868 ps, and 10 ns, propagated), 30 ps of setup
