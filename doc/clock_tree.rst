@@ -282,6 +282,25 @@ final top's trunk reads::
 The east level-2 net still has 1.3 fF more capacitance than the west one, from its busier
 neighbours, and its taps come about 1.4 ps after the west ones at SS.
 
+Between the layer table and the verdicts the report gives each level's wire against its mirror,
+away from the pins: level 1's west half against its east half (parted at the root), the two
+level-2 nets, each level-2 net's two branches (parted at its driver), the tap pairs, and each
+tap net's south and north branch (parted at its driver's height). These figures are for
+reading, and the layer rule above stays the verdict. A net whose branches cannot be parted,
+because it has no driver, is a fault. On release 2.0's final top (the base outline) it reads::
+
+  level wire                           um   mirror                         um difference
+  1     clk_htree_l1/west          101.71   clk_htree_l1/east          101.79       0.08
+  2     clk_htree_l2_west          101.04   clk_htree_l2_east          101.18       0.14
+  2     clk_htree_l2_west/west      50.54   clk_htree_l2_west/east      50.50       0.05
+  2     clk_htree_l2_east/west      50.47   clk_htree_l2_east/east      50.71       0.24
+  3     clk_htree_tap0              20.29   clk_htree_tap3              19.37       0.92
+  3     clk_htree_tap1              19.37   clk_htree_tap2              20.29       0.92
+  3     clk_htree_tap0/south        10.07   clk_htree_tap0/north        10.22       0.14
+  3     clk_htree_tap1/south         9.64   clk_htree_tap1/north         9.73       0.08
+  3     clk_htree_tap2/south        10.11   clk_htree_tap2/north        10.17       0.06
+  3     clk_htree_tap3/south         9.64   clk_htree_tap3/north         9.73       0.08
+
 The test's bad input is release 1.3's trunk (``tests/cases/htree_bad``, cut out of that top's
 final DEF with its generator), compared with ``HTREE_SCOPE=wires``, which reads only the trunk
 and skips the timing. It fails with::
