@@ -272,7 +272,7 @@ gds-digest: $(LEVELS:%=final-%)
 	  -o doc/generated/release_$(RELEASE)_gds_digest_$(level).txt &&) true
 
 # Hand-off views of both levels, taken from the final databases and views as they stand into
-# build/handoff. The inputs are named through "build/./", which make takes for other files than
+# build/handoff (build/handoff_square for the derivative). The inputs are named through "build/./", which make takes for other files than
 # the targets of the layout rules, so that it never starts a layout stage for them. A missing
 # input stops make with "No rule to make target".
 HANDOFF := $(BUILD)/handoff$(OUTLINE_SUFFIX)
