@@ -343,9 +343,9 @@ doc/generated/$(NAME_lag_slice)_pins.csv: $(HANDOFF_FROM)/$(NAME_lag_slice)/fina
 # committed, so make keeps them
 .SECONDARY: $(GRADES:%=doc/generated/$(NAME_lag_slice)_port_budgets_%.csv)
 doc/generated/$(NAME_lag_slice)_port_budgets_%.csv: scripts/handoff/port_budgets.py rtl/lag_slice.sv \
-  $(HANDOFF)/lag_slice/lag_slice_func_%.sdc constraints/lag_slice_shift.sdc
+  $(HANDOFF)/lag_slice/lag_slice_func_%.sdc $(HANDOFF)/lag_slice/lag_slice_shift.sdc
 	python3 scripts/handoff/port_budgets.py --level lag_slice \
-	  --sdc func=$(HANDOFF)/lag_slice/lag_slice_func_$*.sdc shift=constraints/lag_slice_shift.sdc -o $@
+	  --sdc func=$(HANDOFF)/lag_slice/lag_slice_func_$*.sdc shift=$(HANDOFF)/lag_slice/lag_slice_shift.sdc -o $@
 
 # top: abstract and timing models by its view script, one corner a session, with each partition
 # by its own view of that corner.
@@ -394,8 +394,9 @@ $(HANDOFF)/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc script
 $(HANDOFF)/fundao_caf/fundao_caf_func_%.sdc: constraints/fundao_caf_func.sdc scripts/handoff/grade_sdc.py
 	python3 scripts/handoff/grade_sdc.py --grade $* --outline $(OUTLINE) $< $@
 
-$(HANDOFF)/lag_slice/lag_slice_shift.sdc: constraints/lag_slice_shift.sdc
-	$(copy)
+# The partition's shift SDC holds the outline's budgets of the 1.024 GHz grade, for both grades.
+$(HANDOFF)/lag_slice/lag_slice_shift.sdc: constraints/lag_slice_shift.sdc scripts/handoff/grade_sdc.py
+	python3 scripts/handoff/grade_sdc.py --grade 1024 --outline $(OUTLINE) $< $@
 
 $(HANDOFF)/fundao_caf/fundao_caf_shift.sdc: constraints/fundao_caf_shift.sdc
 	$(copy)
