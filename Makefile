@@ -56,11 +56,12 @@ include tools/tools.mk
 
 # A stage is redone when the content of its inputs changes, not their dates. Write $(1) from
 # the hash of the files $(2) and the words $(3), but leave it untouched (date and all) when the
-# hash is the same, so that only a change of content remakes what depends on it.
+# hash is the same, so that only a change of content remakes what depends on it. Each make
+# writes its own temporary file, since two makes (base and square) share the synthesis stamps.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$$(mktemp $(1).XXXXXX) && { sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $$new && \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf shares-fundao_caf inside-lag_slice $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
@@ -264,8 +265,9 @@ test:
 
 # Per-layer digests of each level's GDS of the outline, committed at the release's tag. A
 # release's digests are written once: the target stops where one exists, so that a later build
-# never replaces the committed start of a metal-only change.
-RELEASE := 2.0
+# never replaces the committed start of a metal-only change. The base's layout is release 2.0's,
+# the square derivative's is release 2.1's.
+RELEASE := $(if $(filter square,$(OUTLINE)),2.1,2.0)
 PYTHON_EXE ?= python3
 digest_file = doc/generated/release_$(RELEASE)_gds_digest_$(NAME_$(1)).txt
 

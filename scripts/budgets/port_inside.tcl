@@ -18,6 +18,7 @@ set groups {
   out out {srf_rdata* srf_rexp* pk_* ctl_*} out
 }
 set table [open [flow_env INSIDE_OUT [file join $out port_inside.tsv]] w]
+set paths [open [file join $out port_inside_paths.rpt] w]
 puts $table "group\tdirection\tbudget_ps\tslack_ps\tinside_ps\tworst_port"
 foreach {group direction patterns key} $groups {
   set ports [get_ports $patterns]
@@ -33,7 +34,17 @@ foreach {group direction patterns key} $groups {
   set port [get_full_name [expr {$direction eq "in" ? [get_property $path startpoint] : [get_property $path endpoint]}]]
   set inside [expr {$period - 30.0 - $budget($key) - $slack}]
   puts $table [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%s" $group $direction $budget($key) $slack $inside $port]
+  with_output_to_variable text {
+    if {$direction eq "in"} {
+      report_checks -from $port -path_delay max -scene slow -fields {slew cap fanout} -digits 1
+    } else {
+      report_checks -to $port -path_delay max -scene slow -fields {slew cap fanout} -digits 1
+    }
+  }
+  puts $paths "group $group\n$text"
+
   puts [format "inside: %-8s %-3s budget %.1f ps, slack %.1f ps, inside %.1f ps at %s" $group $direction \
     $budget($key) $slack $inside $port]
 }
 close $table
+close $paths
