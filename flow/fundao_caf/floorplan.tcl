@@ -83,16 +83,27 @@ foreach index [lsort -integer [dict keys $slices]] {
 }
 
 # Pin access at the spine edges
-# The router reaches a partition's M5 pins (0.084 um deep) from an M6 track that must cross them
-# 15 to 30 nm from the partition's edge. Further in, the M5 wire out to the spine runs through
-# the abstract's 23 nm obstruction band beyond the edge and shorts to it. Which track crosses
-# where depends on the edge's height, so an outline whose edges miss is moved by its settings.
-foreach {edge side} [list $spine_bottom below $spine_top above] {
-  set phase [expr {fmod($edge - 0.016, 0.064)}]
-  set inset [expr {$side eq "below" ? $phase : fmod(0.064 - $phase, 0.064)}]
-  puts [format "floorplan: M6 track %.3f um inside the pins %s the spine edge at %.3f um" $inset $side $edge]
-  if {$inset < 0.015 || $inset > 0.030} {
-    error [format "floorplan: no M6 track reaches the partition pins %s the spine edge at %.3f um" $side $edge]
+# The router reaches a partition's M5 pins (0.084 um deep) from an M6 track that crosses them.
+# Where that track lies 24 nm or less inside the partition's edge, its via reaches into the
+# abstract's 23 nm obstruction band beyond the edge and shorts to it; 32 nm and more routed clean
+# (run record 39). The partitions' edges are read back as placed, since placement snaps them, and
+# an outline whose edges miss is moved by its settings (lower_row_lift).
+foreach inst [dict values $slices] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set edge [expr {double([$box yMin]) / $dbu}]
+    set phase [expr {fmod($edge - 0.016, 0.064)}]
+    set inset [expr {fmod(0.064 - $phase, 0.064)}]
+  } else {
+    set edge [expr {double([$box yMax]) / $dbu}]
+    set inset [expr {fmod($edge - 0.016, 0.064)}]
+  }
+  dict set pin_access [format %.3f $edge] $inset
+}
+dict for {edge inset} $pin_access {
+  puts [format "floorplan: M6 track %.3f um inside the partition pins at the spine edge %s um" $inset $edge]
+  if {$inset < 0.030} {
+    error [format "floorplan: the M6 track reaches the partition pins at the spine edge %s um only %.3f um in" $edge $inset]
   }
 }
 

@@ -52,9 +52,9 @@ set outline(spine_cell_area) 2860.3
 set outline(die_width) [expr {2 * 5.0 + 4 * $outline(width) + 3 * 9.9}]
 set outline(spine) [expr {max(20.0, [snap [expr {$outline(spine_cell_area) / (0.45 * $outline(die_width)) + 2 * 1.08}] $row_height])}]
 
-# The partitions' pins need an M6 track crossing them near the spine edges (floorplan.tcl). At
-# the sizes above the lower row's edge lies on a track, so the lower row stands two rows above the
-# die edge, which also brings the upper edge's track to 20 nm inside the pins.
+# The partitions' pins need an M6 track crossing them at least 30 nm inside the spine edges
+# (floorplan.tcl). At the sizes above the lower row's track lay 24 nm in, so the lower row stands
+# two rows above the die edge, which gives 40 nm there and 32 nm at the upper row.
 set outline(lower_row_lift) 0.54
 set outline(top_spare_pitch) 40.0
 set outline(top_spare_reach) 40.0
