@@ -73,10 +73,12 @@ puts "eco: $markers router markers left"
 # Hold buffers that the extraction does not need
 # The route stage repairs hold on global-route estimates, and each repair also pads endpoints
 # that meet the margin narrowly. On the extracted route, a hold buffer goes when every path
-# through it keeps the margin without it (hold_buffers.tcl), and its nets are routed again.
+# through it keeps the margin without it (hold_buffers.tcl), and its nets are routed again. The
+# estimate takes each buffer's delay off its paths, which the removal does not give back exactly,
+# so the outline's settings can ask for a guard above the margin.
 extract_for_timing [file join $platform rcx_patterns.rules]
 set buffers [hold_buffers]
-set kept [needed_hold_buffers [hold_buffer_paths $buffers {slow fast}] $margin]
+set kept [needed_hold_buffers [hold_buffer_paths $buffers {slow fast}] [expr {$margin + $outline(hold_trim_guard)}]]
 set unneeded [lmap name $buffers {expr {$name in $kept ? [continue] : $name}}]
 puts "eco: [llength $buffers] hold buffers, [llength $kept] needed, [llength $unneeded] taken out"
 

@@ -64,3 +64,6 @@ set outline(input_hold_allowance) 7.0
 
 # H-tree buffers at their points of the geometry, tap cells moved aside (the clock stage)
 set outline(trunk_exact) 0
+
+# Guard above the hold margin when hold buffers are trimmed in the ECO stage (release 2.0: none)
+set outline(hold_trim_guard) 0.0

@@ -65,3 +65,7 @@ set outline(input_hold_allowance) derived
 
 # H-tree buffers at their points of the geometry, tap cells moved aside (the clock stage)
 set outline(trunk_exact) 1
+
+# Guard above the hold margin when hold buffers are trimmed in the ECO stage. Without it the trim
+# left FF hold 0.3 ps under the margin, and the repair after it put 373 buffers back (run record 40).
+set outline(hold_trim_guard) 1.0
