@@ -587,7 +587,8 @@ M6 to each column, and level 3 on M7 across half the spine to the two taps of th
 positions follow from the eight clock pins as before. A tall partition's ``core_clk`` pin lies
 31.836 um from its west corner in R0 and 32.208 um from it in R180, so a column's point is
 32.022 um east of the column's west edge, and the tap pitch along a row is the partition's width
-plus a channel, 64.044 + 9.9 = 73.944 um. The planned figures, before the placer's track snap:
+plus a channel, 64.044 + 9.9 = 73.944 um. The spine is 23.76 um and the lower row stands 0.54 um
+above the die's edge, so the trunk runs at y = 0.54 + 136.08 + 23.76 / 2 = 148.5 um:
 
 .. list-table::
    :header-rows: 1
@@ -596,46 +597,70 @@ plus a channel, 64.044 + 9.9 = 73.944 um. The planned figures, before the placer
      - driver and place
      - branches to
      - layer
-     - branch length (base)
+     - branch length, routed wire in the tap report (base)
    * - port net
      - south pin at x = 147.94 um
      - the root's input
      - M7
-     - 136.08 + 24.03 / 2 = 148.1 um (104.9 um routed)
+     - 148.5 um, 148.0 um routed (104.9 um)
    * - 1
-     - ``clk_htree_root`` at (147.94, 148.10)
-     - the half centres at x = 73.99 and 221.88 um
+     - ``clk_htree_root`` at (147.96, 148.5)
+     - the half centres at x = 74.02 and 221.90 um
      - M6
-     - 73.94 um (102.1 um)
+     - 73.94 um, 73.20 and 73.01 um routed (102.1 um)
    * - 2
      - ``clk_htree_l1_west``, ``_east`` at the half centres
-     - the column points at x = 37.02, 110.97, 184.91 and 258.85 um
+     - the column points at x = 37.04, 110.99, 184.93 and 258.88 um
      - M6
-     - 36.97 um (51.0 um)
+     - 36.97 um, 73.01 um a net for both branches (51.0 um)
    * - 3
      - ``clk_htree_l2_0`` to ``_3`` at the column points
-     - ``core_clk`` of the two partitions of the column, at y = 160.11 and 136.08 um
+     - ``core_clk`` of the two partitions of the column, at the spine's edges
      - M7
-     - 12.0 um (10.1 um)
+     - 11.88 um, 23.2 to 23.8 um a net for both branches (10.1 um)
 
-The port net grows by about 43 um and levels 1 and 2 shrink by 28 and 14 um, so the path from the
-port to a tap is about as long as the base's (148.1 + 73.9 + 37.0 + 12.0 = 271 um against 268 um).
-The clock stage places the level-1 track from the geometry, at the trunk's height and with the
-buffers' x taken from the taps, and not where legalization leaves a buffer. A buffer moved a
-site or two aside by a tap cell then does not move the track, and the two halves stay mirror
-images for the tap report.
+The x places are those of the layout, where the placer moved each partition by up to 40 nm. The
+port net grows by about 44 um and levels 1 and 2 shrink by 28 and 14 um, so the path from the
+port to a tap is about as long as the base's (148.5 + 73.9 + 37.0 + 11.9 = 271 um against
+268 um).
+
+The square top's trunk buffers stand at their points of the geometry (``trunk_exact`` in the
+outline's settings). A tap cell in the way of a buffer is moved aside by whole sites, to the
+nearer free side, and any other fixed cell there stops the clock stage. The base keeps its
+stepping, where the buffer moves a site at a time until it is clear, since its layout must not
+move. On the derivative's layout no tap cell stood at a trunk point, so none was moved. The tap
+report of the derivative (run record 40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - square top
+   * - tap-to-tap skew, SS / FF
+     - 0.4 / 0.3 ps (limit 20)
+   * - mean late latency at the taps, SS / FF
+     - 237.5 / 113.1 ps
+   * - level 1, west and east halves
+     - 73.20 and 73.01 um of M6
+   * - level 2, west and east nets
+     - 73.01 and 73.01 um of M6
+   * - tap nets
+     - 23.2 to 23.8 um of M7
+   * - port net
+     - 148.0 um of M7
+   * - largest difference between mirrored wires
+     - 0.57 um (``clk_htree_tap1`` against ``_tap2``, limit 1.5)
 
 The partition's own tree now reaches flops up to about 136 um from its clock pin (94.5 um in the
 base), since the surface read port and the peak logic stand beside the surface banks at the far
-edge. The insertion target stays at 595 ps from the port to any flop. The planning split of
-about 200 ps in the H-tree and 300 ps in the partition is redone from the derivative's first
-clock tree, and the top's delay chain is landed again on the tall partition's own mean register
-insertion (derived from the first clock tree of the derivative, see the run records).
+edge. The insertion target stays at 595 ps from the port to any flop. The top's delay chain is
+landed on the tall partition's own mean register insertion. The clock stage of run record 40
+aimed at 393.3 ps at SS, the taps' 203.9 ps and the partition's 189.4 ps.
 
 The replica hops still cross a 9.9 um channel at the spine corners. The hop from ``u_slice3`` to
-``u_slice4`` runs down the east end margin across the spine, which is 3.78 um taller than the
-base's (24.03 against 20.25 um), so that hop is longer by as much. The hops' clocks part at the
+``u_slice4`` runs down the east end margin across the spine, which is 3.51 um taller than the
+base's (23.76 against 20.25 um), so that hop is longer by as much. The hops' clocks part at the
 same nodes of the tree as in the base. Their delay cells and the partition's port budgets at both
-grades come from the derivative's own layout. The base's 1.152 GHz budgets are not copied,
-since they leave the broadcast 452 ps where it needs about 200 ps. The flat run prints the hop
-table of Replica hops above for the square top at both grades.
+grades come from the derivative's own layout (the floorplan document, Port budgets of the tall
+partition). The flat run prints the hop table of Replica hops above for the square top at both
+grades.

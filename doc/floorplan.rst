@@ -538,6 +538,10 @@ from the locked area limit (8,720 um2) at that depth:
 The partition is 64.044 x 136.080 um, 8,715.1 um2. That is 0.8 um2 less than the base's
 8,715.9 um2, so the first synthesis still sits at 55.9% and the placement aims at the same 56%.
 
+The 24.03 um in that sum is the plan's spine. The built top has a spine of 23.76 um and its lower
+row 0.54 um above the die's edge (the top floorplan document, Square top), so the die came out
+296.46 um tall against 295.876 um wide. The partition's size did not change.
+
 Depth stack
 ~~~~~~~~~~~
 
@@ -690,13 +694,76 @@ The south edge carries 138 pins. Each side's row spans 67 x 0.384 = 25.7 um and 
 The exact order and positions come from the layout and are listed in the hand-off pin table
 ``lag_slice_tall_pins.csv``.
 
-Port budgets
-~~~~~~~~~~~~
+Port budgets of the tall partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets of both grades are derived again from the derivative's own layout, and none is
-copied from the base. The base's 1.152 GHz budgets leave the broadcast 452 ps outside the
-partition, where the top's wire needs about 200 ps (Budgets of the 1.152 GHz grade, above). The
-derivative's figures will come from its first placement and clock tree (see the run records).
+The functional budgets of both grades are derived from the first square layout (run record 39),
+and none is copied from the base. Each port group's cycle is shared between the top and the
+partition, and both shares are measured on routed layouts at SS in the functional mode:
+
+* the top's share, ``make OUTLINE=square shares-fundao_caf``, on the routed square top at 868 ps.
+  It is the time that the outside takes on the worst path through the group's pins, counted from
+  the partitions' mean register arrival, as the budgets are.
+* the partition's own share, ``make OUTLINE=square inside-lag_slice``, on the routed tall
+  partition. It is the cycle less the budget that the layout was timed with, the 30 ps of setup
+  uncertainty and the worst slack of the group.
+
+What is left of the period after 30 ps and both shares is split evenly, so a budget is the top's
+share plus half the remainder, rounded to 10 ps (``scripts/budgets/derive.py``). The table is
+``doc/generated/lag_slice_tall_budget_derivation.csv``, and the SDC holds its budgets for the
+square outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's share (ps)
+     - partition's share (ps)
+     - 1.024 GHz: remainder, budget (ps)
+     - 1.152 GHz: remainder, budget (ps)
+   * - ``rst_n``, ``bc_*``
+     - 185.6
+     - 345.5
+     - 415.5, 390
+     - 306.9, 340
+   * - ``rep_in_*``
+     - 253.0
+     - 309.5
+     - 384.1, 450
+     - 275.5, 390
+   * - ``srf_req``, ``srf_addr``
+     - 303.3
+     - 285.5
+     - 357.8, 480
+     - 249.2, 430
+   * - ``rep_out_*``
+     - 328.0
+     - 228.6
+     - 390.0, 520
+     - 281.4, 470
+   * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``
+     - 507.4
+     - 234.9
+     - 204.3, 610
+     - 95.7, 560
+
+For example, the broadcast at 1.152 GHz leaves 868 - 30 - 185.6 - 345.5 = 306.9 ps, and
+185.6 + 306.9 / 2 = 339.1 ps rounds to 340 ps. The base's 452 ps, with which the first tall
+partition was timed, is more than twice the 185.6 ps that the square top takes there.
+
+Three kinds of budget are kept from the base. The minimum delays (0 ps, and -40 ps on
+``rep_in_*``) bound hold, and hold between the levels is judged by the derivative's flat timing
+at FF, which puts both partitions' trees and the unshared branches of the H-tree on one path. The
+scan ports keep their functional budgets (560 ps in, 600 ps out), since they carry nothing in the
+functional mode, and shift mode gives them 5 ns each way. The shift mode takes the outline's
+1.024 GHz budgets, as the base takes its own.
+
+The same derivation on the base's release 2.0 layout gives, at 1.152 GHz, 360 ps for the
+broadcast, 370 ps for ``rep_in_*``, 480 ps for the surface read port, 480 ps for ``rep_out_*``
+and 580 ps for the outputs to the merger, where the base's SDC has 452, 420, 492, 500 and 492 ps.
+The base's outputs to the merger have only 19.5 ps of that remainder: the top takes 570.8 ps of
+the cycle and the partition 247.7 ps. The base keeps its figures, since its signed-off layout
+must not move, and the derived ones are left for a later base release.
 
 The surface read data register stays beside the surface banks. The banks' read data pins lie in
 the lowest 18.2 um of their pin faces, at y = 94.1 to 112.3 um, so the register's wires to the
@@ -712,10 +779,11 @@ spare of each kind, with the placement's pitch of 30 um. Across 64.044 um that g
 round(64.044 / 30) = 2 columns at 32.0 um. A point is then at most 16.0 um along from a grid
 point, and with the cluster's 4.4 um it leaves 40 - 16.0 - 4.4 = 19.6 um across, so the rows of
 clusters may be at most 39.1 um apart, and 136.08 / 39.1 = 3.5 gives 4 rows at 34.0 um. The
-farthest row point is then 16.0 + 17.0 + 4.4 = 37.4 um from a cluster. The two grid points of the
-top row fall on the surface banks and move into the 28.4 um column beside them, about 4 um aside.
+farthest row point is then 16.0 + 17.0 + 4.4 = 37.4 um from a cluster.
 
-That is 8 clusters (15.9 um2) against the base's 9 in a 3 x 3 grid (17.8 um2). A row point left
-out of reach by a moved grid point would get a cluster of its own. The grid, the cluster count
-and the farthest register are to be confirmed by the first placement of the derivative (see the
-run records).
+The flow places the 8 clusters (15.9 um2) against the base's 9 in a 3 x 3 grid (17.8 um2). The
+lower three rows stand at x = 16.0 and 47.8 to 48.1 um. The two grid points of the top row fall on
+the surface banks, and the flow moves them into the 28.4 um column between the banks, to x = 20.0
+and 40.7 um. Every spare rule of the floorplan check passes on the placed tall partition, and the
+farthest register is 32.9 um from a spare of its kind, so the two moved points need no cluster of
+their own.

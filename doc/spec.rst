@@ -519,13 +519,13 @@ outline. The base's build must still give release 2.0's per-layer GDS digests.
      - 138 on 64.0 um, 68 each side of the clock
    * - spine
      - 20.25 um (75 rows), set by the floor for the merger buses
-     - 24.03 um (89 rows), set by the top's cells at 45%
+     - 23.76 um (88 rows), set by the top's cells at 45%
    * - die
      - 408.628 x 209.250 um, 85,505 um2
-     - 295.876 x 296.190 um, 87,636 um2
+     - 295.876 x 296.460 um, 87,715 um2
    * - H-tree levels 1, 2 and 3
      - 102.1, 51.0 and 10.1 um
-     - 73.9, 37.0 and 12.0 um
+     - 73.9, 37.0 and 11.9 um
    * - bumps
      - 50 VDD and 50 VSS
      - 49 VDD and 49 VSS
@@ -533,7 +533,10 @@ outline. The base's build must still give release 2.0's per-layer GDS digests.
 The partition's width is chosen so that the top comes out square. Its depth follows from the
 base's cells and macros at 56%, (2,442 + 2,434) / 0.56 / 64.044 = 135.97 um, or 504 rows. The
 width is then the most sites whose die stays within 8,720 um2 at that depth, 1,186 sites. The top
-is 2 x 5 + 4 x 64.044 + 3 x 9.9 = 295.876 um wide and 2 x 136.08 + 24.03 = 296.19 um tall. The
+is 2 x 5 + 4 x 64.044 + 3 x 9.9 = 295.876 um wide. Its height is the two partitions, the spine
+and 0.54 um under the lower row, 0.54 + 2 x 136.08 + 23.76 = 296.46 um. The spine is sized from
+the derivative's own first placement, and the lower row stands two rows above the die's edge so
+that the router can reach the partitions' pins from both sides of the spine (run record 39). The
 floorplan document (Tall partition), the top floorplan document (Square top) and the clock tree
 document (Square derivative) derive these sizes, and the design review (Release 2.1) lists what
 the plan's review found.

@@ -427,8 +427,8 @@ The check judges the base outline unless it is given ``--outline square``. A tab
 holds the figures that differ between the two: the partition's size band, the die's limits,
 the spare clusters of each level and where the partition's LEF is built. A DEF whose partitions
 lie outside the outline's band is refused (exit 2), so a base layout is never judged by the
-square outline's figures. The square outline's spare grid is not planned yet, and
-``spare_cells`` fails on it until its counts are set in the script. For example:
+square outline's figures. The square outline counts eight spare clusters in the tall partition
+and seven in the square top, the host cluster apart (Square top, Spare cells). For example:
 
 .. code-block:: sh
 
@@ -479,6 +479,11 @@ replica chain and the port edges are those of the Arrangement and Ports tables a
 scripts build both tops, and the die size, the spine and everything drawn from them come from the
 outline's settings file.
 
+The layout changed the plan in two places. The spine is sized from the derivative's own first
+placement, not from release 2.0's, and the lower row of partitions stands two rows above the
+die's south edge, because the router could not reach the partitions' pins on the first route
+(run record 39). The figures below are those of the built layout (run record 40).
+
 Sizes
 ~~~~~
 
@@ -487,16 +492,18 @@ The channels (9.9 um) and end margins (5 um) are the base's, so the die is
 
 The spine is sized from the top's cell area at 45%, as planned for the base, and here the area
 sets it rather than the 20 um floor. The spine's cell rows run the full die width, so the 45% is
-taken on 295.876 um, not on the 285.9 um between the end margins (the design review, W6). With
-release 2.0's placed top, 2,885.2 um2 of cells (place stage, 19,278 cells):
+taken on 295.876 um, not on the 285.9 um between the end margins (the design review, W6). The
+plan took release 2.0's placed top, 2,885.2 um2 of cells, which asked for 89 rows (24.03 um). The
+derivative's first placement, on that 24.03 um spine, placed 2,860.3 um2 of top cells (run
+record 39), and the outline's settings now size the spine from that area:
 
-* 2,885.2 / (0.45 x 295.876) + 2 x 1.08 = 23.83 um
-* rounded up to whole rows, 89 rows of 0.27 um, 24.03 um, of which 81 rows (21.87 um) hold cells
+* 2,860.3 / (0.45 x 295.876) + 2 x 1.08 = 23.64 um
+* rounded up to whole rows, 88 rows of 0.27 um, 23.76 um, of which 80 rows (21.6 um) hold cells
   between the halos
 
 The floor still holds. A cut east of ``u_slice2`` and ``u_slice5`` crosses the buses of six
 partitions, 6 x 113 = 678 wires, which need 678 / 36 = 18.8 um of the spine's M4 and M6 tracks.
-On the width between the end margins the same area would have asked for 92 rows (24.84 um).
+On the width between the end margins the same area would have asked for 91 rows (24.57 um).
 
 .. list-table::
    :header-rows: 1
@@ -507,62 +514,126 @@ On the width between the end margins the same area would have asked for 92 rows 
    * - partition (``w`` x ``h``)
      - 92.232 x 94.500 um
      - 64.044 x 136.080 um
+   * - lower row of partitions
+     - y = 0 to 94.5 um
+     - y = 0.54 to 136.62 um (two rows above the die's edge)
    * - spine between the rows
      - 20.25 um (75 rows, the floor)
-     - 24.03 um (89 rows, 45% of the cells)
+     - 23.76 um (88 rows, 45% of the cells), y = 136.62 to 160.38 um
+   * - upper row of partitions
+     - y = 114.75 to 209.25 um
+     - y = 160.38 to 296.46 um
    * - die
      - 408.628 x 209.250 um
-     - 295.876 x 296.190 um
+     - 295.876 x 296.460 um
    * - die area
      - 85,505 um2
-     - 87,636 um2 (limit 88,500)
+     - 87,715 um2 (limit 88,500)
    * - tap pitch along a row (``w + c``)
      - 102.132 um
      - 73.944 um
    * - centre channel, south edge to spine
      - 94.5 um
-     - 136.08 um
+     - 136.62 um
 
-The die height is 2 x 136.08 + 24.03 = 296.19 um, so each side is under 310 um and the die is
-square within 0.4 um. The derivative's own placed cell area is checked against the spine at its
-first placement (see the run records). The sizes given are those of the plan. The placer moves
-each partition by at most a track, as in the base, so the layout's channels and spine differ by
-hundredths of a micron.
+The die is 0.54 + 2 x 136.08 + 23.76 = 296.46 um tall, so each side is under 310 um and the die
+is square within 0.6 um. The placer moves each partition by at most a track, as in the base, so
+the layout's channels are 9.876 and 9.924 um in turn and its spine 23.736 um between the
+partitions' edges.
+
+Pin access at the spine edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router reaches a partition's M5 pins, which are 0.084 um deep, from an M6 track that crosses
+them. The M6 tracks lie at y = 0.016 + 0.064 k um, and the crossing must lie 15 to 30 nm inside
+the partition's edge. From a track further in, the M5 wire out to the spine runs through the
+23 nm obstruction band that the partition's abstract draws beyond its edge, and the router shorts
+it to that band. Which track crosses where follows from the height of each spine edge alone, so
+the floorplan stage works out the inset at both edges and stops when one of them misses the
+window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - lower row's edge (um)
+     - inset (nm)
+     - upper row's edge (um)
+     - inset (nm)
+     - route
+   * - first square route, spine 24.03 um (run record 39)
+     - 136.08
+     - 0 (edge on a track)
+     - 160.11
+     - 34
+     - 552 M5 shorts
+   * - lower row two rows up, spine 24.30 um
+     - 136.62
+     - 28
+     - 160.92
+     - 56
+     - shorts at the upper row
+   * - lower row two rows up, spine 23.76 um (run record 40)
+     - 136.62
+     - 28
+     - 160.38
+     - 20
+     - no shorts
+   * - base
+     - 94.5
+     - 20
+     - 114.75
+     - 18
+     - no shorts
+
+The lift is ``lower_row_lift`` in the outline's settings, 0.54 um for the square outline and 0
+for the base.
 
 Channels, rows and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows exist only in the spine, over the full die width, and in the port rows, as in the base. The
 channels and end margins are plain routing. ``smp_*`` and ``res_*`` stay centred on the spine,
-at y = 148.095 um. The south ports sit in the channel between ``u_slice6`` and ``u_slice5``,
-x = 142.988 to 152.888 um, with ``core_clk`` and ``core_rst_n`` at the die centre
-(x = 147.938 um). The channel now climbs 136.08 um to the spine instead of 94.5 um.
+at y = 148.5 um. The south ports sit in the channel between ``u_slice6`` and ``u_slice5``,
+x = 143.016 to 152.892 um in the layout, with ``core_clk`` and ``core_rst_n`` at the die centre
+(x = 147.938 um). The channel now climbs 136.62 um to the spine instead of 94.5 um.
 
-The port rows stay at the channel's south end, six rows of 7.722 um (143 sites) for the 50
-buffers of the register port's inputs, since the channel's width did not change. Every other
-south input has its first buffer in the spine, so clock, reset and scan inputs have about
-136.1 + 12.0 = 148 um of wire ahead of it, against 95 to 100 um in the base, where four register
-port inputs already missed the model check (the design review, W5). The model check (fundao-caf
-target scripts, "Top model against the flat design") runs on the first placed square top at
-both grades, and those inputs get buffers beside their pins if it misses.
+The port rows stay at the channel's south end, six rows of 7.668 um (142 sites, x = 144.126 to
+151.794 um) for the 50 buffers of the register port's inputs. The channel is 9.876 um wide here
+against 9.912 um in the base, so a row is one site shorter. Every other south input has its first
+buffer in the spine, so clock, reset and scan inputs have about 136.6 + 11.9 = 148.5 um of wire
+ahead of it, against 95 to 100 um in the base, where four register port inputs already missed the
+model check (the design review, W5). The model check (fundao-caf target scripts, "Top model
+against the flat design") runs on the square top's hand-off at both grades, and those inputs get
+buffers beside their pins if it misses.
 
 Power mesh and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 ``pdn.tcl`` lays the mesh and the bump array out again from the die size, with the pitches of the
 Power mesh and Bump array sections. M9 and the spine's M5 keep their pitches. The middle lines of
-the two rows of partitions lie at y = 68.04 and 228.15 um, 136.08 + 24.03 = 160.11 um apart. The
-M8 pitch is that distance over a whole number of periods near 8.8 um, round(160.11 / 8.8) = 18
-periods of 8.895 um, so that an M8 pair sits on both lines. No M8 strap crosses a partition's
-edge. The nearest strap edges stay 0.62 um from the spine's edges at y = 136.08 and 160.11 um.
+the two rows of partitions lie at y = 0.54 + 68.04 = 68.58 um and 160.38 + 68.04 = 228.42 um,
+159.84 um apart. The M8 pitch is that distance over a whole number of periods near 8.8 um,
+round(159.84 / 8.8) = 18 periods of 8.88 um, so that an M8 pair sits on both lines. Each pair is
+a VSS strap and a VDD strap, 2 um wide with 1 um between them, centred 1.5 um below and above the
+line. The stage takes the middle lines from the placed partitions, which the placer moved by
+12 nm, so the layout's pitch is 8.879 um.
+
+The pdn stage stops when an M8 strap crosses a partition's edge, where its stacks would crowd the
+partition's pins. The straps nearest the spine are the VSS strap of the pair eight periods above
+the lower middle line, at y = 137.12 to 139.12 um, and the VDD strap of the pair eight periods
+below the upper one, at y = 157.88 to 159.88 um. Both stay 0.50 um clear of the spine's edges
+(0.49 um in the layout). The die-side edges of the partitions are 3.38 um from the nearest strap.
 
 A tall partition has 21 or 22 M5 straps a net where the base has 30 or 31, so each strap carries
 about 2.8 mA of the partition's 61 mA instead of 2.0 mA, and its drop near the middle line grows
-in proportion. The mesh is therefore judged with ``scripts/ir_estimate.tcl`` on the first square
+in proportion. The mesh is therefore judged with ``scripts/ir_estimate.tcl`` on the square
 floorplan, and by sign-off's drop analysis on the routed layout (see the run records).
 
 The bumps keep the 40 um grid a net, offset by half a pitch, with 16 um pads, centred on the die
-centre (147.938, 148.095) um:
+centre (147.938, 148.230) um. ``scripts/bump_sources.py`` writes the derivative's feed points
+from them into ``signoff/fundao_caf_square_power.toml``, six points on the straps under each
+pad:
 
 .. list-table::
    :header-rows: 1
@@ -574,13 +645,22 @@ centre (147.938, 148.095) um:
    * - VDD
      - 49 (7 x 7)
      - 17.938 to 257.938
-     - 18.095 to 258.095
+     - 18.230 to 258.230
    * - VSS
      - 49 (7 x 7)
      - 37.938 to 277.938
-     - 38.095 to 278.095
+     - 38.230 to 278.230
 
 The base's die has 50 of each (10 x 5).
+
+Spare cells
+~~~~~~~~~~~
+
+The flow places the top's grid clusters with the base's pitch (40 um) and reach (40 um). On the
+square die that gives seven clusters in one row along the spine (y = 146.88 um), from x = 21.1 to
+276.6 um and about 42 um apart. The host cluster of 18 cells stands next to the register port, as
+in the base. Every spare rule of the floorplan check passes on the placed square top, and the
+farthest register is 33.6 um from a spare of its kind.
 
 Floorplan check of the square top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,4 +682,5 @@ in the floorplan document. The derivative adds:
      - each side of the die at most 310 um
 
 The die area of each level is a goal of its sign-off configuration (8,720 um2 for the tall
-partition, 88,500 um2 for the square top).
+partition, 88,500 um2 for the square top). On the placed square top ``die_sides`` reads
+295.876 x 296.460 um, 87,715 um2.
