@@ -7,7 +7,8 @@ release 1.5's function in the RTL, ignores an ABORT that comes after the last wo
 and adds spare flops on the host clock. It has two speed grades, 1.024 GHz (976.5625 ps) and
 1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and signed off at
 both, with a functional SDC for each grade. Earlier releases are rebuilt from their tags, v1.0
-(commit 618fac1) to v1.5 (commit cddf747), as the README lists.
+(commit 618fac1) to v1.5 (commit cddf747), as the README lists. Release 2.1 adds a square
+derivative of the same block beside it (Release 2.1, the square derivative).
 
 These notes are for the team that places the block on the chip. The ports, registers and
 protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)
@@ -309,6 +310,152 @@ pins, so the top's timing model no longer lumps 100 um of wire on each of those 
 unused again, and a cluster of four scan flops with gates on ``host_clk`` stands next to the
 register port (the fundao-caf specification, Host cluster). A later metal-only change starts from
 release 2.0's per-layer GDS digest, committed with the release.
+
+Release 2.1, the square derivative
+----------------------------------
+
+Release 2.1 adds a second outline of the same block for a chip whose floorplan leaves the engine
+a slot of at most 310 um a side and 88,500 um2. The base of release 2.0 does not change. The
+derivative has the same RTL and synthesized netlists, the same ports, clocks, modes, scan chains
+and resets, and the same module names (``fundao_caf`` and ``lag_slice``). The top's ports and
+their budgets, the clocks, resets and scan are as described above, but the clock and power
+figures above are the base's. The derivative's partition is hardened again
+as a tall rectangle, and the top is laid out again around it. Its sign-off configurations are
+``lag_slice_tall`` and ``fundao_caf_square``, with ``_1152`` for the fast grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (release 2.0)
+     - square derivative (release 2.1)
+   * - die
+     - 408.628 x 209.250 um, 85,505 um2
+     - 295.876 x 296.460 um, 87,715 um2
+   * - partition
+     - 92.232 x 94.500 um
+     - 64.044 x 136.080 um
+   * - partitions
+     - two rows of four, the upper row in R0 and the lower in R180, 9.9 um channels and 5 um
+       end margins
+     - the same, with the lower row 0.54 um above the die's south edge
+   * - spine between the rows
+     - 20.25 um
+     - 23.76 um, y = 136.62 to 160.38 um
+   * - ``smp_*`` and ``res_*``
+     - west and east edges, centred on the spine
+     - the same, centred at y = 148.5 um
+   * - register port, clocks, resets and scan
+     - south edge, in the centre channel
+     - the same, with ``core_clk`` at x = 147.938 um
+   * - bumps
+     - 50 VDD and 50 VSS
+     - 49 VDD and 49 VSS
+
+The top floorplan document (Square top) derives these figures, and the floorplan document (Tall
+partition) the partition's.
+
+The tall partition has 138 pins on its 64 um spine edge, all on M5, where the base spreads them
+over 92 um. The merger's group no longer fits east of the clock, so its first 45 bits go to the
+west end, beyond the broadcast and scan group. Offsets from the partition's lower left corner in
+R0, from ``lag_slice_pins.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - offset (um)
+   * - ``srf_rdata[34:0]``, ``srf_addr[8:0]``, ``srf_req`` (45), ``srf_rdata[34]`` at the west end
+     - south
+     - 4.284 to 21.180
+   * - ``bc_valid``, ``bc_clear``, ``bc_i``, ``bc_q``, ``scan_en``, ``scan_in``, ``scan_out`` (23)
+     - south
+     - 21.564 to 30.012
+   * - ``core_clk``, ``rst_n``
+     - south
+     - 31.836, 32.220
+   * - ``srf_rdata[63:35]``, ``srf_rexp``, ``pk_*``, ``ctl_done`` (68), ``srf_rdata[35]`` nearest
+       the clock
+     - south
+     - 34.044 to 59.772
+   * - ``rep_in_*`` (19), on M4
+     - west
+     - 1.020 to 4.476
+   * - ``rep_out_*`` (19), on M4
+     - east
+     - 1.020 to 4.476
+
+The partition's port budgets are derived from the derivative's own layout (the floorplan
+document, Port budgets of the tall partition). Maximum delays in ps from the mean clock arrival
+at the partition's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - min
+     - ``func``, 1.024 GHz
+     - ``func``, 1.152 GHz
+     - ``shift``
+   * - ``rst_n``, ``bc_*``
+     - 0
+     - 390
+     - 340
+     - 390
+   * - ``rep_in_*``
+     - -40
+     - 450
+     - 390
+     - 450
+   * - ``srf_req``, ``srf_addr``
+     - 0
+     - 480
+     - 430
+     - 480
+   * - ``rep_out_*``
+     - 0
+     - 520
+     - 470
+     - 520
+   * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``
+     - 0
+     - 610
+     - 560
+     - 610
+   * - ``scan_en``, ``scan_in``
+     - 0
+     - 560
+     - 560
+     - 5,000
+   * - ``scan_out``
+     - 0
+     - 600
+     - 600
+     - 5,000
+
+The mesh is fed from 49 VDD and 49 VSS bumps of 16 um, each net on a 40 um grid and the VSS grid
+offset by 20 um both ways, symmetric about the die centre (147.938, 148.230) um. The VDD bumps
+span x = 17.938 to 257.938 um and y = 18.230 to 258.230 um, the VSS bumps x = 37.938 to
+277.938 um and y = 38.230 to 278.230 um. The partitions bring VDD and VSS out as M5 straps, as in
+the base.
+
+``make OUTLINE=square handoff`` gathers the derivative's views in ``build/handoff_square/``, with
+the same folders and file names as the base's hand-off:
+
+* ``fundao_caf/``: the assembled GDS, the netlist with ``lag_slice.v`` beside it, the abstract,
+  the timing models and parasitics under each corner's name, the functional SDC of each grade,
+  the shift SDC and the H-tree tap report.
+* ``lag_slice/``: the GDS, netlist, abstract, timing models and parasitics under each corner's
+  name, the functional SDC of each grade and the shift SDC, all with the budgets above written in,
+  the pin order and the port budget table of each grade.
+* ``MANIFEST``, whose first line names the square outline, since the two hand-offs hold files of
+  the same names.
+
+A view of one outline must never be mixed with the other's. What differs from the base is the
+outline, the partition's pin order and port budgets, the spine, the bump array and every view
+drawn from the layouts. Everything under What integration must check again applies to the
+derivative as well.
 
 Known limits
 ------------

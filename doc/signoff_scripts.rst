@@ -244,6 +244,54 @@ and in OpenSTA about five minutes. The summary is in ``flat_timing.rpt``, the wo
 hold paths of each session in ``MODE_CORNER.setup.rpt`` and ``.hold.rpt``, and the session's log
 beside them.
 
+Hold allowance of the core inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints count every budget from one reference register, which ``at_mean_arrival`` picks
+as the register nearest the mean clock arrival at both corners. In the top's own sessions it
+picks among the top's registers, and in the flat session among the registers of both levels.
+Where the flat pick sees the clock earlier at FF than the top's own, every core input of the top
+has that much less hold flat than in the top's session. The top's hold repair (the ``eco``
+stage, and ``make hold-fundao_caf``) therefore lowers the minimum input delay of the 59 inputs on
+``core_clk`` (``smp_valid``, ``smp_first``, ``smp_seg``, ``smp_i``, ``smp_q``, ``res_ready``,
+``scan_en`` and ``scan_in``) by an allowance while it repairs and judges hold, and sets it back
+to the constraints' 0 ps afterwards.
+
+The outline's settings give the allowance as a figure, or as ``derived`` for a figure that the
+flow finds on the layout without a flat session (``flat_reference_offset`` in the top's settings
+script). A top register arrives as the top's own session times it. A partition register arrives
+at its tap's arrival, midway between early and late, plus its own arrival in the partition's
+``register_arrivals.tsv``, which the partition's final stage writes. Over the registers of both
+levels the flow picks the one nearest the mean at both corners, as the flat session's reference
+is picked. The allowance is how much earlier that register sees the clock at FF than the top's
+own reference, and never less than 0. The top's own pick is checked against the constraints'
+``at_mean_arrival`` pick, and on both layouts below it is the same register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - top's own reference, FF
+     - flat reference, FF
+     - derived
+     - allowance used
+   * - square top (run record 40)
+     - 223.0 ps, ``u_regs.access_rdata[28]``
+     - 219.2 ps, ``u_preamble.g_word[15].word[18]``
+     - 3.8 ps
+     - 3.8 ps, derived
+   * - base, release 2.0
+     - 239.6 ps, ``u_preamble.g_word[25].word[23]``
+     - 232.0 ps, ``u_slice2/u_peak.abs_component[114]``
+     - 7.6 ps
+     - 7.0 ps, from run record 37
+
+On the base the derivation falls short of a real flat session. The flat session at FF of run
+record 37, run by hand, found the flat reference 10.3 ps before the top's, 2.7 ps more than the
+derived 7.6 ps. The ``eco`` stage repairs hold with a margin of 5 ps, which covers that. The base
+keeps the 7 ps that run record 37 measured, since its signed-off layout must not move. The
+derivative uses the derived 3.8 ps, and its flat timing judges the result.
+
 Results
 -------
 
