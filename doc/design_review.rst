@@ -736,7 +736,7 @@ square top ``fundao_caf_square``, built by the base's layout scripts from one se
 outline), was reviewed by reading before its layouts were built. RTL, netlists, constraints and
 ports are the base's, so each case was worked on the geometry: macro orientations, the depth
 stack, the pins on the 64 um edge, the spine, the centre channel and the wires that grow with the
-new outline. None of the rows has been run yet.
+new outline. The rows below name the check or run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -749,61 +749,68 @@ new outline. None of the rows has been run yet.
      - covered by
    * - W1
      - Every macro of the kit has all its signal pins on its west edge (M4) in R0. In two columns
-       against the partition's west and east edges, a west column in R0 or an east column in MY
-       puts 139 to 210 pins a macro against the die edge, where no cell stands and no wire can
-       leave them.
+       against the partition's west and east edges, a west column in R0 and an east column in MY
+       put all 1,114 pin faces on the partition's boundary, facing out, where no wire can reach
+       them. The orientation rule and placement legality both pass such a floorplan, so the
+       fault would first show at detailed routing.
      - high
      - The west column is mirrored (MY) at x = 0 and the east column stays in R0 against the east
        edge, so both pin faces look into the logic column (the floorplan document, Tall
        partition).
-     - the floorplan check's ``pin_faces`` rule on the first placed tall partition (to be run)
+     - the floorplan check's ``pin_faces`` rule, passing on the placed tall partition (30.58 um
+       before the nearest pin face) and failing on ``tests/cases/square_outline_bad``'s swapped
+       columns in ``make test``
    * - W2
-     - One set of layout scripts builds both outlines. A base constant left in a shared script
-       (the frozen 92.232 x 94.5 um outline, the 20.25 um spine, the pin rows) builds the square
-       top with the base's sizes, and a change made for the square outline can move the base's
-       signed-off layout.
+     - A fix to a shared script found in the derivative's work (the power grid's via stacks, for
+       one) would move the base's layers. Signing the base off again "with new digests" would
+       replace release 2.0's digests, which are the start check of a later metal-only change of
+       release 2.0.
      - high
-     - Everything that depends on the outline stands in its settings file
-       (``flow/outlines/base.tcl``, ``flow/outlines/square.tcl``). The base's build must give
-       release 2.0's per-layer GDS digests, and each die is held to its slot.
-     - the digest gate in ``make signoff`` on the base; the floorplan check's ``die_sides`` rule
-       and the die area goals (8,720 and 88,500 um2) on the square top (to be run)
+     - Release 2.0's per-layer digests are a hard gate on the base's build, never replaced. A
+       shared fix goes behind the outline's settings with the base's value reproducing 2.0
+       (``flow/outlines/base.tcl``), and the base's own fix waits for a later base release.
+     - ``make gds-gate`` in ``make signoff`` (step ``gds-gate-base``, never listable as pending),
+       seen to fail on a base GDS with one M4 wire end moved by 1 nm and in ``make test``
+       (``gds-gate-bad``); every base build of run records 39 and 40 passed it. Three shared
+       fixes went behind the settings this way (the README's open list).
    * - W3
      - The plan's first depth stack, a lane band of 21 um, its halo and the 103.6 um of macros,
        left 136.08 - 21 - 0.54 - 103.632 = 10.9 um between the surface banks and the north edge,
-       a row piece too short for taps.
-     - medium
+       a gap beside a macro under 14 um.
+     - low
      - The macro column stands flush with the north edge and the lane band takes the rest,
        31.9 um. Every gap beside a macro is zero or at least 14 um.
-     - the floorplan check's ``channels`` rule on the first placed tall partition (to be run)
+     - the floorplan check's ``channels`` rule, which now also judges the gaps above and below a
+       macro, passing on the placed tall partition and failing on a column with a 5 um gap in
+       ``make test``
    * - W4
      - The base's pin order puts all 113 merger pins east of the clock, which needs
        2.0 + 112 x 0.384 = 45.0 um east of the middle track on a 64 um edge with 32.0 um there.
-     - high
+     - low
      - The broadcast and scan group (23 pins) and the first 45 merger pins go west of the clock,
        the other 68 merger pins east, 68 pins and 25.7 um a side, ending about 4.3 um from the
        corners. The replica pins keep the base's places.
-     - the floorplan check's ``pin_sides`` rule on the first placed tall partition, and the
-       hand-off pin table ``lag_slice_tall_pins.csv`` (to be run)
+     - the floorplan check's ``pin_sides`` rule on the placed tall partition (and its bad input
+       in ``make test``), and the hand-off pin table ``doc/generated/lag_slice_tall_pins.csv``
    * - W5
      - The centre channel is about 136 um long. Clock, reset and scan inputs have about 148 um of
-       wire ahead of their first buffer in the spine, against 95 to 100 um in the base, where
-       four register port inputs already missed the model check's tolerance because the top's
-       model lumps that wire at the pin.
-     - medium
+       wire ahead of their first buffer, against 95 to 100 um in the base, where ``host_clk``'s
+       wire already moved the hand-off model by 2.7 ps. At about 2.3 times the RC the error
+       would be about 6 ps against the check's 5 ps.
+     - low
      - The model check runs on the first placed square top at both grades, and those inputs get
        buffers beside their pins if it misses.
-     - the model check on the square top at both grades (to be run)
+     - the model check on the square top at both grades, within 3.8 ps on the first routed
+       square top, so no input buffer was added (run record 40)
    * - W6
-     - Sizes taken over from the base. The spine was sized at 45% on the 285.9 um between the end
-       margins, where its rows run the full 295.876 um (92 rows instead of 89). The surface read
-       data register, about 100 um from its pins in the base, stands 95 to 112 um north of the
-       spine edge. The base's 1.152 GHz budgets would leave the broadcast 452 ps outside the
-       partition where about 200 ps serve.
-     - medium
-     - The spine is sized on the full width, 24.03 um. The read data register stays beside the
-       surface banks and is timed against the partition's output budget. The budgets of both
-       grades and the replica hops' delay cells are derived again from the derivative's own
-       layout.
-     - partition sign-off of ``lag_slice_tall`` and ``lag_slice_tall_1152``, and flat timing of
-       the square top at both grades (to be run)
+     - The plan said the surface read data is registered at the ports, but the base registers it
+       beside the surface banks, about 100 um from its pins; in the tall partition that wire is
+       95 to 112 um. The plan also gave the spine's rows as 286 um; they run the full die width,
+       about 296 um.
+     - low
+     - The register stays beside the banks and its path to the pin is timed against the
+       partition's output budget. The spine is sized at 45% on the full width, from the
+       derivative's own placed cells (23.76 um).
+     - partition sign-off of ``lag_slice_tall`` and ``lag_slice_tall_1152``, with the path
+       ``u_peak.read_data[33]`` to ``srf_rdata[33]`` at +92.4 ps against the 560 ps budget at
+       1.152 GHz (run record 40), and flat timing of the square top at both grades
