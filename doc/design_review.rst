@@ -801,7 +801,7 @@ new outline. The rows below name the check or run that covers each.
      - The model check runs on the first placed square top at both grades, and those inputs get
        buffers beside their pins if it misses.
      - the model check on the square top at both grades, within 3.8 ps on the first routed
-       square top, so no input buffer was added (run record 40)
+       square top and 3.6 ps on run 40's, so no input buffer was added (run record 40)
    * - W6
      - The plan said the surface read data is registered at the ports, but the base registers it
        beside the surface banks, about 100 um from its pins; in the tall partition that wire is
