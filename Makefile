@@ -304,6 +304,23 @@ gds-gate:
 	else echo "gds gate: FAIL, the base does not match release $(GATE_RELEASE)"; fi; \
 	exit $$status
 
+# The outline's GDS of both levels against its release's committed digests (the derivative's
+# against release 2.1's): a difference on any layer, or a missing file, fails.
+.PHONY: gds-check
+
+gds-check:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  case $$level in lag_slice) gds=$(DIR_lag_slice)/lag_slice.gds; name=$(NAME_lag_slice);; \
+	    *) gds=$(DIR_fundao_caf)/fundao_caf.gds; name=$(NAME_fundao_caf);; esac; \
+	  digest=doc/generated/release_$(RELEASE)_gds_digest_$$name.txt; \
+	  for file in $$gds $$digest; do \
+	    [ -f $$file ] || { echo "gds check: $$file is missing"; status=1; continue 2; }; \
+	  done; \
+	  $(PYTHON_EXE) scripts/release/gds_digest.py $$gds --compare $$digest || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off views of both levels, taken from the final databases and views as they stand into
 # build/handoff (build/handoff_square for the derivative). The inputs are named through "build/./", which make takes for other files than
 # the targets of the layout rules, so that it never starts a layout stage for them. A missing

@@ -62,6 +62,9 @@ run handoff make handoff
 
 # layouts, views and hand-off of the square derivative
 run layouts-square make OUTLINE=square final-lag_slice views-lag_slice final-fundao_caf
+
+# the derivative's GDS against its release's committed digests (release 2.1's)
+run gds-check-square make OUTLINE=square gds-check
 run handoff-square make OUTLINE=square handoff
 
 # The sign-off command, one whole run a configuration: both grades of a level side by side with
