@@ -1,6 +1,132 @@
 fundao-caf release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 adds a second hardening of release 2.0's design, the square derivative, for a chip
+that leaves the engine a slot of at most 310 um a side. Release 2.0 stays in it unchanged: the
+same scripts build the base, and its GDS must equal release 2.0's per-layer digests on every
+layer, or ``make signoff`` fails. The integration notes say what the derivative changes for the
+chip (Release 2.1, the square derivative).
+
+* Outline: tall partitions of 64.044 x 136.080 um (``lag_slice_tall``, 8,715.1 um2) in a die of
+  295.876 x 296.460 um (``fundao_caf_square``, 87,715.4 um2). The macros stand in two columns
+  against the partition's west and east edges, the west column mirrored so that every pin face
+  looks into the logic column between them, and the lanes in a row along the 64 um spine edge
+  (the floorplan document, Tall partition).
+* Pins: on the 64 um edge the merger's first 45 pins go west of the clock, beyond the broadcast
+  and scan, and the other 68 east of it (``doc/generated/lag_slice_tall_pins.csv``).
+* Top: the base's row order, orientations and port edges. The spine is 23.76 um, sized at 45% of
+  the derivative's own placed top cells on the full die width, and the lower row stands two rows
+  above the die's south edge so that the router reaches the partitions' pins at both spine edges
+  (the top floorplan document, Square top). Bump array and feed points are laid out again over
+  the square die (98 bumps).
+* Budgets: the tall partition's port budgets at both grades are derived from the derivative's
+  own layout, the top's share and the partition's share of each group measured and the rest of
+  the cycle split evenly (the floorplan document, Port budgets of the tall partition).
+* Flow: one set of layout scripts and one settings file an outline (``flow/outlines/``,
+  ``make OUTLINE=square``). Three fixes that the derivative's work found in shared scripts stand
+  behind the settings with the base's values reproducing release 2.0: the top's input hold
+  allowance derived from the layout, the H-tree's buffers at their points of the geometry, and a
+  guard on the ECO stage's hold buffer trim. The floorplan check learned the derivative
+  (``pin_faces``, the depth stack's gaps, ``die_sides``), and the base's digests became a hard
+  gate.
+* RTL, testbench, netlists, clocks, modes, ports, scan chains and resets are release 2.0's.
+
+Release 2.1's sign-off record is run record 40. The release run (``SIGNOFF_ARGS=--release make
+signoff`` from a clean clone) is run record 41. The per-layer digests of the derivative's GDS are
+committed as ``doc/generated/release_2.1_gds_digest_lag_slice_tall.txt`` and
+``_fundao_caf_square.txt`` (``make OUTLINE=square gds-digest``), the start check for a later
+metal-only change of the derivative, which ``make signoff`` compares (``make OUTLINE=square
+gds-check``). Release 2.0's digests are not replaced.
+
+Masks
+~~~~~
+
+Every mask of the derivative is new at both levels. The base's masks are release 2.0's.
+
+Base and derivative
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 (run records 37 and 38) and the derivative (run record 40) at both grades. Sign-off
+figures unless noted. The flat, insertion, skew, SLVT and hold-buffer figures are the project's
+scripts on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 1.024 GHz
+     - base, 1.152 GHz
+     - square, 1.024 GHz
+     - square, 1.152 GHz
+   * - partition outline, die
+     - 92.232 x 94.500 um, 408.628 x 209.250 um
+     - the same
+     - 64.044 x 136.080 um, 295.876 x 296.460 um
+     - the same
+   * - partition setup, hold
+     - +35.8, +10.0 ps
+     - +35.2, +10.0 ps
+     - +128.2, +9.3 ps
+     - +44.9, +9.3 ps
+   * - top setup, hold, through the partitions' views
+     - +151.3, +11.4 ps
+     - +42.7, +11.4 ps
+     - +144.4, +8.6 ps
+     - +35.8, +8.6 ps
+   * - flat setup; hold SS and FF
+     - +136.8; +28.6, +9.9 ps
+     - +28.3; +28.6, +9.9 ps
+     - +130.9; +26.0, +6.9 ps
+     - +22.4; +26.0, +6.9 ps
+   * - flat, sign-off's extraction: setup; hold SS and FF
+     - +140.1; +28.0, +10.0 ps
+     - +31.5; +28.0, +10.0 ps
+     - +137.8; +25.9, +7.4 ps
+     - +29.3; +25.9, +7.4 ps
+   * - insertion SS, FF; skew SS, FF
+     - 485.1, 268.7; 33.1, 30.6 ps
+     - the same
+     - 455.4, 245.2; 29.0, 21.9 ps
+     - the same
+   * - H-tree tap-to-tap skew SS, FF
+     - 1.6, 0.7 ps
+     - the same
+     - 0.4, 0.3 ps
+     - the same
+   * - model check, worst port
+     - 2.3 ps
+     - 2.3 ps
+     - 3.6 ps
+     - 3.6 ps
+   * - power, partition and engine
+     - 16.46 and 135.97 mW
+     - 17.42 and 144.17 mW
+     - 16.16 and 133.41 mW
+     - 17.09 and 141.32 mW
+   * - static drop, partition and top
+     - 0.16% and 0.58%
+     - 0.17% and 0.62%
+     - 0.17% and 0.88%
+     - 0.17% and 0.93%
+   * - SLVT flat; hold buffers, partition and top
+     - 11.28%; 2.62% and 0.42%
+     - the same
+     - 8.26%; 2.81% and 0.27%
+     - the same
+   * - spare clusters, partition and top grid (host cluster apart)
+     - 9 and 10
+     - the same
+     - 8 and 7
+     - the same
+   * - partition budgets: broadcast, replica in, surface in, replica out, outputs
+     - 560, 420, 600, 600, 600 ps
+     - 452, 420, 492, 500, 492 ps
+     - 390, 450, 480, 520, 610 ps
+     - 340, 390, 430, 470, 560 ps
+
 Release 2.0
 -----------
 

@@ -91,3 +91,11 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 37c,fundao_caf,final,34.0,0,12.0,,0,2973.8,"core inputs' minimum input delay -7 ps during the ECO stage's repair: 132 hold buffers all needed, flat hold FF +9.9 ps, model check within 2.3 ps at both grades; sign-off --record failed lvs (an n-well island in the port rows without fill)"
 37d,fundao_caf,signoff,42.7,0,11.4,0,0,2973.8,"port rows filled before the blockages' fill gap: lvs passes; fundao_caf and _1152 29 checks SIGNOFF PASS with --record, lag_slice and _1152 28 PASS; digests written"
 38a,both,signoff,42.7,0,10.0,0,0,2973.8,"release: make signoff --release from a clean clone at 6bec0ee beside the project, lag_slice and _1152 29, fundao_caf and _1152 30 SIGNOFF PASS, lock compared; every own script passes, pending empty; GDS digests equal to the committed 2.0 ones; 2,761 s; tagged v2.0"
+39a,lag_slice_tall,place,,,,,,,"square outline's settings: macros flush with the east edge are off the site grid, the macro check stops placement; east column snapped down"
+39b,lag_slice_tall,final,32.6,0,10.7,0,0,2722.6,"tall partition at 868 ps with the base's budgets: first route clean, register insertion 188.7 ps SS"
+39b,fundao_caf_square,eco,,,,,566,,"spine 23.76 um from the derivative's placed cells (2,860.3 um2); 552 M5 shorts at the lower row's pins, M6 track 24 nm inside the edge; ECO stage stopped"
+39c,fundao_caf_square,route,,,,,570,,"lower row lifted 0.54 um and spine 24.30 um: lower row clean, upper row's track 16 nm inside, shorts there"
+39d,fundao_caf_square,eco,43.5,0,7.4,0,0,,"lifted lower row, spine 23.76 um: tracks 40 and 32 nm inside, 0 markers; derived input hold allowance 3.0 ps; port shares measured for the tall partition's budgets"
+40a,lag_slice_tall,signoff,128.2,0,9.3,0,0,2698.1,"derived budgets: sign-off without --record fails sdc in the shift mode on the base's shift budgets; the shift SDC takes the outline's 1.024 GHz budgets"
+40b,fundao_caf_square,eco,22.4,0,8.8,0,0,2895.0,"ECO trim with a 1 ps guard over the hold margin: 82 hold buffers kept (75 needed), no second repair (without it 373 were put back)"
+40c,square,signoff,35.8,0,8.6,0,0,2895.0,"sign-off --record: lag_slice_tall and _1152 28 checks, fundao_caf_square and _1152 29, SIGNOFF PASS; every own script passes on the derivative; base GDS equal to release 2.0's digests; derivative digests written"

@@ -11,29 +11,48 @@ sixteen times a 72 Msps front end). One layout, built at the faster clock, serve
 
 ![The routed top of release 2.0: eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
 
-**Release 2.0 is commit 6bec0ee (tag `v2.0`), the current release.** It is an all-layer
-revision that carries release 1.5's function in the RTL (a record is `weak` when its peak lies
-below `THRESHOLD` or a fit is flat, and `STATUS` bit 12, `WEAK_SEEN`, tells the host that a weak
-record went out), and ignores an ABORT that comes after the sequence's last word has entered the
-output stage, as the interface specification says. `ID` reads 0xCAF0_0404. After scan shift the
-chip applies both resets. The top has a cluster of spare flops on the host clock next to the
-register port, and its register port inputs are buffered at their pins in six port rows, which
-brings the hand-off timing model within 2.3 ps of the flat design. Every layout tool command of
-its own is called through `tools/`. What changed for the chip is in the integration notes
-(doc/integration.rst, Release 2.0) and the release notes.
+**Release 2.1 is the current release.** It holds two hardenings of the same design, from the same
+RTL, netlists, constraints and layout scripts:
 
-| configuration | grade | what it judges | verdict, `--release` from a clean clone (run record 38) |
-|---|---|---|---|
-| `lag_slice` | 1.024 GHz | the partition | SIGNOFF PASS (29 checks) |
-| `lag_slice_1152` | 1.152 GHz | the partition | SIGNOFF PASS (29) |
-| `fundao_caf` | 1.024 GHz | the top | SIGNOFF PASS (30) |
-| `fundao_caf_1152` | 1.152 GHz | the top | SIGNOFF PASS (30) |
+* the base outline, release 2.0 unchanged: partitions of 92.232 x 94.500 um in a die of
+  408.628 x 209.250 um. Its GDS equals release 2.0's committed per-layer digests on every layer,
+  which `make signoff` requires (`make gds-gate`);
+* the square derivative, for a chip that leaves the engine a slot of at most 310 um a side: tall
+  partitions of 64.044 x 136.080 um (`lag_slice_tall`) in a die of 295.876 x 296.460 um
+  (`fundao_caf_square`), with the macros in two columns against the partition's side edges, the
+  merger's pins split across the clock pins on the 64 um spine edge, its own port budgets, bump
+  array and H-tree (doc/floorplan.rst, Tall partition; doc/top_floorplan.rst, Square top). Its
+  pictures are `doc/images/fundao_caf_square.png` and `lag_slice_tall.png`.
 
-`make signoff` runs all four and the project's own scripts at both grades, and every own script
-passes; `signoff/pending` is empty. A release is called signed off here when the sign-off command
-passes on every configuration and every own script passes or has its listed row. The clean run
-took 2,761 s, and its GDS gave the committed per-layer digests of release 2.0
-(`doc/generated/`).
+What depends on the outline stands in one settings file each (`flow/outlines/base.tcl`,
+`flow/outlines/square.tcl`), and `make OUTLINE=square` builds the derivative. What changes for
+the chip is in the integration notes (doc/integration.rst, Release 2.1) and the release notes.
+
+| outline | configuration | grade | what it judges | verdict, `--record` (run records 37 and 40) |
+|---|---|---|---|---|
+| base | `lag_slice` | 1.024 GHz | the partition | SIGNOFF PASS (28 checks, release 2.0's record) |
+| base | `lag_slice_1152` | 1.152 GHz | the partition | SIGNOFF PASS (28) |
+| base | `fundao_caf` | 1.024 GHz | the top | SIGNOFF PASS (29) |
+| base | `fundao_caf_1152` | 1.152 GHz | the top | SIGNOFF PASS (29) |
+| square | `lag_slice_tall` | 1.024 GHz | the tall partition | SIGNOFF PASS (28) |
+| square | `lag_slice_tall_1152` | 1.152 GHz | the tall partition | SIGNOFF PASS (28) |
+| square | `fundao_caf_square` | 1.024 GHz | the square top | SIGNOFF PASS (29) |
+| square | `fundao_caf_square_1152` | 1.152 GHz | the square top | SQUARE_1152_VERDICT |
+
+`make signoff` runs all eight and the project's own scripts on both outlines at both grades. A
+release is called signed off here when the sign-off command passes on every configuration and
+every own script passes or has its listed row. The release run of release 2.1 is to be made
+from a clean clone with `SIGNOFF_ARGS=--release` (run record 41), which also compares each
+figure with the record above.
+
+**Release 2.0 is commit 6bec0ee (tag `v2.0`).** It is an all-layer revision that carries
+release 1.5's function in the RTL (a record is `weak` when its peak lies below `THRESHOLD` or a
+fit is flat, and `STATUS` bit 12, `WEAK_SEEN`, tells the host that a weak record went out), and
+ignores an ABORT that comes after the sequence's last word has entered the output stage, as the
+interface specification says. `ID` reads 0xCAF0_0404. After scan shift the chip applies both
+resets. Its release run from a clean clone gave SIGNOFF PASS on its four configurations (29 and
+30 checks) in 2,761 s (run record 38), and its GDS gave the committed per-layer digests of
+release 2.0 (`doc/generated/`).
 
 **Earlier releases** are rebuilt from their own commits (`git checkout TAG`, then the `make`
 targets of that commit's README). Release 1.5 is commit cddf747 (tag `v1.5`): a metal-only change
@@ -44,8 +63,8 @@ the 1.152 GHz grade (run record 24). Release 1.2 is commit f6f2936 (tag `v1.2`):
 at both levels (run record 21). Release 1.1 is commit 2d6a6cf (tag `v1.1`), an ECO on 1.0's
 routed top (run record 17), and release 1.0 is commit 618fac1 (tag `v1.0`, run record 13). The
 release notes (`doc/release_notes.rst`) list each release's views, the before-and-after tables
-(1.3 to 1.5, and 1.5 against 2.0 at both grades), and every check that was skipped, sampled or
-rests on an estimate.
+(1.3 to 1.5, 1.5 against 2.0, and the base against the derivative at both grades), and every
+check that was skipped, sampled or rests on an estimate.
 
 ## Targets and results
 
@@ -90,6 +109,42 @@ bench in four states at both periods) pass. The bench catches 29 of 30 drawn mut
 (18 of 20 in control logic) at each grade; the survivors are those of run record 20. The top
 RTL's fold proof against release 1.5 passes with the ABORT condition and `ID` as the only
 differing points (doc/fold_proof.rst).
+
+### Square derivative
+
+Figures of the square derivative at both grades, from the sign-off runs with `--record` of run
+record 40 and from the project's scripts on that layout (flow's extraction unless noted), with
+the same corners, derates and uncertainties as above.
+
+| target | limit | 1.024 GHz grade | 1.152 GHz grade | judged by |
+|---|---|---|---|---|
+| partition timing | the grade's period | setup +128.2 ps, hold +9.3 ps | setup +44.9 ps, hold +9.3 ps | sign-off, `lag_slice_tall` / `_1152` |
+| top timing, partitions by their views | the grade's period | setup +144.4 ps, hold +8.6 ps | setup +35.8 ps, hold +8.6 ps | sign-off, `fundao_caf_square` / `_1152` |
+| flat timing, both levels, flow's extraction | the grade's period | setup +130.9 ps; hold +26.0 ps SS, +6.9 ps FF | setup +22.4 ps; hold +26.0 ps SS, +6.9 ps FF | flat timing script |
+| flat timing, sign-off's extraction | the grade's period | setup +137.8 ps; hold +25.9 ps SS, +7.4 ps FF | setup +29.3 ps; hold +25.9 ps SS, +7.4 ps FF | flat timing script |
+| hand-off model of the top against flat timing | 5 ps at every port | within 3.6 ps | within 3.6 ps | model check |
+| power, partition, on the workload | goal 19.3 mW / 19.7 mW | 16.16 mW | 17.09 mW | sign-off goal `power_mw` |
+| power, whole engine, on the workload | goal 160.0 mW / 163.3 mW | 133.41 mW | 141.32 mW | sign-off goal `power_mw` |
+| search time, first sample to record | 9,600 cycles | 9,361 | 9,361 | bench, `test=workload` |
+| partition outline | 8,720 um2 | 64.044 x 136.080 um = 8,715.1 um2 | the same | sign-off goal `die_area_um2` |
+| top outline | 88,500 um2, 310 um a side | 295.876 x 296.460 um = 87,715.4 um2 | the same | sign-off goal `die_area_um2`, floorplan check |
+| partition utilization | 56% | 56.8% at the floorplan, 58.0% placed | the same layout | floorplan check |
+| plain channels between partitions | at most 10 um | 9.88 to 9.92 um | the same | floorplan check |
+| SLVT cells | at most 28% | 8.26% flat (partition 8.67%, top 4.95%) | the same layout | SLVT script |
+| H-tree tap-to-tap skew | at most 20 ps | 0.4 ps SS, 0.3 ps FF; level 1's halves within 0.19 um of M6 | the same | tap report |
+| insertion delay, root to any flop or macro | at most 595 ps | 455.4 ps SS, 245.2 ps FF; 426.4 ps SS with sign-off's extraction | the same | flat timing script |
+| skew in the core domain | at most 100 ps | 29.0 ps SS, 21.9 ps FF | the same | flat timing script |
+| hold buffers, share of cell area | under 8% a level | partition 2.81%, top 0.27% (82 buffers, 75 needed at the margin) | the same layout | hold-buffer script, hold check |
+| static IR drop, partition | 0.7% | 0.17% | 0.17% | sign-off, `lag_slice_tall` / `_1152` |
+| static IR drop, top | 1.8% | 0.88% | 0.93% | sign-off, `fundao_caf_square` / `_1152` |
+| chain 19 lockup latch | holds with `host_clk` up to half a shift period late | core flop to latch hold +35.7 ps FF | shift mode, the same | `make lockup-fundao_caf` |
+| spare cells | the specification's Spare cells | partition 128 (8 clusters); top 112 in the grid (7 clusters) and 18 in the host cluster | the same | floorplan check |
+
+The square die is 2,210 um2 larger than the base's (87,715 against 85,505 um2), because its three
+channels and two end margins run beside partitions 136.08 um tall rather than 94.5 um. Its bump array is its own (98 bumps over the
+square die), and its top's static drop is 0.88% against the base's 0.58%. Its partition is faster at 1.024 GHz only because its budgets are derived
+for its own layout (doc/floorplan.rst, Port budgets of the tall partition): the outside takes
+185.6 to 507.4 ps of the cycle on the square top, and the remainder is split evenly.
 
 ### Thinnest paths at 1.152 GHz
 
@@ -161,7 +216,8 @@ These are the limits of what was checked, and the places where the margin is thi
   drop analysis takes each memory's own Liberty power and adds the planning figures on top, so
   its figure is above what the planning figures alone would give.
 * The sign-off command runs the rule deck on a sample of windows (36 of the partition's 100,
-  173 of the top's 861); the others were not checked.
+  173 of the top's 861; on the derivative 36 of the tall partition's 98 and 180 of the square
+  top's 900); the others were not checked.
 * Scan is checked by shifting every chain; capture, fault coverage and ATPG are not run. Both
   shift clocks must come from one source, or from phase-locked sources at a fixed offset inside
   the lockup latch's window, and the simulation shifts both from one clock, so the window rests
@@ -191,15 +247,39 @@ These are the limits of what was checked, and the places where the margin is thi
 * The fold proof is combinational, with registers matched by name and the two `cancel` nets
   cut. That the cut nets stay 0 while no ABORT is written rests on an argument, not on a
   sequential proof (doc/fold_proof.rst).
-* The top's hold repair lowers the core inputs' minimum input delay by a fixed 7 ps allowance,
-  because the flow's estimate of the flat clock mean missed the flat session's reference by
-  6.2 ps at FF (run record 37). A later layout whose offset moves further would show it in the
-  flat timing script, not in the flow.
-* The H-tree's level-1 track follows a buffer that legalization places, and the full route can
-  still move trunk wire; only the mirror rule would catch it (run record 36).
-* The 1.152 GHz grade's partition budgets leave the outside 452 ps for the broadcast where it
-  needs about 200 ps, and keep 1.024 GHz values for the replica pair's input and the scan ports
-  (doc/floorplan.rst, Budgets of the 1.152 GHz grade).
+* Fixes that the derivative's work found in shared scripts stand behind the outline's settings,
+  with the base's value reproducing release 2.0, and wait for a later release of the base with
+  its own review:
+  * the base's top still takes a fixed 7 ps input hold allowance from one measurement (run
+    record 37). The derivative derives its allowance on the layout (3.8 ps); on the base's layout
+    the same derivation gives 7.6 ps, where run record 37's flat session found 10.3 ps, so the
+    derivation falls 2.7 ps short of a flat session there and leans on the repair's 5 ps margin
+    (doc/signoff_scripts.rst, Hold allowance of the core inputs);
+  * the base's H-tree buffers still step aside from a tap cell, so its level-1 track follows
+    where they land, and the full route can still move trunk wire that only the mirror rule
+    would catch (run record 36). The derivative's trunk buffers stand at their points of the
+    geometry, and a tap in the way moves instead (none had to on its layout);
+  * the base's ECO stage trims hold buffers against the margin alone. On the derivative the trim
+    left FF hold 0.3 ps under the margin and the repair after it put 373 buffers back, so the
+    derivative trims with a 1 ps guard (run record 40);
+  * the base's 1.152 GHz partition budgets were never derived (452 ps for the broadcast where
+    the top takes 223.5 ps). The derivation of run record 39 on the base's 2.0 layout gives
+    360, 370, 480, 480 and 580 ps for the five groups, with only 19.5 ps left on the output
+    group (doc/floorplan.rst, Port budgets of the tall partition).
+* The rule that an M6 track must cross a partition's pins at least 30 nm inside the spine edge
+  rests on six observations (16 and 24 nm shorted, 32 to 56 nm routed clean; run record 39), not
+  on the router's rules.
+* The derivative's spare grid has 8 clusters in a partition and 7 along the top's spine (the
+  base has 9 and 10), placed by the same grid at the same 40 um ECO reach; no derivative ECO has
+  used them.
+* Each outline's settings file is an input of every layout stage of that outline, so any change
+  to it rebuilds both of the outline's levels.
+* FF insertion and skew grew by about 7 ps from release 1.5 to 2.0 (268.7 and 30.6 ps FF); the
+  cause in the tree was not traced.
+* The per-layer GDS digest hashes each placed cell by its index in the file, so a GDS writer that
+  orders cells otherwise would change nearly every layer's digest though no shape moved. Both
+  outlines are written by the same script, so the gate and the derivative's check hold for this
+  flow.
 * `LANES` = 3 is not built (doc/spec.rst, Parameters).
 
 ## Documents
