@@ -590,6 +590,12 @@ positions follow from the eight clock pins as before. A tall partition's ``core_
 plus a channel, 64.044 + 9.9 = 73.944 um. The spine is 23.76 um and the lower row stands 0.54 um
 above the die's edge, so the trunk runs at y = 0.54 + 136.08 + 23.76 / 2 = 148.5 um:
 
+.. figure:: images/clock_tree_square.png
+   :width: 70%
+
+   The H-tree of the routed square top of run record 40 on M6 and M7 alone, with the root and the
+   eight taps marked (drawn by ``make OUTLINE=square doc/images/clock_tree_square.png``).
+
 .. list-table::
    :header-rows: 1
 

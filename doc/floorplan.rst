@@ -516,6 +516,14 @@ both grades. The layout scripts are the base's. What depends on the outline stan
 outline's settings file, ``flow/outlines/square.tcl`` here and ``flow/outlines/base.tcl`` for the
 base, whose build must still give release 2.0's per-layer GDS digests.
 
+.. figure:: images/lag_slice_tall.png
+   :width: 40%
+
+   The routed tall partition of run record 40 (drawn by ``make OUTLINE=square
+   doc/images/lag_slice_tall.png``): the surface banks at the far edge, the stage buffers and the
+   corner-turn banks below them in the two side columns, the logic column between them, and the
+   lanes along the spine edge.
+
 The four lanes keep their band along the south (spine) edge, lane 0 at the west. The six macros
 stand in two columns against the west and east edges, and the logic runs up the column between
 them, so data flows straight north from the spine: corner-turn control beside the corner-turn

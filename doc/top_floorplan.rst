@@ -479,6 +479,13 @@ replica chain and the port edges are those of the Arrangement and Ports tables a
 scripts build both tops, and the die size, the spine and everything drawn from them come from the
 outline's settings file.
 
+.. figure:: images/fundao_caf_square.png
+   :width: 70%
+
+   The routed square top of run record 40 (drawn by ``make OUTLINE=square
+   doc/images/fundao_caf_square.png``): eight tall partitions in two rows around the spine, the
+   south ports up the centre channel.
+
 The layout changed the plan in two places. The spine is sized from the derivative's own first
 placement, not from release 2.0's, and the lower row of partitions stands two rows above the
 die's south edge, because the router could not reach the partitions' pins on the first route
