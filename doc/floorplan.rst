@@ -773,11 +773,13 @@ The base's outputs to the merger have only 19.5 ps of that remainder: the top ta
 the cycle and the partition 247.7 ps. The base keeps its figures, since its signed-off layout
 must not move, and the derived ones are left for a later base release.
 
-The surface read data register stays beside the surface banks. The banks' read data pins lie in
-the lowest 18.2 um of their pin faces, at y = 94.1 to 112.3 um, so the register's wires to the
-spine edge are about 95 to 112 um long, against about 100 um in the base. The path is timed
-against the partition's output budget like every other output (the design review, W6). The
-replica hop's delay cells come from the derivative's own hold repair.
+The banks' read data pins lie in the lowest 18.2 um of their pin faces, at y = 94.1 to 112.3 um,
+so the surface read data has 95 to 112 um to go to the spine edge, against about 100 um in the
+base. Its register is placed between the two: on run record 40's layout ``u_peak.read_data[33]``
+stands at (15.4, 68.9) um, about 82 um of wire from its pin, and the path to ``srf_rdata[33]``
+takes 162.6 ps from the register's clock with +92.4 ps against the 560 ps output budget at
+1.152 GHz (the design review, W6). The replica hop's delay cells come from the derivative's own
+hold repair.
 
 Spare cells
 ~~~~~~~~~~~
