@@ -457,7 +457,8 @@ outline, the partition's pin order and port budgets, the spine, the bump array a
 drawn from the layouts. Everything under What integration must check again applies to the
 derivative as well.
 
-The derivative's sign-off record (run record 40) passed all four of its configurations. At the
+The derivative's sign-off record (run record 40) and release 2.1's release run from a clean clone
+of commit b8e5af9 (run record 41) passed all four of its configurations. At the
 top, through the partitions' views, setup is +144.4 ps at 1.024 GHz and +35.8 ps at 1.152 GHz,
 with +8.6 ps of hold at FF. The engine draws 133.4 mW and 141.3 mW on the workload at the two
 grades, and the top's worst static drop is 0.88% and 0.93%. The hand-off timing model of the

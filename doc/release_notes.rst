@@ -34,8 +34,13 @@ chip (Release 2.1, the square derivative).
   gate.
 * RTL, testbench, netlists, clocks, modes, ports, scan chains and resets are release 2.0's.
 
-Release 2.1's sign-off record is run record 40. The release run (``SIGNOFF_ARGS=--release make
-signoff`` from a clean clone) is run record 41. The per-layer digests of the derivative's GDS are
+Release 2.1 is commit b8e5af9 (tag ``v2.1``). ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on all eight configurations: ``lag_slice``,
+``lag_slice_1152``, ``lag_slice_tall`` and ``lag_slice_tall_1152`` with 29 checks each, and
+``fundao_caf``, ``fundao_caf_1152``, ``fundao_caf_square`` and ``fundao_caf_square_1152`` with
+30 each. Every own script passed on both outlines at both grades, in 4,714 s (run record 41). Its
+record check matched the base's figures with release 2.0's record (run record 37) and the
+derivative's with run record 40. The per-layer digests of the derivative's GDS are
 committed as ``doc/generated/release_2.1_gds_digest_lag_slice_tall.txt`` and
 ``_fundao_caf_square.txt`` (``make OUTLINE=square gds-digest``), the start check for a later
 metal-only change of the derivative, which ``make signoff`` compares (``make OUTLINE=square
@@ -49,7 +54,7 @@ Every mask of the derivative is new at both levels. The base's masks are release
 Base and derivative
 ~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 (run records 37 and 38) and the derivative (run record 40) at both grades. Sign-off
+Release 2.0 (run records 37 and 38) and the derivative (run records 40 and 41) at both grades. Sign-off
 figures unless noted. The flat, insertion, skew, SLVT and hold-buffer figures are the project's
 scripts on the flow's extraction.
 

@@ -99,3 +99,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 40a,lag_slice_tall,signoff,128.2,0,9.3,0,0,2698.1,"derived budgets: sign-off without --record fails sdc in the shift mode on the base's shift budgets; the shift SDC takes the outline's 1.024 GHz budgets"
 40b,fundao_caf_square,eco,22.4,0,8.8,0,0,2895.0,"ECO trim with a 1 ps guard over the hold margin: 82 hold buffers kept (75 needed), no second repair (without it 373 were put back)"
 40c,square,signoff,35.8,0,8.6,0,0,2895.0,"sign-off --record: lag_slice_tall and _1152 28 checks, fundao_caf_square and _1152 29, SIGNOFF PASS; every own script passes on the derivative; base GDS equal to release 2.0's digests; derivative digests written"
+41a,all,signoff,35.8,0,8.6,0,0,2895.0,"release: make signoff --release from a clean clone at b8e5af9 beside the project, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; every own script passes on both outlines, pending empty; base GDS equal to release 2.0's digests, derivative's to release 2.1's; 4,714 s; tagged v2.1"

@@ -11,7 +11,8 @@ sixteen times a 72 Msps front end). One layout, built at the faster clock, serve
 
 ![The routed top of release 2.0: eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
 
-**Release 2.1 is the current release.** It holds two hardenings of the same design, from the same
+**Release 2.1 is commit b8e5af9 (tag `v2.1`), the current release.** It holds two hardenings of
+the same design, from the same
 RTL, netlists, constraints and layout scripts:
 
 * the base outline, release 2.0 unchanged: partitions of 92.232 x 94.500 um in a die of
@@ -28,22 +29,24 @@ What depends on the outline stands in one settings file each (`flow/outlines/bas
 `flow/outlines/square.tcl`), and `make OUTLINE=square` builds the derivative. What changes for
 the chip is in the integration notes (doc/integration.rst, Release 2.1) and the release notes.
 
-| outline | configuration | grade | what it judges | verdict, `--record` (run records 37 and 40) |
+| outline | configuration | grade | what it judges | verdict, `--release` from a clean clone of b8e5af9 (run record 41) |
 |---|---|---|---|---|
-| base | `lag_slice` | 1.024 GHz | the partition | SIGNOFF PASS (28 checks, release 2.0's record) |
-| base | `lag_slice_1152` | 1.152 GHz | the partition | SIGNOFF PASS (28) |
-| base | `fundao_caf` | 1.024 GHz | the top | SIGNOFF PASS (29) |
-| base | `fundao_caf_1152` | 1.152 GHz | the top | SIGNOFF PASS (29) |
-| square | `lag_slice_tall` | 1.024 GHz | the tall partition | SIGNOFF PASS (28) |
-| square | `lag_slice_tall_1152` | 1.152 GHz | the tall partition | SIGNOFF PASS (28) |
-| square | `fundao_caf_square` | 1.024 GHz | the square top | SIGNOFF PASS (29) |
-| square | `fundao_caf_square_1152` | 1.152 GHz | the square top | SQUARE_1152_VERDICT |
+| base | `lag_slice` | 1.024 GHz | the partition | SIGNOFF PASS (29 checks) |
+| base | `lag_slice_1152` | 1.152 GHz | the partition | SIGNOFF PASS (29) |
+| base | `fundao_caf` | 1.024 GHz | the top | SIGNOFF PASS (30) |
+| base | `fundao_caf_1152` | 1.152 GHz | the top | SIGNOFF PASS (30) |
+| square | `lag_slice_tall` | 1.024 GHz | the tall partition | SIGNOFF PASS (29) |
+| square | `lag_slice_tall_1152` | 1.152 GHz | the tall partition | SIGNOFF PASS (29) |
+| square | `fundao_caf_square` | 1.024 GHz | the square top | SIGNOFF PASS (30) |
+| square | `fundao_caf_square_1152` | 1.152 GHz | the square top | SIGNOFF PASS (30) |
 
-`make signoff` runs all eight and the project's own scripts on both outlines at both grades. A
-release is called signed off here when the sign-off command passes on every configuration and
-every own script passes or has its listed row. The release run of release 2.1 is to be made
-from a clean clone with `SIGNOFF_ARGS=--release` (run record 41), which also compares each
-figure with the record above.
+`make signoff` runs all eight and the project's own scripts on both outlines at both grades, and
+every own script passes; `signoff/pending` is empty. A release is called signed off here when
+the sign-off command passes on every configuration and every own script passes or has its
+listed row. The clean run took 4,714 s. Its `record` check matched every figure with the sign-off
+records of run record 37 (base) and run record 40 (derivative), and its GDS gave the committed
+per-layer digests of release 2.0 for the base and of release 2.1 for the derivative
+(`doc/generated/`).
 
 **Release 2.0 is commit 6bec0ee (tag `v2.0`).** It is an all-layer revision that carries
 release 1.5's function in the RTL (a record is `weak` when its peak lies below `THRESHOLD` or a
@@ -68,8 +71,9 @@ check that was skipped, sampled or rests on an estimate.
 
 ## Targets and results
 
-Figures are release 2.0's, from the sign-off runs of run record 37 (the release run of run record
-38 repeated them within its record check) and from the project's scripts on that layout. They
+Figures of the base are release 2.0's, from the sign-off runs of run record 37 (the release runs
+of run records 38 and 41 repeated them within their record check) and from the project's scripts
+on that layout. They
 come from the flow's own extraction for the project's scripts, from the sign-off command for its
 checks, and from the testbench's workload run. Timing is at SS (0.63 V, 100 C) for setup and at
 FF (0.77 V, 0 C) for hold, with 5% OCV, 30 ps setup and 10 ps hold uncertainty. Where release
@@ -114,7 +118,8 @@ differing points (doc/fold_proof.rst).
 
 Figures of the square derivative at both grades, from the sign-off runs with `--record` of run
 record 40 and from the project's scripts on that layout (flow's extraction unless noted), with
-the same corners, derates and uncertainties as above.
+the same corners, derates and uncertainties as above. The release run of commit b8e5af9 (run
+record 41) repeated them in its record check and in its own scripts.
 
 | target | limit | 1.024 GHz grade | 1.152 GHz grade | judged by |
 |---|---|---|---|---|
@@ -288,14 +293,14 @@ These are the limits of what was checked, and the places where the margin is thi
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: method, arithmetic, timing of the chain, the end of a sequence, floorplan, clocks, speed grades, clock gating in brief, spare cells, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, record and readout formats, the ABORT at the end of a sequence, resets, scan |
-| [doc/floorplan.rst](doc/floorplan.rst) | the partition's floorplan, sizes and port budgets |
-| [doc/top_floorplan.rst](doc/top_floorplan.rst) | the top's floorplan, power mesh and bump array |
+| [doc/floorplan.rst](doc/floorplan.rst) | the partition's floorplan, sizes and port budgets, for both outlines |
+| [doc/top_floorplan.rst](doc/top_floorplan.rst) | the top's floorplan, power mesh and bump array, for both outlines |
 | [doc/clock_tree.rst](doc/clock_tree.rst) | the H-tree, the clock trees of both levels and the trees through the gates |
 | [doc/power/budget.rst](doc/power/budget.rst) | the power budget by class, unit and macro, the gating plan's savings, and power before and after |
 | [doc/dft.rst](doc/dft.rst) | scan chains, the lockup latch, the clock gates in test and the reset check |
 | [doc/signoff_scripts.rst](doc/signoff_scripts.rst) | the project's own checks of the targets |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 2.0 to 1.0: views, figures of record, the before-and-after tables, masks, what was skipped or estimated |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 2.1 to 1.0: views, figures of record, the before-and-after tables, masks, what was skipped or estimated |
 | [doc/fold_proof.rst](doc/fold_proof.rst) | release 2.0's top RTL proved equal to release 1.5's but for the ABORT condition and `ID` |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
 | [tb/README.rst](tb/README.rst) | the testbench and its runs |
@@ -307,7 +312,8 @@ These are the limits of what was checked, and the places where the margin is thi
 The project needs the installed EDA tools named in `tools/README.rst`, the ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`, KLayout, Verilator, Python 3 with NumPy, and the sign-off command
 `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs the Python test
-packages and runs the test command.
+packages and runs the test command. On a fresh clone of 29c208e with an empty `HOME` it passed
+86 checks in 18 min 34 s.
 
     make test          # the landing checks (about 20 minutes): model and unit benches, bench,
                        # coverage and mutants at both levels, the bench at 0.868 ns, release
@@ -321,7 +327,8 @@ packages and runs the test command.
                        # 1.152 GHz), the base's GDS against release 2.0's digests, the hand-off
                        # views, the sign-off command on all eight configurations, and the
                        # project's own scripts, at both grades where the clock enters them
-    make handoff       # the views for chip integration, in build/handoff (doc/integration.rst)
+    make handoff       # the views for chip integration, in build/handoff (doc/integration.rst);
+                       # OUTLINE=square gives the derivative's in build/handoff_square
     make gds-digest    # the per-layer GDS digests of both levels, for a later metal-only change
     make gds-gate      # the base's GDS against release 2.0's digests, layer by layer
 
