@@ -12,8 +12,7 @@ sixteen times a 72 Msps front end). One layout, built at the faster clock, serve
 ![The routed top of release 2.0: eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
 
 **Release 2.1 is commit b8e5af9 (tag `v2.1`), the current release.** It holds two hardenings of
-the same design, from the same
-RTL, netlists, constraints and layout scripts:
+the same design, from the same RTL, netlists, constraints and layout scripts:
 
 * the base outline, release 2.0 unchanged: partitions of 92.232 x 94.500 um in a die of
   408.628 x 209.250 um. Its GDS equals release 2.0's committed per-layer digests on every layer,
