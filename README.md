@@ -197,11 +197,11 @@ they are estimates.
 
 ### Cell counts
 
-| level | planned (requirements) | synthesized | final, without taps and fill (release 2.0) |
-|---|---|---|---|
-| `lag_slice`, each | about 24,000 | 16,209 | 18,949, 144 spare cells among them |
-| `fundao_caf` top logic | about 14,000 | 16,178 | 19,208, 178 spare cells among them |
-| whole engine | about 206,000 | 145,850 | 170,800 |
+| level | planned (requirements) | synthesized | final, without taps and fill, base (release 2.0) | final, square derivative (release 2.1) |
+|---|---|---|---|---|
+| `lag_slice`, each | about 24,000 | 16,209 | 18,949, 144 spare cells among them | 18,580, 128 spare cells among them |
+| `fundao_caf` top logic | about 14,000 | 16,178 | 19,208, 178 spare cells among them | 18,482, 130 spare cells among them |
+| whole engine | about 206,000 | 145,850 | 170,800 | 167,122 |
 
 A partition comes out near 16,000 cells with `LANES` = 4, the top of the accepted range,
 because synthesis builds its multipliers, butterfly and counters from compound cells (AO, OA,
