@@ -37,6 +37,7 @@ derivative's flat figures repeat run record 40's to the tenth of a picosecond: s
 1.152 GHz (+29.3 ps with sign-off's extraction), hold +26.0 ps SS and +6.9 ps FF, insertion
 455.4 ps SS.
 
-Commit b8e5af9 is tagged ``v2.1``. CI on a fresh clone of 29c208e, whose files differ from
-b8e5af9's only in the floorplan documents' pictures, passed 86 checks in 18 min 34 s with an
-empty ``HOME``; it was not run again on b8e5af9 itself.
+Commit b8e5af9 is tagged ``v2.1``. CI on fresh clones with an empty ``HOME`` passed 86 checks
+on 29c208e (18 min 34 s), whose files differ from b8e5af9's only in the floorplan documents'
+pictures, and on c9efd0e (18 min 51 s), which adds the documents that name this run. It was
+not run on b8e5af9 itself.

@@ -311,8 +311,8 @@ These are the limits of what was checked, and the places where the margin is thi
 The project needs the installed EDA tools named in `tools/README.rst`, the ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`, KLayout, Verilator, Python 3 with NumPy, and the sign-off command
 `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs the Python test
-packages and runs the test command. On a fresh clone of 29c208e with an empty `HOME` it passed
-86 checks in 18 min 34 s.
+packages and runs the test command. On a fresh clone of c9efd0e with an empty `HOME` it passed
+86 checks in 18 min 51 s.
 
     make test          # the landing checks (about 20 minutes): model and unit benches, bench,
                        # coverage and mutants at both levels, the bench at 0.868 ns, release
