@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
 """One speed grade's SDC of a level for the hand-off of one outline: the committed SDC with its
-grade and outline chosen and its period and budgets written in as numbers, so that a timer or a
-reader needs neither CAF_GRADE nor CAF_OUTLINE.
+grade and outline chosen, its period and budgets written in as numbers, and its reference registers
+named, so that a timer or a reader needs neither CAF_GRADE, CAF_OUTLINE nor the sign-off helper.
 
-    grade_sdc.py --grade 1024|1152 [--outline base|square] IN.sdc OUT.sdc
+    grade_sdc.py --grade 1024|1152 [--outline base|square] --references TABLE --mode func|shift IN.sdc OUT.sdc
 
 The selection block is the run of commands that the committed SDCs open with: 'set grade',
 'set outline_name', 'if {[info exists ::env(CAF_...)]' and 'switch --'. The block is run in tclsh
 with CAF_GRADE and CAF_OUTLINE set, and every variable that it sets is written into the rest of
-the file. A file without that block, a grade or outline that the block refuses, or a variable of
-the block left over after the substitution stops the script."""
+the file. A file without that block is taken as it stands. A grade or outline that the block
+refuses, or a variable of the block left over after the substitution, stops the script.
+
+TABLE is the reference_pins.tsv of the level's final stage: the pin that at_mean_arrival returned
+for each mode and clock. The line that sources the helper becomes set_propagated_clock, and each
+'set X [at_mean_arrival CLOCK]' becomes 'set X [list -clock CLOCK -reference_pin [get_pins {PIN}]]'
+with the pin's brackets escaped. A clock without a row, another form of at_mean_arrival, or any
+other source or environment variable left in the file stops the script."""
 import argparse
 import os
 import pathlib
@@ -19,6 +25,11 @@ import sys
 
 SELECTION = re.compile(r"^(set (grade|outline_name)\b|if \{\[info exists ::env\(CAF_\w+\)\]|switch -- )")
 MARK = "grade_sdc:"
+HELPER = re.compile(r"^source[ \t]+\S*/signoff/sdc\.tcl[ \t]*$", re.M)
+PICK = re.compile(r"^set[ \t]+(\w+)[ \t]+\[at_mean_arrival[ \t]+(\w+)\][ \t]*$", re.M)
+# Characters of the netlist's register names that a braced get_pins takes as they are, brackets
+# aside, which are escaped.
+PIN_NAME = re.compile(r"[\w.$\[\]]+(/[\w.$\[\]]+)*/\w+")
 
 # Runs the block and prints each variable that it added, a line a scalar or array element.
 PROBE = """
@@ -74,7 +85,7 @@ def select(text, source):
     lines, found = commands(text)
     start = next((number for number, (first, _) in enumerate(found) if SELECTION.match(lines[first])), None)
     if start is None:
-        fail(f"{source}: no selection block (set grade, if ... CAF_GRADE, switch -- $grade)")
+        return None, text
     end = start
     while end + 1 < len(found) and SELECTION.match(lines[found[end + 1][0]]) \
             and found[end + 1][0] == found[end][1] + 1:
@@ -114,11 +125,68 @@ def run_block(block, grade, outline, source):
     return scalars, arrays
 
 
+def read_references(path, mode):
+    """{clock: pin} of the mode from the final stage's table."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not lines or lines[0].split("\t")[:3] != ["mode", "clock", "pin"]:
+        fail(f"{path}: not a table of reference pins (mode, clock, pin, ...)")
+    pins = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) < 3:
+            fail(f"{path}:{number}: unreadable row: {line}")
+        if fields[0] != mode:
+            continue
+        clock, pin = fields[1], fields[2]
+        if clock in pins:
+            fail(f"{path}:{number}: a second row for {clock} in mode {mode}")
+        if not PIN_NAME.fullmatch(pin):
+            fail(f"{path}:{number}: {pin!r} is not a register pin name that this script can write")
+        pins[clock] = pin
+    return pins
+
+
+def escaped(pin):
+    return pin.replace("[", "\\[").replace("]", "\\]")
+
+
+def resolve(text, pins, source, table):
+    """The text with the helper's source line and each at_mean_arrival pick written out."""
+    if not HELPER.search(text):
+        fail(f"{source}: no line that sources the sign-off helper")
+    text = HELPER.sub("# The trees are built, so the clocks are propagated, as the final session had them.\n"
+                      "set_propagated_clock [all_clocks]", text, count=1)
+    used = set()
+
+    def named(match):
+        variable, clock = match.groups()
+        if clock not in pins:
+            fail(f"{source}: {table} has no reference pin of {clock} in this mode")
+        used.add(clock)
+        return f"set {variable} [list -clock {clock} -reference_pin [get_pins {{{escaped(pins[clock])}}}]]"
+
+    text = PICK.sub(named, text)
+    for number, line in enumerate(text.split("\n"), 1):
+        code = line.split("#", 1)[0] if line.lstrip().startswith("#") else line
+        for word in ("at_mean_arrival", "mean_clock_arrival", "source", "::env"):
+            if re.search(rf"(^|[\s\[;]){re.escape(word)}\b", code):
+                fail(f"{source}: '{word}' is left in the hand-off file (line {number}): {line.strip()}")
+    if not used:
+        fail(f"{source}: sources the helper but picks no reference register")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--grade", required=True, choices=["1024", "1152"])
     parser.add_argument("--outline", default=os.environ.get("CAF_OUTLINE") or "base",
                         help="outline whose budgets are written in; default CAF_OUTLINE, else base")
+    parser.add_argument("--references", type=pathlib.Path, required=True,
+                        help="reference_pins.tsv of the level's final stage")
+    parser.add_argument("--mode", required=True, choices=["func", "shift"])
     parser.add_argument("source", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
     args = parser.parse_args()
@@ -128,8 +196,8 @@ def main():
         fail(f"cannot read {args.source}: {error}")
 
     block, rest = select(text, args.source)
-    scalars, arrays = run_block(block, args.grade, args.outline, args.source)
-    if "core_period" not in scalars and re.search(r"^set grade\b", block, re.M):
+    scalars, arrays = run_block(block, args.grade, args.outline, args.source) if block else ({}, {})
+    if block and "core_period" not in scalars and re.search(r"^set grade\b", block, re.M):
         fail(f"{args.source}: grade {args.grade} sets no core_period")
     for name, value in scalars.items():
         rest = re.sub(rf"\${name}\b(?!\()", lambda _: value, rest)
@@ -137,9 +205,11 @@ def main():
         for key, value in values.items():
             rest = rest.replace(f"${name}({key})", value)
     names = "|".join(re.escape(name) for name in [*scalars, *arrays])
-    left = re.findall(rf"\$(?:{names})\b(?:\(\w+\))?", rest)
+    left = re.findall(rf"\$(?:{names})\b(?:\(\w+\))?", rest) if names else []
     if left:
         fail(f"{args.source}: {', '.join(sorted(set(left)))} left after the substitution")
+
+    rest = resolve(rest, read_references(args.references, args.mode), args.source, args.references)
 
     speed = "1.024" if args.grade == "1024" else "1.152"
     of_outline = "" if args.outline == "base" else f" of the {args.outline} outline"
@@ -149,6 +219,8 @@ def main():
     else:
         head = (f"# Generated by scripts/handoff/grade_sdc.py from {args.source.as_posix()}{of_outline or ' of the base outline'}, "
                 f"for both grades; do not edit.\n")
+    head += (f"# Reference registers: at_mean_arrival's picks in the level's final session "
+             f"({args.references.as_posix()}).\n")
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(head + rest)
 

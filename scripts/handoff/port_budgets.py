@@ -12,11 +12,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 # Lines that set no budget, by their first word
 IGNORED = {"create_clock", "set_clock_uncertainty", "set_case_analysis", "set_timing_derate",
            "set_driving_cell", "set_load", "source", "set_max_delay", "set_false_path",
-           "set_min_delay", "set_multicycle_path"}
+           "set_min_delay", "set_multicycle_path", "set_propagated_clock"}
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)?\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)\s*,?\s*(//.*)?$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+(.*)$")
-CLOCK_VARIABLE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
+CLOCK_VARIABLE = re.compile(r"^set\s+(\w+)\s+\[(?:at_mean_arrival\s+(\w+)|list\s+-clock\s+(\w+)\s+"
+                            r"-reference_pin\s+\[get_pins\s+\{[^}]+\}\])\]$")
 PLAIN_VARIABLE = re.compile(r"^set\s+\w+\s+\[get_lib_cells\b.*\]$")
 CREATE_CLOCK = re.compile(r"\[get_ports\s+\{?([\w\s*\[\]]+?)\}?\]")
 
@@ -102,7 +103,7 @@ def read_budgets(path, ports):
             continue
         match = CLOCK_VARIABLE.match(line)
         if match:
-            clocks[match.group(1)] = match.group(2)
+            clocks[match.group(1)] = match.group(2) or match.group(3)
             continue
         match = DELAY.match(line)
         if not match:
