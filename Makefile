@@ -335,14 +335,26 @@ copy = mkdir -p $(@D) && cp $< $@
 GRADES := 1024 1152
 HANDOFF_PARTITION := $(addprefix $(HANDOFF)/lag_slice/,lag_slice.gds lag_slice.lef lag_slice.v \
   $(CORNERS:%=lag_slice_%.lib) $(CORNERS:%=lag_slice_%.spef) $(GRADES:%=lag_slice_func_%.sdc) lag_slice_shift.sdc \
-  lag_slice_pins.csv $(GRADES:%=lag_slice_port_budgets_%.csv))
+  lag_slice_pins.csv $(GRADES:%=lag_slice_port_budgets_%.csv) lag_slice_references.csv lag_slice_port_slack.csv)
 HANDOFF_TOP := $(addprefix $(HANDOFF)/fundao_caf/,fundao_caf.gds fundao_caf.v lag_slice.v fundao_caf.lef \
-  $(CORNERS:%=fundao_caf_%.lib) $(CORNERS:%=fundao_caf_%.spef) $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt)
+  $(CORNERS:%=fundao_caf_%.lib) $(CORNERS:%=fundao_caf_%.spef) $(GRADES:%=fundao_caf_func_%.sdc) fundao_caf_shift.sdc htree.rpt \
+  fundao_caf_references.csv fundao_caf_port_slack.csv)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_PARTITION) $(HANDOFF_TOP))
 
+# make handoff gathers both outlines, one after the other. With OUTLINE on the command line, or
+# when another goal needs it (targets), it gathers that outline alone. The layouts are brought up
+# to date only when they are this checkout's own (HANDOFF_FROM left as it is).
+.PHONY: handoff-read handoff-read-bad handoff-read-opensta
+
+ifeq ($(origin OUTLINE)$(filter handoff,$(MAKECMDGOALS)),filehandoff)
 handoff:
-	$(MAKE) final-lag_slice views-lag_slice $(HANDOFF_TOP_TARGETS)
+	$(MAKE) OUTLINE=base handoff
+	$(MAKE) OUTLINE=square handoff
+else
+handoff:
+	$(if $(filter $(BUILD)/.,$(HANDOFF_FROM)),$(MAKE) final-lag_slice views-lag_slice $(HANDOFF_TOP_TARGETS))
 	$(MAKE) $(HANDOFF)/MANIFEST
+endif
 
 # Partition: the views of views-lag_slice, and the committed tables of the outline's partition
 # (doc/generated/lag_slice_tall_*.csv for the derivative), under the module's names.
@@ -405,20 +417,113 @@ $(CORNERS:%=$(HANDOFF)/lag_slice/lag_slice_%.spef): $(HANDOFF_FROM)/$(NAME_lag_s
 $(CORNERS:%=$(HANDOFF)/fundao_caf/fundao_caf_%.spef): $(HANDOFF_TOP_FROM)/final.spef
 	$(copy)
 
-# Each grade's functional SDC with the period and the outline's budgets written in (the shift SDC
-# serves both)
-$(HANDOFF)/lag_slice/lag_slice_func_%.sdc: constraints/lag_slice_func.sdc scripts/handoff/grade_sdc.py
-	python3 scripts/handoff/grade_sdc.py --grade $* --outline $(OUTLINE) $< $@
+# Each grade's functional SDC with the period and the outline's budgets written in, and the shift
+# SDC (the partition's with the budgets of the 1.024 GHz grade, for both grades). Each names the
+# reference registers that the level's final stage picked, so that it needs no helper.
+REFERENCES_lag_slice := $(HANDOFF_FROM)/$(NAME_lag_slice)/reference_pins.tsv
+REFERENCES_fundao_caf := $(HANDOFF_TOP_FROM)/reference_pins.tsv
 
-$(HANDOFF)/fundao_caf/fundao_caf_func_%.sdc: constraints/fundao_caf_func.sdc scripts/handoff/grade_sdc.py
-	python3 scripts/handoff/grade_sdc.py --grade $* --outline $(OUTLINE) $< $@
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(1)_func_%.sdc: constraints/$(1)_func.sdc $(REFERENCES_$(1)) scripts/handoff/grade_sdc.py
+	python3 scripts/handoff/grade_sdc.py --grade $$* --outline $(OUTLINE) --references $(REFERENCES_$(1)) --mode func $$< $$@
 
-# The partition's shift SDC holds the outline's budgets of the 1.024 GHz grade, for both grades.
-$(HANDOFF)/lag_slice/lag_slice_shift.sdc: constraints/lag_slice_shift.sdc scripts/handoff/grade_sdc.py
-	python3 scripts/handoff/grade_sdc.py --grade 1024 --outline $(OUTLINE) $< $@
+$(HANDOFF)/$(1)/$(1)_shift.sdc: constraints/$(1)_shift.sdc $(REFERENCES_$(1)) scripts/handoff/grade_sdc.py
+	python3 scripts/handoff/grade_sdc.py --grade 1024 --outline $(OUTLINE) --references $(REFERENCES_$(1)) --mode shift $$< $$@
 
-$(HANDOFF)/fundao_caf/fundao_caf_shift.sdc: constraints/fundao_caf_shift.sdc
+doc/generated/$(NAME_$(1))_references.csv: $(REFERENCES_$(1)) scripts/handoff/reference_table.py
+	python3 scripts/handoff/reference_table.py $$< -o $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
+
+$(HANDOFF)/fundao_caf/fundao_caf_references.csv: doc/generated/$(NAME_fundao_caf)_references.csv
 	$(copy)
+
+# Each hand-off SDC read alone (standalone_read.tcl) with the hand-off netlist, parasitics and
+# Liberty views, the top's with the partition's views, in the layout tool's timer. The level's
+# final session at the same grade and mode (final_timing.tcl) reads the final database and the
+# constraints in constraints/ with the helper, as the final stage does. The read alone must give
+# that session's port slacks, and the session must pick the final stage's registers.
+READS := func_1024 func_1152 shift
+READ_DIR := $(HANDOFF)/work/read
+read_mode = $(firstword $(subst _, ,$(1)))
+read_grade = $(or $(word 2,$(subst _, ,$(1))),$(FLOW_GRADE))
+READ_VIEWS_fundao_caf := $(HANDOFF)/lag_slice/lag_slice_slow.lib $(HANDOFF)/lag_slice/lag_slice_fast.lib
+FINAL_FROM_lag_slice := $(HANDOFF_FROM)/$(NAME_lag_slice)
+FINAL_FROM_fundao_caf := $(HANDOFF_TOP_FROM)
+FINAL_SPEF_lag_slice := lag_slice.spef
+FINAL_SPEF_fundao_caf := final.spef
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach read,$(READS),$(addprefix $(READ_DIR)/$(level)_$(read),.alone.csv .final.csv)))
+
+# level, SDC, slack table; the log is the table's name with .log
+read_inputs = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef $(READ_VIEWS_$(1)) \
+  scripts/handoff/standalone_read.tcl scripts/handoff/port_slack.tcl
+read_settings = READ_SDC=$(2) READ_NETLIST=$(HANDOFF)/$(1)/$(1).v READ_TOP=$(1) READ_SLACK=$(3) \
+  READ_SPEF_SLOW=$(HANDOFF)/$(1)/$(1)_slow.spef READ_SPEF_FAST=$(HANDOFF)/$(1)/$(1)_fast.spef \
+  READ_LIBS_SLOW="$(SLOW_LIBS) $(filter %_slow.lib,$(READ_VIEWS_$(1)))" \
+  READ_LIBS_FAST="$(FAST_LIBS) $(filter %_fast.lib,$(READ_VIEWS_$(1)))"
+read_alone = $(read_settings) $(call layout_stage,scripts/handoff/standalone_read.tcl,$(3:.csv=.log))
+read_opensta = $(read_settings) sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff/standalone_read.tcl \
+  > $(3:.csv=.log) 2>&1
+
+define handoff_read_rules
+$(READ_DIR)/$(1)_%.alone.csv: $(HANDOFF)/$(1)/$(1)_%.sdc $(call read_inputs,$(1))
+	mkdir -p $$(@D)
+	$$(call read_alone,$(1),$$<,$$@) || { tail -4 $$(@:.csv=.log); exit 1; }
+
+$(READ_DIR)/$(1)_%.final.csv: $(FINAL_FROM_$(1))/final.odb $(FINAL_FROM_$(1))/$(FINAL_SPEF_$(1)) $(REFERENCES_$(1)) \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc scripts/handoff/final_timing.tcl scripts/handoff/port_slack.tcl
+	mkdir -p $$(@D)
+	CAF_GRADE=$$(call read_grade,$$*) SESSION_MODE=$$(call read_mode,$$*) FLOW_LEVEL=$(1) FLOW_OUT=$(FINAL_FROM_$(1)) \
+	  PARTITION_LIB=$(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice_slow.lib PARTITION_LEF=$(HANDOFF_FROM)/$(NAME_lag_slice)/lag_slice.lef \
+	  SESSION_PICKS=$$(@:.csv=.picks) SESSION_SLACK=$$@ \
+	  $$(call layout_stage,scripts/handoff/final_timing.tcl,$$(@:.csv=.log)) || { tail -3 $$(@:.csv=.log); exit 1; }
+
+$(READ_DIR)/$(1)_%.compare: $(READ_DIR)/$(1)_%.alone.csv $(READ_DIR)/$(1)_%.final.csv scripts/handoff/compare_slack.py
+	python3 scripts/handoff/compare_slack.py compare --sdc $(HANDOFF)/$(1)/$(1)_$$*.sdc --mode $$(call read_mode,$$*) \
+	  --references $(REFERENCES_$(1)) --picks $(READ_DIR)/$(1)_$$*.final.picks --final $(READ_DIR)/$(1)_$$*.final.csv \
+	  --alone $(READ_DIR)/$(1)_$$*.alone.csv | tee $$@.new
+	mv $$@.new $$@
+
+$(HANDOFF)/$(1)/$(1)_port_slack.csv: $(READS:%=$(READ_DIR)/$(1)_%.compare) $(READS:%=$(READ_DIR)/$(1)_%.alone.csv) \
+  scripts/handoff/compare_slack.py
+	python3 scripts/handoff/compare_slack.py table -o $$@ $(foreach read,$(READS),$(1)_$(read).sdc=$(READ_DIR)/$(1)_$(read).alone.csv)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_read_rules,$(level))))
+
+handoff-read: $(foreach level,$(LEVELS),$(READS:%=$(READ_DIR)/$(level)_%.compare))
+	@$(foreach file,$^,echo "== $(file)"; cat $(file);)
+
+# The same reads in OpenSTA, by hand: a second timer's view of the files, each read's verdict and
+# its slacks against the layout tool's read, which are listed and not judged. It is no part of
+# the hand-off, because OpenSTA loses the rising clock behind the kit's clock gates with scan_en
+# held high, so every shift read fails there (the integration notes, Release 2.2).
+handoff-read-opensta: $(foreach level,$(LEVELS),$(READS:%=$(READ_DIR)/$(level)_%.compare))
+	@status=0; \
+	$(foreach level,$(LEVELS),$(foreach read,$(READS),\
+	  $(call read_opensta,$(level),$(HANDOFF)/$(level)/$(level)_$(read).sdc,$(READ_DIR)/$(level)_$(read).opensta.csv) \
+	    || status=1; \
+	  echo "== $(level)_$(read).sdc in OpenSTA: $$(tail -1 $(READ_DIR)/$(level)_$(read).opensta.log)"; \
+	  grep -h '^reference\|^  ' $(READ_DIR)/$(level)_$(read).opensta.log | head -8; \
+	  test "$$(tail -1 $(READ_DIR)/$(level)_$(read).opensta.log)" != PASS || python3 scripts/handoff/compare_slack.py compare \
+	    --sdc $(HANDOFF)/$(level)/$(level)_$(read).sdc --mode $(call read_mode,$(read)) --references $(REFERENCES_$(level)) \
+	    --picks $(READ_DIR)/$(level)_$(read).final.picks --final $(READ_DIR)/$(level)_$(read).final.csv \
+	    --alone $(READ_DIR)/$(level)_$(read).alone.csv --other $(READ_DIR)/$(level)_$(read).opensta.csv | grep '^second'; \
+	)) exit $$status
+
+# The partition's SDC at the flow's grade with its first reference register renamed, which the
+# read alone must fail on with exit 1. This goal runs that read and so fails; it passes only where
+# the read takes the file or cannot run.
+BAD_READ := $(READ_DIR)/bad/lag_slice_func_$(FLOW_GRADE)
+
+$(BAD_READ).sdc: $(HANDOFF)/lag_slice/lag_slice_func_$(FLOW_GRADE).sdc scripts/handoff/rename_reference.py
+	mkdir -p $(@D)
+	python3 scripts/handoff/rename_reference.py $< $@ > $(BAD_READ).name
+	echo "renamed reference pin: $$(cat $(BAD_READ).name)"
+
+handoff-read-bad: $(BAD_READ).sdc $(call read_inputs,lag_slice)
+	@$(call read_alone,lag_slice,$<,$(BAD_READ).csv); status=$$?; grep -A12 '^reading' $(BAD_READ).log; \
+	  grep '^FAIL: ' $(BAD_READ).log | grep -qF "$$(cat $(BAD_READ).name)" && named=", naming the renamed pin"; \
+	  echo "read alone: exit $$status$$named"; test $$status != 1
 
 # every Liberty view read back in a fresh timer session, then the manifest
 $(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
