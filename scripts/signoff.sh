@@ -44,6 +44,23 @@ run() {
     fi
 }
 
+# A check run on its bad input: the step passes when the command fails and prints the pattern.
+must_fail() {
+    local name=$1 pattern=$2
+    shift 2
+    local log=build/signoff/$name.log
+    step_start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        record "$name" "FAIL, took its bad input ($log)"
+        failed=1
+    elif grep -qE "$pattern" "$log"; then
+        record "$name" "PASS, failed on its bad input"
+    else
+        record "$name" "FAIL, failed without '$pattern' ($log)"
+        failed=1
+    fi
+}
+
 # layouts and views of the base
 run layouts make final-lag_slice views-lag_slice final-fundao_caf
 
@@ -58,7 +75,7 @@ else
     failed=1
 fi
 
-run handoff make handoff
+run handoff make OUTLINE=base handoff
 
 # layouts, views and hand-off of the square derivative
 run layouts-square make OUTLINE=square final-lag_slice views-lag_slice final-fundao_caf
@@ -66,6 +83,13 @@ run layouts-square make OUTLINE=square final-lag_slice views-lag_slice final-fun
 # the derivative's GDS against its release's committed digests (release 2.1's)
 run gds-check-square make OUTLINE=square gds-check
 run handoff-square make OUTLINE=square handoff
+
+# Each hand-off SDC of both outlines read alone against its level's final session, and the read
+# seen to fail on a copy with its reference register renamed
+run handoff-read make OUTLINE=base handoff-read
+run handoff-read-square make OUTLINE=square handoff-read
+must_fail handoff-read-bad 'read alone: exit 1, naming the renamed pin' make OUTLINE=base handoff-read-bad
+must_fail handoff-read-bad-square 'read alone: exit 1, naming the renamed pin' make OUTLINE=square handoff-read-bad
 
 # The sign-off command, one whole run a configuration: both grades of a level side by side with
 # half the cores each, the partitions first, since each top reads its partition's report.
