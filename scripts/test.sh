@@ -233,6 +233,10 @@ step gds-digest-bad must_fail tests/cases/gds_digest_bad/expected_failures.txt \
 step gds-gate-bad must_fail tests/cases/gds_gate_bad/expected_failures.txt \
     tests/cases/gds_gate_bad/run.sh build/ci/gds_gate_bad
 
+# the hand-off SDC writer on the committed constraints: reference pins escaped, nothing left of the
+# helper or the environment, and a reference table without one of the file's clocks stops it
+step handoff-sdc python3 -m pytest -q -p no:cacheprovider scripts/handoff/grade_sdc_test.py
+
 echo
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
