@@ -3,7 +3,9 @@
 index moved up by 1000, as a register renamed after the pick or written with another index would be.
 A pin without a bit index has _renamed put after its register's name instead.
 
-    rename_reference.py IN.sdc OUT.sdc"""
+    rename_reference.py IN.sdc OUT.sdc
+
+It prints the new pin as the SDC writes it, for the check that the read names it when it fails."""
 import pathlib
 import re
 import sys
@@ -30,7 +32,7 @@ def main():
         match = PLAIN.match(text, first.start())
         renamed = f"{match.group(1)}_renamed{match.group(2)}"
     output.write_text(text[:match.start()] + renamed + text[match.end():])
-    print(f"rename_reference: {match.group(0)} becomes {renamed} in {output}")
+    print(re.search(r"\{([^}]*)\}", renamed).group(1))
 
 
 if __name__ == "__main__":

@@ -71,9 +71,8 @@ foreach corner $corners {
     read_spef -corner $corner $spef($corner)
 }
 
-# The timer matches each cell's arcs across the corners on first use, and may warn about the kit's
-# cells there. That happens before the SDC, so that the read below sees only its own warnings.
-report_check_types -max_slew > /dev/null
+# Nothing is timed before the SDC: OpenSTA keeps the output loads of a session timed before
+# set_load, which moved the top's output slacks by 21 ps there.
 
 # Everything the timer reports from here on is kept, and a single warning or error fails the read.
 set ::session_text ""
