@@ -19,8 +19,8 @@ extract_for_timing [file join $platform rcx_patterns.rules]
 write_spef [file join $out final.spef]
 
 # The constraints are read again with the extraction in. at_mean_arrival picks the budgets'
-# reference registers from the arrivals that it sees, and at the load above they had no wires: on
-# release 2.1's base that pick lay 3.5 ps off the extracted mean of the core clock at SS.
+# reference registers from the arrivals that it sees, and at the load above they had no wires. On
+# release 2.1's base that pick lay 3.5 ps from the extracted mean of core_clk at SS, against 0.04 ps.
 read_sdc_checked $top_sdc
 set_propagated_clock [all_clocks]
 

@@ -16,8 +16,8 @@ foreach corner {slow fast} {
 }
 
 # The constraints are read again with the extraction in. at_mean_arrival picks the budgets'
-# reference register from the arrivals that it sees, and at the load above they had no wires: on
-# release 2.1's layouts that pick lay up to 1 ps off the extracted mean here and 3.5 ps at the top.
+# reference register from the arrivals that it sees, and at the load above they had no wires. On
+# release 2.1's tall partition that pick lay 4.9 ps from the extracted mean at SS, against 1.8 ps.
 read_sdc_checked $sdc
 
 report_stage $out final
