@@ -20,7 +20,8 @@ What is handed over
 ``make handoff`` first brings both levels up to date (final layouts, the partition's views and
 the H-tree tap report), then gathers the views of both levels in ``build/handoff/``, one folder a
 level, and writes ``build/handoff/MANIFEST`` last, with the release on its first line and the size
-and SHA-256 of every file. The top's abstract and timing models are written by ``make handoff``
+and SHA-256 of every file. It does the same for the square derivative in
+``build/handoff_square/`` (``make OUTLINE=base handoff`` or ``OUTLINE=square`` gathers one). The top's abstract and timing models are written by ``make handoff``
 itself, and each Liberty view of both levels is read back once in a fresh timer session before
 the manifest is written. A missing input stops it.
 
@@ -62,8 +63,8 @@ as the sign-off command's own SS and FF extractions are.
    * - top constraints: functional mode, one file a grade, and shift mode
      - ``fundao_caf/fundao_caf_func_1024.sdc``, ``fundao_caf/fundao_caf_func_1152.sdc``,
        ``fundao_caf/fundao_caf_shift.sdc``
-     - ``make handoff``, from ``constraints/`` with the grade's period written in; the shift
-       file as committed
+     - ``make handoff``, from ``constraints/`` with the grade's period and the reference
+       registers of the top's final session written in
      - all corners
    * - H-tree tap report
      - ``fundao_caf/htree.rpt``
@@ -89,8 +90,8 @@ as the sign-off command's own SS and FF extractions are.
    * - partition constraints: functional mode, one file a grade, and shift mode
      - ``lag_slice/lag_slice_func_1024.sdc``, ``lag_slice/lag_slice_func_1152.sdc``,
        ``lag_slice/lag_slice_shift.sdc``
-     - ``make handoff``, from ``constraints/`` with the grade's period and budgets written in;
-       the shift file as committed
+     - ``make handoff``, from ``constraints/`` with the grade's period, the budgets and the
+       reference register of the partition's final session written in
      - all corners
    * - partition pin order: pin, edge, layer and offset along the edge
      - ``lag_slice/lag_slice_pins.csv``
@@ -101,6 +102,14 @@ as the sign-off command's own SS and FF extractions are.
      - ``lag_slice/lag_slice_port_budgets_1024.csv``, ``lag_slice/lag_slice_port_budgets_1152.csv``
      - committed (``doc/generated/``), rewritten by ``make handoff`` from each grade's SDC
      - all corners
+   * - reference register of each clock and mode, with its arrival and the mean arrival
+     - ``lag_slice/lag_slice_references.csv``, ``fundao_caf/fundao_caf_references.csv``
+     - committed (``doc/generated/``), rewritten by ``make handoff`` from the final stages
+     - SS and FF, with the level's extraction
+   * - worst setup and hold slack of every port, each SDC read alone
+     - ``lag_slice/lag_slice_port_slack.csv``, ``fundao_caf/fundao_caf_port_slack.csv``
+     - ``make handoff``
+     - SS and FF, with the hand-off netlist, parasitics and views
 
 A few things to know when using them:
 
@@ -112,9 +121,10 @@ A few things to know when using them:
   (560 and 452 ps), the replica output (600 and 500 ps), the surface read port and the outputs to
   the merger (600 and 492 ps), and the register port's crossing bounds (one core period).
 
-* The constraints take their port budgets from the mean clock arrival at the level's registers
-  through ``at_mean_arrival``, which they source from the sign-off command's helper
-  (``/opt/signoff/sdc.tcl``). A flow without that file needs its own ``at_mean_arrival``.
+* The constraints in ``constraints/`` take their port budgets from the mean clock arrival at the
+  level's registers through ``at_mean_arrival``, which they source from the sign-off command's
+  helper (``/opt/signoff/sdc.tcl``). The hand-off SDCs source nothing since release 2.2: they name
+  the register that the level's final session picked (Release 2.2, below).
 * The top's timing models leave out path exceptions with ``-to``, which are the one-period
   bounds and the hold exceptions between ``core_clk`` and ``host_clk``. The models therefore
   time the register port's crossings as ordinary paths between the two clocks.
@@ -464,6 +474,139 @@ with +8.6 ps of hold at FF. The engine draws 133.4 mW and 141.3 mW on the worklo
 grades, and the top's worst static drop is 0.88% and 0.93%. The hand-off timing model of the
 square top agrees with flat timing within 3.6 ps at every port at both grades, so the clock,
 reset and scan inputs needed no buffers at their pins beyond the base's port rows.
+
+Release 2.2, hand-off constraints
+---------------------------------
+
+Release 2.2 makes the hand-off SDCs stand alone. Each port budget counts from the clock arrival
+at one reference register of the level. Up to release 2.1 the hand-off files picked that register
+with ``at_mean_arrival`` from the sign-off command's helper, in whatever session read them, so a
+chip session needed the helper and, where it had it, picked among the whole chip's registers.
+Each hand-off SDC now names the register that the level's own final session picked, with
+``-reference_pin``, and sources nothing and reads no environment variable. The constraints in
+``constraints/`` keep ``at_mean_arrival``, since the flow and the sign-off command read them on
+the layout as it is built.
+
+Each kind of session reads its own files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - constraints
+     - design
+   * - the partition alone: its own implementation, or a check of a partition against its budgets
+     - ``lag_slice/lag_slice_func_1024.sdc``, ``_func_1152.sdc`` or ``lag_slice_shift.sdc``
+     - ``lag_slice.v`` with the partition's parasitics
+   * - the engine in a chip-level session
+     - ``fundao_caf/fundao_caf_func_1024.sdc``, ``_func_1152.sdc`` or ``fundao_caf_shift.sdc``
+       only
+     - ``fundao_caf.v`` with the top's parasitics, and the partitions as their Liberty views or
+       flat (``lag_slice.v`` and the partition's parasitics under ``u_slice0`` to ``u_slice7``)
+
+A chip session must not read the partitions' SDCs. Each runs ``create_clock -name core_clk`` on
+its own ``core_clk`` port, which is ``u_slice0/core_clk`` to ``u_slice7/core_clk`` in the chip. A
+clock created again under the same name replaces the first, so after eight reads only
+``u_slice7`` would be clocked. Unique names would not help either: each partition's clock would
+start at its tap, without the H-tree's insertion and without the on-chip variation of the
+unshared branches, which is what the hold of the replica and broadcast hops depends on. The top's
+SDC creates the clocks at the engine's ports and times the partitions through the tree.
+
+``at_mean_arrival`` takes the register whose rising clock arrival, midway between early and late,
+lies nearest the mean arrival over all the clock's registers at SS and at FF together: the one
+whose larger offset of the two is the smallest. The budgets count from that register in the
+level's own final session, which is why the hand-off names it. The sign-off command reads the
+constraints after its own extraction, one corner at a time, and may pick another register near
+the same mean. The final stage reads the constraints again once the extraction is in and picks there, in the
+functional and in the shift mode. The pick does not depend on the grade, since arrivals do not
+depend on the period, and on the layouts below it is the same register in both modes. The
+registers of the layouts built from release 2.1 through this release's final stage (run record
+42) were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - level
+     - clock
+     - reference register, ``func`` and ``shift``
+     - SS arrival, mean (ps)
+     - FF arrival, mean (ps)
+   * - base
+     - ``lag_slice``
+     - ``core_clk``
+     - ``u_peak.exponent[36]$_DFFE_PP_/CLK``
+     - 219.6, 219.5
+     - 126.6, 126.7
+   * - base
+     - ``fundao_caf``
+     - ``core_clk``
+     - ``u_preamble.g_word[25].word[23]$_SDFFE_PP0P_/CLK``
+     - 438.4, 438.3
+     - 239.5, 239.6
+   * - base
+     - ``fundao_caf``
+     - ``host_clk``
+     - ``u_regs.hold_wdata[10]$_DFFE_PP_/CLK``
+     - 111.0, 111.0
+     - 65.1, 65.1
+   * - square
+     - ``lag_slice``
+     - ``core_clk``
+     - ``u_cturn.u_bank1.read_data[22]$_DFF_P_/CLK``
+     - 189.5, 187.8
+     - 110.3, 110.6
+   * - square
+     - ``fundao_caf``
+     - ``core_clk``
+     - ``u_regs.access_rdata[28]$_DFFE_PP_/CLK``
+     - 410.3, 410.4
+     - 223.0, 223.0
+   * - square
+     - ``fundao_caf``
+     - ``host_clk``
+     - ``u_regs.reg_rdata[18]$_DFFE_PP_/CLK``
+     - 127.6, 127.6
+     - 73.6, 73.6
+
+The registers of a release are those of its own layouts. ``make handoff`` writes them from the
+final stages into ``doc/generated/`` (``lag_slice_references.csv`` and
+``fundao_caf_references.csv``, with ``_tall`` and ``_square`` for the derivative) and into each
+hand-off folder, and the release run commits them.
+
+The SDC writes each pin with its brackets escaped, as the netlist's escaped names are written
+in SDC, inside braces: ``[get_pins {u_peak.exponent\[36\]$_DFFE_PP_/CLK}]``. Without braces the
+``[36]`` would be run as a Tcl command, and the read stops. Braced but not escaped, a timer that
+matches the name as a pattern reads ``[36]`` as a character class, finds nothing and drops the
+``-reference_pin`` without an error, so every budget of the top would count from the clock
+source, about 440 ps earlier at SS. The SDC also sets ``set_propagated_clock [all_clocks]``,
+which the helper did on the built layout.
+
+``make handoff`` reads each hand-off SDC alone in the layout tool's timer, with the hand-off
+netlist, parasitics and Liberty views (the top's with the partition's views) at SS and FF, with
+no helper and no ``CAF_`` variable. The read fails on any warning or error from the first line of
+the SDC on, on a reference pin that is missing or sees no rising arrival of its clock, and on a
+port delay that lost its reference pin. Its worst setup and hold slack at every port must equal
+those of the level's final session at the same grade and mode, as printed, and that session must
+pick the final stage's registers. The result is in ``LEVEL_port_slack.csv`` of the hand-off. On
+both outlines all twelve reads matched their final sessions at every port (run record 42).
+
+The same files read in OpenSTA 3.1.0 (``make handoff-read-opensta``) pass in the functional mode,
+with the same references. OpenSTA's port slacks are larger than the layout tool's, by up to 49 ps
+on outputs and 10 ps on inputs. For an output, OpenSTA takes the reference register's late clock
+arrival for setup and its early one for hold, where the layout tool takes the early and the late
+one and credits the common part of the two clock paths. OpenSTA therefore leaves out most of the
+on-chip variation of the reference's clock path (on the base's top, 62.4 ps of early to late
+arrival less 13.4 ps of common path, 49.0 ps). On the inputs the difference lies in the delay of
+single cells: the partition's worst, 7.0 ps on ``srf_addr[8]``, is one ``OA33x2_ASAP7_75t_R``
+timed at 75.5 ps by OpenSTA and 82.3 ps by the layout tool.
+
+In the shift mode OpenSTA fails three of the four reads. With ``scan_en`` held at 1 it loses the
+rising clock edge behind the kit's clock gates (``ICGx1_ASAP7_75t_R``), at 129 of a sample of 281
+of the base partition's registers, and at the reference registers of both levels of the base
+and of the derivative's partition. An OpenSTA session of the shift mode therefore times neither
+those registers nor the budgets that count from them. The shift mode must be timed in a timer
+that keeps the gate's clock arc with ``SE`` high, as the layout tool does.
 
 Known limits
 ------------

@@ -511,6 +511,47 @@ setup and hold slack of the paths into and out of the latch to
 (``build/fundao_caf``) and one hand-off (``build/handoff``). Releases 1.0 to 1.5 are rebuilt,
 with the scripts of their own checkout, from their tags.
 
+Hand-off constraints read alone
+-------------------------------
+
+From release 2.2 each hand-off SDC names its reference registers instead of sourcing the sign-off
+command's helper (the integration notes, Release 2.2). Each final stage writes
+``reference_pins.tsv`` beside its database: the register that ``at_mean_arrival`` picked for each
+clock in the functional and the shift mode, its arrival and the mean arrival at SS and FF.
+``scripts/handoff/grade_sdc.py`` writes the hand-off SDCs from the committed ones with those
+registers, their brackets escaped. ``make handoff`` then checks each of them with three scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - session
+     - writes
+   * - ``scripts/handoff/standalone_read.tcl``
+     - the hand-off SDC alone, with the hand-off netlist, parasitics and Liberty views at SS and
+       FF, in the layout tool's timer (or in OpenSTA, ``make handoff-read-opensta``)
+     - ``build/handoff/work/read/LEVEL_READ.alone.csv``: worst setup and hold slack of each port
+       at each corner
+   * - ``scripts/handoff/final_timing.tcl``
+     - the level's final session at the grade and mode: the final database, the flow's
+       parasitics and the constraints in ``constraints/`` with the helper
+     - ``LEVEL_READ.final.csv`` of the same form, and ``LEVEL_READ.final.picks``
+   * - ``scripts/handoff/compare_slack.py compare``
+     - the two tables, the picks, the final stage's table and the SDC
+     - ``LEVEL_READ.compare``
+
+``READ`` is ``func_1024``, ``func_1152`` or ``shift``. The read alone fails on any warning or error
+of the timer from the first line of the SDC on, on a reference pin that is missing or sees no
+rising arrival of its clock, and on a port delay of a referenced clock that the timer holds
+without its reference pin. The comparison fails on any port slack that differs as printed (to
+1 fs), on a pick of the session that is not the final stage's, and on an SDC that names another
+register. Both print ``PASS`` or ``FAIL: reason`` last and exit with 0, 1 or, where they cannot
+run, 2. ``make handoff-read`` shows the comparisons of an outline, and ``make signoff`` runs it on
+both. ``make handoff-read-bad`` reads a copy of the partition's SDC at 1.152 GHz whose first
+reference register has its last bit index moved up by 1000 (``rename_reference.py``). The read
+must fail on it with exit 1 and name the renamed pin, which ``make signoff`` checks on both
+outlines.
+
 Not yet done
 ------------
 
