@@ -100,3 +100,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 40b,fundao_caf_square,eco,22.4,0,8.8,0,0,2895.0,"ECO trim with a 1 ps guard over the hold margin: 82 hold buffers kept (75 needed), no second repair (without it 373 were put back)"
 40c,square,signoff,35.8,0,8.6,0,0,2895.0,"sign-off --record: lag_slice_tall and _1152 28 checks, fundao_caf_square and _1152 29, SIGNOFF PASS; every own script passes on the derivative; base GDS equal to release 2.0's digests; derivative digests written"
 41a,all,signoff,35.8,0,8.6,0,0,2895.0,"release: make signoff --release from a clean clone at b8e5af9 beside the project, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; every own script passes on both outlines, pending empty; base GDS equal to release 2.0's digests, derivative's to release 2.1's; 4,714 s; tagged v2.1"
+42a,all,handoff,,,,,,,"hand-off SDCs that stand alone, on release 2.1's layouts through this branch's final stages: picks after the extraction (load-time picks were up to 4.9 ps off the mean); 12 reads alone equal to the final sessions at every port, 0 differences; renamed reference fails the read on both outlines; OpenSTA passes the functional reads and fails 3 of 4 shift reads on clocks lost behind the gates"
