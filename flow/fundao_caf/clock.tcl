@@ -9,8 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_cell BUFx12f_ASAP7_75t_R
 set delay_cell BUFx4_ASAP7_75t_R
 
-# Place a clock buffer with its middle at (x, y) in microns, on the row under that point and
-# clear of the taps, with its input on the given side, and keep it there.
+# Place a clock buffer with its middle at (x, y) in microns, on the row under that point, with its
+# input on the given side, and keep it there.
 proc place_clock_buffer {name cell x y {input_side west}} {
   global block dbu
   set master [[ord::get_db] findMaster $cell]
@@ -36,30 +36,13 @@ proc place_clock_buffer {name cell x y {input_side west}} {
       }
     }
   }
-  if {[set ::outline(trunk_exact)]} {
-    set trial $left
-    clear_trunk_point $fixed $left [expr {$left + $width}] $site $name
-  } else {
-    # step outwards, a site at a time, until the buffer is clear of every fixed cell
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-      set trial [expr {$left + $step * $site}]
-      set clear 1
-      foreach span $fixed {
-        if {[lindex $span 1] > $trial && [lindex $span 0] < $trial + $width} {
-          set clear 0
-        }
-      }
-      if {$clear} {
-        break
-      }
-    }
-  }
+  clear_trunk_point $fixed $left [expr {$left + $width}] $site $name
   set orient [$row getOrient]
   if {$input_side eq "east"} {
     set orient [dict get {R0 MY MX R180} $orient]
   }
   $inst setOrient $orient
-  $inst setLocation $trial $bottom
+  $inst setLocation $left $bottom
   $inst setPlacementStatus FIRM
   return $inst
 }
