@@ -103,8 +103,25 @@ image_script = $(firstword $(wildcard flow/$(1)/images.tcl) flow/common/image.tc
 # Scripts outside flow/ that a stage sources are inputs of that stage too.
 stage_sources_fundao_caf_clock := scripts/htree_report.tcl
 stage_sources_fundao_caf_route := scripts/htree_report.tcl
-stage_sources_fundao_caf_eco := scripts/htree_report.tcl scripts/hold_buffers.tcl
+stage_sources_fundao_caf_eco = scripts/htree_report.tcl scripts/hold_buffers.tcl $(REFERENCE_fundao_caf)
 stage_sources_fundao_caf_final := scripts/htree_report.tcl
+
+# The flat sessions' reference registers on the routed top, one a mode and corner, from which the
+# ECO stage derives the input hold allowance of the core clock's inputs
+REFERENCE_fundao_caf := $(DIR_fundao_caf)/reference/flat_reference.tsv \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(DIR_fundao_caf)/reference/$(mode)_$(corner).arrivals.tsv))
+
+$(DIR_fundao_caf)/reference/flat_reference.tsv: $(DIR_fundao_caf)/route.odb $(DIR_lag_slice)/final.odb \
+  scripts/flat_timing.py scripts/flat_timing.tcl constraints/fundao_caf_func.sdc constraints/fundao_caf_shift.sdc
+	mkdir -p $(@D)
+	tools/flat_timing.sh --reference-only --grade $(FLOW_GRADE) --top-netlist $(DIR_fundao_caf)/route.v \
+	  --top-spef $(DIR_fundao_caf)/route.spef --partition-netlist $(DIR_lag_slice)/lag_slice.v \
+	  --partition-spef $(DIR_lag_slice)/lag_slice.spef --out $(@D) > $(@D)/reference.log 2>&1 \
+	  || { tail -3 $(@D)/reference.log; exit 1; }
+
+$(filter-out %/flat_reference.tsv,$(REFERENCE_fundao_caf)): $(DIR_fundao_caf)/reference/flat_reference.tsv
+
+$(DIR_fundao_caf)/eco.sha: $(DIR_fundao_caf)/reference/flat_reference.tsv
 
 define stage_rules
 $(DIR_$(1))/$(2).sha: $(3) $(call block_views,$(1)) FORCE

@@ -19,7 +19,7 @@ COPIES = 8
 INSERTION_LIMIT = 595.0
 SKEW_LIMIT = 100.0
 LIBRARY_LISTS = {"SS": "SLOW_LIBS", "FF": "FAST_LIBS"}
-FIGURES = ("partitions", "unannotated", "setup", "hold", "registers", "macros", "insertion", "skew")
+FIGURES = ("partitions", "unannotated", "reference", "setup", "hold", "registers", "macros", "insertion", "skew")
 LANES = 4
 CHECKS = ("setup", "hold")
 GROUPS = {"srf_in": "srf in", "srf_out": "srf out", "pk_out": "pk out", "ctl_out": "ctl out"}
@@ -74,7 +74,8 @@ def linkable_copy(source, target):
 
 
 def run_session(timer, mode, corner, sdc, files, out):
-    env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out), FLAT_SDC=str(sdc), **files)
+    env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out), FLAT_SDC=str(sdc),
+               FLAT_ARRIVALS=str(arrivals_file(out, mode, corner)), **files)
     log = out / f"{mode}_{corner}.log"
     with log.open("w") as stream:
         try:
@@ -84,6 +85,28 @@ def run_session(timer, mode, corner, sdc, files, out):
             stream.write(f"{error}\n")
             return mode, corner, None, log
     return mode, corner, run.returncode, log
+
+
+def arrivals_file(folder, mode, corner):
+    return folder / f"{mode}_{corner}.arrivals.tsv"
+
+
+def read_arrivals(path):
+    """Clock arrival of every sink of a session, midway between early and late, in ps."""
+    arrivals = {}
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        cannot_run(f"cannot read {path}: {error}")
+    for line in lines:
+        fields = line.split("\t")
+        try:
+            arrivals[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            cannot_run(f"unreadable line in {path}: {line}")
+    if not arrivals:
+        cannot_run(f"no arrivals in {path}")
+    return arrivals
 
 
 def read_figures(log):
@@ -352,7 +375,8 @@ def run_sessions(args):
                          "FLAT_TOP_SPEF": str(pathlib.Path(args.top_spef.replace("CORNER", corner)).resolve()),
                          "FLAT_PARTITION_SPEF":
                              str(pathlib.Path(args.partition_spef.replace("CORNER", corner)).resolve()),
-                         "FLAT_CHAIN": " ".join(args.chain), "CAF_GRADE": args.grade}
+                         "FLAT_CHAIN": " ".join(args.chain), "CAF_GRADE": args.grade,
+                         "FLAT_CLOCKS_ONLY": "1" if args.reference_only else "0"}
                 sessions.append(pool.submit(run_session, args.timer, mode, corner, sdcs[mode], files, out))
     return [session.result() for session in sessions]
 
@@ -367,6 +391,74 @@ def saved_sessions(args):
                 cannot_run(f"no file {log}")
             results.append((mode, corner, 0, log))
     return results
+
+
+def reference_table(args, results):
+    """The reference register of each session, the table that the ECO stage derives its input hold
+    allowance from."""
+    lines = ["mode\tcorner\treference\tarrival_ps\tmean_ps\tsinks"]
+    for mode, corner, status, log in results:
+        figures = read_figures(log)
+        if status != 0:
+            cannot_run(f"the {mode} {corner} session ended with exit {status} (see {log})")
+        for name in ("partitions", "unannotated", "reference"):
+            if name not in figures:
+                cannot_run(f"no figure {name} in {log}")
+        if number(figures, "partitions", 0, log) != COPIES:
+            cannot_run(f"{figures['partitions'][0]} partitions in the top, not {COPIES} ({log})")
+        if figures["unannotated"] != ["0", "0"]:
+            cannot_run("drivers without parasitics, {} in all and {} in part ({})".format(*figures["unannotated"], log))
+        if len(figures["reference"]) != 4:
+            cannot_run(f"unreadable reference figure in {log}")
+        read_arrivals(arrivals_file(log.parent, mode, corner))
+        lines.append("\t".join([mode, corner, *figures["reference"]]))
+        say(f"{mode} {corner}: reference {figures['reference'][0]} at {float(figures['reference'][1]):.1f} ps, "
+            f"mean {float(figures['reference'][2]):.1f} ps over {figures['reference'][3]} sinks")
+    (args.out.resolve() / "flat_reference.tsv").write_text("\n".join(lines) + "\n")
+    finish(0, "PASS")
+
+
+# The ECO stage's trim guard, which covers any part of the allowance that is bounded but not derived
+TRIM_GUARD = 1.5
+
+
+def compare_allowance(args, rows, faults):
+    """This layout's own difference between the top's and the flat session's reference registers,
+    beside the ECO stage's derivation. A difference beyond the allowance and the trim guard fails."""
+    try:
+        lines = args.allowance.read_text().splitlines()
+    except OSError as error:
+        cannot_run(f"cannot read the input hold allowance's derivation: {error}")
+    derived = {}
+    allowance = None
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if fields[0] == "allowance" and len(fields) == 2:
+            allowance = float(fields[1])
+        elif len(fields) == 7:
+            derived[fields[0], fields[1]] = (fields[2], float(fields[6]))
+        else:
+            cannot_run(f"unreadable line in {args.allowance}: {line}")
+    if allowance is None:
+        cannot_run(f"no allowance line in {args.allowance}")
+    say(f"Input hold allowance {allowance:.2f} ps (ECO stage), against this layout's reference registers (ps)")
+    say(f"{'mode':6} {'corner':6} {'derived':>8} {'here':>8}  flat reference here")
+    for mode, corner, figures in rows:
+        key = (mode, {"SS": "slow", "FF": "fast"}[corner])
+        if key not in derived:
+            cannot_run(f"no derivation for {mode} {corner} in {args.allowance}")
+        top, difference = derived[key]
+        # a register whose clock the mode stops keeps the functional session's arrival
+        folder = (args.logs or args.out).resolve()
+        arrivals = read_arrivals(arrivals_file(folder, mode, corner))
+        if top not in arrivals and mode != "func" and arrivals_file(folder, "func", corner).is_file():
+            arrivals = read_arrivals(arrivals_file(folder, "func", corner))
+        if top not in arrivals:
+            cannot_run(f"the top's reference {top} is no sink of the {mode} {corner} session")
+        here = arrivals[top] - float(figures["reference"][1])
+        say(f"{mode:6} {corner:6} {difference:8.2f} {here:8.2f}  {figures['reference'][0]}")
+        if here > allowance + TRIM_GUARD:
+            faults.append(f"reference offset {mode} {corner} {here:.2f} ps over the allowance and guard")
 
 
 def main():
@@ -392,6 +484,12 @@ def main():
     parser.add_argument("--timer", default="sta -no_splash -exit -threads 1")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once")
     parser.add_argument("--out", type=pathlib.Path, default=layout.build(f"targets{layout.suffix}", "flat"))
+    parser.add_argument("--reference-only", action="store_true",
+                        help="stop each session after the clock arrivals and write the reference table "
+                             "flat_reference.tsv into --out (the ECO stage's input hold allowance)")
+    parser.add_argument("--allowance", type=pathlib.Path, default=layout.top_dir / "input_hold_allowance.tsv",
+                        help="the ECO stage's derivation of the input hold allowance, set beside this "
+                             "layout's own reference registers")
     parser.add_argument("--logs", type=pathlib.Path, metavar="DIR",
                         help="judge the session logs MODE_CORNER.log in DIR again, without the timer, "
                              "and write nothing")
@@ -401,6 +499,8 @@ def main():
         cannot_run(f"--chain names {len(set(args.chain))} partitions, not {COPIES}")
     results = saved_sessions(args) if args.logs else run_sessions(args)
 
+    if args.reference_only:
+        reference_table(args, results)
     if not args.logs:
         say(f"grade {args.grade} (CAF_GRADE), outline {layout.name} (CAF_OUTLINE), constraints {' '.join(args.modes)}")
     say(f"{'mode':6} {'corner':6} {'setup wns':>10} {'tns':>10} {'hold wns':>10} {'tns':>10} "
@@ -450,6 +550,9 @@ def main():
     for mode in args.modes:
         say()
         print_tables(mode, args.corners, args.chain, tables[mode])
+
+    say()
+    compare_allowance(args, rows, faults)
 
     if faults:
         finish(1, "FAIL: " + ", ".join(faults))

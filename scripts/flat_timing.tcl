@@ -56,6 +56,29 @@ set ::clock_tree_built 1
 read_sdc [flow_env FLAT_SDC]
 set_propagated_clock [all_clocks]
 
+# Reference register
+# The register that the constraints' at_mean_arrival picked in this session, with its arrival and
+# the sinks' mean, midway between early and late. FLAT_ARRIVALS names a file for every sink's,
+# and FLAT_CLOCKS_ONLY ends the session there (the ECO stage's input hold allowance).
+set sinks [::clock_arrival::sinks $clock_name]
+if {[dict size $sinks] != 1} {
+  error "flat timing: [dict size $sinks] corners of sinks, not one"
+}
+set arrivals [lindex $sinks 1]
+set reference [dict get [at_mean_arrival $clock_name] -reference_pin]
+puts [format "figure reference %s %.3f %.3f %d" [get_full_name $reference] [dict get $arrivals $reference] \
+  [::clock_arrival::mean $arrivals] [dict size $arrivals]]
+if {[flow_env FLAT_ARRIVALS ""] ne ""} {
+  set table [open [flow_env FLAT_ARRIVALS] w]
+  dict for {pin time} $arrivals {
+    puts $table [format "%s\t%.3f" [get_full_name $pin] $time]
+  }
+  close $table
+}
+if {[flow_env FLAT_CLOCKS_ONLY 0]} {
+  exit
+}
+
 # Slack
 puts [format "figure setup %.2f %.2f" [worst_slack -max] [total_negative_slack -max]]
 puts [format "figure hold %.2f %.2f" [worst_slack -min] [total_negative_slack -min]]

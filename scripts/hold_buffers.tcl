@@ -87,3 +87,74 @@ proc needed_hold_buffers {paths margin} {
   }
   return [dict keys $kept]
 }
+
+# How far the trim's estimate was off
+# Before the removal, each endpoint's estimate is its worst slack with the delays of the removed
+# buffers taken off its paths, and never above its present worst slack. After
+# it, the endpoint's new slack is read again. Only endpoints
+# whose estimate lies within the window above the margin are compared, since the guard serves
+# those. Returns {count worst scene endpoint estimate slack}, where worst is the estimate less the
+# slack, positive where the estimate was too kind.
+proc trim_estimates {paths removed margin window} {
+  set removed_set [dict create]
+  foreach name $removed {
+    dict set removed_set $name 1
+  }
+  set estimates [dict create]
+  dict for {key value} $paths {
+    lassign $key scene endpoint
+    lassign $value slack delays
+    set taken 0.0
+    dict for {cell delay} $delays {
+      if {[dict exists $removed_set $cell]} {
+        set taken [expr {$taken + $delay}]
+      }
+    }
+    set estimate [expr {$slack - $taken}]
+    set point [list $scene $endpoint]
+    if {![dict exists $estimates $point] || $estimate < [dict get $estimates $point]} {
+      dict set estimates $point $estimate
+    }
+  }
+  set near {}
+  dict for {point estimate} $estimates {
+    if {$estimate < $margin + $window} {
+      lassign $point scene endpoint
+      set slack [endpoint_hold_slack $endpoint $scene]
+      if {$slack ne ""} {
+        set estimate [expr {min($estimate, $slack)}]
+      }
+      lappend near $point $estimate
+    }
+  }
+  return $near
+}
+
+proc endpoint_hold_slack {endpoint scene} {
+  set object [get_pins -quiet $endpoint]
+  if {![llength $object]} {
+    set object [get_ports -quiet $endpoint]
+  }
+  set ends [find_timing_paths -path_delay min -to $object -scenes $scene -group_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc trim_errors {near} {
+  set worst [list -Inf - - - -]
+  set count 0
+  foreach {point estimate} $near {
+    lassign $point scene endpoint
+    set slack [endpoint_hold_slack $endpoint $scene]
+    if {$slack eq ""} {
+      continue
+    }
+    incr count
+    if {$estimate - $slack > [lindex $worst 0]} {
+      set worst [list [expr {$estimate - $slack}] $scene $endpoint $estimate $slack]
+    }
+  }
+  return [concat $count $worst]
+}

@@ -213,7 +213,12 @@ step hold-bad must_fail tests/cases/targets_bad/hold_heavy.failures \
     python3 scripts/targets/hold_share.py tests/cases/targets_bad/hold_heavy.v
 step flat-tables-bad must_fail tests/cases/targets_bad/wrong_chain.failures \
     python3 scripts/flat_timing.py --logs tests/cases/targets_bad/wrong_chain --modes func --corners SS \
+    --allowance tests/cases/targets_bad/wrong_chain/input_hold_allowance.tsv \
     --chain u_slice0 u_slice1 u_slice2 u_slice3 u_slice7 u_slice6 u_slice5 u_slice4
+# the flat reference offset against an input hold allowance that falls short of it
+step flat-reference-bad must_fail tests/cases/targets_bad/reference_offset.failures \
+    python3 scripts/flat_timing.py --logs tests/cases/targets_bad/reference_offset --modes func --corners SS \
+    --allowance tests/cases/targets_bad/reference_offset/input_hold_allowance.tsv
 step model-check-bad must_fail tests/cases/targets_bad/slow_model_at_ff.failures \
     python3 scripts/model_check.py --logs tests/cases/targets_bad/slow_model_at_ff --corners FF
 # the model check on a flat session with two loaded nets left out of the top's parasitics

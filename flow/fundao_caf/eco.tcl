@@ -65,7 +65,7 @@ proc repair_hold {margin drc_report} {
 }
 
 set margin [flat_hold_margin 5]
-flat_input_hold [input_hold_allowance]
+flat_input_hold [input_hold_allowance [file join $out input_hold_allowance.tsv]]
 remove_spine_fillers
 set markers [repair_hold $margin [file join $out eco_drc.rpt]]
 puts "eco: $markers router markers left"
@@ -73,14 +73,21 @@ puts "eco: $markers router markers left"
 # Hold buffers that the extraction does not need
 # The route stage repairs hold on global-route estimates, and each repair also pads endpoints
 # that meet the margin narrowly. On the extracted route, a hold buffer goes when every path
-# through it keeps the margin without it (hold_buffers.tcl), and its nets are routed again. The
-# estimate takes each buffer's delay off its paths, which the removal does not give back exactly,
-# so the outline's settings can ask for a guard above the margin.
+# through it keeps the margin and the guard without it (hold_buffers.tcl), and its nets are routed
+# again. The trim reads the core inputs with the allowance still applied, as the repair did, so
+# it never takes back a buffer that the allowance asked for. The estimate takes each buffer's
+# delay off its paths, which the removal does not give back exactly: the guard covers that error,
+# which the stage measures below on the endpoints near the margin and writes to eco_trim.rpt. It
+# was 1.10 ps on the base and 0.33 ps on the square derivative with a guard of 1 ps (run record
+# 42), so the guard is the worst of them rounded up to the next half picosecond.
+set trim_guard 1.5
 extract_for_timing [file join $platform rcx_patterns.rules]
 set buffers [hold_buffers]
-set kept [needed_hold_buffers [hold_buffer_paths $buffers {slow fast}] [expr {$margin + $outline(hold_trim_guard)}]]
+set paths [hold_buffer_paths $buffers {slow fast}]
+set kept [needed_hold_buffers $paths [expr {$margin + $trim_guard}]]
 set unneeded [lmap name $buffers {expr {$name in $kept ? [continue] : $name}}]
 puts "eco: [llength $buffers] hold buffers, [llength $kept] needed, [llength $unneeded] taken out"
+set near [trim_estimates $paths $unneeded $margin 10.0]
 
 # remove_buffers with no names strips every buffer, the clock tree's too, so it is never called
 # with an empty list.
@@ -115,6 +122,13 @@ if {[llength $unneeded]} {
 
 # Hold on the new extraction, repaired once more where it misses the margin
 extract_for_timing [file join $platform rcx_patterns.rules]
+lassign [trim_errors $near] count worst scene endpoint estimate slack
+set trim_report [format "eco: trim estimate on %d endpoints within 10 ps of the margin, worst %.2f ps too kind \
+(%s %s, estimate %.2f ps, slack %.2f ps), guard %.1f ps" $count $worst $scene $endpoint $estimate $slack $trim_guard]
+puts $trim_report
+set channel [open [file join $out eco_trim.rpt] w]
+puts $channel $trim_report
+close $channel
 set missed {}
 foreach corner {slow fast} {
   set slack [worst_slack -min -scene $corner]

@@ -132,5 +132,6 @@ htree_report {slow fast} $report
 close $report
 htree_report
 write_spef [file join $out route.spef]
+write_verilog [file join $out route.v]
 
 save_stage $out route

@@ -255,102 +255,70 @@ proc flat_hold_margin {margin} {
 }
 
 # Hold allowance on the core clock's input ports
-# A flat session counts the input budgets from its own reference register, the one of both levels
-# nearest the mean arrival at both corners. Where that register sees the clock earlier at FF than
-# the top's own reference does, the core inputs have that much less hold flat than in the top's
-# session, so their minimum input delay is lowered by the allowance while hold is repaired and
-# judged, and set back to the constraints' 0 afterwards. The outline's settings give the allowance
-# as a figure, or as "derived" for the offset that flat_reference_offset finds on the layout.
+# A flat session counts the input budgets from its own reference register, picked among the
+# registers of both levels at its one corner and mode. Where that register sees the clock earlier
+# than the top's own reference does here, the core inputs have that much less hold flat than in
+# the top's session, so their minimum input delay is lowered by the allowance while hold is
+# repaired and judged, and set back to the constraints' 0 afterwards.
 proc flat_input_hold {allowance} {
   set ports [get_ports {smp_valid smp_first smp_seg* smp_i* smp_q* res_ready scan_en scan_in*}]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$allowance}] $ports
-  puts [format "input hold allowance %.1f ps on %d core inputs" $allowance [llength $ports]]
+  puts [format "input hold allowance %.2f ps on %d core inputs" $allowance [llength $ports]]
 }
 
-proc input_hold_allowance {} {
-  global outline
-  lassign [flat_reference_offset] top flat
-  set derived [expr {max(0.0, $top - $flat)}]
-  puts [format "flat reference at FF: top's own %.1f ps, flat %.1f ps, derived allowance %.1f ps" $top $flat $derived]
-  if {$outline(input_hold_allowance) eq "derived"} {
-    return $derived
-  }
-  puts [format "input hold allowance set by the outline to %.1f ps" $outline(input_hold_allowance)]
-  return $outline(input_hold_allowance)
-}
-
-# The register nearest the mean at both corners, as {offset name}, from {name {slow fast}} pairs
-proc reference_register {arrivals} {
-  set count [expr {[llength $arrivals] / 2}]
-  set sum_slow 0.0
-  set sum_fast 0.0
-  foreach {name times} $arrivals {
-    set sum_slow [expr {$sum_slow + [lindex $times 0]}]
-    set sum_fast [expr {$sum_fast + [lindex $times 1]}]
-  }
-  set mean_slow [expr {$sum_slow / $count}]
-  set mean_fast [expr {$sum_fast / $count}]
-  set ranked {}
-  foreach {name times} $arrivals {
-    lassign $times slow fast
-    lappend ranked [list [expr {max(abs($slow - $mean_slow), abs($fast - $mean_fast))}] $name $fast]
-  }
-  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
-}
-
-# FF arrival of the top's own reference register and of the flat session's, in ps. A partition's
-# register arrives at its tap's arrival (midway between early and late) plus its own arrival in
-# the partition's table (flow/lag_slice/final.tcl).
-proc flat_reference_offset {} {
-  global partition_lib
-  set sinks [::clock_arrival::sinks core_clk]
-  set top {}
-  dict for {pin slow} [dict get $sinks slow] {
-    lappend top [get_full_name $pin] [list $slow [dict get $sinks fast $pin]]
-  }
-
-  set path [file join [file dirname $partition_lib] register_arrivals.tsv]
-  set channel [open $path]
+# The allowance is the worst difference over both corners and both modes between the top's
+# reference register and the flat session's, both read in the flat sessions of the routed
+# layout (flat_timing.py --reference-only, before the ECO stage), whose arrivals the ECO does not
+# change. Writes the derivation to the file given, if any.
+proc input_hold_allowance {{derivation ""}} {
+  global out
+  set folder [flow_env FLAT_REFERENCE [file join $out reference]]
+  set top [get_full_name [dict get [at_mean_arrival core_clk] -reference_pin]]
+  set rows {}
+  set allowance 0.0
+  set channel [open [file join $folder flat_reference.tsv]]
   gets $channel
-  set inside {}
   while {[gets $channel line] >= 0} {
-    if {[llength [split $line \t]] != 3} {
-      error "flat reference: unreadable line in $path: $line"
+    if {[llength [split $line \t]] != 6} {
+      error "input hold allowance: unreadable line in $folder/flat_reference.tsv: $line"
     }
-    lassign [split $line \t] name slow fast
-    lappend inside $name [list $slow $fast]
+    lassign [split $line \t] mode corner flat flat_arrival
+    # Where the mode's case analysis stops the clock at the top's register, its arrival is taken
+    # from the functional session of the corner, since the clock path is the same.
+    set top_arrival ""
+    foreach session [list $mode func] {
+      set arrivals [open [file join $folder ${session}_$corner.arrivals.tsv]]
+      while {$top_arrival eq "" && [gets $arrivals entry] >= 0} {
+        lassign [split $entry \t] pin time
+        if {$pin eq $top} {
+          set top_arrival $time
+        }
+      }
+      close $arrivals
+    }
+    if {$top_arrival eq ""} {
+      error "input hold allowance: the top's reference $top is no sink of the flat $corner sessions"
+    }
+    set difference [expr {$top_arrival - $flat_arrival}]
+    set allowance [expr {max($allowance, $difference)}]
+    lappend rows [list $mode [dict get {SS slow FF fast} $corner] $top $top_arrival $flat $flat_arrival $difference]
+    puts [format "input hold allowance: %s %s, top's %s at %.2f ps, flat %s at %.2f ps, %.2f ps" \
+      $mode $corner $top $top_arrival $flat $flat_arrival $difference]
   }
   close $channel
-  if {![llength $inside]} {
-    error "flat reference: no registers in $path"
+  if {[llength $rows] != 4} {
+    error "input hold allowance: [llength $rows] flat sessions in $folder, not four"
   }
-
-  # The partitions' own clock pins, where the top's session counts them, give way to their
-  # registers.
-  set partitions [lmap inst [instances_of lag_slice] {$inst getName}]
-  set flat {}
-  foreach {name times} $top {
-    if {[lindex [split $name /] 0] ni $partitions} {
-      lappend flat $name $times
+  if {$derivation ne ""} {
+    set table [open $derivation w]
+    puts $table "mode\tcorner\ttop_reference\ttop_arrival_ps\tflat_reference\tflat_arrival_ps\tdifference_ps"
+    foreach row $rows {
+      puts $table [join [lmap value $row {expr {[string is double -strict $value] ? [format %.3f $value] : $value}}] \t]
     }
+    puts $table [format "allowance\t%.3f" $allowance]
+    close $table
   }
-  foreach inst [instances_of lag_slice] {
-    set pin [get_pins [$inst getName]/core_clk]
-    set tap {}
-    foreach corner {slow fast} {
-      lassign [htree::arrival $pin $corner] early late
-      lappend tap [expr {($early + $late) / 2.0}]
-    }
-    foreach {name times} $inside {
-      lappend flat [$inst getName]/$name [list [expr {[lindex $tap 0] + [lindex $times 0]}] \
-        [expr {[lindex $tap 1] + [lindex $times 1]}]]
-    }
-  }
-  set own [reference_register $top]
-  set whole [reference_register $flat]
-  puts [format "flat reference: top's own %s (the constraints': %s), flat %s" [lindex $own 1] \
-    [get_full_name [lindex [at_mean_arrival core_clk] 3]] [lindex $whole 1]]
-  return [list [lindex $own 2] [lindex $whole 2]]
+  return $allowance
 }
 
 # Fill, with the port rows opened for it

@@ -57,13 +57,3 @@ set outline(lower_row_lift) 0.0
 set outline(top_spare_pitch) 40.0
 set outline(top_spare_reach) 40.0
 set outline(m8_period) 8.8
-
-# Hold allowance on the core inputs for the flat reference (the flat timing document): the
-# figure of run record 37, one measurement on the 2.0 layout
-set outline(input_hold_allowance) 7.0
-
-# H-tree buffers at their points of the geometry, tap cells moved aside (the clock stage)
-set outline(trunk_exact) 0
-
-# Guard above the hold margin when hold buffers are trimmed in the ECO stage (release 2.0: none)
-set outline(hold_trim_guard) 0.0

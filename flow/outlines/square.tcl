@@ -59,13 +59,3 @@ set outline(lower_row_lift) 0.54
 set outline(top_spare_pitch) 40.0
 set outline(top_spare_reach) 40.0
 set outline(m8_period) 8.8
-
-# Hold allowance on the core inputs, derived from the layout by the flow (flat_reference_offset)
-set outline(input_hold_allowance) derived
-
-# H-tree buffers at their points of the geometry, tap cells moved aside (the clock stage)
-set outline(trunk_exact) 1
-
-# Guard above the hold margin when hold buffers are trimmed in the ECO stage. Without it the trim
-# left FF hold 0.3 ps under the margin, and the repair after it put 373 buffers back (run record 40).
-set outline(hold_trim_guard) 1.0
