@@ -280,11 +280,12 @@ signoff:
 test:
 	scripts/test.sh
 
-# Per-layer digests of each level's GDS of the outline, committed at the release's tag. A
+# Per-layer digests of each level's GDS of the outline, committed before the release's run. A
 # release's digests are written once: the target stops where one exists, so that a later build
-# never replaces the committed start of a metal-only change. The base's layout is release 2.0's,
-# the square derivative's is release 2.1's.
-RELEASE := $(if $(filter square,$(OUTLINE)),2.1,2.0)
+# never replaces the committed start of a metal-only change. Both outlines are release 2.2's;
+# release 2.0's (base) and 2.1's (square) digests stay for metal-only changes of those releases,
+# rebuilt from their own commits.
+RELEASE := 2.2
 PYTHON_EXE ?= python3
 digest_file = doc/generated/release_$(RELEASE)_gds_digest_$(NAME_$(1)).txt
 
@@ -297,10 +298,11 @@ gds-digest: $(LEVELS:%=final-%)
 	  -o $(call digest_file,$(level)) &&) true
 
 # The base's GDS of both levels against release 2.0's digests, which are the start of any later
-# metal-only change of 2.0: a difference on any layer fails. The release is fixed here and not
-# taken from RELEASE, so that a later release never moves the gate. The GDS files are read as
-# they stand, with no layout rule behind them. GATE_FROM and GATE_DIGESTS point the same
-# comparison at other files, for the test on a changed start.
+# metal-only change of 2.0, built from release 2.0's commit: a difference on any layer fails. The
+# release is fixed here and not taken from RELEASE, so that a later release never moves the gate.
+# Release 2.2 changes the base by design, so make signoff no longer runs the gate. The GDS files
+# are read as they stand, with no layout rule behind them. GATE_FROM and GATE_DIGESTS point the
+# same comparison at other files, for the test on a changed start.
 override GATE_RELEASE := 2.0
 GATE_FROM := $(BUILD)
 GATE_DIGESTS := doc/generated
@@ -321,21 +323,26 @@ gds-gate:
 	else echo "gds gate: FAIL, the base does not match release $(GATE_RELEASE)"; fi; \
 	exit $$status
 
-# The outline's GDS of both levels against its release's committed digests (the derivative's
-# against release 2.1's): a difference on any layer, or a missing file, fails.
+# The outline's GDS of both levels against its release's committed digests: a difference on any
+# layer, or a missing file, fails. CHECK_FROM and CHECK_DIGESTS point the same comparison at other
+# files, for the test on a changed start.
 .PHONY: gds-check
+CHECK_FROM := $(BUILD)
+CHECK_DIGESTS := doc/generated
 
 gds-check:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  case $$level in lag_slice) gds=$(DIR_lag_slice)/lag_slice.gds; name=$(NAME_lag_slice);; \
-	    *) gds=$(DIR_fundao_caf)/fundao_caf.gds; name=$(NAME_fundao_caf);; esac; \
-	  digest=doc/generated/release_$(RELEASE)_gds_digest_$$name.txt; \
+	  case $$level in lag_slice) gds=$(CHECK_FROM)/$(NAME_lag_slice)/lag_slice.gds; name=$(NAME_lag_slice);; \
+	    *) gds=$(CHECK_FROM)/$(NAME_fundao_caf)/fundao_caf.gds; name=$(NAME_fundao_caf);; esac; \
+	  digest=$(CHECK_DIGESTS)/release_$(RELEASE)_gds_digest_$$name.txt; \
 	  for file in $$gds $$digest; do \
 	    [ -f $$file ] || { echo "gds check: $$file is missing"; status=1; continue 2; }; \
 	  done; \
 	  $(PYTHON_EXE) scripts/release/gds_digest.py $$gds --compare $$digest || status=1; \
 	done; \
+	if [ $$status = 0 ]; then echo "gds check: PASS, the $(OUTLINE) outline equals release $(RELEASE) on every layer"; \
+	else echo "gds check: FAIL, the $(OUTLINE) outline does not match release $(RELEASE)"; fi; \
 	exit $$status
 
 # Hand-off views of both levels, taken from the final databases and views as they stand into

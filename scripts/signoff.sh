@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Sign-off of both outlines from the checkout, the base of release 2.0 and the square derivative:
-# every level to GDS (built once, at the 1.152 GHz grade), the base's GDS against release 2.0's
+# Sign-off of both outlines from the checkout, the base and the square derivative: every level to
+# GDS (built once, at the 1.152 GHz grade), each outline's GDS against the release's committed
 # digests, the sign-off command at each partition and top at both speed grades, and the project's
 # own checks on each layout at both grades where the clock enters them. Ends with each verdict and
 # its time. SIGNOFF_ARGS goes on to every sign-off run (--record, --release).
@@ -47,23 +47,14 @@ run() {
 # layouts and views of the base
 run layouts make final-lag_slice views-lag_slice final-fundao_caf
 
-# The base's GDS against release 2.0's per-layer digests, the start of any later metal-only change
-# of 2.0. A row for this step in signoff/pending is ignored: a base that moved on any layer fails
-# the run.
-step_start=$SECONDS
-if make gds-gate > build/signoff/gds-gate-base.log 2>&1; then
-    record gds-gate-base "PASS"
-else
-    record gds-gate-base "FAIL, never excused (build/signoff/gds-gate-base.log)"
-    failed=1
-fi
-
+# the base's GDS against release 2.2's committed per-layer digests
+run gds-check make gds-check
 run handoff make handoff
 
 # layouts, views and hand-off of the square derivative
 run layouts-square make OUTLINE=square final-lag_slice views-lag_slice final-fundao_caf
 
-# the derivative's GDS against its release's committed digests (release 2.1's)
+# the derivative's GDS against release 2.2's committed digests
 run gds-check-square make OUTLINE=square gds-check
 run handoff-square make OUTLINE=square handoff
 

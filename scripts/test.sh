@@ -234,9 +234,14 @@ step htree-bad must_fail tests/cases/htree_bad/expected_failures.txt \
 step gds-digest-bad must_fail tests/cases/gds_digest_bad/expected_failures.txt \
     tests/cases/gds_digest_bad/run.sh build/ci/gds_digest_bad
 
-# make signoff's gate of the base against release 2.0's digests, seen to fail on a changed start
+# the gate of the base against release 2.0's digests (the start of a metal-only change of 2.0),
+# seen to fail on a changed start
 step gds-gate-bad must_fail tests/cases/gds_gate_bad/expected_failures.txt \
     tests/cases/gds_gate_bad/run.sh build/ci/gds_gate_bad
+
+# make signoff's check of both outlines against release 2.2's digests, seen to fail on a changed start
+step gds-check-bad must_fail tests/cases/gds_check_bad/expected_failures.txt \
+    tests/cases/gds_check_bad/run.sh build/ci/gds_check_bad
 
 echo
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The gate of make signoff on a start that changed: both levels are written and digested as a
-# release's, the gate passes on them, then one M4 wire of the top moves by one database unit and
-# the gate must fail on that layer of the top alone. With no GDS at all it must fail as well.
+# The gate of the base against release 2.0 on a start that changed: both levels are written and
+# digested as a release's, the gate passes on them, then one M4 wire of the top moves by one
+# database unit and the gate must fail on that layer of the top alone. With no GDS at all it must
+# fail as well.
 set -eu
 out=${1:?folder}
 rm -rf "$out"
