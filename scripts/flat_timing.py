@@ -19,7 +19,8 @@ COPIES = 8
 INSERTION_LIMIT = 595.0
 SKEW_LIMIT = 100.0
 LIBRARY_LISTS = {"SS": "SLOW_LIBS", "FF": "FAST_LIBS"}
-FIGURES = ("partitions", "unannotated", "reference", "setup", "hold", "registers", "macros", "insertion", "skew")
+FIGURES = ("partitions", "unannotated", "reference", "setup", "hold", "input_hold", "registers", "macros", "insertion",
+           "skew")
 LANES = 4
 CHECKS = ("setup", "hold")
 GROUPS = {"srf_in": "srf in", "srf_out": "srf out", "pk_out": "pk out", "ctl_out": "ctl out"}
@@ -546,6 +547,10 @@ def main():
         say(f"{mode} {corner}: {registers[0]} registers at {registers[1]} to {registers[2]} ps, "
               f"{macros[0]} macro clock pins at {macros[1]} to {macros[2]} ps")
         say(f"{mode} {corner}: latest {figures['insertion'][1]}, earliest {figures['skew'][1]}")
+        if len(figures["input_hold"]) != 3:
+            cannot_run(f"no hold path from the core clock's inputs in the {mode} {corner} session")
+        say(f"{mode} {corner}: core inputs' hold {float(figures['input_hold'][0]):+.2f} ps, "
+            f"{figures['input_hold'][1]} to {figures['input_hold'][2]}")
 
     for mode in args.modes:
         say()

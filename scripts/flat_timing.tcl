@@ -88,6 +88,21 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 10 -format end > [file join $out $tag.hold.rpt]
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> [file join $out $tag.hold.rpt]
 
+# Hold from the core clock's inputs, which the ECO stage repairs with the input hold allowance
+set core_inputs [get_ports {smp_valid smp_first smp_seg* smp_i* smp_q* res_ready scan_en scan_in*}]
+set worst ""
+foreach end [find_timing_paths -path_delay min -from $core_inputs -group_path_count 1 -endpoint_path_count 1] {
+  if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+    set worst $end
+  }
+}
+if {$worst eq ""} {
+  puts "figure input_hold none"
+} else {
+  puts [format "figure input_hold %.2f %s %s" [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
 # Clock sinks
 # Every edge-triggered register and every macro clock pin that the core clock alone reaches, with
 # the late arrival of its rising edge, which counts the 5% derate.
