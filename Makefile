@@ -64,7 +64,7 @@ define stamp
 	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
-.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf shares-fundao_caf inside-lag_slice $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
+.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf shares-fundao_caf inside-lag_slice budgets-lag_slice budgets $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=place-%)
 
@@ -447,17 +447,52 @@ doc/images/clock_tree$(OUTLINE_SUFFIX).png: $(HANDOFF_TOP_FROM)/final.def $(HAND
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/clock_tree.tcl > $(HANDOFF)/work/clock_tree_picture.log 2>&1 \
 	  || { tail -3 $(HANDOFF)/work/clock_tree_picture.log; exit 1; }
 
-# The top's share of each partition port group on the final top at the flow's grade, for the
-# partition's budgets (the floorplan document, Port budgets)
-shares-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/budgets/port_shares.tcl
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(DIR_fundao_caf) \
-	  $(call layout_stage,scripts/budgets/port_shares.tcl,$(DIR_fundao_caf)/port_shares.log) \
-	  || { tail -3 $(DIR_fundao_caf)/port_shares.log; exit 1; }
-	cat $(DIR_fundao_caf)/port_shares.tsv
+# Port budgets of the partition (the floorplan document, Port budgets), measured on the outline's
+# final layouts in BUDGET_LAYOUTS at the flow's grade. The derivation table of both grades goes
+# to doc/generated; the measurements stay in build/budgets.
+BUDGET_LAYOUTS ?= $(BUILD)
+BUDGET_TOP := $(BUDGET_LAYOUTS)/$(NAME_fundao_caf)
+BUDGET_PARTITION := $(BUDGET_LAYOUTS)/$(NAME_lag_slice)
+BUDGET_OUT := $(BUILD)/budgets/$(NAME_lag_slice)
+BUDGET_TABLE := doc/generated/$(NAME_lag_slice)_budget_derivation.csv
 
-# The partition's own share of each port group on its final layout, at the flow's grade
-inside-lag_slice: $(DIR_lag_slice)/final.odb scripts/budgets/port_inside.tcl
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=lag_slice FLOW_OUT=$(DIR_lag_slice) \
-	  $(call layout_stage,scripts/budgets/port_inside.tcl,$(DIR_lag_slice)/port_inside.log) \
-	  || { tail -3 $(DIR_lag_slice)/port_inside.log; exit 1; }
-	cat $(DIR_lag_slice)/port_inside.tsv
+# the top's share of each group at each partition instance, from the top's reference register
+shares-fundao_caf: $(BUDGET_OUT)/port_shares.tsv
+	cat $<
+
+$(BUDGET_OUT)/port_shares.tsv: $(BUDGET_TOP)/final.odb $(BUDGET_TOP)/final.spef $(BUDGET_PARTITION)/lag_slice_slow.lib \
+  scripts/budgets/port_shares.tcl constraints/fundao_caf_func.sdc
+	mkdir -p $(@D)
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(BUDGET_TOP) SHARES_OUT=$@ \
+	  PARTITION_LIB=$(BUDGET_PARTITION)/lag_slice_slow.lib PARTITION_LEF=$(BUDGET_PARTITION)/lag_slice.lef \
+	  $(call layout_stage,scripts/budgets/port_shares.tcl,$(@D)/port_shares.log) \
+	  || { tail -3 $(@D)/port_shares.log; exit 1; }
+
+# the partition's own share of each group, from its own reference register
+inside-lag_slice: $(BUDGET_OUT)/port_inside.tsv
+	cat $<
+
+$(BUDGET_OUT)/port_inside.tsv: $(BUDGET_PARTITION)/final.odb $(BUDGET_PARTITION)/lag_slice.spef \
+  scripts/budgets/port_inside.tcl constraints/lag_slice_func.sdc
+	mkdir -p $(@D)
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=lag_slice FLOW_OUT=$(BUDGET_PARTITION) INSIDE_OUT=$@ \
+	  $(call layout_stage,scripts/budgets/port_inside.tcl,$(@D)/port_inside.log) \
+	  || { tail -3 $(@D)/port_inside.log; exit 1; }
+
+# both references' arrivals in the flat design at SS and FF
+$(BUDGET_OUT)/flat_arrivals.tsv: $(BUDGET_OUT)/port_shares.tsv $(BUDGET_OUT)/port_inside.tsv \
+  $(BUDGET_TOP)/final.v $(BUDGET_TOP)/final.spef $(BUDGET_PARTITION)/lag_slice.v $(BUDGET_PARTITION)/lag_slice.spef \
+  scripts/budgets/reference_arrivals.py \
+  scripts/budgets/reference_arrivals.tcl
+	CAF_GRADE=$(FLOW_GRADE) python3 scripts/budgets/reference_arrivals.py --top $(BUDGET_TOP) \
+	  --partition $(BUDGET_PARTITION) --top-reference $(@D)/top_clock.tsv \
+	  --partition-reference $(@D)/partition_reference.tsv --out $(@D)
+
+# the derivation table of the outline, and of both outlines
+budgets-lag_slice: $(BUDGET_OUT)/flat_arrivals.tsv scripts/budgets/derive.py
+	python3 scripts/budgets/derive.py --outline $(OUTLINE) --measured $(BUDGET_OUT) \
+	  --arrivals $(BUDGET_PARTITION)/register_arrivals.tsv -o $(BUDGET_TABLE)
+
+budgets:
+	$(MAKE) OUTLINE=base budgets-lag_slice
+	$(MAKE) OUTLINE=square budgets-lag_slice

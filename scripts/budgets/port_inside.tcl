@@ -1,13 +1,39 @@
-# The partition's own share of each port group on its final layout: the cycle less the budget,
-# the setup uncertainty and the worst slack, at the slow corner in functional mode, with the
-# budgets of the grade and outline that the SDC takes.
+# The partition's own share of each port group (the cycle less the budget, the setup uncertainty and
+# the worst slack at SS), and the reference register that it counts from
 
 source [file join [file dirname [info script]] .. .. flow lag_slice setup.tcl]
 set ::clock_tree_built 1
-load_design [file join $out final.odb] {slow fast}
+
+# The parasitics go in before the constraints, so that the reference register is picked on the
+# final extraction. Picked before it, on the same layout, it can be another register.
+read_corner_liberty
+read_db [file join $out final.odb]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $out $level.spef]
 }
+report_check_types -max_slew > /dev/null
+read_sdc_checked $sdc
+set_layout_rules
+set_signal_layers
+
+set table_path [flow_env INSIDE_OUT [file join $out port_inside.tsv]]
+set folder [file dirname $table_path]
+file mkdir $folder
+
+# Reference register
+set reference [lindex $::core 3]
+if {$reference eq ""} {
+  error "inside: the constraints give no reference register"
+}
+set sinks [::clock_arrival::sinks core_clk]
+set reference_name [get_full_name $reference]
+set channel [open [file join $folder partition_reference.tsv] w]
+puts $channel "pin\tslow_ps\tfast_ps"
+puts $channel [format "%s\t%.3f\t%.3f" $reference_name [dict get $sinks slow $reference] \
+  [dict get $sinks fast $reference]]
+close $channel
+puts [format "inside: reference %s, %.1f ps slow, %.1f ps fast" $reference_name \
+  [dict get $sinks slow $reference] [dict get $sinks fast $reference]]
 
 set period [get_property [get_clocks core_clk] period]
 set groups {
@@ -17,8 +43,8 @@ set groups {
   rep_out out {rep_out_*} rep_out
   out out {srf_rdata* srf_rexp* pk_* ctl_*} out
 }
-set table [open [flow_env INSIDE_OUT [file join $out port_inside.tsv]] w]
-set paths [open [file join $out port_inside_paths.rpt] w]
+set table [open $table_path w]
+set paths [open [file join $folder port_inside_paths.rpt] w]
 puts $table "group\tdirection\tbudget_ps\tslack_ps\tinside_ps\tworst_port"
 foreach {group direction patterns key} $groups {
   set ports [get_ports $patterns]
