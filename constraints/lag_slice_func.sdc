@@ -2,7 +2,8 @@
 
 # Speed grade and outline (the specification, Speed grade and Square derivative): CAF_GRADE is
 # 1024 (the default) or 1152, CAF_OUTLINE base (the default) or square. They set the core clock's
-# period and the port budgets of that grade and outline (the floorplan document, Port budgets).
+# period and the port budgets of that grade and outline, as scripts/budgets/derive.py gives them
+# (the floorplan document, Port budgets).
 set grade 1024
 if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ne ""} {
     set grade $::env(CAF_GRADE)
@@ -18,16 +19,16 @@ switch -- $grade {
 }
 switch -- $outline_name,$grade {
     base,1024 {
-        array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600 scan_in 560 scan_out 600}
+        array set budget {bc 410 rep_in 430 rep_out 530 srf_in 530 out 620 scan_in 560 scan_out 600}
     }
     base,1152 {
-        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
+        array set budget {bc 360 rep_in 370 rep_out 480 srf_in 480 out 560 scan_in 560 scan_out 600}
     }
     square,1024 {
-        array set budget {bc 390 rep_in 450 rep_out 520 srf_in 480 out 610 scan_in 560 scan_out 600}
+        array set budget {bc 360 rep_in 440 rep_out 520 srf_in 460 out 630 scan_in 560 scan_out 600}
     }
     square,1152 {
-        array set budget {bc 340 rep_in 390 rep_out 470 srf_in 430 out 560 scan_in 560 scan_out 600}
+        array set budget {bc 300 rep_in 380 rep_out 470 srf_in 400 out 570 scan_in 560 scan_out 600}
     }
     default {
         error "CAF_OUTLINE is $outline_name, neither base nor square"

@@ -30,8 +30,8 @@ if {[info exists ::env(CAF_OUTLINE)] && $::env(CAF_OUTLINE) ne ""} {
     set outline_name $::env(CAF_OUTLINE)
 }
 switch -- $outline_name {
-    base { array set budget {bc 560 rep_in 420 rep_out 600 srf_in 600 out 600} }
-    square { array set budget {bc 390 rep_in 450 rep_out 520 srf_in 480 out 610} }
+    base { array set budget {bc 410 rep_in 430 rep_out 530 srf_in 530 out 620} }
+    square { array set budget {bc 360 rep_in 440 rep_out 520 srf_in 460 out 630} }
     default { error "CAF_OUTLINE is $outline_name, neither base nor square" }
 }
 source /opt/signoff/sdc.tcl
