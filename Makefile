@@ -488,10 +488,14 @@ $(BUDGET_OUT)/flat_arrivals.tsv: $(BUDGET_OUT)/port_shares.tsv $(BUDGET_OUT)/por
 	  --partition $(BUDGET_PARTITION) --top-reference $(@D)/top_clock.tsv \
 	  --partition-reference $(@D)/partition_reference.tsv --out $(@D)
 
-# the derivation table of the outline, and of both outlines
+# The derivation table of the outline, and of both outlines. The measurements are kept in
+# tests/cases/budgets, from which the test derives the committed table and constraints again.
+BUDGET_MEASUREMENTS := port_shares.tsv top_clock.tsv port_inside.tsv partition_reference.tsv flat_arrivals.tsv
 budgets-lag_slice: $(BUDGET_OUT)/flat_arrivals.tsv scripts/budgets/derive.py
 	python3 scripts/budgets/derive.py --outline $(OUTLINE) --measured $(BUDGET_OUT) \
 	  --arrivals $(BUDGET_PARTITION)/register_arrivals.tsv -o $(BUDGET_TABLE)
+	mkdir -p tests/cases/budgets/$(NAME_lag_slice)
+	cp $(addprefix $(BUDGET_OUT)/,$(BUDGET_MEASUREMENTS)) tests/cases/budgets/$(NAME_lag_slice)
 
 budgets:
 	$(MAKE) OUTLINE=base budgets-lag_slice

@@ -220,6 +220,21 @@ step model-check-bad must_fail tests/cases/targets_bad/slow_model_at_ff.failures
 step model-check-unannotated-bad must_stop tests/cases/targets_bad/loaded_unannotated.failures \
     python3 scripts/model_check.py --logs tests/cases/targets_bad/loaded_unannotated --corners FF
 
+# the port budgets: each outline's committed table and constraints from its measurements, and the
+# derivation seen to stop on a missing group and to fail on a late output, an early broadcast and
+# the other outline's budgets
+step budgets-base python3 scripts/budgets/derive.py --outline base --measured tests/cases/budgets/lag_slice \
+    --compare doc/generated/lag_slice_budget_derivation.csv --check-constraints
+step budgets-square python3 scripts/budgets/derive.py --outline square --measured tests/cases/budgets/lag_slice_tall \
+    --compare doc/generated/lag_slice_tall_budget_derivation.csv --check-constraints
+step budgets-missing-group-bad must_stop tests/cases/budgets_bad/missing_group.failures \
+    python3 scripts/budgets/derive.py --outline base --measured tests/cases/budgets_bad/missing_group
+step budgets-late-output-bad must_fail tests/cases/budgets_bad/late_output_early_broadcast.failures \
+    python3 scripts/budgets/derive.py --outline base --measured tests/cases/budgets_bad/late_output_early_broadcast
+step budgets-other-outline-bad must_fail tests/cases/budgets_bad/other_outline.failures \
+    python3 scripts/budgets/derive.py --outline square --measured tests/cases/budgets/lag_slice \
+    --compare doc/generated/lag_slice_tall_budget_derivation.csv --check-constraints
+
 # the H-tree's mirrored trunk wires, seen to fail on release 1.3's trunk
 step htree-bad must_fail tests/cases/htree_bad/expected_failures.txt \
     env HTREE_SCOPE=wires HTREE_DEF=tests/cases/htree_bad/trunk.def \

@@ -313,8 +313,8 @@ def derive(args):
                 for group in GROUPS:
                     derived = derived_budgets[grade][group]
                     if written.get(group) != derived:
-                        faults.append(f"{group} at {grade}: {sdc.name} gives {written.get(group, 'no budget')}, "
-                                      f"the derivation {derived}")
+                        given = f"{written[group]:g}" if group in written else "no budget"
+                        faults.append(f"{group} at {grade}: {sdc.name} gives {given}, the derivation {derived:g}")
     if args.compare:
         try:
             committed = args.compare.read_text()
