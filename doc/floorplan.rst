@@ -238,9 +238,10 @@ other pin for pin across their channel, and so do two R180 neighbours in the low
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the partition's registers. A budget is the
-time that the outside takes, so the partition keeps the period less the budget and the 30 ps
-of setup uncertainty for its own part of the path.
+Every budget counts from the partition's reference register, the register whose clock arrives
+nearest the mean arrival at the partition's registers at both corners (``at_mean_arrival``). A
+budget is the time that the outside takes, so the partition keeps the period less the budget and
+the 30 ps of setup uncertainty for its own part of the path.
 
 .. list-table::
    :header-rows: 1
@@ -248,54 +249,56 @@ of setup uncertainty for its own part of the path.
    * - ports
      - dir
      - min (ps)
-     - max (ps)
-     - inside the partition (SS)
+     - max at 1.024 GHz (ps)
+     - max at 1.152 GHz (ps)
    * - ``rst_n``, ``bc_*``
      - in
      - 0
-     - 560
-     - 386 ps to the input registers and the replica clock gate
+     - 410
+     - 360
    * - ``rep_in_*``
      - in
      - -40
-     - 420
-     - 526 ps to lane 0, delay cells included
+     - 430
+     - 370
    * - ``rep_out_*``
      - out
      - 0
-     - 600
-     - 346 ps from lane 3's replica register
+     - 530
+     - 480
    * - ``srf_req``, ``srf_addr``
      - in
      - 0
-     - 600
-     - 346 ps to the read registers
+     - 530
+     - 480
    * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``
      - out
      - 0
-     - 600
-     - 346 ps from the output registers
+     - 620
+     - 560
    * - ``scan_en``, ``scan_in``
      - in
      - 0
      - 560 (shift: 5,000)
-     -
+     - 560
    * - ``scan_out``
      - out
      - 0
      - 600 (shift: 5,000)
-     -
+     - 600
 
 Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 3 fF (a neighbour's input and
-10 um of channel). Shift mode keeps the functional budgets, which sit well inside its 10 ns
-clock, and gives the scan ports half the shift period each way.
+10 um of channel). Shift mode keeps the 1.024 GHz functional budgets, which sit well inside its
+10 ns clock, and gives the scan ports half the shift period each way. Both grades' budgets are in
+the SDC, picked by ``CAF_GRADE``, and in the hand-off tables ``lag_slice_port_budgets_1024.csv``
+and ``lag_slice_port_budgets_1152.csv``.
 
 The broadcast comes from the top's half register, which drives four partitions from the spine
-centre of its half. We give the spine 560 ps of the cycle for that long wire. The surface read
-port and the peak and status outputs talk to the merger at the east end of the spine, up to
-about 400 um away, so the spine gets 600 ps each way. Those outputs leave from registers, and
-the surface read data register sits next to the surface banks at the far edge, about 100 um
-from its pins, which fits in 346 ps.
+centre of its half. The surface read port and the peak and status outputs talk to the merger at
+the east end of the spine, up to about 400 um away, which is why the outputs to the merger take
+the largest budget. The scan ports pass through the top to its own ports, whose functional
+budget is 440 ps each way, so they keep 560 ps in and 600 ps out at both grades and leave the top
+120 and 160 ps for its wires. Inside the partition a scan path is one wire and a buffer.
 
 The replica hop
 ~~~~~~~~~~~~~~~
@@ -304,13 +307,15 @@ The hop from ``rep_out_*`` of one partition to ``rep_in_*`` of the next runs fro
 replica register to lane 0's across a channel of at most 10 um, with nothing in between. Its
 two clocks part at a high node of the H-tree (at the root for ``u_slice1`` to ``u_slice2``).
 
-For setup, each side keeps its own share: the launching partition ``T - 600 - 30`` and the
-capturing one ``T - 420 - 30``, with ``T`` = 976.6 ps. The two budgets add up to 1,020 ps,
-which covers ``T - 30`` plus the channel and 60 ps of clock skew that neither partition sees
-(below), so two partitions that each meet their budget meet the hop.
+For setup, each side keeps its own share, the launching partition the period less its
+``rep_out_*`` budget and 30 ps, the capturing one the period less its ``rep_in_*`` budget and
+30 ps. The two budgets must add up to the period less 30 ps plus what neither partition sees, the
+channel and the skew between the two partitions' references. On release 2.1's base that hop is
+4.8 ps, and the pair adds up to 960 ps at 1.024 GHz and 850 ps at 1.152 GHz, against 951.4 and
+842.8 ps, so two partitions that each meet their budget meet the hop.
 
 Hold is the hard side. The earliest data at ``rep_in_*``, counted from the capturing
-partition's mean clock arrival:
+partition's reference:
 
 .. list-table::
    :header-rows: 1
@@ -337,73 +342,112 @@ OCV shows in the partition's own timing, between the reference register and lane
 register. With ideal clocks at placement, lane 0's registers miss hold by 48 ps at SS (more at
 FF), so the hold repair after the tree has to put about 50 ps of delay cells between
 ``rep_in_*`` and lane 0's replica registers. That is the planned fix, and it costs a few
-cells on 19 inputs. The delay comes out of the 526 ps setup share, so it costs no setup.
+cells on 19 inputs. The delay comes out of the partition's ``rep_in_*`` share (468 ps at
+1.152 GHz), so it costs no setup.
 
-Budgets of the 1.152 GHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Derivation
+~~~~~~~~~~
 
-At 868 ps the same layout serves both grades (the specification, Speed grade), so each budget
-is derived again. The period shrinks by 108.6 ps, and 108 ps of it are taken from the outside
-of the broadcast, the surface read port and the outputs to the merger. The replica pair keeps
-budgets that still add up to cover the hop, and the scan ports keep theirs, since the top's
-own scan budgets (440 ps at its ports) are absolute.
+The functional budgets are derived on the outline's own final layouts, at both grades, by one
+script (``make budgets``, with ``BUDGET_LAYOUTS`` naming the folder of the layouts). Two shares
+are measured in the functional mode, each from its own level's reference register, which is
+picked after the final parasitics are read:
+
+* the top's share at every partition instance (``scripts/budgets/port_shares.tcl``). For an
+  input it is the latest arrival at the partition pin at SS. For an output it is what the path
+  after the pin needs before the next edge, without the top's 30 ps of setup uncertainty, since
+  the partition's own check already takes it and a flat path carries it once.
+* the partition's share (``scripts/budgets/port_inside.tcl``), the cycle less the budget that the
+  layout was timed with, the 30 ps and the group's worst slack.
+
+The two references do not see the clock at the same time. A partition's reference arrives at its
+tap plus its own tree, so the two are timed together in a flat session
+(``scripts/budgets/reference_arrivals.py``), and each instance's offset is the arrival of its
+partition reference less that of the top's, at SS for setup and at FF for hold. Data that the top
+launches reaches an input pin its share less the offset after the partition's reference, and an
+output must leave its share plus the offset before the next edge. The worst instance after its
+offset gives the effective top share. Arrivals are taken midway between early and late, as the
+reference is picked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - offset at SS (ps)
+     - offset at FF (ps)
+   * - base
+     - -5.7 to -3.8
+     - -10.5 to -9.7
+   * - square
+     - +1.5 to +2.1
+     - -6.8 to -6.4
+
+What is left of the period after the 30 ps and both shares is split evenly, so a budget is the
+effective top share plus half the remainder, rounded to 10 ps (to 1 ps where no multiple of 10
+fits). The budget must be at least the effective top share, and the budget plus the partition's
+share at most the period less 30 ps. A group where that cannot hold stops the derivation.
+
+The replica hop is seen from both sides. The ``rep_in_*`` share holds the launching neighbour's
+path and the ``rep_out_*`` share the capturing neighbour's, so each gives the hop (channel and the
+skew between the two partitions' references) less the other partition's share. Both groups take
+the worse of the two. Where rounding leaves the pair short of the period less 30 ps plus the hop,
+the budget with more room is rounded up, so that two partitions that use their budgets in full
+still meet the hop.
+
+Hold is checked at FF on the inputs. The earliest arrival at an input pin, counted from the
+partition's reference (the top's earliest arrival less the FF offset), must be at least the
+group's minimum input delay (0 ps, or -40 ps on ``rep_in_*``) plus the 10 ps hold uncertainty.
+For the outputs the table lists how long after the partition's reference the top needs the data
+held, against the minimum output delay of 0 ps, but does not check it. Those minimum delays are
+not derived, and the top's hold on them is judged with the partition's timing model and in flat
+timing.
+
+The base's derivation on release 2.1's layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - 1.024 GHz grade, max (ps)
-     - 1.152 GHz grade, max (ps)
-     - inside the partition at 868 ps (SS)
+     - top's share, effective (ps)
+     - partition's share (ps)
+     - 1.024 GHz: remainder, budget (ps)
+     - 1.152 GHz: remainder, budget (ps)
    * - ``rst_n``, ``bc_*``
-     - 560
-     - 452
-     - 386 ps, as at 1.024 GHz
+     - 227.7
+     - 350.4
+     - 368.5, 410
+     - 259.9, 360
    * - ``rep_in_*``
-     - 420
-     - 420
-     - 418 ps
-   * - ``rep_out_*``
-     - 600
-     - 500
-     - 338 ps
+     - 232.4
+     - 328.9
+     - 385.3, 430
+     - 276.7, 370
    * - ``srf_req``, ``srf_addr``
-     - 600
-     - 492
-     - 346 ps, as at 1.024 GHz
+     - 435.9
+     - 312.5
+     - 198.2, 530
+     - 89.6, 480
+   * - ``rep_out_*``
+     - 333.7
+     - 227.6
+     - 385.3, 530
+     - 276.7, 480
    * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``
-     - 600
-     - 492
-     - 346 ps, as at 1.024 GHz
-   * - ``scan_en``, ``scan_in`` (functional mode)
-     - 560
-     - 560
-     - 278 ps, from the port to the first flop's scan input
-   * - ``scan_out`` (functional mode)
-     - 600
-     - 600
-     - 238 ps, from the last flop of the chain
+     - 536.6
+     - 246.7
+     - 163.3, 620
+     - 54.7, 560
 
-Minimum delays and the shift mode's budgets do not change. The scan ports pass through the top
-to its own ports, whose functional budget is 440 ps each way: with the partition's scan budgets
-cut by 108 ps, the top's wire between its port and a partition's would have had 12 ps
-(``scan_in``) and 52 ps (``scan_out``), so those two keep their 1.024 GHz values and the top 120
-and 160 ps, as before; inside the partition a scan path is one wire and a buffer. The spine keeps 452 ps for the
-broadcast's long wire; release 1.2's top, timed at 868 ps, reached every partition's
-broadcast pins with 299.5 ps to spare on the partition's timing model, and the partition used
-344 ps of its 386 (run record 22), so the outside needs about 200 ps of its 452.
+For example, the outputs to the merger at 1.152 GHz take 540.7 ps of the top at ``u_slice3``,
+whose reference arrives 4.1 ps before the top's at SS, so the effective share is 536.6 ps. That
+leaves 868 - 30 - 536.6 - 246.7 = 54.7 ps, and 536.6 + 54.7 / 2 = 563.9 ps rounds to 560 ps. The
+replica hop is 4.8 ps, so ``rep_out_*`` takes 328.9 + 4.8 = 333.7 ps, and at 1.152 GHz its 472.1 ps
+rounds up to 480 ps to keep the pair (850 ps) above 838 + 4.8 ps.
 
-The replica pair is set by the hop. The launching partition keeps ``T - 500 - 30`` and the
-capturing one ``T - 420 - 30``; the two budgets add up to 920 ps, which covers ``T - 30`` (838
-ps) plus the channel and the 60 ps of clock skew that neither partition sees, as at 1.024 GHz.
-Taking 108.6 ps from each budget, as from the others, would have left 804 ps, so two partitions
-that each met their budget could together miss the hop. Release 1.2's partition, timed at 868
-ps, used 321 ps of its ``rep_in`` share (delay cells for hold included) and 234 ps of its
-``rep_out`` share (run record 22), so 418 and 338 ps leave it some 100 ps each. Flat, the eight
-hops have over 300 ps of setup slack at 868 ps.
-
-Both grades' budgets are in the SDC, picked by ``CAF_GRADE``, and in the hand-off tables
-``lag_slice_port_budgets_1024.csv`` and ``lag_slice_port_budgets_1152.csv``.
+The tables of both grades, with every instance's offset and the hold figures, are
+``doc/generated/lag_slice_budget_derivation.csv`` and, for the square outline,
+``lag_slice_tall_budget_derivation.csv``. The test derives both again from the measurements in
+``tests/cases/budgets`` and fails where the table or the SDC differ from them.
 
 Placement
 ---------
@@ -705,80 +749,54 @@ The exact order and positions come from the layout and are listed in the hand-of
 Port budgets of the tall partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The functional budgets of both grades are derived from the first square layout (run record 39),
-and none is copied from the base. Each port group's cycle is shared between the top and the
-partition, and both shares are measured on routed layouts at SS in the functional mode:
-
-* the top's share, ``make OUTLINE=square shares-fundao_caf``, on the routed square top at 868 ps.
-  It is the time that the outside takes on the worst path through the group's pins, counted from
-  the partitions' mean register arrival, as the budgets are.
-* the partition's own share, ``make OUTLINE=square inside-lag_slice``, on the routed tall
-  partition. It is the cycle less the budget that the layout was timed with, the 30 ps of setup
-  uncertainty and the worst slack of the group.
-
-What is left of the period after 30 ps and both shares is split evenly, so a budget is the top's
-share plus half the remainder, rounded to 10 ps (``scripts/budgets/derive.py``). The table is
-``doc/generated/lag_slice_tall_budget_derivation.csv``, and the SDC holds its budgets for the
-square outline:
+The tall partition's functional budgets come from the same derivation on the square outline's own
+layouts (``make OUTLINE=square budgets-lag_slice``), and the SDC holds them for the square outline.
+On release 2.1's square layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - top's share (ps)
+     - top's share, effective (ps)
      - partition's share (ps)
      - 1.024 GHz: remainder, budget (ps)
      - 1.152 GHz: remainder, budget (ps)
    * - ``rst_n``, ``bc_*``
-     - 185.6
-     - 345.5
-     - 415.5, 390
-     - 306.9, 340
+     - 204.0
+     - 434.9
+     - 307.7, 360
+     - 199.1, 300
    * - ``rep_in_*``
-     - 253.0
-     - 309.5
-     - 384.1, 450
-     - 275.5, 390
+     - 237.1
+     - 316.1
+     - 393.4, 440
+     - 284.8, 380
    * - ``srf_req``, ``srf_addr``
-     - 303.3
-     - 285.5
-     - 357.8, 480
-     - 249.2, 430
+     - 291.1
+     - 322.1
+     - 333.4, 460
+     - 224.8, 400
    * - ``rep_out_*``
-     - 328.0
-     - 228.6
-     - 390.0, 520
-     - 281.4, 470
+     - 325.8
+     - 227.4
+     - 393.4, 520
+     - 284.8, 470
    * - ``srf_rdata``, ``srf_rexp``, ``pk_*``, ``ctl_done``
-     - 507.4
-     - 234.9
-     - 204.3, 610
-     - 95.7, 560
+     - 496.9
+     - 188.5
+     - 261.1, 630
+     - 152.6, 570
 
-For example, the broadcast at 1.152 GHz leaves 868 - 30 - 185.6 - 345.5 = 306.9 ps, and
-185.6 + 306.9 / 2 = 339.1 ps rounds to 340 ps. The base's 452 ps, with which the first tall
-partition was timed, is more than twice the 185.6 ps that the square top takes there.
-
-Three kinds of budget are kept from the base. The minimum delays (0 ps, and -40 ps on
-``rep_in_*``) bound hold, and hold between the levels is judged by the derivative's flat timing
-at FF, which puts both partitions' trees and the unshared branches of the H-tree on one path. The
-scan ports keep their functional budgets (560 ps in, 600 ps out), since they carry nothing in the
-functional mode, and shift mode gives them 5 ns each way. The shift mode takes the outline's
-1.024 GHz budgets, as the base takes its own.
-
-The same derivation on the base's release 2.0 layout gives, at 1.152 GHz, 360 ps for the
-broadcast, 370 ps for ``rep_in_*``, 480 ps for the surface read port, 480 ps for ``rep_out_*``
-and 580 ps for the outputs to the merger, where the base's SDC has 452, 420, 492, 500 and 492 ps.
-The base's outputs to the merger have only 19.5 ps of that remainder: the top takes 570.8 ps of
-the cycle and the partition 247.7 ps. The base keeps its figures, since its signed-off layout
-must not move, and the derived ones are left for a later base release.
+The replica hop is 9.7 ps. The broadcast's worst path inside the tall partition, from
+``bc_clear`` to lane 0's replica register, runs through five hold buffers. The minimum delays
+and the scan ports' budgets are the base's.
 
 The banks' read data pins lie in the lowest 18.2 um of their pin faces, at y = 94.1 to 112.3 um,
 so the surface read data has 95 to 112 um to go to the spine edge, against about 100 um in the
 base. Its register is placed between the two: on run record 40's layout ``u_peak.read_data[33]``
 stands at (15.4, 68.9) um, about 82 um of wire from its pin, and the path to ``srf_rdata[33]``
-takes 162.6 ps from the register's clock with +92.4 ps against the 560 ps output budget at
-1.152 GHz (the design review, W6). The replica hop's delay cells come from the derivative's own
+takes 162.6 ps from the register's clock with +92.4 ps against that layout's 560 ps output budget
+at 1.152 GHz (the design review, W6). The replica hop's delay cells come from the derivative's own
 hold repair.
 
 Spare cells
