@@ -100,3 +100,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 40b,fundao_caf_square,eco,22.4,0,8.8,0,0,2895.0,"ECO trim with a 1 ps guard over the hold margin: 82 hold buffers kept (75 needed), no second repair (without it 373 were put back)"
 40c,square,signoff,35.8,0,8.6,0,0,2895.0,"sign-off --record: lag_slice_tall and _1152 28 checks, fundao_caf_square and _1152 29, SIGNOFF PASS; every own script passes on the derivative; base GDS equal to release 2.0's digests; derivative digests written"
 41a,all,signoff,35.8,0,8.6,0,0,2895.0,"release: make signoff --release from a clean clone at b8e5af9 beside the project, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; every own script passes on both outlines, pending empty; base GDS equal to release 2.0's digests, derivative's to release 2.1's; 4,714 s; tagged v2.1"
+42a,lag_slice,budgets,,,,,,,"port budgets derived on release 2.1's base layouts from each level's own reference: offsets -5.7 to -3.8 ps SS, -10.5 to -9.7 ps FF; 410/430/530/530/620 and 360/370/480/480/560 ps; outputs at 1.152 GHz 54.7 ps left after the offset, budget 560 ps"
+42b,lag_slice_tall,budgets,,,,,,,"the same on the square: offsets +1.5 to +2.1 ps SS, -6.8 to -6.4 ps FF; 360/440/460/520/630 and 300/380/400/470/570 ps; early sign-off fails sdc until signoff/lag_slice*.toml take the new budgets"
