@@ -100,3 +100,14 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 40b,fundao_caf_square,eco,22.4,0,8.8,0,0,2895.0,"ECO trim with a 1 ps guard over the hold margin: 82 hold buffers kept (75 needed), no second repair (without it 373 were put back)"
 40c,square,signoff,35.8,0,8.6,0,0,2895.0,"sign-off --record: lag_slice_tall and _1152 28 checks, fundao_caf_square and _1152 29, SIGNOFF PASS; every own script passes on the derivative; base GDS equal to release 2.0's digests; derivative digests written"
 41a,all,signoff,35.8,0,8.6,0,0,2895.0,"release: make signoff --release from a clean clone at b8e5af9 beside the project, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; every own script passes on both outlines, pending empty; base GDS equal to release 2.0's digests, derivative's to release 2.1's; 4,714 s; tagged v2.1"
+42a,fundao_caf,final,44.2,0,11.3,,,2999.7,"release 1.5 (cddf747) rebuilt from an empty build folder, GDS equal to release 1.4's digests; flat FF insertion 261.7, skew 23.7 ps, latest FF clock pin a top register (u_preamble); chain 3 BUFx4_R"
+42b,fundao_caf,final,39.6,0,7.4,,,2990.2,"release 2.0's RTL alone on release 1.5 (506f640): flat FF insertion 258.8, skew 20.8 ps; tree alone 311.1 ps SS, chain 4 (last BUFx2_L)"
+42c,fundao_caf,final,38.1,0,9.5,,,2990.1,"host spares alone (64ea5df), run 35's layout: flat FF insertion 266.8, skew 29.1 ps; chain 3 (last BUFx5_R)"
+42d,fundao_caf,final,59.7,0,9.6,,,2983.8,"port rows alone (b2daafe), run 36b's layout: flat FF insertion 263.3, skew 26.2 ps; chain 3 (last BUFx5_R)"
+42e,fundao_caf,final,44.2,0,11.3,,,2999.7,"layout commands as procedures alone (682180b): final DEF byte-equal to 42a's"
+42f,fundao_caf,final,36.5,0,6.4,,,2991.4,"RTL and host spares merged (61c0de8): flat FF insertion 264.3, skew 26.0 ps; chain 4 (last BUFx2_L)"
+42g,fundao_caf,final,36.5,0,6.4,,,2991.4,"the same with the procedures merged (435ca1f): the same figures as 42f"
+42h,fundao_caf,final,34.0,0,9.2,,,2991.6,"port rows merged (49ea7e8): flat FF insertion 268.7, skew 30.6 ps, release 2.0's clock; latest FF clock pin u_merger.u_buffer.g_entry[7], head 3.0 ps later at FF through a fourth chain buffer (BUFx2_SL), branch 3.9 ps longer"
+42i,fundao_caf,final,34.0,0,12.0,,,2994.1,"input hold allowance and fill (afaec35, cb80767): release 2.0's layout and its FF figures 268.7 and 30.6 ps; growth from 1.5 is the top's register tree landed at SS only, a consequence of the new netlist, host spares and port rows, no script at fault"
+42j,fundao_caf,final,34.0,0,12.0,,,2994.1,"trunk buffers at their points of the geometry (018c300): base clock and final DEF byte-equal to release 2.0's"
+42k,both,route,,,,,,,"pin access trial on one abstract (runs/42-pin-access.tcl), every inset 0 to 63 nm, base and tall, R0 and R180: clean exactly at 27 to 57 nm, a short on every net elsewhere (3,036 M5 shorts), as the via's 54 nm landing within the 84 nm pin gives"
