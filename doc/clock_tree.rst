@@ -567,6 +567,104 @@ The merger sits at the east end of the spine. ``u_slice4`` has the least setup o
 (+185.3 ps at SS) and ``u_slice3`` on ``pk`` out (+256.4 ps), still far from the limit. All of these paths run from a register to a register through port buffers, and none is
 near the limits of either corner.
 
+The fast corner from release 1.5 to 2.0
+---------------------------------------
+
+From release 1.5 to release 2.0 the flat insertion at FF grew from 261.7 to 268.7 ps and the
+core-domain skew at FF from 23.7 to 30.6 ps, while both moved by about 1 ps at SS. Release 1.5's
+top is a metal change of release 1.4's, and the figures here are those of release 1.4's layout,
+which differ from the changed top's by 0.1 ps. The whole growth lies in the top's own tree (run
+record 42).
+
+At FF the latest core clock pin is a top register in both releases, and the earliest is a
+partition register. The partitions' registers and macro pins moved by less than 1 ps between
+the two layouts and the taps by 0.3 ps, so the skew grew with the latest top register, and by as
+much. Arrivals are late ones, from the flat timing script's session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at FF (ps)
+     - release 1.5
+     - release 2.0
+   * - latest pin, a top register
+     - 261.7 (``u_preamble.g_word[28].word[5]``)
+     - 268.7 (``u_merger.u_buffer.g_entry[7].word[48]``)
+   * - earliest pin, a partition register
+     - 238.0
+     - 238.1
+   * - latest partition register
+     - 258.2
+     - 258.7
+   * - input of ``clk_top_head``
+     - 121.7
+     - 124.7
+   * - head to the latest top register
+     - 140.0
+     - 143.9
+   * - mean of the top's registers and of the partitions'
+     - 252.2 and 244.3
+     - 255.7 and 244.7
+
+The delay chain lands the mean of the top's registers on its target at SS, on placement
+estimates, and nothing lands them at FF. In release 2.0 the register tree alone reached its mean
+5.4 ps earlier at SS (316.9 against 322.3 ps), with 20.9 ps of spread where release 1.5's had
+14.1 ps, both inside the tree builder's 25 ps. The chain therefore took a fourth buffer, which the
+trim made a ``BUFx2_ASAP7_75t_SL``. The longer chain is 0.6 ps shorter than release 1.5's three
+``BUFx4_ASAP7_75t_R`` at SS and 3.4 ps longer at FF, which puts the head 3.0 ps later at FF. The
+rebuilt tree's latest branch at FF, entry 7 of the merger's buffer behind its clock gate, takes
+another 3.9 ps more from the head than release 1.5's latest branch did.
+
+Release 2.0 changed the top's layout three ways, and each of them rebuilds the register tree and
+its chain. We built release 1.5 with each change alone and the main branch after each merge
+(run record 42):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - insertion, skew at FF (ps)
+     - insertion, skew at SS (ps)
+     - chain
+   * - release 1.5
+     - 261.7, 23.7
+     - 484.4, 31.8
+     - 3 buffers, last ``BUFx4_R``
+   * - release 2.0's RTL alone
+     - 258.8, 20.8
+     - 484.7, 32.8
+     - 4, last ``BUFx2_L``
+   * - host spares alone
+     - 266.8, 29.1
+     - 485.9, 34.1
+     - 3, last ``BUFx5_R``
+   * - port rows alone
+     - 263.3, 26.2
+     - 482.9, 32.1
+     - 3, last ``BUFx5_R``
+   * - layout commands as procedures alone
+     - 261.7, 23.7
+     - 484.4, 31.8
+     - as release 1.5
+   * - RTL and host spares (and the procedures)
+     - 264.3, 26.0
+     - 485.8, 33.0
+     - 4, last ``BUFx2_L``
+   * - all three, release 2.0
+     - 268.7, 30.6
+     - 485.1, 33.1
+     - 4, last ``BUFx2_SL``
+
+No script is at fault. The clock stage, the H-tree report and the partition's tree did not change
+from release 1.5 to 2.0 but for the procedure names, and with those alone the layout came out as
+release 1.5's. The growth is a consequence of release 2.0's new top netlist, host spare cluster
+and port rows, which moved the top's registers. On the way to release 2.0 the host spares' merge
+added 5.5 ps at FF and the port rows' merge 4.4 ps, and the new RTL took 2.9 ps off. Any later
+change to the top's placement will move the figure again by a few picoseconds either way, since
+the tree is balanced and landed at SS alone. It stays far inside the 595 ps and 100 ps targets.
+The trunk buffers of release 2.2, which stand at their points of the geometry, leave the base's
+clock and final DEF byte-equal to release 2.0's, so these figures hold there.
+
 Not yet done
 ------------
 
@@ -575,7 +673,9 @@ flat run with every partition's parasitics (doc/signoff_scripts.rst) gives an in
 464.6 ps and a core-domain skew of 61.2 ps at SS on the layouts of commit 60b5e64. The chain that
 lands the top's registers is trimmed at the slow corner only. At the fast corner the top's
 registers come 3.1 ps ahead of the partitions' registers (199.8 against 202.9 ps), which the top's
-hold repairs take into their margin.
+hold repairs take into their margin. On release 2.0's layout their mean comes 11.0 ps after the
+partitions' at FF, and the latest of them sets the fast corner's insertion (The fast corner from
+release 1.5 to 2.0).
 
 Square derivative (release 2.1)
 -------------------------------
