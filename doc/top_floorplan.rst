@@ -551,47 +551,66 @@ partitions' edges.
 Pin access at the spine edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The router reaches a partition's M5 pins, which are 0.084 um deep, from an M6 track that crosses
-them. The M6 tracks lie at y = 0.016 + 0.064 k um, and the crossing must lie 15 to 30 nm inside
-the partition's edge. From a track further in, the M5 wire out to the spine runs through the
-23 nm obstruction band that the partition's abstract draws beyond its edge, and the router shorts
-it to that band. Which track crosses where follows from the height of each spine edge alone, so
-the floorplan stage works out the inset at both edges and stops when one of them misses the
-window.
+The router reaches a partition's south pins with a V5 via from an M6 track that crosses them. The
+M6 tracks lie at y = 0.016 + 0.064 k um. A pin is an M5 shape 24 nm wide and 84 nm deep from the
+partition's edge, and the abstract covers the rest of the partition with an M5 obstruction that
+reaches 23 nm beyond its south and north edges. The router takes the net's own metal inside the pin
+as the pin, but any M5 of the via outside it lies in the obstruction and is a short.
+
+The via's M5 landing follows from the technology LEF. The V5 cut is 24 x 32 nm with its long side
+along M5, and M5 must cover it by 11 nm at both ends (the end-of-line enclosure of V5, drawn in
+``VIA56`` as an M5 shape of 24 x 54 nm, and the kit's rule V5.M5.EN.1). The landing therefore
+reaches 16 + 11 = 27 nm to either side of the track, and it lies within the pin when the track is
+
+* at least 27 nm inside the edge, so that the landing does not reach past the edge into the
+  obstruction band
+* at most 84 - 27 = 57 nm inside the edge, so that it does not run past the pin's inner end
+
+This window is 31 nm of the 64 nm track pitch, so one track at most serves an edge, and an edge
+that falls in the other 33 nm of the pitch has no track at all. Spacing does not narrow it. The
+landing is as wide as the pin, and neighbouring pins are at least 0.24 um apart, far more than the
+34 nm between V5 cuts and the 40 nm between M6 line ends. The abstract draws nothing on M6, so the
+via's M6 side is free.
+
+Every layout built so far agrees with the window. The insets are those of the placed partitions:
 
 .. list-table::
    :header-rows: 1
 
    * - layout
-     - lower row's edge (um)
-     - inset (nm)
-     - upper row's edge (um)
-     - inset (nm)
+     - lower row's edge (um), inset (nm)
+     - upper row's edge (um), inset (nm)
      - route
-   * - first square route, spine 24.03 um (run record 39)
-     - 136.08
-     - 0 (edge on a track)
-     - 160.11
-     - 34
-     - 552 M5 shorts
-   * - lower row two rows up, spine 24.30 um
-     - 136.62
-     - 28
-     - 160.92
-     - 56
-     - shorts at the upper row
-   * - lower row two rows up, spine 23.76 um (run record 40)
-     - 136.62
-     - 28
-     - 160.38
-     - 20
-     - no shorts
-   * - base
-     - 94.5
-     - 20
-     - 114.75
-     - 18
-     - no shorts
+   * - base (release 2.0)
+     - 94.536, 56
+     - 114.720, 48
+     - clean, the 552 pins of each row reached on one track
+   * - first square route (run record 39)
+     - 136.104, 24
+     - 159.840, 48
+     - 552 M5 shorts, all in the lower row
+   * - lower row lifted, spine 24.30 um
+     - 136.632, 40
+     - 160.896, 16
+     - 570 markers, shorts at the upper row
+   * - square top (run record 40)
+     - 136.632, 40
+     - 160.368, 32
+     - clean
+
+The first square route's marker shows the landing outright. With the track 24 nm in, the short
+runs from the pin's inner end to 3 nm beyond the edge (y = 136.020 to 136.107 um against an edge
+at 136.104 um). A routing trial on one partition abstract alone, with 23 of its south pins wired to
+die pins below them, gave no marker at any inset from 27 to 57 nm and a short on every net at
+every other inset from 0 to 63 nm, in R0 and in R180 and with the tall partition's abstract as
+well (run record 42).
+
+The rule is one of the abstract and the router, not of the layout itself. In the merged GDS a
+landing that reached 3 nm past the edge would only lengthen the pin's own metal. The floorplan
+stage reads the placed edges and stops when a track lies less than 30 nm inside, 3 nm within the
+window. It does not yet stop above 57 nm, where every pin of the edge would short, and the base's
+lower row stands at 56 nm. Which track crosses where follows from the height of each spine edge
+alone, and an outline whose edges miss the window is moved by its settings.
 
 The lift is ``lower_row_lift`` in the outline's settings, 0.54 um for the square outline and 0
 for the base.
