@@ -1,4 +1,4 @@
-# Pin access trial of run record 42: one partition abstract with its spine edge a given inset from an M6 track
+# Pin access trial of run record 43: one partition abstract with its spine edge a given inset from an M6 track
 
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set inset [expr {$::env(INSET) / 1000.0}]
