@@ -15,43 +15,43 @@ vars = { CAF_GRADE = "1024" }
 # Partition budgets, as derived in the floorplan document
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = "rep_in_*"
-input_ns = [-0.04, 0.42]
+input_ns = [-0.04, 0.43]
 
 [[timing.port]]
 name = "rep_out_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "srf_req"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "srf_addr*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "srf_rdata*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "srf_rexp*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "pk_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "ctl_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "scan_en"

@@ -16,43 +16,43 @@ vars = { CAF_GRADE = "1152" }
 # Partition budgets of the 1.152 GHz grade, as derived in the floorplan document
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.452]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.452]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "rep_in_*"
-input_ns = [-0.04, 0.42]
+input_ns = [-0.04, 0.37]
 
 [[timing.port]]
 name = "rep_out_*"
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "srf_req"
-input_ns = [0.0, 0.492]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "srf_addr*"
-input_ns = [0.0, 0.492]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "srf_rdata*"
-output_ns = [0.0, 0.492]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "srf_rexp*"
-output_ns = [0.0, 0.492]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "pk_*"
-output_ns = [0.0, 0.492]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "ctl_*"
-output_ns = [0.0, 0.492]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "scan_en"

@@ -15,15 +15,15 @@ vars = { CAF_GRADE = "1024", CAF_OUTLINE = "square" }
 # Partition budgets of the tall partition, derived in the floorplan document
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.39]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.39]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "rep_in_*"
-input_ns = [-0.04, 0.45]
+input_ns = [-0.04, 0.44]
 
 [[timing.port]]
 name = "rep_out_*"
@@ -31,27 +31,27 @@ output_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "srf_req"
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "srf_addr*"
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "srf_rdata*"
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = "srf_rexp*"
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = "pk_*"
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = "ctl_*"
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = "scan_en"

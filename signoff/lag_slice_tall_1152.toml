@@ -16,15 +16,15 @@ vars = { CAF_GRADE = "1152", CAF_OUTLINE = "square" }
 # Partition budgets of the tall partition at the 1.152 GHz grade, derived in the floorplan document
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.34]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.34]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "rep_in_*"
-input_ns = [-0.04, 0.39]
+input_ns = [-0.04, 0.38]
 
 [[timing.port]]
 name = "rep_out_*"
@@ -32,27 +32,27 @@ output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "srf_req"
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "srf_addr*"
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "srf_rdata*"
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "srf_rexp*"
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "pk_*"
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "ctl_*"
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "scan_en"
