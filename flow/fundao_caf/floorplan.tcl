@@ -84,10 +84,13 @@ foreach index [lsort -integer [dict keys $slices]] {
 
 # Pin access at the spine edges
 # The router reaches a partition's M5 pins (0.084 um deep) from an M6 track that crosses them.
-# Where that track lies 24 nm or less inside the partition's edge, its via reaches into the
-# abstract's 23 nm obstruction band beyond the edge and shorts to it; 32 nm and more routed clean
-# (run record 39). The partitions' edges are read back as placed, since placement snaps them, and
-# an outline whose edges miss is moved by its settings (lower_row_lift).
+# The V5 cut is 32 nm long along M5 and M5 covers it by 11 nm at each end, so the via's M5 reaches
+# 27 nm either side of the track. Beyond the pin it lands in the abstract's obstruction and shorts,
+# so the track must lie 27 to 57 nm inside the edge (the top floorplan document, "Pin access at
+# the spine edges"). The partitions' edges are read back as placed, since placement snaps them,
+# and an outline whose edges miss is moved by its settings (lower_row_lift).
+set via_reach 0.027
+set pin_depth 0.084
 foreach inst [dict values $slices] {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
@@ -102,8 +105,9 @@ foreach inst [dict values $slices] {
 }
 dict for {edge inset} $pin_access {
   puts [format "floorplan: M6 track %.3f um inside the partition pins at the spine edge %s um" $inset $edge]
-  if {$inset < 0.030} {
-    error [format "floorplan: the M6 track reaches the partition pins at the spine edge %s um only %.3f um in" $edge $inset]
+  if {$inset < $via_reach - 1e-6 || $inset > $pin_depth - $via_reach + 1e-6} {
+    error [format "floorplan: the M6 track crosses the partition pins at the spine edge %s um %.3f um in, outside %.3f to %.3f um" \
+      $edge $inset $via_reach [expr {$pin_depth - $via_reach}]]
   }
 }
 

@@ -52,7 +52,7 @@ set outline(spine_cell_area) 2860.3
 set outline(die_width) [expr {2 * 5.0 + 4 * $outline(width) + 3 * 9.9}]
 set outline(spine) [expr {max(20.0, [snap [expr {$outline(spine_cell_area) / (0.45 * $outline(die_width)) + 2 * 1.08}] $row_height])}]
 
-# The partitions' pins need an M6 track crossing them at least 30 nm inside the spine edges
+# The partitions' pins need an M6 track crossing them 27 to 57 nm inside the spine edges
 # (floorplan.tcl). At the sizes above the lower row's track lay 24 nm in, so the lower row stands
 # two rows above the die edge, which gives 40 nm there and 32 nm at the upper row.
 set outline(lower_row_lift) 0.54
