@@ -2,13 +2,15 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 2.0, an all-layer revision that carries
-release 1.5's function in the RTL, ignores an ABORT that comes after the last word of a sequence,
-and adds spare flops on the host clock. It has two speed grades, 1.024 GHz (976.5625 ps) and
-1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and signed off at
-both, with a functional SDC for each grade. Earlier releases are rebuilt from their tags, v1.0
-(commit 618fac1) to v1.5 (commit cddf747), as the README lists. Release 2.1 adds a square
-derivative of the same block beside it (Release 2.1, the square derivative).
+partition ``lag_slice``. These notes describe release 2.0 (commit 6bec0ee), an all-layer revision
+that carries release 1.5's function in the RTL, ignores an ABORT that comes after the last word of
+a sequence, and adds spare flops on the host clock. It has two speed grades, 1.024 GHz
+(976.5625 ps) and 1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and
+signed off at both, with a functional SDC for each grade. Release 2.1 (commit b8e5af9) adds a
+square derivative of the same block beside it (Release 2.1, the square derivative). Releases are
+named by commit, because a copy of the branch carries no tags. An earlier release, from release 1.0
+(commit 618fac1) to release 1.5 (commit cddf747), is rebuilt from a checkout of its own commit
+(``git checkout COMMIT``), as the release notes list.
 
 These notes are for the team that places the block on the chip. The ports, registers and
 protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)

@@ -1,6 +1,52 @@
 fundao-caf release notes
 ========================
 
+Each release is named by its commit, because a copy of the branch carries no tags. A release is
+rebuilt from a clean checkout of its commit (``git checkout COMMIT``) with the make targets that
+the README of that commit gives, and ``make signoff`` with ``SIGNOFF_ARGS=--release`` there
+repeats its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it changed
+     - release run
+   * - 2.1
+     - b8e5af9
+     - the square derivative beside release 2.0's base, which stays unchanged
+     - run record 41
+   * - 2.0
+     - 6bec0ee
+     - every mask, from an RTL with release 1.5's function and the ABORT rule of the interface
+     - run record 38
+   * - 1.5
+     - cddf747
+     - a change of function in metal on release 1.4's routed top, with 15 spare cells (``make
+       eco2``)
+     - run record 34
+   * - 1.4
+     - 9282e1d
+     - spare cells at both levels, the H-tree trunk routed first and fewer hold buffers
+     - run record 30
+   * - 1.3
+     - 8a477b2
+     - the 1.152 GHz grade
+     - run record 24
+   * - 1.2
+     - f6f2936
+     - clock gating at both levels, release 1.1 folded into the RTL
+     - run record 21
+   * - 1.1
+     - 2d6a6cf
+     - an ECO on release 1.0's routed top (``THRESHOLD`` and the ``weak`` bit)
+     - run record 17
+   * - 1.0
+     - 618fac1
+     - the first hand-off
+     - run record 13
+
 Release 2.1
 -----------
 
@@ -34,7 +80,7 @@ chip (Release 2.1, the square derivative).
   gate.
 * RTL, testbench, netlists, clocks, modes, ports, scan chains and resets are release 2.0's.
 
-Release 2.1 is commit b8e5af9 (tag ``v2.1``). ``make signoff`` from a clean checkout of it, with
+Release 2.1 is commit b8e5af9. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on all eight configurations: ``lag_slice``,
 ``lag_slice_1152``, ``lag_slice_tall`` and ``lag_slice_tall_1152`` with 29 checks each, and
 ``fundao_caf``, ``fundao_caf_1152``, ``fundao_caf_square`` and ``fundao_caf_square_1152`` with
@@ -172,9 +218,9 @@ integration notes say what changes for the chip (Release 2.0).
   layout scripts keep to OpenROAD's commands (tools/README.rst). The partition rebuilt through
   them gives release 1.4's GDS on every layer.
 * Release 1.5's ECO, its configurations and its make targets left the main branch. Releases 1.5
-  and 1.4 are rebuilt from their tags.
+  and 1.4 are rebuilt from their own commits, cddf747 and 9282e1d.
 
-Release 2.0 is commit 6bec0ee (tag ``v2.0``). ``make signoff`` from a clean checkout of it, with
+Release 2.0 is commit 6bec0ee. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each) and ``fundao_caf`` and ``fundao_caf_1152`` (30 each), and every own script passed
 at both grades, in 2,761 s (run record 38). The per-layer digests of its GDS are committed as
@@ -349,7 +395,7 @@ specification gives the function (Result record word, Registers, Weak records se
 integration notes what changes for the chip (Release 1.5). The partition, the top's cells and
 their places, the pins, the outline, the power grid and the clock tree are release 1.4's. The
 ECO's files and make targets named below are in its commit; the main branch no longer has them
-from release 2.0 on, and ``git checkout v1.5`` followed by ``make eco2`` rebuilds it.
+from release 2.0 on, and ``git checkout cddf747`` followed by ``make eco2`` rebuilds it.
 
 * ECO: ``make eco2`` rebuilds release 1.4, stops unless each level's GDS gives release 1.4's
   committed per-layer digest, rewires 15 spares and the tie nets (14 gates, among them two
@@ -368,7 +414,7 @@ from release 2.0 on, and ``git checkout v1.5`` followed by ``make eco2`` rebuild
   release 1.4, and a ``[frozen]`` table whose start is release 1.4's routed top.
 * Hand-off: ``make handoff`` gives release 1.5's views (``make handoff-1.4`` release 1.4's).
 
-Release 1.5 is commit cddf747 (tag ``v1.5``). ``make signoff`` from a clean checkout of it, with
+Release 1.5 is commit cddf747. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each), ``fundao_caf`` and ``fundao_caf_1152`` (30 each) and ``fundao_caf_eco2`` and
 ``fundao_caf_eco2_1152`` (31 each), and every own script passed on both layouts at both grades
@@ -570,7 +616,7 @@ pin order, the power grid, the H-tree's structure and the 20 scan chains are rel
   out the spares' open outputs and still stop on a loaded driver without parasitics, and a
   per-layer digest of each level's GDS is committed (``make gds-digest``).
 
-Release 1.4 is commit 9282e1d (tag ``v1.4``). ``make signoff`` from a clean checkout of it, with
+Release 1.4 is commit 9282e1d. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each) and on ``fundao_caf`` and ``fundao_caf_1152`` (30 each), every own script passed
 at both grades but the listed model check, and the clean build's GDS gave the committed digest
@@ -608,7 +654,7 @@ pins and pin order, the power grid, the H-tree and the 20 scan chains are releas
   partition's port budget table of each grade. Timing views, netlists, parasitics and GDS are
   one set for both grades.
 
-Release 1.3 is commit 8a477b2 (tag ``v1.3``). ``make signoff`` from a clean checkout of it, with
+Release 1.3 is commit 8a477b2. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each) and on ``fundao_caf`` and ``fundao_caf_1152`` (30 each), with both grades' power
 goals, in 3,565 s; every own script passed at both grades but the model check, whose miss is
@@ -758,7 +804,7 @@ scan chains are those of release 1.1.
   gates and compares each gated clock with the unit's use in every cycle, and the reset check
   judges every gated clock after reset.
 
-Release 1.2 is commit f6f2936 (tag ``v1.2``). ``make signoff`` from a clean checkout of it, with
+Release 1.2 is commit f6f2936. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` (29 checks) and ``fundao_caf``
 (30), with the power goals, and every own script passed (run record 21).
 
@@ -888,7 +934,7 @@ Release 1.1
 
 Release 1.1 changed the top alone, as an ECO on the routed top of release 1.0. The eight
 ``lag_slice`` partitions and all of the partition's views were 1.0's. It is rebuilt from commit
-2d6a6cf (tag ``v1.1``), whose ``eco/`` scripts and ECO document describe it. Release 1.2 folds
+2d6a6cf (``git checkout 2d6a6cf``), whose ``eco/`` scripts and ECO document describe it. Release 1.2 folds
 its changes into the RTL, so main no longer builds the ECO.
 
 * Function: the ``THRESHOLD`` register at 0x0020 and the record's ``weak`` bit (bit 58,
@@ -1013,7 +1059,7 @@ Release 1.0
 Release 1.0 hands fundao-caf to chip integration as one hard block, ``fundao_caf``, with its
 eight ``lag_slice`` partitions merged. Every view is rebuilt from the checkout by ``make
 handoff`` (doc/integration.rst, What is handed over), and ``make signoff`` rebuilds both levels
-from the RTL to GDS and runs the sign-off command and the project's own scripts on them. Release 1.0 is commit 618fac1 (tag ``v1.0``). ``make signoff`` from a clean checkout of it, with
+from the RTL to GDS and runs the sign-off command and the project's own scripts on them. Release 1.0 is commit 618fac1. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` at both levels (29 and 30 checks) and every own
 script passed (run record 13). The sections below are release 1.0's. ``make handoff`` now gives
 release 1.1's top views, whose sizes are in Views of release 1.1.
