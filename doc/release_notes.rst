@@ -142,6 +142,11 @@ scripts on the flow's extraction.
      - the same
      - 455.4, 245.2; 29.0, 21.9 ps
      - the same
+   * - insertion SS; skew SS, FF, sign-off's extraction
+     - 457.5; 35.4, 25.1 ps
+     - the same
+     - 426.4 ps; skew not recorded
+     - the same
    * - H-tree tap-to-tap skew SS, FF
      - 1.6, 0.7 ps
      - the same
@@ -162,21 +167,93 @@ scripts on the flow's extraction.
      - 0.17% and 0.62%
      - 0.17% and 0.88%
      - 0.17% and 0.93%
-   * - SLVT flat; hold buffers, partition and top
-     - 11.28%; 2.62% and 0.42%
+   * - SLVT flat (partition, top)
+     - 11.28% (12.02%, 5.45%)
      - the same
-     - 8.26%; 2.81% and 0.27%
+     - 8.26% (8.67%, 4.95%)
+     - the same
+   * - hold buffers, share of cell area, partition and top
+     - 2.62% and 0.42% (132 at the top, all needed)
+     - the same
+     - 2.81% and 0.27% (82 at the top, 75 needed at the margin)
+     - the same
+   * - partition utilization, at the floorplan and placed
+     - 57.0% and 58.34% (58.13% without the spare cells)
+     - the same
+     - 56.8% and 58.0%
+     - the same
+   * - plain channels between partitions
+     - 9.86 to 9.91 um
+     - the same
+     - 9.88 to 9.92 um
      - the same
    * - spare clusters, partition and top grid (host cluster apart)
      - 9 and 10
      - the same
      - 8 and 7
      - the same
+   * - spare cells, partition; top grid and host cluster
+     - 144; 160 and 18 (4 flops on ``host_clk``), none used
+     - the same
+     - 128; 112 and 18, none used
+     - the same
+   * - chain 19 lockup latch: core flop to latch hold FF; latch to host flop setup SS
+     - +33.3 ps; +4,306.0 ps
+     - the same (shift mode)
+     - +35.7 ps; not recorded
+     - the same (shift mode)
+   * - search time, first sample to record
+     - 9,361 cycles
+     - 9,361 cycles
+     - 9,361 cycles
+     - 9,361 cycles
    * - partition budgets: broadcast, replica in, surface in, replica out, outputs
      - 560, 420, 600, 600, 600 ps
      - 452, 420, 492, 500, 492 ps
      - 390, 450, 480, 520, 610 ps
      - 340, 390, 430, 470, 560 ps
+
+The square die is 2,210 um2 larger than the base's (87,715 against 85,505 um2), because its three
+channels and two end margins run beside partitions 136.08 um tall rather than 94.5 um. Its bump
+array is its own (98 bumps over the square die), and its top's static drop is 0.88% against the
+base's 0.58%. Its partition is faster at 1.024 GHz only because its budgets are derived for its
+own layout (the lag_slice floorplan, Port budgets of the tall partition). The outside takes 185.6
+to 507.4 ps of the cycle on the square top, and the remainder is split evenly.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned (requirements)
+     - synthesized
+     - final without taps and fill, base (release 2.0)
+     - final without taps and fill, square derivative
+   * - ``lag_slice``, each
+     - about 24,000
+     - 16,209
+     - 18,949, 144 spare cells among them
+     - 18,580, 128 spare cells among them
+   * - ``fundao_caf`` top logic
+     - about 14,000
+     - 16,178
+     - 19,208, 178 spare cells among them
+     - 18,482, 130 spare cells among them
+   * - whole engine
+     - about 206,000
+     - 145,850
+     - 170,800
+     - 167,122
+
+A partition comes out near 16,000 cells with ``LANES`` = 4, the top of the accepted range,
+because synthesis builds its multipliers, butterfly and counters from compound cells (AO, OA,
+majority and XOR cells, each doing the work of two to four simple gates), and all storage beyond
+the pipeline registers (2,787 flops) sits in the six macros. The top is close to its estimate.
+Port buffers, the clock trees, hold and timing repair and the spare cells add the difference
+between the synthesized and the final count. The design was neither padded nor cut to reach a
+count.
 
 Release 2.0
 -----------
@@ -359,6 +436,49 @@ against the partitions' once the port rows were in, but the cause in the tree wa
 The H-tree's tap skew went from 0.4 to 1.6 ps at SS, against 20 ps allowed. The top has 122 more
 cells, 18 of them the host cluster and 16 more hold buffers. The rest come from repair and were
 not traced.
+
+Thinnest paths at 1.152 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst setup path at 868 ps in sign-off is the merger's divider step,
+``u_merger.fit_spread[1]`` to ``u_merger.u_divider.remainder[24]`` (+42.7 ps), with the sample
+port into ``u_ingress.pass_done`` next (+44.2 ps). Flat, the worst path is in a partition
+(+28.3 ps, flow's extraction). The set of ``WEAK_SEEN`` from ``res_ready``, release 1.5's worst
+path at the top (+41.2 ps), has +110.9 ps flat now that it is in the RTL, and the ABORT rule's
+flag ``sequence_open`` has +172.1 ps (run record 37). The partition's groups below are release
+1.3's, the worst setup slack at SS of each at 868 ps with the flow's extraction (run 23d, run
+record 23). The partition's layout has not changed since release 1.4, and release 2.1's base
+keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - slack
+   * - partition
+     - the lanes' block sums (21-bit adder behind the count's clear)
+     - +32.8 ps
+   * - partition
+     - the lane multipliers' final adders
+     - +35.9 ps
+   * - partition
+     - the butterfly's sums and rounding
+     - +38.2 ps
+   * - partition
+     - the butterfly's products
+     - +39.3 ps
+   * - partition
+     - the peak tracker's compare
+     - +41.7 ps
+   * - partition
+     - the broadcast from the spine (452 ps budget)
+     - +48.1 ps
+
+The partition's worst path at the fast grade, lane 3's block sum, has 30.8 ps of clock skew
+against it. Its count register is clocked at 239.2 ps and the sum register, behind the lane's
+sum gate, at 208.4 ps (SS). Skew between the gated branches and the registers that feed them is
+the largest part of what these paths lose (46 ps on the peak unit's worst path in run 23b).
 
 Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~

@@ -169,3 +169,74 @@ release 1.2's 135.22 mW (goal 160.0 mW).
 .. include:: release13_lag_slice_1152.rst
 
 .. include:: release13_lag_slice_1024.rst
+
+Releases 1.4 to 2.1
+-------------------
+
+Sign-off's power on the bench's workload by class, at the typical corner. The partition's
+layout is release 1.4's in every release since, and release 2.1's base is release 2.0's layout,
+so their figures stand for release 2.1's base too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``lag_slice`` 1.4 to 2.0, 1.024 GHz
+     - ``lag_slice`` 1.4 to 2.0, 1.152 GHz
+     - ``fundao_caf`` 1.5, 1.024 GHz
+     - ``fundao_caf`` 2.0, 1.024 GHz
+     - ``fundao_caf`` 1.5, 1.152 GHz
+     - ``fundao_caf`` 2.0, 1.152 GHz
+   * - partitions (their own runs)
+     -
+     -
+     - 131.66 mW
+     - 131.66 mW
+     - 139.34 mW
+     - 139.34 mW
+   * - macros (clock pins, switching and planning figures)
+     - 9.47 mW
+     - 9.72 mW
+     -
+     -
+     -
+     -
+   * - clock network
+     - 1.25 mW
+     - 1.40 mW
+     - 1.37 mW
+     - 1.43 mW
+     - 1.54 mW
+     - 1.60 mW
+   * - sequential
+     - 2.71 mW
+     - 3.03 mW
+     - 2.33 mW
+     - 2.33 mW
+     - 2.62 mW
+     - 2.61 mW
+   * - combinational
+     - 2.23 mW
+     - 2.46 mW
+     - 0.56 mW
+     - 0.56 mW
+     - 0.62 mW
+     - 0.61 mW
+   * - leakage
+     - 0.80 mW
+     - 0.80 mW
+     - 0.04 mW
+     - 0.03 mW
+     - 0.04 mW
+     - 0.03 mW
+   * - total
+     - 16.46 mW
+     - 17.42 mW
+     - 135.93 mW
+     - 135.97 mW
+     - 144.12 mW
+     - 144.17 mW
+
+At the fast grade the clock network, sequential and combinational classes grow by about the
+ratio of the clocks (1.125), and the macros by less, because their planning figures are fixed.
+The square derivative's totals are in the release notes (Release 2.1).
