@@ -255,6 +255,86 @@ Port buffers, the clock trees, hold and timing repair and the spare cells add th
 between the synthesized and the final count. The design was neither padded nor cut to reach a
 count.
 
+Skipped, sampled or estimated in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the limits of what release 2.1 checked on both outlines, and the places where its
+margin is thinnest:
+
+* Timing and power through the SRAMs rest on the kit's typical-only, abstract models of the fake
+  memories, with a 10% derate. They are estimates, and the memories have no layout. The drop
+  analysis takes each memory's own Liberty power and adds the planning figures on top, so its
+  figure is above what the planning figures alone would give.
+* The sign-off command runs the rule deck on a sample of windows: 36 of the partition's 100 and
+  173 of the top's 861 on the base, 36 of the tall partition's 98 and 180 of the square top's 900
+  on the derivative. The other windows were not checked.
+* Scan is checked by shifting every chain. Capture, fault coverage and ATPG are not run. Both
+  shift clocks must come from one source, or from phase-locked sources at a fixed offset inside
+  the lockup latch's window. The simulation shifts both from one clock, so the window rests on
+  timing alone (the scan and reset checks, Lockup latch).
+* The fall of ``scan_en`` at the clock gates' test enables is not timed, because both modes hold
+  ``scan_en`` constant. The chip applies both resets with ``scan_en`` low after shifting (design
+  review G6 and V2).
+* The clock gate check runs on the RTL. The netlists are judged by the bench, sign-off's
+  gate-level simulation and the equivalence checks, not by the gate check.
+* Sign-off's comparison of the partition's RTL with its netlist settles 406 of 9,237 compare
+  points (the butterfly's products) on 20,000 random cycles rather than by proof.
+* No input at the partition's ports drives a butterfly sum into saturation, because the block
+  shift bounds the operands (lines 30 and 31 of ``rtl/slice_butterfly.sv`` are not covered by the
+  bench), and only the FFT unit bench reaches it. Sign-off's mutation check runs the top-level
+  bench alone, so it still counts the survivors of run record 20. Two more survivors of a second
+  draw (seed 2), a lane's saturation bit and the core reset synchronizer's first stage, fail only
+  unit benches (run record 32). No input of the chip saturates a lane.
+* Three hand mutants of the ABORT rule (``sequence_open`` not cleared by an acting abort, cleared
+  while the last word waits for room, or not reset) cannot be seen at the pins, and only the
+  merger's unit bench kills them. One more, the lost reset of the flop that marks a START written
+  with an ABORT, passes every bench and is taken as equivalent (the Mutants document of the
+  tests).
+* From the pins alone the testbench cannot tell release 1.5's later aborted record from a slower
+  register port, so release 1.5's RTL passes the ABORT trials up to cycle L and fails from L + 1
+  on (``ABORTED`` and ``START_REFUSED``). Under back-pressure the cycle in which an ABORT still
+  acts depends on the output stage's depth, which the interface does not give. The merger's unit
+  bench checks it.
+* The fold proof is combinational, with registers matched by name and the two ``cancel`` nets
+  cut. That the cut nets stay 0 while no ABORT is written rests on an argument, not on a
+  sequential proof (the fold proof document).
+* Fixes that the derivative's work found in shared scripts stand behind the outline's settings,
+  with the base's value reproducing release 2.0, and wait for a later release of the base with
+  its own review:
+
+  * The base's top still takes a fixed 7 ps input hold allowance from one measurement (run
+    record 37). The derivative derives its allowance on the layout (3.8 ps). On the base's layout
+    the same derivation gives 7.6 ps, where run record 37's flat session found 10.3 ps, so the
+    derivation falls 2.7 ps short of a flat session there and leans on the repair's 5 ps margin
+    (the target scripts, Hold allowance of the core inputs).
+  * The base's H-tree buffers still step aside from a tap cell, so its level-1 track follows
+    where they land, and the full route can still move trunk wire that only the mirror rule
+    would catch (run record 36). The derivative's trunk buffers stand at their points of the
+    geometry, and a tap in the way moves instead. None had to on its layout.
+  * The base's ECO stage trims hold buffers against the margin alone. On the derivative the trim
+    left FF hold 0.3 ps under the margin and the repair after it put 373 buffers back, so the
+    derivative trims with a 1 ps guard (run record 40).
+  * The base's 1.152 GHz partition budgets were never derived (452 ps for the broadcast where
+    the top takes 223.5 ps). The derivation of run record 39 on the base's 2.0 layout gives
+    360, 370, 480, 480 and 580 ps for the five groups, with only 19.5 ps left on the output
+    group (the lag_slice floorplan, Port budgets of the tall partition).
+
+* The rule that an M6 track must cross a partition's pins at least 30 nm inside the spine edge
+  rests on six observations (16 and 24 nm shorted, 32 to 56 nm routed clean, run record 39), not
+  on the router's rules.
+* The derivative's spare grid has 8 clusters in a partition and 7 along the top's spine (the
+  base has 9 and 10), placed by the same grid at the same 40 um ECO reach. No ECO of the
+  derivative has used them.
+* Each outline's settings file is an input of every layout stage of that outline, so any change
+  to it rebuilds both of the outline's levels.
+* FF insertion and skew grew by about 7 ps from release 1.5 to 2.0 (268.7 and 30.6 ps at FF).
+  The cause in the tree was not traced.
+* The per-layer GDS digest hashes each placed cell by its index in the file, so a GDS writer that
+  orders cells otherwise would change nearly every layer's digest though no shape moved. Both
+  outlines are written by the same script, so the gate and the derivative's check hold for this
+  flow.
+* ``LANES`` = 3 is not built (the specification, Parameters).
+
 Release 2.0
 -----------
 
