@@ -1,6 +1,52 @@
 fundao-caf release notes
 ========================
 
+Each release is named by its commit, because a copy of the branch carries no tags. A release is
+rebuilt from a clean checkout of its commit (``git checkout COMMIT``) with the make targets that
+the README of that commit gives, and ``make signoff`` with ``SIGNOFF_ARGS=--release`` there
+repeats its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it changed
+     - release run
+   * - 2.1
+     - b8e5af9
+     - the square derivative beside release 2.0's base, which stays unchanged
+     - run record 41
+   * - 2.0
+     - 6bec0ee
+     - every mask, from an RTL with release 1.5's function and the ABORT rule of the interface
+     - run record 38
+   * - 1.5
+     - cddf747
+     - a change of function in metal on release 1.4's routed top, with 15 spare cells (``make
+       eco2``)
+     - run record 34
+   * - 1.4
+     - 9282e1d
+     - spare cells at both levels, the H-tree trunk routed first and fewer hold buffers
+     - run record 30
+   * - 1.3
+     - 8a477b2
+     - the 1.152 GHz grade
+     - run record 24
+   * - 1.2
+     - f6f2936
+     - clock gating at both levels, release 1.1 folded into the RTL
+     - run record 21
+   * - 1.1
+     - 2d6a6cf
+     - an ECO on release 1.0's routed top (``THRESHOLD`` and the ``weak`` bit)
+     - run record 17
+   * - 1.0
+     - 618fac1
+     - the first hand-off
+     - run record 13
+
 Release 2.1
 -----------
 
@@ -34,7 +80,7 @@ chip (Release 2.1, the square derivative).
   gate.
 * RTL, testbench, netlists, clocks, modes, ports, scan chains and resets are release 2.0's.
 
-Release 2.1 is commit b8e5af9 (tag ``v2.1``). ``make signoff`` from a clean checkout of it, with
+Release 2.1 is commit b8e5af9. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on all eight configurations: ``lag_slice``,
 ``lag_slice_1152``, ``lag_slice_tall`` and ``lag_slice_tall_1152`` with 29 checks each, and
 ``fundao_caf``, ``fundao_caf_1152``, ``fundao_caf_square`` and ``fundao_caf_square_1152`` with
@@ -96,6 +142,11 @@ scripts on the flow's extraction.
      - the same
      - 455.4, 245.2; 29.0, 21.9 ps
      - the same
+   * - insertion SS; skew SS, FF, sign-off's extraction
+     - 457.5; 35.4, 25.1 ps
+     - the same
+     - 426.4 ps; skew not recorded
+     - the same
    * - H-tree tap-to-tap skew SS, FF
      - 1.6, 0.7 ps
      - the same
@@ -116,21 +167,173 @@ scripts on the flow's extraction.
      - 0.17% and 0.62%
      - 0.17% and 0.88%
      - 0.17% and 0.93%
-   * - SLVT flat; hold buffers, partition and top
-     - 11.28%; 2.62% and 0.42%
+   * - SLVT flat (partition, top)
+     - 11.28% (12.02%, 5.45%)
      - the same
-     - 8.26%; 2.81% and 0.27%
+     - 8.26% (8.67%, 4.95%)
+     - the same
+   * - hold buffers, share of cell area, partition and top
+     - 2.62% and 0.42% (132 at the top, all needed)
+     - the same
+     - 2.81% and 0.27% (82 at the top, 75 needed at the margin)
+     - the same
+   * - partition utilization, at the floorplan and placed
+     - 57.0% and 58.34% (58.13% without the spare cells)
+     - the same
+     - 56.8% and 58.0%
+     - the same
+   * - plain channels between partitions
+     - 9.86 to 9.91 um
+     - the same
+     - 9.88 to 9.92 um
      - the same
    * - spare clusters, partition and top grid (host cluster apart)
      - 9 and 10
      - the same
      - 8 and 7
      - the same
+   * - spare cells, partition; top grid and host cluster
+     - 144; 160 and 18 (4 flops on ``host_clk``), none used
+     - the same
+     - 128; 112 and 18, none used
+     - the same
+   * - chain 19 lockup latch: core flop to latch hold FF; latch to host flop setup SS
+     - +33.3 ps; +4,306.0 ps
+     - the same (shift mode)
+     - +35.7 ps; not recorded
+     - the same (shift mode)
+   * - search time, first sample to record
+     - 9,361 cycles
+     - 9,361 cycles
+     - 9,361 cycles
+     - 9,361 cycles
    * - partition budgets: broadcast, replica in, surface in, replica out, outputs
      - 560, 420, 600, 600, 600 ps
      - 452, 420, 492, 500, 492 ps
      - 390, 450, 480, 520, 610 ps
      - 340, 390, 430, 470, 560 ps
+
+The square die is 2,210 um2 larger than the base's (87,715 against 85,505 um2), because its three
+channels and two end margins run beside partitions 136.08 um tall rather than 94.5 um. Its bump
+array is its own (98 bumps over the square die), and its top's static drop is 0.88% against the
+base's 0.58%. Its partition is faster at 1.024 GHz only because its budgets are derived for its
+own layout (the lag_slice floorplan, Port budgets of the tall partition). The outside takes 185.6
+to 507.4 ps of the cycle on the square top, and the remainder is split evenly.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned (requirements)
+     - synthesized
+     - final without taps and fill, base (release 2.0)
+     - final without taps and fill, square derivative
+   * - ``lag_slice``, each
+     - about 24,000
+     - 16,209
+     - 18,949, 144 spare cells among them
+     - 18,580, 128 spare cells among them
+   * - ``fundao_caf`` top logic
+     - about 14,000
+     - 16,178
+     - 19,208, 178 spare cells among them
+     - 18,482, 130 spare cells among them
+   * - whole engine
+     - about 206,000
+     - 145,850
+     - 170,800
+     - 167,122
+
+A partition comes out near 16,000 cells with ``LANES`` = 4, the top of the accepted range,
+because synthesis builds its multipliers, butterfly and counters from compound cells (AO, OA,
+majority and XOR cells, each doing the work of two to four simple gates), and all storage beyond
+the pipeline registers (2,787 flops) sits in the six macros. The top is close to its estimate.
+Port buffers, the clock trees, hold and timing repair and the spare cells add the difference
+between the synthesized and the final count. The design was neither padded nor cut to reach a
+count.
+
+Skipped, sampled or estimated in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the limits of what release 2.1 checked on both outlines, and the places where its
+margin is thinnest:
+
+* Timing and power through the SRAMs rest on the kit's typical-only, abstract models of the fake
+  memories, with a 10% derate. They are estimates, and the memories have no layout. The drop
+  analysis takes each memory's own Liberty power and adds the planning figures on top, so its
+  figure is above what the planning figures alone would give.
+* The sign-off command runs the rule deck on a sample of windows: 36 of the partition's 100 and
+  173 of the top's 861 on the base, 36 of the tall partition's 98 and 180 of the square top's 900
+  on the derivative. The other windows were not checked.
+* Scan is checked by shifting every chain. Capture, fault coverage and ATPG are not run. Both
+  shift clocks must come from one source, or from phase-locked sources at a fixed offset inside
+  the lockup latch's window. The simulation shifts both from one clock, so the window rests on
+  timing alone (the scan and reset checks, Lockup latch).
+* The fall of ``scan_en`` at the clock gates' test enables is not timed, because both modes hold
+  ``scan_en`` constant. The chip applies both resets with ``scan_en`` low after shifting (design
+  review G6 and V2).
+* The clock gate check runs on the RTL. The netlists are judged by the bench, sign-off's
+  gate-level simulation and the equivalence checks, not by the gate check.
+* Sign-off's comparison of the partition's RTL with its netlist settles 406 of 9,237 compare
+  points (the butterfly's products) on 20,000 random cycles rather than by proof.
+* No input at the partition's ports drives a butterfly sum into saturation, because the block
+  shift bounds the operands (lines 30 and 31 of ``rtl/slice_butterfly.sv`` are not covered by the
+  bench), and only the FFT unit bench reaches it. Sign-off's mutation check runs the top-level
+  bench alone, so it still counts the survivors of run record 20. Two more survivors of a second
+  draw (seed 2), a lane's saturation bit and the core reset synchronizer's first stage, fail only
+  unit benches (run record 32). No input of the chip saturates a lane.
+* Three hand mutants of the ABORT rule (``sequence_open`` not cleared by an acting abort, cleared
+  while the last word waits for room, or not reset) cannot be seen at the pins, and only the
+  merger's unit bench kills them. One more, the lost reset of the flop that marks a START written
+  with an ABORT, passes every bench and is taken as equivalent (the Mutants document of the
+  tests).
+* From the pins alone the testbench cannot tell release 1.5's later aborted record from a slower
+  register port, so release 1.5's RTL passes the ABORT trials up to cycle L and fails from L + 1
+  on (``ABORTED`` and ``START_REFUSED``). Under back-pressure the cycle in which an ABORT still
+  acts depends on the output stage's depth, which the interface does not give. The merger's unit
+  bench checks it.
+* The fold proof is combinational, with registers matched by name and the two ``cancel`` nets
+  cut. That the cut nets stay 0 while no ABORT is written rests on an argument, not on a
+  sequential proof (the fold proof document).
+* Fixes that the derivative's work found in shared scripts stand behind the outline's settings,
+  with the base's value reproducing release 2.0, and wait for a later release of the base with
+  its own review:
+
+  * The base's top still takes a fixed 7 ps input hold allowance from one measurement (run
+    record 37). The derivative derives its allowance on the layout (3.8 ps). On the base's layout
+    the same derivation gives 7.6 ps, where run record 37's flat session found 10.3 ps, so the
+    derivation falls 2.7 ps short of a flat session there and leans on the repair's 5 ps margin
+    (the target scripts, Hold allowance of the core inputs).
+  * The base's H-tree buffers still step aside from a tap cell, so its level-1 track follows
+    where they land, and the full route can still move trunk wire that only the mirror rule
+    would catch (run record 36). The derivative's trunk buffers stand at their points of the
+    geometry, and a tap in the way moves instead. None had to on its layout.
+  * The base's ECO stage trims hold buffers against the margin alone. On the derivative the trim
+    left FF hold 0.3 ps under the margin and the repair after it put 373 buffers back, so the
+    derivative trims with a 1 ps guard (run record 40).
+  * The base's 1.152 GHz partition budgets were never derived (452 ps for the broadcast where
+    the top takes 223.5 ps). The derivation of run record 39 on the base's 2.0 layout gives
+    360, 370, 480, 480 and 580 ps for the five groups, with only 19.5 ps left on the output
+    group (the lag_slice floorplan, Port budgets of the tall partition).
+
+* The rule that an M6 track must cross a partition's pins at least 30 nm inside the spine edge
+  rests on six observations (16 and 24 nm shorted, 32 to 56 nm routed clean, run record 39), not
+  on the router's rules.
+* The derivative's spare grid has 8 clusters in a partition and 7 along the top's spine (the
+  base has 9 and 10), placed by the same grid at the same 40 um ECO reach. No ECO of the
+  derivative has used them.
+* Each outline's settings file is an input of every layout stage of that outline, so any change
+  to it rebuilds both of the outline's levels.
+* FF insertion and skew grew by about 7 ps from release 1.5 to 2.0 (268.7 and 30.6 ps at FF).
+  The cause in the tree was not traced.
+* The per-layer GDS digest hashes each placed cell by its index in the file, so a GDS writer that
+  orders cells otherwise would change nearly every layer's digest though no shape moved. Both
+  outlines are written by the same script, so the gate and the derivative's check hold for this
+  flow.
+* ``LANES`` = 3 is not built (the specification, Parameters).
 
 Release 2.0
 -----------
@@ -172,9 +375,9 @@ integration notes say what changes for the chip (Release 2.0).
   layout scripts keep to OpenROAD's commands (tools/README.rst). The partition rebuilt through
   them gives release 1.4's GDS on every layer.
 * Release 1.5's ECO, its configurations and its make targets left the main branch. Releases 1.5
-  and 1.4 are rebuilt from their tags.
+  and 1.4 are rebuilt from their own commits, cddf747 and 9282e1d.
 
-Release 2.0 is commit 6bec0ee (tag ``v2.0``). ``make signoff`` from a clean checkout of it, with
+Release 2.0 is commit 6bec0ee. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each) and ``fundao_caf`` and ``fundao_caf_1152`` (30 each), and every own script passed
 at both grades, in 2,761 s (run record 38). The per-layer digests of its GDS are committed as
@@ -314,6 +517,49 @@ The H-tree's tap skew went from 0.4 to 1.6 ps at SS, against 20 ps allowed. The 
 cells, 18 of them the host cluster and 16 more hold buffers. The rest come from repair and were
 not traced.
 
+Thinnest paths at 1.152 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst setup path at 868 ps in sign-off is the merger's divider step,
+``u_merger.fit_spread[1]`` to ``u_merger.u_divider.remainder[24]`` (+42.7 ps), with the sample
+port into ``u_ingress.pass_done`` next (+44.2 ps). Flat, the worst path is in a partition
+(+28.3 ps, flow's extraction). The set of ``WEAK_SEEN`` from ``res_ready``, release 1.5's worst
+path at the top (+41.2 ps), has +110.9 ps flat now that it is in the RTL, and the ABORT rule's
+flag ``sequence_open`` has +172.1 ps (run record 37). The partition's groups below are release
+1.3's, the worst setup slack at SS of each at 868 ps with the flow's extraction (run 23d, run
+record 23). The partition's layout has not changed since release 1.4, and release 2.1's base
+keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - slack
+   * - partition
+     - the lanes' block sums (21-bit adder behind the count's clear)
+     - +32.8 ps
+   * - partition
+     - the lane multipliers' final adders
+     - +35.9 ps
+   * - partition
+     - the butterfly's sums and rounding
+     - +38.2 ps
+   * - partition
+     - the butterfly's products
+     - +39.3 ps
+   * - partition
+     - the peak tracker's compare
+     - +41.7 ps
+   * - partition
+     - the broadcast from the spine (452 ps budget)
+     - +48.1 ps
+
+The partition's worst path at the fast grade, lane 3's block sum, has 30.8 ps of clock skew
+against it. Its count register is clocked at 239.2 ps and the sum register, behind the lane's
+sum gate, at 208.4 ps (SS). Skew between the gated branches and the registers that feed them is
+the largest part of what these paths lose (46 ps on the peak unit's worst path in run 23b).
+
 Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -349,7 +595,7 @@ specification gives the function (Result record word, Registers, Weak records se
 integration notes what changes for the chip (Release 1.5). The partition, the top's cells and
 their places, the pins, the outline, the power grid and the clock tree are release 1.4's. The
 ECO's files and make targets named below are in its commit; the main branch no longer has them
-from release 2.0 on, and ``git checkout v1.5`` followed by ``make eco2`` rebuilds it.
+from release 2.0 on, and ``git checkout cddf747`` followed by ``make eco2`` rebuilds it.
 
 * ECO: ``make eco2`` rebuilds release 1.4, stops unless each level's GDS gives release 1.4's
   committed per-layer digest, rewires 15 spares and the tie nets (14 gates, among them two
@@ -368,7 +614,7 @@ from release 2.0 on, and ``git checkout v1.5`` followed by ``make eco2`` rebuild
   release 1.4, and a ``[frozen]`` table whose start is release 1.4's routed top.
 * Hand-off: ``make handoff`` gives release 1.5's views (``make handoff-1.4`` release 1.4's).
 
-Release 1.5 is commit cddf747 (tag ``v1.5``). ``make signoff`` from a clean checkout of it, with
+Release 1.5 is commit cddf747. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each), ``fundao_caf`` and ``fundao_caf_1152`` (30 each) and ``fundao_caf_eco2`` and
 ``fundao_caf_eco2_1152`` (31 each), and every own script passed on both layouts at both grades
@@ -570,7 +816,7 @@ pin order, the power grid, the H-tree's structure and the 20 scan chains are rel
   out the spares' open outputs and still stop on a loaded driver without parasitics, and a
   per-layer digest of each level's GDS is committed (``make gds-digest``).
 
-Release 1.4 is commit 9282e1d (tag ``v1.4``). ``make signoff`` from a clean checkout of it, with
+Release 1.4 is commit 9282e1d. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each) and on ``fundao_caf`` and ``fundao_caf_1152`` (30 each), every own script passed
 at both grades but the listed model check, and the clean build's GDS gave the committed digest
@@ -608,7 +854,7 @@ pins and pin order, the power grid, the H-tree and the 20 scan chains are releas
   partition's port budget table of each grade. Timing views, netlists, parasitics and GDS are
   one set for both grades.
 
-Release 1.3 is commit 8a477b2 (tag ``v1.3``). ``make signoff`` from a clean checkout of it, with
+Release 1.3 is commit 8a477b2. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` and ``lag_slice_1152`` (29
 checks each) and on ``fundao_caf`` and ``fundao_caf_1152`` (30 each), with both grades' power
 goals, in 3,565 s; every own script passed at both grades but the model check, whose miss is
@@ -758,7 +1004,7 @@ scan chains are those of release 1.1.
   gates and compares each gated clock with the unit's use in every cycle, and the reset check
   judges every gated clock after reset.
 
-Release 1.2 is commit f6f2936 (tag ``v1.2``). ``make signoff`` from a clean checkout of it, with
+Release 1.2 is commit f6f2936. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` on ``lag_slice`` (29 checks) and ``fundao_caf``
 (30), with the power goals, and every own script passed (run record 21).
 
@@ -888,7 +1134,7 @@ Release 1.1
 
 Release 1.1 changed the top alone, as an ECO on the routed top of release 1.0. The eight
 ``lag_slice`` partitions and all of the partition's views were 1.0's. It is rebuilt from commit
-2d6a6cf (tag ``v1.1``), whose ``eco/`` scripts and ECO document describe it. Release 1.2 folds
+2d6a6cf (``git checkout 2d6a6cf``), whose ``eco/`` scripts and ECO document describe it. Release 1.2 folds
 its changes into the RTL, so main no longer builds the ECO.
 
 * Function: the ``THRESHOLD`` register at 0x0020 and the record's ``weak`` bit (bit 58,
@@ -1013,7 +1259,7 @@ Release 1.0
 Release 1.0 hands fundao-caf to chip integration as one hard block, ``fundao_caf``, with its
 eight ``lag_slice`` partitions merged. Every view is rebuilt from the checkout by ``make
 handoff`` (doc/integration.rst, What is handed over), and ``make signoff`` rebuilds both levels
-from the RTL to GDS and runs the sign-off command and the project's own scripts on them. Release 1.0 is commit 618fac1 (tag ``v1.0``). ``make signoff`` from a clean checkout of it, with
+from the RTL to GDS and runs the sign-off command and the project's own scripts on them. Release 1.0 is commit 618fac1. ``make signoff`` from a clean checkout of it, with
 ``SIGNOFF_ARGS=--release``, gave ``SIGNOFF PASS`` at both levels (29 and 30 checks) and every own
 script passed (run record 13). The sections below are release 1.0's. ``make handoff`` now gives
 release 1.1's top views, whose sizes are in Views of release 1.1.
