@@ -77,7 +77,7 @@ $(BUILD)/synth/$(1)/inputs.sha: FORCE
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha
 	rm -rf $(BUILD)/synth/$(1)/stages
-	CAF_GRADE=$(FLOW_GRADE) CAF_OUTLINE=base $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
+	CAF_GRADE=$(FLOW_GRADE) CAF_OUTLINE=netlist $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
 	grep -oE '^\s*\w+_ASAP7_75t_(R|L|SL)\b' $$@ | awk '{ n = split($$$$1, part, "_"); count[part[n]]++; total++ } \
 	  END { for (vt in count) printf "%-3s %6d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total; \
 	        printf "all %6d\n", total }' | sort > $(BUILD)/synth/$(1)/vt.rpt

@@ -3,7 +3,7 @@
 # Speed grade and outline (the specification, Speed grade and Square derivative): CAF_GRADE is
 # 1024 (the default) or 1152, CAF_OUTLINE base (the default) or square. They set the core clock's
 # period and the port budgets of that grade and outline, as scripts/budgets/derive.py gives them
-# (the floorplan document, Port budgets).
+# (the floorplan document, Port budgets). Synthesis alone reads CAF_OUTLINE netlist.
 set grade 1024
 if {[info exists ::env(CAF_GRADE)] && $::env(CAF_GRADE) ne ""} {
     set grade $::env(CAF_GRADE)
@@ -29,6 +29,11 @@ switch -- $outline_name,$grade {
     }
     square,1152 {
         array set budget {bc 300 rep_in 380 rep_out 470 srf_in 400 out 570 scan_in 560 scan_out 600}
+    }
+    netlist,1152 {
+        # The released netlists were synthesized against these budgets, and synthesis keeps
+        # them, so that a layout's new budgets leave the netlists as released.
+        array set budget {bc 452 rep_in 420 rep_out 500 srf_in 492 out 492 scan_in 560 scan_out 600}
     }
     default {
         error "CAF_OUTLINE is $outline_name, neither base nor square"
