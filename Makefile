@@ -64,7 +64,7 @@ define stamp
 	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
-.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf shares-fundao_caf inside-lag_slice $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
+.PHONY: FORCE all test targets signoff handoff read-grade htree-fundao_caf lockup-fundao_caf hold-fundao_caf shares-fundao_caf inside-lag_slice budgets-lag_slice budgets $(foreach stage,synth floorplan place clock route eco final views equiv early,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=place-%)
 
@@ -77,7 +77,7 @@ $(BUILD)/synth/$(1)/inputs.sha: FORCE
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha
 	rm -rf $(BUILD)/synth/$(1)/stages
-	CAF_GRADE=$(FLOW_GRADE) CAF_OUTLINE=base $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
+	CAF_GRADE=$(FLOW_GRADE) CAF_OUTLINE=netlist $$(call synthesize,$(1),$(BUILD)/synth/$(1),constraints/$(1)_func.sdc,$(BOXES_$(1)),$(RTL))
 	grep -oE '^\s*\w+_ASAP7_75t_(R|L|SL)\b' $$@ | awk '{ n = split($$$$1, part, "_"); count[part[n]]++; total++ } \
 	  END { for (vt in count) printf "%-3s %6d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total; \
 	        printf "all %6d\n", total }' | sort > $(BUILD)/synth/$(1)/vt.rpt
@@ -103,8 +103,25 @@ image_script = $(firstword $(wildcard flow/$(1)/images.tcl) flow/common/image.tc
 # Scripts outside flow/ that a stage sources are inputs of that stage too.
 stage_sources_fundao_caf_clock := scripts/htree_report.tcl
 stage_sources_fundao_caf_route := scripts/htree_report.tcl
-stage_sources_fundao_caf_eco := scripts/htree_report.tcl scripts/hold_buffers.tcl
+stage_sources_fundao_caf_eco = scripts/htree_report.tcl scripts/hold_buffers.tcl $(REFERENCE_fundao_caf)
 stage_sources_fundao_caf_final := scripts/htree_report.tcl
+
+# The flat sessions' reference registers on the routed top, one a mode and corner, from which the
+# ECO stage derives the input hold allowance of the core clock's inputs
+REFERENCE_fundao_caf := $(DIR_fundao_caf)/reference/flat_reference.tsv \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(DIR_fundao_caf)/reference/$(mode)_$(corner).arrivals.tsv))
+
+$(DIR_fundao_caf)/reference/flat_reference.tsv: $(DIR_fundao_caf)/route.odb $(DIR_lag_slice)/final.odb \
+  scripts/flat_timing.py scripts/flat_timing.tcl constraints/fundao_caf_func.sdc constraints/fundao_caf_shift.sdc
+	mkdir -p $(@D)
+	tools/flat_timing.sh --reference-only --grade $(FLOW_GRADE) --top-netlist $(DIR_fundao_caf)/route.v \
+	  --top-spef $(DIR_fundao_caf)/route.spef --partition-netlist $(DIR_lag_slice)/lag_slice.v \
+	  --partition-spef $(DIR_lag_slice)/lag_slice.spef --out $(@D) > $(@D)/reference.log 2>&1 \
+	  || { tail -3 $(@D)/reference.log; exit 1; }
+
+$(filter-out %/flat_reference.tsv,$(REFERENCE_fundao_caf)): $(DIR_fundao_caf)/reference/flat_reference.tsv
+
+$(DIR_fundao_caf)/eco.sha: $(DIR_fundao_caf)/reference/flat_reference.tsv
 
 define stage_rules
 $(DIR_$(1))/$(2).sha: $(3) $(call block_views,$(1)) FORCE
@@ -263,11 +280,12 @@ signoff:
 test:
 	scripts/test.sh
 
-# Per-layer digests of each level's GDS of the outline, committed at the release's tag. A
+# Per-layer digests of each level's GDS of the outline, committed before the release's run. A
 # release's digests are written once: the target stops where one exists, so that a later build
-# never replaces the committed start of a metal-only change. The base's layout is release 2.0's,
-# the square derivative's is release 2.1's.
-RELEASE := $(if $(filter square,$(OUTLINE)),2.1,2.0)
+# never replaces the committed start of a metal-only change. Both outlines are release 2.2's;
+# release 2.0's (base) and 2.1's (square) digests stay for metal-only changes of those releases,
+# rebuilt from their own commits.
+RELEASE := 2.2
 PYTHON_EXE ?= python3
 digest_file = doc/generated/release_$(RELEASE)_gds_digest_$(NAME_$(1)).txt
 
@@ -280,10 +298,11 @@ gds-digest: $(LEVELS:%=final-%)
 	  -o $(call digest_file,$(level)) &&) true
 
 # The base's GDS of both levels against release 2.0's digests, which are the start of any later
-# metal-only change of 2.0: a difference on any layer fails. The release is fixed here and not
-# taken from RELEASE, so that a later release never moves the gate. The GDS files are read as
-# they stand, with no layout rule behind them. GATE_FROM and GATE_DIGESTS point the same
-# comparison at other files, for the test on a changed start.
+# metal-only change of 2.0, built from release 2.0's commit: a difference on any layer fails. The
+# release is fixed here and not taken from RELEASE, so that a later release never moves the gate.
+# Release 2.2 changes the base by design, so make signoff no longer runs the gate. The GDS files
+# are read as they stand, with no layout rule behind them. GATE_FROM and GATE_DIGESTS point the
+# same comparison at other files, for the test on a changed start.
 override GATE_RELEASE := 2.0
 GATE_FROM := $(BUILD)
 GATE_DIGESTS := doc/generated
@@ -304,21 +323,26 @@ gds-gate:
 	else echo "gds gate: FAIL, the base does not match release $(GATE_RELEASE)"; fi; \
 	exit $$status
 
-# The outline's GDS of both levels against its release's committed digests (the derivative's
-# against release 2.1's): a difference on any layer, or a missing file, fails.
+# The outline's GDS of both levels against its release's committed digests: a difference on any
+# layer, or a missing file, fails. CHECK_FROM and CHECK_DIGESTS point the same comparison at other
+# files, for the test on a changed start.
 .PHONY: gds-check
+CHECK_FROM := $(BUILD)
+CHECK_DIGESTS := doc/generated
 
 gds-check:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  case $$level in lag_slice) gds=$(DIR_lag_slice)/lag_slice.gds; name=$(NAME_lag_slice);; \
-	    *) gds=$(DIR_fundao_caf)/fundao_caf.gds; name=$(NAME_fundao_caf);; esac; \
-	  digest=doc/generated/release_$(RELEASE)_gds_digest_$$name.txt; \
+	  case $$level in lag_slice) gds=$(CHECK_FROM)/$(NAME_lag_slice)/lag_slice.gds; name=$(NAME_lag_slice);; \
+	    *) gds=$(CHECK_FROM)/$(NAME_fundao_caf)/fundao_caf.gds; name=$(NAME_fundao_caf);; esac; \
+	  digest=$(CHECK_DIGESTS)/release_$(RELEASE)_gds_digest_$$name.txt; \
 	  for file in $$gds $$digest; do \
 	    [ -f $$file ] || { echo "gds check: $$file is missing"; status=1; continue 2; }; \
 	  done; \
 	  $(PYTHON_EXE) scripts/release/gds_digest.py $$gds --compare $$digest || status=1; \
 	done; \
+	if [ $$status = 0 ]; then echo "gds check: PASS, the $(OUTLINE) outline equals release $(RELEASE) on every layer"; \
+	else echo "gds check: FAIL, the $(OUTLINE) outline does not match release $(RELEASE)"; fi; \
 	exit $$status
 
 # Hand-off views of both levels, taken from the final databases and views as they stand into
@@ -552,17 +576,56 @@ doc/images/clock_tree$(OUTLINE_SUFFIX).png: $(HANDOFF_TOP_FROM)/final.def $(HAND
 	  openroad -gui -exit -no_splash -threads $(THREADS) flow/pictures/clock_tree.tcl > $(HANDOFF)/work/clock_tree_picture.log 2>&1 \
 	  || { tail -3 $(HANDOFF)/work/clock_tree_picture.log; exit 1; }
 
-# The top's share of each partition port group on the final top at the flow's grade, for the
-# partition's budgets (the floorplan document, Port budgets)
-shares-fundao_caf: $(DIR_fundao_caf)/final.odb scripts/budgets/port_shares.tcl
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(DIR_fundao_caf) \
-	  $(call layout_stage,scripts/budgets/port_shares.tcl,$(DIR_fundao_caf)/port_shares.log) \
-	  || { tail -3 $(DIR_fundao_caf)/port_shares.log; exit 1; }
-	cat $(DIR_fundao_caf)/port_shares.tsv
+# Port budgets of the partition (the floorplan document, Port budgets), measured on the outline's
+# final layouts in BUDGET_LAYOUTS at the flow's grade. The derivation table of both grades goes
+# to doc/generated; the measurements stay in build/budgets.
+BUDGET_LAYOUTS ?= $(BUILD)
+BUDGET_TOP := $(BUDGET_LAYOUTS)/$(NAME_fundao_caf)
+BUDGET_PARTITION := $(BUDGET_LAYOUTS)/$(NAME_lag_slice)
+BUDGET_OUT := $(BUILD)/budgets/$(NAME_lag_slice)
+BUDGET_TABLE := doc/generated/$(NAME_lag_slice)_budget_derivation.csv
 
-# The partition's own share of each port group on its final layout, at the flow's grade
-inside-lag_slice: $(DIR_lag_slice)/final.odb scripts/budgets/port_inside.tcl
-	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=lag_slice FLOW_OUT=$(DIR_lag_slice) \
-	  $(call layout_stage,scripts/budgets/port_inside.tcl,$(DIR_lag_slice)/port_inside.log) \
-	  || { tail -3 $(DIR_lag_slice)/port_inside.log; exit 1; }
-	cat $(DIR_lag_slice)/port_inside.tsv
+# the top's share of each group at each partition instance, from the top's reference register
+shares-fundao_caf: $(BUDGET_OUT)/port_shares.tsv
+	cat $<
+
+$(BUDGET_OUT)/port_shares.tsv: $(BUDGET_TOP)/final.odb $(BUDGET_TOP)/final.spef $(BUDGET_PARTITION)/lag_slice_slow.lib \
+  scripts/budgets/port_shares.tcl constraints/fundao_caf_func.sdc
+	mkdir -p $(@D)
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=fundao_caf FLOW_OUT=$(BUDGET_TOP) SHARES_OUT=$@ \
+	  PARTITION_LIB=$(BUDGET_PARTITION)/lag_slice_slow.lib PARTITION_LEF=$(BUDGET_PARTITION)/lag_slice.lef \
+	  $(call layout_stage,scripts/budgets/port_shares.tcl,$(@D)/port_shares.log) \
+	  || { tail -3 $(@D)/port_shares.log; exit 1; }
+
+# the partition's own share of each group, from its own reference register
+inside-lag_slice: $(BUDGET_OUT)/port_inside.tsv
+	cat $<
+
+$(BUDGET_OUT)/port_inside.tsv: $(BUDGET_PARTITION)/final.odb $(BUDGET_PARTITION)/lag_slice.spef \
+  scripts/budgets/port_inside.tcl constraints/lag_slice_func.sdc
+	mkdir -p $(@D)
+	CAF_GRADE=$(FLOW_GRADE) FLOW_LEVEL=lag_slice FLOW_OUT=$(BUDGET_PARTITION) INSIDE_OUT=$@ \
+	  $(call layout_stage,scripts/budgets/port_inside.tcl,$(@D)/port_inside.log) \
+	  || { tail -3 $(@D)/port_inside.log; exit 1; }
+
+# both references' arrivals in the flat design at SS and FF
+$(BUDGET_OUT)/flat_arrivals.tsv: $(BUDGET_OUT)/port_shares.tsv $(BUDGET_OUT)/port_inside.tsv \
+  $(BUDGET_TOP)/final.v $(BUDGET_TOP)/final.spef $(BUDGET_PARTITION)/lag_slice.v $(BUDGET_PARTITION)/lag_slice.spef \
+  scripts/budgets/reference_arrivals.py \
+  scripts/budgets/reference_arrivals.tcl
+	CAF_GRADE=$(FLOW_GRADE) python3 scripts/budgets/reference_arrivals.py --top $(BUDGET_TOP) \
+	  --partition $(BUDGET_PARTITION) --top-reference $(@D)/top_clock.tsv \
+	  --partition-reference $(@D)/partition_reference.tsv --out $(@D)
+
+# The derivation table of the outline, and of both outlines. The measurements are kept in
+# tests/cases/budgets, from which the test derives the committed table and constraints again.
+BUDGET_MEASUREMENTS := port_shares.tsv top_clock.tsv port_inside.tsv partition_reference.tsv flat_arrivals.tsv
+budgets-lag_slice: $(BUDGET_OUT)/flat_arrivals.tsv scripts/budgets/derive.py
+	python3 scripts/budgets/derive.py --outline $(OUTLINE) --measured $(BUDGET_OUT) \
+	  --arrivals $(BUDGET_PARTITION)/register_arrivals.tsv -o $(BUDGET_TABLE)
+	mkdir -p tests/cases/budgets/$(NAME_lag_slice)
+	cp $(addprefix $(BUDGET_OUT)/,$(BUDGET_MEASUREMENTS)) tests/cases/budgets/$(NAME_lag_slice)
+
+budgets:
+	$(MAKE) OUTLINE=base budgets-lag_slice
+	$(MAKE) OUTLINE=square budgets-lag_slice

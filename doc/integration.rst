@@ -2,13 +2,15 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 2.0, an all-layer revision that carries
-release 1.5's function in the RTL, ignores an ABORT that comes after the last word of a sequence,
-and adds spare flops on the host clock. It has two speed grades, 1.024 GHz (976.5625 ps) and
-1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and signed off at
-both, with a functional SDC for each grade. Earlier releases are rebuilt from their tags, v1.0
-(commit 618fac1) to v1.5 (commit cddf747), as the README lists. Release 2.1 adds a square
-derivative of the same block beside it (Release 2.1, the square derivative).
+partition ``lag_slice``. These notes describe release 2.0 (commit 6bec0ee), an all-layer revision
+that carries release 1.5's function in the RTL, ignores an ABORT that comes after the last word of
+a sequence, and adds spare flops on the host clock. It has two speed grades, 1.024 GHz
+(976.5625 ps) and 1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and
+signed off at both, with a functional SDC for each grade. Release 2.1 (commit b8e5af9) adds a
+square derivative of the same block beside it (Release 2.1, the square derivative). Releases are
+named by commit, because a copy of the branch carries no tags. An earlier release, from release 1.0
+(commit 618fac1) to release 1.5 (commit cddf747), is rebuilt from a checkout of its own commit
+(``git checkout COMMIT``), as the release notes list.
 
 These notes are for the team that places the block on the chip. The ports, registers and
 protocols are in the fundao-caf interface, the floorplans in the lag_slice floorplan (partition)
@@ -517,11 +519,11 @@ lies nearest the mean arrival over all the clock's registers at SS and at FF tog
 whose larger offset of the two is the smallest. The budgets count from that register in the
 level's own final session, which is why the hand-off names it. The sign-off command reads the
 constraints after its own extraction, one corner at a time, and may pick another register near
-the same mean. The final stage reads the constraints again once the extraction is in and picks there, in the
-functional and in the shift mode. The pick does not depend on the grade, since arrivals do not
+the same mean. The final stage reads the constraints again once the extraction is in and picks
+there, in the functional and in the shift mode. The pick does not depend on the grade, since arrivals do not
 depend on the period, and on the layouts below it is the same register in both modes. The
 registers of the layouts built from release 2.1 through this release's final stage (run record
-42) were:
+44) were:
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +591,7 @@ the SDC on, on a reference pin that is missing or sees no rising arrival of its 
 port delay that lost its reference pin. Its worst setup and hold slack at every port must equal
 those of the level's final session at the same grade and mode, as printed, and that session must
 pick the final stage's registers. The result is in ``LEVEL_port_slack.csv`` of the hand-off. On
-both outlines all twelve reads matched their final sessions at every port (run record 42).
+both outlines all twelve reads matched their final sessions at every port (run record 44).
 
 The same files read in OpenSTA 3.1.0 (``make handoff-read-opensta``) pass in the functional mode,
 with the same references. OpenSTA's port slacks are larger than the layout tool's, by up to 49 ps

@@ -56,6 +56,29 @@ set ::clock_tree_built 1
 read_sdc [flow_env FLAT_SDC]
 set_propagated_clock [all_clocks]
 
+# Reference register
+# The register that the constraints' at_mean_arrival picked in this session, with its arrival and
+# the sinks' mean, midway between early and late. FLAT_ARRIVALS names a file for every sink's,
+# and FLAT_CLOCKS_ONLY ends the session there (the ECO stage's input hold allowance).
+set sinks [::clock_arrival::sinks $clock_name]
+if {[dict size $sinks] != 1} {
+  error "flat timing: [dict size $sinks] corners of sinks, not one"
+}
+set arrivals [lindex $sinks 1]
+set reference [dict get [at_mean_arrival $clock_name] -reference_pin]
+puts [format "figure reference %s %.3f %.3f %d" [get_full_name $reference] [dict get $arrivals $reference] \
+  [::clock_arrival::mean $arrivals] [dict size $arrivals]]
+if {[flow_env FLAT_ARRIVALS ""] ne ""} {
+  set table [open [flow_env FLAT_ARRIVALS] w]
+  dict for {pin time} $arrivals {
+    puts $table [format "%s\t%.3f" [get_full_name $pin] $time]
+  }
+  close $table
+}
+if {[flow_env FLAT_CLOCKS_ONLY 0]} {
+  exit
+}
+
 # Slack
 puts [format "figure setup %.2f %.2f" [worst_slack -max] [total_negative_slack -max]]
 puts [format "figure hold %.2f %.2f" [worst_slack -min] [total_negative_slack -min]]
@@ -64,6 +87,21 @@ report_checks -path_delay max -group_path_count 10 -format end > [file join $out
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> [file join $out $tag.setup.rpt]
 report_checks -path_delay min -group_path_count 10 -format end > [file join $out $tag.hold.rpt]
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> [file join $out $tag.hold.rpt]
+
+# Hold from the core clock's inputs, which the ECO stage repairs with the input hold allowance
+set core_inputs [get_ports {smp_valid smp_first smp_seg* smp_i* smp_q* res_ready scan_en scan_in*}]
+set worst ""
+foreach end [find_timing_paths -path_delay min -from $core_inputs -group_path_count 1 -endpoint_path_count 1] {
+  if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+    set worst $end
+  }
+}
+if {$worst eq ""} {
+  puts "figure input_hold none"
+} else {
+  puts [format "figure input_hold %.2f %s %s" [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
 
 # Clock sinks
 # Every edge-triggered register and every macro clock pin that the core clock alone reaches, with

@@ -213,12 +213,32 @@ step hold-bad must_fail tests/cases/targets_bad/hold_heavy.failures \
     python3 scripts/targets/hold_share.py tests/cases/targets_bad/hold_heavy.v
 step flat-tables-bad must_fail tests/cases/targets_bad/wrong_chain.failures \
     python3 scripts/flat_timing.py --logs tests/cases/targets_bad/wrong_chain --modes func --corners SS \
+    --allowance tests/cases/targets_bad/wrong_chain/input_hold_allowance.tsv \
     --chain u_slice0 u_slice1 u_slice2 u_slice3 u_slice7 u_slice6 u_slice5 u_slice4
+# the flat reference offset against an input hold allowance that falls short of it
+step flat-reference-bad must_fail tests/cases/targets_bad/reference_offset.failures \
+    python3 scripts/flat_timing.py --logs tests/cases/targets_bad/reference_offset --modes func --corners SS \
+    --allowance tests/cases/targets_bad/reference_offset/input_hold_allowance.tsv
 step model-check-bad must_fail tests/cases/targets_bad/slow_model_at_ff.failures \
     python3 scripts/model_check.py --logs tests/cases/targets_bad/slow_model_at_ff --corners FF
 # the model check on a flat session with two loaded nets left out of the top's parasitics
 step model-check-unannotated-bad must_stop tests/cases/targets_bad/loaded_unannotated.failures \
     python3 scripts/model_check.py --logs tests/cases/targets_bad/loaded_unannotated --corners FF
+
+# the port budgets: each outline's committed table and constraints from its measurements, and the
+# derivation seen to stop on a missing group and to fail on a late output, an early broadcast and
+# the other outline's budgets
+step budgets-base python3 scripts/budgets/derive.py --outline base --measured tests/cases/budgets/lag_slice \
+    --compare doc/generated/lag_slice_budget_derivation.csv --check-constraints
+step budgets-square python3 scripts/budgets/derive.py --outline square --measured tests/cases/budgets/lag_slice_tall \
+    --compare doc/generated/lag_slice_tall_budget_derivation.csv --check-constraints
+step budgets-missing-group-bad must_stop tests/cases/budgets_bad/missing_group.failures \
+    python3 scripts/budgets/derive.py --outline base --measured tests/cases/budgets_bad/missing_group
+step budgets-late-output-bad must_fail tests/cases/budgets_bad/late_output_early_broadcast.failures \
+    python3 scripts/budgets/derive.py --outline base --measured tests/cases/budgets_bad/late_output_early_broadcast
+step budgets-other-outline-bad must_fail tests/cases/budgets_bad/other_outline.failures \
+    python3 scripts/budgets/derive.py --outline square --measured tests/cases/budgets/lag_slice \
+    --compare doc/generated/lag_slice_tall_budget_derivation.csv --check-constraints
 
 # the H-tree's mirrored trunk wires, seen to fail on release 1.3's trunk
 step htree-bad must_fail tests/cases/htree_bad/expected_failures.txt \
@@ -229,9 +249,14 @@ step htree-bad must_fail tests/cases/htree_bad/expected_failures.txt \
 step gds-digest-bad must_fail tests/cases/gds_digest_bad/expected_failures.txt \
     tests/cases/gds_digest_bad/run.sh build/ci/gds_digest_bad
 
-# make signoff's gate of the base against release 2.0's digests, seen to fail on a changed start
+# the gate of the base against release 2.0's digests (the start of a metal-only change of 2.0),
+# seen to fail on a changed start
 step gds-gate-bad must_fail tests/cases/gds_gate_bad/expected_failures.txt \
     tests/cases/gds_gate_bad/run.sh build/ci/gds_gate_bad
+
+# make signoff's check of both outlines against release 2.2's digests, seen to fail on a changed start
+step gds-check-bad must_fail tests/cases/gds_check_bad/expected_failures.txt \
+    tests/cases/gds_check_bad/run.sh build/ci/gds_check_bad
 
 # the hand-off SDC writer on the committed constraints: reference pins escaped, nothing left of the
 # helper or the environment, and a reference table without one of the file's clocks stops it

@@ -1,4 +1,4 @@
-Run 42, hand-off constraints that stand alone
+Run 44, hand-off constraints that stand alone
 =============================================
 
 Up to release 2.1 the hand-off SDCs sourced the sign-off command's helper and called
