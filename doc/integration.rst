@@ -520,10 +520,10 @@ whose larger offset of the two is the smallest. The budgets count from that regi
 level's own final session, which is why the hand-off names it. The sign-off command reads the
 constraints after its own extraction, one corner at a time, and may pick another register near
 the same mean. The final stage reads the constraints again once the extraction is in and picks
-there, in the functional and in the shift mode. The pick does not depend on the grade, since arrivals do not
-depend on the period, and on the layouts below it is the same register in both modes. The
-registers of the layouts built from release 2.1 through this release's final stage (run record
-44) were:
+there, in the functional and in the shift mode. The pick does not depend on the grade, since
+arrivals do not depend on the period, and on the layouts below it is the same register in both
+modes. The registers of the layouts built from release 2.1 through this release's final stage
+(run record 44) were:
 
 .. list-table::
    :header-rows: 1
