@@ -454,13 +454,15 @@ $(HANDOFF)/$(1)/$(1)_func_%.sdc: constraints/$(1)_func.sdc $(REFERENCES_$(1)) sc
 $(HANDOFF)/$(1)/$(1)_shift.sdc: constraints/$(1)_shift.sdc $(REFERENCES_$(1)) scripts/handoff/grade_sdc.py
 	python3 scripts/handoff/grade_sdc.py --grade 1024 --outline $(OUTLINE) --references $(REFERENCES_$(1)) --mode shift $$< $$@
 
-doc/generated/$(NAME_$(1))_references.csv: $(REFERENCES_$(1)) scripts/handoff/reference_table.py
+$(HANDOFF)/$(1)/$(1)_references.csv: $(REFERENCES_$(1)) scripts/handoff/reference_table.py
 	python3 scripts/handoff/reference_table.py $$< -o $$@
+
+# The committed copy follows the hand-off's whatever their dates, so that a checkout's table never
+# stands in for the layout's.
+doc/generated/$(NAME_$(1))_references.csv: $(HANDOFF)/$(1)/$(1)_references.csv FORCE
+	cmp -s $$< $$@ || cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
-
-$(HANDOFF)/fundao_caf/fundao_caf_references.csv: doc/generated/$(NAME_fundao_caf)_references.csv
-	$(copy)
 
 # Each hand-off SDC read alone (standalone_read.tcl) with the hand-off netlist, parasitics and
 # Liberty views, the top's with the partition's views, in the layout tool's timer. The level's
@@ -557,7 +559,7 @@ $(HANDOFF)/work/%.read: $(HANDOFF)/%.lib scripts/handoff/read_liberty.tcl
 	tail -1 $@.log | tee $@
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LIBS:$(HANDOFF)/%.lib=$(HANDOFF)/work/%.read) \
-  scripts/handoff/manifest.py
+  scripts/handoff/manifest.py | $(foreach level,$(LEVELS),doc/generated/$(NAME_$(level))_references.csv)
 	python3 scripts/handoff/manifest.py --release $(RELEASE) --outline $(OUTLINE) --top-from $(DIR_fundao_caf) \
 	  $(HANDOFF) $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 
