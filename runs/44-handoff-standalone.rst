@@ -128,6 +128,48 @@ nothing before the SDC.
      - not read alone
      - 202.3 ps early, 237.0 ps late
 
+We then merged the main branch at 6fc8ede (release 2.2's budgets, trunk buffers, derived
+allowance and trim guard) and ran ``make handoff`` again. Both outlines were rebuilt from
+synthesis in 7 min 28 s, and the twelve reads again matched their final sessions with no port
+slack differing. The picks moved with the layouts, which is what the tables are for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, level, clock
+     - reference register after the merge
+     - SS arrival, mean (ps)
+     - FF arrival, mean (ps)
+   * - base, ``lag_slice``, ``core_clk``
+     - ``u_lane2.sum_q[8]$_DFFE_PP_``
+     - 223.3, 223.3
+     - 128.9, 128.9
+   * - base, ``fundao_caf``, ``core_clk``
+     - ``u_core_reset_sync.stage$_DFF_PN0_``
+     - 440.4, 440.3
+     - 238.7, 238.8
+   * - base, ``fundao_caf``, ``host_clk``
+     - ``u_regs.hold_addr[2]$_DFFE_PP_``
+     - 108.3, 108.2
+     - 62.2, 62.2
+   * - square, ``lag_slice``, ``core_clk``
+     - ``u_fft.u_butterfly.quad_data[56]$_DFFE_PP_``
+     - 185.6, 185.4
+     - 108.1, 108.2
+   * - square, ``fundao_caf``, ``core_clk``
+     - ``u_preamble.g_word[10].word[23]$_SDFFE_PP0P_``
+     - 409.1, 408.7
+     - 218.6, 219.0
+   * - square, ``fundao_caf``, ``host_clk``
+     - ``u_regs.reg_rdata[28]$_DFFE_PP_``
+     - 125.8, 125.9
+     - 73.6, 73.6
+
+The renamed references of this build (``u_lane2.sum_q\[1008\]`` and
+``u_fft.u_butterfly.quad_data\[1056\]``) failed the read on both outlines as before. The committed
+tables in ``doc/generated/`` and the integration notes keep the first set, from release 2.1's
+layouts, until the release run writes its own.
+
 Left open. The picks and reads are of release 2.1's layouts: release 2.2's own must be read again
 when its layouts are built, and ``doc/generated/*_references.csv`` and the integration notes'
 table rewritten from them. ``make signoff`` was not run whole; its four new steps ran through the
@@ -136,5 +178,4 @@ here, which look the name up before taking it as a pattern, so the escaping was 
 only through the unbraced case; a timer that matches patterns first was not tried. The sign-off
 command picks per corner after its own extraction, and its picks were not compared with these.
 The cause of OpenSTA's lost clock edge behind the gates and of its lower ``OA33x2`` delay were not
-traced further. The hand-off ``MANIFEST`` still names release 2.0 and 2.1, from the Makefile's
-``RELEASE``.
+traced further.

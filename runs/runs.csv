@@ -113,4 +113,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 43i,fundao_caf,final,34.0,0,12.0,,,2994.1,"input hold allowance and fill (afaec35, cb80767): release 2.0's layout and its FF figures 268.7 and 30.6 ps; growth from 1.5 is the top's register tree landed at SS only, a consequence of the new netlist, host spares and port rows, no script at fault"
 43j,fundao_caf,final,34.0,0,12.0,,,2994.1,"trunk buffers at their points of the geometry (018c300): base clock and final DEF byte-equal to release 2.0's"
 43k,both,route,,,,,,,"pin access trial on one abstract (runs/43-pin-access.tcl), every inset 0 to 63 nm, base and tall, R0 and R180: clean exactly at 27 to 57 nm, a short on every net elsewhere (3,036 M5 shorts), as the via's 54 nm landing within the 84 nm pin gives"
-44a,all,handoff,,,,,,,"hand-off SDCs that stand alone, on release 2.1's layouts through this branch's final stages: picks after the extraction (load-time picks were up to 4.9 ps off the mean); 12 reads alone equal to the final sessions at every port, 0 differences; renamed reference fails the read on both outlines; OpenSTA passes the functional reads and fails 3 of 4 shift reads on clocks lost behind the gates"
+44a,all,handoff,,,,,,,"hand-off SDCs that stand alone, on release 2.1's layouts through this branch's final stages: picks after the extraction (load-time picks were up to 4.9 ps off the mean); 12 reads alone equal to the final sessions at every port, 0 differences; renamed reference fails the read on both outlines; OpenSTA passes the functional reads and fails 3 of 4 shift reads on clocks lost behind the gates; again 12 reads with 0 differences after merging main at 6fc8ede and rebuilding both outlines"
