@@ -79,7 +79,7 @@ puts "eco: $markers router markers left"
 # delay off its paths, which the removal does not give back exactly: the guard covers that error,
 # which the stage measures below on the endpoints near the margin and writes to eco_trim.rpt. It
 # was 1.10 ps on the base and 0.33 ps on the square derivative with a guard of 1 ps (run record
-# 44), so the guard is the worst of them rounded up to the next half picosecond.
+# 45), so the guard is the worst of them rounded up to the next half picosecond.
 set trim_guard 1.5
 extract_for_timing [file join $platform rcx_patterns.rules]
 set buffers [hold_buffers]
