@@ -114,3 +114,7 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 43j,fundao_caf,final,34.0,0,12.0,,,2994.1,"trunk buffers at their points of the geometry (018c300): base clock and final DEF byte-equal to release 2.0's"
 43k,both,route,,,,,,,"pin access trial on one abstract (runs/43-pin-access.tcl), every inset 0 to 63 nm, base and tall, R0 and R180: clean exactly at 27 to 57 nm, a short on every net elsewhere (3,036 M5 shorts), as the via's 54 nm landing within the 84 nm pin gives"
 44a,all,handoff,,,,,,,"hand-off SDCs that stand alone, on release 2.1's layouts through this branch's final stages: picks after the extraction (load-time picks were up to 4.9 ps off the mean); 12 reads alone equal to the final sessions at every port, 0 differences; renamed reference fails the read on both outlines; OpenSTA passes the functional reads and fails 3 of 4 shift reads on clocks lost behind the gates; again 12 reads with 0 differences after merging main at 6fc8ede and rebuilding both outlines"
+45a,fundao_caf,eco,34.0,0,12.2,0,0,,"release 2.1's base with the flat sessions' derivation: allowance 8.43 ps (emulation 7.6 ps, 0.9 ps late on every instance), 144 hold buffers kept; trunk buffers at their points, no tap moved, clock DEF byte-equal to 2.0's"
+45b,fundao_caf_square,eco,22.4,0,8.8,0,0,,"the same on the square: allowance 5.44 ps (emulation 3.8 ps); trim estimate error 0.33 ps (base 1.10 ps) with a 1 ps guard, so the guard is 1.5 ps on both"
+45c,fundao_caf,eco,49.9,0,9.8,0,0,,"run record 42's budgets, synthesis on the released netlists: allowance 5.12 ps, final layout's offset 6.06 ps FF (0.94 ps, within the guard), 95 hold buffers, trim error 1.31 ps; flat hold +21.6 SS / +7.2 FF"
+45d,fundao_caf_square,eco,29.3,0,8.0,0,0,,"the same on the square: allowance 4.10 ps, final offset 4.09 ps, 110 hold buffers, trim error 0.37 ps; flat hold +26.0 SS / +8.0 FF"
