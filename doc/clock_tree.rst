@@ -730,11 +730,11 @@ port net grows by about 44 um and levels 1 and 2 shrink by 28 and 14 um, so the 
 port to a tap is about as long as the base's (148.5 + 73.9 + 37.0 + 11.9 = 271 um against
 268 um).
 
-The square top's trunk buffers stand at their points of the geometry (``trunk_exact`` in the
-outline's settings). A tap cell in the way of a buffer is moved aside by whole sites, to the
-nearer free side, and any other fixed cell there stops the clock stage. The base keeps its
-stepping, where the buffer moves a site at a time until it is clear, since its layout must not
-move. On the derivative's layout no tap cell stood at a trunk point, so none was moved. The tap
+The trunk buffers stand at their points of the geometry on both outlines. A tap cell in the way
+of a buffer is moved aside by whole sites, to the nearer free side, and any other fixed cell there
+stops the clock stage. Up to release 2.1 the base stepped a buffer a site at a time until it was
+clear, but every base trunk point was already clear of the taps, so the base's clock DEF is the
+same either way (run record 45), and on the derivative no tap cell stood at a trunk point. The tap
 report of the derivative (run record 40):
 
 .. list-table::

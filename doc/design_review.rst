@@ -814,3 +814,101 @@ new outline. The rows below name the check or run that covers each.
      - partition sign-off of ``lag_slice_tall`` and ``lag_slice_tall_1152``, with the path
        ``u_peak.read_data[33]`` to ``srf_rdata[33]`` at +92.4 ps against the 560 ps budget at
        1.152 GHz (run record 40), and flat timing of the square top at both grades
+
+Release 2.2
+-----------
+
+The plan of release 2.2 (one method for the derived figures on both outlines, and hand-off
+constraints that stand alone) had two reviews by reading before its scripts were written. The rows
+below name the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A chip session that read both levels' hand-off SDCs would run ``create_clock -name
+       core_clk`` on ``u_slice0/core_clk`` to ``u_slice7/core_clk`` after the top's own. Each one
+       replaces the clock, so only ``u_slice7`` stays clocked, and unique names would start each
+       partition's clock at its tap and drop the H-tree's insertion and OCV.
+     - high
+     - The partition's hand-off SDC serves the partition alone. A chip-level session reads the
+       top's hand-off SDC only, with the partitions as their views or flat. The integration notes
+       say which file each kind of session reads.
+     - the integration notes, "Release 2.2, hand-off constraints that stand alone"; the top's
+       hand-off SDCs read alone with the partitions' views at both grades and modes on both
+       outlines (run records 44 and 46)
+   * - X2
+     - A reference written as ``u_merger/res_data_q_reg[17]/CLK`` is a Tcl command unbraced and a
+       glob class braced, so ``-reference_pin`` would be lost without an error and every budget
+       would count from the clock source, about 500 ps earlier.
+     - high
+     - The hand-off generator writes each name escaped, as the netlist writer does. Each hand-off
+       SDC is read alone with the hand-off netlist, SPEF and views, in a session with no helper
+       file, which fails on any object that matches nothing and on a reference pin without an
+       arrival of its clock, and its port slacks must equal the final session's.
+     - ``make handoff-read`` on both outlines in ``make signoff`` (12 reads, no port slack
+       differing), the renamed reference failing the read on both outlines
+       (``handoff-read-bad``), and ``grade_sdc_test.py`` in ``make test``, seen to fail in 12 of
+       13 cases with the escaping taken out (run record 44)
+   * - X3
+     - The budget derivation split the slack left by the two shares, but each level's share
+       counts from its own reference register, and the offset between the two references (up to
+       about 10 ps at FF) was not seen.
+     - high
+     - The derivation table has a column of each instance's offset between its reference and the
+       top's, measured flat, at SS for setup and FF for hold. The effective top share, the
+       budget and the partition's share stay within the period less 30 ps, and the earliest
+       arrival stays above the minimum input delay plus the 10 ps hold uncertainty.
+     - the derivation tables of both outlines beside the budget tables, derived again in
+       ``make test`` from the committed measurements, with a late output, an early broadcast, a
+       missing group and the other outline's budgets seen to fail (run record 42); flat timing
+       with both extractions at both grades (run record 46)
+   * - X4
+     - The allowance is one figure, but the difference between the top's reference and the flat
+       session's varies with corner and mode. A figure from one corner, or with the base's
+       2.7 ps shortfall left in, could leave the core inputs a few ps under the margin flat.
+     - low
+     - The allowance is the worst difference over both corners and both modes, read in flat
+       sessions of the routed top rather than emulated. The emulation's error was 0.9 ps on every
+       instance; the 2.7 ps rested on a session that left no log. What the derivation cannot see
+       (the ECO stage's routing and the final extraction, 0.94 ps on the base) is bounded by the
+       1.5 ps trim guard, which flat timing checks.
+     - flat timing at SS and FF in both modes on both outlines, with the hold from the core inputs
+       and the derivation beside the layout's own offset, failing beyond the allowance and guard
+       (seen on a lowered derivation in ``make test``; run records 45 and 46)
+   * - X5
+     - The ECO stage's trim would read the constraints without the allowance and take back the
+       buffers that the repair added for it, leaving a core input up to the allowance under the
+       margin flat.
+     - low
+     - The trim already runs with the lowered minimum input delay in place (the ECO stage sets it
+       back to the constraints' 0 only after the trim and its second repair), so it judges the
+       core inputs as the repair did. The trim's guard, 1.5 ps on both outlines, is the worst
+       estimate error that the stage measured on itself, rounded up.
+     - flat hold from the core inputs at FF after the ECO stage on both outlines (base +7.22 ps,
+       square +11.03 ps, run record 45) and the ECO stage's trim report (worst error 1.31 and
+       0.37 ps)
+   * - X6
+     - The shortfall was measured on release 2.0's base, and this release derives the budgets
+       again, which moves the taps and with them the flat pick, so a bound from the old layout
+       says nothing about the new one.
+     - low
+     - The derivation is compared with the flat session of the release layout itself, on each
+       outline at SS and FF, before the new digests were committed, and flat timing makes the
+       comparison on every run.
+     - run record 45 (base derived 5.12 ps against 6.06 ps at FF, square 4.10 against 4.09 ps)
+       and the release run's flat timing steps (run record 47)
+
+The review of release 2.1 found three more. The hand-off SDCs needed the sign-off command's helper
+file (X1 and X2 cover it). The README ran to 350 lines and named tags, which a copy of the branch
+does not carry: it is now the short page, and releases are named by commit in the README, the
+integration notes and the release notes. The pin-access rule at the spine edges rested on six
+observations: it is now derived from the technology LEF (a V5 landing of 54 nm within the 84 nm
+pin gives a track 27 to 57 nm inside the edge), routed clean exactly in that window on one
+abstract (run record 43), and checked with both limits by the top's floorplan stage.

@@ -607,9 +607,9 @@ well (run record 43).
 
 The rule is one of the abstract and the router, not of the layout itself. In the merged GDS a
 landing that reached 3 nm past the edge would only lengthen the pin's own metal. The floorplan
-stage reads the placed edges and stops when a track lies less than 30 nm inside, 3 nm within the
-window. It does not yet stop above 57 nm, where every pin of the edge would short, and the base's
-lower row stands at 56 nm. Which track crosses where follows from the height of each spine edge
+stage reads the placed edges and stops when a track lies outside the window, less than 27 nm or
+more than 57 nm inside. The base's lower row stands at 56 nm and its upper row at 48 nm, the
+square's at 40 and 32 nm. Which track crosses where follows from the height of each spine edge
 alone, and an outline whose edges miss the window is moved by its settings.
 
 The lift is ``lower_row_lift`` in the outline's settings, 0.54 um for the square outline and 0
