@@ -522,8 +522,7 @@ constraints after its own extraction, one corner at a time, and may pick another
 the same mean. The final stage reads the constraints again once the extraction is in and picks
 there, in the functional and in the shift mode. The pick does not depend on the grade, since
 arrivals do not depend on the period, and on the layouts below it is the same register in both
-modes. The registers of the layouts built from release 2.1 through this release's final stage
-(run record 44) were:
+modes. The registers of release 2.2's layouts (run records 45 and 46) are:
 
 .. list-table::
    :header-rows: 1
@@ -537,44 +536,44 @@ modes. The registers of the layouts built from release 2.1 through this release'
    * - base
      - ``lag_slice``
      - ``core_clk``
-     - ``u_peak.exponent[36]$_DFFE_PP_/CLK``
-     - 219.6, 219.5
-     - 126.6, 126.7
+     - ``u_lane2.sum_q[8]$_DFFE_PP_/CLK``
+     - 223.3, 223.3
+     - 128.9, 128.9
    * - base
      - ``fundao_caf``
      - ``core_clk``
-     - ``u_preamble.g_word[25].word[23]$_SDFFE_PP0P_/CLK``
-     - 438.4, 438.3
-     - 239.5, 239.6
+     - ``u_core_reset_sync.stage$_DFF_PN0_/CLK``
+     - 440.4, 440.3
+     - 238.7, 238.8
    * - base
      - ``fundao_caf``
      - ``host_clk``
-     - ``u_regs.hold_wdata[10]$_DFFE_PP_/CLK``
-     - 111.0, 111.0
-     - 65.1, 65.1
+     - ``u_regs.hold_addr[2]$_DFFE_PP_/CLK``
+     - 108.3, 108.2
+     - 62.2, 62.2
    * - square
      - ``lag_slice``
      - ``core_clk``
-     - ``u_cturn.u_bank1.read_data[22]$_DFF_P_/CLK``
-     - 189.5, 187.8
-     - 110.3, 110.6
+     - ``u_fft.u_butterfly.quad_data[56]$_DFFE_PP_/CLK``
+     - 185.6, 185.4
+     - 108.1, 108.2
    * - square
      - ``fundao_caf``
      - ``core_clk``
-     - ``u_regs.access_rdata[28]$_DFFE_PP_/CLK``
-     - 410.3, 410.4
-     - 223.0, 223.0
+     - ``u_preamble.g_word[10].word[23]$_SDFFE_PP0P_/CLK``
+     - 409.1, 408.7
+     - 218.6, 219.0
    * - square
      - ``fundao_caf``
      - ``host_clk``
-     - ``u_regs.reg_rdata[18]$_DFFE_PP_/CLK``
-     - 127.6, 127.6
+     - ``u_regs.reg_rdata[28]$_DFFE_PP_/CLK``
+     - 125.8, 125.9
      - 73.6, 73.6
 
 The registers of a release are those of its own layouts. ``make handoff`` writes them from the
 final stages into ``doc/generated/`` (``lag_slice_references.csv`` and
 ``fundao_caf_references.csv``, with ``_tall`` and ``_square`` for the derivative) and into each
-hand-off folder, and the release run commits them.
+hand-off folder, and the tables of the release layouts are committed before the release run.
 
 The SDC writes each pin with its brackets escaped, as the netlist's escaped names are written
 in SDC, inside braces: ``[get_pins {u_peak.exponent\[36\]$_DFFE_PP_/CLK}]``. Without braces the
