@@ -2,12 +2,14 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 2.0 (commit 6bec0ee), an all-layer revision
-that carries release 1.5's function in the RTL, ignores an ABORT that comes after the last word of
-a sequence, and adds spare flops on the host clock. It has two speed grades, 1.024 GHz
-(976.5625 ps) and 1.152 GHz (868 ps): one layout, netlist and GDS, built at the faster clock and
-signed off at both, with a functional SDC for each grade. Release 2.1 (commit b8e5af9) adds a
-square derivative of the same block beside it (Release 2.1, the square derivative). Releases are
+partition ``lag_slice``. These notes describe release 2.2 (commit 8145c33), a new drop of both
+outlines: the base and the square derivative of release 2.1 (commit b8e5af9, Release 2.1, the
+square derivative), from release 2.1's netlists, with port budgets derived again and hand-off
+SDCs that stand alone (Release 2.2, hand-off constraints). The function is release 2.0's (commit
+6bec0ee), an all-layer revision that carries release 1.5's function in the RTL, ignores an ABORT
+that comes after the last word of a sequence, and adds spare flops on the host clock. It has two
+speed grades, 1.024 GHz (976.5625 ps) and 1.152 GHz (868 ps): one layout, netlist and GDS an
+outline, built at the faster clock and signed off at both, with a functional SDC for each grade. Releases are
 named by commit, because a copy of the branch carries no tags. An earlier release, from release 1.0
 (commit 618fac1) to release 1.5 (commit cddf747), is rebuilt from a checkout of its own commit
 (``git checkout COMMIT``), as the release notes list.
@@ -23,8 +25,8 @@ What is handed over
 the H-tree tap report), then gathers the views of both levels in ``build/handoff/``, one folder a
 level, and writes ``build/handoff/MANIFEST`` last, with the release on its first line and the size
 and SHA-256 of every file. It does the same for the square derivative in
-``build/handoff_square/`` (``make OUTLINE=base handoff`` or ``OUTLINE=square`` gathers one). The top's abstract and timing models are written by ``make handoff``
-itself, and each Liberty view of both levels is read back once in a fresh timer session before
+``build/handoff_square/`` (``make OUTLINE=base handoff`` or ``OUTLINE=square`` gathers one).
+The top's abstract and timing models are written by ``make handoff`` itself, and each Liberty view of both levels is read back once in a fresh timer session before
 the manifest is written. A missing input stops it.
 
 The timing corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
@@ -488,6 +490,12 @@ Each hand-off SDC now names the register that the level's own final session pick
 ``-reference_pin``, and sources nothing and reads no environment variable. The constraints in
 ``constraints/`` keep ``at_mean_arrival``, since the flow and the sign-off command read them on
 the layout as it is built.
+
+For the chip, release 2.2 changes the partition's port budgets (the release notes, Release 2.2,
+and ``doc/generated/lag_slice_port_budgets_*.csv`` and ``lag_slice_tall_port_budgets_*.csv``),
+every drawn layer of both outlines, and the reference registers below. The top's ports, budgets,
+pins, outlines and clocks are release 2.1's. Each outline's GDS is checked against release 2.2's
+per-layer digests (``doc/generated/release_2.2_gds_digest_*.txt``).
 
 Each kind of session reads its own files:
 

@@ -13,6 +13,11 @@ repeats its release run.
      - commit
      - what it changed
      - release run
+   * - 2.2
+     - 8145c33
+     - one method for the derived figures on both outlines, budgets derived again, hand-off
+       constraints that stand alone; every drawn layer of both outlines is new
+     - run record 47
    * - 2.1
      - b8e5af9
      - the square derivative beside release 2.0's base, which stays unchanged
@@ -46,6 +51,185 @@ repeats its release run.
      - 618fac1
      - the first hand-off
      - run record 13
+
+Release 2.2
+-----------
+
+Release 2.2 is a new drop of both outlines for chip integration. The RTL, the netlists (byte for
+byte), clocks, modes, names, grades, floorplans, outlines and limits are release 2.1's. What
+changes is how the flow derives its figures, now the same on both outlines, and the hand-off
+constraints, which no longer need a file of the sign-off command's installation.
+
+* Hand-off SDCs stand alone. Each names the reference register that the level's final session
+  picked, escaped as the netlist writer writes it, and sources nothing. ``make handoff`` builds
+  both outlines and reads every hand-off SDC alone against its level's final session, and a copy
+  with a renamed reference fails that read. A chip session reads the top's SDC only (the
+  integration notes, Release 2.2, hand-off constraints).
+* Port budgets of both outlines at both grades come from one derivation, with each instance's
+  offset between the partition's reference and the top's measured flat (run record 42):
+  base 410/430/530/530/620 ps at 1.024 GHz and 360/370/480/480/560 ps at 1.152 GHz, square
+  360/440/520/460/630 and 300/380/470/400/570 ps (broadcast, replica in, replica out, surface
+  read in, outputs). The base's output group at 1.152 GHz keeps 54.7 ps after the offset, with
+  the top's setup uncertainty counted once.
+* The top's input hold allowance is read in flat sessions of the routed top, the worst difference
+  of the two reference registers over both corners and modes: 5.12 ps on the base and 4.10 ps on
+  the square. The old emulation was 0.9 ps late on every instance (run record 45).
+* H-tree trunk buffers at their points of the geometry on both outlines, one hold-buffer trim rule
+  with a 1.5 ps guard from the trim's own measured error, and settings files that hold geometry
+  only.
+* The spine edges' pin-access window, 27 to 57 nm, is derived from the technology LEF and
+  checked at both limits (run record 43). The growth of FF insertion from release 1.5 to 2.0 is
+  traced to release 2.0's new top placement (host spares and port rows), not to a script.
+* GDS digests: release 2.2's of both outlines at both levels, which ``make signoff`` checks.
+  Release 2.0's and 2.1's digest files stay as they were, the start checks of metal-only changes
+  of those releases, rebuilt from their own commits. The base now changes by design, so the gate
+  against release 2.0 is no longer part of ``make signoff``; ``make gds-gate`` still runs it,
+  and ``make test`` still sees it, and the check against release 2.2's digests, fail on a changed
+  start.
+
+Release 2.2 is commit 8145c33. ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, is its release run (run record 47). The sign-off record is run record
+46.
+
+Masks
+~~~~~
+
+Every drawn layer of both outlines changes at both levels, since the partitions' budgets moved
+every partition's placement and the tops follow. Only pins and labels keep their digests: M4 and
+M5 pins and the M1, M2, M4 and M5 labels of the partitions, and the M7 to M9 pins and labels of
+the tops (27 of 35 partition layers and 43 of 49 top layers differ on the base, 27 of 34 and 42
+of 48 on the square).
+
+Release 2.1 and release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 (run records 37, 40 and 41) against release 2.2 (run records 45 and 46). Sign-off
+figures unless noted. The flat, insertion, skew, SLVT and hold-buffer figures are the project's
+scripts on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.024 GHz, 2.1 / 2.2
+     - base 1.152 GHz, 2.1 / 2.2
+     - square 1.024 GHz, 2.1 / 2.2
+     - square 1.152 GHz, 2.1 / 2.2
+   * - partition setup
+     - +35.8 / +94.7 ps
+     - +35.2 / +36.1 ps
+     - +128.2 / +126.0 ps
+     - +44.9 / +38.2 ps
+   * - partition hold
+     - +10.0 / +9.3 ps
+     - +10.0 / +9.3 ps
+     - +9.3 / +9.5 ps
+     - +9.3 / +9.5 ps
+   * - top setup, through the partitions' views
+     - +151.3 / +164.8 ps
+     - +42.7 / +56.2 ps
+     - +144.4 / +149.8 ps
+     - +35.8 / +41.2 ps
+   * - top hold
+     - +11.4 / +8.8 ps
+     - +11.4 / +8.8 ps
+     - +8.6 / +7.7 ps
+     - +8.6 / +7.7 ps
+   * - flat setup
+     - +136.8 / +141.2 ps
+     - +28.3 / +32.7 ps
+     - +130.9 / +137.9 ps
+     - +22.4 / +29.3 ps
+   * - flat hold, SS and FF
+     - +28.6, +9.9 / +21.6, +7.2 ps
+     - the same
+     - +26.0, +6.9 / +26.0, +8.0 ps
+     - the same
+   * - flat, sign-off's extraction: setup; hold SS and FF
+     - +140.1; +28.0, +10.0 / +145.2; +21.8, +8.8 ps
+     - +31.5; +28.0, +10.0 / +36.6; +21.8, +8.8 ps
+     - +137.8; +25.9, +7.4 / +144.8; +25.3, +7.7 ps
+     - +29.3; +25.9, +7.4 / +36.2; +25.3, +7.7 ps
+   * - flat hold from the core inputs at FF
+     - not measured / +7.22 ps
+     - the same
+     - not measured / +11.03 ps
+     - the same
+   * - input hold allowance
+     - 7.0 ps set by hand / 5.12 ps derived
+     - the same
+     - 3.8 / 4.10 ps derived
+     - the same
+   * - insertion SS, FF; core skew SS, FF
+     - 485.1, 268.7; 33.1, 30.6 / 485.4, 263.9; 40.6, 26.9 ps
+     - the same
+     - 455.4, 245.2; 29.0, 21.9 / 448.7, 241.8; 23.8, 20.9 ps
+     - the same
+   * - H-tree tap-to-tap skew SS, FF
+     - 1.6, 0.7 / 1.1, 0.6 ps
+     - the same
+     - 0.4, 0.3 / 1.6, 0.7 ps
+     - the same
+   * - model check, worst port
+     - 2.3 / 2.1 ps
+     - 2.3 / 2.1 ps
+     - 3.6 / 3.6 ps
+     - 3.6 / 3.6 ps
+   * - power, partition and engine
+     - 16.46, 135.97 / 16.49, 136.22 mW
+     - 17.42, 144.17 / 17.45, 144.45 mW
+     - 16.16, 133.41 / 16.04, 132.55 mW
+     - 17.09, 141.32 / 16.96, 140.36 mW
+   * - static drop, partition and top (worse rail)
+     - 0.16%, 0.58% / 0.16%, 0.59%
+     - 0.17%, 0.62% / 0.17%, 0.62%
+     - 0.17%, 0.88% / 0.17%, 0.88%
+     - 0.17%, 0.93% / 0.17%, 0.92%
+   * - SLVT, flat
+     - 11.28% / 10.86%
+     - the same
+     - 8.26% / 8.16%
+     - the same
+   * - hold buffers, partition and top (top count)
+     - 2.62%, 0.42% (132) / 1.88%, 0.32% (95)
+     - the same
+     - 2.81%, 0.27% (82) / 2.61%, 0.33% (110)
+     - the same
+   * - partition utilization, placed
+     - 58.34% / 58.32%
+     - the same
+     - 58.0% / 57.97%
+     - the same
+   * - chain 19 lockup latch, core flop to latch hold at FF
+     - +33.3 / +32.0 ps
+     - the same
+     - +35.7 / +36.3 ps
+     - the same
+
+The base's partition gains 58.9 ps of setup at 1.024 GHz because its broadcast budget fell from
+560 to 410 ps. Flat hold at FF is 2.7 ps lower on the base, where the allowance fell from a
+hand-set 7 ps to the derived 5.12 ps and the trim kept 95 hold buffers instead of 132. Search
+time (9,361 cycles), outlines, channels and spare cells are release 2.1's.
+
+Skipped, sampled or estimated in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The budget derivation is not a fixed point: derived again on the layouts built to its budgets,
+  it gives budgets up to 40 ps apart, though every group keeps both sides (run record 46).
+* The derivation counts offsets midway between early and late, while a session counts input
+  budgets from its reference's late arrival and output budgets from its early one; the partition's
+  minimum output delay of 0 ps promises less hold than the top needs on the merger outputs (12.8
+  ps on the base, 9.7 ps on the square, run record 42). Flat timing confirms both outlines, and
+  the minimum delays are not derived.
+* The allowance is derived on the route stage's extraction. The final layout's own offset was
+  0.94 ps larger on the base, within the 1.5 ps guard that flat timing checks; with sign-off's
+  extraction the per-corner offsets move by up to 2 ps, within the allowance.
+* OpenSTA reading the hand-off SDCs loses the clock behind the kit's clock gates in the shift
+  mode; the integration notes say so. The escaping was seen to matter only in its unbraced form.
+* Carried over from release 2.1: fake SRAMs; the rule deck on sampled windows; scan without
+  capture or ATPG; ``scan_en`` fall untimed; 406 compare points on random cycles; old mutant
+  survivors; the fold proof combinational; no ECO on the derivative's spare grid; the GDS digest's
+  dependence on cell order; ``LANES`` = 3 not built.
 
 Release 2.1
 -----------

@@ -482,7 +482,7 @@ outline's settings file.
 .. figure:: images/fundao_caf_square.png
    :width: 70%
 
-   The routed square top of run record 40 (drawn by ``make OUTLINE=square
+   The routed square top of release 2.2, run record 46 (drawn by ``make OUTLINE=square
    doc/images/fundao_caf_square.png``): eight tall partitions in two rows around the spine, the
    south ports up the centre channel.
 
