@@ -390,8 +390,9 @@ flop's clock power (0.96 uW), and found them as written.
        one cell or net differently passes ``frozen`` while the ECO no longer matches 1.4's
        masks.
      - high
-     - A per-layer digest of 1.4's GDS at each level is committed at the 1.4 tag with its
-       generator, and the ECO's first step stops when the rebuilt GDS differs from it.
+     - A per-layer digest of 1.4's GDS at each level is committed with release 1.4 (commit
+       9282e1d) with its generator, and the ECO's first step stops when the rebuilt GDS differs
+       from it.
      - the digest compared in every ECO run, seen to fail on a changed start (run record 31)
    * - S4
      - A touched net is routed again whole, so its 1.4 wires on a frozen layer change and

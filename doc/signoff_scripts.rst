@@ -509,7 +509,7 @@ setup and hold slack of the paths into and out of the latch to
 ``build/fundao_caf/lockup_window.rpt``, and fails if the latch or one of its paths is missing
 (fundao-caf scan and reset checks, Lockup latch). From release 2.0 there is one layout again
 (``build/fundao_caf``) and one hand-off (``build/handoff``). Releases 1.0 to 1.5 are rebuilt,
-with the scripts of their own checkout, from their tags.
+with the scripts of their own checkout, from their commits, which the release notes list.
 
 Hand-off constraints read alone
 -------------------------------

@@ -867,8 +867,9 @@ Use of the spares
 
 Release 1.5 used 15 of the top's spares for its change of function, made in metal on release
 1.4's routed top (the release notes, Release 1.5, and that release's own ECO document at its
-tag). Release 2.0 carries that function in the RTL and lays out every mask anew, so its spares
-are all unused again. A later metal-only change starts from release 2.0's per-layer GDS digest.
+commit, cddf747). Release 2.0 carries that function in the RTL and lays out every mask anew, so
+its spares are all unused again. A later metal-only change starts from its release's per-layer
+GDS digest (release 2.2's for the current layouts).
 
 Host cluster
 ~~~~~~~~~~~~

@@ -15,76 +15,76 @@ derivative, for a chip that leaves the engine a slot of at most 310 um a side, h
 partitions of 64.044 x 136.080 um (`lag_slice_tall`) in a die of 295.876 x 296.460 um
 (`fundao_caf_square`).
 
-![The routed base top: eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
+![Release 2.2's routed base top (run record 46, drawn by make doc/images/fundao_caf.png): eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
 
 ## Current release
 
-The current release is release 2.1, commit b8e5af9. It adds the square derivative, and its base
-is release 2.0's layout, whose GDS must equal release 2.0's per-layer digests on every layer.
-Releases are named by commit, because a copy of the branch carries no tags. An earlier one is
-rebuilt from its commit (`git checkout COMMIT`, then the make targets of that commit's README):
-2.0 is 6bec0ee, 1.5 cddf747, 1.4 9282e1d, 1.3 8a477b2, 1.2 f6f2936, 1.1 2d6a6cf and 1.0 618fac1.
-The release notes and the integration notes describe each release. The verdicts come from the
-release run, `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of b8e5af9 (run
-record 41):
+The current release is release 2.2, commit 8145c33. It hardens both outlines again from release
+2.1's netlists, with one method for the derived figures on both (port budgets, the top's input
+hold allowance, the H-tree trunk and the hold-buffer trim) and hand-off constraints that stand
+alone. Releases are named by commit, because a copy of the branch carries no tags. An earlier one
+is rebuilt from its commit (`git checkout COMMIT`, then the make targets of that commit's README):
+2.1 is b8e5af9, 2.0 6bec0ee, 1.5 cddf747, 1.4 9282e1d, 1.3 8a477b2, 1.2 f6f2936, 1.1 2d6a6cf and
+1.0 618fac1. The release notes and the integration notes describe each release. The verdicts come
+from the release run, `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of 8145c33
+(run record 47):
 
 | outline | configuration | grade | level | verdict |
 |---|---|---|---|---|
-| base | `lag_slice` | 1.024 GHz | partition | SIGNOFF PASS (29 checks) |
-| base | `lag_slice_1152` | 1.152 GHz | partition | SIGNOFF PASS (29 checks) |
-| base | `fundao_caf` | 1.024 GHz | top | SIGNOFF PASS (30 checks) |
-| base | `fundao_caf_1152` | 1.152 GHz | top | SIGNOFF PASS (30 checks) |
-| square | `lag_slice_tall` | 1.024 GHz | partition | SIGNOFF PASS (29 checks) |
-| square | `lag_slice_tall_1152` | 1.152 GHz | partition | SIGNOFF PASS (29 checks) |
-| square | `fundao_caf_square` | 1.024 GHz | top | SIGNOFF PASS (30 checks) |
-| square | `fundao_caf_square_1152` | 1.152 GHz | top | SIGNOFF PASS (30 checks) |
+| base | `lag_slice` | 1.024 GHz | partition | VERDICT_lag_slice |
+| base | `lag_slice_1152` | 1.152 GHz | partition | VERDICT_lag_slice_1152 |
+| base | `fundao_caf` | 1.024 GHz | top | VERDICT_fundao_caf |
+| base | `fundao_caf_1152` | 1.152 GHz | top | VERDICT_fundao_caf_1152 |
+| square | `lag_slice_tall` | 1.024 GHz | partition | VERDICT_lag_slice_tall |
+| square | `lag_slice_tall_1152` | 1.152 GHz | partition | VERDICT_lag_slice_tall_1152 |
+| square | `fundao_caf_square` | 1.024 GHz | top | VERDICT_fundao_caf_square |
+| square | `fundao_caf_square_1152` | 1.152 GHz | top | VERDICT_fundao_caf_square_1152 |
 
-Every own script passed on both outlines at both grades and `signoff/pending` is empty, so
-release 2.1 is signed off. We call a release signed off when every configuration passes and every
-own script passes or has its row in `signoff/pending`.
+OWN_SCRIPTS_SENTENCE We call a release signed off when every configuration passes and every own
+script passes or has its row in `signoff/pending`.
 
 ## Targets
 
-The figures are release 2.1's, from the sign-off records of run record 37 (base) and run record
-40 (square), which the release run of run record 41 matched, and from the own scripts on those
-layouts with the flow's extraction. Timing is at SS (0.63 V, 100 C), and hold at FF (0.77 V,
-0 C) as well, with 5% OCV and 30 ps setup and 10 ps hold uncertainty. A grade of "both" marks a
-figure that is the same at both grades. The drop limit of 2.5% a rail is shared between levels.
+The figures are release 2.2's, from the sign-off record of run record 46, which the release run
+of run record 47 compared, and from the own scripts on those layouts with the flow's extraction.
+Timing is at SS (0.63 V, 100 C), and hold at FF (0.77 V, 0 C) as well, with 5% OCV and 30 ps
+setup and 10 ps hold uncertainty. A grade of "both" marks a figure that is the same at both
+grades. The drop limit of 2.5% a rail is shared between levels.
 
 | target | grade | limit | base | square | judged by |
 |---|---|---|---|---|---|
-| partition setup | 1.024 GHz | no negative slack | +35.8 ps | +128.2 ps | sign-off |
-| partition setup | 1.152 GHz | no negative slack | +35.2 ps | +44.9 ps | sign-off |
-| partition hold | both | no negative slack | +10.0 ps | +9.3 ps | sign-off |
-| top setup, partitions by their views | 1.024 GHz | no negative slack | +151.3 ps | +144.4 ps | sign-off |
-| top setup, partitions by their views | 1.152 GHz | no negative slack | +42.7 ps | +35.8 ps | sign-off |
-| top hold, partitions by their views | both | no negative slack | +11.4 ps | +8.6 ps | sign-off |
-| flat setup, both levels | 1.024 GHz | no negative slack | +136.8 ps | +130.9 ps | flat timing |
-| flat setup, both levels | 1.152 GHz | no negative slack | +28.3 ps | +22.4 ps | flat timing |
-| flat hold at SS | both | no negative slack | +28.6 ps | +26.0 ps | flat timing |
-| flat hold at FF | both | no negative slack | +9.9 ps | +6.9 ps | flat timing |
-| hand-off model of the top against flat timing | both | 5 ps at every port | 2.3 ps | 3.6 ps | model check |
-| partition power on the workload | 1.024 GHz | goal 19.3 mW | 16.46 mW | 16.16 mW | sign-off |
-| partition power on the workload | 1.152 GHz | goal 19.7 mW | 17.42 mW | 17.09 mW | sign-off |
-| engine power on the workload | 1.024 GHz | goal 160.0 mW | 135.97 mW | 133.41 mW | sign-off |
-| engine power on the workload | 1.152 GHz | goal 163.3 mW | 144.17 mW | 141.32 mW | sign-off |
+| partition setup | 1.024 GHz | no negative slack | +94.7 ps | +126.0 ps | sign-off |
+| partition setup | 1.152 GHz | no negative slack | +36.1 ps | +38.2 ps | sign-off |
+| partition hold | both | no negative slack | +9.3 ps | +9.5 ps | sign-off |
+| top setup, partitions by their views | 1.024 GHz | no negative slack | +164.8 ps | +149.8 ps | sign-off |
+| top setup, partitions by their views | 1.152 GHz | no negative slack | +56.2 ps | +41.2 ps | sign-off |
+| top hold, partitions by their views | both | no negative slack | +8.8 ps | +7.7 ps | sign-off |
+| flat setup, both levels | 1.024 GHz | no negative slack | +141.2 ps | +137.9 ps | flat timing |
+| flat setup, both levels | 1.152 GHz | no negative slack | +32.7 ps | +29.3 ps | flat timing |
+| flat hold at SS | both | no negative slack | +21.6 ps | +26.0 ps | flat timing |
+| flat hold at FF | both | no negative slack | +7.2 ps | +8.0 ps | flat timing |
+| hand-off model of the top against flat timing | both | 5 ps at every port | 2.1 ps | 3.6 ps | model check |
+| partition power on the workload | 1.024 GHz | goal 19.3 mW | 16.49 mW | 16.04 mW | sign-off |
+| partition power on the workload | 1.152 GHz | goal 19.7 mW | 17.45 mW | 16.96 mW | sign-off |
+| engine power on the workload | 1.024 GHz | goal 160.0 mW | 136.22 mW | 132.55 mW | sign-off |
+| engine power on the workload | 1.152 GHz | goal 163.3 mW | 144.45 mW | 140.36 mW | sign-off |
 | search time, first sample to record | both | 9,600 cycles | 9,361 | 9,361 | bench |
 | samples to the 32 lanes | both | equal latency, at most 4 cycles | 4 cycles, equal | equal | flat timing |
 | partition outline | both | 8,720 um2 | 8,715.9 um2 | 8,715.1 um2 | sign-off |
 | top outline | both | base 85,600 um2, square 88,500 um2 and 310 um a side | 85,505.4 um2 | 87,715.4 um2 | sign-off, floorplan check |
-| partition utilization, placed | both | 56%, within 3 points | 58.34% | 58.0% | floorplan check |
+| partition utilization, placed | both | 56%, within 3 points | 58.32% | 57.97% | floorplan check |
 | plain channels between partitions | both | at most 10 um | 9.86 to 9.91 um | 9.88 to 9.92 um | floorplan check |
-| SLVT cells, flat | both | at most 28% | 11.28% | 8.26% | SLVT script |
-| H-tree tap-to-tap skew | both | at most 20 ps | 1.6 ps | 0.4 ps | tap report |
-| insertion, root to any flop or macro | both | at most 595 ps | 485.1 ps | 455.4 ps | flat timing |
-| skew in the core domain | both | at most 100 ps | 33.1 ps | 29.0 ps | flat timing |
-| hold buffers, partition | both | under 8% of cell area | 2.62% | 2.81% | hold-buffer script |
-| hold buffers, top | both | under 8% of cell area | 0.42% | 0.27% | hold-buffer script |
+| SLVT cells, flat | both | at most 28% | 10.86% | 8.16% | SLVT script |
+| H-tree tap-to-tap skew | both | at most 20 ps | 1.1 ps | 1.6 ps | tap report |
+| insertion, root to any flop or macro | both | at most 595 ps | 485.4 ps | 448.7 ps | flat timing |
+| skew in the core domain | both | at most 100 ps | 40.6 ps | 23.8 ps | flat timing |
+| hold buffers, partition | both | under 8% of cell area | 1.88% | 2.61% | hold-buffer script |
+| hold buffers, top | both | under 8% of cell area | 0.32% | 0.33% | hold-buffer script |
 | static drop, partition | 1.024 GHz | 0.7% | 0.16% | 0.17% | sign-off |
 | static drop, partition | 1.152 GHz | 0.7% | 0.17% | 0.17% | sign-off |
-| static drop, top | 1.024 GHz | 1.8% | 0.58% | 0.88% | sign-off |
-| static drop, top | 1.152 GHz | 1.8% | 0.62% | 0.93% | sign-off |
-| chain 19 lockup latch, core flop to latch hold at FF | both | holds with `host_clk` up to 5 ns late | +33.3 ps | +35.7 ps | lockup window |
+| static drop, top | 1.024 GHz | 1.8% | 0.59% | 0.88% | sign-off |
+| static drop, top | 1.152 GHz | 1.8% | 0.62% | 0.92% | sign-off |
+| chain 19 lockup latch, core flop to latch hold at FF | both | holds with `host_clk` up to 5 ns late | +32.0 ps | +36.3 ps | lockup window |
 | spare cells, partition | both | the specification's Spare cells | 144 | 128 | floorplan check |
 | spare cells, top grid and host cluster | both | the specification's Spare cells | 160 and 18 | 112 and 18 | floorplan check |
 
@@ -93,13 +93,12 @@ sign-off extraction and earlier releases' figures, the thinnest paths and the ce
 
 ## Open
 
-Release 2.1 leaves these open. The release notes give each in full (Skipped, sampled or
-estimated in release 2.1).
+Release 2.2 leaves these open. The release notes give each in full (Skipped, sampled or
+estimated in release 2.2).
 
 * SRAM timing and power rest on the fake memories' typical-only, abstract models with a 10%
   derate, so they are estimates, and the memories have no layout.
-* The rule deck runs on sampled windows only (base 36 of 100 and 173 of 861, square 36 of 98
-  and 180 of 900).
+* The rule deck runs on sampled windows only.
 * Scan is checked by shifting every chain, without capture, fault coverage or ATPG. The lockup
   latch's window rests on timing alone, since the simulation shifts both clocks from one.
 * The fall of `scan_en` at the clock gates' test enables is not timed (design review G6 and V2).
@@ -112,16 +111,17 @@ estimated in release 2.1).
 * The bench cannot tell release 1.5's later aborted record from a slower register port, and only
   the merger's unit bench checks the cycle in which an ABORT acts under back-pressure.
 * The fold proof is combinational. That the two `cancel` nets it cuts stay 0 rests on an argument.
-* Three fixes of shared scripts apply to the derivative alone and wait for a release of the base:
-  the input hold allowance derived on the layout (the base keeps a fixed 7 ps, and on its layout
-  the derivation falls 2.7 ps short of a flat session), trunk buffers at their points of the
-  geometry, and a 1 ps guard on the hold-buffer trim. The base's 1.152 GHz partition budgets
-  were never derived from its layout.
-* The rule that an M6 track crosses a partition's pins at least 30 nm inside the spine edge rests
-  on six observations, not on the router's rules.
+* The port budget derivation is not a fixed point: derived again on the layouts built to its
+  budgets it gives figures up to 40 ps apart, though every group keeps both sides. It counts the
+  references' offsets midway between early and late, and the partition's minimum output delays
+  (0 ps) are not derived; the top needs the merger outputs held 12.8 ps (base) and 9.7 ps
+  (square) after the partition's reference at FF, which only flat timing confirms.
+* The input hold allowance is derived on the route stage's extraction. On the base the final
+  layout's offset was 0.94 ps larger, inside the 1.5 ps trim guard that flat timing checks.
+* OpenSTA loses the clock behind the kit's clock gates in the shift mode, so it cannot read the
+  hand-off's shift SDCs; the layout tool's timer can.
 * No ECO of the derivative has used its spare grid (8 clusters a partition, 7 along the spine).
 * A change to an outline's settings file rebuilds both of its levels.
-* FF insertion and core skew grew by about 7 ps from release 1.5 to 2.0, for a cause not traced.
 * The per-layer GDS digest depends on the order in which the GDS writer stores the cells.
 * `LANES` = 3 is not built.
 
@@ -130,23 +130,24 @@ estimated in release 2.1).
 The project needs the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, KLayout, Verilator, Python
 3 with NumPy, the EDA tools that `tools/README.rst` names with their versions and steps, and the
 sign-off command `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs
-the Python test packages and runs `make test` (86 checks in 18 min 51 s on a fresh clone of
-c9efd0e with an empty `HOME`).
+the Python test packages and runs `make test` (CI_SENTENCE).
 
     make test                   # landing checks, about 20 minutes: benches with coverage and
                                 # mutants, fold proof, both outlines through placement,
                                 # equivalence, early sign-off and own checks (each also on a bad
                                 # input), at both grades
-    make signoff                # both outlines to GDS, the base's digest gate, the hand-off, the
-                                # eight configurations and every own script at both grades
-    make handoff                # the views for chip integration in build/handoff
-    make OUTLINE=square handoff # the square derivative's views in build/handoff_square
+    make signoff                # both outlines to GDS, their digest checks, the hand-off and its
+                                # reads alone, the eight configurations and every own script at
+                                # both grades
+    make handoff                # the views of both outlines for chip integration, in
+                                # build/handoff and build/handoff_square
+    make budgets                # the port budget derivation of both outlines on their layouts
     make gds-digest             # per-layer GDS digests of both levels, for a metal-only change
-    make gds-gate               # the base's GDS against release 2.0's digests, layer by layer
+    make gds-check              # the outline's GDS against release 2.2's digests, layer by layer
+    make gds-gate               # the base's GDS against release 2.0's, for 2.0's metal-only
+                                # changes built from its own commit
 
 `OUTLINE=square` builds the derivative into `build/lag_slice_tall` and `build/fundao_caf_square`.
-Its hand-off, configurations and the own checks of its final layouts run only in `make signoff`,
-where no row in `signoff/pending` can excuse a base GDS that differs from release 2.0's digests.
 Stages write to `build/` and are redone when the content of their inputs changes. Single steps
 are `make STAGE-LEVEL` (`synth`, `floorplan`, `place`, `clock`, `route`, `final`, `equiv`,
 `early`), `eco-fundao_caf`, `views-lag_slice` and the checks' targets in the Makefile. The SDCs
