@@ -119,3 +119,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 45c,fundao_caf,eco,49.9,0,9.8,0,0,,"run record 42's budgets, synthesis on the released netlists: allowance 5.12 ps, final layout's offset 6.06 ps FF (0.94 ps, within the guard), 95 hold buffers, trim error 1.31 ps; flat hold +21.6 SS / +7.2 FF"
 45d,fundao_caf_square,eco,29.3,0,8.0,0,0,,"the same on the square: allowance 4.10 ps, final offset 4.09 ps, 110 hold buffers, trim error 0.37 ps; flat hold +26.0 SS / +8.0 FF"
 46a,all,signoff,36.1,0,7.7,0,0,2952.8,"sign-off --record at 19dd593: all eight configurations SIGNOFF PASS (28 and 29 checks), GDS of both outlines equal to release 2.2's digests, hand-off reads alone equal to the final sessions, every own script passes on both outlines; 5,435 s"
+47a,all,signoff,36.1,0,7.7,0,0,2952.8,"release: make signoff --release from a clean clone at 8145c33 beside the project, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; both outlines' GDS equal to release 2.2's digests; hand-off reads alone equal, renamed reference fails; every own script passes on both outlines, pending empty; 5,909 s; CI 94 passed in 22 min 29 s"

@@ -31,16 +31,17 @@ from the release run, `make signoff` with `SIGNOFF_ARGS=--release` from a clean 
 
 | outline | configuration | grade | level | verdict |
 |---|---|---|---|---|
-| base | `lag_slice` | 1.024 GHz | partition | VERDICT_lag_slice |
-| base | `lag_slice_1152` | 1.152 GHz | partition | VERDICT_lag_slice_1152 |
-| base | `fundao_caf` | 1.024 GHz | top | VERDICT_fundao_caf |
-| base | `fundao_caf_1152` | 1.152 GHz | top | VERDICT_fundao_caf_1152 |
-| square | `lag_slice_tall` | 1.024 GHz | partition | VERDICT_lag_slice_tall |
-| square | `lag_slice_tall_1152` | 1.152 GHz | partition | VERDICT_lag_slice_tall_1152 |
-| square | `fundao_caf_square` | 1.024 GHz | top | VERDICT_fundao_caf_square |
-| square | `fundao_caf_square_1152` | 1.152 GHz | top | VERDICT_fundao_caf_square_1152 |
+| base | `lag_slice` | 1.024 GHz | partition | SIGNOFF PASS (29 checks) |
+| base | `lag_slice_1152` | 1.152 GHz | partition | SIGNOFF PASS (29 checks) |
+| base | `fundao_caf` | 1.024 GHz | top | SIGNOFF PASS (30 checks) |
+| base | `fundao_caf_1152` | 1.152 GHz | top | SIGNOFF PASS (30 checks) |
+| square | `lag_slice_tall` | 1.024 GHz | partition | SIGNOFF PASS (29 checks) |
+| square | `lag_slice_tall_1152` | 1.152 GHz | partition | SIGNOFF PASS (29 checks) |
+| square | `fundao_caf_square` | 1.024 GHz | top | SIGNOFF PASS (30 checks) |
+| square | `fundao_caf_square_1152` | 1.152 GHz | top | SIGNOFF PASS (30 checks) |
 
-OWN_SCRIPTS_SENTENCE We call a release signed off when every configuration passes and every own
+Every own script passed on both outlines at both grades, both outlines' GDS equalled release
+2.2's committed digests, and `signoff/pending` is empty, so release 2.2 is signed off. We call a release signed off when every configuration passes and every own
 script passes or has its row in `signoff/pending`.
 
 ## Targets
@@ -130,7 +131,8 @@ estimated in release 2.2).
 The project needs the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, KLayout, Verilator, Python
 3 with NumPy, the EDA tools that `tools/README.rst` names with their versions and steps, and the
 sign-off command `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs
-the Python test packages and runs `make test` (CI_SENTENCE).
+the Python test packages and runs `make test` (94 checks passed in 22 min 29 s on a fresh clone
+of 8145c33 with an empty `HOME`, beside the release run).
 
     make test                   # landing checks, about 20 minutes: benches with coverage and
                                 # mutants, fold proof, both outlines through placement,
