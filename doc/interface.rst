@@ -557,12 +557,28 @@ The two domains reset independently.
 * Every core register returns to its reset value, the preamble store, the rate registers and
   ``THRESHOLD`` with the search's copy of it too. ``SEARCHES`` restarts at 0 and ``WEAK_SEEN``
   reads 0.
-* A register access under way waits: ``reg_ack`` does not rise while the core is in reset. Once
-  the core is out of reset the access is carried out on the reset register values and
-  acknowledged. Two cases at the edge of the reset: an acknowledge already on its way back
-  to the host side can still give ``reg_ack`` in the first two host cycles after the core reset
-  falls, for an access carried out before it; and a write whose acknowledge had not yet left the
-  core domain is carried out again after the reset.
+* Every register access is carried out once and acknowledged once, by its own acknowledge, and
+  the host may keep ``reg_req`` high from one access into the next across the reset. The
+  register port's handshake runs on through a core reset, and the host side takes no new request
+  while the acknowledge of an earlier one can still arrive. Counting the ``host_clk`` edges from
+  the fall of ``core_rst_n``, the first edge after the fall being edge 1:
+
+  * An access carried out at a ``core_clk`` edge before ``core_rst_n`` falls is not carried out
+    again. Where it has not completed before the fall, ``reg_ack`` rises for it at edge 3 at the
+    latest and the access completes at edge 4 at the latest, one edge later in each case where the
+    acknowledge's synchronizer resolves late, whether or not the core is still in reset. A read
+    completed there returns the value the register held when the read was carried out, before
+    the reset. A write completed there took effect before the reset, which has undone it: the
+    register holds its reset value, and a search that a ``START`` began is lost.
+  * Every other access waits: ``reg_ack`` does not rise for it while the core is in reset. Once
+    the core is out of reset the access is carried out on the reset register values and
+    acknowledged. This holds for an access due at the first ``core_clk`` edge at which the reset
+    is low, since the reset wins there.
+
+  So no write is carried out twice. An access that completes at edge 5 or later (edge 6 or later
+  where the synchronizer resolves late) was carried out after the reset. One that completes
+  earlier may have been carried out on either side of it after a short reset; a read of a
+  register whose reset value differs tells which.
 * The first sample offered in the first cycle after reset is not taken (``smp_ready`` is low).
   A register access that starts in the first host cycle after the core reset ends completes.
 

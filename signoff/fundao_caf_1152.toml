@@ -87,7 +87,7 @@ report = "build/signoff/lag_slice_1152/report.json"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.host_request", "u_regs.core_ack"]
-reason = "request and acknowledge levels of the register port's four-phase handshake, each through a two-flop synchronizer"
+reason = "request and acknowledge levels of the register port's four-phase handshake, each through a two-flop synchronizer; the host reset drops the request and leaves the acknowledge's synchronizer alone, the core reset leaves the request's synchronizer and the acknowledge alone, so each level stays until the other side has answered it, across a reset of either domain"
 
 [[crossing]]
 scheme = "reset"
