@@ -79,9 +79,10 @@ Framing rules:
 * At the start of each pass the engine discards samples (takes them with ``smp_ready`` high,
   but does not use them) until one arrives with ``smp_first`` = 1 and ``smp_seg`` equal to the
   pass number. That sample is sample 0 of the pass. Discarding after a START is normal and is
-  not an error. Any sample discarded in pass 1 to 7 sets ``MISFRAME``.
-* A sample with ``smp_first`` = 1 at any position other than sample 0 of a pass sets
-  ``MISFRAME``. The pass goes on and takes 1,055 samples in all; the flag is carried into the
+  not an error. Any sample discarded in pass 1 to 7 sets ``MISFRAME``. A sample discarded in
+  pass 0 never sets it, whatever its ``smp_first`` and ``smp_seg``.
+* A sample with ``smp_first`` = 1 at any position other than sample 0 of a pass, outside the
+  discards of pass 0, sets ``MISFRAME``. The pass goes on and takes 1,055 samples in all; the flag is carried into the
   result record.
 
 So after an abort, a core reset or a segment lost upstream, the engine falls back into step by
@@ -119,6 +120,10 @@ both high. Once raised, ``res_valid`` stays high and ``res_data`` and ``res_last
 until the word is taken. ``res_ready`` may be raised before or after ``res_valid``, and may be
 held low for any time. The output register loads whenever it is empty or its word is being
 taken, so a DSP that raises ``res_ready`` only after it sees ``res_valid`` works too.
+
+The output stage holds two words: the output register that drives ``res_data``, ``res_valid``
+and ``res_last``, and one entry behind it. The stage has room for the merger's next word while
+the entry behind ``res_data`` is free.
 
 Every accepted START ends in exactly one record sequence. It is one record word with
 ``res_last`` = 1, or, when ``READOUT`` was set at START, the record word followed by the
@@ -206,7 +211,7 @@ release 1.5 the record's ``weak`` is therefore::
 For example, the all-zero window gives ``lag_edge`` = 1 and ``bin_flat`` = 1, so its record is
 0x0650_0000_0000_0000 with ``READOUT`` set and 0x0450_0000_0000_0000 without, even with
 ``THRESHOLD`` = 0 (release 1.1 gave 0x0250_0000_0000_0000 and 0x0050_0000_0000_0000). A record
-with ``lag`` 200, ``bin`` 9, ``lag_frac`` 17 and ``bin_frac`` 0 from a flat Doppler fit has
+with ``lag`` 200, ``bin`` 0, ``lag_frac`` 17 and ``bin_frac`` 0 from a flat Doppler fit has
 ``bin_flat`` = 1 and ``weak`` = 1 with any ``THRESHOLD``. The surface and exponent words that
 follow a record are never changed by ``weak``.
 
@@ -304,7 +309,8 @@ Registers
      - ``CONFIG``
      - RW
      - 0
-     - bit 0 ``READOUT``; bits 11:8 ``SHIFT``, the ingress scaling shift (9 to 15 act as 8)
+     - bit 0 ``READOUT``; bits 11:8 ``SHIFT``, the ingress scaling shift (9 to 15 act as 8);
+       the other bits read 0 and ignore writes
    * - 0x000C
      - ``STATUS``
      - R, W1C
@@ -324,12 +330,12 @@ Registers
      - ``RESULT_LO``
      - R
      - 0
-     - bits 31:0 of the last record word sent
+     - bits 31:0 of the last record word taken on the result port
    * - 0x001C
      - ``RESULT_HI``
      - R
      - 0
-     - bits 63:32 of the last record word sent
+     - bits 63:32 of the last record word taken on the result port
    * - 0x0020
      - ``THRESHOLD``
      - RW
@@ -355,16 +361,23 @@ Any other address reads 0 and ignores writes; the access completes normally.
      - description
    * - 0
      - ``BUSY``
-     - a search, merge or readout is under way
+     - a search, merge or readout is under way. It falls at the second ``core_clk`` edge after
+       the edge at which the sequence's last word is taken, or, after an ABORT, at the edge after
+       the partitions' eight-cycle clear has ended, if that is later.
    * - 1
      - ``STREAMING``
-     - a pass is taking samples
+     - a pass is taking samples: 1 from the end of the clear after START, discards before
+       sample 0 included, until the pass's last sample; 0 in the clear, in the idle cycles
+       between passes and after the last sample
    * - 2
      - ``MERGING``
-     - the merger or the readout is running
+     - the merger or the readout is running: 1 from the merger's start, once every partition has
+       finished its last FFT, until the sequence's last word has been taken; 0 after an ABORT has
+       acted
    * - 6:4
      - ``PASS``
-     - pass being streamed
+     - pass being streamed. It keeps its value until the next START: 7 after a complete
+       search, the pass in which the ABORT came after an abort, 0 after a core reset.
    * - 8
      - ``MISFRAME``
      - sticky: a framing fault since the last START
@@ -384,6 +397,8 @@ Any other address reads 0 and ignores writes; the access completes normally.
    * - 19:16
      - ``SEARCHES``
      - searches started since core reset, modulo 16
+
+The bits not listed read 0.
 
 Preamble chip ``c`` (0 to 511) is bits ``2(c mod 16) + 1 : 2(c mod 16)`` of ``PREAMBLE[c / 16]``.
 The low bit is the sign of the in-phase part and the high bit the sign of the quadrature part:
@@ -423,7 +438,7 @@ takes no word while the core is in reset.
 
 A ``STATUS`` read after a clear's acknowledge reads bit 12 as 0 unless another weak record has
 been taken in between. The examples start after a core reset, with ``THRESHOLD`` = 0 and each
-step after the previous one's record has been taken:
+step after the previous one's record has been taken; ``PASS`` reads 7 after a complete search:
 
 .. list-table::
    :header-rows: 1
@@ -433,25 +448,27 @@ step after the previous one's record has been taken:
      - ``STATUS`` read afterwards
    * - search of an all-zero window, ``READOUT`` = 0
      - 0x1450_0000_0000_0000 (``bin_flat``, so ``weak``)
-     - 0x0001_1000
+     - 0x0001_1070
    * - write ``STATUS`` = 0x0000_0200
      - bit 12 written as 0
-     - 0x0001_1000
+     - 0x0001_1070
    * - write ``STATUS`` = 0x0000_1000
      -
-     - 0x0001_0000
+     - 0x0001_0070
    * - search of the same window
      - 0x2450_0000_0000_0000
-     - 0x0002_1000
+     - 0x0002_1070
    * - START, then the record of a clear peak (``weak`` = 0) with the readout
      - 4,105 words, none of which sets the bit
-     - 0x0003_0000
+     - 0x0003_0070
    * - write ``THRESHOLD`` above the peak, search with ``READOUT`` = 1
      - record with ``weak`` = 1, then 4,105 readout words
-     - 0x0004_1000 from the record's transfer on, through the readout
+     - 0x0004_1075 from the record's transfer on, through the readout (``BUSY`` and
+       ``MERGING`` are 1 then), and 0x0004_1070 once the last word has been taken
    * - ABORT during the next search
      - aborted record, ``weak`` = 0
-     - 0x0005_0800 (cleared at that search's START)
+     - 0x0005_0800 with ``PASS`` in bits 6:4 the pass in which the ABORT came (bit 12 was
+       cleared at that search's START)
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -494,7 +511,8 @@ disagree.
 
 The times are counted in ``core_clk`` cycles. Call cycle ``A`` the cycle after the one in
 which the ``CTRL`` write is carried out in the core domain. The ABORT acts in cycle ``A`` if
-the sequence is still open then. Call cycle ``L`` the cycle in which the merger offers the last
+the sequence is still open then. An ABORT that acts in cycle ``A`` drops ``smp_ready`` at the
+edge that ends cycle ``A`` + 1; samples taken up to then are discarded. Call cycle ``L`` the cycle in which the merger offers the last
 word to the output stage with room for it. The word enters at the rising edge that ends cycle
 ``L``, and with ``res_ready`` held high and the stage empty it is on ``res_data`` from that edge,
 so ``res_valid`` and ``res_last`` rise there together. An ABORT with ``A`` up to ``L`` acts, and
@@ -535,8 +553,11 @@ With the readout, with ``res_ready`` held high:
        ``res_last`` = 1, and nothing follows
      - ``ABORTED`` = 0. ``RESULT_HI`` and ``RESULT_LO`` hold the search's record.
 
-When the DSP holds ``res_ready`` low, cycle ``L`` comes later, when the stage has room again,
-and the last word then waits in the stage until it is taken. Until it is taken ``BUSY`` stays
+When the DSP holds ``res_ready`` low, the output stage's two words (Result stream) set cycle
+``L``: the stage has room while the entry behind ``res_data`` is free, so with the readout cycle
+``L`` is the cycle after the seventh exponent word reaches ``res_data``, whether or not it has
+been taken. An ABORT that acts lets the word on ``res_data`` go out and drops the one behind it.
+The last word waits in the stage until it is taken. Until it is taken ``BUSY`` stays
 1, so an ABORT in that time is ignored and a START is refused. In releases 1.0 to 1.5 such an
 ABORT let the last word go out but still set ``ABORTED`` and cleared the partitions; ``ID``
 version 4 marks the release that ignores it completely. An aborted sequence's own last word is
@@ -591,7 +612,9 @@ The two domains reset independently.
   access before it takes the next request.
 * The core domain goes on: a search under way completes and sends its record. ``THRESHOLD``,
   ``WEAK_SEEN`` and the other core registers keep their values.
-* A request raised in the first host cycle after the reset ends is taken and completes.
+* A request raised in the first host cycle after the reset ends is taken and completes. A
+  request that stays high through ``host_rst_n`` is taken as a new access once the reset has
+  ended, after the abandoned access has finished, and is acknowledged once.
 
 Scan
 ----

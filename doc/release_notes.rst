@@ -476,9 +476,8 @@ margin is thinnest:
   tests).
 * From the pins alone the testbench cannot tell release 1.5's later aborted record from a slower
   register port, so release 1.5's RTL passes the ABORT trials up to cycle L and fails from L + 1
-  on (``ABORTED`` and ``START_REFUSED``). Under back-pressure the cycle in which an ABORT still
-  acts depends on the output stage's depth, which the interface does not give. The merger's unit
-  bench checks it.
+  on (``ABORTED`` and ``START_REFUSED``). Under back-pressure only the merger's unit bench checks
+  the cycle in which an ABORT still acts.
 * The fold proof is combinational, with registers matched by name and the two ``cancel`` nets
   cut. That the cut nets stay 0 while no ABORT is written rests on an argument, not on a
   sequential proof (the fold proof document).
