@@ -282,10 +282,10 @@ test:
 
 # Per-layer digests of each level's GDS of the outline, committed before the release's run. A
 # release's digests are written once: the target stops where one exists, so that a later build
-# never replaces the committed start of a metal-only change. Both outlines are release 2.2's;
-# release 2.0's (base) and 2.1's (square) digests stay for metal-only changes of those releases,
-# rebuilt from their own commits.
-RELEASE := 2.2
+# never replaces the committed start of a metal-only change. Both outlines are release 2.3's;
+# release 2.0's (base), 2.1's (square) and 2.2's (both) digests stay for metal-only changes of
+# those releases, rebuilt from their own commits.
+RELEASE := 2.3
 PYTHON_EXE ?= python3
 digest_file = doc/generated/release_$(RELEASE)_gds_digest_$(NAME_$(1)).txt
 

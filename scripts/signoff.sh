@@ -64,14 +64,14 @@ must_fail() {
 # layouts and views of the base
 run layouts make final-lag_slice views-lag_slice final-fundao_caf
 
-# the base's GDS against release 2.2's committed per-layer digests
+# the base's GDS against the release's committed per-layer digests
 run gds-check make gds-check
 run handoff make OUTLINE=base handoff
 
 # layouts, views and hand-off of the square derivative
 run layouts-square make OUTLINE=square final-lag_slice views-lag_slice final-fundao_caf
 
-# the derivative's GDS against release 2.2's committed digests
+# the derivative's GDS against the release's committed digests
 run gds-check-square make OUTLINE=square gds-check
 run handoff-square make OUTLINE=square handoff
 

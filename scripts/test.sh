@@ -254,7 +254,7 @@ step gds-digest-bad must_fail tests/cases/gds_digest_bad/expected_failures.txt \
 step gds-gate-bad must_fail tests/cases/gds_gate_bad/expected_failures.txt \
     tests/cases/gds_gate_bad/run.sh build/ci/gds_gate_bad
 
-# make signoff's check of both outlines against release 2.2's digests, seen to fail on a changed start
+# make signoff's check of both outlines against the release's digests, seen to fail on a changed start
 step gds-check-bad must_fail tests/cases/gds_check_bad/expected_failures.txt \
     tests/cases/gds_check_bad/run.sh build/ci/gds_check_bad
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # The check of each outline against its release's committed digests, on a start that changed:
-# both levels of both outlines are written and digested as release 2.2's, the check passes on
-# them, then one M4 wire of each top moves by one database unit and the check must fail on that
+# both levels of both outlines are written and digested as the release's (RELEASE in the
+# Makefile), the check passes on them, then one M4 wire of each top moves by one database unit and the check must fail on that
 # layer of the top alone. With no GDS at all it must fail as well.
 set -eu
+release=$(make -s --no-print-directory --eval='release: ; @echo $(RELEASE)' release)
 out=${1:?folder}
 rm -rf "$out"
 mkdir -p "$out/start" "$out/changed" "$out/digests"
@@ -40,7 +41,7 @@ for folder in lag_slice fundao_caf lag_slice_tall fundao_caf_square; do
     level=${folder%%_tall}
     level=${level%%_square}
     "${PYTHON_EXE:-python3}" scripts/release/gds_digest.py "$out/start/$folder/$level.gds" \
-        -o "$out/digests/release_2.2_gds_digest_$folder.txt"
+        -o "$out/digests/release_${release}_gds_digest_$folder.txt"
 done
 status=0
 for outline in base square; do
