@@ -79,6 +79,10 @@ step fold-proof-mutant-bad must_fail tests/cases/fold_proof_bad/weak_seen_clear_
 # release 1.5's RTL under the testbench: the runs that read ID or abort at the end of a sequence
 step bench-release15-bad must_fail tests/cases/release15_rtl_bad/expected_failures.txt \
     tests/cases/release15_rtl_bad/run.sh build/release15_rtl_bad
+# the register port's handshake of f634df6 under the reset sweep, where a core reset made it
+# carry out an answered access again
+step bench-reset-sweep-bad must_fail tests/cases/reset_sweep_bad/expected_failures.txt \
+    tests/cases/reset_sweep_bad/run.sh build/reset_sweep_bad
 
 # the partition through global placement, its equivalence and its early checks
 step place-lag_slice make place-lag_slice
