@@ -2,10 +2,12 @@ Integration notes
 =================
 
 fundao-caf is delivered as one hard block, ``fundao_caf``, which holds eight copies of the hard
-partition ``lag_slice``. These notes describe release 2.2 (commit 8145c33), a new drop of both
-outlines: the base and the square derivative of release 2.1 (commit b8e5af9, Release 2.1, the
-square derivative), from release 2.1's netlists, with port budgets derived again and hand-off
-SDCs that stand alone (Release 2.2, hand-off constraints). The function is release 2.0's (commit
+partition ``lag_slice``. These notes describe release 2.3, a new drop of both outlines' tops
+with the register port repaired across a core reset (Release 2.3, the register port across a
+core reset). Its partitions, port budgets and hand-off method are release 2.2's (commit 8145c33):
+the base and the square derivative of release 2.1 (commit b8e5af9, Release 2.1, the square
+derivative), from release 2.1's netlists, with port budgets derived again and hand-off SDCs that
+stand alone (Release 2.2, hand-off constraints). The function is release 2.0's (commit
 6bec0ee), an all-layer revision that carries release 1.5's function in the RTL, ignores an ABORT
 that comes after the last word of a sequence, and adds spare flops on the host clock. It has two
 speed grades, 1.024 GHz (976.5625 ps) and 1.152 GHz (868 ps): one layout, netlist and GDS an
@@ -182,7 +184,9 @@ top, through a pipelined copy for each column. Each domain resets alone:
 
 * ``core_rst_n`` stops the sample and result streams at once, loses a search in progress without
   a record, clears the partitions and every core register (the preamble store and rate registers
-  too), and holds a register access until the core is out of reset.
+  too), and holds a register access until the core is out of reset. An access that the core
+  carried out before the fall still completes, at the latest at the fourth ``host_clk`` edge
+  after it, and no access is carried out twice.
 * ``host_rst_n`` drops ``reg_ack`` at once and abandons the access under way, while the core goes
   on and completes a search in progress.
 
@@ -530,7 +534,8 @@ constraints after its own extraction, one corner at a time, and may pick another
 the same mean. The final stage reads the constraints again once the extraction is in and picks
 there, in the functional and in the shift mode. The pick does not depend on the grade, since
 arrivals do not depend on the period, and on the layouts below it is the same register in both
-modes. The registers of release 2.2's layouts (run records 45 and 46) are:
+modes. The registers of release 2.3's layouts (run record 49; the partitions' are release
+2.2's, run records 45 and 46) are:
 
 .. list-table::
    :header-rows: 1
@@ -550,15 +555,15 @@ modes. The registers of release 2.2's layouts (run records 45 and 46) are:
    * - base
      - ``fundao_caf``
      - ``core_clk``
-     - ``u_core_reset_sync.stage$_DFF_PN0_/CLK``
-     - 440.4, 440.3
-     - 238.7, 238.8
+     - ``u_sequencer.done_count[24]$_SDFF_PP0_/CLK``
+     - 438.3, 438.3
+     - 242.2, 242.1
    * - base
      - ``fundao_caf``
      - ``host_clk``
      - ``u_regs.hold_addr[2]$_DFFE_PP_/CLK``
-     - 108.3, 108.2
-     - 62.2, 62.2
+     - 114.3, 114.2
+     - 66.5, 66.6
    * - square
      - ``lag_slice``
      - ``core_clk``
@@ -568,15 +573,15 @@ modes. The registers of release 2.2's layouts (run records 45 and 46) are:
    * - square
      - ``fundao_caf``
      - ``core_clk``
-     - ``u_preamble.g_word[10].word[23]$_SDFFE_PP0P_/CLK``
-     - 409.1, 408.7
-     - 218.6, 219.0
+     - ``u_merger.exponent_store[133]$_DFFE_PP_/CLK``
+     - 406.2, 406.2
+     - 217.8, 217.9
    * - square
      - ``fundao_caf``
      - ``host_clk``
-     - ``u_regs.reg_rdata[28]$_DFFE_PP_/CLK``
-     - 125.8, 125.9
-     - 73.6, 73.6
+     - ``u_regs.hold_addr[7]$_DFFE_PP_/CLK``
+     - 128.8, 128.8
+     - 75.3, 75.3
 
 The registers of a release are those of its own layouts. ``make handoff`` writes them from the
 final stages into ``doc/generated/`` (``lag_slice_references.csv`` and
@@ -616,6 +621,33 @@ of the base partition's registers, and at the reference registers of both levels
 and of the derivative's partition. An OpenSTA session of the shift mode therefore times neither
 those registers nor the budgets that count from them. The shift mode must be timed in a timer
 that keeps the gate's clock arc with ``SE`` high, as the layout tool does.
+
+Release 2.3, the register port across a core reset
+--------------------------------------------------
+
+Up to release 2.2 a core reset that fell while a register access's acknowledge was on its way
+back could make the host side take the completed access again, or the core carry out an access
+that had already been answered; the second acknowledge then answered the host's next access,
+which was lost. Release 2.3 keeps the register port's request synchronizer and acknowledge out of
+the core reset, so the four-phase handshake runs on through it. The interface specification
+(Resets, ``core_rst_n`` alone) gives the rule by host edges: an access carried out before the
+fall completes at the latest at the fourth ``host_clk`` edge after it (the fifth where the
+acknowledge's synchronizer resolves late), a read so completed returns the value before the
+reset, every other access waits and is carried out once after the reset, and no write is
+carried out twice. A driver may keep ``reg_req`` high from one access into the next across a core
+reset. ``ID`` still reads 0xCAF0_0404.
+
+For the chip, release 2.3 changes the top's netlist (the register port's two handshake flops lose
+their reset term) and so every drawn layer of both tops, their abstracts, timing models, SPEF and
+the reference registers that the top's SDCs name (below and ``doc/generated``). The partitions are
+release 2.2's: both partitions' GDS equal release 2.2's per-layer digests, and their budgets,
+pins and SDCs are unchanged. The top's ports, budgets, pins, outlines and clocks are release
+2.2's. Each outline's GDS is checked against release 2.3's per-layer digests
+(``doc/generated/release_2.3_gds_digest_*.txt``).
+
+Both resets must still be asserted together at power-up and after scan shift. The core side's
+two handshake flops settle from the host side's request, which the host reset clears, within
+three ``core_clk`` cycles with the core clock running; the reset lengths above cover that.
 
 Known limits
 ------------
