@@ -120,3 +120,6 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 45d,fundao_caf_square,eco,29.3,0,8.0,0,0,,"the same on the square: allowance 4.10 ps, final offset 4.09 ps, 110 hold buffers, trim error 0.37 ps; flat hold +26.0 SS / +8.0 FF"
 46a,all,signoff,36.1,0,7.7,0,0,2952.8,"sign-off --record at 19dd593: all eight configurations SIGNOFF PASS (28 and 29 checks), GDS of both outlines equal to release 2.2's digests, hand-off reads alone equal to the final sessions, every own script passes on both outlines; 5,435 s"
 47a,all,signoff,36.1,0,7.7,0,0,2952.8,"release: make signoff --release from a clean clone at 8145c33 beside the project, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; both outlines' GDS equal to release 2.2's digests; hand-off reads alone equal, renamed reference fails; every own script passes on both outlines, pending empty; 5,909 s; CI 94 passed in 22 min 29 s"
+48a,fundao_caf,final,30.1,0,12.2,0,0,2968.3,"register port repair (8206426), new top of the base from the same scripts: allowance 10.13 ps (5.12 in 2.2), 190 hold buffers, worst 1.152 GHz path smp_valid to the ingress through three hold buffers"
+48b,fundao_caf_square,final,45.7,0,8.0,0,0,2943.6,"the same on the square: allowance 4.27 ps, 77 hold buffers; partitions of both outlines equal to release 2.2 layer by layer"
+49a,all,signoff,32.0,0,7.5,0,0,2968.3,"sign-off --record from a clean clone of 169a4e7: all eight configurations SIGNOFF PASS (28 and 29 checks), GDS of both outlines equal to release 2.3's digests, hand-off reads alone equal, every own script passes on both outlines; 6,231 s"

@@ -1,60 +1,60 @@
 name,figure,value
 fundao_caf,bench_search_cycles,9361
-fundao_caf,cell_area_um2,2952.8
+fundao_caf,cell_area_um2,2968.25
 fundao_caf,core_area_um2,46337.3
 fundao_caf,die_area_um2,85505.4
 fundao_caf,excepted_endpoints,228
 fundao_caf,exceptions,15
-fundao_caf,hold_slack_ns,0.008773
+fundao_caf,hold_slack_ns,0.012076
 fundao_caf,max_delays_ns,10.9766
 fundao_caf,period_ns,0.976562
-fundao_caf,power_mw,136.224
-fundao_caf,setup_slack_ns,0.164769
-fundao_caf,synth_cells,16178
+fundao_caf,power_mw,136.134
+fundao_caf,setup_slack_ns,0.140544
+fundao_caf,synth_cells,16074
 fundao_caf,timed_endpoints,16874
-fundao_caf,wire_length_um,230607
+fundao_caf,wire_length_um,228472
 fundao_caf_1152,bench_search_cycles,9361
-fundao_caf_1152,cell_area_um2,2952.8
+fundao_caf_1152,cell_area_um2,2968.25
 fundao_caf_1152,core_area_um2,46337.3
 fundao_caf_1152,die_area_um2,85505.4
 fundao_caf_1152,excepted_endpoints,228
 fundao_caf_1152,exceptions,15
-fundao_caf_1152,hold_slack_ns,0.008773
+fundao_caf_1152,hold_slack_ns,0.012076
 fundao_caf_1152,max_delays_ns,10.868
 fundao_caf_1152,period_ns,0.868
-fundao_caf_1152,power_mw,144.452
-fundao_caf_1152,setup_slack_ns,0.056207
-fundao_caf_1152,synth_cells,16178
+fundao_caf_1152,power_mw,144.351
+fundao_caf_1152,setup_slack_ns,0.031982
+fundao_caf_1152,synth_cells,16074
 fundao_caf_1152,timed_endpoints,16874
-fundao_caf_1152,wire_length_um,230607
+fundao_caf_1152,wire_length_um,228472
 fundao_caf_square,bench_search_cycles,9361
-fundao_caf_square,cell_area_um2,2923.39
+fundao_caf_square,cell_area_um2,2943.56
 fundao_caf_square,core_area_um2,47051.6
 fundao_caf_square,die_area_um2,87715.4
 fundao_caf_square,excepted_endpoints,228
 fundao_caf_square,exceptions,15
-fundao_caf_square,hold_slack_ns,0.007726
+fundao_caf_square,hold_slack_ns,0.007488
 fundao_caf_square,max_delays_ns,10.9766
 fundao_caf_square,period_ns,0.976562
-fundao_caf_square,power_mw,132.548
-fundao_caf_square,setup_slack_ns,0.149799
-fundao_caf_square,synth_cells,16178
+fundao_caf_square,power_mw,132.527
+fundao_caf_square,setup_slack_ns,0.159755
+fundao_caf_square,synth_cells,16074
 fundao_caf_square,timed_endpoints,16862
-fundao_caf_square,wire_length_um,207076
+fundao_caf_square,wire_length_um,208114
 fundao_caf_square_1152,bench_search_cycles,9361
-fundao_caf_square_1152,cell_area_um2,2923.39
+fundao_caf_square_1152,cell_area_um2,2943.56
 fundao_caf_square_1152,core_area_um2,47051.6
 fundao_caf_square_1152,die_area_um2,87715.4
 fundao_caf_square_1152,excepted_endpoints,228
 fundao_caf_square_1152,exceptions,15
-fundao_caf_square_1152,hold_slack_ns,0.007726
+fundao_caf_square_1152,hold_slack_ns,0.007488
 fundao_caf_square_1152,max_delays_ns,10.868
 fundao_caf_square_1152,period_ns,0.868
-fundao_caf_square_1152,power_mw,140.36
-fundao_caf_square_1152,setup_slack_ns,0.041236
-fundao_caf_square_1152,synth_cells,16178
+fundao_caf_square_1152,power_mw,140.335
+fundao_caf_square_1152,setup_slack_ns,0.051192
+fundao_caf_square_1152,synth_cells,16074
 fundao_caf_square_1152,timed_endpoints,16862
-fundao_caf_square_1152,wire_length_um,207076
+fundao_caf_square_1152,wire_length_um,208114
 lag_slice,bench_search_cycles,9361
 lag_slice,cell_area_um2,2718.85
 lag_slice,core_area_um2,8715.92
