@@ -13,6 +13,11 @@ repeats its release run.
      - commit
      - what it changed
      - release run
+   * - 2.3
+     - 492b4d7
+     - the register port's handshake runs on through a core reset; new tops of both outlines,
+       the partitions' layouts unchanged
+     - run record 50
    * - 2.2
      - 8145c33
      - one method for the derived figures on both outlines, budgets derived again, hand-off
@@ -51,6 +56,170 @@ repeats its release run.
      - 618fac1
      - the first hand-off
      - run record 13
+
+Release 2.3
+-----------
+
+Release 2.3 repairs the register port across a core reset and lays out both outlines' tops again.
+The partitions, clocks, modes, names, grades, floorplans, outlines, port budgets and limits are
+release 2.2's, and so is ``ID`` (0xCAF0_0404).
+
+* Up to release 2.2 a core reset that fell while an access's acknowledge was on its way back could
+  make the host side take the completed access again, or make the core carry out an access whose
+  acknowledge had already left the core domain; that second acknowledge answered the host's next
+  access, which was lost (run record 48). The core reset now leaves the request's synchronizer
+  and the acknowledge alone, so the four-phase handshake runs on through it. The interface
+  specification (Resets, ``core_rst_n`` alone) counts the host edges that can still carry
+  ``reg_ack`` after the fall (the access completes at edge 4 at the latest, one edge later where
+  the synchronizer resolves late), says that such a read returns the value before the reset, and
+  that no write is carried out twice.
+* The testbench sweeps core resets of 2 to 30 core cycles across back-to-back accesses in 1 ns
+  steps (356 trials in ``core_reset``, and ``+test=reset_sweep`` alone); release 2.2's register
+  port fails 71 of them, which ``make test`` checks. The monitor of ``reg_ack`` during a core
+  reset follows the new rule.
+* The interface specification states what it left open: the output stage's two words and cycle
+  ``L`` under back-pressure, ``PASS`` once idle and the ``STATUS`` values of the ``WEAK_SEEN``
+  examples, discards in pass 0, ``RESULT_LO`` and ``RESULT_HI`` as the last record word taken,
+  the other bits of ``CONFIG`` and ``STATUS``, ``STREAMING``, ``MERGING`` and the fall of
+  ``BUSY``, ``smp_ready`` after an acting ABORT and a request held through a host reset.
+* GDS digests: release 2.3's of both outlines at both levels, which ``make signoff`` checks. The
+  partitions' equal release 2.2's. Release 2.0's, 2.1's and 2.2's digest files stay, the start
+  checks of metal-only changes of those releases, rebuilt from their own commits (6bec0ee,
+  b8e5af9, 8145c33). No ECO script or metal patch of an earlier release is in the tree; release
+  1.5's metal change (``make eco2``) runs at its own commit, cddf747.
+
+Release 2.3 is commit 492b4d7. ``make signoff`` from a clean checkout of it, with
+``SIGNOFF_ARGS=--release``, is its release run (run record 50). The sign-off record is run record
+49.
+
+Masks
+~~~~~
+
+The partitions of both outlines equal release 2.2's on every layer. Each top differs on 31 of its
+layers (of 49 on the base, 48 on the square): the register port's change moves the top's
+synthesis, placement and routing. The labels, the pins of M4, M5 and M7 to M9, and the M8 and M9
+mesh with vias 7 and 8 keep their digests.
+
+Release 2.2 and release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 (run records 45 and 46) against release 2.3 (run record 49). Sign-off figures unless
+noted; the partitions' figures are release 2.2's and are left out. The flat, insertion, skew,
+SLVT and hold-buffer figures are the project's scripts on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.024 GHz, 2.2 / 2.3
+     - base 1.152 GHz, 2.2 / 2.3
+     - square 1.024 GHz, 2.2 / 2.3
+     - square 1.152 GHz, 2.2 / 2.3
+   * - top setup, through the partitions' views
+     - +164.8 / +140.5 ps
+     - +56.2 / +32.0 ps
+     - +149.8 / +159.8 ps
+     - +41.2 / +51.2 ps
+   * - top hold
+     - +8.8 / +12.1 ps
+     - the same
+     - +7.7 / +7.5 ps
+     - the same
+   * - flat setup
+     - +141.2 / +141.2 ps
+     - +32.7 / +32.6 ps
+     - +137.9 / +139.2 ps
+     - +29.3 / +30.6 ps
+   * - flat hold, SS and FF
+     - +21.6, +7.2 / +29.5, +10.6 ps
+     - the same
+     - +26.0, +8.0 / +23.3, +8.0 ps
+     - the same
+   * - flat, sign-off's extraction: setup; hold SS and FF
+     - +145.2; +21.8, +8.8 / +145.2; +29.2, +10.1 ps
+     - +36.6; +21.8, +8.8 / +36.6; +29.2, +10.1 ps
+     - +144.8; +25.3, +7.7 / +144.8; +25.0, +7.5 ps
+     - +36.2; +25.3, +7.7 / +36.2; +25.0, +7.5 ps
+   * - flat hold from the core inputs at FF
+     - +7.22 / +13.33 ps
+     - the same
+     - +11.03 / +10.39 ps
+     - the same
+   * - input hold allowance
+     - 5.12 / 10.13 ps
+     - the same
+     - 4.10 / 4.27 ps
+     - the same
+   * - insertion SS, FF; core skew SS, FF
+     - 485.4, 263.9; 40.6, 26.9 / 483.1, 270.1; 41.0, 34.4 ps
+     - the same
+     - 448.7, 241.8; 23.8, 20.9 / 446.4, 238.5; 24.4, 18.7 ps
+     - the same
+   * - H-tree tap-to-tap skew SS, FF
+     - 1.1, 0.6 / 1.6, 0.8 ps
+     - the same
+     - 1.6, 0.7 / 2.1, 0.9 ps
+     - the same
+   * - model check, worst port
+     - 2.1 / 1.6 ps
+     - the same
+     - 3.6 / 3.1 ps
+     - the same
+   * - engine power
+     - 136.22 / 136.13 mW
+     - 144.45 / 144.35 mW
+     - 132.55 / 132.53 mW
+     - 140.36 / 140.33 mW
+   * - static drop, top (worse rail)
+     - 0.59% / 0.59%
+     - 0.62% / 0.62%
+     - 0.88% / 0.88%
+     - 0.92% / 0.92%
+   * - SLVT, flat
+     - 10.86% / 10.73%
+     - the same
+     - 8.16% / 8.23%
+     - the same
+   * - hold buffers, top (count)
+     - 0.32% (95) / 0.55% (190)
+     - the same
+     - 0.33% (110) / 0.26% (77)
+     - the same
+   * - top cells after synthesis; top cell area
+     - 16,178; 2,952.8 / 16,074; 2,968.3 um2
+     - the same
+     - 16,178; 2,923.4 / 16,074; 2,943.6 um2
+     - the same
+   * - chain 19 lockup latch, core flop to latch hold at FF
+     - +32.0 / +33.2 ps
+     - the same
+     - +36.3 / +33.4 ps
+     - the same
+
+On the base's new top the top's registers arrive 3.3 ps later at FF on average, and the derived
+input hold allowance doubles to 10.13 ps. The ECO stage holds the core inputs that much longer,
+with 190 hold buffers, three of them on each ``smp_valid`` path to the ingress registers, so the
+base top's worst path at 1.152 GHz is ``smp_valid`` to ``u_ingress.in_i[15]`` at +32.0 ps (the
+merger's divider at +56.2 ps in release 2.2). Flat setup, search time (9,361 cycles), outlines,
+channels and spare cells are release 2.2's.
+
+Skipped, sampled or estimated in release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No bench holds a ``START`` through a core reset of the full top. An access held through the
+  reset now reaches the sequencer two core edges sooner after it, one edge after the partitions
+  leave their reset (run record 48); that margin is argued, not tested.
+* No simulation shows a synchronizer that resolves late, so the rule's extra edge is argued.
+* The register port's unit bench has no back-to-back accesses and accepts either value for a
+  write across a reset; only the top-level sweep checks the rule.
+* The sweep rides on the ``core_reset`` run, since the sign-off command allows the bench twelve
+  runs. The bench's twelve runs took 22 to 28 s of the command's 40 s on a loaded machine.
+* Carried over from release 2.2: the budget derivation not a fixed point, offsets midway and
+  the partition's minimum output delays not derived, the allowance derived on the route stage's
+  extraction, OpenSTA and the shift SDCs, and from earlier releases fake SRAMs, the rule deck on
+  sampled windows, scan without capture or ATPG, ``scan_en`` fall untimed, 406 compare points on
+  random cycles, old mutant survivors, the fold proof combinational, no ECO on the derivative's
+  spare grid, the GDS digest's dependence on cell order and ``LANES`` = 3 not built.
 
 Release 2.2
 -----------

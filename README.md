@@ -15,19 +15,21 @@ derivative, for a chip that leaves the engine a slot of at most 310 um a side, h
 partitions of 64.044 x 136.080 um (`lag_slice_tall`) in a die of 295.876 x 296.460 um
 (`fundao_caf_square`).
 
-![Release 2.2's routed base top (run record 46, drawn by make doc/images/fundao_caf.png): eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
+![Release 2.3's routed base top (the layout of run records 49 and 50, drawn by make doc/images/fundao_caf.png): eight partitions in two rows around the spine, the port rows at the south end of the centre channel](doc/images/fundao_caf.png)
 
 ## Current release
 
-The current release is release 2.2, commit 8145c33. It hardens both outlines again from release
-2.1's netlists, with one method for the derived figures on both (port budgets, the top's input
-hold allowance, the H-tree trunk and the hold-buffer trim) and hand-off constraints that stand
-alone. Releases are named by commit, because a copy of the branch carries no tags. An earlier one
-is rebuilt from its commit (`git checkout COMMIT`, then the make targets of that commit's README):
-2.1 is b8e5af9, 2.0 6bec0ee, 1.5 cddf747, 1.4 9282e1d, 1.3 8a477b2, 1.2 f6f2936, 1.1 2d6a6cf and
-1.0 618fac1. The release notes and the integration notes describe each release. The verdicts come
-from the release run, `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of 8145c33
-(run record 47):
+The current release is release 2.3, commit 492b4d7. It repairs the register port across a core
+reset: the request's synchronizer and the acknowledge stay out of the core reset, so no access is
+lost, repeated or answered by another's acknowledge (the interface specification, Resets). Both
+outlines' tops are laid out again from the same scripts; the partitions are release 2.2's, layer
+for layer. Releases are named by commit, because a copy of the branch carries no tags. An earlier
+one is rebuilt from its commit (`git checkout COMMIT`, then the make targets of that commit's
+README): 2.2 is 8145c33, 2.1 b8e5af9, 2.0 6bec0ee, 1.5 cddf747 (its metal change, `make eco2`,
+runs there), 1.4 9282e1d, 1.3 8a477b2, 1.2 f6f2936, 1.1 2d6a6cf and 1.0 618fac1. No ECO script or
+metal patch of an earlier release is in this tree. The release notes and the integration notes
+describe each release. The verdicts come from the release run, `make signoff` with
+`SIGNOFF_ARGS=--release` from a clean clone of 492b4d7 (run record 50):
 
 | outline | configuration | grade | level | verdict |
 |---|---|---|---|---|
@@ -41,13 +43,14 @@ from the release run, `make signoff` with `SIGNOFF_ARGS=--release` from a clean 
 | square | `fundao_caf_square_1152` | 1.152 GHz | top | SIGNOFF PASS (30 checks) |
 
 Every own script passed on both outlines at both grades, both outlines' GDS equalled release
-2.2's committed digests, and `signoff/pending` is empty, so release 2.2 is signed off. We call a release signed off when every configuration passes and every own
+2.3's committed digests, and `signoff/pending` is empty, so release 2.3 is signed off. We call a release signed off when every configuration passes and every own
 script passes or has its row in `signoff/pending`.
 
 ## Targets
 
-The figures are release 2.2's, from the sign-off record of run record 46, which the release run
-of run record 47 compared, and from the own scripts on those layouts with the flow's extraction.
+The figures are release 2.3's, from the sign-off record of run record 49 (the partitions' equal
+run record 46's), which the release run of run record 50 compared, and from the own scripts on
+those layouts with the flow's extraction.
 Timing is at SS (0.63 V, 100 C), and hold at FF (0.77 V, 0 C) as well, with 5% OCV and 30 ps
 setup and 10 ps hold uncertainty. A grade of "both" marks a figure that is the same at both
 grades. The drop limit of 2.5% a rail is shared between levels.
@@ -57,35 +60,35 @@ grades. The drop limit of 2.5% a rail is shared between levels.
 | partition setup | 1.024 GHz | no negative slack | +94.7 ps | +126.0 ps | sign-off |
 | partition setup | 1.152 GHz | no negative slack | +36.1 ps | +38.2 ps | sign-off |
 | partition hold | both | no negative slack | +9.3 ps | +9.5 ps | sign-off |
-| top setup, partitions by their views | 1.024 GHz | no negative slack | +164.8 ps | +149.8 ps | sign-off |
-| top setup, partitions by their views | 1.152 GHz | no negative slack | +56.2 ps | +41.2 ps | sign-off |
-| top hold, partitions by their views | both | no negative slack | +8.8 ps | +7.7 ps | sign-off |
-| flat setup, both levels | 1.024 GHz | no negative slack | +141.2 ps | +137.9 ps | flat timing |
-| flat setup, both levels | 1.152 GHz | no negative slack | +32.7 ps | +29.3 ps | flat timing |
-| flat hold at SS | both | no negative slack | +21.6 ps | +26.0 ps | flat timing |
-| flat hold at FF | both | no negative slack | +7.2 ps | +8.0 ps | flat timing |
-| hand-off model of the top against flat timing | both | 5 ps at every port | 2.1 ps | 3.6 ps | model check |
+| top setup, partitions by their views | 1.024 GHz | no negative slack | +140.5 ps | +159.8 ps | sign-off |
+| top setup, partitions by their views | 1.152 GHz | no negative slack | +32.0 ps | +51.2 ps | sign-off |
+| top hold, partitions by their views | both | no negative slack | +12.1 ps | +7.5 ps | sign-off |
+| flat setup, both levels | 1.024 GHz | no negative slack | +141.2 ps | +139.2 ps | flat timing |
+| flat setup, both levels | 1.152 GHz | no negative slack | +32.6 ps | +30.6 ps | flat timing |
+| flat hold at SS | both | no negative slack | +29.5 ps | +23.3 ps | flat timing |
+| flat hold at FF | both | no negative slack | +10.6 ps | +8.0 ps | flat timing |
+| hand-off model of the top against flat timing | both | 5 ps at every port | 1.6 ps | 3.1 ps | model check |
 | partition power on the workload | 1.024 GHz | goal 19.3 mW | 16.49 mW | 16.04 mW | sign-off |
 | partition power on the workload | 1.152 GHz | goal 19.7 mW | 17.45 mW | 16.96 mW | sign-off |
-| engine power on the workload | 1.024 GHz | goal 160.0 mW | 136.22 mW | 132.55 mW | sign-off |
-| engine power on the workload | 1.152 GHz | goal 163.3 mW | 144.45 mW | 140.36 mW | sign-off |
+| engine power on the workload | 1.024 GHz | goal 160.0 mW | 136.13 mW | 132.53 mW | sign-off |
+| engine power on the workload | 1.152 GHz | goal 163.3 mW | 144.35 mW | 140.33 mW | sign-off |
 | search time, first sample to record | both | 9,600 cycles | 9,361 | 9,361 | bench |
 | samples to the 32 lanes | both | equal latency, at most 4 cycles | 4 cycles, equal | equal | flat timing |
 | partition outline | both | 8,720 um2 | 8,715.9 um2 | 8,715.1 um2 | sign-off |
 | top outline | both | base 85,600 um2, square 88,500 um2 and 310 um a side | 85,505.4 um2 | 87,715.4 um2 | sign-off, floorplan check |
 | partition utilization, placed | both | 56%, within 3 points | 58.32% | 57.97% | floorplan check |
 | plain channels between partitions | both | at most 10 um | 9.86 to 9.91 um | 9.88 to 9.92 um | floorplan check |
-| SLVT cells, flat | both | at most 28% | 10.86% | 8.16% | SLVT script |
-| H-tree tap-to-tap skew | both | at most 20 ps | 1.1 ps | 1.6 ps | tap report |
-| insertion, root to any flop or macro | both | at most 595 ps | 485.4 ps | 448.7 ps | flat timing |
-| skew in the core domain | both | at most 100 ps | 40.6 ps | 23.8 ps | flat timing |
+| SLVT cells, flat | both | at most 28% | 10.73% | 8.23% | SLVT script |
+| H-tree tap-to-tap skew | both | at most 20 ps | 1.6 ps | 2.1 ps | tap report |
+| insertion, root to any flop or macro | both | at most 595 ps | 483.1 ps | 446.4 ps | flat timing |
+| skew in the core domain | both | at most 100 ps | 41.0 ps | 24.4 ps | flat timing |
 | hold buffers, partition | both | under 8% of cell area | 1.88% | 2.61% | hold-buffer script |
-| hold buffers, top | both | under 8% of cell area | 0.32% | 0.33% | hold-buffer script |
+| hold buffers, top | both | under 8% of cell area | 0.55% | 0.26% | hold-buffer script |
 | static drop, partition | 1.024 GHz | 0.7% | 0.16% | 0.17% | sign-off |
 | static drop, partition | 1.152 GHz | 0.7% | 0.17% | 0.17% | sign-off |
 | static drop, top | 1.024 GHz | 1.8% | 0.59% | 0.88% | sign-off |
 | static drop, top | 1.152 GHz | 1.8% | 0.62% | 0.92% | sign-off |
-| chain 19 lockup latch, core flop to latch hold at FF | both | holds with `host_clk` up to 5 ns late | +32.0 ps | +36.3 ps | lockup window |
+| chain 19 lockup latch, core flop to latch hold at FF | both | holds with `host_clk` up to 5 ns late | +33.2 ps | +33.4 ps | lockup window |
 | spare cells, partition | both | the specification's Spare cells | 144 | 128 | floorplan check |
 | spare cells, top grid and host cluster | both | the specification's Spare cells | 160 and 18 | 112 and 18 | floorplan check |
 
@@ -94,8 +97,19 @@ sign-off extraction and earlier releases' figures, the thinnest paths and the ce
 
 ## Open
 
-Release 2.2 leaves these open. The release notes give each in full (Skipped, sampled or
-estimated in release 2.2).
+Release 2.3 leaves these open. The release notes give each in full (Skipped, sampled or
+estimated in releases 2.3 and 2.2).
+
+* No bench holds a `START` through a core reset of the full top. The repaired register port
+  brings an access held through a core reset to the sequencer two core edges sooner, one edge
+  after the partitions leave their reset; that margin is argued, not tested.
+* The register port's rule allows one more host edge where a synchronizer resolves late; no
+  simulation shows that case. The port's unit bench has no back-to-back accesses.
+* The reset sweep rides on the `core_reset` run, since the sign-off command allows the bench
+  twelve runs; the twelve took 22 to 28 s of its 40 s on a loaded machine.
+* The base top's derived input hold allowance doubled to 10.13 ps on the new layout, and its
+  hold buffers on the `smp_valid` paths leave the top +32.0 ps at 1.152 GHz, 24 ps less than
+  release 2.2.
 
 * SRAM timing and power rest on the fake memories' typical-only, abstract models with a 10%
   derate, so they are estimates, and the memories have no layout.
@@ -145,7 +159,7 @@ of 8145c33 with an empty `HOME`, beside the release run).
                                 # build/handoff and build/handoff_square
     make budgets                # the port budget derivation of both outlines on their layouts
     make gds-digest             # per-layer GDS digests of both levels, for a metal-only change
-    make gds-check              # the outline's GDS against release 2.2's digests, layer by layer
+    make gds-check              # the outline's GDS against release 2.3's digests, layer by layer
     make gds-gate               # the base's GDS against release 2.0's, for 2.0's metal-only
                                 # changes built from its own commit
 
