@@ -123,3 +123,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 48a,fundao_caf,final,30.1,0,12.2,0,0,2968.3,"register port repair (8206426), new top of the base from the same scripts: allowance 10.13 ps (5.12 in 2.2), 190 hold buffers, worst 1.152 GHz path smp_valid to the ingress through three hold buffers"
 48b,fundao_caf_square,final,45.7,0,8.0,0,0,2943.6,"the same on the square: allowance 4.27 ps, 77 hold buffers; partitions of both outlines equal to release 2.2 layer by layer"
 49a,all,signoff,32.0,0,7.5,0,0,2968.3,"sign-off --record from a clean clone of 169a4e7: all eight configurations SIGNOFF PASS (28 and 29 checks), GDS of both outlines equal to release 2.3's digests, hand-off reads alone equal, every own script passes on both outlines; 6,231 s"
+50a,all,signoff,32.0,0,7.5,0,0,2968.3,"release: make signoff --release from a clean clone of 492b4d7, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; both outlines' GDS equal to release 2.3's digests; hand-off reads alone equal, renamed reference fails; every own script passes on both outlines, pending empty; 6,812 s; CI 95 passed in 28 min 36 s"
