@@ -131,7 +131,8 @@ macros behind gates are clocked during shift as well, with whatever enables thei
 to hold, so their contents are not kept across a shift, as they were not before. The fall of ``scan_en``
 at the gates' test enables is not timed, since both modes hold ``scan_en`` constant, so the chip
 changes ``scan_en`` only with the shift clocks stopped. After shifting and before functional
-operation it applies both resets, core and host, with ``scan_en`` low. The host reset is needed
+operation it applies both resets, core and host, with ``scan_en`` low and ``core_rst_n`` rising
+last, in the order that the interface specification gives (Scan). The host reset is needed
 as well as the core reset, because the register port's flops on ``host_clk`` keep their shifted
 bits otherwise, and a request flop left at 1 makes ``reg_ack`` rise with no ``reg_req``.
 

@@ -179,14 +179,18 @@ slower edge moves the insertion, and the port budgets below move with it.
 
 Both resets are asynchronous inputs with their own synchronizers, so the chip can drive them
 from any source. ``core_rst_n`` must be held low for at least two ``core_clk`` cycles, and
-``host_rst_n`` for two ``host_clk`` cycles. The partitions take their reset two cycles after the
-top, through a pipelined copy for each column. Each domain resets alone:
+``host_rst_n`` for two ``host_clk`` cycles. Where both are applied, at power-up and after scan
+shift, ``core_rst_n`` must also rise no earlier than one ``host_clk`` cycle plus two ``core_clk``
+cycles after ``host_rst_n`` falls (11.95 ns at the nominal clocks), with both clocks running;
+the two may fall together. The partitions take their reset two cycles after the top, through a
+pipelined copy for each column. Each domain resets alone:
 
 * ``core_rst_n`` stops the sample and result streams at once, loses a search in progress without
   a record, clears the partitions and every core register (the preamble store and rate registers
   too), and holds a register access until the core is out of reset. An access that the core
   carried out before the fall still completes, at the latest at the fourth ``host_clk`` edge
-  after it, and no access is carried out twice.
+  after it, the fifth where the acknowledge's synchronizer resolves late, and no access is
+  carried out twice.
 * ``host_rst_n`` drops ``reg_ack`` at once and abandons the access under way, while the core goes
   on and completes a search in progress.
 
@@ -264,9 +268,10 @@ synchronizers and the first stages of the register port's synchronizers are on n
 chain inverts at each flop (``SDFH`` has only ``QN``), as the same document explains.
 
 After shifting, the chip must apply both resets, ``core_rst_n`` and ``host_rst_n``, with
-``scan_en`` low, before functional operation. Up to release 1.5 only a core reset was asked for,
-but the register port's flops on ``host_clk`` keep their shifted bits through it, and a request
-flop left at 1 makes ``reg_ack`` rise with no ``reg_req``. The scan shift simulation ends with
+``scan_en`` low and in the order given under Clocks and resets, before functional operation.
+Up to release 1.5 only a core reset was asked for, but the register port's flops on
+``host_clk`` keep their shifted bits through it, and a request flop left at 1 makes ``reg_ack``
+rise with no ``reg_req``. The scan shift simulation ends with
 both resets and checks that ``reg_ack``, ``smp_ready`` and ``res_valid`` stay low.
 
 Chain 19 ends with the register port's host-clock flops, so it changes clock once, from
@@ -645,9 +650,15 @@ pins and SDCs are unchanged. The top's ports, budgets, pins, outlines and clocks
 2.2's. Each outline's GDS is checked against release 2.3's per-layer digests
 (``doc/generated/release_2.3_gds_digest_*.txt``).
 
-Both resets must still be asserted together at power-up and after scan shift. The core side's
-two handshake flops settle from the host side's request, which the host reset clears, within
-three ``core_clk`` cycles with the core clock running; the reset lengths above cover that.
+At power-up and after scan shift, where both resets are applied, ``core_rst_n`` must rise no
+earlier than one ``host_clk`` cycle plus two ``core_clk`` cycles after ``host_rst_n`` falls
+(11.95 ns at the nominal clocks), with both clocks running; the two may fall together. The
+host reset clears the host side's request flop synchronously, at a ``host_clk`` edge up to one
+host cycle after its fall, and the cleared level then takes up to three ``core_clk`` edges to
+reach the core side, one of them where the request's synchronizer resolves late. The core side
+can take an access from the third ``core_clk`` edge after ``core_rst_n`` rises, so a request
+flop left at 1 is carried out where the core reset ends sooner, even with each reset held for
+its minimum length.
 
 Known limits
 ------------

@@ -566,7 +566,8 @@ the aborted record, so a second ABORT after the first has acted is ignored in th
 Resets
 ------
 
-The two domains reset independently.
+The two domains reset independently. Where both are applied, at power-up and after scan shift,
+``core_rst_n`` must rise late enough after ``host_rst_n`` falls, as Scan below states.
 
 ``core_rst_n`` alone:
 
@@ -651,8 +652,16 @@ flops of the two reset synchronizers) and the first stages of the register port'
 synchronizers are on no chain.
 
 After shifting, and before functional operation, both resets must be applied with ``scan_en``
-low: ``core_rst_n`` and ``host_rst_n``, each for at least two cycles of its clock. A core reset
-alone is not enough, because the register port's host-side flops keep their shifted bits. A
-request flop left at 1 would be carried into the core domain once the core leaves reset, and
-``reg_ack`` would rise with no ``reg_req``. After both resets ``reg_ack``, ``smp_ready`` and
-``res_valid`` stay low until a request, a search or a record needs them.
+low: ``core_rst_n`` and ``host_rst_n``, each for at least two cycles of its clock, with both
+clocks running, and ``core_rst_n`` rising no earlier than one ``host_clk`` cycle plus two
+``core_clk`` cycles after ``host_rst_n`` falls (11.95 ns at the nominal clocks); the two may fall
+together. The same order holds at power-up. A core reset alone is not enough, because the
+register port's host-side flops keep their shifted bits. A request flop left at 1 would be
+carried into the core domain once the core leaves reset, and ``reg_ack`` would rise with no
+``reg_req``. The host reset clears that flop at a ``host_clk`` edge up to one host cycle after its
+fall, the cleared level takes up to three ``core_clk`` edges to reach the core side (one of them
+where the request's synchronizer resolves late), and the core side can take an access from the
+third ``core_clk`` edge after ``core_rst_n`` rises: a core reset that ends sooner lets the flop's
+old request through, whatever the length of each reset. After both resets in this order
+``reg_ack``, ``smp_ready`` and ``res_valid`` stay low until a request, a search or a record needs
+them, and no register access is carried out that the host has not asked for.

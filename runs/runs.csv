@@ -124,3 +124,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 48b,fundao_caf_square,final,45.7,0,8.0,0,0,2943.6,"the same on the square: allowance 4.27 ps, 77 hold buffers; partitions of both outlines equal to release 2.2 layer by layer"
 49a,all,signoff,32.0,0,7.5,0,0,2968.3,"sign-off --record from a clean clone of 169a4e7: all eight configurations SIGNOFF PASS (28 and 29 checks), GDS of both outlines equal to release 2.3's digests, hand-off reads alone equal, every own script passes on both outlines; 6,231 s"
 50a,all,signoff,32.0,0,7.5,0,0,2968.3,"release: make signoff --release from a clean clone of 492b4d7, all eight configurations SIGNOFF PASS (29 and 30 checks), lock and record compared; both outlines' GDS equal to release 2.3's digests; hand-off reads alone equal, renamed reference fails; every own script passes on both outlines, pending empty; 6,812 s; CI 95 passed in 28 min 36 s"
+51a,fundao_caf,analysis,,,,,,,"documents only, no run: reset order at power-up and after scan shift (core_rst_n rises no earlier than one host_clk cycle plus two core_clk cycles after host_rst_n falls, 11.95 ns nominal) counted from the RTL with the request synchronizer resolving late; the integration notes' core_rst_n bullet gives the fifth host edge where the acknowledge synchronizer resolves late"

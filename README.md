@@ -103,6 +103,10 @@ estimated in releases 2.3 and 2.2).
 * No bench holds a `START` through a core reset of the full top. The repaired register port
   brings an access held through a core reset to the sequencer two core edges sooner, one edge
   after the partitions leave their reset; that margin is argued, not tested.
+* The order of the two resets at power-up and after scan shift (`core_rst_n` rising no earlier
+  than one `host_clk` cycle plus two `core_clk` cycles after `host_rst_n` falls, the interface
+  specification, Scan) rests on counting edges in the RTL (run record 51). No check applies both
+  resets at that bound; every bench releases the core reset later.
 * The register port's rule allows one more host edge where a synchronizer resolves late; no
   simulation shows that case. The port's unit bench has no back-to-back accesses.
 * The reset sweep rides on the `core_reset` run, since the sign-off command allows the bench
