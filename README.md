@@ -111,8 +111,8 @@ estimated in releases 2.3 and 2.2).
   simulation shows that case. The port's unit bench has no back-to-back accesses.
 * The reset sweep rides on the `core_reset` run, since the sign-off command allows the bench
   twelve runs; the twelve took 22 to 28 s of its 40 s on a loaded machine.
-* CI took 28 min 36 s beside the release run, over the requirements' aim of 20 minutes; it was
-  not timed on an idle machine.
+* CI took 20 min 15 s on an otherwise idle machine (fresh clone of 24bcf20, empty build folder),
+  15 s over the requirements' aim of 20 minutes, and 28 min 36 s beside the release run.
 * The base top's derived input hold allowance doubled to 10.13 ps on the new layout, and its
   hold buffers on the `smp_valid` paths leave the top +32.0 ps at 1.152 GHz, 24 ps less than
   release 2.2.
@@ -151,8 +151,9 @@ estimated in releases 2.3 and 2.2).
 The project needs the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, KLayout, Verilator, Python
 3 with NumPy, the EDA tools that `tools/README.rst` names with their versions and steps, and the
 sign-off command `signoff` (version 1.6d), which is the project's sign-off. `.ci/run` installs
-the Python test packages and runs `make test` (95 checks passed in 28 min 36 s on a fresh clone
-of 492b4d7 with an empty `HOME`, beside the release run).
+the Python test packages and runs `make test` (95 checks passed in 20 min 15 s on a fresh clone
+of 24bcf20 with an empty `HOME` and an empty build folder, with nothing else running; 28 min
+36 s on 492b4d7 beside the release run).
 
     make test                   # landing checks, about 20 minutes: benches with coverage and
                                 # mutants, fold proof, both outlines through placement,
