@@ -214,8 +214,13 @@ Skipped, sampled or estimated in release 2.3
   write across a reset; only the top-level sweep checks the rule.
 * The sweep rides on the ``core_reset`` run, since the sign-off command allows the bench twelve
   runs. The bench's twelve runs took 22 to 28 s of the command's 40 s on a loaded machine.
-* CI (``make test``, 95 checks) took 28 min 36 s beside the release run, over the aim of 20
-  minutes; it was not timed on an idle machine.
+* CI (``make test``, 95 checks) took 28 min 36 s beside the release run, and 20 min 15 s on an
+  otherwise idle machine from a fresh clone of 24bcf20, whose changes after the release are
+  documents only: 15 s over the aim of 20 minutes.
+* The order of the two resets at power-up and after scan shift (the interface specification,
+  Scan: ``core_rst_n`` rising no earlier than one ``host_clk`` cycle plus two ``core_clk`` cycles
+  after ``host_rst_n`` falls) rests on counting edges in the RTL (run record 51). No check applies
+  both resets at that bound.
 * Carried over from release 2.2: the budget derivation not a fixed point, offsets midway and
   the partition's minimum output delays not derived, the allowance derived on the route stage's
   extraction, OpenSTA and the shift SDCs, and from earlier releases fake SRAMs, the rule deck on
